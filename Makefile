@@ -1,0 +1,145 @@
+include flow/config.mk
+include tools/tools.mk
+
+SHELL = /bin/bash
+.DEFAULT_GOAL := all
+.DELETE_ON_ERROR:
+.SUFFIXES:
+
+export RESULTS_DIR = $(CURDIR)/build/$(DESIGN_NAME)
+export REPORTS_DIR = $(RESULTS_DIR)/reports
+export LOG_DIR = $(RESULTS_DIR)/logs
+export RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+
+SIGNOFF_CONFIG = signoff/$(DESIGN_NAME).toml
+STAGES = 1_synth 2_floorplan 3_pdn 4_scan_swap 5_gpl 6_scan_stitch 7_dpl
+
+.PHONY: all synth floorplan pdn place gpl equivalence early check bench model ci clean
+all: place
+
+synth: $(RESULTS_DIR)/1_synth.v
+floorplan: $(RESULTS_DIR)/2_floorplan.odb
+pdn: $(RESULTS_DIR)/3_pdn.odb
+gpl: $(RESULTS_DIR)/6_scan_stitch.odb
+place: $(RESULTS_DIR)/7_dpl.odb
+
+# STAMPS
+# A stage is redone when the content of its inputs or its settings changes, whatever their dates.
+# Its stamp holds a hash of both and is rewritten only when that hash changes.
+define stamp
+	$(shell mkdir -p $(@D))$(file >$@.settings,$(foreach name,$(2),$(name)=$($(name))$(newline))$(TOOL_VERSIONS))
+	@{ sha256sum $(1); sha256sum < $@.settings; } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
+endef
+
+define newline
+
+
+endef
+
+# A stage's log goes to LOG_DIR, and its tail is shown when it fails.
+define logged
+	@mkdir -p $(LOG_DIR) $(REPORTS_DIR)
+	@echo "$(1): started $$(date +%T)"
+	@start=$$(date +%s); \
+	if ! $(2) > $(LOG_DIR)/$(1).log 2>&1; then tail -n 40 $(LOG_DIR)/$(1).log; echo "$(1): failed, see $(LOG_DIR)/$(1).log"; exit 1; fi; \
+	seconds=$$(( $$(date +%s) - start )); \
+	echo "$(1): $$seconds s"; echo "$(1) $$seconds" >> $(LOG_DIR)/times.txt
+endef
+
+LIBRARY_SETTINGS = VT_LIST LIB_FILES FAST_LIB_FILES TECH_LEF SC_LEF ADDITIONAL_LEFS SET_RC_TCL DONT_USE_CELLS \
+  TIEHI_CELL_AND_PORT TIELO_CELL_AND_PORT
+LAYOUT_SETTINGS = $(LIBRARY_SETTINGS) SDC_FILE RCX_RULES MAKE_TRACKS PLACE_SITE TAP_CELL_NAME HOLD_BUF_CELL FILL_CELLS \
+  MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLK_ROUTING_LAYER TOP_SUPPLY_LAYER
+
+# SYNTHESIS
+$(RESULTS_DIR)/1_synth.stamp: FORCE
+	$(call stamp,$(RTL_FILES) $(SYNTH_SCRIPT) $(SYNTH_SDC),$(LIBRARY_SETTINGS) SYNTH_EFFORT RTL_FILES)
+
+$(RESULTS_DIR)/1_synth.v: $(RESULTS_DIR)/1_synth.stamp
+	$(call logged,1_synth,$(SYNTH_COMMAND))
+
+# LAYOUT
+# Each stage reads the checkpoint before it and writes its own, as .odb and .def.
+$(RESULTS_DIR)/2_floorplan.stamp: $(RESULTS_DIR)/1_synth.v FORCE
+	$(call stamp,$< flow/floorplan.tcl $(SDC_FILE) $(SIGNOFF_SDC_FILES),$(LAYOUT_SETTINGS) CORE_UTILIZATION CORE_ASPECT_RATIO CORE_MARGIN)
+
+$(RESULTS_DIR)/3_pdn.stamp: $(RESULTS_DIR)/2_floorplan.odb FORCE
+	$(call stamp,$< flow/pdn.tcl,$(LAYOUT_SETTINGS))
+
+$(RESULTS_DIR)/4_scan_swap.stamp: $(RESULTS_DIR)/3_pdn.odb FORCE
+	$(call stamp,$< flow/scan_swap.tcl,$(LAYOUT_SETTINGS))
+
+$(RESULTS_DIR)/5_gpl.stamp: $(RESULTS_DIR)/4_scan_swap.odb FORCE
+	$(call stamp,$< flow/global_place.tcl,$(LAYOUT_SETTINGS))
+
+$(RESULTS_DIR)/6_scan_stitch.stamp: $(RESULTS_DIR)/5_gpl.odb FORCE
+	$(call stamp,$< flow/scan_stitch.tcl,$(LAYOUT_SETTINGS) SCAN_CHAINS SCAN_CORE_CHAINS)
+
+$(RESULTS_DIR)/7_dpl.stamp: $(RESULTS_DIR)/6_scan_stitch.odb FORCE
+	$(call stamp,$< flow/detail_place.tcl,$(LAYOUT_SETTINGS))
+
+$(RESULTS_DIR)/2_floorplan.odb: $(RESULTS_DIR)/2_floorplan.stamp
+	$(call logged,2_floorplan,$(call LAYOUT_COMMAND,flow/floorplan.tcl))
+
+$(RESULTS_DIR)/3_pdn.odb: $(RESULTS_DIR)/3_pdn.stamp
+	$(call logged,3_pdn,$(call LAYOUT_COMMAND,flow/pdn.tcl))
+
+$(RESULTS_DIR)/4_scan_swap.odb: $(RESULTS_DIR)/4_scan_swap.stamp
+	$(call logged,4_scan_swap,$(call LAYOUT_COMMAND,flow/scan_swap.tcl))
+
+$(RESULTS_DIR)/5_gpl.odb: $(RESULTS_DIR)/5_gpl.stamp
+	$(call logged,5_gpl,$(call LAYOUT_COMMAND,flow/global_place.tcl))
+
+$(RESULTS_DIR)/6_scan_stitch.odb: $(RESULTS_DIR)/6_scan_stitch.stamp
+	$(call logged,6_scan_stitch,$(call LAYOUT_COMMAND,flow/scan_stitch.tcl))
+
+$(RESULTS_DIR)/7_dpl.odb: $(RESULTS_DIR)/7_dpl.stamp
+	$(call logged,7_dpl,$(call LAYOUT_COMMAND,flow/detail_place.tcl))
+
+# EQUIVALENCE
+# The netlist after scan stitching against the RTL, in functional mode.
+EQUIV_NETLIST = $(RESULTS_DIR)/6_scan_stitch.v
+EQUIV_DIR = $(RESULTS_DIR)/equivalence
+
+$(EQUIV_DIR)/stamp: $(RESULTS_DIR)/6_scan_stitch.odb FORCE
+	$(call stamp,$(EQUIV_NETLIST) $(RTL_FILES) $(EQUIV_SCRIPTS),SLOW_LIB_FILES RTL_FILES)
+
+$(EQUIV_DIR)/passed: $(EQUIV_DIR)/stamp
+	@rm -f $@
+	$(call logged,equivalence,$(EQUIV_COMMAND))
+	@touch $@
+
+equivalence: $(EQUIV_DIR)/passed
+
+# SIGN-OFF
+# Constraints and taps on the placed design.
+EARLY_STAGE ?= 7_dpl
+early: $(RESULTS_DIR)/$(EARLY_STAGE).odb
+	signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) --early $(RESULTS_DIR)/$(EARLY_STAGE).def --out build/signoff_early
+
+bench:
+	signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) --only lock,design,bench
+
+# FLOORPLAN CHECK
+check: $(RESULTS_DIR)/7_dpl.odb
+	$(call logged,check,$(call LAYOUT_COMMAND,flow/check_floorplan.tcl))
+
+model:
+	$(MAKE) -C models
+
+# CONTINUOUS INTEGRATION
+# Steps after the layout are not run once it fails, and count as failed.
+ci:
+	@passed=0; failed=0; \
+	step() { if $(MAKE) --no-print-directory $$1; then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); echo "ci: $$1 failed"; return 1; fi; }; \
+	step bench || true; \
+	if step place; then step equivalence || true; step early || true; step check || true; \
+	else failed=$$((failed + 3)); fi; \
+	echo "$$passed passed, $$failed failed"; test $$failed -eq 0
+
+clean:
+	rm -rf $(RESULTS_DIR) build/signoff_early
+
+FORCE:

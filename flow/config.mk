@@ -1,0 +1,83 @@
+# DESIGN
+export DESIGN_NAME = skew_engine
+export PLATFORM = asap7
+export FLOW_HOME ?= /opt/orfs/flow
+export PLATFORM_DIR = $(FLOW_HOME)/platforms/$(PLATFORM)
+export NUM_CORES ?= 4
+
+# CLOCKS
+# Periods in ps, as in the constraints.
+export CORE_CLOCK_PERIOD = 1066.67
+export RING_CLOCK_PERIOD = 8000
+export SHIFT_CLOCK_PERIOD = 10000
+
+# LIBRARIES
+# The first threshold gives the flops, clock gates and clock buffers.
+export VT_LIST = RVT LVT SLVT
+LIB_DIR = $(PLATFORM_DIR)/lib/NLDM
+vt_tag = $(patsubst %VT,%,$(1))
+cell_libs = $(foreach vt,$(VT_LIST), \
+  $(LIB_DIR)/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_$(1)_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib)
+
+export MACROS = fakeram_256x128 fakeregfile_64x64
+MACRO_LIB_FILES = $(foreach macro,$(MACROS),$(LIB_DIR)/$(macro).lib)
+
+# The macros have a typical view only, so it stands in every corner. Stages time at the slow corner.
+export SLOW_LIB_FILES = $(call cell_libs,SS) $(MACRO_LIB_FILES)
+export FAST_LIB_FILES = $(call cell_libs,FF) $(MACRO_LIB_FILES)
+export TYPICAL_LIB_FILES = $(call cell_libs,TT) $(MACRO_LIB_FILES)
+export LIB_FILES = $(SLOW_LIB_FILES)
+
+export TECH_LEF = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+export SC_LEF = $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef
+export ADDITIONAL_LEFS = $(foreach vt,$(wordlist 2,$(words $(VT_LIST)),$(VT_LIST)), \
+  $(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(call vt_tag,$(vt))_1x_220121a.lef) \
+  $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
+export SET_RC_TCL = $(PLATFORM_DIR)/setRC.tcl
+export RCX_RULES = $(PLATFORM_DIR)/rcx_patterns.rules
+export MAKE_TRACKS = $(PLATFORM_DIR)/openRoad/make_tracks.tcl
+
+# CELLS
+# Flops without a scan twin and flops or clock gates of a faster threshold are barred, so that every
+# register maps to an RVT DFFHQN that the scan swap can replace. Scan flops come only from that swap.
+export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL* \
+  DFF*_ASAP7_75t_L DFF*_ASAP7_75t_SL ICG*_ASAP7_75t_L ICG*_ASAP7_75t_SL
+export TIEHI_CELL_AND_PORT = TIEHIx1_ASAP7_75t_R H
+export TIELO_CELL_AND_PORT = TIELOx1_ASAP7_75t_R L
+export HOLD_BUF_CELL = BUFx2_ASAP7_75t_R
+export TAP_CELL_NAME = TAPCELL_ASAP7_75t_R
+export FILL_CELLS = $(foreach vt,$(VT_LIST),$(foreach cell,FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10, \
+  $(cell)_ASAP7_75t_$(call vt_tag,$(vt))))
+
+# CONSTRAINTS
+# Sign-off holds scan_en by case analysis in each mode. The flow leaves it free, so that shift paths
+# get hold repair.
+export SDC_FILE = constraints/flow.sdc
+export SIGNOFF_SDC_FILES = constraints/func.sdc constraints/shift.sdc
+
+# SYNTHESIS
+export SYNTH_SDC = constraints/func.sdc
+export SYNTH_EFFORT = high
+
+# FLOORPLAN
+# Outline twice as wide as it is tall, at the starting utilization. The core margin is the least
+# step on which rows, sites and M4 tracks meet.
+export CORE_UTILIZATION = 54
+export CORE_ASPECT_RATIO = 0.5
+export CORE_MARGIN = 2.16
+export PLACE_SITE = asap7sc7p5t
+
+# ROUTING LAYERS
+# Signals on M1 to M7 (M1 holds the cells' own pins, so the router starts on M2); M8 and M9 carry power.
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+export MIN_CLK_ROUTING_LAYER = M4
+export TOP_SUPPLY_LAYER = M9
+
+# SCAN
+export SCAN_CHAINS = 8
+export SCAN_CORE_CHAINS = 7
