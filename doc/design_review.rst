@@ -1,0 +1,138 @@
+Limber-SKE design review
+========================
+
+Each row is a case that broke the plan when it was worked through step by
+step, with the fix now in the specification. A serious finding gives wrong
+records or responses or a hang, a moderate one misses a target or a budget,
+and a minor one is a floorplan detail.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 9 35 18
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Lane 0's rows 10 and 11 both target contract 11, from slots 1 and 0.
+       Fill B (key 11) follows fill A (key 10) four cycles later, and B's bank
+       read of contract 11 meets A's write at the same edge. The inventory is
+       forwarded but the gain comes from the corrupt read, so B's skew is
+       wrong.
+     - serious
+     - ``acc_q`` and its delayed copy carry the gain, and every forward moves
+       all 64 bits.
+     - ``+test=forward``, targets 1, 2 and 3 entries apart, within a row and
+       across fills
+   * - R2
+     - A node holding a response sees an idle slot followed by another node's
+       frame. It sends its header into the idle slot and must then drop or
+       corrupt the frame behind it.
+     - serious
+     - Responses go only into two consecutive free slots, chosen with a
+       look-ahead at the port, and a run of valid words is always whole
+       frames.
+     - ``+test=ring``, ring message model
+   * - R3
+     - The core is reset while a write waits in the command FIFO. No response
+       ever comes, and the ring master waits for ever.
+     - serious
+     - The ring node keeps the outstanding commands through the core reset
+       and answers each with ``RESET``. Commands that arrive during the core
+       reset are answered ``RESET`` at once.
+     - ``+test=reset_core``, reset in every cycle of a command's transfer
+   * - R4
+     - The response FIFO is empty at pointer 2. The core side clears at about
+       3 ns, the ring side sees a write pointer of 0 at 13 ns but the reset
+       only at 21 ns, and sends a stale entry as a response.
+     - serious
+     - Both sides clear by handshake. Each reset enters both domains raw, and
+       a side holds its flags safe from its first sight of either reset until
+       both sides are clear.
+     - ``+test=reset_core``, ``+test=reset_ring``, ``+test=reset_both``, from
+       a random start state and in each cycle of a pointer transfer
+   * - R5
+     - ``md_in_valid`` is high for two cycles. Stage 2, gated by it, keeps the
+       first word and loses the second. The gated ``LIMIT`` register never
+       sees its reset and stays unknown.
+     - serious
+     - Stage 2 is gated by stage 1's valid, valid flops are never gated, and
+       a gated group with a reset value has the reset in its enable.
+     - ``+test=mdata``, ``+test=reset_core``
+   * - R6
+     - A row whose only valid entry in every lane sits in slot 3 issues at E7,
+       and its record is captured at E15 against the bound of 13.
+     - serious
+     - Each lane issues the valid entries first, in slot order.
+     - ``+test=workload``, with rows whose entries sit in late slots
+   * - R7
+     - Every configuration command held dispatch for a drain, about four
+       dispatch slots. With the gateway at full rate the fill FIFO never
+       recovers, and four ``LIMIT`` writes fill it.
+     - moderate
+     - ``LIMIT`` is staged and travels with the next broadcast, without a
+       drain. Memory commands are for loading between sessions.
+     - ``+test=workload``, ``LIMIT`` writes in mid-stream
+   * - R8
+     - The macros' Liberty already charges 2.65 mW a row store and 5.2 mW a
+       bank, so adding the specification's 4 mW and 2 mW counts them twice.
+     - moderate
+     - The limits add 1.35 mW to each row store and nothing to a bank, and
+       the bank's grid is sized for 7.4 mA.
+     - sign-off power and IR
+   * - R9
+     - On this kit 2,900 scan flops took 800 hold buffers, so 5,600 need about
+       1,550, over the budget of 1,500 before any macro input is counted.
+     - moderate
+     - The budget is 2,500. ``scan_en`` is left free in the flow's
+       constraints, and the macro clock pins lead the flops by about 45 ps at
+       FF.
+     - first routed run, hold buffers by cause
+   * - R10
+     - The estimate of 27,000 cells falls far short of the 50,000-cell target,
+       and the floorplan was sized on the smaller figure.
+     - moderate
+     - The first full-size synthesis with scan sets ``LANES`` and the
+       outline, and the floorplan figures are derived again from it.
+     - floorplan check
+   * - R11
+     - The middle of the south edge (x = 106 um) falls on lane 2's row store,
+       where the core clock pin cannot go.
+     - minor
+     - The core clock and reset pins go in the logic gap nearest the middle.
+     - floorplan check
+   * - R12
+     - A ring reset ends between a frame's header and its data word. The node
+       takes the data word for a header and may carry out a write that was
+       never sent.
+     - serious
+     - After its reset the node forwards and consumes nothing until the first
+       idle slot, and a header followed by an idle slot is dropped.
+     - ``+test=reset_ring``
+   * - R13
+     - After a ring reset the core finishes a command from before the reset,
+       and its response is taken as the answer to a new command.
+     - serious
+     - When the core side sees a ring reset, the configuration unit abandons
+       its command without a response, and the core side reports clear only
+       after that.
+     - ``+test=reset_ring``
+   * - R14
+     - ``BUSY`` answers overtake waiting responses, and a core reset left the
+       ring node only a count, so the master cannot tell which command a
+       response answers.
+     - serious
+     - A four-entry queue of outstanding command headers in the ring domain
+       survives the core reset, and every response, errors included, carries
+       its command's ``tag`` and ``addr``.
+     - ``+test=ring``, ``+test=reset_core``
+   * - R15
+     - With one limit register in each lane, a ``LIMIT`` write changes the
+       clamp of fills dispatched before it, and one fill's records can be
+       split between two limits.
+     - moderate
+     - The limit is part of the broadcast register and travels with each
+       entry to the clamp. A new value applies from the next dispatched fill.
+     - ``+test=workload``, ``LIMIT`` writes in mid-stream
