@@ -22,13 +22,13 @@ Clocks and resets
      - Description
    * - ``core_clk``
      - in
-     - Core clock, 937.5 MHz (1.06667 ns). Every port except the ring ports is timed to its rising edge.
+     - Core clock, 937.5 MHz (1.06667 ns). The fill, market-data and requote ports and scan chains 0 to 6 are timed to its rising edge.
    * - ``core_rst_n``
      - in
      - Core reset, asynchronous, active low.
    * - ``ring_clk``
      - in
-     - Ring clock, 125 MHz (8 ns), asynchronous to ``core_clk``.
+     - Ring clock, 125 MHz (8 ns), asynchronous to ``core_clk``. The ring ports and scan chain 7 are timed to its rising edge.
    * - ``ring_rst_n``
      - in
      - Ring reset, asynchronous, active low.
@@ -328,8 +328,8 @@ header.
      - The address is unmapped, or the register is read-only; nothing was changed
 
 The data word of a command is the write data (ignored for a read). The data
-word of a response is the read data for a read and the written data for a
-write, and 0 for any status other than ``OK``.
+word of a response is the read data for a read, the command's data word as
+sent for a write, and 0 for any status other than ``OK``.
 
 Node behaviour
 ^^^^^^^^^^^^^^
