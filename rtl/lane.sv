@@ -244,8 +244,8 @@ module lane #(
   logic               s1_clk;
   logic signed [29:0] s1_product_high;
   logic signed [29:0] s1_product_low;
-  logic               s1_match_2;  // entry two ahead has the same target
-  logic               s1_match_3;  // entry three ahead has the same target
+  logic               s1_match_2;  // entry n-2 has the same target
+  logic               s1_match_3;  // entry n-3 has the same target
 
   clock_gate u_gate_s1 (
     .clk         (core_clk),
@@ -264,13 +264,14 @@ module lane #(
   end
 
   // STAGE 2: PRODUCT AND READ DATA
-  // The bank cannot yet show the three entries ahead. Entry n-2 comes from
-  // acc_q and entry n-3 from its copy, whose write meets this read and
-  // corrupts it, gain included.
+  // The bank does not yet hold the updates of the three entries before this
+  // one. Entry n-2 is taken from acc_q and entry n-3 from its delayed copy.
+  // The read meets entry n-3's write and is wrong in every bit, so that
+  // forward carries the gain too.
   logic               s2_clk;
   logic signed [41:0] s2_product;
   logic [63:0]        rd_q;
-  logic               s2_match_1;  // entry one ahead has the same target
+  logic               s2_match_1;  // entry n-1 has the same target
   logic [63:0]        acc_d1;
 
   clock_gate u_gate_s2 (

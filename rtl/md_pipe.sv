@@ -40,7 +40,8 @@ module md_pipe (
   end
 
   // STAGE 2, EAST
-  // Stage 2 follows stage 1's valid, so a word is passed only once.
+  // Stage 2 loads on stage 1's valid, not the input's, so that every word of a
+  // burst is passed.
   clock_gate u_gate_stage2 (
     .clk         (core_clk),
     .enable      (stage1_valid),
