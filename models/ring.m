@@ -275,13 +275,13 @@ begin
     assert in_q.kind = HEADER "data word taken as a header";
     t := in_q.tag;
     assert tag_state[t] = ISSUED "command consumed twice";
-    if core_reset then
+    if core_reset | clearing then
       assert !reject.full "reject register already holds an answer";
       reject.full := true;
       reject.tag := t;
       reject.status := RESET;
       tag_state[t] := REJECTED;
-    elsif old_queue_count = QUEUE_DEPTH | clearing | cmd_count = FIFO_DEPTH then
+    elsif old_queue_count = QUEUE_DEPTH | cmd_count = FIFO_DEPTH then
       assert old_queue_count = QUEUE_DEPTH "BUSY with fewer than four commands outstanding";
       assert !reject.full "reject register already holds an answer";
       reject.full := true;
