@@ -201,8 +201,12 @@ begin
 
   -- output slot
   make_idle(word);
-  head_reset := queue_count > 0 & queue[0].reset;
-  head_ready := queue_count > 0 & !clearing & (rsp_count > 0 | junk);
+
+  -- The ring side's FIFO flags turn safe one edge after the node first sees the
+  -- core reset, and the core side may have cleared its pointer by then, so the
+  -- queue head is answered RESET from that first cycle on and no response is popped.
+  head_reset := queue_count > 0 & (queue[0].reset | core_reset);
+  head_ready := queue_count > 0 & !core_reset & !clearing & (rsp_count > 0 | junk);
   if sending then
     assert slot_free "response data overwrites a word that must be forwarded";
     word := send_word;
@@ -275,6 +279,8 @@ begin
     assert in_q.kind = HEADER "data word taken as a header";
     t := in_q.tag;
     assert tag_state[t] = ISSUED "command consumed twice";
+    -- The command FIFO reads full while it clears, one cycle past the reset,
+    -- and a command refused then gets RESET so that BUSY keeps its meaning.
     if core_reset | clearing then
       assert !reject.full "reject register already holds an answer";
       reject.full := true;
