@@ -56,7 +56,9 @@ module config_cdc (
 
   // Flags go safe on the unregistered reset. A reset of either domain changes
   // the core pointers at least two core cycles after the raw reset edge, so the
-  // ring sees its own copy of that reset no later than the pointer step.
+  // ring sees its own copy of that reset no later than the pointer step. The
+  // registered copy holds them one cycle longer, as margin for a second reset
+  // that closely follows the first.
   assign clearing_ring = rst_any_ring | clear_ring_q;
   assign ring_clear = clear_ring_q;
 

@@ -80,8 +80,8 @@ module ring_node #(
   assign accept = take & ~reject;
   assign forward = (frame_start & ~for_node) | (in_valid_q & ~in_header_q & ~in_owned_q);
 
-  // The command FIFO is only full while it clears, which is part of a core
-  // reset as seen from the ring.
+  // The command FIFO can be full only while it clears after a reset, so a
+  // command that finds it full is answered RESET.
   assign reject_status = (core_in_reset | cmd_full) ? STATUS_RESET : STATUS_BUSY;
 
   // A slot is free when it is idle or belongs to a command taken here.
