@@ -80,9 +80,9 @@ module ring_node #(
   assign accept = take & ~reject;
   assign forward = (frame_start & ~for_node) | (in_valid_q & ~in_header_q & ~in_owned_q);
 
-  // The command FIFO can be full only while it clears after a reset, so a
-  // command that finds it full is answered RESET.
-  assign reject_status = (core_in_reset | cmd_full) ? STATUS_RESET : STATUS_BUSY;
+  // core_in_reset also covers the crossing's clearing after either reset,
+  // when the command FIFO is held full.
+  assign reject_status = core_in_reset ? STATUS_RESET : STATUS_BUSY;
 
   // A slot is free when it is idle or belongs to a command taken here.
   assign slot_free = aligned_q & (~in_valid_q | take | in_owned_q);

@@ -191,13 +191,17 @@ module skew_engine #(
   logic [33:0] core_rsp_data;
   logic        core_rsp_full;
   logic        core_clear;
+  logic        ring_clear;
+  logic        core_unavailable;  // core in reset, or the crossing still clearing
+
+  assign core_unavailable = core_rst_ring | ring_clear;
 
   ring_node #(
     .RING_NODE (RING_NODE)
   ) u_ring_node (
     .ring_clk       (ring_clk),
     .rst            (ring_rst),
-    .core_in_reset  (core_rst_ring),
+    .core_in_reset  (core_unavailable),
     .scan_en        (scan_en),
     .ring_in_valid  (ring_in_valid),
     .ring_in_data   (ring_in_data),
@@ -231,7 +235,7 @@ module skew_engine #(
     .rsp_pop       (ring_rsp_pop),
     .rsp_rdata     (ring_rsp_data),
     .rsp_empty     (ring_rsp_empty),
-    .ring_clear    (),
+    .ring_clear    (ring_clear),
     .scan_en       (scan_en)
   );
 
