@@ -322,7 +322,7 @@ header.
      - Four commands were outstanding; the command was dropped
    * - 2
      - ``RESET``
-     - The core was in reset, or was reset before the command was answered
+     - The core was in reset or its crossing was still clearing after a reset, or the core was reset before the command was answered
    * - 3
      - ``ADDRESS``
      - The address is unmapped, or the register is read-only; nothing was changed
@@ -345,9 +345,12 @@ exactly one response frame.
 
 The node sends a waiting response only into two consecutive free slots. A free
 slot is an idle slot or one of the two slots of a consumed command. The node
-sees the slot after the current one before it sends a header, so a response
-never splits another frame. A response can therefore wait for as long as the
-ring carries no two free slots in a row, and the ring master must leave gaps.
+sees the word arriving at its input before it sends a header, and starts a
+response only when that word is idle or is the data word of a command that it
+consumes. A header arriving at its input never counts as free, even one
+addressed to this node, so a response never splits another frame. A response
+can therefore wait for as long as the ring carries no two free slots in a row,
+and the ring master must leave gaps.
 
 A header that is followed by an idle slot is discarded, and nothing is sent in
 its place. After its reset, and until the first idle slot, the node forwards
@@ -356,12 +359,15 @@ nothing and consumes nothing, because it cannot tell headers from data words.
 Outstanding commands and order
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
-A consumed command is outstanding from the slot in which it is consumed until
-its response is sent. At most four commands are outstanding. A command that
-arrives with four outstanding is dropped and answered with ``BUSY``, and a
-command that arrives while the core is in reset is answered with ``RESET``.
-Such an answer goes out ahead of any response still waiting, so the master must
-match responses to commands by ``tag`` and ``addr``, never by order alone.
+A consumed command is accepted unless it is refused as below, and an accepted
+command is outstanding until its response is sent. At most four accepted
+commands are outstanding. A command that arrives with four outstanding is
+refused and answered with ``BUSY``. A command that arrives while the core is in
+reset, or while the crossing to the core is still clearing after a reset, is
+refused and answered with ``RESET``. The answer to a refused command is sent in
+that command's own two slots, ahead of any response still waiting, so the
+master must match responses to commands by ``tag`` and ``addr``, never by order
+alone.
 Responses to accepted commands leave in the order in which the commands
 arrived, and the core carries out accepted commands one at a time in that
 order.
@@ -436,7 +442,7 @@ resource.
    * - A command while the core is in reset
      - Answered at once with ``RESET``, not carried out.
    * - Commands outstanding when the core is reset
-     - Each is answered with ``RESET``, in arrival order. A command answered so may or may not have been carried out.
+     - Each is answered with ``RESET``, in arrival order, including a command accepted in the last ring cycle before the node saw the reset. A command answered so may or may not have been carried out.
    * - Commands outstanding when the ring is reset
      - Dropped without a response. A command dropped so may or may not have been carried out.
    * - Two commands to one address
