@@ -37,12 +37,6 @@ type
     reset: boolean;
   end;
 
-  Answer: record
-    full: boolean;
-    tag: Tag;
-    status: Status;
-  end;
-
 -- STATE
 
 var
@@ -51,17 +45,14 @@ var
   core_reset: boolean;            -- synchronized core reset, as the node sees it
   clearing: boolean;              -- ring side of both crossing FIFOs held clear
   aligned: boolean;
-  in_q: Word;
+  in_q: Word;                     -- idle for words dropped ahead of the first idle slot
   in_header: boolean;
   consumed: boolean;              -- in_q is the data word of a consumed command
-  push_pending: boolean;
-  push_tag: Tag;
   out_q: Word;
   sending: boolean;
   send_word: Word;
   queue: array [QueueIndex] of Entry;
   queue_count: QueueCount;
-  reject: Answer;
 
   -- core side, one command at a time in order
   cmd_fifo: array [FifoIndex] of Tag;
@@ -133,16 +124,11 @@ begin
   in_header := false;
   aligned := false;
   consumed := false;
-  push_pending := false;
-  undefine push_tag;
   make_idle(out_q);
   sending := false;
   make_idle(send_word);
   undefine queue;
   queue_count := 0;
-  reject.full := false;
-  undefine reject.tag;
-  undefine reject.status;
   undefine cmd_fifo;
   cmd_count := 0;
   undefine rsp_fifo;
@@ -158,13 +144,21 @@ procedure ring_edge(w: Word; next_core_reset: boolean; next_ring_reset: boolean;
 var
   word: Word;
   in_valid: boolean;
+  frame_start: boolean;
   lone: boolean;
   take: boolean;
+  unavailable: boolean;
+  refuse: boolean;
+  refuse_status: Status;
+  forward: boolean;
   slot_free: boolean;
   next_free: boolean;
-  old_queue_count: QueueCount;
+  rsp_ready: boolean;
   head_reset: boolean;
   head_ready: boolean;
+  start: boolean;
+  answered: boolean;
+  old_queue_count: QueueCount;
   t: Tag;
 begin
   -- reset: words on the input are dropped, outstanding commands too
@@ -178,54 +172,64 @@ begin
     return;
   end;
 
-  -- a command that arrives before the first idle slot is lost
-  if !aligned & in_q.kind = HEADER & in_q.frame = CMD_OURS then
-    if tag_state[in_q.tag] = ISSUED then
-      tag_state[in_q.tag] := FREE;
-    end;
-  end;
-
   -- slot decode
   in_valid := in_q.kind != IDLE;
+  frame_start := in_valid & in_header & w.kind != IDLE;
   lone := in_valid & in_header & w.kind = IDLE;
-  take := aligned & in_valid & in_header & !lone & looks_like_command(in_q);
-  slot_free := !in_valid | (in_header & (lone | take)) | (!in_header & consumed);
-  if in_valid & in_header & !lone then
-    next_free := take;
-  else
-    next_free := w.kind = IDLE | looks_like_command(w);
+  take := frame_start & looks_like_command(in_q);
+  if take then
+    assert in_q.kind = HEADER "data word taken as a header";
   end;
-  old_queue_count := queue_count;
-  cover "lone header discarded" aligned & lone;
-  cover "lone command to this node discarded" aligned & lone & looks_like_command(in_q);
+  forward := (frame_start & !take) | (in_valid & !in_header & !consumed);
+  slot_free := aligned & (!in_valid | take | consumed);
+  next_free := w.kind = IDLE | take;
+  cover "lone header discarded" lone;
+  cover "lone command to this node discarded" lone & looks_like_command(in_q);
+
+  -- refusal
+  -- The node sees the core reset and the crossing's clear after it as one
+  -- signal, and the command FIFO reads full throughout.
+  unavailable := core_reset | clearing;
+  refuse := take & (unavailable | cmd_count = FIFO_DEPTH | queue_count = QUEUE_DEPTH);
+  if unavailable then
+    refuse_status := RESET;
+  else
+    refuse_status := BUSY;
+  end;
+
+  -- queue head
+  -- The model lets the response FIFO read non-empty with a stale entry in the
+  -- first cycle of a core reset, so the node must not trust its flags then.
+  rsp_ready := (!unavailable & rsp_count > 0) | junk;
+  head_reset := queue_count > 0 & (queue[0].reset | unavailable);
+  head_ready := queue_count > 0 & (head_reset | rsp_ready);
+  start := !sending & slot_free & next_free & (refuse | head_ready);
+  cover "refusal answered ahead of a waiting response" start & refuse & head_ready;
+  cover "response held back by a command header at the input"
+    !sending & slot_free & head_ready & w.kind = HEADER & w.frame = CMD_OURS;
+  cover "response held back by a lone header" !sending & lone & head_ready;
 
   -- output slot
   make_idle(word);
-
-  -- The ring side's FIFO flags turn safe one edge after the node first sees the
-  -- core reset, and the core side may have cleared its pointer by then, so the
-  -- queue head is answered RESET from that first cycle on and no response is popped.
-  head_reset := queue_count > 0 & (queue[0].reset | core_reset);
-  head_ready := queue_count > 0 & !core_reset & !clearing & (rsp_count > 0 | junk);
+  answered := false;
+  old_queue_count := queue_count;
   if sending then
-    assert slot_free "response data overwrites a word that must be forwarded";
+    assert !forward "response data overwrites a word that must be forwarded";
     word := send_word;
     sending := false;
     make_idle(send_word);
-  elsif aligned & slot_free & next_free & reject.full then
+  elsif start & refuse then
     word.kind := HEADER;
     word.frame := RSP_OURS;
-    word.tag := reject.tag;
-    word.status := reject.status;
+    word.tag := in_q.tag;
+    word.status := refuse_status;
     send_word.kind := DATA;
     send_word.frame := RSP_OURS;
-    send_word.tag := reject.tag;
+    send_word.tag := in_q.tag;
     send_word.junk := false;
     sending := true;
-    reject.full := false;
-    undefine reject.tag;
-    undefine reject.status;
-  elsif aligned & slot_free & next_free & (head_reset | head_ready) then
+    answered := true;
+  elsif start then
     word.kind := HEADER;
     word.frame := RSP_OURS;
     word.tag := queue[0].tag;
@@ -261,45 +265,28 @@ begin
     end;
     queue_count := queue_count - 1;
     undefine queue[queue_count];
-  elsif aligned & in_valid & !slot_free then
+  elsif forward then
     word := in_q;
-  end;
-
-  -- command FIFO push in the data slot of an accepted command
-  if push_pending then
-    assert !clearing & cmd_count < FIFO_DEPTH "command FIFO cannot take an accepted command";
-    cmd_fifo[cmd_count] := push_tag;
-    cmd_count := cmd_count + 1;
-    push_pending := false;
-    undefine push_tag;
   end;
 
   -- consumption, decided in the header slot
   if take then
-    assert in_q.kind = HEADER "data word taken as a header";
     t := in_q.tag;
     assert tag_state[t] = ISSUED "command consumed twice";
-    -- The command FIFO reads full while it clears, one cycle past the reset,
-    -- and a command refused then gets RESET so that BUSY keeps its meaning.
-    if core_reset | clearing then
-      assert !reject.full "reject register already holds an answer";
-      reject.full := true;
-      reject.tag := t;
-      reject.status := RESET;
-      tag_state[t] := REJECTED;
-    elsif old_queue_count = QUEUE_DEPTH | cmd_count = FIFO_DEPTH then
-      assert old_queue_count = QUEUE_DEPTH "BUSY with fewer than four commands outstanding";
-      assert !reject.full "reject register already holds an answer";
-      reject.full := true;
-      reject.tag := t;
-      reject.status := BUSY;
+    if refuse then
+      assert answered "refused command left without an answer";
+      if refuse_status = BUSY then
+        assert old_queue_count = QUEUE_DEPTH "BUSY with fewer than four commands outstanding";
+      end;
       tag_state[t] := REJECTED;
     else
+      -- the command FIFO takes the header and the data word at the port
+      assert cmd_count < FIFO_DEPTH "command FIFO cannot take an accepted command";
+      cmd_fifo[cmd_count] := t;
+      cmd_count := cmd_count + 1;
       queue[queue_count].tag := t;
       queue[queue_count].reset := false;
       queue_count := queue_count + 1;
-      push_pending := true;
-      push_tag := t;
       order[order_count] := t;
       order_count := order_count + 1;
       tag_state[t] := ACCEPTED;
@@ -307,12 +294,14 @@ begin
   end;
 
   -- core reset marks every queued header and clears both FIFOs
-  if core_reset then
+  if unavailable then
     for i: QueueIndex do
       if i < queue_count then
         queue[i].reset := true;
       end;
     end;
+  end;
+  if core_reset then
     undefine cmd_fifo;
     cmd_count := 0;
     undefine rsp_fifo;
@@ -320,15 +309,23 @@ begin
   end;
   clearing := core_reset;
 
-  -- frame phase and alignment
-  in_header := w.kind != IDLE & !(in_valid & in_header);
-  aligned := aligned | w.kind = IDLE;
-  consumed := take;
+  -- input register, dropping words ahead of the first idle slot
+  cover "ring reset ends inside a frame" !aligned & w.kind = DATA;
   if w.kind = HEADER & w.frame = CMD_OURS then
     assert tag_state[w.tag] = FREE "tag reused while outstanding";
-    tag_state[w.tag] := ISSUED;
+    if aligned then
+      tag_state[w.tag] := ISSUED;
+    end;
   end;
-  in_q := w;
+  consumed := take;
+  if aligned then
+    in_header := w.kind != IDLE & !(in_valid & in_header);
+    in_q := w;
+  else
+    in_header := false;
+    make_idle(in_q);
+  end;
+  aligned := aligned | w.kind = IDLE;
 
   -- downstream receiver
   if out_q.kind = HEADER then
@@ -479,23 +476,24 @@ cover "RESET answer for a queued command leaves"
 cover "RESET answer for a new command leaves"
   out_q.kind = HEADER & out_q.frame = RSP_OURS & out_q.status = RESET & tag_state[out_q.tag] = REJECTED;
 
-cover "reject waits behind a response"
-  reject.full & sending;
-
-cover "queued and rejected answers wait together"
-  reject.full & queue_count = QUEUE_DEPTH & rsp_count > 0;
+cover "BUSY answer while the response FIFO holds an answer"
+  out_q.kind = HEADER & out_q.frame = RSP_OURS & out_q.status = BUSY & rsp_count > 0;
 
 cover "response header in the slot of a consumed command"
   out_q.kind = HEADER & out_q.frame = RSP_OURS & consumed;
 
 cover "foreign frame forwarded while answers wait"
-  out_q.kind = HEADER & out_q.frame != RSP_OURS & (reject.full | queue_count > 0);
+  out_q.kind = HEADER & out_q.frame != RSP_OURS & queue_count > 0;
 
-cover "every tag outstanding"
-  forall u: Tag do tag_state[u] != FREE end;
+cover "every tag but one outstanding"
+  exists u: Tag do
+    tag_state[u] = FREE & forall v: Tag do v = u | tag_state[v] != FREE end
+  end;
 
-cover "ring reset ends inside a frame"
-  !ring_reset & !aligned & in_q.kind = DATA;
+-- A refusal is answered at once, so at most five commands are outstanding and
+-- the master never waits for a tag.
+invariant "the master always has a free tag"
+  exists u: Tag do tag_state[u] = FREE end;
 
 liveness "every command is answered once resets stop"
   calm & forall u: Tag do tag_state[u] = FREE end;
