@@ -186,12 +186,15 @@ begin
     end;
     new_acc.valid := true;
     new_acc.target := rd_q.target;
-    if operand.corrupt then
+
+    -- Only the inventory is forwarded from entry n-1. The gain is always taken
+    -- from rd_q, so rd_q must be sound even when that forward is used.
+    if operand.corrupt | rd_q.word.corrupt then
       make_corrupt(new_acc.word);
     else
       new_acc.word.corrupt := false;
       new_acc.word.inventory := (operand.inventory + 1) % LEVELS;
-      new_acc.word.gain := operand.gain;
+      new_acc.word.gain := rd_q.word.gain;
     end;
   end;
   next_select_previous := issued.valid & rd_q.valid & rd_q.target = issued.target;
