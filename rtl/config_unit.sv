@@ -21,16 +21,12 @@ module config_unit #(
   output logic                 cfg_own,
   output logic [LANES-1:0]     cfg_row_ce,
   output logic                 cfg_row_we,
-  output logic [7:0]           cfg_row_addr,
-  output logic [127:0]         cfg_row_wdata,
-  input  logic [128*LANES-1:0] row_rdata,
   output logic [LANES-1:0]     cfg_bank_re,
-  output logic [5:0]           cfg_bank_raddr,
-  input  logic [64*LANES-1:0]  bank_rdata,
   output logic [LANES-1:0]     cfg_bank_we,
-  output logic [5:0]           cfg_bank_waddr,
-  output logic [63:0]          cfg_bank_wdata,
-  output logic [63:0]          cfg_bank_wmask,
+  output logic [7:0]           cfg_addr,
+  output logic [1:0]           cfg_select,
+  output logic [31:0]          cfg_wdata,
+  input  logic [32*LANES-1:0]  cfg_rdata,
   output logic [6:0]           limit
 );
 
@@ -93,36 +89,16 @@ module config_unit #(
   end
 
   // READ DATA
-  logic [127:0] row_word;
-  logic [63:0]  bank_word;
-  logic [31:0]  slot_word;
-  logic [31:0]  field_word;
-  logic [127:0] row_merged;
+  // Each lane returns its slot or field already selected and registered
+  logic [31:0] lane_word;
 
   always_comb begin
-    row_word = row_rdata[127:0];
-    bank_word = bank_rdata[63:0];
+    lane_word = cfg_rdata[31:0];
     for (int l = 1; l < LANES; l++) begin
       if (lane == 2'(l)) begin
-        row_word = row_rdata[128*l +: 128];
-        bank_word = bank_rdata[64*l +: 64];
+        lane_word = cfg_rdata[32*l +: 32];
       end
     end
-  end
-
-  assign slot_word = row_word[32*cmd_addr[1:0] +: 32];
-
-  always_comb begin
-    case (cmd_addr[1:0])
-      2'd0: field_word = bank_word[31:0];
-      2'd1: field_word = {{16{bank_word[47]}}, bank_word[47:32]};
-      default: field_word = {{16{bank_word[63]}}, bank_word[63:48]};
-    endcase
-  end
-
-  always_comb begin
-    row_merged = row_word;
-    row_merged[32*cmd_addr[1:0] +: 32] = cmd_value;
   end
 
   // SEQUENCER
@@ -136,17 +112,18 @@ module config_unit #(
   logic [1:0]       status_q;
   logic             drained;
   logic             finish;
-  logic             row_load;
+  logic             write_back;
   logic             value_load;
   logic [31:0]      value_d;
 
   assign drained = ~|lanes_busy & dispatch_idle;
 
   // Accesses run in steps after the drain. Step 0 is the cycle whose closing
-  // edge samples the first access, step 1 holds its read data, and a hedge
-  // write uses step 2 to write the merged row back.
-  assign finish = (state_q == ACCESS) & (((step_q == 2'd0) & is_bank & cmd_write) | ((step_q == 2'd1) & ~(is_hedge & cmd_write)) | (step_q == 2'd2));
-  assign row_load = (state_q == ACCESS) & (step_q == 2'd1) & is_hedge & cmd_write;
+  // edge samples the first access. In step 1 the macro's read data is out and
+  // the lane registers its word. In step 2 a read takes that word, and a hedge
+  // write has the lane write the merged row back.
+  assign finish = (state_q == ACCESS) & (((step_q == 2'd0) & is_bank & cmd_write) | (step_q == 2'd2));
+  assign write_back = (state_q == ACCESS) & (step_q == 2'd1) & is_hedge & cmd_write;
 
   always_ff @(posedge core_clk) begin
     if (core_rst || clear) begin
@@ -186,8 +163,8 @@ module config_unit #(
           end
         end
         ACCESS: begin
-          row_ce_q <= row_load ? lane_select : '0;
-          row_we_q <= row_load;
+          row_ce_q <= write_back ? lane_select : '0;
+          row_we_q <= write_back;
           bank_re_q <= '0;
           bank_we_q <= '0;
           step_q <= step_q + 2'd1;
@@ -211,37 +188,13 @@ module config_unit #(
   assign cfg_own = own_q;
   assign cfg_row_ce = row_ce_q;
   assign cfg_row_we = row_we_q;
-  assign cfg_row_addr = cmd_addr[9:2];
   assign cfg_bank_re = bank_re_q;
-  assign cfg_bank_raddr = cmd_addr[7:2];
   assign cfg_bank_we = bank_we_q;
-  assign cfg_bank_waddr = cmd_addr[7:2];
-  assign cfg_bank_wdata = {cmd_value[15:0], cmd_value[15:0], cmd_value};
 
-  always_comb begin
-    case (cmd_addr[1:0])
-      2'd0: cfg_bank_wmask = 64'h0000_0000_ffff_ffff;
-      2'd1: cfg_bank_wmask = 64'h0000_ffff_0000_0000;
-      default: cfg_bank_wmask = 64'hffff_0000_0000_0000;
-    endcase
-  end
-
-  // ROW BUFFER
-  logic         row_clk;
-  logic [127:0] row_buffer_q;
-
-  clock_gate u_row_gate (
-    .clk         (core_clk),
-    .enable      (row_load),
-    .test_enable (scan_en),
-    .gated_clk   (row_clk)
-  );
-
-  always_ff @(posedge row_clk) begin
-    row_buffer_q <= row_merged;
-  end
-
-  assign cfg_row_wdata = row_buffer_q;
+  // Shared by every lane
+  assign cfg_addr = cmd_addr[9:2];
+  assign cfg_select = cmd_addr[1:0];
+  assign cfg_wdata = cmd_value;
 
   // RESPONSE VALUE
   // Writes echo the command's data word, reads return the value, and an
@@ -264,7 +217,7 @@ module config_unit #(
     end else if (finish) begin
       value_load = 1'b1;
       if (!cmd_write) begin
-        value_d = is_hedge ? slot_word : field_word;
+        value_d = lane_word;
       end
     end
   end

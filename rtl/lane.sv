@@ -14,16 +14,12 @@ module lane #(
   input  logic         cfg_own,
   input  logic         cfg_row_ce,
   input  logic         cfg_row_we,
-  input  logic [7:0]   cfg_row_addr,
-  input  logic [127:0] cfg_row_wdata,
-  output logic [127:0] row_rdata,
   input  logic         cfg_bank_re,
-  input  logic [5:0]   cfg_bank_raddr,
-  output logic [63:0]  bank_rdata,
   input  logic         cfg_bank_we,
-  input  logic [5:0]   cfg_bank_waddr,
-  input  logic [63:0]  cfg_bank_wdata,
-  input  logic [63:0]  cfg_bank_wmask,
+  input  logic [7:0]   cfg_addr,    // row key, or contract in bits 5:0
+  input  logic [1:0]   cfg_select,  // slot of the row, or field of the contract
+  input  logic [31:0]  cfg_wdata,
+  output logic [31:0]  cfg_rdata,
 
   output logic         busy,
   output logic         rec_valid,
@@ -57,21 +53,32 @@ module lane #(
   end
 
   // ROW STORE
-  logic row_ce;
-  logic row_we;
-  logic [7:0] row_addr;
-  logic row_read;  // row store data belongs to a fill
+  logic         row_ce;
+  logic         row_we;
+  logic [7:0]   row_addr;
+  logic [127:0] row_wdata;
+  logic [127:0] row_rdata;
+  logic         row_read;  // row store data belongs to a fill
 
   assign row_ce   = cfg_own ? cfg_row_ce : bc_valid;
   assign row_we   = cfg_own && cfg_row_we;
-  assign row_addr = cfg_own ? cfg_row_addr : bc_key;
+  assign row_addr = cfg_own ? cfg_addr : bc_key;
+
+  // A hedge entry write is merged into the row that the read before it left
+  // on the macro's output. A write does not disturb that output, so the other
+  // three slots go back unchanged.
+  always_comb begin
+    for (int s = 0; s < 4; s++) begin
+      row_wdata[32*s +: 32] = (cfg_select == 2'(s)) ? cfg_wdata : row_rdata[32*s +: 32];
+    end
+  end
 
   sram_row_store u_row_store (
     .clk   (core_clk),
     .ce    (row_ce),
     .we    (row_we),
     .addr  (row_addr),
-    .wdata (cfg_row_wdata),
+    .wdata (row_wdata),
     .rdata (row_rdata)
   );
 
@@ -213,20 +220,31 @@ module lane #(
   // INVENTORY BANK
   logic        bank_re;
   logic [5:0]  bank_raddr;
+  logic [63:0] bank_rdata;
   logic        bank_we;
   logic [5:0]  bank_waddr;
   logic [63:0] bank_wdata;
   logic [63:0] bank_wmask;
+  logic [63:0] field_mask;
   logic [63:0] acc_q;  // {gain, inventory} after the add
 
+  // Field write mask
+  always_comb begin
+    case (cfg_select)
+      2'd0: field_mask = 64'h0000_0000_ffff_ffff;
+      2'd1: field_mask = 64'h0000_ffff_0000_0000;
+      default: field_mask = 64'hffff_0000_0000_0000;
+    endcase
+  end
+
   assign bank_re    = cfg_own ? cfg_bank_re : issue_valid;
-  assign bank_raddr = cfg_own ? cfg_bank_raddr : issue_target;
+  assign bank_raddr = cfg_own ? cfg_addr[5:0] : issue_target;
   assign bank_we    = cfg_own ? cfg_bank_we : s3_valid;
-  assign bank_waddr = cfg_own ? cfg_bank_waddr : s3_target;
-  assign bank_wdata = cfg_own ? cfg_bank_wdata : acc_q;
+  assign bank_waddr = cfg_own ? cfg_addr[5:0] : s3_target;
+  assign bank_wdata = cfg_own ? {cfg_wdata[15:0], cfg_wdata[15:0], cfg_wdata} : acc_q;
 
   // The lane writes the inventory only, never the gain
-  assign bank_wmask = cfg_own ? cfg_bank_wmask : {16'h0000, {48{1'b1}}};
+  assign bank_wmask = cfg_own ? field_mask : {16'h0000, {48{1'b1}}};
 
   sram_inventory u_bank (
     .clk   (core_clk),
@@ -472,6 +490,49 @@ module lane #(
 
   assign rec_valid = s7_valid;
   assign rec_data  = rec_q;
+
+  // CONFIGURATION READ WORD
+  // The word is registered here, next to the macros, so that no path runs
+  // from a macro's access through the wires to the configuration unit.
+  logic        cfg_row_fetch;   // row store read for the configuration unit
+  logic        cfg_bank_fetch;  // bank read for the configuration unit
+  logic [31:0] slot_word;
+  logic [31:0] field_word;
+  logic        cfg_read_clk;
+  logic [31:0] cfg_read_q;
+
+  always_ff @(posedge core_clk) begin
+    if (rst) begin
+      cfg_row_fetch  <= 1'b0;
+      cfg_bank_fetch <= 1'b0;
+    end else begin
+      cfg_row_fetch  <= cfg_own && cfg_row_ce && !cfg_row_we;
+      cfg_bank_fetch <= cfg_own && cfg_bank_re;
+    end
+  end
+
+  assign slot_word = row_rdata[32*cfg_select +: 32];
+
+  always_comb begin
+    case (cfg_select)
+      2'd0: field_word = bank_rdata[31:0];
+      2'd1: field_word = {{16{bank_rdata[47]}}, bank_rdata[47:32]};
+      default: field_word = {{16{bank_rdata[63]}}, bank_rdata[63:48]};
+    endcase
+  end
+
+  clock_gate u_gate_cfg_read (
+    .clk         (core_clk),
+    .enable      (cfg_row_fetch || cfg_bank_fetch),
+    .test_enable (scan_en),
+    .gated_clk   (cfg_read_clk)
+  );
+
+  always_ff @(posedge cfg_read_clk) begin
+    cfg_read_q <= cfg_row_fetch ? slot_word : field_word;
+  end
+
+  assign cfg_rdata = cfg_read_q;
 
   // A fill keeps the lane busy until its last inventory write
   assign busy = bc_valid || row_read || (|row_valid) || s1_valid || s2_valid || s3_valid;

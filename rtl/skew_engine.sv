@@ -110,16 +110,12 @@ module skew_engine #(
   logic                  cfg_own;
   logic [LANES-1:0]      cfg_row_ce;
   logic                  cfg_row_we;
-  logic [7:0]            cfg_row_addr;
-  logic [127:0]          cfg_row_wdata;
-  logic [128*LANES-1:0]  row_rdata;
   logic [LANES-1:0]      cfg_bank_re;
-  logic [5:0]            cfg_bank_raddr;
-  logic [64*LANES-1:0]   bank_rdata;
   logic [LANES-1:0]      cfg_bank_we;
-  logic [5:0]            cfg_bank_waddr;
-  logic [63:0]           cfg_bank_wdata;
-  logic [63:0]           cfg_bank_wmask;
+  logic [7:0]            cfg_addr;
+  logic [1:0]            cfg_select;
+  logic [31:0]           cfg_wdata;
+  logic [32*LANES-1:0]   cfg_rdata;
   logic [LANES-1:0]      lanes_busy;
   logic [LANES-1:0]      rec_valid;
   logic [32*LANES-1:0]   rec_data;
@@ -138,16 +134,12 @@ module skew_engine #(
       .cfg_own        (cfg_own),
       .cfg_row_ce     (cfg_row_ce[l]),
       .cfg_row_we     (cfg_row_we),
-      .cfg_row_addr   (cfg_row_addr),
-      .cfg_row_wdata  (cfg_row_wdata),
-      .row_rdata      (row_rdata[128*l +: 128]),
       .cfg_bank_re    (cfg_bank_re[l]),
-      .cfg_bank_raddr (cfg_bank_raddr),
-      .bank_rdata     (bank_rdata[64*l +: 64]),
       .cfg_bank_we    (cfg_bank_we[l]),
-      .cfg_bank_waddr (cfg_bank_waddr),
-      .cfg_bank_wdata (cfg_bank_wdata),
-      .cfg_bank_wmask (cfg_bank_wmask),
+      .cfg_addr       (cfg_addr),
+      .cfg_select     (cfg_select),
+      .cfg_wdata      (cfg_wdata),
+      .cfg_rdata      (cfg_rdata[32*l +: 32]),
       .busy           (lanes_busy[l]),
       .rec_valid      (rec_valid[l]),
       .rec_data       (rec_data[32*l +: 32])
@@ -259,16 +251,12 @@ module skew_engine #(
     .cfg_own        (cfg_own),
     .cfg_row_ce     (cfg_row_ce),
     .cfg_row_we     (cfg_row_we),
-    .cfg_row_addr   (cfg_row_addr),
-    .cfg_row_wdata  (cfg_row_wdata),
-    .row_rdata      (row_rdata),
     .cfg_bank_re    (cfg_bank_re),
-    .cfg_bank_raddr (cfg_bank_raddr),
-    .bank_rdata     (bank_rdata),
     .cfg_bank_we    (cfg_bank_we),
-    .cfg_bank_waddr (cfg_bank_waddr),
-    .cfg_bank_wdata (cfg_bank_wdata),
-    .cfg_bank_wmask (cfg_bank_wmask),
+    .cfg_addr       (cfg_addr),
+    .cfg_select     (cfg_select),
+    .cfg_wdata      (cfg_wdata),
+    .cfg_rdata      (cfg_rdata),
     .limit          (limit)
   );
 
