@@ -1,0 +1,389 @@
+source [file join [file dirname [info script]] common.tcl]
+
+# NETLIST
+read_physical_libraries
+read_timing_libraries
+read_verilog [file join $::env(RESULTS_DIR) 1_synth.v]
+link_design $::env(DESIGN_NAME)
+read_sdc $::env(SDC_FILE)
+
+set db [ord::get_db]
+set block [ord::get_db_block]
+
+proc master_area {master} {
+  return [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
+}
+
+proc insts_matching {patterns} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    foreach pattern $patterns {
+      if {[string match $pattern [$inst getName]]} {
+        lappend found $inst
+        break
+      }
+    }
+  }
+  return $found
+}
+
+proc cells_area {insts} {
+  set area 0.0
+  foreach inst $insts {
+    set area [expr {$area + [master_area [$inst getMaster]]}]
+  }
+  return $area
+}
+
+# MACROS
+# Each lane owns one row store and one inventory bank, found by name.
+set row_stores {}
+set banks {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  if {![regexp {g_lane\\?\[([0-9]+)\\?\]} [$inst getName] -> lane]} {
+    error "macro [$inst getName] belongs to no lane"
+  }
+  if {[string match *u_row_store* [$inst getName]]} {
+    dict set row_stores $lane $inst
+  } elseif {[string match *u_bank* [$inst getName]]} {
+    dict set banks $lane $inst
+  } else {
+    error "macro [$inst getName] is neither a row store nor a bank"
+  }
+}
+set lanes [dict size $row_stores]
+if {$lanes != [dict size $banks]} {
+  error "$lanes row stores but [dict size $banks] banks"
+}
+set row_store_master [[dict get $row_stores 0] getMaster]
+set bank_master [[dict get $banks 0] getMaster]
+
+# CORE SIZE
+# Flops count as the scan flops that replace them after the floorplan.
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + [master_area $master]}]
+    continue
+  }
+  if {[regexp {^DFFHQN(x[0-9]+_.*)$} [$master getName] -> suffix]} {
+    set master [$db findMaster SDFH$suffix]
+  }
+  set cell_area [expr {$cell_area + [master_area $master]}]
+}
+set utilization [expr {$::env(CORE_UTILIZATION) / 100.0}]
+set core_area [expr {($cell_area + $macro_area) / $utilization}]
+
+set site [$row_store_master getSite]
+foreach lib [$db getLibs] {
+  if {[set found [$lib findSite $::env(PLACE_SITE)]] ne "NULL"} {
+    set site $found
+  }
+}
+set row_height [$site getHeight]
+set site_width [$site getWidth]
+
+# The core margin is the least step on which rows, sites and M4 tracks meet
+# (2.16 um), so that a row store flush with the south edge has its pins on tracks.
+set margin [dbu $::env(CORE_MARGIN)]
+if {$margin % $row_height || $margin % $site_width} {
+  error "core margin $::env(CORE_MARGIN) um is off the row and site grid"
+}
+
+# The die is twice as wide as it is tall, so the core is 2H + 2 margins wide.
+set margin_um [microns $margin]
+set core_height [expr {(-$margin_um + sqrt($margin_um * $margin_um + 2.0 * $core_area)) / 2.0}]
+set rows [expr {int(ceil([dbu $core_height] / double($row_height)))}]
+
+# Rows are added until a bank flush with the north edge, flipped about its
+# horizontal axis, has its pins on the platform's M4 tracks.
+set tracks_file [open $::env(MAKE_TRACKS)]
+regexp {make_tracks M4 [^\n]*-y_offset ([0-9.]+) -y_pitch ([0-9.]+)} [read $tracks_file] -> m4_offset m4_pitch
+close $tracks_file
+set m4_offset [dbu $m4_offset]
+set m4_pitch [dbu $m4_pitch]
+foreach mterm [$bank_master getMTerms] {
+  if {[$mterm getSigType] eq "SIGNAL"} {
+    set bank_pin_y [[[lindex [$mterm getMPins] 0] getBBox] yCenter]
+    break
+  }
+}
+set least_rows $rows
+while {($margin + $rows * $row_height - $bank_pin_y - $m4_offset) % $m4_pitch} {
+  incr rows
+  if {$rows - $least_rows > $m4_pitch} {
+    error "no row count puts the bank pins on M4 tracks"
+  }
+}
+
+set die_height [expr {$rows * $row_height + 2 * $margin}]
+set die_width [expr {2 * $die_height}]
+set core_width [expr {$die_width - 2 * $margin}]
+if {$core_width % $site_width} {
+  error "core width [microns $core_width] um is not a whole number of sites"
+}
+set core_height [expr {$rows * $row_height}]
+set core_left $margin
+set core_bottom $margin
+set core_right [expr {$margin + $core_width}]
+set core_top [expr {$margin + $core_height}]
+
+initialize_floorplan -site $::env(PLACE_SITE) \
+  -die_area [list 0 0 [microns $die_width] [microns $die_height]] \
+  -core_area [list [microns $core_left] [microns $core_bottom] [microns $core_right] [microns $core_top]]
+source $::env(MAKE_TRACKS)
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+$block setMaxRoutingLayer [[[$db getTech] findLayer $::env(MAX_ROUTING_LAYER)] getRoutingLevel]
+
+puts [format "Floorplan: cells %.0f um2 with scan, macros %.0f um2, die %.2f x %.2f um, core %.2f x %.2f um, %d rows" \
+  $cell_area $macro_area [microns $die_width] [microns $die_height] \
+  [microns $core_width] [microns $core_height] $rows]
+
+# STRIPS AND LANE COLUMNS
+# The west strip takes the fill FIFO, dispatch and market-data stage 1 beside
+# their pins, the east strip the requote registers and market-data stage 2.
+# A strip is never narrower than 15 um: rows under 14 um beside a macro can
+# lose their taps, and each strip also takes the port and hold buffers of
+# over 300 pins.
+set west_cells [insts_matching {u_fill_fifo.* u_dispatch.* u_md_pipe.stage1_* u_md_pipe.u_gate_stage1.*}]
+set east_cells [insts_matching {u_requote_out.* u_md_pipe.md_out_* u_md_pipe.u_gate_stage2.*}]
+set md_stage2 [insts_matching {u_md_pipe.md_out_* u_md_pipe.u_gate_stage2.*}]
+set strip_least [dbu 15.0]
+
+proc strip_width {insts} {
+  global utilization core_height site_width strip_least
+  set width [dbu [expr {[cells_area $insts] / $utilization / [microns $core_height]}]]
+  set width [expr {max($width, $strip_least)}]
+  return [expr {(($width + $site_width - 1) / $site_width) * $site_width}]
+}
+
+set west_width [strip_width $west_cells]
+set east_width [strip_width $east_cells]
+set column_width [expr {(($core_width - $west_width - $east_width) / $lanes / $site_width) * $site_width}]
+set east_width [expr {$core_width - $west_width - $lanes * $column_width}]
+puts [format "Strips %.2f and %.2f um, lane columns %.2f um" [microns $west_width] [microns $east_width] [microns $column_width]]
+
+# Each row store stands flush on the south edge at its column's west side,
+# mirrored so that its pins face east into the lane. Each bank stands flush on
+# the north edge at its column's east side, flipped about its horizontal axis,
+# so that its pins face west into the lane's accumulator and stay on M4 tracks.
+# Where the core is under 112 um tall a bank then abuts the next lane's row
+# store, and no short row piece is left between them.
+set row_store_width [$row_store_master getWidth]
+set bank_width [$bank_master getWidth]
+set bank_height [$bank_master getHeight]
+set column_left {}
+for {set lane 0} {$lane < $lanes} {incr lane} {
+  set left [expr {$core_left + $west_width + $lane * $column_width}]
+  lappend column_left $left
+
+  set row_store [dict get $row_stores $lane]
+  $row_store setOrient MY
+  $row_store setLocation $left $core_bottom
+  $row_store setPlacementStatus FIRM
+
+  set bank_left [expr {$left + $column_width - $bank_width}]
+  set bank [dict get $banks $lane]
+  $bank setOrient MX
+  $bank setLocation $bank_left [expr {$core_top - $bank_height}]
+  $bank setPlacementStatus FIRM
+
+  puts [format "Lane %d: row store at (%.3f %.3f) MY, bank at (%.3f %.3f) MX" $lane \
+    [microns $left] [microns $core_bottom] [microns $bank_left] [microns [expr {$core_top - $bank_height}]]]
+}
+
+# MACRO KEEP-OUTS
+# Rows stop 1.08 um short of a macro's sides and 0.54 um short of its ends.
+set halo_x [dbu 1.08]
+set halo_y [dbu 0.54]
+
+# The placer leaves a soft blockage in front of each pin edge, deep enough
+# for five hold buffers an input at half density, for repair to fill later.
+set hold_buffer_area [master_area [$db findMaster $::env(HOLD_BUF_CELL)]]
+
+proc keep_out_depth {master} {
+  global hold_buffer_area site_width halo_x
+  set inputs 0
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] eq "SIGNAL" && [$mterm getIoType] eq "INPUT"} {
+      incr inputs
+    }
+  }
+  set area [expr {$inputs * 5 * $hold_buffer_area / 0.5}]
+  set depth [dbu [expr {$area / [microns [$master getHeight]]}]]
+  set depth [expr {max($depth, 2 * $halo_x)}]
+  return [expr {(($depth + $site_width - 1) / $site_width) * $site_width}]
+}
+
+foreach macro [concat [dict values $row_stores] [dict values $banks]] {
+  set box [$macro getBBox]
+  set depth [keep_out_depth [$macro getMaster]]
+  if {[$macro getOrient] eq "MY"} {
+    set blockage [odb::dbBlockage_create $block [$box xMax] [$box yMin] [expr {[$box xMax] + $depth}] [$box yMax]]
+  } else {
+    set blockage [odb::dbBlockage_create $block [expr {[$box xMin] - $depth}] [$box yMin] [$box xMin] [$box yMax]]
+  }
+  $blockage setSoft
+  puts [format "Keep-out of %.2f um at the pins of %s" [microns $depth] [$macro getName]]
+}
+
+# TAPS
+tapcell -distance 25 \
+  -tapcell_master $::env(TAP_CELL_NAME) \
+  -endcap_master $::env(TAP_CELL_NAME) \
+  -halo_width_x [microns $halo_x] \
+  -halo_width_y [microns $halo_y]
+
+# REGION GUIDE
+# Market-data stage 2 drives the east pins with 555 ps from its clock, so it
+# must sit at the east edge, but the placer sees equal pulls from stage 1 and
+# the pins and leaves it anywhere between. It is held in a slice of the east
+# strip sized for its cells at 60% density. The placer keeps other cells out
+# of a region, so the slice is no wider than that.
+set region_width [dbu [expr {[cells_area $md_stage2] / 0.6 / [microns $core_height]}]]
+set region_width [expr {(($region_width + $site_width - 1) / $site_width) * $site_width}]
+set region [odb::dbRegion_create $block md_stage2]
+$region setRegionType INCLUSIVE
+odb::dbBox_create $region [expr {$core_right - $region_width}] $core_bottom $core_right $core_top
+set group [odb::dbGroup_create $region md_stage2]
+foreach inst $md_stage2 {
+  $group addInst $inst
+}
+puts [format "Region md_stage2: %d cells in the east %.2f um" [llength $md_stage2] [microns $region_width]]
+
+# PINS
+# Pins are spread evenly over a stretch of an edge, each on the nearest free
+# track of its layer.
+set pin_length [dbu 0.4]
+set used_tracks {}
+
+proc place_edge_pins {ports edge layer_name from to} {
+  global block pin_length used_tracks die_width die_height
+  set layer [[[ord::get_db] getTech] findLayer $layer_name]
+  set grid [$block findTrackGrid $layer]
+  if {$edge eq "west" || $edge eq "east"} {
+    set tracks [$grid getGridY]
+  } else {
+    set tracks [$grid getGridX]
+  }
+  set width [$layer getWidth]
+  set count [llength $ports]
+  set step [expr {$count > 1 ? double($to - $from) / ($count - 1) : 0}]
+  set index 0
+  foreach port $ports {
+    set want [expr {round($from + $index * $step)}]
+    set best ""
+    foreach track $tracks {
+      if {[dict exists $used_tracks $layer_name,$edge,$track]} {
+        continue
+      }
+      if {$best eq "" || abs($track - $want) < abs($best - $want)} {
+        set best $track
+      }
+    }
+    dict set used_tracks $layer_name,$edge,$best 1
+    switch $edge {
+      west  { set location [list [expr {$pin_length / 2}] $best]; set size [list $pin_length $width] }
+      east  { set location [list [expr {$die_width - $pin_length / 2}] $best]; set size [list $pin_length $width] }
+      south { set location [list $best [expr {$pin_length / 2}]]; set size [list $width $pin_length] }
+      north { set location [list $best [expr {$die_height - $pin_length / 2}]]; set size [list $width $pin_length] }
+    }
+    place_pin -pin_name $port -layer $layer_name \
+      -location [list [microns [lindex $location 0]] [microns [lindex $location 1]]] \
+      -pin_size [list [microns [lindex $size 0]] [microns [lindex $size 1]]]
+    incr index
+  }
+}
+
+proc bus {name width} {
+  set bits {}
+  for {set bit 0} {$bit < $width} {incr bit} {
+    lappend bits "$name\[$bit\]"
+  }
+  return $bits
+}
+
+# Market data runs straight across on M6, bit for bit at the same height on
+# both edges, spread over the whole core height.
+set md_in [concat md_in_valid [bus md_in_data 288]]
+set md_out [concat md_out_valid [bus md_out_data 288]]
+place_edge_pins $md_in west M6 $core_bottom $core_top
+place_edge_pins $md_out east M6 $core_bottom $core_top
+
+# Fills enter on M4 at the middle of the west edge, next to the FIFO.
+set fill_ports [concat fill_valid [bus fill_key 8] [bus fill_qty 24] fill_ready]
+set middle_y [expr {($core_bottom + $core_top) / 2}]
+set fill_span [expr {[llength $fill_ports] * [dbu 0.48]}]
+place_edge_pins $fill_ports west M4 [expr {$middle_y - $fill_span / 2}] [expr {$middle_y + $fill_span / 2}]
+
+# Records leave on M4 over the middle four fifths of the east edge, lane 0 south.
+set requote_ports {}
+for {set lane 0} {$lane < $lanes} {incr lane} {
+  lappend requote_ports "rq_valid\[$lane\]"
+  for {set bit 0} {$bit < 32} {incr bit} {
+    lappend requote_ports "rq_data\[[expr {32 * $lane + $bit}]\]"
+  }
+}
+set margin_y [expr {$core_height / 10}]
+place_edge_pins $requote_ports east M4 [expr {$core_bottom + $margin_y}] [expr {$core_top - $margin_y}]
+
+# The ring enters and leaves on M5 at the middle of the north edge, in the
+# gap between the two middle banks, inputs west of the ring clock and reset.
+set ring_ports [concat ring_in_valid [bus ring_in_data 32] ring_clk ring_rst_n ring_out_valid [bus ring_out_data 32]]
+set middle_x [expr {$die_width / 2}]
+set ring_span [expr {[llength $ring_ports] * [dbu 0.384]}]
+set gap_left [[[dict get $banks [expr {$lanes / 2 - 1}]] getBBox] xMax]
+set gap_right [[[dict get $banks [expr {$lanes / 2}]] getBBox] xMin]
+if {$gap_right - $gap_left < $ring_span + 2 * $halo_x} {
+  error "the ring pins need [microns $ring_span] um between the middle banks"
+}
+set ring_from [expr {max($middle_x - $ring_span / 2, $gap_left + $halo_x)}]
+set ring_from [expr {min($ring_from, $gap_right - $halo_x - $ring_span)}]
+place_edge_pins $ring_ports north M5 $ring_from [expr {$ring_from + $ring_span}]
+
+# South pins stay off the row stores, where the edge has no logic under it.
+proc south_gap_point {x} {
+  global row_stores core_left core_right
+  set clearance [dbu 3.0]
+  set x [expr {max($core_left + $clearance, min($core_right - $clearance, $x))}]
+  foreach row_store [dict values $row_stores] {
+    set box [$row_store getBBox]
+    set left [expr {[$box xMin] - $clearance}]
+    set right [expr {[$box xMax] + $clearance}]
+    if {$x > $left && $x < $right} {
+      set x [expr {$x - $left < $right - $x ? $left : $right}]
+    }
+  }
+  return $x
+}
+
+# The core clock and reset go in the logic gap nearest the middle (just west
+# of the row store of the middle column), with the scan enable beside them.
+set clock_x [south_gap_point $middle_x]
+set step [dbu 0.96]
+place_edge_pins {core_rst_n core_clk scan_en} south M5 [expr {$clock_x - 3 * $step}] [expr {$clock_x - $step}]
+
+# The core chains cut the core domain into slabs, west to east, each with its
+# scan input and output together at the south edge below it. The last chain
+# serves the ring domain under the north middle and sits beside the clock.
+set core_chains $::env(SCAN_CORE_CHAINS)
+for {set chain 0} {$chain < $core_chains} {incr chain} {
+  set x [expr {$core_left + round(($chain + 0.5) * $core_width / $core_chains)}]
+  set x [south_gap_point $x]
+  place_edge_pins [list "scan_in\[$chain\]" "scan_out\[$chain\]"] south M5 [expr {$x - $step / 2}] [expr {$x + $step / 2}]
+}
+set ring_chain [expr {$::env(SCAN_CHAINS) - 1}]
+place_edge_pins [list "scan_in\[$ring_chain\]" "scan_out\[$ring_chain\]"] south M5 [expr {$clock_x - 6 * $step}] [expr {$clock_x - 5 * $step}]
+
+foreach bterm [$block getBTerms] {
+  if {[$bterm getFirstPinPlacementStatus] eq "NONE"} {
+    error "port [$bterm getName] has no pin"
+  }
+}
+
+save_stage 2_floorplan
