@@ -1,0 +1,433 @@
+set failures 0
+
+proc fail {rule message} {
+  global failures
+  incr failures
+  puts "floorplan_check: FAIL $rule: $message"
+}
+
+proc pass {rule message} {
+  puts "floorplan_check: ok   $rule: $message"
+}
+
+# DESIGN
+# The placed stage's DEF, unless CHECK_DEF names another.
+read_lef $::env(TECH_LEF)
+read_lef $::env(SC_LEF)
+foreach lef $::env(ADDITIONAL_LEFS) {
+  read_lef $lef
+}
+if {[info exists ::env(CHECK_DEF)]} {
+  set def $::env(CHECK_DEF)
+} else {
+  set def [file join $::env(RESULTS_DIR) 7_dpl.def]
+}
+read_def $def
+
+set db [ord::get_db]
+set block [ord::get_db_block]
+set tech [$db getTech]
+set dbu [$block getDbUnitsPerMicron]
+
+proc um {value} {
+  global dbu
+  return [format %.3f [expr {double($value) / $dbu}]]
+}
+
+proc plain {name} {
+  return [string map {\\ {}} $name]
+}
+
+# OUTLINE
+set die [$block getDieArea]
+if {[$die dx] == 2 * [$die dy]} {
+  pass outline "die [um [$die dx]] x [um [$die dy]] um"
+} else {
+  fail outline "die [um [$die dx]] x [um [$die dy]] um is not twice as wide as it is tall"
+}
+
+set core [$block getCoreArea]
+set margin [expr {round($::env(CORE_MARGIN) * $dbu)}]
+foreach {side value} [list west [expr {[$core xMin] - [$die xMin]}] east [expr {[$die xMax] - [$core xMax]}] \
+    south [expr {[$core yMin] - [$die yMin]}] north [expr {[$die yMax] - [$core yMax]}]] {
+  if {$value != $margin} {
+    fail outline "core margin on the $side is [um $value] um, the settings give $::env(CORE_MARGIN) um"
+  }
+}
+
+# UTILIZATION
+# Cells, taps and macros over the core. Placement may add up to 8 points to
+# the starting utilization, which leaves the tree and hold repair their room.
+set used 0.0
+set macros {}
+set scan_flops {}
+set plain_flops {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isFiller]} {
+    continue
+  }
+  set used [expr {$used + double([$master getWidth]) * [$master getHeight]}]
+  if {[$master isBlock]} {
+    lappend macros $inst
+  } elseif {[string match SDFH* [$master getName]]} {
+    lappend scan_flops $inst
+  } elseif {[regexp {^(DFF|SDF|DHL|DLL)} [$master getName]]} {
+    lappend plain_flops $inst
+  }
+}
+set utilization [expr {100.0 * $used / ([$core dx] * double([$core dy]))}]
+set least [expr {$::env(CORE_UTILIZATION) - 1.0}]
+set most [expr {$::env(CORE_UTILIZATION) + 8.0}]
+if {$utilization < $least || $utilization > $most} {
+  fail utilization [format "%.1f%% lies outside %.0f%% to %.0f%%" $utilization $least $most]
+} else {
+  pass utilization [format "%.1f%%" $utilization]
+}
+
+# ROUTING LAYERS
+set top_level [[$tech findLayer $::env(MAX_ROUTING_LAYER)] getRoutingLevel]
+if {$top_level > [[$tech findLayer M7] getRoutingLevel]} {
+  fail layers "the settings route signals up to $::env(MAX_ROUTING_LAYER), the specification allows M7"
+}
+set high_wires 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    continue
+  }
+  foreach shape [$wire getShapes] {
+    set layer [$shape getTechLayer]
+    if {$layer ne "NULL" && [$layer getRoutingLevel] > $top_level} {
+      incr high_wires
+    }
+  }
+}
+if {$high_wires} {
+  fail layers "$high_wires signal wire shapes lie above $::env(MAX_ROUTING_LAYER)"
+}
+
+# PINS
+# Each port group has its edge and layers.
+set pin_rules {
+  fill_*       west  {M4 M6}
+  md_in_*      west  {M6}
+  md_out_*     east  {M6}
+  rq_*         east  {M4 M6}
+  ring_*       north {M5 M7}
+  core_clk     south {M5 M7}
+  core_rst_n   south {M5 M7}
+  scan_*       south {M5 M7}
+}
+set row_stores {}
+set banks {}
+foreach macro $macros {
+  if {[string match *u_row_store* [$macro getName]]} {
+    lappend row_stores $macro
+  } elseif {[string match *u_bank* [$macro getName]]} {
+    lappend banks $macro
+  } else {
+    fail macros "[plain [$macro getName]] is neither a row store nor a bank"
+  }
+}
+
+set pins_checked 0
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set name [$bterm getName]
+  set rule ""
+  foreach {pattern edge layers} $pin_rules {
+    if {[string match $pattern $name]} {
+      set rule [list $edge $layers]
+      break
+    }
+  }
+  if {$rule eq ""} {
+    fail pins "$name has no edge in the floorplan"
+    continue
+  }
+  lassign $rule edge layers
+  set bpins [$bterm getBPins]
+  if {[llength $bpins] == 0} {
+    fail pins "$name has no pin"
+    continue
+  }
+  foreach bpin $bpins {
+    foreach box [$bpin getBoxes] {
+      set layer [[$box getTechLayer] getName]
+      set touches {}
+      if {[$box xMin] == [$die xMin]} { lappend touches west }
+      if {[$box xMax] == [$die xMax]} { lappend touches east }
+      if {[$box yMin] == [$die yMin]} { lappend touches south }
+      if {[$box yMax] == [$die yMax]} { lappend touches north }
+      if {$edge ni $touches} {
+        fail pins "$name is on the [expr {[llength $touches] ? [join $touches /] : {inside}}] edge, not the $edge"
+      }
+      if {$layer ni $layers} {
+        fail pins "$name is on $layer, not [join $layers { or }]"
+      }
+      if {[[$box getTechLayer] getRoutingLevel] > $top_level} {
+        fail layers "pin $name is on $layer, above $::env(MAX_ROUTING_LAYER)"
+      }
+      # The core clock and reset must not sit over a row store.
+      if {$name in {core_clk core_rst_n}} {
+        foreach row_store $row_stores {
+          set shadow [$row_store getBBox]
+          if {[$box xMax] > [$shadow xMin] && [$box xMin] < [$shadow xMax]} {
+            fail pins "$name lies over [plain [$row_store getName]]"
+          }
+        }
+      }
+    }
+  }
+  incr pins_checked
+}
+pass pins "$pins_checked ports checked for edge and layer"
+
+# MACROS
+# Row stores stand flush on the south core edge mirrored (MY, pins east),
+# banks flush on the north core edge flipped (MX, pins west), and every
+# macro pin lies on an M4 track.
+set m4 [$tech findLayer M4]
+set m4_tracks {}
+foreach y [[$block findTrackGrid $m4] getGridY] {
+  dict set m4_tracks $y 1
+}
+
+proc pin_side {macro} {
+  set box [$macro getBBox]
+  set sides {}
+  foreach iterm [$macro getITerms] {
+    if {[$iterm getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set pin [$iterm getBBox]
+    if {[$pin xMin] == [$box xMin]} {
+      dict set sides west 1
+    } elseif {[$pin xMax] == [$box xMax]} {
+      dict set sides east 1
+    } else {
+      dict set sides inside 1
+    }
+  }
+  return [dict keys $sides]
+}
+
+foreach {kind list edge orient side} [list "row store" $row_stores south MY east "bank" $banks north MX west] {
+  foreach macro $list {
+    set name [plain [$macro getName]]
+    set box [$macro getBBox]
+    if {$edge eq "south" && [$box yMin] != [$core yMin]} {
+      fail macros "$kind $name is not flush with the south core edge"
+    }
+    if {$edge eq "north" && [$box yMax] != [$core yMax]} {
+      fail macros "$kind $name is not flush with the north core edge"
+    }
+    if {[$macro getOrient] ne $orient} {
+      fail macros "$kind $name is placed [$macro getOrient], not $orient"
+    }
+    if {[pin_side $macro] ne $side} {
+      fail macros "$kind $name has its pins facing [join [pin_side $macro] /], not $side"
+    }
+    set off_track 0
+    foreach iterm [$macro getITerms] {
+      if {[$iterm getSigType] eq "SIGNAL" && ![dict exists $m4_tracks [[$iterm getBBox] yCenter]]} {
+        incr off_track
+      }
+    }
+    if {$off_track} {
+      fail macros "$kind $name has $off_track pins off the M4 tracks"
+    }
+  }
+}
+if {[llength $row_stores] != [llength $banks] || [llength $row_stores] == 0} {
+  fail macros "[llength $row_stores] row stores and [llength $banks] banks"
+}
+pass macros "[llength $row_stores] row stores and [llength $banks] banks checked"
+
+# KEEP-OUTS
+# A soft placement blockage must adjoin each macro's pin edge over its
+# whole height.
+set soft_blockages {}
+foreach blockage [$block getBlockages] {
+  if {[$blockage isSoft]} {
+    lappend soft_blockages [$blockage getBBox]
+  }
+}
+foreach macro $macros {
+  set box [$macro getBBox]
+  set side [pin_side $macro]
+  set found 0
+  foreach blockage $soft_blockages {
+    if {[$blockage yMin] > [$box yMin] || [$blockage yMax] < [$box yMax]} {
+      continue
+    }
+    if {($side eq "east" && [$blockage xMin] == [$box xMax]) || ($side eq "west" && [$blockage xMax] == [$box xMin])} {
+      set found 1
+    }
+  }
+  if {!$found} {
+    fail keep-outs "no soft blockage in front of the pins of [plain [$macro getName]]"
+  }
+}
+pass keep-outs "[llength $soft_blockages] soft blockages"
+
+# SCAN CHAINS
+proc driver_iterm {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+proc single_input {inst} {
+  set inputs {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend inputs $iterm
+    }
+  }
+  return [expr {[llength $inputs] == 1 ? [lindex $inputs 0] : ""}]
+}
+
+proc clock_root {net} {
+  for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set driver [driver_iterm $net]
+    if {$driver eq ""} {
+      return ""
+    }
+    set inst [$driver getInst]
+    if {[set clock_pin [$inst findITerm CLK]] ne "NULL"} {
+      set net [$clock_pin getNet]
+    } elseif {[set input [single_input $inst]] ne ""} {
+      set net [$input getNet]
+    } else {
+      return ""
+    }
+  }
+  return ""
+}
+
+# The next link of a chain: the SI pins and scan outputs that a net reaches,
+# directly or through buffers and inverters.
+proc chain_loads {net} {
+  set loads {}
+  set nets [list $net]
+  for {set step 0} {$step < [llength $nets] && $step < 64} {incr step} {
+    set current [lindex $nets $step]
+    foreach bterm [$current getBTerms] {
+      if {[string match scan_out* [$bterm getName]]} {
+        lappend loads [list port [$bterm getName]]
+      }
+    }
+    foreach iterm [$current getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[[$iterm getMTerm] getName] eq "SI"} {
+        lappend loads [list flop $inst]
+      } elseif {![[$inst getMaster] isSequential] && [single_input $inst] ne ""} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend nets [$output getNet]
+          }
+        }
+      }
+    }
+  }
+  return $loads
+}
+
+set chained {}
+set chain_count $::env(SCAN_CHAINS)
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+  set domain [expr {$chain < $::env(SCAN_CORE_CHAINS) ? "core_clk" : "ring_clk"}]
+  set bterm [$block findBTerm "scan_in\[$chain\]"]
+  if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
+    fail chains "chain $chain has no scan input"
+    continue
+  }
+  set net [$bterm getNet]
+  set length 0
+  set last ""
+  set ended 0
+  while {!$ended} {
+    set loads [chain_loads $net]
+    set flops [lsearch -all -inline -index 0 $loads flop]
+    set ports [lsearch -all -inline -index 0 $loads port]
+    if {[llength $flops] + [llength $ports] != 1} {
+      fail chains "chain $chain forks or breaks after [expr {$last eq {} ? {its input} : [plain [$last getName]]}]"
+      break
+    }
+    if {[llength $ports]} {
+      set port [lindex $ports 0 1]
+      if {$port ne "scan_out\[$chain\]"} {
+        fail chains "chain $chain ends on $port"
+      }
+      if {$last ne "" && [string match *.meta_q* [$last getName]]} {
+        fail chains "chain $chain ends on the synchronizer stage [plain [$last getName]]"
+      }
+      set ended 1
+      break
+    }
+    set flop [lindex $flops 0 1]
+    if {[dict exists $chained [$flop getName]]} {
+      fail chains "chain $chain meets [plain [$flop getName]] a second time"
+      break
+    }
+    dict set chained [$flop getName] $chain
+    set clock [clock_root [[$flop findITerm CLK] getNet]]
+    if {$clock ne $domain} {
+      fail chains "chain $chain of $domain holds [plain [$flop getName]] of '$clock'"
+    }
+    if {$last ne "" && [string match *.meta_q* [$last getName]] \
+        && [$flop getName] ne [string map {meta_q sync_q} [$last getName]]} {
+      fail chains "chain $chain runs from the synchronizer stage [plain [$last getName]] to another flop"
+    }
+    set last $flop
+    incr length
+    set net [[$flop findITerm QN] getNet]
+    if {$net eq "NULL"} {
+      fail chains "chain $chain breaks at [plain [$flop getName]]"
+      break
+    }
+  }
+  if {$ended} {
+    pass chains "chain $chain: $length flops on $domain"
+  }
+}
+
+set missed 0
+foreach flop $scan_flops {
+  if {![dict exists $chained [$flop getName]]} {
+    incr missed
+    if {$missed <= 5} {
+      fail chains "[plain [$flop getName]] is in no chain"
+    }
+  }
+}
+if {$missed > 5} {
+  fail chains "[expr {$missed - 5}] more scan flops are in no chain"
+}
+foreach flop $plain_flops {
+  fail chains "[plain [$flop getName]] is a [[$flop getMaster] getName], not a scan flop"
+}
+
+# VERDICT
+if {$failures} {
+  puts "floorplan_check: $failures failures in $def"
+  exit 1
+}
+puts "floorplan_check: passed, $def"
+exit 0

@@ -1,0 +1,52 @@
+#!/bin/bash
+# The floorplan check must pass on the placed design and fail, rule by rule,
+# on the same design broken by tests/cases/floorplan_bad.tcl.
+set -u
+good=${CHECK_DEF:-$RESULTS_DIR/7_dpl.def}
+bad=$RESULTS_DIR/floorplan_bad.def
+logs=$RESULTS_DIR/logs
+mkdir -p "$logs"
+
+if ! CHECK_DEF=$good openroad -exit checks/floorplan_check.tcl > "$logs/floorplan_check.log" 2>&1; then
+  grep FAIL "$logs/floorplan_check.log"
+  echo "floorplan check: fails on $good"
+  exit 1
+fi
+
+if ! GOOD_DEF=$good BAD_DEF=$bad openroad -exit tests/cases/floorplan_bad.tcl > "$logs/floorplan_bad.log" 2>&1; then
+  tail -n 20 "$logs/floorplan_bad.log"
+  echo "floorplan check: the bad case could not be made"
+  exit 1
+fi
+
+if CHECK_DEF=$bad openroad -exit checks/floorplan_check.tcl > "$logs/floorplan_check_bad.log" 2>&1; then
+  echo "floorplan check: passes the bad case"
+  exit 1
+fi
+
+missing=0
+while read -r expected; do
+  if ! grep -q -- "$expected" "$logs/floorplan_check_bad.log"; then
+    echo "floorplan check: the bad case does not show '$expected'"
+    missing=1
+  fi
+done <<'LIST'
+FAIL outline: die .* is not twice as wide
+FAIL utilization: .* lies outside
+FAIL pins: fill_valid is on the east edge, not the west
+FAIL pins: md_in_data\[0\] is on M4, not M6
+FAIL layers: pin rq_data\[0\] is on M8, above M7
+FAIL pins: core_clk lies over .*u_row_store
+FAIL macros: bank .*lane\[0\].* is placed R0, not MX
+FAIL macros: row store .*lane\[1\].* is not flush with the south core edge
+FAIL macros: row store .*lane\[3\].* has its pins facing west, not east
+FAIL keep-outs: no soft blockage in front of the pins of .*lane\[2\].*u_row_store
+FAIL chains: chain 0 of core_clk holds .* of 'ring_clk'
+FAIL chains: chain [2-6] ends on the synchronizer stage
+FAIL chains: .* is in no chain
+LIST
+
+if [ $missing -ne 0 ]; then
+  exit 1
+fi
+echo "floorplan check: passes the placed design and fails the bad case on every rule"

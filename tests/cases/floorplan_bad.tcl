@@ -1,0 +1,126 @@
+# Breaks a good placed DEF ($GOOD_DEF) once for every rule of the floorplan
+# check and writes it to $BAD_DEF.
+
+read_lef $::env(TECH_LEF)
+read_lef $::env(SC_LEF)
+foreach lef $::env(ADDITIONAL_LEFS) {
+  read_lef $lef
+}
+read_def $::env(GOOD_DEF)
+
+set db [ord::get_db]
+set block [ord::get_db_block]
+set die [$block getDieArea]
+
+proc find_macro {lane kind} {
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[regexp [format {g_lane\\?\[%d\\?\]\.u_lane\.u_%s} $lane $kind] [$inst getName]]} {
+      return $inst
+    }
+  }
+  error "lane $lane has no $kind"
+}
+
+# UTILIZATION
+# Unconnected buffers add a tenth of the core area.
+set buffer [$db findMaster BUFx24_ASAP7_75t_R]
+set core [$block getCoreArea]
+set count [expr {int(0.1 * [$core dx] * double([$core dy]) / ([$buffer getWidth] * [$buffer getHeight]))}]
+for {set index 0} {$index < $count} {incr index} {
+  set inst [odb::dbInst_create $block $buffer extra_load_$index]
+  $inst setLocation [$core xMin] [$core yMin]
+  $inst setPlacementStatus PLACED
+}
+
+# PINS
+# A fill input on the east edge, a market-data input on M4, a record bit on
+# M8, and the core clock over a row store.
+set row_store [[find_macro 2 row_store] getBBox]
+place_pin -pin_name fill_valid -layer M4 -location [list [expr {([$die xMax] - 100) / 1000.0}] 50.004] -pin_size {0.2 0.024}
+place_pin -pin_name {md_in_data[0]} -layer M4 -location {0.1 40.020} -pin_size {0.2 0.024}
+place_pin -pin_name {rq_data[0]} -layer M8 -location [list [expr {([$die xMax] - 100) / 1000.0}] 30.036] -pin_size {0.2 0.04}
+place_pin -pin_name core_clk -layer M5 -location [list [expr {([$row_store xMin] + [$row_store xMax]) / 2000.0}] 0.1] -pin_size {0.024 0.2}
+
+# MACROS
+# Bank 0 unflipped, row store 1 lifted off the south edge, row store 3 with
+# its pins facing west.
+set bank [find_macro 0 bank]
+$bank setPlacementStatus PLACED
+$bank setOrient R0
+set lifted [find_macro 1 row_store]
+$lifted setPlacementStatus PLACED
+$lifted setLocation {*}[lmap value [$lifted getLocation] offset {0 270} {expr {$value + $offset}}]
+set turned [find_macro 3 row_store]
+$turned setPlacementStatus PLACED
+$turned setOrient R0
+
+# KEEP-OUTS
+# The blockage in front of row store 2 is removed.
+foreach blockage [$block getBlockages] {
+  set box [$blockage getBBox]
+  if {[$blockage isSoft] && [$box xMin] == [$row_store xMax]} {
+    odb::dbBlockage_destroy $blockage
+  }
+}
+
+# SCAN CHAINS
+proc chain_flops {chain} {
+  set net [[[ord::get_db_block] findBTerm "scan_in\[$chain\]"] getNet]
+  set flops {}
+  while {1} {
+    set next ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "SI"} {
+        set next [$iterm getInst]
+      }
+    }
+    if {$next eq ""} {
+      return $flops
+    }
+    lappend flops $next
+    set net [[$next findITerm QN] getNet]
+  }
+}
+
+proc scan_input_from {flop net} {
+  set scan_input [$flop findITerm SI]
+  $scan_input disconnect
+  $scan_input connect $net
+}
+
+# The first ring flop moves into chain 0, after its first flop.
+set ring [chain_flops [expr {$::env(SCAN_CHAINS) - 1}]]
+set core_chain [chain_flops 0]
+set moved [lindex $ring 0]
+scan_input_from [lindex $ring 1] [[[ord::get_db_block] findBTerm "scan_in\[[expr {$::env(SCAN_CHAINS) - 1}]\]"] getNet]
+scan_input_from [lindex $core_chain 1] [[$moved findITerm QN] getNet]
+scan_input_from $moved [[[lindex $core_chain 0] findITerm QN] getNet]
+
+# Chain 1 skips its second flop.
+set skipped [chain_flops 1]
+scan_input_from [lindex $skipped 2] [[[lindex $skipped 0] findITerm QN] getNet]
+[[lindex $skipped 1] findITerm SI] disconnect
+
+# A core chain that holds a synchronizer's first stage ends on it.
+for {set chain 2} {$chain < $::env(SCAN_CORE_CHAINS)} {incr chain} {
+  set flops [chain_flops $chain]
+  set index [lsearch -glob [lmap flop $flops {$flop getName}] *.meta_q*]
+  if {$index >= 0} {
+    set port_net [[$block findBTerm "scan_out\[$chain\]"] getNet]
+    foreach iterm [$port_net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set buffer_input [[$iterm getInst] findITerm A]
+        $buffer_input disconnect
+        $buffer_input connect [[[lindex $flops $index] findITerm QN] getNet]
+      }
+    }
+    [[lindex $flops [expr {$index + 1}]] findITerm SI] disconnect
+    break
+  }
+}
+
+# OUTLINE
+# One row taller at the south, last, so that only the south pins leave the edge.
+$block setDieArea [odb::Rect x [$die xMin] [expr {[$die yMin] - 270}] [$die xMax] [$die yMax]]
+
+write_def $::env(BAD_DEF)
