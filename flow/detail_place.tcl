@@ -24,7 +24,7 @@ report_design_area
 report_worst_slack -max -digits 1 > $report
 report_tns -digits 1 >> $report
 report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -format end >> $report
-report_checks -path_delay max -group_path_count 5 -fields {fanout cap slew} -digits 1 >> $report
+report_checks -path_delay max -group_path_count 3 -fields {fanout cap slew} -digits 1 >> $report
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
 report_design_area >> $report
 

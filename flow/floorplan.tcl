@@ -79,10 +79,9 @@ foreach inst [$block getInsts] {
 set utilization [expr {$::env(CORE_UTILIZATION) / 100.0}]
 set core_area [expr {($cell_area + $macro_area) / $utilization}]
 
-set site [$row_store_master getSite]
 foreach lib [$db getLibs] {
-  if {[set found [$lib findSite $::env(PLACE_SITE)]] ne "NULL"} {
-    set site $found
+  if {[set site [$lib findSite $::env(PLACE_SITE)]] ne "NULL"} {
+    break
   }
 }
 set row_height [$site getHeight]
@@ -177,10 +176,8 @@ puts [format "Strips %.2f and %.2f um, lane columns %.2f um" [microns $west_widt
 set row_store_width [$row_store_master getWidth]
 set bank_width [$bank_master getWidth]
 set bank_height [$bank_master getHeight]
-set column_left {}
 for {set lane 0} {$lane < $lanes} {incr lane} {
   set left [expr {$core_left + $west_width + $lane * $column_width}]
-  lappend column_left $left
 
   set row_store [dict get $row_stores $lane]
   $row_store setOrient MY
@@ -198,7 +195,8 @@ for {set lane 0} {$lane < $lanes} {incr lane} {
 }
 
 # MACRO KEEP-OUTS
-# Rows stop 1.08 um short of a macro's sides and 0.54 um short of its ends.
+# Rows stop 1.08 um short of a macro's sides and 0.54 um short of its ends,
+# so that no cell crowds the macros' pin access on M4.
 set halo_x [dbu 1.08]
 set halo_y [dbu 0.54]
 
