@@ -5,7 +5,7 @@ include tools/simulation.mk
 CHECKS_DIR = $(RESULTS_DIR)/checks
 SIM_MACRO_MODELS = $(foreach macro,$(MACROS),rtl/sim/$(macro).sv)
 
-.PHONY: reset-x
+.PHONY: reset-x scan-flush
 
 # A run passes when the simulator exits 0 and the testbench prints its pass line
 define simulate
@@ -30,4 +30,34 @@ reset-x: $(RESET_X_NETLIST)
 	  $(call simulate,$(CHECKS_DIR)/reset_x/rtl,reset_x_tb,$$seed,$(RESET_X_RTL_FILES) $(SIM_MACRO_MODELS) tests/reset_x_tb.sv,RESET-X PASS); \
 	  $(call simulate,$(CHECKS_DIR)/reset_x/netlist,reset_x_tb,$$seed,$(SIM_MACRO_MODELS) $(RESET_X_NETLIST) tests/reset_x_tb.sv,RESET-X PASS); \
 	done; \
+	exit $$failed
+
+# SCAN SHIFT
+# The chains are traced in a netlist written from the stage's layout, and the
+# simulator shifts random bits through all of them.
+SCAN_FLUSH_STAGE = 7_dpl
+SCAN_FLUSH_DIR = $(CHECKS_DIR)/scan_flush
+SCAN_FLUSH_NETLIST = $(SCAN_FLUSH_DIR)/$(SCAN_FLUSH_STAGE).v
+
+$(SCAN_FLUSH_DIR)/$(SCAN_FLUSH_STAGE).v: $(RESULTS_DIR)/$(SCAN_FLUSH_STAGE).odb
+	@mkdir -p $(@D)
+	@NETLIST_DEF=$(RESULTS_DIR)/$(SCAN_FLUSH_STAGE).def NETLIST_FILE=$@ \
+	  $(call LAYOUT_COMMAND,checks/write_netlist.tcl) > $(@D)/write_netlist.log 2>&1 \
+	  || { tail -n 20 $(@D)/write_netlist.log; exit 1; }
+
+scan-flush: $(SCAN_FLUSH_NETLIST)
+	@mkdir -p $(SCAN_FLUSH_DIR)/shift
+	@failed=0; \
+	rm -f $(SCAN_FLUSH_DIR)/chains.f; \
+	if SCAN_NETLIST=$(SCAN_FLUSH_NETLIST) SCAN_PLUSARGS=$(SCAN_FLUSH_DIR)/chains.f \
+	  $(call LAYOUT_COMMAND,checks/scan_chains.tcl) > $(SCAN_FLUSH_DIR)/trace.log 2>&1; then \
+	  grep -E '^(Chain|Scan flops)' $(SCAN_FLUSH_DIR)/trace.log; \
+	else \
+	  grep -E '^(Chain|Scan flops|Error)' $(SCAN_FLUSH_DIR)/trace.log; echo "chain trace: failed"; failed=1; \
+	fi; \
+	if [ -s $(SCAN_FLUSH_DIR)/chains.f ]; then \
+	  $(call simulate,$(SCAN_FLUSH_DIR)/shift,scan_flush_tb,1,$(SIM_MACRO_MODELS) $(SCAN_FLUSH_NETLIST) tests/scan_flush_tb.sv -f $(SCAN_FLUSH_DIR)/chains.f,SCAN-FLUSH PASS); \
+	else \
+	  failed=1; \
+	fi; \
 	exit $$failed
