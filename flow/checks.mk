@@ -5,7 +5,7 @@ include tools/simulation.mk
 CHECKS_DIR = $(RESULTS_DIR)/checks
 SIM_MACRO_MODELS = $(foreach macro,$(MACROS),rtl/sim/$(macro).sv)
 
-.PHONY: reset-x scan-flush
+.PHONY: reset-x scan-flush vt-report
 
 # A run passes when the simulator exits 0 and the testbench prints its pass line
 define simulate
@@ -61,3 +61,22 @@ scan-flush: $(SCAN_FLUSH_NETLIST)
 	  failed=1; \
 	fi; \
 	exit $$failed
+
+# VT MIX
+# The specification's mix, in percent of standard cells
+export VT_SLVT_MAX_PERCENT = 28
+export VT_RVT_MIN_PERCENT = 35
+
+VT_STAGE = 7_dpl
+
+# The report of one stage, which fails when the mix is missed
+define vt_report
+	@mkdir -p $(REPORTS_DIR) $(CHECKS_DIR)
+	@VT_REPORT_DEF=$(RESULTS_DIR)/$(1).def VT_REPORT_FILE=$(REPORTS_DIR)/$(1)_vt.txt \
+	  $(call LAYOUT_COMMAND,checks/vt_report.tcl) > $(CHECKS_DIR)/$(1)_vt.log 2>&1 \
+	  || { cat $(REPORTS_DIR)/$(1)_vt.txt 2> /dev/null || tail -n 20 $(CHECKS_DIR)/$(1)_vt.log; exit 1; }
+	@cat $(REPORTS_DIR)/$(1)_vt.txt
+endef
+
+vt-report: $(RESULTS_DIR)/$(VT_STAGE).odb
+	$(call vt_report,$(VT_STAGE))
