@@ -5,7 +5,7 @@ include tools/simulation.mk
 CHECKS_DIR = $(RESULTS_DIR)/checks
 SIM_MACRO_MODELS = $(foreach macro,$(MACROS),rtl/sim/$(macro).sv)
 
-.PHONY: reset-x scan-flush vt-report
+.PHONY: reset-x scan-flush vt-report vt-recover
 
 # A run passes when the simulator exits 0 and the testbench prints its pass line
 define simulate
@@ -80,3 +80,14 @@ endef
 
 vt-report: $(RESULTS_DIR)/$(VT_STAGE).odb
 	$(call vt_report,$(VT_STAGE))
+
+# VT RECOVERY
+# Meant for the routed database. Setup margin in ps, as in the constraints.
+export VT_RECOVERY_FROM = 7_dpl
+export VT_RECOVERY_TO = $(VT_RECOVERY_FROM)_vt
+export VT_RECOVERY_SETUP_MARGIN = 0
+
+vt-recover: $(RESULTS_DIR)/$(VT_RECOVERY_FROM).odb
+	$(call logged,vt_recovery,$(call LAYOUT_COMMAND,flow/vt_recovery.tcl))
+	@grep -E '^(Before|Pass|After|Vt recovery)' $(LOG_DIR)/vt_recovery.log
+	$(call vt_report,$(VT_RECOVERY_TO))
