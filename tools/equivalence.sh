@@ -41,7 +41,9 @@ cp -r "$RESULTS_DIR/1_synth_stages" "$work/in/stages"
 # JOB
 quoted_libs=$(printf "'%s', " $SLOW_LIB_FILES)
 cat > "$work/job.yaml" <<EOF
-input_paths: [['in/reference.v', 'in/reference.v.boxes'], ['in/netlist.v', 'in/reference.v.boxes']]
+input_paths:
+  - ['in/reference.v', 'in/reference.v.boxes']
+  - ['in/netlist.v', 'in/reference.v.boxes']
 verilog_design1_top: '$DESIGN_NAME'
 verilog_design2_top: '$DESIGN_NAME'
 liberty_files: [${quoted_libs%, }]

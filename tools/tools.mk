@@ -18,3 +18,8 @@ eqcheck: equivalence
 
 # A stage is also redone when a tool changes.
 TOOL_VERSIONS = $(shell $(SYNTH_TOOL) --version; $(LAYOUT_TOOL) --version; $(EQUIV_TOOL) --version)
+
+# The flow's own check runs strict: anything that the tool would drop or guess, such as a
+# constraint that matches nothing, ends it with a failure.
+LAYOUT_CHECK_COMMAND = CHECK_SCRIPT=$(1) $(LAYOUT_TOOL) -no_init -no_splash -threads $(NUM_CORES) --no-guess \
+  -exit tools/strict_check.tcl
