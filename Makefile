@@ -14,7 +14,7 @@ export RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(op
 SIGNOFF_CONFIG = signoff/$(DESIGN_NAME).toml
 STAGES = 1_synth 2_floorplan 3_pdn 4_scan_swap 5_gpl 6_scan_stitch 7_dpl
 
-.PHONY: all synth floorplan pdn place gpl equivalence early check bench model ci clean
+.PHONY: all synth floorplan pdn place gpl equivalence flow-check early check bench model ci clean
 all: place
 
 synth: $(RESULTS_DIR)/1_synth.v
@@ -49,8 +49,9 @@ endef
 
 LIBRARY_SETTINGS = VT_LIST LIB_FILES FAST_LIB_FILES TECH_LEF SC_LEF ADDITIONAL_LEFS SET_RC_TCL DONT_USE_CELLS \
   TIEHI_CELL_AND_PORT TIELO_CELL_AND_PORT
+FLOW_SDC_FILES = $(SDC_FILE) $(SYNTH_SDC)
 LAYOUT_SETTINGS = $(LIBRARY_SETTINGS) SDC_FILE RCX_RULES MAKE_TRACKS PLACE_SITE TAP_CELL_NAME HOLD_BUF_CELL FILL_CELLS \
-  MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLK_ROUTING_LAYER TOP_SUPPLY_LAYER
+  MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLK_ROUTING_LAYER TOP_SUPPLY_LAYER SCAN_CHAINS SCAN_CORE_CHAINS
 
 # SYNTHESIS
 $(RESULTS_DIR)/1_synth.stamp: FORCE
@@ -62,22 +63,22 @@ $(RESULTS_DIR)/1_synth.v: $(RESULTS_DIR)/1_synth.stamp
 # LAYOUT
 # Each stage reads the checkpoint before it and writes its own, as .odb and .def.
 $(RESULTS_DIR)/2_floorplan.stamp: $(RESULTS_DIR)/1_synth.v FORCE
-	$(call stamp,$< flow/floorplan.tcl $(SDC_FILE) $(SIGNOFF_SDC_FILES),$(LAYOUT_SETTINGS) CORE_UTILIZATION CORE_ASPECT_RATIO CORE_MARGIN)
+	$(call stamp,$< flow/common.tcl flow/floorplan.tcl $(FLOW_SDC_FILES),$(LAYOUT_SETTINGS) CORE_UTILIZATION CORE_ASPECT_RATIO CORE_MARGIN)
 
 $(RESULTS_DIR)/3_pdn.stamp: $(RESULTS_DIR)/2_floorplan.odb FORCE
-	$(call stamp,$< flow/pdn.tcl,$(LAYOUT_SETTINGS))
+	$(call stamp,$< flow/common.tcl flow/pdn.tcl $(FLOW_SDC_FILES),$(LAYOUT_SETTINGS))
 
 $(RESULTS_DIR)/4_scan_swap.stamp: $(RESULTS_DIR)/3_pdn.odb FORCE
-	$(call stamp,$< flow/scan_swap.tcl,$(LAYOUT_SETTINGS))
+	$(call stamp,$< flow/common.tcl flow/scan_swap.tcl $(FLOW_SDC_FILES),$(LAYOUT_SETTINGS))
 
 $(RESULTS_DIR)/5_gpl.stamp: $(RESULTS_DIR)/4_scan_swap.odb FORCE
-	$(call stamp,$< flow/global_place.tcl,$(LAYOUT_SETTINGS))
+	$(call stamp,$< flow/common.tcl flow/global_place.tcl $(FLOW_SDC_FILES),$(LAYOUT_SETTINGS))
 
 $(RESULTS_DIR)/6_scan_stitch.stamp: $(RESULTS_DIR)/5_gpl.odb FORCE
-	$(call stamp,$< flow/scan_stitch.tcl,$(LAYOUT_SETTINGS) SCAN_CHAINS SCAN_CORE_CHAINS)
+	$(call stamp,$< flow/common.tcl flow/scan_stitch.tcl $(FLOW_SDC_FILES),$(LAYOUT_SETTINGS))
 
 $(RESULTS_DIR)/7_dpl.stamp: $(RESULTS_DIR)/6_scan_stitch.odb FORCE
-	$(call stamp,$< flow/detail_place.tcl,$(LAYOUT_SETTINGS))
+	$(call stamp,$< flow/common.tcl flow/detail_place.tcl $(FLOW_SDC_FILES),$(LAYOUT_SETTINGS))
 
 $(RESULTS_DIR)/2_floorplan.odb: $(RESULTS_DIR)/2_floorplan.stamp
 	$(call logged,2_floorplan,$(call LAYOUT_COMMAND,flow/floorplan.tcl))
@@ -121,9 +122,15 @@ early: $(RESULTS_DIR)/$(EARLY_STAGE).odb
 bench:
 	signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) --only lock,design,bench
 
+# FLOW CHECK
+# Constraints, placement, macros and supplies of the placed design.
+flow-check: $(RESULTS_DIR)/7_dpl.odb
+	$(call logged,flow_check,$(call LAYOUT_CHECK_COMMAND,checks/flow_check.tcl))
+
 # FLOORPLAN CHECK
+# The placed design against the floorplan and scan targets, and a broken copy that must fail.
 check: $(RESULTS_DIR)/7_dpl.odb
-	$(call logged,check,$(call LAYOUT_COMMAND,flow/check_floorplan.tcl))
+	$(call logged,check,bash checks/floorplan_check_test.sh)
 
 model:
 	$(MAKE) -C models
@@ -135,8 +142,8 @@ ci:
 	step() { if $(MAKE) --no-print-directory $$1; then passed=$$((passed + 1)); \
 	  else failed=$$((failed + 1)); echo "ci: $$1 failed"; return 1; fi; }; \
 	step bench || true; \
-	if step place; then step equivalence || true; step early || true; step check || true; \
-	else failed=$$((failed + 3)); fi; \
+	if step place; then step flow-check || true; step equivalence || true; step early || true; step check || true; \
+	else failed=$$((failed + 4)); fi; \
 	echo "$$passed passed, $$failed failed"; test $$failed -eq 0
 
 clean:
