@@ -58,9 +58,10 @@ set_max_delay $core_period -ignore_clock_latency -from [get_ports {core_rst_n ri
 set_false_path -hold -from [get_ports {core_rst_n ring_rst_n}]
 
 # Gray pointers and the ring side's clear flag enter the other domain at a synchronizer's first stage.
-# The bound of one core period keeps a pointer's bits within one capture edge of each other. The
+# The bound of one core period keeps a pointer's bits within one capture edge of each other. It
+# names the data pins alone, so the scan path into the same flop keeps its hold check, and the
 # reset synchronizers are left to the bound on the reset ports.
-set synchronizer_inputs [get_cells u_config_cdc.*meta_q*]
+set synchronizer_inputs [get_pins u_config_cdc.*meta_q*/D]
 set_max_delay $core_period -ignore_clock_latency -to $synchronizer_inputs
 # No hold check into a synchronizer, since the clocks are asynchronous.
 set_false_path -hold -to $synchronizer_inputs
