@@ -150,3 +150,6 @@ clean:
 	rm -rf $(RESULTS_DIR) build/signoff_early
 
 FORCE:
+
+# OWN CHECKS
+include flow/checks.mk
