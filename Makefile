@@ -12,7 +12,6 @@ export LOG_DIR = $(RESULTS_DIR)/logs
 export RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
 SIGNOFF_CONFIG = signoff/$(DESIGN_NAME).toml
-STAGES = 1_synth 2_floorplan 3_pdn 4_scan_swap 5_gpl 6_scan_stitch 7_dpl
 
 .PHONY: all synth floorplan pdn place gpl equivalence flow-check early check bench model ci clean
 all: place
