@@ -2,7 +2,8 @@ Limber-SKE design review
 ========================
 
 Each row is a case that broke the plan when it was worked through step by
-step, with the fix now in the specification. A serious finding gives wrong
+step, with the fix now in the specification. Rows R16 to R19 are
+counterexamples from the ring message model. A serious finding gives wrong
 records or responses or a hang, a moderate one misses a target or a budget,
 and a minor one is a floorplan detail.
 
@@ -24,8 +25,8 @@ and a minor one is a floorplan detail.
      - serious
      - ``acc_q`` and its delayed copy carry the gain, and every forward moves
        all 64 bits.
-     - ``+test=forward``, targets 1, 2 and 3 entries apart, within a row and
-       across fills
+     - ``+test=hazard``, targets 1, 2 and 3 entries apart, within a row and
+       across fills, ``make model``
    * - R2
      - A node holding a response sees an idle slot followed by another node's
        frame. It sends its header into the idle slot and must then drop or
@@ -34,7 +35,7 @@ and a minor one is a floorplan detail.
      - Responses go only into two consecutive free slots, chosen with a
        look-ahead at the port, and a run of valid words is always whole
        frames.
-     - ``+test=ring``, ring message model
+     - ``+test=ring``, ``make model``
    * - R3
      - The core is reset while a write waits in the command FIFO. No response
        ever comes, and the ring master waits for ever.
@@ -42,7 +43,7 @@ and a minor one is a floorplan detail.
      - The ring node keeps the outstanding commands through the core reset
        and answers each with ``RESET``. Commands that arrive during the core
        reset are answered ``RESET`` at once.
-     - ``+test=reset_core``, reset in every cycle of a command's transfer
+     - ``+test=core_reset``, reset in every core cycle of a command's way
    * - R4
      - The response FIFO is empty at pointer 2. The core side clears at about
        3 ns, the ring side sees a write pointer of 0 at 13 ns but the reset
@@ -51,8 +52,8 @@ and a minor one is a floorplan detail.
      - Both sides clear by handshake. Each reset enters both domains raw, and
        a side holds its flags safe from its first sight of either reset until
        both sides are clear.
-     - ``+test=reset_core``, ``+test=reset_ring``, ``+test=reset_both``, from
-       a random start state and in each cycle of a pointer transfer
+     - ``+test=core_reset``, ``+test=ring_reset``, ``+test=both_reset``, in
+       every core cycle of a command's way
    * - R5
      - ``md_in_valid`` is high for two cycles. Stage 2, gated by it, keeps the
        first word and loses the second. The gated ``LIMIT`` register never
@@ -60,7 +61,7 @@ and a minor one is a floorplan detail.
      - serious
      - Stage 2 is gated by stage 1's valid, valid flops are never gated, and
        a gated group with a reset value has the reset in its enable.
-     - ``+test=mdata``, ``+test=reset_core``
+     - ``+test=mdata``, ``+test=core_reset``, ``make reset-x``
    * - R6
      - A row whose only valid entry in every lane sits in slot 3 issues at E7,
        and its record is captured at E15 against the bound of 13.
@@ -74,7 +75,7 @@ and a minor one is a floorplan detail.
      - moderate
      - ``LIMIT`` is staged and travels with the next broadcast, without a
        drain. Memory commands are for loading between sessions.
-     - ``+test=workload``, ``LIMIT`` writes in mid-stream
+     - ``+test=workload``, ``LIMIT`` writes in a saturated stream
    * - R8
      - The macros' Liberty already charges 2.65 mW a row store and 5.2 mW a
        bank, so adding the specification's 4 mW and 2 mW counts them twice.
@@ -94,12 +95,13 @@ and a minor one is a floorplan detail.
      - The estimate of 27,000 cells falls far short of the 50,000-cell target,
        and the floorplan was sized on the smaller figure.
      - moderate
-     - The first full-size synthesis with scan sets ``LANES`` and the
-       outline, and the floorplan figures are derived again from it.
+     - ``LANES`` is 4, the largest legal value, which gives 20,482 cells. The
+       miss is recorded, no logic is added, and the outline and floorplan are
+       derived from the synthesized area.
      - floorplan check
    * - R11
-     - The middle of the south edge (x = 106 um) falls on lane 2's row store,
-       where the core clock pin cannot go.
+     - The middle of the south edge (x = 100.4 um) falls where lane 2's row
+       store begins, and the core clock pin cannot go on a row store.
      - minor
      - The core clock and reset pins go in the logic gap nearest the middle.
      - floorplan check
@@ -110,7 +112,7 @@ and a minor one is a floorplan detail.
      - serious
      - After its reset the node forwards and consumes nothing until the first
        idle slot, and a header followed by an idle slot is dropped.
-     - ``+test=reset_ring``
+     - ``+test=ring_reset``, reset released while frames run back to back
    * - R13
      - After a ring reset the core finishes a command from before the reset,
        and its response is taken as the answer to a new command.
@@ -118,7 +120,7 @@ and a minor one is a floorplan detail.
      - When the core side sees a ring reset, the configuration unit abandons
        its command without a response, and the core side reports clear only
        after that.
-     - ``+test=reset_ring``
+     - ``+test=ring_reset``
    * - R14
      - ``BUSY`` answers overtake waiting responses, and a core reset left the
        ring node only a count, so the master cannot tell which command a
@@ -127,7 +129,7 @@ and a minor one is a floorplan detail.
      - A four-entry queue of outstanding command headers in the ring domain
        survives the core reset, and every response, errors included, carries
        its command's ``tag`` and ``addr``.
-     - ``+test=ring``, ``+test=reset_core``
+     - ``+test=ring``, ``+test=core_reset``
    * - R15
      - With one limit register in each lane, a ``LIMIT`` write changes the
        clamp of fills dispatched before it, and one fill's records can be
@@ -135,4 +137,41 @@ and a minor one is a floorplan detail.
      - moderate
      - The limit is part of the broadcast register and travels with each
        entry to the clamp. A new value applies from the next dispatched fill.
-     - ``+test=workload``, ``LIMIT`` writes in mid-stream
+     - ``+test=workload``, ``+test=order``, ``LIMIT`` writes with fills in
+       flight
+   * - R16
+     - The node's view of a core reset ends at ring edge ``r1``, but the ring
+       side's clear is registered, so the command FIFO reads full one cycle
+       more. A command header arriving at ``r1`` is answered ``BUSY`` with
+       nothing outstanding.
+     - serious
+     - Refuse with ``RESET`` while the core is in reset or the ring side of
+       the crossing is still clearing.
+     - ``make model``, ``+test=core_reset``, commands at the reset's release
+   * - R17
+     - Command T is queued at ring edge ``r2``, the edge at which the node
+       first sees a core reset. At ``r3`` T's response header leaves with
+       ``OK`` and pops the response FIFO, whose flags are safe only from
+       ``r4``, so the data word is stale.
+     - serious
+     - Queued commands are answered ``RESET`` from the first cycle the reset
+       is seen, and the response FIFO is not read while the reset or its
+       clearing holds.
+     - ``make model``, ``+test=core_reset``
+   * - R18
+     - With one reject register and refusals decided in the data slot, frames
+       A, B and C for this node and a foreign frame F arrive back to back,
+       and the reset is seen in B's data slot. Two refusals wait for one
+       register.
+     - serious
+     - A refusal is answered in its command's own two slots, ahead of any
+       waiting response, and the reject register is removed.
+     - ``make model``, ``+test=core_reset``
+   * - R19
+     - A header for this node at the port counts as free. The core reset is
+       seen just after tag 4 is accepted, and with tag 3's header at the port
+       the node starts tag 4's ``RESET`` answer. Its data word fills tag 3's
+       header slot, and tag 3's refusal is lost.
+     - serious
+     - A header at the port never counts as free.
+     - ``make model``, ``+test=core_reset``

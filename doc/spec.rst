@@ -25,8 +25,9 @@ at the middle of the north edge, crosses into the core through two small
 asynchronous FIFOs and is carried out by the configuration unit between
 dispatches.
 
-The number of lanes is the parameter ``LANES``, planned at 4 and allowed to be
-3. The contract universe follows it at 64 contracts a lane.
+The number of lanes is the parameter ``LANES``, set to 4 by the first
+synthesis (see Outline) and allowed to be 3. The contract universe follows it
+at 64 contracts a lane.
 
 .. list-table:: Units
    :header-rows: 1
@@ -43,9 +44,10 @@ The number of lanes is the parameter ``LANES``, planned at 4 and allowed to be
      - pop decision, broadcast of key, quantity and staged limit to every lane
    * - ``lane`` (``LANES`` copies)
      - core
-     - broadcast register, row store, entry sequencer, quantity-by-ratio
-       multiplier, accumulator with forwarding, inventory bank, rounding, gain
-       multiplier, tick rounding and clamp, record register
+     - broadcast register, row store, entry compaction and ``row_q``,
+       quantity-by-ratio multiplier, accumulator with forwarding, inventory
+       bank, rounding, gain multiplier, tick rounding and clamp, record
+       register, configuration read register
    * - ``requote_out``
      - core
      - record output registers in the east strip
@@ -158,7 +160,7 @@ fill (E0), and ``n`` is the edge at which an entry issues.
 
 .. list-table::
    :header-rows: 1
-   :widths: 14 40 46
+   :widths: 14 44 42
 
    * - Edge
      - Registered at the edge
@@ -176,26 +178,41 @@ fill (E0), and ``n`` is the edge at which an entry issues.
      - ``row_q`` (four entries, valid ones first), quantity, limit
      - row store read (218 ps, estimate), compaction
    * - ``n`` = E4 to E7
-     - bank read address inside the macro, multiplier stage 1
-     - entry select from ``row_q``
+     - bank read address inside the macro, the two partial products of
+       quantity and ratio, compares with entries ``n-2`` and ``n-3``
+     - head of ``row_q`` to the bank and the multiplier
    * - ``n+1``
-     - ``rd_q`` (64 bits, forwarded), product
-     - bank read and forward select, multiplier stage 2
+     - ``rd_q`` (64 bits, forwarded), product (42 bits), compare with entry
+       ``n-1``
+     - bank read, forward select, partial product add
    * - ``n+2``
      - ``acc_q``
-     - forward from ``acc_q``, 48-bit add, saturation
+     - inventory forward from ``acc_q``, 48-bit add, saturation
    * - ``n+3``
-     - bank write of ``acc_q`` inside the macro, ``rnd_q``
+     - bank write of ``acc_q`` inside the macro, rounded inventory (24 bits),
+       delayed copy of ``acc_q``
      - rounding to 24 bits
-   * - ``n+4``, ``n+5``
-     - gain product, two stages
-     - gain multiplier
+   * - ``n+4``
+     - the two partial products of inventory and gain, position (16 bits)
+     - gain multiplier, saturation to 16 bits
+   * - ``n+5``
+     - ticks (8 bits, held to +-127)
+     - partial product add, tick rounding
    * - ``n+6``
      - ``rec_q``
-     - tick rounding, clamp, 16-bit inventory
+     - clamp to the limit
    * - ``n+7``
      - requote output register in the east strip
      - wire to the east strip
+
+Both multipliers split their 24-bit operand into a signed high half and an
+unsigned low half of 12 bits. The first stage registers the two partial
+products (12 by 18 bits for quantity and ratio, 12 by 16 bits for inventory
+and gain), and the second stage adds them. Both roundings go to the nearest
+integer with ties to even. The stage adds one half and clears the low bit of
+the result on an exact tie. The ticks are held to +-127 before they are
+registered, which the clamp absorbs because the limit is at most 127, and the
+narrow tick register saves 32 flops a lane.
 
 The quote engine captures the record of entry ``n`` at edge ``n+8``. The first
 entry issues at E4, so the first record is captured at E12 against the bound of
@@ -205,12 +222,13 @@ wire or the wire to the east strip, should either need a register stage.
 Entry order
 ^^^^^^^^^^^
 
-Between the row store's read data and ``row_q`` the four slots are compacted,
-so that the valid entries come first in slot order. The lane issues them on
-consecutive edges from E4, and the edges left over issue nothing. Without the
-compaction a row whose only valid entry sits in slot 3 would issue at E7 and
-give its record at E15, against the bound of 13 (design review R6). Several
-entries may name the same target, and each one adds.
+Between the row store's read data and ``row_q`` the four slots are packed to
+the front in slot order. ``row_q`` then shifts one entry an edge towards its
+head, and the lane issues from the head on consecutive edges from E4. The edges
+left over issue nothing. Without the compaction a row whose only valid entry
+sits in slot 3 would issue at E7 and give its record at E15, against the bound
+of 13 (design review R6). Several entries may name the same target, and each
+one adds.
 
 Forwarding
 ^^^^^^^^^^
@@ -222,29 +240,31 @@ bank therefore holds every entry up to ``n-4`` when entry ``n`` reads it, and
 the three entries after that must be forwarded.
 
 - Entry ``n-1`` with the same target has its sum in ``acc_q`` during entry
-  ``n``'s add. The adder takes ``acc_q`` instead of ``rd_q``.
+  ``n``'s add. The adder takes the inventory of ``acc_q`` instead of that of
+  ``rd_q``.
 - Entry ``n-2`` has its sum registered in ``acc_q`` at edge ``n``, so ``rd_q``
   takes ``acc_q`` at edge ``n+1``.
 - Entry ``n-3`` registered its sum in ``acc_q`` at edge ``n-1`` and writes it
   at edge ``n``, the edge of entry ``n``'s read. A copy of ``acc_q`` delayed by
   one edge holds it, and ``rd_q`` takes that copy.
 
-Each forward applies only when the earlier entry has the same target. The
-nearest earlier entry wins, so ``rd_q`` takes ``acc_q`` over the delayed
-copy over the bank, and the add stage takes ``acc_q`` over ``rd_q``. Both
-``acc_q`` and its copy carry the gain beside the inventory, and every forward
-moves all 64 bits, because the colliding read of the ``n-3`` case corrupts the
-gain as well (design review R1).
+Each forward applies only when the earlier entry has the same target, and the
+nearest earlier entry wins, so ``rd_q`` takes ``acc_q`` over the delayed copy
+over the bank. The forwards into ``rd_q`` move all 64 bits, because the
+colliding read of the ``n-3`` case corrupts the gain as well (design review
+R1). ``rd_q`` then always holds the right gain, so the add stage takes the gain
+from ``rd_q`` even when it takes the inventory from ``acc_q``. The gain
+multiplier takes its gain from the delayed copy.
 
 Distances are counted in edges. Entries of two fills follow each other without
 a gap only when the earlier fill had four valid entries in the lane. Every
 compare is qualified by the valid bit of the stage that it looks at, so a
-bubble never forwards. The compares of entry ``n``'s target against the
-targets in flight are made one stage early and registered. The loop from
-``acc_q`` through a 2:1 select, the 48-bit adder and the saturation back to
-``acc_q`` is then the block's only single-cycle loop. A configuration access
-to the bank happens only with the lanes drained, so no forward ever crosses
-one.
+bubble never forwards. The compares against entries ``n-2`` and ``n-3`` are
+made in the issue cycle, the compare against ``n-1`` in the cycle after, and
+all three are registered. The loop from ``acc_q`` through a 2:1 select, the
+48-bit adder and the saturation back to ``acc_q`` is then the block's only
+single-cycle loop. A configuration access to the bank happens only with the
+lanes drained, so no forward ever crosses one.
 
 Limit
 ^^^^^
@@ -268,8 +288,9 @@ Ring node
 The node has an input register and an output register, so a word taken in at
 edge ``k`` leaves after edge ``k+1``. What it loads into the output register
 depends on the word in its input register and on the next slot, which it sees
-one slot ahead at the ``ring_in`` port. This look-ahead is combinational from
-the port, which the 4 ns input budget of an 8 ns period allows.
+at the ``ring_in`` port. This look-ahead is combinational from the port, and
+so is the data word that the command FIFO takes, which the 4 ns input budget of
+an 8 ns period allows.
 
 .. list-table:: Ring node registers
    :header-rows: 1
@@ -281,57 +302,72 @@ the port, which the 4 ns input budget of an 8 ns period allows.
    * - Input register
      - 33
      - word and valid from ``ring_in``
+   * - Slot state
+     - 3
+     - aligned since the ring reset, header in the input register, data word
+       of a consumed command in the input register
    * - Output register
      - 33
      - word and valid to ``ring_out``
-   * - Phase
+   * - Response in progress
      - 2
-     - unaligned, header next or data next
+     - data word due in the next slot, and whether it comes from the
+       response FIFO
    * - Outstanding queue
-     - 4 x 30
-     - ``write``, ``node``, ``tag`` and ``addr`` of each accepted command in
-       arrival order, and a mark for a ``RESET`` answer
-   * - Reject register
-     - 31
-     - header fields and status of a ``BUSY`` or ``RESET`` answer
-   * - Core reset view
-     - 2
-     - ``core_rst_n`` through two ``ring_clk`` flops
+     - 4 x 23
+     - ``write``, ``tag`` and ``addr`` of each accepted command in arrival
+       order
+   * - Reset marks
+     - 4
+     - one for each queue entry, for a ``RESET`` answer
+   * - Queue pointers
+     - 7
+     - head, tail and count
 
-The node handles each slot by these rules.
+The core is unavailable to the node while the node's synchronized view of the
+core reset is high or the ring side of the crossing is still clearing. The
+node handles each slot by these rules.
 
-- After a ring reset the node is unaligned. It sends idle words and consumes
-  nothing until its input shows an idle slot, and the next valid word is then
-  a header (design review R12).
-- A header whose next slot is idle is dropped and an idle word is sent in its
-  place, whether or not it was addressed to this node.
+- After a ring reset the node drops every word up to the first idle slot at
+  its input, and the next valid word is then a header (design review R12).
+- A header counts as a frame only when the port shows a valid word behind it.
+  A lone header is dropped and its slot is sent idle, whatever its kind, so a
+  lone command to this node gets no response.
 - Response frames, and command frames for other nodes, are forwarded
   unchanged.
-- A command frame whose ``node`` field equals ``RING_NODE`` is consumed. If the
-  node's view of the core reset is high, or its side of the crossing is still
-  clearing, the command is answered ``RESET``. If four commands are
-  outstanding it is answered ``BUSY``. Otherwise its header fields enter the
-  queue and, at the data slot, ``write``, ``addr`` and the data word enter the
-  command FIFO.
+- A command frame whose ``node`` field equals ``RING_NODE`` is consumed and is
+  accepted or refused in its header slot. It is refused with ``RESET`` while
+  the core is unavailable (design review R16), and otherwise with ``BUSY`` if
+  four accepted commands are outstanding. An accepted command's header fields
+  enter the queue at that edge, and the command FIFO takes ``write``, ``addr``
+  and the data word from the port at the same edge.
+- A refused command is answered in its own two slots, with its status in the
+  header and 0 in the data word (design review R18).
 - A free slot is an idle slot or either slot of a consumed command. A response
-  is sent when the input register holds a free slot and the look-ahead shows
-  that the next slot is free too, so a response never splits a frame (design
-  review R2).
-- A ``BUSY`` or ``RESET`` answer goes out in the two slots of the command that
-  it answers. The reject register holds it only for the cycle between those
-  two slots, so one register is enough, and such an answer overtakes any
-  response that waits in the queue.
-- The queue head is answered in the next free pair once its answer is known.
-  That is the status and data at the head of the response FIFO, or ``RESET``
-  and 0 when the entry is marked.
+  starts only when the input register holds a free slot and the word at the
+  port is idle or is the data word of the command consumed now. A header at
+  the port never counts as free, even one for this node, so a response never
+  splits a frame (design review R2 and R19).
+- Each slot carries, in order of priority, the data word of a response already
+  started, the answer to a refused command, a response for the oldest queued
+  command once its answer is known, and otherwise the forwarded word.
 
-Every response header is built from its queue entry or from the reject
-register, so every answer, errors included, carries its command's ``tag`` and
-``addr`` (design review R14). When the node's view of the core reset rises,
-every entry in the queue is marked, and the marked entries are answered in
-order without waiting for the core. The queue is kept through a core reset and
-emptied by a ring reset, which drops the outstanding commands without a
-response.
+A response never starts in the slot before a header, so a refused command
+always finds both of its slots free. The oldest queued command is answered
+``RESET`` with data 0 if it is marked or the core is unavailable, without
+using the response FIFO. Otherwise the node waits for the response FIFO, reads
+the status from its head with the header, and reads the data word and pops the
+entry in the next slot. A core reset seen between the two slots cannot change
+the data word, because the clear moves the read pointer no earlier than the
+edge that takes it.
+
+Every queue entry is marked at each edge at which the core is unavailable, and
+a mark is cleared only when its entry is reused. The marked entries are
+answered in order without waiting for the core (design review R17). Every
+response header is built from its queue entry or from the refused header, so
+every answer, errors included, carries its command's ``tag`` and ``addr``
+(design review R14). The queue is kept through a core reset and emptied by a
+ring reset, which drops the outstanding commands without a response.
 
 The command FIFO has as many entries as the queue, so it can always take the
 command of an accepted frame. This needs the ring side to see a popped entry
@@ -339,6 +375,34 @@ free no later than it sees the response to that command. The configuration
 unit therefore pushes a response at least two core cycles after it pops the
 command, which is more than the one-period bound on skew between the two
 pointer crossings.
+
+Reset timing at the node is counted in ring edges. After a reset input falls,
+``e1``, ``e2`` and ``e3`` are the first three ring edges, and after it rises,
+``e1'``, ``e2'`` and ``e3'``. The reset is ``core_rst_n`` except in the last
+row, where it is ``ring_rst_n``. Metastability in a
+synchronizer can move either end of each window by one edge. The testbench
+needs these windows, because a command that arrives inside one is answered
+``RESET`` even where the core itself has already left reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Event
+     - Ring edges
+   * - Command refused with ``RESET``
+     - header sampled from ``e2`` to ``e2'``, both included
+   * - Queued commands answered ``RESET``
+     - response headers sent from ``e3`` on
+   * - Ring side of the crossing clear, flags safe
+     - from ``e2`` of the first reset to fall until ``e3'`` of the last one
+       to rise
+   * - Core side of the crossing reopens
+     - about three core cycles after ``e3'`` (20.3 to 20.8 ns after
+       ``core_rst_n`` rises in simulation)
+   * - Node output after a ring reset
+     - idle from ``e3`` until the first idle word after the reset reaches the
+       input
 
 Crossing FIFOs
 ^^^^^^^^^^^^^^
@@ -382,7 +446,8 @@ reset at different times, so they clear by handshake (design review R4).
   safe (read side empty, write side full) and its pointers are held at zero.
 - The ring side clears while it sees either reset and for one edge after. Its
   clearing flag is a register, sent to the core through a two-flop
-  synchronizer.
+  synchronizer, and it also tells the ring node that the core is still
+  unavailable.
 - The core side clears while it sees either reset, and after that until it
   has seen the ring side's clearing flag high and then low. The ring side's
   flag falls no earlier than 16 ns after the reset input rises,
@@ -396,7 +461,8 @@ reset at different times, so they clear by handshake (design review R4).
 Both sides leave clearing with zero pointers and see each other's zeros. A
 core reset shorter than its minimum could be missed by the ring domain, and
 the core side would then never leave clearing, which is one reason for the
-minimum length below.
+minimum length below. For resets of the minimum length or longer the wait for
+the ring side's flag never holds the core side back.
 
 Configuration unit
 ^^^^^^^^^^^^^^^^^^
@@ -414,24 +480,24 @@ out and pushes one response. It takes one command at a time, in arrival order.
      - Response data
    * - Hedge entry read
      - held, drained
-     - row read, slot select
+     - row read, slot select in the lane
      - the entry
    * - Hedge entry write
      - held, drained
-     - row read, slot merge, row write
-     - the written data
+     - row read, slot merge in the lane, row write
+     - the command's data word
    * - ``INV_LO``, ``INV_HI``, ``GAIN`` read
      - held, drained
-     - bank read
+     - bank read, field select in the lane
      - the field, as the address map gives it
    * - ``INV_LO``, ``INV_HI``, ``GAIN`` write
      - held, drained
      - bank write with the mask on bits 31:0, 47:32 or 63:48
-     - the written data
+     - the command's data word
    * - ``LIMIT`` write
      - not held
      - staged register
-     - the written data
+     - the command's data word
    * - ``LIMIT`` or ``INFO`` read
      - not held
      - register
@@ -447,21 +513,109 @@ write of its fill's last entry, which is at most edge E10 of the last fill
 dispatched. The unit then takes the memories' ports through the wrappers, so
 the access falls between two dispatches and every fill sees the memories
 wholly before or wholly after it. Records of fills dispatched before the
-access may still leave after its response. A memory command costs about four
-dispatch slots, which is acceptable because rows and gains are loaded between
-sessions.
+access may still leave after its response. In the table, C0 is the edge that
+pops the command and A0 the edge at which the unit takes the memories.
 
-The row store has no write mask, so a hedge entry write reads the whole row,
-replaces one slot and writes the row back. The three steps run with dispatch
-held, so no fill sees a half-written row, and a command abandoned between the
-read and the write leaves the row as it was. We chose it over staging whole
-rows because the address map writes one slot a command, and the
-read-modify-write needs no staging register and costs one extra cycle.
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
 
-A ``LIMIT`` write is staged at once without holding dispatch, and dispatch
-copies the staged value into every broadcast (design review R7). The staged
-value is reset to 0 by the core reset and kept through a ring reset and
-through the clearing of the crossing.
+   * - Command
+     - Edges
+   * - ``LIMIT`` write
+     - staged at C1, response pushed at C2
+   * - Other register commands, ``ADDRESS`` answers
+     - response pushed at C2
+   * - Any memory command
+     - dispatch held from C1 (a fill may still be dispatched at C1), A0 at
+       most 10 edges after C1
+   * - Bank write
+     - written at A1, hold and ownership dropped at A1, response pushed at A2
+   * - Bank read, hedge entry read
+     - macro read at A1, lane's read register at A2, response word at A3,
+       hold and ownership dropped at A3, response pushed at A4
+   * - Hedge entry write
+     - row read at A1, write enabled at A2, merged row written at A3, hold
+       and ownership dropped at A3, response pushed at A4
+
+With a fill dispatched at C1, the next one is dispatched at C13 after a bank
+write and at C15 after the other memory commands, so a memory command costs two
+or three dispatch slots. That is acceptable because rows and gains are loaded
+between sessions.
+
+The row store has no write mask, so a hedge entry write reads the whole row
+and writes it back with one slot replaced. The steps run with dispatch held,
+so no fill sees a half-written row, and a command abandoned between the read
+and the write leaves the row as it was. We chose it over staging whole rows
+because the address map writes one slot a command, and the merge needs no
+staging register.
+
+A ``LIMIT`` write is staged without holding dispatch, and dispatch copies the
+staged value into every broadcast (design review R7). The staged value is
+reset to 0 by the core reset and kept through a ring reset and through the
+clearing of the crossing.
+
+Lane interface
+^^^^^^^^^^^^^^
+
+The unit drives one set of signals to every lane and three enables to each
+lane, and each lane returns one registered word. The slot and field work is
+done in the lanes, next to their macros, so the buses that cross the columns
+stay narrow.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 12 18 48
+
+   * - Signal
+     - Bits
+     - Direction
+     - Use
+   * - ``cfg_own``
+     - 1
+     - to every lane
+     - the unit owns the lane's macro ports
+   * - ``cfg_row_we``
+     - 1
+     - to every lane
+     - the row store access is a write
+   * - ``cfg_addr``
+     - 8
+     - to every lane
+     - row key, or contract in bits 5:0
+   * - ``cfg_select``
+     - 2
+     - to every lane
+     - slot of the row, or field of the contract
+   * - ``cfg_wdata``
+     - 32
+     - to every lane
+     - the command's data word
+   * - ``cfg_row_ce``, ``cfg_bank_re``, ``cfg_bank_we``
+     - 3 a lane
+     - to one lane
+     - row store access, bank read, bank write
+   * - ``cfg_rdata``
+     - 32 a lane
+     - from each lane
+     - read word, registered in the lane
+   * - ``busy``
+     - 1 a lane
+     - from each lane
+     - a fill in flight up to its last bank write
+
+- A hedge entry read registers the selected slot of the row store's output.
+- A hedge entry write first reads the row. The lane then writes back the row
+  still held on the row store's output, with the selected slot replaced by
+  ``cfg_wdata``. A write does not disturb the macro's output, so the other
+  three slots go back unchanged.
+- A field read registers ``INV_LO`` as it is, or ``INV_HI`` or ``GAIN``
+  sign-extended from 16 bits.
+- A field write places ``cfg_wdata`` in bits 31:0 and its bits 15:0 in bits
+  47:32 and 63:48, and the write mask picks the field.
+
+The read word is registered in the lane so that no path runs in one cycle from
+a macro's output over the long wires to the unit.
 
 Keys without a lane
 ^^^^^^^^^^^^^^^^^^^
@@ -530,11 +684,8 @@ flop with an asynchronous reset). There are four synchronizers.
      - the ring side of the crossing and the ring node's view of the core
        reset
 
-The ring node's view of the core reset starts two or three ring edges after
-``core_rst_n`` falls and ends two or three ring edges after it rises, and the
-ring side of the crossing clears for one edge more. The testbench needs this
-window, because a command that arrives inside it is answered ``RESET`` even
-where the core itself has already left reset.
+The window in which the ring node answers ``RESET`` is given in ring edges
+under Ring node.
 
 The table gives what each reset alone does to the work in flight. The outcome
 at the ports is in the Limber-SKE interface, section Resets.
@@ -615,6 +766,8 @@ Clock gates are ``ICGx1`` cells behind the ``clock_gate`` wrapper, with
      - stage 1's valid
    * - Requote output data
      - the lane's record valid
+   * - Lane configuration read word
+     - a configuration read of that lane
    * - Configuration registers
      - their load, or the reset for ``LIMIT``
 
@@ -639,21 +792,133 @@ chains are stitched.
 
    * - Chains
      - Clock
-     - Length (estimate)
+     - Length after ``make place``
    * - 0 to 6
      - ``core_clk``
-     - about 740 flops each, the core's flops shared out evenly
+     - 639 or 640 flops each, the core's flops shared out evenly
    * - 7
      - ``ring_clk``
-     - about 450 flops (ring node, command FIFO data, ring-side pointers)
+     - 391 flops (ring node, command FIFO data, ring-side pointers)
 
 Protocol models
 ---------------
 
-The ring message model covers the ring node, the crossing FIFOs, the
-configuration unit and both resets, slot by slot. The lane pipeline model
-covers the entry stages, the forwarding and the bank's read and write edges,
-cycle by cycle.
+Two models written in Murphi check the rules of the ring node and the lane
+exhaustively. ``make model`` builds and runs both, with two threads and a
+limit of five minutes each. It is not part of CI.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 60 30
+
+   * - Model
+     - Covers
+     - Result
+   * - Ring
+     - one ring node slot by slot with the rules of Ring node, the crossing
+       FIFOs as counts, a core that carries out the oldest command, both
+       resets at any length from one ring cycle, a ring master with six tags,
+       and other nodes' traffic as any whole frames, cut frames included
+     - passes, 5,092 states in about 1 s, all 14 covers reached
+   * - Lane
+     - the entry stages, the forwarding and the bank's read and write edges
+       cycle by cycle, with the dispatch spacing, every compacted row of up
+       to four entries on two targets, and the configuration unit's hold,
+       drain and access
+     - passes, 779,904 states in about 14 s (27 s on one thread)
+
+The ring model checks that every consumed command is answered exactly once,
+accepted ones in arrival order, that ``BUSY`` comes only with four commands
+outstanding and a refused command is never answered ``OK``, that no response
+carries data from a response FIFO not yet clear, and that no frame is split.
+It also checks that the master always has a free tag and that every command
+can still be answered once resets stop. The lane model checks that every
+update sees all earlier updates of its contract, never uses a corrupt read and
+carries the bank's gain, that ``row_q`` is never reloaded with entries left,
+and that the hold waits at most 9 busy edges.
+
+The models found these cases in the plan as first written. Each fix is in this
+note.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 48 42
+
+   * - Model
+     - Counterexample
+     - Decision
+   * - Ring
+     - ``BUSY`` with nothing outstanding, while the command FIFO clears after
+       a core reset (design review R16)
+     - refuse with ``RESET`` while the core is in reset or the ring side of
+       the crossing is still clearing
+   * - Ring
+     - ``OK`` with a stale data word, when a queued response leaves in the
+       first cycles of a core reset (design review R17)
+     - queued commands are answered ``RESET`` from the first cycle the reset
+       is seen, and the response FIFO is not read while the reset or its
+       clearing holds
+   * - Ring
+     - two refusals waiting for a one-entry reject register, in a variant
+       that decided refusals in the data slot (design review R18)
+     - a refusal is answered in its command's own two slots, ahead of any
+       waiting response, and there is no reject register
+   * - Ring
+     - a refusal with no slot, when a response started ahead of a header for
+       this node (design review R19)
+     - a header at the port never counts as free
+   * - Lane
+     - with the accumulate taking inventory and gain from the ``n-1``
+       forward, a lane that skipped the ``n-3`` forward whenever ``n-1`` had
+       the same target passed
+     - the model takes the gain from ``rd_q`` as the lane does, and that
+       fault now fails
+
+The models also fixed these decisions.
+
+- Accept or refuse is decided in the header slot with the look-ahead on the
+  data word. The header is queued and the command FIFO pushed at that edge.
+- ``BUSY`` means four accepted commands outstanding at that edge.
+- A response's status and data word come from one response FIFO entry, which
+  a core reset between header and data cannot change.
+- A lone header of any kind is discarded, including a command to this node,
+  which gets no response.
+- After a ring reset the node aligns on an idle word sampled after the reset
+  ends, and words before it are dropped with no response. The master should
+  send an idle word first.
+- A response needs two free slots in a row. One-word gaps alone starve it,
+  unless commands to this node pass by.
+- A fill can still be dispatched at the edge that raises the hold. The
+  memories are taken at most 10 edges later and the access follows at the
+  next edge, so the next dispatch comes 12 edges after the hold at the
+  earliest. A bound of 8 busy edges fails.
+- Dispatch spacing of 4 is what ``row_q`` needs, and a spacing of 3 overruns
+  it.
+
+Each model was run with single faults put into its rules, and each fault gave
+a counterexample.
+
+- Ring: no look-ahead, no discard of a lone header, consumed slots not counted
+  as free, an upstream response taken as a command, no marking on a core
+  reset, no FIFO clear, ``BUSY`` while clearing, a queued header not marked in
+  the first cycle of a reset, a queued response sent ahead of a refusal, and
+  ``RESET`` answers waiting on the response FIFO.
+- Lane: the gain not forwarded from ``n-3`` (design review R1), each forward
+  removed in turn, and the ``n-3`` forward skipped when ``n-1`` matches.
+
+What the models leave out is left to the testbench.
+
+- Ring: only one node is modelled, and the address is folded into the tag.
+  There are no data values and no ``ADDRESS`` status. FIFO pointer timing and
+  the clearing handshake are not modelled. The FIFOs clear at the edge at
+  which the ring side sees the reset, with a one-cycle window of stale data.
+- Lane: the inventory counts modulo 4 with one added for each entry, the gain
+  has one bit, and rows are arbitrary for each fill. Row store contents and
+  the hedge entry read-modify-write are not modelled, only that the lane is
+  empty at the access. Nothing after the bank write is modelled (rounding,
+  gain multiply, records), nor ``LIMIT`` staging, the fill FIFO, resets or the
+  ``INV_LO`` and ``INV_HI`` split. The lane's liveness check ran past five
+  minutes and was replaced by the bound on the hold's wait.
 
 Floorplan
 ---------
@@ -662,113 +927,128 @@ Outline
 ^^^^^^^
 
 The outline is a rectangle twice as wide east to west as it is tall, at 54%
-starting utilization, and it is fixed at RTL freeze. Until the first full-size
-synthesis it rests on our own count.
+starting utilization, and it is fixed at RTL freeze. Its figures come from
+``make synth`` and ``make place`` on the current RTL. Figures that rest on the
+abstract macro views are estimates.
 
 .. list-table::
    :header-rows: 1
-   :widths: 50 50
+   :widths: 40 60
 
    * - Item
-     - Estimate
-   * - Flops, with scan
-     - about 5,600
-   * - Standard cells
-     - about 27,000 cells, 5,500 um2
+     - Figure
+   * - Synthesis at ``LANES = 4``
+     - 20,482 cells, of which 20,474 standard cells (4,866 flops, 83 clock
+       gates) and 8 macros
+   * - Standard-cell area
+     - 3,095 um2, or 3,450 um2 with every flop at the size of its scan flop
    * - Macros
-     - 4 x 1,404.5 + 4 x 234.1 = 6,554 um2
+     - 4 x 1,404.5 + 4 x 234.1 = 6,554 um2 (estimate)
    * - Core area at 54%
-     - (5,500 + 6,554) / 0.54 = 22,320 um2
-   * - Core, W = 2H, on the 0.27 um row and 0.054 um site grid
-     - 211.68 x 105.84 um (392 rows), 53.8%
-   * - Die, with 2.16 um margins east and west and 1.08 um north and south
-     - 216.00 x 108.00 um
+     - (3,450 + 6,554) / 0.54 = 18,526 um2 (estimate)
+   * - Core height for W = 2H with 2.16 um margins
+     - 95.16 um, 353 rows, raised to 356 rows so that a bank flush with the
+       north edge has its pins on M4 tracks
+   * - Core
+     - 196.56 x 96.12 um (18,893 um2)
+   * - Die, 2.16 um margin on every side
+     - 200.88 x 100.44 um
+   * - After detailed placement
+     - 22,536 standard cells, 3,902 tap and end-cap cells and 8 macros,
+       54.6% utilization
 
-**Placeholder.** The cell count, the choice of ``LANES`` and the final outline
-are set by the first full-size synthesis with scan.
+The margin of 2.16 um is the least step on which rows, sites and M4 tracks
+meet, so a row store flush with the south edge has its pins on tracks.
 
-The rule for ``LANES`` is 4 if four lanes come to 50,000 placed cells or
-fewer, which the estimate above does by far. The outline then follows from the
-synthesized area at 54%, and every width, density and track count below is
-derived again from the new height. At 50,000 cells the core would be near
-248 x 124 um, where a row store, a bank and their halos (114 um) would fit
-one above the other in a column.
+The rule for ``LANES`` was 4 if four lanes come to 50,000 placed cells or
+fewer. Four lanes give 20,482 cells, so ``LANES`` is 4, the largest legal
+value. The specification's target of about 50,000 placed cells is not reached,
+and we add no logic to reach it (design review R10).
 
 Strips and columns
 ^^^^^^^^^^^^^^^^^^
 
 The core is cut into a west strip, one column a lane and an east strip, in the
-order of the data flow. Every macro has a halo of 1.08 um (four rows, 20
-sites). The flow's tap insertion leaves rows shorter than 14 um beside a macro
-without taps, so each strip is 14.04 um wide, the narrowest width that gives
-its rows beside lane 0's row store and lane 3's bank their taps.
+order of the data flow. Every macro has a halo of 1.08 um at its sides and
+0.54 um at its ends. The flow's tap insertion leaves rows shorter than 14 um
+beside a macro without taps, and each strip also takes the port and hold
+buffers of more than 300 pins, so a strip is never narrower than 15 um. Both
+strips come to that width (15.012 um, 278 sites), although their own cells
+would need only about 5 um at 54%. The column width is
+(196.56 - 2 x 15.012) / 4 = 41.634 um (771 sites). Positions are given in die
+coordinates, in which the core starts at 2.16 um.
 
 .. list-table::
    :header-rows: 1
-   :widths: 18 24 14 44
+   :widths: 16 28 12 44
 
    * - Region
      - x (um)
      - Width (um)
      - Contents
    * - West strip
-     - 0 to 14.04
-     - 14.04
-     - fill FIFO, dispatch, market-data stage 1 (about 400 um2, 27%)
+     - 2.160 to 17.172
+     - 15.012
+     - fill FIFO, dispatch, market-data stage 1 (319 um2 placed, 22% of its
+       rows)
    * - Lane ``l`` column
-     - 14.04 + 45.9 ``l`` to 59.94 + 45.9 ``l``
-     - 45.9
-     - row store, bank, lane logic (about 1,140 um2 on 2,946 um2 of rows, 39%)
+     - 17.172 + 41.634 ``l`` to 58.806 + 41.634 ``l``
+     - 41.634
+     - row store, bank, lane logic (614 to 841 um2 placed in a column, on
+       about 2,100 um2 of rows)
    * - East strip
-     - 197.64 to 211.68
-     - 14.04
-     - requote output registers, market-data stage 2 (about 190 um2, 13%)
+     - 183.708 to 198.720
+     - 15.012
+     - requote output registers, market-data stage 2 (394 um2 placed, 27%)
 
-The column width is (211.68 - 2 x 14.04) / 4 = 45.9 um. Lane areas are
-estimates from our count. The ring node, the crossing FIFOs and the
-configuration unit (about 500 um2) sit at the middle of the north edge, in the
-20.8 um between lane 2's row store and the core edge, and spread into the lane
-logic of lanes 1 and 2. The strips and the configuration area are placement
-regions for their registers, not fences.
+Market-data stage 2 drives the east pins with 555 ps left after its clock, but
+the placer feels equal pulls from stage 1 and from the pins and leaves it
+anywhere between. It is therefore held in a region of the east 1.51 um of the
+core, sized for its 290 cells at 60%. No other region is set. Placement put
+the fill FIFO and dispatch in the west strip, and the ring node, the crossing
+FIFOs and the configuration unit in lane 1's column at mid-height, just west
+of the lane 1 and 2 boundary.
 
 Macros
 ^^^^^^
 
 .. list-table::
    :header-rows: 1
-   :widths: 18 42 20 20
+   :widths: 14 50 14 22
 
    * - Macro
-     - Place in lane ``l``'s column
+     - Place in lane ``l``'s column (lower left corner)
      - Orientation
      - Pin edge
    * - Row store
-     - flush on the south core edge, 1.08 um inside the column's west side
-       (x = 15.12 + 45.9 ``l``)
+     - flush on the south core edge at the column's west side,
+       x = 17.172 + 41.634 ``l``, y = 2.160
      - MY
      - east, facing the lane logic
    * - Bank
-     - flush on the north core edge, 1.08 um inside the column's east side
-       (x = 50.50 + 45.9 ``l``)
-     - R0
+     - flush on the north core edge at the column's east side,
+       x = 50.446 + 41.634 ``l``, y = 70.280
+     - MX
      - west, facing the accumulator
 
-The lane logic lies between its two macros. In rows 76.8 to 85.1 um, where
-both macros are present, it still has 16.5 um of row. The bank is 28 um tall
-and the row store 84 um, so they cannot share a column of a 106 um core.
+The bank is flipped about its horizontal axis so that its pins stay on M4
+tracks. The core is 96.12 um tall, less than a row store and a bank one above
+the other (112 um), so the two macros of a lane overlap in height from
+y = 70.28 to 86.16 um. There the lane logic has 41.634 - 16.72 - 8.36 =
+16.55 um of row, 14.39 um between the halos. Each bank abuts the next lane's
+row store, and lane 3's bank abuts the east strip, so no short row piece is
+left between them.
 
-Where two columns meet, the bank of the western lane (y from 77.8 um) and the
-row store of the eastern lane (y up to 84 um) overlap in height with only
-their halos between them. Each of the three inner column boundaries is
-therefore closed to M1 to M4 from the south edge to the north edge, and every
-net that crosses one runs on M6.
+At each inner column boundary a bank and the row store that it abuts cover the
+boundary from the south core edge to the north one. The three inner boundaries
+are therefore closed to M1 to M4, and every net that crosses one runs on M6.
 
 Pins
 ^^^^
 
 .. list-table::
    :header-rows: 1
-   :widths: 10 48 10 14 18
+   :widths: 10 50 10 14 16
 
    * - Edge
      - Ports and layers
@@ -776,44 +1056,54 @@ Pins
      - Span (um)
      - Density (pins per um)
    * - West
-     - ``md_in_*`` on M6 over the whole edge, ``fill_*`` on M4 near the FIFO
-     - 323
-     - 105.8
-     - 3.05
+     - ``md_in_*`` on M6 over the core height
+     - 289
+     - 96.1
+     - 3.0
+   * - West
+     - ``fill_*`` on M4 at the middle, next to the FIFO
+     - 34
+     - 16.3
+     - 2.1
    * - East
-     - ``md_out_*`` on M6 over the whole edge, ``rq_*`` on M4
-     - 421
-     - 105.8
-     - 3.98
+     - ``md_out_*`` on M6 over the core height
+     - 289
+     - 96.1
+     - 3.0
+   * - East
+     - ``rq_*`` on M4 over the middle four fifths, lane 0 south
+     - 132
+     - 76.9
+     - 1.7
    * - North
-     - ``ring_in_*``, ``ring_out_*``, ``ring_clk``, ``ring_rst_n`` on M5 and M7,
-       over lane 2's row store
+     - ``ring_in_*``, ``ring_out_*``, ``ring_clk``, ``ring_rst_n`` on M5, in
+       the gap between banks 1 and 2 (x = 101.5 to 127.6 um)
      - 68
-     - 16.7
-     - 4.07
+     - 26.1
+     - 2.6
    * - South
-     - ``core_clk`` and ``core_rst_n`` on M5 at about x = 104 um, ``scan_*``
-       on M5 in the logic gaps
+     - ``core_clk``, ``core_rst_n``, ``scan_en`` and ``scan_*`` on M5
      - 19
      -
      -
 
-The track supply is 20.8 per um on M4 and M5 and 15.6 per um on M6, so no
-edge uses more than a quarter of it. Bit ``i`` of ``md_in_data`` and bit ``i``
-of ``md_out_data`` sit on the same M6 track, so that the bus runs straight
-across. The middle of the south edge (x = 105.84 um) is a column boundary with
-lane 2's row store just east of it, so the core clock and reset pins go into
-lane 1's logic gap just west of it (design review R11). At ``LANES = 3`` the
+The track supply is 20.8 per um on M4 and M5 and 15.6 per um on M6, so no edge
+uses more than a fifth of it. Bit ``i`` of ``md_in_data`` and bit ``i`` of
+``md_out_data`` sit on the same M6 track, so that the bus runs straight
+across. The middle of the south edge (x = 100.44 um) is the boundary at which
+lane 2's row store begins, so the core clock and reset pins go 3 um clear of
+it into lane 1's logic, with ``core_clk`` at x = 95.5 um (design review R11).
+The scan input and output of each core chain sit together below the chain's
+part of the core, and those of chain 7 beside the clock. At ``LANES = 3`` the
 east edge has 388 pins.
 
 Routing across the macros
 ^^^^^^^^^^^^^^^^^^^^^^^^^
 
-M6 has 1,654 tracks over the core height. The M6 straps of the power grid
-take about 12 tracks in every 4.32 um, which leaves about 1,360. The table
-counts the wires that cross each inner column boundary. The configuration
-buses are taken at the widths after synthesis merges equal drivers (190 wires
-out to a lane and 193 back from it).
+M6 has 1,569 tracks over the die height. The 18 pairs of M6 power straps take
+12 tracks each, which leaves 1,353. The table counts the wires that cross each
+inner column boundary, with the configuration buses of Lane interface and the
+configuration path where placement put it, in lane 1's column.
 
 .. list-table::
    :header-rows: 1
@@ -835,20 +1125,26 @@ out to a lane and 193 back from it).
      - 33
      - 66
      - 99
-   * - Configuration buses
-     - 383
-     - 576
-     - 383
+   * - Configuration buses, with limit and hold to dispatch
+     - 89
+     - 116
+     - 80
+   * - Ring ports to the ring node
+     - 0
+     - 68
+     - 0
    * - Total
-     - 745 (55%)
-     - 971 (71%)
-     - 811 (60%)
+     - 451 (33%)
+     - 579 (43%)
+     - 508 (38%)
 
-The data path alone takes at most 428 tracks (31%). The boundary between lanes
-1 and 2 is the tightest cut of the block, because the configuration unit sits
-just east of it and the read data of lanes 0 and 1 cross it at full width. The
-first routed run checks this cut. If it overflows, we narrow the configuration
-read data to one 32-bit word a lane, which brings the cut to about 650 (48%).
+The data path alone takes at most 428 tracks (32%). The boundary between lanes
+1 and 2 is still the tightest cut, because the ring's wires cross it on their
+way to the node, and the first routed run checks it. A region for the
+configuration path east of the boundary, under the ring pins, would take those
+68 wires off this cut. The configuration buses would then cross it from the
+other side in the same number, and only the 9 limit and hold wires would be
+added.
 
 Power grid
 ^^^^^^^^^^
@@ -862,32 +1158,40 @@ Power grid
      - Width (um)
      - Pitch of a VDD and VSS pair (um)
    * - M1, M2
-     - rails along every row
+     - rails along every row, doubled on M2 for the vias up to M5
      - 0.018
-     - one row
+     - 0.54
    * - M5
-     - straps, and the macro grid over each macro, on vias to its M4 rails
+     - straps
+     - 0.12
+     - 5.4
+   * - M5
+     - macro grid over each row store, on vias to its M4 rails
      - 0.12
      - 2.16
+   * - M5
+     - macro grid over each bank, on vias to its M4 rails
+     - 0.12
+     - 0.72
    * - M6
      - straps
      - 0.288
-     - 4.32
+     - 5.4
    * - M7
-     - straps, one pair centred over each bank
-     - 0.288
-     - 8.64
+     - straps
+     - 0.544
+     - 10.8
    * - M8
      - straps
-     - 1.0
-     - 5.4
+     - 1.6
+     - 10.8
    * - M9
-     - straps and supply pins, one pair centred over each bank
-     - 1.0
+     - straps and supply pins
+     - 1.6
      - 10.8
 
-Signals stay on M1 to M7, and M8 and M9 carry power only. The straps take
-about 18% of the M5 and M6 tracks and 9% of M7.
+Signals stay on M1 to M7, and M8 and M9 carry power only. Outside the macros
+the straps take about 7% of the M5 tracks, 14% of M6 and 13% of M7.
 
 IR drop
 ^^^^^^^
@@ -921,10 +1225,12 @@ plus leakage, so the limits add only what the row store lacks of the
 specification's 4 mW and nothing to the bank (design review R8). A bank draws
 7.4 mA through 234 um2, which is 31.7 uA/um2, about ten times the block's
 average of 3.3 uA/um2 and eight times a row store's. The banks are therefore
-the worst spots of the grid, and the M7 and M9 pairs over each bank give its
-current a direct stack down to the macro grid. The drop along that stack,
-taking the platform's resistances and no help from the neighbouring straps, is
-an estimate.
+the worst spots of the grid, and each bank's macro grid has its M5 straps
+three times as dense as a row store's. The steps below were estimated for a
+stack with an M7 and an M9 pair centred over each bank, taking the platform's
+resistances and no help from the neighbouring straps. The built grid has its
+M7 to M9 straps on a regular 10.8 um pitch instead, so sign-off power and IR
+decides the drop at the banks.
 
 .. list-table::
    :header-rows: 1
@@ -992,21 +1298,22 @@ on pins, which is why the lead is built after the tree and not asked of it.
    * - Hold buffers
      - Estimate
    * - Scan shift paths, at the kit's ratio of one buffer to 3.6 scan flops
-     - 1,550
+       (4,866 flops)
+     - 1,350
    * - Functional flop-to-flop paths without logic (delayed copies,
        pipeline shifts)
      - 500
    * - Margin, including macro inputs that the lead does not cover
-     - 450
+     - 650
    * - Budget
      - 2,500 (150 to 180 um2, under 1% of the core)
 
 The flow's constraints leave ``scan_en`` free, so that the shift paths get
-their hold repair. The placer gets soft blockages 1.08 um deep beyond the
-halo in front of each macro's pin edge, 121 um2 a lane. They keep the global
-placement out of the space where hold buffers for the macro inputs must go,
-and even four buffers on every macro input of a lane would fill only about
-half of it.
+their hold repair. The placer gets soft blockages in front of each macro's
+pin edge, 2.16 um deep at a row store and 3.73 um at a bank (286 um2 a lane),
+so that five buffers on every macro input would fill them to half. They keep
+the global placement out of the space where hold buffers for the macro inputs
+must go.
 
 Timing and Vt plan
 ------------------
@@ -1029,11 +1336,13 @@ Flop to flop
    * - Less clock-to-output (about 90) and setup (about 20) of RVT flops
      - about 875 of logic and wire
 
-The accumulate loop is about 600 ps at SS in our estimate, so it fits with
-margin before Vt recovery, and it is the likeliest user of the SLVT allowance.
-The two stages of each multiplier are the other deep paths. The latency bound
-allows each multiply only two stages, so their depth cannot be pipelined away
-and their Vt recovery must still hold setup at SS. The row store's read (218
+After detailed placement, with ideal clocks, scan flops and clock gates, the
+worst slack at SS is -1.2 ps (TNS -1.2 ps). The path is in lane 0's
+accumulate stage, from the registered ``n-1`` compare through a select buffer
+with 43 loads and a ripple of 12 full adders into ``acc_q``, and this stage is
+the likeliest user of the SLVT allowance. The multipliers come next, at about
++60 ps. The latency bound allows each multiply only two stages, so their depth
+cannot be pipelined away and their Vt recovery must still hold setup at SS. The row store's read (218
 ps, or 240 ps derated, estimates) is followed only by the compaction before
 ``row_q``, and the macro clock lead gives it about 90 ps more at SS.
 
@@ -1092,7 +1401,8 @@ SLVT on data paths. After closure, a recovery step swaps cells with slack to
 a slower Vt until SLVT is at most 28% of cells and RVT at least 35%, on the
 routed database and without rerouting, since the three Vt flavours of a cell
 share its footprint. Standard-cell leakage at TT, 25 C, is reported before and
-after recovery.
+after recovery. After placement, before recovery, the mix is SLVT 8.8%,
+LVT 18.3% and RVT 73.0% of cells, with 18.0 uW of standard-cell leakage at TT.
 
 Targets
 -------
@@ -1125,11 +1435,15 @@ Targets
    * - Records
      - bit-exact against the reference model
      - every bench run
+   * - Ring node and lane rules
+     - every model property
+     - ``make model``
    * - Reset length
      - 4 ring cycles, alone and together
-     - ``+test=reset_core``, ``+test=reset_ring``, ``+test=reset_both``
+     - ``+test=core_reset``, ``+test=ring_reset``, ``+test=both_reset``
    * - Size
-     - about 50,000 placed cells (limit 100,000), 8 macros
+     - about 50,000 placed cells (limit 100,000), 8 macros, not reached at
+       ``LANES = 4`` (see Outline)
      - sign-off, floorplan check
    * - Outline
      - W = 2H, 54% starting utilization, fixed at RTL freeze
@@ -1145,7 +1459,7 @@ Targets
      - sign-off power and IR
    * - Scan
      - 8 chains, 7 core and 1 ring
-     - scan shift simulation, floorplan check
+     - ``make scan-flush``, floorplan check
    * - Vt mix
      - SLVT at most 28%, RVT at least 35%
      - Vt report on the final netlist
