@@ -13,6 +13,8 @@ module md_pipe (
 
   logic         stage1_valid;
   logic [287:0] stage1_data;
+  logic         stage1_load;
+  logic         stage2_load;
   logic         stage1_clk;
   logic         stage2_clk;
 
@@ -28,9 +30,14 @@ module md_pipe (
   end
 
   // STAGE 1, WEST
+  // Neither stage loads in reset, so that the output data holds while its
+  // valid is low.
+  assign stage1_load = md_in_valid & ~rst;
+  assign stage2_load = stage1_valid & ~rst;
+
   clock_gate u_gate_stage1 (
     .clk         (core_clk),
-    .enable      (md_in_valid),
+    .enable      (stage1_load),
     .test_enable (scan_en),
     .gated_clk   (stage1_clk)
   );
@@ -44,7 +51,7 @@ module md_pipe (
   // burst is passed.
   clock_gate u_gate_stage2 (
     .clk         (core_clk),
-    .enable      (stage1_valid),
+    .enable      (stage2_load),
     .test_enable (scan_en),
     .gated_clk   (stage2_clk)
   );

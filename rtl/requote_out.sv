@@ -21,14 +21,18 @@ module requote_out #(
     end
   end
 
-  // Each lane's data holds its last record
+  // Each lane's data holds its last record. A record that meets the reset is
+  // dropped with its valid, so the data must not load then either.
   for (genvar l = 0; l < LANES; l++) begin : g_lane
+    logic        data_load;
     logic        data_clk;
     logic [31:0] data_q;
 
+    assign data_load = rec_valid[l] & ~rst;
+
     clock_gate u_gate (
       .clk         (core_clk),
-      .enable      (rec_valid[l]),
+      .enable      (data_load),
       .test_enable (scan_en),
       .gated_clk   (data_clk)
     );
