@@ -13,7 +13,7 @@ export RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(op
 
 SIGNOFF_CONFIG = signoff/$(DESIGN_NAME).toml
 
-.PHONY: all synth floorplan pdn place gpl equivalence flow-check early check bench model ci clean
+.PHONY: all synth floorplan pdn place gpl cts grt route final picture equivalence flow-check early check bench model ci clean
 all: place
 
 synth: $(RESULTS_DIR)/1_synth.v
@@ -21,6 +21,11 @@ floorplan: $(RESULTS_DIR)/2_floorplan.odb
 pdn: $(RESULTS_DIR)/3_pdn.odb
 gpl: $(RESULTS_DIR)/6_scan_stitch.odb
 place: $(RESULTS_DIR)/7_dpl.odb
+cts: $(RESULTS_DIR)/8_cts.odb
+grt: $(RESULTS_DIR)/9_grt.odb
+route: $(RESULTS_DIR)/10_drt.odb
+final: $(RESULTS_DIR)/11_final.gds
+picture: $(RESULTS_DIR)/11_final.png
 
 # STAMPS
 # A stage is redone when the content of its inputs or its settings changes, whatever their dates.
@@ -51,6 +56,9 @@ LIBRARY_SETTINGS = VT_LIST LIB_FILES FAST_LIB_FILES TECH_LEF SC_LEF ADDITIONAL_L
 FLOW_SDC_FILES = $(SDC_FILE) $(SYNTH_SDC)
 LAYOUT_SETTINGS = $(LIBRARY_SETTINGS) SDC_FILE RCX_RULES MAKE_TRACKS PLACE_SITE TAP_CELL_NAME HOLD_BUF_CELL FILL_CELLS \
   MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLK_ROUTING_LAYER TOP_SUPPLY_LAYER SCAN_CHAINS SCAN_CORE_CHAINS
+CTS_SETTINGS = SLOW_LIB_FILES FAST_LIB_FILES CTS_WIRE_LAYER CTS_ROOT_BUFFER CTS_BUFFERS CTS_MAX_SKEW CTS_MAX_SLEW \
+  CTS_LEAD_BUFFERS CTS_MACRO_BUFFER CTS_MACRO_LEAD CTS_SETUP_MARGIN CTS_HOLD_MARGIN
+GRT_SETTINGS = SLOW_LIB_FILES FAST_LIB_FILES GRT_LAYER_ADJUSTMENTS GRT_SETUP_MARGIN GRT_HOLD_MARGIN
 
 # SYNTHESIS
 $(RESULTS_DIR)/1_synth.stamp: FORCE
@@ -79,6 +87,18 @@ $(RESULTS_DIR)/6_scan_stitch.stamp: $(RESULTS_DIR)/5_gpl.odb FORCE
 $(RESULTS_DIR)/7_dpl.stamp: $(RESULTS_DIR)/6_scan_stitch.odb FORCE
 	$(call stamp,$< flow/common.tcl flow/detail_place.tcl $(FLOW_SDC_FILES),$(LAYOUT_SETTINGS))
 
+$(RESULTS_DIR)/8_cts.stamp: $(RESULTS_DIR)/7_dpl.odb FORCE
+	$(call stamp,$< flow/common.tcl flow/corners.tcl flow/stage_report.tcl flow/clock_tree.tcl $(FLOW_SDC_FILES),$(LAYOUT_SETTINGS) $(CTS_SETTINGS))
+
+$(RESULTS_DIR)/9_grt.stamp: $(RESULTS_DIR)/8_cts.odb FORCE
+	$(call stamp,$< flow/common.tcl flow/corners.tcl flow/stage_report.tcl flow/global_route.tcl $(FLOW_SDC_FILES),$(LAYOUT_SETTINGS) $(GRT_SETTINGS))
+
+$(RESULTS_DIR)/10_drt.stamp: $(RESULTS_DIR)/9_grt.odb FORCE
+	$(call stamp,$< flow/common.tcl flow/corners.tcl flow/detail_route.tcl $(FLOW_SDC_FILES),$(LAYOUT_SETTINGS) SLOW_LIB_FILES FAST_LIB_FILES)
+
+$(RESULTS_DIR)/11_final.stamp: $(RESULTS_DIR)/10_drt.odb FORCE
+	$(call stamp,$< flow/common.tcl flow/corners.tcl flow/stage_report.tcl flow/final.tcl $(FLOW_SDC_FILES),$(LAYOUT_SETTINGS) SLOW_LIB_FILES FAST_LIB_FILES)
+
 $(RESULTS_DIR)/2_floorplan.odb: $(RESULTS_DIR)/2_floorplan.stamp
 	$(call logged,2_floorplan,$(call LAYOUT_COMMAND,flow/floorplan.tcl))
 
@@ -96,6 +116,26 @@ $(RESULTS_DIR)/6_scan_stitch.odb: $(RESULTS_DIR)/6_scan_stitch.stamp
 
 $(RESULTS_DIR)/7_dpl.odb: $(RESULTS_DIR)/7_dpl.stamp
 	$(call logged,7_dpl,$(call LAYOUT_COMMAND,flow/detail_place.tcl))
+
+$(RESULTS_DIR)/8_cts.odb: $(RESULTS_DIR)/8_cts.stamp
+	$(call logged,8_cts,$(call LAYOUT_COMMAND,flow/clock_tree.tcl))
+
+$(RESULTS_DIR)/9_grt.odb: $(RESULTS_DIR)/9_grt.stamp
+	$(call logged,9_grt,$(call LAYOUT_COMMAND,flow/global_route.tcl))
+
+$(RESULTS_DIR)/10_drt.odb: $(RESULTS_DIR)/10_drt.stamp
+	$(call logged,10_drt,$(call LAYOUT_COMMAND,flow/detail_route.tcl))
+
+$(RESULTS_DIR)/11_final.odb: $(RESULTS_DIR)/11_final.stamp
+	$(call logged,11_final,$(call LAYOUT_COMMAND,flow/final.tcl))
+
+# GDS AND PICTURE
+# The final DEF is streamed with the kit's cell GDS, and drawn from the GDS.
+$(RESULTS_DIR)/11_final.gds: $(RESULTS_DIR)/11_final.odb flow/stream_gds.py
+	$(call logged,11_gds,python3 flow/stream_gds.py $(RESULTS_DIR)/11_final.def $@)
+
+$(RESULTS_DIR)/11_final.png: $(RESULTS_DIR)/11_final.gds flow/layout_picture.py
+	$(call logged,11_picture,QT_QPA_PLATFORM=offscreen python3 flow/layout_picture.py $< $@ 800 $(PICTURE_LAYERS))
 
 # EQUIVALENCE
 # The netlist after scan stitching against the RTL, in functional mode.

@@ -81,3 +81,32 @@ export TOP_SUPPLY_LAYER = M9
 # SCAN
 export SCAN_CHAINS = 8
 export SCAN_CORE_CHAINS = 7
+
+# CLOCK TREE
+# Clock wires are estimated on M5, where the tree runs. Skew is bounded, since
+# the port registers must stay within 5% of the period of the mean arrival.
+# Times in ps.
+export CTS_WIRE_LAYER = M5
+export CTS_ROOT_BUFFER = BUFx12f_ASAP7_75t_R
+export CTS_BUFFERS = BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R
+export CTS_MAX_SKEW = 30
+export CTS_MAX_SLEW = 60
+export CTS_LEAD_BUFFERS = BUFx2_ASAP7_75t_R BUFx4_ASAP7_75t_R
+export CTS_MACRO_BUFFER = BUFx4_ASAP7_75t_R
+export CTS_MACRO_LEAD = 45
+export CTS_SETUP_MARGIN = 10
+export CTS_HOLD_MARGIN = 5
+
+# GLOBAL ROUTE
+export GRT_LAYER_ADJUSTMENTS = M2-M3 0.25 M4-M7 0.1
+export GRT_SETUP_MARGIN = 5
+export GRT_HOLD_MARGIN = -0.5
+
+# FINAL
+# The kit's cell GDS for each threshold. The SRAM macros are abstract and have no GDS.
+export GDS_FILES = $(foreach vt,$(VT_LIST),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(call vt_tag,$(vt))_220121a.gds)
+export GDS_ALLOW_EMPTY = fakeram.*|fakeregfile.*
+export KLAYOUT_TECH_FILE = $(PLATFORM_DIR)/KLayout/asap7.lyt
+export KLAYOUT_LAYER_FILE = $(PLATFORM_DIR)/KLayout/asap7.lyp
+# GDS layers in the picture: M3, M4 and M6, where the signals run
+export PICTURE_LAYERS = 30 40 60

@@ -1,0 +1,355 @@
+source [file join [file dirname [info script]] corners.tcl]
+
+load_stage_corners 7_dpl
+set_dont_use $::env(DONT_USE_CELLS)
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+  -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+
+# The platform estimates clock wires at the resistance of the thin layers.
+# The tree is routed on M5 and above, so it is estimated on M5.
+set_wire_rc -clock -layer $::env(CTS_WIRE_LAYER)
+
+set block [ord::get_db_block]
+
+proc is_register {inst} {
+  return [string match SDFH* [[$inst getMaster] getName]]
+}
+
+# MACRO CLOCK PINS
+# The tree builder puts the macros on a tree of their own, clocked well
+# before the registers. Their clock pins are taken off the clock net here and
+# hung on the register tree once it stands.
+set macro_clock_pins {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] eq "CLOCK"} {
+      lappend macro_clock_pins $iterm
+      $iterm disconnect
+    }
+  }
+}
+puts "Macro clock pins taken off the clock net: [llength $macro_clock_pins]"
+
+# TREES
+estimate_parasitics -placement
+clock_tree_synthesis \
+  -root_buf $::env(CTS_ROOT_BUFFER) \
+  -buf_list $::env(CTS_BUFFERS) \
+  -max_skew $::env(CTS_MAX_SKEW) \
+  -max_slew $::env(CTS_MAX_SLEW)
+
+# LEAF NETS
+# A leaf net is a core clock net that reaches register clock pins.
+proc register_clock_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [is_register [$iterm getInst]] && [[$iterm getMTerm] getName] eq "CLK"} {
+      lappend pins $iterm
+    }
+  }
+  return $pins
+}
+
+proc clock_net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+set core_clock_nets {}
+set pending [list [[$block findBTerm core_clk] getNet]]
+while {[llength $pending]} {
+  set net [lindex $pending end]
+  set pending [lrange $pending 0 end-1]
+  lappend core_clock_nets $net
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![$iterm isInputSignal] || [is_register $inst] || [[$inst getMaster] isBlock]} {
+      continue
+    }
+    foreach output [$inst getITerms] {
+      if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+        lappend pending [$output getNet]
+      }
+    }
+  }
+}
+
+set leaf_nets {}
+foreach net $core_clock_nets {
+  if {[llength [register_clock_pins $net]]} {
+    lappend leaf_nets $net
+  }
+}
+puts "Core clock: [llength $core_clock_nets] nets, [llength $leaf_nets] of them leaf nets"
+
+# MACRO CLOCK LEAD
+# The macros need 50 ps of hold at every corner, more than a register's
+# clock-to-output gives. Their clocks therefore lead the registers by about
+# 45 ps at the fast corner, instead of several hold buffers on each of their
+# 1,120 inputs. The tree builder ignores clock latency set on pins, so the lead
+# is built here by hand: every leaf net gets the same short chain of buffers
+# in front of its registers, which delays all registers of the core clock
+# alike and leaves the skew between them as built.
+set lead_buffers {}
+set index 0
+foreach net $leaf_nets {
+  set loads [lmap iterm [register_clock_pins $net] {sta::db_to_sta_pin $iterm}]
+  foreach cell [lreverse $::env(CTS_LEAD_BUFFERS)] {
+    set buffer [insert_buffer -buffer_cell $cell -load_pins $loads \
+      -buffer_name clock_lead_$index -net_name clock_lead_$index]
+    lappend lead_buffers $buffer
+    set loads [get_pins -of_objects $buffer -filter "direction == input"]
+    incr index
+  }
+}
+puts "Lead buffers: [llength $lead_buffers] on [llength $leaf_nets] leaf nets"
+
+# A macro clock pin may only join a leaf net that no clock gate feeds.
+proc is_gated {net} {
+  for {set depth 0} {$depth < 32} {incr depth} {
+    set driver [clock_net_driver $net]
+    if {$driver eq ""} {
+      return 0
+    }
+    set inst [$driver getInst]
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      return 1
+    }
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        set net [$iterm getNet]
+        break
+      }
+    }
+  }
+  error "clock net [$net getName] leads back to no port"
+}
+
+set free_leaf_nets {}
+foreach net $leaf_nets {
+  if {![is_gated $net]} {
+    lappend free_leaf_nets $net
+  }
+}
+
+# A macro clock pin loads its net with 25 fF, forty register clock pins, so
+# each macro gets a buffer of its own, at its clock pins. The buffer hangs on
+# the nearest free leaf net's driver side, and moves up the tree one net at a
+# time until the macro's clock leads the mean register arrival at the fast
+# corner by the planned amount.
+proc clock_arrival {pin scene} {
+  with_output_to_variable text {report_arrival -scene $scene -digits 3 $pin}
+  regexp {\(core_clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late
+  return [expr {($early + $late) / 2.0}]
+}
+
+proc parent_net {net} {
+  set driver [clock_net_driver $net]
+  if {$driver eq ""} {
+    return ""
+  }
+  foreach iterm [[$driver getInst] getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+      return [$iterm getNet]
+    }
+  }
+  return ""
+}
+
+set ::clock_tree_built 1
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set mean_fast [mean_clock_arrival core_clk fast]
+set macro_buffers {}
+foreach inst [lsort -unique [lmap iterm $macro_clock_pins {$iterm getInst}]] {
+  set pins [lmap iterm $macro_clock_pins {expr {[$iterm getInst] eq $inst ? $iterm : [continue]}}]
+  lassign [[lindex $pins 0] getAvgXY] found pin_x pin_y
+  set best ""
+  foreach net $free_leaf_nets {
+    lassign [[[clock_net_driver $net] getInst] getLocation] x y
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  foreach iterm $pins {
+    $iterm connect $best
+  }
+  set buffer [insert_buffer -buffer_cell $::env(CTS_MACRO_BUFFER) -load_pins [lmap iterm $pins {sta::db_to_sta_pin $iterm}] \
+    -location [list [microns $pin_x] [microns $pin_y]] -buffer_name macro_clock -net_name macro_clock]
+  lappend macro_buffers $buffer
+  set input [[$block findInst [get_full_name $buffer]] findITerm A]
+  set net $best
+  set last ""
+  while {1} {
+    estimate_parasitics -placement
+    set lead [expr {$mean_fast - [clock_arrival [sta::db_to_sta_pin [lindex $pins 0]] fast]}]
+    set parent [parent_net $net]
+    if {$lead >= $::env(CTS_MACRO_LEAD) || $parent eq "" || [llength [$parent getBTerms]]} {
+      break
+    }
+    set last [list $net $lead]
+    $input disconnect
+    $input connect $parent
+    set net $parent
+  }
+
+  # The step below may come nearer the plan than the one that passed it.
+  if {$last ne "" && abs([lindex $last 1] - $::env(CTS_MACRO_LEAD)) < abs($lead - $::env(CTS_MACRO_LEAD))} {
+    lassign $last net lead
+    $input disconnect
+    $input connect $net
+    estimate_parasitics -placement
+  }
+  puts [format "%s: %d clock pins behind a buffer on %s, lead %.1f ps at the fast corner" [$inst getName] \
+    [llength $pins] [$net getName] $lead]
+}
+
+# The clock network stays as built from here on.
+foreach net $core_clock_nets {
+  set_dont_touch [get_nets [$net getName]]
+}
+foreach buffer [concat $lead_buffers $macro_buffers] {
+  set_dont_touch $buffer
+}
+
+# CONSTRAINTS AGAIN
+# Port budgets count from the mean clock arrival at the registers, which
+# exists only now.
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+set_wire_rc -clock -layer $::env(CTS_WIRE_LAYER)
+estimate_parasitics -placement
+
+# CLOCK REPORT
+# Insertion delay and skew of the registers, and the lead of each macro clock
+# pin on the mean register arrival, at both corners.
+set clock_report [file join $::env(REPORTS_DIR) 8_cts_clock.rpt]
+set report [open $clock_report w]
+foreach scene {slow fast} {
+  set mean [mean_clock_arrival core_clk $scene]
+  puts $report [format "core_clk %s: mean register arrival %.1f ps" $scene $mean]
+  foreach iterm $macro_clock_pins {
+    set pin [sta::db_to_sta_pin $iterm]
+    puts $report [format "  lead %5.1f ps at %s" [expr {$mean - [clock_arrival $pin $scene]}] [get_full_name $pin]]
+  }
+  puts $report [format "ring_clk %s: mean register arrival %.1f ps" $scene [mean_clock_arrival ring_clk $scene]]
+}
+close $report
+report_clock_latency
+report_clock_skew -setup
+report_clock_skew -hold
+
+# REPAIR
+# Setup at the slow corner and hold at the fast one, with the shift paths
+# included because the flow leaves scan_en free.
+# The market-data stage 2 region is sized for its registers as they are, so
+# repair leaves them at their size.
+foreach group [$block getGroups] {
+  foreach inst [$group getInsts] {
+    $inst setDoNotTouch 1
+  }
+}
+repair_design
+repair_timing -setup -setup_margin $::env(CTS_SETUP_MARGIN)
+set before_hold {}
+foreach inst [$block getInsts] {
+  dict set before_hold [$inst getName] 1
+}
+repair_timing -hold -hold_margin $::env(CTS_HOLD_MARGIN)
+
+# HOLD BUFFERS BY CAUSE
+# Each new buffer is followed down its chain to the pin that it pads: a scan
+# input, a macro input or a functional input. Those whose chain starts at a
+# port are counted apart among the functional ones.
+set hold_buffers {}
+foreach inst [$block getInsts] {
+  if {![dict exists $before_hold [$inst getName]]} {
+    dict set hold_buffers [$inst getName] $inst
+  }
+}
+
+proc buffer_pins {inst direction} {
+  return [lmap iterm [$inst getITerms] {
+    expr {[$iterm getSigType] eq "SIGNAL" && [$iterm getIoType] eq $direction ? $iterm : [continue]}
+  }]
+}
+
+set causes {scan 0 macro 0 functional 0 port 0}
+dict for {name inst} $hold_buffers {
+  set chain [list $inst]
+  set ends {}
+  while {[llength $chain]} {
+    set current [lindex $chain end]
+    set chain [lrange $chain 0 end-1]
+    foreach output [buffer_pins $current OUTPUT] {
+      foreach load [[$output getNet] getITerms] {
+        if {![$load isInputSignal]} {
+          continue
+        }
+        if {[dict exists $hold_buffers [[$load getInst] getName]]} {
+          lappend chain [$load getInst]
+        } else {
+          lappend ends $load
+        }
+      }
+    }
+  }
+  set end [lindex $ends 0]
+  if {[[[$end getInst] getMaster] isBlock]} {
+    set cause macro
+  } elseif {[[$end getMTerm] getName] eq "SI"} {
+    set cause scan
+  } else {
+    set cause functional
+    set source [[lindex [buffer_pins $inst INPUT] 0] getNet]
+    while {[llength [$source getBTerms]] == 0} {
+      set driver [clock_net_driver $source]
+      if {$driver eq "" || ![dict exists $hold_buffers [[$driver getInst] getName]]} {
+        break
+      }
+      set source [[lindex [buffer_pins [$driver getInst] INPUT] 0] getNet]
+    }
+    if {[llength [$source getBTerms]]} {
+      set cause port
+    }
+  }
+  dict incr causes $cause
+}
+set hold_report [open [file join $::env(REPORTS_DIR) 8_cts_hold.rpt] w]
+puts $hold_report "Hold buffers: [dict size $hold_buffers]"
+dict for {cause count} $causes {
+  puts $hold_report [format "  %-10s %5d" $cause $count]
+}
+close $hold_report
+
+# REGIONS
+# The market-data stage 2 region is sized for its registers alone. The clock
+# gate that the tree builder sized up and the buffers that the tree and repair
+# put into its group leave it, and are placed beside it.
+foreach group [$block getGroups] {
+  foreach inst [$group getInsts] {
+    if {![is_register $inst]} {
+      $group removeInst $inst
+    }
+  }
+}
+
+detailed_placement
+check_placement -verbose
+
+# REPORTS
+estimate_parasitics -placement
+source [file join [file dirname [info script]] stage_report.tcl]
+stage_report 8_cts
+
+save_stage 8_cts
