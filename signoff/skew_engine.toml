@@ -1,6 +1,11 @@
 include = "signoff/skew_engine.limits.toml"
 design = "design.json"
 
+[files]
+synth = "build/skew_engine/1_synth.v"
+def = "build/skew_engine/11_final.def"
+gds = "build/skew_engine/11_final.gds"
+
 [[macro]]
 name = "fakeram_256x128"
 model = ["rtl/sim/fakeram_256x128.sv"]
@@ -22,3 +27,41 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+
+# CROSSINGS
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_config_cdc.cmd_wgray_q", "u_config_cdc.cmd_rgray_q", "u_config_cdc.rsp_wgray_q", "u_config_cdc.rsp_rgray_q"]
+reason = "Gray-coded FIFO pointers, one bit changing a write or read, each into a two-flop synchronizer of the other clock"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_config_cdc.clear_ring_q"]
+to = ["u_config_cdc.u_clear_sync.meta_q"]
+reason = "the ring side's clear flag of the clearing handshake, a level held until both sides report clear, into a two-flop synchronizer of the core clock"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_config_cdc.g_cmd_entry[*].entry_q"]
+to = ["u_config_unit.cmd_q"]
+reason = "command FIFO words, read by the core side only through a select that its synchronized copy of the Gray write pointer qualifies, so a word is still while read"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_config_cdc.g_rsp_entry[*].entry_q"]
+to = ["u_ring_node.out_data_q"]
+reason = "response FIFO words, read by the ring side only through a select that its synchronized copy of the Gray write pointer qualifies, so a word is still while read"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["u_core_rst.u_sync.meta_q", "u_core_rst_ring.u_sync.meta_q"]
+modes = ["func"]
+reason = "asynchronous core reset, into a two-flop reset synchronizer in each of the two clock domains"
+
+[[crossing]]
+scheme = "reset"
+from = ["ring_rst_n"]
+to = ["u_ring_rst.u_sync.meta_q", "u_ring_rst_core.u_sync.meta_q"]
+modes = ["func"]
+reason = "asynchronous ring reset, into a two-flop reset synchronizer in each of the two clock domains"
