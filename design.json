@@ -31,7 +31,9 @@
     "inc": [],
     "data": [],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": ["+test=workload", "+test=hazard", "+test=arith", "+test=ring", "+test=order",
+                 "+test=core_reset", "+test=ring_reset", "+test=both_reset", "+test=mdata",
+                 "+test=random +seed=1"]
   },
   "spec": "doc/spec.rst",
   "model": "model/skew_model.sv",

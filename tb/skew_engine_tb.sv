@@ -1,0 +1,2463 @@
+`timescale 1ns/1ps
+
+module skew_engine_tb;
+  import skew_model::*;
+
+  // EDGE STATES
+  // An edge is PRE before the first reset has acted, and EITHER where a synchronizer may or may
+  // not have passed a reset edge yet.
+  localparam int EDGE_PRE = 0;
+  localparam int EDGE_NORMAL = 1;
+  localparam int EDGE_EITHER = 2;
+  localparam int EDGE_RESET = 3;
+
+  localparam int HISTORY = 16384;
+  localparam longint FAR = 64'sh3fff_ffff_ffff_ffff;
+
+  // SLOT KINDS
+  localparam int SLOT_IDLE = 0;
+  localparam int SLOT_FOREIGN = 1;
+  localparam int SLOT_HEADER = 2;
+  localparam int SLOT_DATA = 3;
+
+  // COMMAND STATES
+  localparam int COMMAND_QUEUED = 0;
+  localparam int COMMAND_SENT = 1;
+  localparam int COMMAND_OPEN = 2;
+  localparam int COMMAND_ANSWERED = 3;
+  localparam int COMMAND_DROPPED = 4;
+  localparam int COMMAND_IGNORED = 5;
+
+  // EFFECTS
+  localparam int EFFECT_NONE = 0;
+  localparam int EFFECT_DONE = 1;
+  localparam int EFFECT_MAYBE = 2;
+
+  // PORTS
+  logic core_clk = 1'b0;
+  logic ring_clk = 1'b0;
+  logic core_rst_n = 1'b0;
+  logic ring_rst_n = 1'b0;
+  logic fill_valid = 1'b0;
+  logic [7:0] fill_key = '0;
+  logic [23:0] fill_qty = '0;
+  wire fill_ready;
+  logic md_in_valid = 1'b0;
+  logic [287:0] md_in_data = '0;
+  wire md_out_valid;
+  wire [287:0] md_out_data;
+  wire [LANES-1:0] rq_valid;
+  wire [32*LANES-1:0] rq_data;
+  logic ring_in_valid = 1'b0;
+  logic [31:0] ring_in_data = '0;
+  wire ring_out_valid;
+  wire [31:0] ring_out_data;
+  logic scan_en = 1'b0;
+  logic [7:0] scan_in = '0;
+  wire [7:0] scan_out;
+
+  skew_engine dut (
+    .core_clk(core_clk),
+    .core_rst_n(core_rst_n),
+    .ring_clk(ring_clk),
+    .ring_rst_n(ring_rst_n),
+    .fill_valid(fill_valid),
+    .fill_key(fill_key),
+    .fill_qty(fill_qty),
+    .fill_ready(fill_ready),
+    .md_in_valid(md_in_valid),
+    .md_in_data(md_in_data),
+    .md_out_valid(md_out_valid),
+    .md_out_data(md_out_data),
+    .rq_valid(rq_valid),
+    .rq_data(rq_data),
+    .ring_in_valid(ring_in_valid),
+    .ring_in_data(ring_in_data),
+    .ring_out_valid(ring_out_valid),
+    .ring_out_data(ring_out_data),
+    .scan_en(scan_en),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  // CLOCKS
+  real core_period = 1.06667;
+  real ring_period = 8.0;
+  realtime core_edge_time = 0.0;
+  realtime ring_edge_time = 0.0;
+  realtime core_period_sim = 1.066;
+
+  initial begin : core_clock
+    real high;
+    real low;
+    if (!$value$plusargs("period_ns=%f", core_period)) core_period = 1.06667;
+    high = core_period / 2.0;
+    low = core_period - high;
+    forever begin
+      #(high) core_clk = 1'b1;
+      #(low) core_clk = 1'b0;
+    end
+  end
+
+  // The ring clock starts off the core's phase so that the crossings see every alignment.
+  initial begin : ring_clock
+    #(0.37);
+    forever begin
+      ring_clk = 1'b1;
+      #(ring_period / 2.0);
+      ring_clk = 1'b0;
+      #(ring_period / 2.0);
+    end
+  end
+
+  // ERRORS
+  int errors = 0;
+  int max_errors = 40;
+  string test_name = "workload";
+
+  function automatic void fail(string message);
+    if (errors < max_errors) $display("%0.3f ns ERROR %s", $realtime, message);
+    errors++;
+  endfunction
+
+  // RANDOM NUMBERS
+  // A generator of its own keeps the stimulus the same in every simulator.
+  longint unsigned seed_state = 64'h9e37_79b9_7f4a_7c15;
+
+  function automatic longint unsigned random64();
+    seed_state = seed_state ^ (seed_state << 13);
+    seed_state = seed_state ^ (seed_state >> 7);
+    seed_state = seed_state ^ (seed_state << 17);
+    return seed_state;
+  endfunction
+
+  function automatic int unsigned below(int unsigned count);
+    if (count == 0) return 0;
+    return int'(random64() % count);
+  endfunction
+
+  function automatic int between(int low, int high);
+    return low + int'(below(high - low + 1));
+  endfunction
+
+  function automatic bit chance(int percent);
+    return below(100) < percent;
+  endfunction
+
+  // EDGE TRACKING
+  longint core_edge = 0;
+  longint ring_edge = 0;
+  byte core_state [HISTORY];
+  byte ring_state [HISTORY];
+  byte core_ring_state [HISTORY];
+  longint core_at_ring [HISTORY];
+  int tracker_low [3];
+  int tracker_high [3];
+  bit tracker_seen [3];
+
+  function automatic int track(int which, logic reset_n);
+    if (reset_n !== 1'b1) begin
+      if (tracker_high[which] > 0) tracker_low[which] = 0;
+      tracker_high[which] = 0;
+      tracker_low[which]++;
+      if (tracker_low[which] >= 3) tracker_seen[which] = 1'b1;
+      if (!tracker_seen[which]) return EDGE_PRE;
+      if (tracker_low[which] == 1) return EDGE_NORMAL;
+      if (tracker_low[which] == 2) return EDGE_EITHER;
+      return EDGE_RESET;
+    end
+    tracker_high[which]++;
+    if (!tracker_seen[which]) return EDGE_PRE;
+    if (tracker_high[which] == 1) return EDGE_RESET;
+    if (tracker_high[which] == 2) return EDGE_EITHER;
+    return EDGE_NORMAL;
+  endfunction
+
+  function automatic int core_state_at(longint tick);
+    if (tick < 1) return EDGE_PRE;
+    return int'(core_state[tick % HISTORY]);
+  endfunction
+
+  function automatic int ring_state_at(longint tick);
+    if (tick < 1) return EDGE_PRE;
+    return int'(ring_state[tick % HISTORY]);
+  endfunction
+
+  function automatic int core_ring_state_at(longint tick);
+    if (tick < 1) return EDGE_PRE;
+    return int'(core_ring_state[tick % HISTORY]);
+  endfunction
+
+  function automatic int combine(int first, int second);
+    if (first == EDGE_PRE || second == EDGE_PRE) return EDGE_PRE;
+    if (first == second) return first;
+    return EDGE_EITHER;
+  endfunction
+
+  // Whether the core reset was, or may have been, in force on a ring edge of the range.
+  function automatic bit core_reset_sure(longint first, longint last);
+    for (longint tick = first; tick <= last; tick++)
+      if (core_ring_state_at(tick) == EDGE_RESET) return 1'b1;
+    return 1'b0;
+  endfunction
+
+  function automatic bit core_reset_maybe(longint first, longint last);
+    for (longint tick = first; tick <= last; tick++)
+      if (core_ring_state_at(tick) inside {EDGE_RESET, EDGE_EITHER}) return 1'b1;
+    return 1'b0;
+  endfunction
+
+  // MODEL
+  skew_state model = new();
+
+  typedef struct {
+    int value;
+    longint start;
+    longint finish;
+    bit reset;
+  } limit_change_t;
+
+  limit_change_t limit_history [$];
+  int limit_floor = 0;
+
+  function automatic void add_limit_change(int value, longint start, longint finish, bit reset);
+    limit_change_t change;
+    int position = limit_history.size();
+    change.value = value;
+    change.start = start;
+    change.finish = finish;
+    change.reset = reset;
+    while (position > 0 && limit_history[position - 1].start > start) position--;
+    limit_history.insert(position, change);
+    if (position <= limit_floor && limit_history.size() > 1) limit_floor++;
+    foreach (branches[b]) if (position <= branches[b].floor) branches[b].floor++;
+  endfunction
+
+  // RING MASTER
+  typedef struct {
+    int kind;
+    logic [31:0] word;
+    int command;
+    bit lone;
+  } slot_t;
+
+  typedef struct {
+    bit write;
+    logic [13:0] addr;
+    logic [31:0] data;
+    logic [7:0] tag;
+    int state;
+    int consumed;
+    longint header_slot;
+    longint entry;
+    int arrival;
+    logic [1:0] status;
+    logic [31:0] read_data;
+    longint answer_slot;
+    longint answer_core;
+    longint end_slot;
+    longint end_core;
+    longint open_since;
+  } command_t;
+
+  slot_t slot_queue [$];
+  slot_t slot_hist [HISTORY];
+  bit processed_sure [HISTORY];
+  bit processed_maybe [HISTORY];
+  bit can_sync = 1'b0;
+  bit can_unsync = 1'b1;
+
+  command_t commands [int];
+  int command_count = 0;
+  int resolve_next = 0;
+  int active_commands [$];
+  int memory_commands [$];
+  int tag_owner [256];
+  longint tag_dead_until [256];
+  int next_tag = 0;
+  int ring_window = 3;
+  int hedge_writes_open [KEYS];
+  int busy_answers = 0;
+  int reset_answers = 0;
+  int last_in_order = -1;
+  int reset_markers [$];
+  int parser_phase = 0;
+  logic [31:0] parser_header;
+  longint parser_slot;
+  int responses = 0;
+  int forwarded = 0;
+
+  initial begin
+    foreach (tag_owner[i]) tag_owner[i] = -1;
+    foreach (tag_dead_until[i]) tag_dead_until[i] = 0;
+    foreach (slot_hist[i]) slot_hist[i] = '{SLOT_IDLE, 32'd0, -1, 1'b0};
+  end
+
+  function automatic bit row_in_use(int key);
+    foreach (offers[i]) if (offers[i].key == key) return 1'b1;
+    for (int id = process_next; id < fill_count; id++) if (fills[id].key == key) return 1'b1;
+    return 1'b0;
+  endfunction
+
+  function automatic int new_command(bit write, logic [13:0] addr, logic [31:0] data, bit lone = 1'b0);
+    header_t header;
+    command_t command;
+    place_t place = decode(addr);
+    int id = command_count;
+    int tag = -1;
+    for (int n = 0; n < 256; n++) begin
+      int candidate = (next_tag + n) % 256;
+      if (tag_owner[candidate] < 0 && tag_dead_until[candidate] <= ring_edge) begin
+        tag = candidate;
+        break;
+      end
+    end
+    if (tag < 0) begin
+      fail("bench: no free ring tag");
+      tag = next_tag;
+    end
+    next_tag = (tag + 1) % 256;
+    tag_owner[tag] = id;
+    command_count++;
+    command.write = write;
+    command.addr = addr;
+    command.data = data;
+    command.tag = 8'(tag);
+    command.state = COMMAND_QUEUED;
+    command.consumed = 0;
+    command.header_slot = FAR;
+    command.entry = FAR;
+    command.arrival = EDGE_NORMAL;
+    command.status = 2'd0;
+    command.read_data = 32'd0;
+    command.answer_slot = FAR;
+    command.answer_core = FAR;
+    command.end_slot = FAR;
+    command.end_core = FAR;
+    command.open_since = 0;
+    commands[id] = command;
+    active_commands.push_back(id);
+    if (is_memory(addr)) memory_commands.push_back(id);
+    if (write && place.region == REGION_HEDGE) begin
+      hedge_writes_open[place.key]++;
+      if (row_in_use(place.key)) fail($sformatf("bench: row %0d written while fills on it wait", place.key));
+    end
+    header.resp = 1'b0;
+    header.write = write;
+    header.node = 6'(RING_NODE);
+    header.tag = 8'(tag);
+    header.status = 2'(below(4));
+    header.addr = addr;
+    slot_queue.push_back('{SLOT_HEADER, header, id, lone});
+    if (!lone) slot_queue.push_back('{SLOT_DATA, data, id, 1'b0});
+    return id;
+  endfunction
+
+  function automatic void push_foreign(logic [31:0] header, logic [31:0] data);
+    slot_queue.push_back('{SLOT_FOREIGN, header, -1, 1'b0});
+    slot_queue.push_back('{SLOT_FOREIGN, data, -1, 1'b0});
+  endfunction
+
+  function automatic void push_idle(int count);
+    repeat (count) slot_queue.push_back('{SLOT_IDLE, 32'd0, -1, 1'b0});
+  endfunction
+
+  // A command to another node, or a response travelling from an upstream node.
+  function automatic logic [31:0] foreign_header(bit response);
+    header_t header;
+    header.resp = response;
+    header.write = 1'(below(2));
+    header.node = 6'(below(64));
+    if (!response)
+      while (header.node == RING_NODE) header.node = 6'(below(64));
+    header.tag = 8'(below(256));
+    header.status = 2'(below(4));
+    header.addr = 14'(below(16384));
+    return header;
+  endfunction
+
+  function automatic int outstanding();
+    int count = 0;
+    foreach (active_commands[i])
+      if (commands[active_commands[i]].state inside {COMMAND_QUEUED, COMMAND_SENT, COMMAND_OPEN}) count++;
+    return count;
+  endfunction
+
+  function automatic longint hold_end(int id);
+    case (commands[id].state)
+      COMMAND_ANSWERED: return commands[id].answer_core;
+      COMMAND_DROPPED: return commands[id].end_core;
+      COMMAND_IGNORED: return -1;
+      default: return FAR;
+    endcase
+  endfunction
+
+  // Whether a memory command may hold dispatch at a core edge.
+  function automatic bit hold_possible(longint tick);
+    foreach (memory_commands[i]) begin
+      int id = memory_commands[i];
+      if (commands[id].entry <= tick && tick <= hold_end(id)) return 1'b1;
+    end
+    return 1'b0;
+  endfunction
+
+  // RING DRIVER AND MONITOR
+  always @(posedge ring_clk) begin
+    slot_t slot;
+    ring_edge_time = $realtime;
+    ring_edge = ring_edge + 1;
+    ring_state[ring_edge % HISTORY] = byte'(track(2, ring_rst_n));
+    core_ring_state[ring_edge % HISTORY] = byte'(track(1, core_rst_n));
+    core_at_ring[ring_edge % HISTORY] = core_edge;
+    slot = slot_hist[ring_edge % HISTORY];
+    if (slot.kind == SLOT_HEADER) begin
+      commands[slot.command].entry = core_edge;
+      commands[slot.command].header_slot = ring_edge;
+      commands[slot.command].state = COMMAND_SENT;
+    end
+  end
+
+  always @(negedge ring_clk) begin
+    ring_classify(ring_edge);
+    ring_check_output(ring_edge);
+    ring_drive(ring_edge + 1);
+    ring_housekeeping();
+    resolve_commands();
+  end
+
+  function automatic void ring_drive(longint tick);
+    slot_t slot = '{SLOT_IDLE, 32'd0, -1, 1'b0};
+    if (slot_queue.size() > 0) slot = slot_queue.pop_front();
+    slot_hist[tick % HISTORY] = slot;
+    if (slot.kind == SLOT_IDLE) begin
+      ring_in_valid = 1'b0;
+      ring_in_data = 32'(random64());
+    end else begin
+      ring_in_valid = 1'b1;
+      ring_in_data = slot.word;
+    end
+  endfunction
+
+  // Follows whether the node can tell headers from data words, which it learns from an idle slot.
+  function automatic void ring_classify(longint tick);
+    slot_t slot = slot_hist[tick % HISTORY];
+    int state = ring_state_at(tick);
+    bit idle = slot.kind == SLOT_IDLE;
+    longint head;
+    bit sure;
+    bit maybe;
+    processed_sure[tick % HISTORY] = state == EDGE_NORMAL && can_sync && !can_unsync;
+    processed_maybe[tick % HISTORY] = (state == EDGE_NORMAL || state == EDGE_EITHER) && can_sync;
+    case (state)
+      EDGE_PRE, EDGE_RESET: begin
+        can_sync = 1'b0;
+        can_unsync = 1'b1;
+      end
+      EDGE_EITHER: begin
+        can_unsync = 1'b1;
+        if (idle) can_sync = 1'b1;
+      end
+      default: begin
+        if (idle) begin
+          can_sync = 1'b1;
+          can_unsync = 1'b0;
+        end
+      end
+    endcase
+    if (slot.kind == SLOT_HEADER && slot.lone) begin
+      commands[slot.command].consumed = 0;
+      commands[slot.command].state = COMMAND_IGNORED;
+      release_tag(slot.command, 1'b1);
+    end
+    if (slot.kind == SLOT_DATA) begin
+      head = tick - 1;
+      sure = processed_sure[head % HISTORY] && processed_sure[tick % HISTORY];
+      maybe = processed_maybe[head % HISTORY] && processed_maybe[tick % HISTORY];
+      commands[slot.command].arrival = combine(core_ring_state_at(head), core_ring_state_at(tick));
+      if (sure) commands[slot.command].consumed = 2;
+      else if (maybe) commands[slot.command].consumed = 1;
+      else commands[slot.command].consumed = 0;
+      if (maybe) begin
+        commands[slot.command].state = COMMAND_OPEN;
+        commands[slot.command].open_since = tick;
+      end else begin
+        commands[slot.command].state = COMMAND_IGNORED;
+        release_tag(slot.command, 1'b1);
+      end
+    end
+  endfunction
+
+  function automatic void release_tag(int id, bit quarantine);
+    int tag = int'(commands[id].tag);
+    if (tag_owner[tag] == id) tag_owner[tag] = -1;
+    if (quarantine) tag_dead_until[tag] = ring_edge + 2000;
+  endfunction
+
+  // The word on ring_out after edge u belongs to the slot sampled at edge u - 1.
+  function automatic void ring_check_output(longint tick);
+    longint slot_edge = tick - 1;
+    slot_t slot = slot_hist[slot_edge % HISTORY];
+    int out_state = ring_state_at(tick);
+    logic valid = ring_out_valid;
+    logic [31:0] word = ring_out_data;
+    bit forward_sure;
+    bit forward_maybe;
+    bit free;
+    if (out_state == EDGE_PRE) begin
+      parser_phase = 0;
+      return;
+    end
+    if (valid !== 1'b0 && valid !== 1'b1) begin
+      fail("ring_out_valid is unknown");
+      return;
+    end
+    if (out_state == EDGE_RESET) begin
+      if (valid) fail("ring_out_valid high while the ring is in reset");
+      parser_phase = 0;
+      return;
+    end
+    forward_sure = slot.kind == SLOT_FOREIGN && !slot.lone && processed_sure[slot_edge % HISTORY] &&
+                   out_state == EDGE_NORMAL;
+    forward_maybe = slot.kind == SLOT_FOREIGN && !slot.lone && processed_maybe[slot_edge % HISTORY];
+    free = slot.kind == SLOT_IDLE ||
+           (slot.kind inside {SLOT_HEADER, SLOT_DATA} && !slot.lone && commands[slot.command].consumed > 0);
+    if (parser_phase == 1) begin
+      parser_phase = 0;
+      if (valid && free) begin
+        handle_response(parser_header, word, parser_slot);
+        return;
+      end
+      if (out_state == EDGE_NORMAL)
+        fail($sformatf("response header %h in slot %0d is not followed by its data word", parser_header,
+                       parser_slot));
+    end
+    if (forward_sure) begin
+      if (!valid || word !== slot.word)
+        fail($sformatf("slot %0d: word %h not forwarded (ring_out %b %h)", slot_edge, slot.word, valid, word));
+      else forwarded++;
+      return;
+    end
+    if (forward_maybe && valid && word === slot.word) return;
+    if (!valid) return;
+    if (!free) begin
+      fail($sformatf("slot %0d: ring_out carries %h where only %s may go", slot_edge, word,
+                     slot.kind == SLOT_FOREIGN ? "the forwarded word or an idle slot" : "an idle slot"));
+      return;
+    end
+    parser_header = word;
+    parser_slot = slot_edge;
+    parser_phase = 1;
+  endfunction
+
+  function automatic void handle_response(logic [31:0] header_word, logic [31:0] data, longint slot);
+    header_t header = header_word;
+    logic [1:0] base;
+    bit must_reset;
+    bit may_reset;
+    int id;
+    responses++;
+    if (header.resp !== 1'b1 || header.node != RING_NODE) begin
+      fail($sformatf("slot %0d: response header %h lacks the resp bit or this node", slot, header_word));
+      return;
+    end
+    id = tag_owner[header.tag];
+    if (id < 0) begin
+      if (tag_dead_until[header.tag] > ring_edge)
+        fail($sformatf("slot %0d: response %h for a command that was dropped or never consumed", slot,
+                       header_word));
+      else fail($sformatf("slot %0d: response %h matches no outstanding command", slot, header_word));
+      return;
+    end
+    if (commands[id].state != COMMAND_OPEN) begin
+      fail($sformatf("slot %0d: response %h to command %0d, which is not outstanding", slot, header_word, id));
+      return;
+    end
+    if (header.write != commands[id].write || header.addr != commands[id].addr)
+      fail($sformatf("slot %0d: response %h does not copy command %0d (write %0b addr %h)", slot, header_word, id,
+                     commands[id].write, commands[id].addr));
+    base = command_status(commands[id].write, commands[id].addr);
+    must_reset = commands[id].arrival == EDGE_RESET ||
+                 core_reset_sure(commands[id].header_slot + 2, slot);
+    may_reset = commands[id].arrival != EDGE_NORMAL ||
+                core_reset_maybe(commands[id].header_slot, slot + 1);
+    case (header.status)
+      STATUS_BUSY: ;
+      STATUS_RESET: begin
+        reset_answers++;
+        if (!may_reset)
+          fail($sformatf("slot %0d: command %0d (addr %h) answered RESET with no core reset", slot, id,
+                         commands[id].addr));
+      end
+      default: begin
+        if (must_reset)
+          fail($sformatf("slot %0d: command %0d (addr %h) answered %0d although the core was reset", slot, id,
+                         commands[id].addr, header.status));
+        else if (header.status != base)
+          fail($sformatf("slot %0d: command %0d (write %0b addr %h) answered status %0d, expected %0d", slot, id,
+                         commands[id].write, commands[id].addr, header.status, base));
+      end
+    endcase
+    if (header.status != STATUS_OK && data != 32'd0)
+      fail($sformatf("slot %0d: response to command %0d has status %0d and data %h", slot, id, header.status,
+                     data));
+    if (header.status == STATUS_OK && commands[id].write && data != commands[id].data)
+      fail($sformatf("slot %0d: write response to command %0d carries %h, written %h", slot, id, data,
+                     commands[id].data));
+    if (header.status inside {STATUS_OK, STATUS_ADDRESS} ||
+        (header.status == STATUS_RESET && commands[id].arrival == EDGE_NORMAL)) begin
+      if (id < last_in_order)
+        fail($sformatf("slot %0d: command %0d answered after command %0d", slot, id, last_in_order));
+      else last_in_order = id;
+    end
+    commands[id].state = COMMAND_ANSWERED;
+    commands[id].status = header.status;
+    commands[id].read_data = data;
+    commands[id].answer_slot = slot;
+    commands[id].answer_core = core_edge;
+    commands[id].end_slot = slot;
+    release_tag(id, 1'b0);
+  endfunction
+
+  function automatic void ring_housekeeping();
+    int kept [$];
+    int state = ring_state_at(ring_edge);
+    // a ring reset drops every outstanding command
+    if (state == EDGE_RESET && ring_state_at(ring_edge - 1) != EDGE_RESET) begin
+      foreach (active_commands[i]) begin
+        int id = active_commands[i];
+        if (commands[id].state == COMMAND_OPEN) begin
+          commands[id].state = COMMAND_DROPPED;
+          commands[id].end_slot = ring_edge;
+          commands[id].end_core = core_edge + 40;
+          release_tag(id, 1'b1);
+        end
+      end
+    end
+    foreach (active_commands[i]) begin
+      int id = active_commands[i];
+      if (commands[id].state == COMMAND_OPEN) begin
+        if (commands[id].consumed == 1 && ring_edge - commands[id].open_since > 400) begin
+          commands[id].state = COMMAND_IGNORED;
+          commands[id].consumed = 0;
+          release_tag(id, 1'b1);
+        end else if (ring_edge - commands[id].open_since > 3000) begin
+          fail($sformatf("command %0d (addr %h) got no response", id, commands[id].addr));
+          commands[id].state = COMMAND_DROPPED;
+          commands[id].end_slot = ring_edge;
+          commands[id].end_core = core_edge;
+          release_tag(id, 1'b1);
+        end
+      end
+      if (commands[id].state inside {COMMAND_QUEUED, COMMAND_SENT, COMMAND_OPEN}) kept.push_back(id);
+    end
+    active_commands = kept;
+    kept.delete();
+    foreach (memory_commands[i])
+      if (hold_end(memory_commands[i]) > core_edge - 400) kept.push_back(memory_commands[i]);
+    memory_commands = kept;
+  endfunction
+
+  // COMMAND RESOLUTION
+  // Commands take effect in the model in arrival order, once each has been answered or dropped.
+  typedef struct {
+    int command;
+    bit write;
+    logic [13:0] addr;
+    logic [31:0] data;
+    int effect;
+    longint start;
+    longint finish;
+  } operation_t;
+
+  operation_t pending [$];
+
+  function automatic int accepted_class(int id);
+    case (commands[id].state)
+      COMMAND_IGNORED: return 0;
+      COMMAND_DROPPED: return commands[id].consumed == 2 ? 1 : 2;
+      COMMAND_ANSWERED: begin
+        if (commands[id].status == STATUS_BUSY) return 0;
+        if (commands[id].status == STATUS_RESET) begin
+          if (commands[id].arrival == EDGE_RESET) return 0;
+          if (commands[id].arrival == EDGE_NORMAL && commands[id].consumed == 2) return 1;
+          return 2;
+        end
+        return commands[id].consumed == 2 ? 1 : 2;
+      end
+      default: return 0;
+    endcase
+  endfunction
+
+  function automatic void judge_busy(int id);
+    int sure = 0;
+    int maybe = 0;
+    for (int other = (id > 64 ? id - 64 : 0); other < id; other++) begin
+      int kind = accepted_class(other);
+      if (kind == 0 || commands[other].header_slot >= commands[id].header_slot) continue;
+      if (commands[other].end_slot > commands[id].header_slot) begin
+        if (kind == 1) sure++;
+        else maybe++;
+      end else if (commands[other].end_slot == commands[id].header_slot) maybe++;
+    end
+    if (commands[id].state != COMMAND_ANSWERED) return;
+    if (commands[id].status == STATUS_BUSY) busy_answers++;
+    if (commands[id].consumed != 2 || commands[id].arrival != EDGE_NORMAL) return;
+    if (commands[id].status == STATUS_BUSY) begin
+      if (sure + maybe < 4)
+        fail($sformatf("command %0d answered BUSY with %0d outstanding", id, sure + maybe));
+    end else if (sure >= 4) begin
+      fail($sformatf("command %0d accepted with %0d outstanding", id, sure));
+    end
+  endfunction
+
+  function automatic void resolve_commands();
+    while (resolve_next < command_count) begin
+      int id = resolve_next;
+      if (reset_markers.size() > 0 && reset_markers[0] <= id) begin
+        model.core_reset();
+        void'(reset_markers.pop_front());
+        continue;
+      end
+      if (!(commands[id].state inside {COMMAND_ANSWERED, COMMAND_DROPPED, COMMAND_IGNORED})) return;
+      judge_busy(id);
+      apply_command(id);
+      resolve_next++;
+    end
+    while (reset_markers.size() > 0 && reset_markers[0] <= resolve_next) begin
+      model.core_reset();
+      void'(reset_markers.pop_front());
+    end
+  endfunction
+
+  bit trace_commands = 1'b0;
+
+  function automatic void apply_command(int id);
+    command_t command = commands[id];
+    place_t place = decode(command.addr);
+    int effect = EFFECT_NONE;
+    operation_t operation;
+    string message;
+    if (trace_commands)
+      $display("command %0d: %s %h data %h, state %0d status %0d read %h, entered %0d answered %0d (slots %0d to %0d)",
+               id, command.write ? "write" : "read", command.addr, command.data, command.state, command.status,
+               command.read_data, command.entry, command.answer_core, command.header_slot, command.answer_slot);
+    if (command.state == COMMAND_DROPPED) effect = EFFECT_MAYBE;
+    if (command.state == COMMAND_ANSWERED) begin
+      if (command.status == STATUS_OK) effect = EFFECT_DONE;
+      if (command.status == STATUS_RESET) effect = EFFECT_MAYBE;
+    end
+    if (command.write && place.region == REGION_HEDGE) hedge_writes_open[place.key]--;
+    if (effect == EFFECT_NONE) return;
+    case (place.region)
+      REGION_HEDGE, REGION_LIMIT, REGION_INFO: begin
+        if (command.write) begin
+          if (effect == EFFECT_DONE) model.write(command.addr, command.data);
+          else model.maybe_write(command.addr, command.data);
+          if (place.region == REGION_LIMIT)
+            add_limit_change(int'(command.data[6:0]), command.entry,
+                             effect == EFFECT_DONE ? command.answer_core : FAR, 1'b0);
+        end else if (effect == EFFECT_DONE) begin
+          message = model.check_read(command.addr, command.read_data);
+          if (message != "") fail($sformatf("command %0d: %s", id, message));
+        end
+      end
+      REGION_INV_LO, REGION_INV_HI, REGION_GAIN: begin
+        if (!command.write && effect != EFFECT_DONE) return;
+        operation.command = id;
+        operation.write = command.write;
+        operation.addr = command.addr;
+        operation.data = command.write ? command.data : command.read_data;
+        operation.effect = effect;
+        operation.start = command.entry;
+        operation.finish = effect == EFFECT_DONE ? command.answer_core : FAR;
+        pending.push_back(operation);
+      end
+      default: ;
+    endcase
+  endfunction
+
+  function automatic bit commands_settled(longint horizon);
+    if (resolve_next >= command_count) return 1'b1;
+    return commands[resolve_next].entry > horizon;
+  endfunction
+
+  int trace_index = -1;
+  function automatic void apply_operation(operation_t operation);
+    string message;
+    place_t tp = decode(operation.addr);
+    if (bank_index(tp.lane, tp.contract) == trace_index)
+      $display("trace %0d: op cmd %0d %s %h data %h start %0d finish %0d effect %0d at core %0d", trace_index, operation.command,
+        operation.write ? "W" : "R", operation.addr, operation.data, operation.start, operation.finish, operation.effect, core_edge);
+    if (operation.effect == EFFECT_DONE) begin
+      if (operation.write) model.write(operation.addr, operation.data);
+      else begin
+        message = model.check_read(operation.addr, operation.data);
+        if (message != "") fail($sformatf("command %0d: %s", operation.command, message));
+      end
+    end else if (operation.write) begin
+      model.maybe_write(operation.addr, operation.data);
+    end
+  endfunction
+
+  // FILLS
+  typedef struct {
+    logic [7:0] key;
+    logic [23:0] qty;
+    int gap;
+  } offer_t;
+
+  typedef struct {
+    logic [7:0] key;
+    logic [23:0] qty;
+    longint accepted;
+    bit dispatch_known;
+    longint dispatch;
+    longint horizon;
+    int count [LANES];
+    int most;
+    logic [5:0] target [LANES][SLOTS];
+    logic [17:0] ratio [LANES][SLOTS];
+    logic [31:0] seen [LANES][SLOTS];
+    int seen_count [LANES];
+    bit complete;
+    bit lost;
+  } fill_t;
+
+  offer_t offers [$];
+  fill_t fills [int];
+  int fill_count = 0;
+  int report_next = 0;
+  int report_current = -1;
+  int process_next = 0;
+  longint chain_dispatch = -100;
+  bit chain_exact = 1'b1;
+  bit offer_driven = 1'b0;
+  bit ready_seen = 1'b0;
+  int lost_ends [$];
+  int lost_fills = 0;
+  int records_checked = 0;
+  int lost_count [LANES];
+  logic [5:0] lost_target [LANES][$];
+  logic [17:0] lost_ratio [LANES][$];
+  logic [23:0] lost_qty [LANES][$];
+  logic [32*LANES-1:0] rq_last;
+  bit rq_armed = 1'b0;
+  bit offers_enabled = 1'b1;
+
+  function automatic void register_fill(offer_t offer, longint tick);
+    fill_t fill;
+    logic [31:0] word;
+    int key = int'(offer.key);
+    fill.key = offer.key;
+    fill.qty = offer.qty;
+    fill.accepted = tick;
+    fill.dispatch_known = 1'b0;
+    fill.dispatch = FAR;
+    fill.horizon = FAR;
+    fill.most = 0;
+    fill.complete = 1'b0;
+    fill.lost = 1'b0;
+    if (!model.row_known(key)) fail($sformatf("bench: fill on row %0d, which is not loaded", key));
+    if (hedge_writes_open[key] > 0) fail($sformatf("bench: fill on row %0d while it is being written", key));
+    for (int lane = 0; lane < LANES; lane++) begin
+      fill.count[lane] = 0;
+      fill.seen_count[lane] = 0;
+      for (int slot = 0; slot < SLOTS; slot++) begin
+        word = model.entry_known(lane, key, slot) ? model.entry(lane, key, slot) : 32'd0;
+        if (word[31]) begin
+          fill.target[lane][fill.count[lane]] = word[30:25];
+          fill.ratio[lane][fill.count[lane]] = word[17:0];
+          fill.count[lane]++;
+        end
+      end
+      if (fill.count[lane] > fill.most) fill.most = fill.count[lane];
+    end
+    fills[fill_count] = fill;
+    fill_count++;
+  endfunction
+
+  // The earliest edge at which a fill may be dispatched after the one before it.
+  function automatic longint dispatch_bound(int id, longint previous);
+    longint bound = fills[id].accepted + 1;
+    if (previous + 4 > bound) bound = previous + 4;
+    return bound;
+  endfunction
+
+  function automatic void fill_accept(longint tick, int state);
+    offer_t offer;
+    if (!offer_driven || !ready_seen || offers.size() == 0) return;
+    offer = offers.pop_front();
+    if (state == EDGE_NORMAL) register_fill(offer, tick);
+    else if (state != EDGE_PRE) lost_fills++;
+  endfunction
+
+  // Counts the fills accepted and not yet dispatched after an edge. The count is exact unless a
+  // memory command may have held dispatch, and is a lower bound otherwise.
+  function automatic int waiting_fills(longint tick, output bit exact);
+    longint previous = chain_dispatch;
+    int waiting = 0;
+    int first = report_current >= 0 ? report_current + 1 : report_next;
+    exact = chain_exact;
+    for (int id = first; id < fill_count; id++) begin
+      longint bound = dispatch_bound(id, previous);
+      if (bound <= tick) begin
+        if (hold_possible(bound)) exact = 1'b0;
+      end else begin
+        waiting++;
+      end
+      previous = bound;
+    end
+    return waiting;
+  endfunction
+
+  function automatic void check_ready(longint tick, int state);
+    logic ready = fill_ready;
+    int waiting;
+    bit exact;
+    if (state == EDGE_PRE) begin
+      ready_seen = ready === 1'b1;
+      return;
+    end
+    if (ready !== 1'b0 && ready !== 1'b1) fail("fill_ready is unknown");
+    if (state == EDGE_RESET && ready === 1'b1) fail("fill_ready high while the core is in reset");
+    if (state == EDGE_NORMAL) begin
+      waiting = waiting_fills(tick, exact);
+      if (ready === 1'b1 && waiting >= 16) fail($sformatf("fill_ready high with %0d fills waiting", waiting));
+      if (ready === 1'b0 && exact && waiting < 16)
+        fail($sformatf("fill_ready low after tick %0d with %0d fills waiting", tick, waiting));
+    end
+    ready_seen = ready === 1'b1;
+  endfunction
+
+  function automatic void drive_fill();
+    offer_driven = 1'b0;
+    if (offers_enabled && offers.size() > 0) begin
+      if (offers[0].gap > 0) offers[0].gap--;
+      else offer_driven = 1'b1;
+    end
+    fill_valid = offer_driven;
+    if (offer_driven) begin
+      fill_key = offers[0].key;
+      fill_qty = offers[0].qty;
+    end else begin
+      fill_key = 8'(random64());
+      fill_qty = 24'(random64());
+    end
+  endfunction
+
+  // RECORDS
+  function automatic void take_records(longint capture, logic [LANES-1:0] valid);
+    int id = report_current;
+    longint slot = capture - (fills[id].dispatch + 11);
+    logic [31:0] word;
+    for (int lane = 0; lane < LANES; lane++) begin
+      bit expected = slot < fills[id].count[lane];
+      word = rq_data[32*lane +: 32];
+      if (valid[lane] && !expected)
+        fail($sformatf("lane %0d: record %h at tick %0d, but fill %0d (key %0d) has %0d entries there", lane,
+                       word, capture, id, fills[id].key, fills[id].count[lane]));
+      if (!valid[lane] && expected)
+        fail($sformatf("lane %0d: record %0d of fill %0d (key %0d) missing at tick %0d", lane, slot, id,
+                       fills[id].key, capture));
+      if (valid[lane] && expected) begin
+        if (word[31:24] != 8'(64 * lane + fills[id].target[lane][slot]))
+          fail($sformatf("lane %0d: record %h of fill %0d names key %0d, expected %0d", lane, word, id,
+                         word[31:24], 64 * lane + fills[id].target[lane][slot]));
+        fills[id].seen[lane][slot] = word;
+        fills[id].seen_count[lane]++;
+        records_checked++;
+      end
+    end
+    if (slot >= fills[id].most - 1) begin
+      fills[id].complete = 1'b1;
+      report_current = -1;
+    end
+  endfunction
+
+  function automatic void monitor_records(longint tick, int state);
+    logic [LANES-1:0] valid = rq_valid;
+    longint capture = tick + 1;
+    longint bound;
+    longint dispatch;
+    bit exact;
+    if (state == EDGE_PRE) begin
+      rq_last = rq_data;
+      return;
+    end
+    if ((^valid) === 1'bx) begin
+      fail("rq_valid is unknown");
+      valid = '0;
+    end
+    for (int lane = 0; lane < LANES; lane++)
+      if (rq_armed && !valid[lane] && rq_data[32*lane +: 32] !== rq_last[32*lane +: 32])
+        fail($sformatf("lane %0d: rq_data changed from %h to %h after edge %0d (state %0d) while rq_valid was low",
+                       lane, rq_last[32*lane +: 32], rq_data[32*lane +: 32], tick, state));
+    rq_last = rq_data;
+    rq_armed = 1'b1;
+    if (state == EDGE_RESET) begin
+      if (valid != '0) fail($sformatf("record on lanes %b while the core is in reset", valid));
+      return;
+    end
+    if (report_current >= 0) begin
+      take_records(capture, valid);
+      return;
+    end
+    while (report_next < fill_count && fills[report_next].most == 0) begin
+      bound = dispatch_bound(report_next, chain_dispatch);
+      if (bound > tick) break;
+      exact = chain_exact && !hold_possible(bound);
+      fills[report_next].dispatch = bound;
+      fills[report_next].complete = 1'b1;
+      chain_dispatch = bound;
+      chain_exact = exact;
+      report_next++;
+    end
+    if (report_next >= fill_count) begin
+      if (valid != '0) fail($sformatf("record on lanes %b (%h) with no fill in flight", valid, rq_data));
+      return;
+    end
+    bound = dispatch_bound(report_next, chain_dispatch);
+    if (valid == '0) begin
+      if (chain_exact && bound + 11 <= capture && !hold_possible(bound)) begin
+        fail($sformatf("fill %0d (key %0d, accepted at %0d) gave no record at tick %0d", report_next,
+                       fills[report_next].key, fills[report_next].accepted, bound + 11));
+        fills[report_next].dispatch = bound;
+        fills[report_next].lost = 1'b1;
+        fills[report_next].horizon = tick;
+        chain_dispatch = bound;
+        report_next++;
+        lost_ends.push_back(report_next);
+      end
+      return;
+    end
+    dispatch = capture - 11;
+    if (dispatch < bound)
+      fail($sformatf("fill %0d (accepted at %0d) dispatched at %0d, before tick %0d", report_next,
+                     fills[report_next].accepted, dispatch, bound));
+    else if (chain_exact && !hold_possible(bound) && dispatch != bound)
+      fail($sformatf("fill %0d (accepted at %0d) dispatched at %0d, expected %0d", report_next,
+                     fills[report_next].accepted, dispatch, bound));
+    fills[report_next].dispatch = dispatch;
+    fills[report_next].dispatch_known = 1'b1;
+    chain_dispatch = dispatch;
+    chain_exact = 1'b1;
+    report_current = report_next;
+    report_next++;
+    take_records(capture, valid);
+  endfunction
+
+  // Called at the first edge of a core reset: every fill not fully reported is lost.
+  function automatic void lose_fills(longint tick);
+    int first = report_current >= 0 ? report_current : report_next;
+    if (first < fill_count) begin
+      for (int id = first; id < fill_count; id++) begin
+        fills[id].lost = 1'b1;
+        fills[id].horizon = tick;
+      end
+      lost_ends.push_back(fill_count);
+    end
+    report_current = -1;
+    report_next = fill_count;
+    chain_dispatch = -100;
+    chain_exact = 1'b1;
+  endfunction
+
+  // FILL PROCESSING
+  // A fill is checked once all its records are in and every command that entered before its
+  // dispatch has been resolved. A bank command may have taken place between any two dispatches
+  // from its entry to its response, so the bench follows every placement that the records so far
+  // allow, each in a branch of its own, until the timing leaves one.
+  typedef struct {
+    int applied;
+    int floor;
+    bit known [BANK];
+    logic [47:0] inventory [BANK];
+    logic [15:0] gain [BANK];
+  } branch_t;
+
+  branch_t branches [$];
+  int written_contracts [$];
+  string branch_message;
+
+  function automatic branch_t model_branch();
+    branch_t branch;
+    branch.applied = 0;
+    branch.floor = limit_floor;
+    for (int i = 0; i < BANK; i++) begin
+      branch.known[i] = model.contract_known(i);
+      branch.inventory[i] = model.inventory[i][0];
+      branch.gain[i] = model.gain[i].size() > 0 ? model.gain[i][0] : 16'd0;
+    end
+    return branch;
+  endfunction
+
+  function automatic bit same_branch(branch_t first, branch_t second);
+    if (first.applied != second.applied || first.floor != second.floor) return 1'b0;
+    for (int i = 0; i < BANK; i++)
+      if (first.known[i] != second.known[i] ||
+          (first.known[i] && (first.inventory[i] != second.inventory[i] || first.gain[i] != second.gain[i])))
+        return 1'b0;
+    return 1'b1;
+  endfunction
+
+  // Applies a pending command to a branch, and returns 0 when a read disagrees with it.
+  function automatic bit branch_operation(ref branch_t branch, input operation_t operation);
+    place_t place = decode(operation.addr);
+    int index = bank_index(place.lane, place.contract);
+    logic [31:0] view;
+    if (!branch.known[index]) return 1'b1;
+    if (operation.effect != EFFECT_DONE) begin
+      if (operation.write) branch.known[index] = 1'b0;
+      return 1'b1;
+    end
+    case (place.region)
+      REGION_INV_LO: view = branch.inventory[index][31:0];
+      REGION_INV_HI: view = sign_extend16(branch.inventory[index][47:32]);
+      default: view = sign_extend16(branch.gain[index]);
+    endcase
+    if (!operation.write) return view == operation.data;
+    case (place.region)
+      REGION_INV_LO: branch.inventory[index][31:0] = operation.data;
+      REGION_INV_HI: branch.inventory[index][47:32] = operation.data[15:0];
+      default: branch.gain[index] = operation.data[15:0];
+    endcase
+    return 1'b1;
+  endfunction
+
+  // Runs fill id on a branch, taking entries up to upto[lane] in each lane, and checks its
+  // records. Every record of one fill must use one limit, no older than the branch's floor.
+  function automatic bit branch_fill(ref branch_t branch, input int id, input int upto [LANES],
+                                     input bit verbose);
+    logic [47:0] inventory;
+    longint skew;
+    longint pos;
+    logic [31:0] word;
+    logic [31:0] expected;
+    bit allowed [$];
+    bit match = 1'b1;
+    bit any;
+    int low = branch.floor;
+    int high = branch.floor;
+    longint dispatch = fills[id].dispatch_known ? fills[id].dispatch : -1;
+    for (int h = 0; h < limit_history.size(); h++) begin
+      if (limit_history[h].finish < fills[id].accepted && h > low) low = h;
+      if (limit_history[h].start <= dispatch && h > high) high = h;
+    end
+    if (high < low) high = low;
+    for (int h = low; h <= high; h++) allowed.push_back(1'b1);
+    for (int lane = 0; lane < LANES; lane++)
+      for (int slot = 0; slot < upto[lane]; slot++) begin
+        int index = bank_index(lane, int'(fills[id].target[lane][slot]));
+        if (!branch.known[index]) begin
+          if (verbose) fail($sformatf("bench: fill %0d uses contract %0d of lane %0d before it is known", id,
+                                      fills[id].target[lane][slot], lane));
+          return 1'b0;
+        end
+        inventory = accumulate(branch.inventory[index], fills[id].qty, fills[id].ratio[lane][slot]);
+        branch.inventory[index] = inventory;
+        if (slot >= fills[id].seen_count[lane]) continue;
+        word = fills[id].seen[lane][slot];
+        skew = raw_skew(inventory, branch.gain[index]);
+        pos = position(inventory);
+        any = 1'b0;
+        for (int h = low; h <= high; h++) begin
+          expected = make_record(64 * lane + int'(fills[id].target[lane][slot]),
+                                 clamp(skew, limit_history[h].value), pos);
+          if (expected != word) allowed[h - low] = 1'b0;
+          else any = 1'b1;
+        end
+        if (!any) begin
+          match = 1'b0;
+          if (verbose)
+            branch_message = $sformatf("%s; lane %0d record %0d: got %h, expected %h (limit %0d) from inventory %h gain %h",
+                                       branch_message, lane, slot, word,
+                                       make_record(64 * lane + int'(fills[id].target[lane][slot]),
+                                                   clamp(skew, limit_history[high].value), pos),
+                                       limit_history[high].value, inventory, branch.gain[index]);
+        end
+      end
+    any = 1'b0;
+    foreach (allowed[h])
+      if (allowed[h] && !any) begin
+        any = 1'b1;
+        if (low + h > branch.floor) branch.floor = low + h;
+      end
+    if (!any && match && verbose) branch_message = {branch_message, "; records of one fill use different limits"};
+    return match && any;
+  endfunction
+
+  // Applies a command that every branch has taken to the model, where no branch follows it.
+  function automatic void retire_operation(operation_t operation);
+    place_t place = decode(operation.addr);
+    int index = bank_index(place.lane, place.contract);
+    if (operation.write) written_contracts.push_back(index);
+    if (!branches[0].known[index]) apply_operation(operation);
+  endfunction
+
+  function automatic void copy_back(branch_t branch);
+    for (int i = 0; i < BANK; i++)
+      if (branch.known[i]) begin
+        if (!model.contract_known(i) || model.inventory[i][0] != branch.inventory[i])
+          model.set_inventory(i, branch.inventory[i]);
+        if (model.gain[i].size() != 1 || model.gain[i][0] != branch.gain[i]) model.gain[i] = '{branch.gain[i]};
+      end
+    limit_floor = branch.floor;
+  endfunction
+
+  // Retires the commands that every branch has taken, and returns to the model alone when a single
+  // branch is left with nothing pending.
+  function automatic void commit_branches();
+    int taken = pending.size();
+    foreach (branches[b]) if (branches[b].applied < taken) taken = branches[b].applied;
+    for (int i = 0; i < taken; i++) retire_operation(pending.pop_front());
+    foreach (branches[b]) branches[b].applied -= taken;
+    if (branches.size() == 1 && pending.size() == 0) begin
+      copy_back(branches[0]);
+      branches.delete();
+    end
+  endfunction
+
+  // Takes every pending command in every branch. Branches that still differ leave each contract
+  // with the values that they hold.
+  function automatic void collapse_branches();
+    branch_t kept [$];
+    logic [47:0] values [$];
+    if (branches.size() == 0) begin
+      while (pending.size() > 0) begin
+        operation_t operation = pending.pop_front();
+        place_t place = decode(operation.addr);
+        if (operation.write) written_contracts.push_back(bank_index(place.lane, place.contract));
+        apply_operation(operation);
+      end
+      return;
+    end
+    foreach (branches[b]) begin
+      bit ok = 1'b1;
+      for (int i = branches[b].applied; i < pending.size(); i++)
+        if (!branch_operation(branches[b], pending[i])) ok = 1'b0;
+      branches[b].applied = pending.size();
+      if (ok) kept.push_back(branches[b]);
+    end
+    if (kept.size() == 0) begin
+      fail("bank reads fit no placement of the commands among the fills");
+      kept.push_back(branches[0]);
+    end
+    branches = kept;
+    for (int i = 0; i < pending.size(); i++) retire_operation(pending[i]);
+    pending.delete();
+    copy_back(branches[0]);
+    for (int i = 0; i < BANK; i++) begin
+      values.delete();
+      foreach (branches[b]) if (branches[b].known[i] && !(branches[b].inventory[i] inside {values}))
+        values.push_back(branches[b].inventory[i]);
+      if (values.size() > 1) model.set_inventory_candidates(i, values);
+    end
+    branches.delete();
+  endfunction
+
+  function automatic void process_fill(int id);
+    branch_t next [$];
+    branch_t trial;
+    int upto [LANES];
+    int forced = 0;
+    int reach = 0;
+    int first;
+    int last;
+    bit ok;
+    bit lost = fills[id].lost;
+    longint dispatch = fills[id].dispatch_known ? fills[id].dispatch : -1;
+    while (forced < pending.size() &&
+           (pending[forced].finish < fills[id].accepted || pending[forced].finish < dispatch)) forced++;
+    while (reach < pending.size() && pending[reach].start <= dispatch) reach++;
+    if (reach < forced) reach = forced;
+    for (int lane = 0; lane < LANES; lane++) begin
+      upto[lane] = fills[id].count[lane];
+      if (lost) upto[lane] = lost_count[lane] > 0 ? 0 : fills[id].seen_count[lane];
+    end
+    if (branches.size() == 0) branches.push_back(model_branch());
+    foreach (branches[b]) begin
+      first = branches[b].applied > forced ? branches[b].applied : forced;
+      last = reach > branches[b].applied ? reach : branches[b].applied;
+      for (int k = first; k <= last; k++) begin
+        trial = branches[b];
+        ok = 1'b1;
+        for (int i = trial.applied; i < k; i++) if (!branch_operation(trial, pending[i])) ok = 1'b0;
+        if (!ok) continue;
+        trial.applied = k;
+        if (!branch_fill(trial, id, upto, 1'b0)) continue;
+        ok = 1'b1;
+        foreach (next[n]) if (same_branch(next[n], trial)) ok = 1'b0;
+        if (ok) next.push_back(trial);
+      end
+    end
+    if (next.size() == 0) begin
+      trial = branches[0];
+      first = trial.applied > forced ? trial.applied : forced;
+      branch_message = "";
+      for (int i = 0; i < pending.size() && i < 6; i++)
+        branch_message = $sformatf("%s; pending command %0d %s %h data %h entered %0d answered %0d", branch_message,
+                                   pending[i].command, pending[i].write ? "write" : "read", pending[i].addr,
+                                   pending[i].data, pending[i].start, pending[i].finish);
+      branch_message = $sformatf("%s; %0d branches, commands %0d to %0d may precede", branch_message,
+                                 branches.size(), forced, reach);
+      for (int i = trial.applied; i < first; i++) void'(branch_operation(trial, pending[i]));
+      trial.applied = first;
+      void'(branch_fill(trial, id, upto, 1'b1));
+      fail($sformatf("fill %0d (key %0d qty %h, accepted %0d, dispatched %0d)%s", id, fills[id].key,
+                     fills[id].qty, fills[id].accepted, fills[id].dispatch, branch_message));
+      next.push_back(trial);
+    end
+    branches = next;
+    commit_branches();
+    for (int lane = 0; lane < LANES; lane++)
+      for (int slot = upto[lane]; slot < fills[id].count[lane]; slot++) begin
+        lost_target[lane].push_back(fills[id].target[lane][slot]);
+        lost_ratio[lane].push_back(fills[id].ratio[lane][slot]);
+        lost_qty[lane].push_back(fills[id].qty);
+        lost_count[lane]++;
+      end
+  endfunction
+
+  // After the last lost fill of a core reset, each target may hold any prefix of its updates.
+  function automatic void settle_lost();
+    logic [47:0] values [int][$];
+    logic [47:0] value;
+    written_contracts.delete();
+    collapse_branches();
+    for (int lane = 0; lane < LANES; lane++) begin
+      for (int i = 0; i < lost_count[lane]; i++) begin
+        int index = bank_index(lane, int'(lost_target[lane][i]));
+        if (!values.exists(index)) values[index] = '{model.inventory[index][0]};
+        value = accumulate(values[index][values[index].size() - 1], lost_qty[lane][i], lost_ratio[lane][i]);
+        values[index].push_back(value);
+      end
+      lost_count[lane] = 0;
+      lost_target[lane].delete();
+      lost_ratio[lane].delete();
+      lost_qty[lane].delete();
+    end
+    foreach (values[index]) begin
+      if (model.contract_known(index) && !(index inside {written_contracts}))
+        model.set_inventory_candidates(index, values[index]);
+      else model.forget_contract(index);
+    end
+  endfunction
+
+  function automatic void process_fills();
+    while (process_next < fill_count) begin
+      int id = process_next;
+      if (!fills[id].lost) begin
+        if (fills[id].most == 0) begin
+          if (!fills[id].complete) return;
+          process_next++;
+          continue;
+        end
+        if (!fills[id].complete) return;
+        if (!commands_settled(fills[id].dispatch)) return;
+      end else if (!commands_settled(fills[id].horizon)) begin
+        return;
+      end
+      process_fill(id);
+      process_next++;
+      if (lost_ends.size() > 0 && process_next >= lost_ends[0]) begin
+        settle_lost();
+        void'(lost_ends.pop_front());
+      end
+    end
+    if (pending.size() > 0 || branches.size() > 0) collapse_branches();
+  endfunction
+
+  // MARKET DATA
+  int md_mode = 0;
+  int md_density = 50;
+  bit md_script [$];
+  bit md_sent_valid [8];
+  logic [287:0] md_sent_data [8];
+  logic [287:0] md_last;
+  bit md_armed = 1'b0;
+  int md_words = 0;
+
+  function automatic logic [287:0] random288();
+    return {random64(), random64(), random64(), random64(), 32'(random64())};
+  endfunction
+
+  function automatic void market_data(longint tick, int state);
+    logic valid = md_out_valid;
+    logic [287:0] data = md_out_data;
+    int offered_state = core_state_at(tick - 1);
+    bit offered = md_sent_valid[(tick - 1) % 8];
+    bit next_valid;
+    if (state != EDGE_PRE && offered_state != EDGE_PRE) begin
+      if (valid !== 1'b0 && valid !== 1'b1) fail("md_out_valid is unknown");
+      else if (valid) begin
+        if (!offered || offered_state == EDGE_RESET || state == EDGE_RESET)
+          fail($sformatf("md_out_valid high after tick %0d with no word due", tick));
+        else if (data !== md_sent_data[(tick - 1) % 8])
+          fail($sformatf("md_out_data after tick %0d differs from the word offered at %0d", tick, tick - 1));
+        else md_words++;
+      end else begin
+        if (offered && offered_state == EDGE_NORMAL && state == EDGE_NORMAL)
+          fail($sformatf("market-data word offered at tick %0d was not passed", tick - 1));
+        if (md_armed && data !== md_last)
+          fail($sformatf("md_out_data changed after edge %0d (state %0d) while md_out_valid was low", tick, state));
+      end
+      md_armed = 1'b1;
+    end
+    md_last = data;
+    case (md_mode)
+      1: next_valid = chance(md_density);
+      2: next_valid = md_script.size() > 0 ? md_script.pop_front() : 1'b0;
+      default: next_valid = 1'b0;
+    endcase
+    md_in_valid = next_valid;
+    md_in_data = random288();
+    md_sent_valid[(tick + 1) % 8] = next_valid;
+    md_sent_data[(tick + 1) % 8] = md_in_data;
+  endfunction
+
+  // CORE CYCLE
+  always @(posedge core_clk) begin
+    core_period_sim = $realtime - core_edge_time;
+    core_edge_time = $realtime;
+    core_edge = core_edge + 1;
+    core_state[core_edge % HISTORY] = byte'(track(0, core_rst_n));
+  end
+
+  always @(negedge core_clk) begin
+    longint tick;
+    int state;
+    tick = core_edge;
+    state = core_state_at(tick);
+    if (state == EDGE_RESET && core_state_at(tick - 1) != EDGE_RESET) lose_fills(tick);
+    if (state == EDGE_NORMAL && core_state_at(tick - 1) == EDGE_EITHER) end_limit_reset(tick);
+    fill_accept(tick, state);
+    check_ready(tick, state);
+    monitor_records(tick, state);
+    market_data(tick, state);
+    process_fills();
+    drive_fill();
+  end
+
+  function automatic void end_limit_reset(longint tick);
+    for (int h = limit_history.size() - 1; h >= 0; h--)
+      if (limit_history[h].reset && limit_history[h].finish == FAR) limit_history[h].finish = tick - 1;
+  endfunction
+
+  // RESETS
+  // Resets change between edges of both clocks, so that every edge sees one level.
+  task automatic quiet_moment();
+    forever begin
+      realtime now = $realtime;
+      if (now - core_edge_time > 0.05 && core_edge_time + core_period_sim - now > 0.05 &&
+          now - ring_edge_time > 0.05 && ring_edge_time + ring_period - now > 0.05) return;
+      #(0.1);
+    end
+  endtask
+
+  function automatic void note_core_reset();
+    add_limit_change(0, core_edge + 1, FAR, 1'b1);
+    reset_markers.push_back(command_count);
+  endfunction
+
+  task automatic pulse_core_reset(real length);
+    quiet_moment();
+    core_rst_n = 1'b0;
+    note_core_reset();
+    #(length);
+    quiet_moment();
+    core_rst_n = 1'b1;
+  endtask
+
+  task automatic pulse_ring_reset(real length);
+    quiet_moment();
+    ring_rst_n = 1'b0;
+    #(length);
+    quiet_moment();
+    ring_rst_n = 1'b1;
+  endtask
+
+  // Asserts both resets, the ring reset offset ns after the core reset (negative for before).
+  task automatic pulse_both_resets(real length, real offset, real ring_length);
+    if (offset >= 0.0) begin
+      quiet_moment();
+      core_rst_n = 1'b0;
+      note_core_reset();
+      if (offset > 0.0) #(offset);
+      quiet_moment();
+      ring_rst_n = 1'b0;
+    end else begin
+      quiet_moment();
+      ring_rst_n = 1'b0;
+      #(-offset);
+      quiet_moment();
+      core_rst_n = 1'b0;
+      note_core_reset();
+    end
+    fork
+      begin
+        #(length);
+        quiet_moment();
+        core_rst_n = 1'b1;
+      end
+      begin
+        #(ring_length);
+        quiet_moment();
+        ring_rst_n = 1'b1;
+      end
+    join
+  endtask
+
+  task automatic wait_reset_done();
+    repeat (2) @(negedge ring_clk);
+    while (core_state_at(core_edge) != EDGE_NORMAL || ring_state_at(ring_edge) != EDGE_NORMAL ||
+           core_ring_state_at(ring_edge) != EDGE_NORMAL)
+      @(negedge ring_clk);
+  endtask
+
+  // BENCH TASKS
+  task automatic wait_core(int cycles);
+    repeat (cycles) @(negedge core_clk);
+  endtask
+
+  task automatic wait_ring(int cycles);
+    repeat (cycles) @(negedge ring_clk);
+  endtask
+
+  task automatic ring_command(bit write, logic [13:0] addr, logic [31:0] data, output int id);
+    while (outstanding() >= ring_window) @(negedge ring_clk);
+    id = new_command(write, addr, data);
+  endtask
+
+  task automatic ring_write(logic [13:0] addr, logic [31:0] data);
+    int id;
+    ring_command(1'b1, addr, data, id);
+  endtask
+
+  task automatic ring_read(logic [13:0] addr);
+    int id;
+    ring_command(1'b0, addr, 32'(random64()), id);
+  endtask
+
+  task automatic ring_settle();
+    int waited = 0;
+    while ((slot_queue.size() > 0 || resolve_next < command_count) && waited < 20000) begin
+      @(negedge ring_clk);
+      waited++;
+    end
+    if (waited >= 20000) fail("ring commands never settled");
+  endtask
+
+  task automatic fills_settle();
+    int waited = 0;
+    while ((offers.size() > 0 || process_next < fill_count || report_current >= 0) && waited < 200000) begin
+      @(negedge core_clk);
+      waited++;
+    end
+    if (waited >= 200000) fail("fills never settled");
+    wait_core(16);
+  endtask
+
+  task automatic settle();
+    fills_settle();
+    ring_settle();
+    fills_settle();
+  endtask
+
+  function automatic void offer(int key, logic [23:0] qty, int gap = 0);
+    offers.push_back('{8'(key), qty, gap});
+  endfunction
+
+  function automatic logic [31:0] hedge_word(bit valid, int target, logic [17:0] ratio);
+    return {valid, 6'(target), 7'(random64()), ratio};
+  endfunction
+
+  task automatic load_entry(int lane, int key, int slot, logic [31:0] word);
+    ring_write(hedge_addr(lane, key, slot), word);
+  endtask
+
+  task automatic load_contract(int lane, int contract, logic [47:0] inventory, logic [15:0] gain);
+    ring_write(inventory_addr(lane, contract, 0), inventory[31:0]);
+    ring_write(inventory_addr(lane, contract, 1), {16'(random64()), inventory[47:32]});
+    ring_write(inventory_addr(lane, contract, 2), {16'(random64()), gain});
+  endtask
+
+  task automatic load_inventory(int lane, int contract, logic [47:0] inventory);
+    ring_write(inventory_addr(lane, contract, 0), inventory[31:0]);
+    ring_write(inventory_addr(lane, contract, 1), {16'(random64()), inventory[47:32]});
+  endtask
+
+  task automatic write_limit(int value);
+    ring_write(LIMIT_ADDR, {25'(random64()), 7'(value)});
+  endtask
+
+  // Reads back every location that a reset left uncertain, so that later fills can use it.
+  task automatic read_back_uncertain();
+    for (int index = 0; index < BANK; index++) begin
+      bit used = (index % CONTRACTS) inside {pool[index / CONTRACTS]};
+      if (model.inventory[index].size() > 1 || (used && (model.low_unknown[index] || model.high_unknown[index]))) begin
+        ring_read(inventory_addr(index / CONTRACTS, index % CONTRACTS, 0));
+        ring_read(inventory_addr(index / CONTRACTS, index % CONTRACTS, 1));
+      end
+      if (model.gain[index].size() > 1 || (used && model.gain[index].size() == 0))
+        ring_read(inventory_addr(index / CONTRACTS, index % CONTRACTS, 2));
+    end
+    if (model.limit.size() > 1) ring_read(LIMIT_ADDR);
+    ring_settle();
+  endtask
+
+  // ROWS AND CONTRACTS
+  int pool [LANES][$];
+
+  function automatic logic [17:0] random_ratio();
+    case (below(8))
+      0: return 18'h1ffff;
+      1: return 18'h20000;
+      2: return 18'(between(-1024, 1024));
+      default: return 18'(between(-65536, 65536));
+    endcase
+  endfunction
+
+  // A row whose entries in each lane come from the lane's pool, with each slot valid at the given
+  // percentage.
+  task automatic load_random_row(int key, int percent);
+    for (int lane = 0; lane < LANES; lane++)
+      for (int slot = 0; slot < SLOTS; slot++)
+        load_entry(lane, key, slot, hedge_word(chance(percent), pool[lane][below(pool[lane].size())],
+                                               random_ratio()));
+  endtask
+
+  task automatic load_masked_row(int key, int mask [LANES]);
+    for (int lane = 0; lane < LANES; lane++)
+      for (int slot = 0; slot < SLOTS; slot++)
+        load_entry(lane, key, slot, hedge_word(mask[lane][slot], pool[lane][below(pool[lane].size())],
+                                               random_ratio()));
+  endtask
+
+  task automatic load_pools(int size, int inventory_bits, int gain_low, int gain_high);
+    for (int lane = 0; lane < LANES; lane++) begin
+      pool[lane].delete();
+      while (pool[lane].size() < size) begin
+        int contract = int'(below(CONTRACTS));
+        if (!(contract inside {pool[lane]})) pool[lane].push_back(contract);
+      end
+      foreach (pool[lane][i])
+        load_contract(lane, pool[lane][i], 48'(longint'(between(-(1 << 30), 1 << 30)) <<< (inventory_bits - 31)),
+                      16'(between(gain_low, gain_high)));
+    end
+  endtask
+
+  function automatic logic [23:0] random_qty(int bits);
+    return 24'(between(-(1 << (bits - 1)), (1 << (bits - 1)) - 1));
+  endfunction
+
+  // TEST HELPERS
+  task automatic ring_sync();
+    @(posedge ring_clk);
+    #(0.5);
+  endtask
+
+  task automatic core_sync();
+    @(posedge core_clk);
+    #(0.1);
+  endtask
+
+  task automatic wait_accepted(int count);
+    while (fill_count < count && offers.size() > 0) @(negedge core_clk);
+  endtask
+
+  task automatic wait_core_state(int state);
+    while (core_state_at(core_edge) != state) @(negedge core_clk);
+  endtask
+
+  // Drops the fills not yet offered, keeping the one on the port.
+  function automatic void cut_offers();
+    offer_t front;
+    if (offer_driven && offers.size() > 0) begin
+      front = offers[0];
+      offers.delete();
+      offers.push_back(front);
+    end else begin
+      offers.delete();
+    end
+  endfunction
+
+  function automatic logic [47:0] random_inventory(int bits);
+    return 48'(longint'(random64()) >>> (65 - bits));
+  endfunction
+
+  function automatic int random_key(int keys [$]);
+    return keys[below(keys.size())];
+  endfunction
+
+  typedef int key_list_t [$];
+
+  function automatic key_list_t pick_keys(int count, int avoid [$]);
+    key_list_t keys;
+    while (keys.size() < count) begin
+      int key = int'(below(KEYS));
+      if (!(key inside {keys}) && !(key inside {avoid})) keys.push_back(key);
+    end
+    return keys;
+  endfunction
+
+  // A contract of a lane that the pools do not use, for commands that fills must not meet.
+  function automatic int spare_contract(int lane);
+    for (int contract = CONTRACTS - 1; contract >= 0; contract--)
+      if (!(contract inside {pool[lane]})) return contract;
+    return 0;
+  endfunction
+
+  // One command of every kind that a reset may meet, on locations that no fill uses.
+  task automatic spare_command(int kind, int spare_key, output int id);
+    int lane = int'(below(LANES));
+    case (kind % 8)
+      0: id = new_command(1'b1, LIMIT_ADDR, 32'(random64()));
+      1: id = new_command(1'b1, hedge_addr(lane, spare_key, int'(below(SLOTS))), 32'(random64()));
+      2: id = new_command(1'b1, inventory_addr(lane, spare_contract(lane), 2), 32'(random64()));
+      3: id = new_command(1'b0, INFO_ADDR, 32'(random64()));
+      4: id = new_command(1'b1, inventory_addr(lane, spare_contract(lane), 0), 32'(random64()));
+      5: id = new_command(1'b0, hedge_addr(lane, spare_key, int'(below(SLOTS))), 32'(random64()));
+      6: id = new_command(1'b0, LIMIT_ADDR, 32'(random64()));
+      default: id = new_command(1'b1, 14'h2002 + 14'(below(1000)), 32'(random64()));
+    endcase
+  endtask
+
+  task automatic load_spares(int spare_key);
+    for (int lane = 0; lane < LANES; lane++) begin
+      load_contract(lane, spare_contract(lane), random_inventory(40), 16'(random64()));
+      for (int slot = 0; slot < SLOTS; slot++) load_entry(lane, spare_key, slot, 32'(random64()));
+    end
+  endtask
+
+  task automatic wait_sent(int id);
+    while (commands[id].state == COMMAND_QUEUED) @(negedge core_clk);
+  endtask
+
+  // WORKLOAD
+  task automatic test_workload();
+    int keys [$];
+    int none [$];
+    int mask [LANES];
+    int first_gap = 0;
+    int last_gap = 0;
+    int start;
+    int from;
+    real interval;
+    write_limit(100);
+    ring_read(INFO_ADDR);
+    load_pools(10, 32, -600, 600);
+    keys = pick_keys(16, none);
+    foreach (keys[i]) begin
+      case (i)
+        0: mask = '{4'b1111, 4'b0101, 4'b0000, 4'b1000};
+        1: mask = '{4'b1000, 4'b1000, 4'b1000, 4'b1000};
+        2: mask = '{4'b1100, 4'b1100, 4'b1100, 4'b1100};
+        3: mask = '{4'b0000, 4'b0000, 4'b0000, 4'b1111};
+        4: mask = '{4'b0000, 4'b0000, 4'b0100, 4'b1000};
+        5: mask = '{4'b0100, 4'b0010, 4'b1111, 4'b0001};
+        default: for (int lane = 0; lane < LANES; lane++) mask[lane] = int'(below(16));
+      endcase
+      load_masked_row(keys[i], mask);
+    end
+    ring_settle();
+
+    // isolated fills
+    foreach (keys[i]) begin
+      int id = fill_count;
+      offer(keys[i], random_qty(12));
+      fills_settle();
+      if (fills.exists(id) && fills[id].dispatch_known) begin
+        if (fills[id].dispatch + 11 - fills[id].accepted > first_gap)
+          first_gap = int'(fills[id].dispatch + 11 - fills[id].accepted);
+        if (fills[id].dispatch + 10 + fills[id].most - fills[id].accepted > last_gap)
+          last_gap = int'(fills[id].dispatch + 10 + fills[id].most - fills[id].accepted);
+      end
+    end
+    $display("FIGURE first_requote_cycles %0d", first_gap);
+    $display("FIGURE last_requote_cycles %0d", last_gap);
+
+    // saturated stream with limit changes
+    md_mode = 1;
+    md_density = 60;
+    start = fill_count;
+    for (int i = 0; i < 1200; i++) offer(random_key(keys), random_qty(12));
+    wait_accepted(start + 300);
+    write_limit(20);
+    wait_accepted(start + 450);
+    ring_read(LIMIT_ADDR);
+    wait_accepted(start + 600);
+    write_limit(127);
+    wait_accepted(start + 800);
+    write_limit(0);
+    ring_read(LIMIT_ADDR);
+    wait_accepted(start + 950);
+    write_limit(7);
+    wait_accepted(start + 1000);
+    write_limit(90);
+    ring_read(INFO_ADDR);
+    fills_settle();
+    md_mode = 0;
+    from = start + 32;
+    interval = real'(fills[fill_count - 1].accepted - fills[from].accepted) / real'(fill_count - 1 - from);
+    $display("FIGURE fill_interval_cycles %0.3f", interval);
+    if (interval > 4.0) fail($sformatf("fill interval %0.3f cycles, above 4", interval));
+  endtask
+
+  // HAZARDS
+  task automatic test_hazard();
+    int keys [$];
+    int none [$];
+    int mask [LANES];
+    int directed [$];
+    write_limit(127);
+    load_pools(3, 28, -30000, 30000);
+
+    // targets one, two and three entries apart inside a row, and at the row's end or start
+    directed = pick_keys(8, none);
+    for (int lane = 0; lane < LANES; lane++) begin
+      int a = pool[lane][0];
+      int b = pool[lane][1];
+      int c = pool[lane][2];
+      int rows [8][SLOTS] = '{'{a, a, a, a}, '{a, b, a, b}, '{a, b, c, a}, '{b, c, b, a},
+                             '{a, -1, -1, -1}, '{-1, -1, -1, a}, '{b, a, -1, -1}, '{-1, a, -1, a}};
+      for (int row = 0; row < 8; row++)
+        for (int slot = 0; slot < SLOTS; slot++)
+          load_entry(lane, directed[row], slot, hedge_word(rows[row][slot] >= 0, rows[row][slot] >= 0 ?
+                                                           rows[row][slot] : b, random_ratio()));
+    end
+    keys = pick_keys(24, directed);
+    foreach (keys[i]) begin
+      for (int lane = 0; lane < LANES; lane++) mask[lane] = int'(below(16));
+      load_masked_row(keys[i], mask);
+    end
+    ring_settle();
+
+    // every ordered pair of directed rows back to back, then with gaps
+    for (int gap = 0; gap < 6; gap++)
+      for (int first = 0; first < 8; first++)
+        for (int second = 0; second < 8; second++) begin
+          offer(directed[first], random_qty(16), gap == 0 ? 0 : int'(below(2 * gap)));
+          offer(directed[second], random_qty(16));
+        end
+    fills_settle();
+
+    // random rows over three contracts a lane
+    foreach (directed[i]) keys.push_back(directed[i]);
+    for (int i = 0; i < 900; i++) offer(random_key(keys), random_qty(chance(10) ? 24 : 16), chance(75) ? 0 : int'(below(9)));
+    fills_settle();
+  endtask
+
+  // ARITHMETIC
+  int probe_key;
+
+  // Sets the probed contract of every lane and sends a fill of quantity zero, whose records show
+  // the rounding, the gain product and the clamp.
+  task automatic probe(logic [47:0] inventory [LANES], logic [15:0] gain [LANES]);
+    for (int lane = 0; lane < LANES; lane++) load_contract(lane, 0, inventory[lane], gain[lane]);
+    ring_settle();
+    offer(probe_key, 24'd0);
+    fills_settle();
+  endtask
+
+  task automatic test_arith();
+    int none [$];
+    int keys [$];
+    int limits [$] = '{127, 0, 1, 126, 127};
+    logic [47:0] inventory [LANES];
+    logic [15:0] gain [LANES];
+    logic [47:0] values [$] = '{48'h1_8000, 48'h2_8000, -48'sh8000, -48'sh1_8000, 48'h8000, -48'sh2_8000,
+                               48'h3_8000, 48'h1_7fff, 48'h1_8001, -48'sh1_7fff, -48'sh1_8001, 48'h7fff,
+                               48'h7f_ffff_7fff, 48'h7f_ffff_8000, 48'h7f_fffe_8000, 48'h80_0000_0000,
+                               -48'sh80_0000_0000, -48'sh80_0000_8000, -48'sh80_0000_8001, -48'sh7f_ffff_8000,
+                               48'h7fff_ffff_ffff, 48'h8000_0000_0000, 48'h7fff_0000, 48'h8000_0000,
+                               -48'sh8000_0000, -48'sh8001_0000, 48'h7ffe_8000, -48'sh7fff_8000};
+    logic [15:0] gains [$] = '{16'h4000, 16'hc000, 16'h8000, 16'h7fff, 16'h0001, 16'hffff, 16'h2000, 16'h0000};
+    keys = pick_keys(3, none);
+    probe_key = keys[0];
+    for (int lane = 0; lane < LANES; lane++) begin
+      pool[lane] = '{0, 1};
+      load_entry(lane, probe_key, 0, hedge_word(1'b1, 0, 18'h10000));
+      for (int slot = 1; slot < SLOTS; slot++) load_entry(lane, probe_key, slot, hedge_word(1'b0, 0, 18'h0));
+    end
+
+    // roundings, saturations and gains on the probed contract
+    foreach (limits[l]) begin
+      write_limit(limits[l]);
+      for (int i = 0; i < values.size(); i += LANES) begin
+        for (int lane = 0; lane < LANES; lane++) begin
+          inventory[lane] = values[(i + lane) % values.size()];
+          gain[lane] = gains[(i / LANES + lane + l) % gains.size()];
+        end
+        probe(inventory, gain);
+      end
+    end
+
+    // odd positions against gains of one half, for ties in the tick rounding
+    write_limit(127);
+    for (int n = -7; n <= 7; n += 2) begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        inventory[lane] = 48'(longint'(n + 2 * lane) <<< 16);
+        gain[lane] = lane % 2 ? 16'hc000 : 16'h4000;
+      end
+      probe(inventory, gain);
+    end
+
+    // largest products into saturation at both ends
+    for (int lane = 0; lane < LANES; lane++) begin
+      load_entry(lane, keys[1], 0, hedge_word(1'b1, 1, 18'h1ffff));
+      load_entry(lane, keys[1], 1, hedge_word(1'b1, 1, 18'h20000));
+      load_entry(lane, keys[1], 2, hedge_word(1'b1, 1, 18'h20000));
+      load_entry(lane, keys[1], 3, hedge_word(lane < 2, 1, 18'h1ffff));
+      load_contract(lane, 1, lane % 2 ? 48'h8000_0000_1234 : 48'h7fff_ffff_0000, lane < 2 ? 16'h8000 : 16'h7fff);
+    end
+    ring_settle();
+    foreach (limits[l]) begin
+      write_limit(limits[l]);
+      offer(keys[1], 24'h7fffff);
+      offer(keys[1], 24'h800000);
+      offer(keys[1], 24'h800000);
+      offer(keys[1], 24'h7fffff);
+      offer(keys[1], 24'h000001);
+      offer(keys[1], 24'hffffff);
+      fills_settle();
+    end
+
+    // random values over the whole range
+    keys.delete();
+    keys = pick_keys(12, '{probe_key});
+    load_pools(4, 48, -32768, 32767);
+    foreach (keys[i]) load_random_row(keys[i], 60);
+    ring_settle();
+    for (int round = 0; round < 12; round++) begin
+      write_limit(int'(below(128)));
+      for (int i = 0; i < 40; i++)
+        offer(random_key(keys), chance(20) ? (chance(50) ? 24'h800000 : 24'h7fffff) : random_qty(between(1, 24)),
+              chance(80) ? 0 : int'(below(6)));
+      fills_settle();
+      for (int lane = 0; lane < LANES; lane++)
+        load_contract(lane, pool[lane][below(pool[lane].size())], random_inventory(between(1, 48)),
+                      16'(random64()));
+      ring_settle();
+    end
+  endtask
+
+  // RING TRAFFIC
+  task automatic test_ring();
+    int keys [$];
+    int none [$];
+    int id;
+    int lane;
+    int key;
+    int slot;
+    logic [13:0] addr;
+    logic [13:0] unmapped [$] = '{14'h1003, 14'h10ff, 14'h13ff, 14'h1400, 14'h1abc, 14'h1fff, 14'h2002,
+                                  14'h2fff, 14'h3000, 14'h3fff};
+
+    // identification and limit
+    ring_read(INFO_ADDR);
+    ring_write(INFO_ADDR, 32'(random64()));
+    ring_read(INFO_ADDR);
+    ring_write(LIMIT_ADDR, 32'hffff_ff85);
+    ring_read(LIMIT_ADDR);
+    ring_write(LIMIT_ADDR, 32'h0000_007f);
+    ring_read(LIMIT_ADDR);
+
+    // hedge entries in every lane, read back at once and later
+    for (int i = 0; i < 48; i++) begin
+      addr = hedge_addr(i % LANES, int'(below(KEYS)), int'(below(SLOTS)));
+      ring_write(addr, 32'(random64()));
+      ring_read(addr);
+      if (i % 3 == 0) ring_write(addr, 32'(random64()));
+      ring_read(addr);
+    end
+
+    // inventories and gains with junk in the unused halves
+    for (int i = 0; i < 24; i++) begin
+      lane = i % LANES;
+      key = int'(below(CONTRACTS));
+      if (i < 4) ring_read(inventory_addr(lane, key, 0));
+      ring_write(inventory_addr(lane, key, 0), 32'(random64()));
+      ring_write(inventory_addr(lane, key, 1), 32'(random64()));
+      ring_write(inventory_addr(lane, key, 2), 32'(random64()));
+      ring_read(inventory_addr(lane, key, 1));
+      ring_read(inventory_addr(lane, key, 2));
+      ring_read(inventory_addr(lane, key, 0));
+    end
+
+    // unmapped addresses change nothing
+    foreach (unmapped[i]) begin
+      ring_read(unmapped[i]);
+      ring_write(unmapped[i], 32'(random64()));
+    end
+    for (int offset = 0; offset < 3; offset++) ring_read(14'h1000 + 14'(offset));
+    ring_read(LIMIT_ADDR);
+    ring_settle();
+
+    // responses wait through one-word gaps and foreign frames
+    for (int round = 0; round < 6; round++) begin
+      ring_sync();
+      for (int i = 0; i < 3; i++) id = new_command(1'b0, chance(50) ? LIMIT_ADDR : INFO_ADDR, 32'(random64()));
+      for (int i = 0; i < 20; i++) begin
+        if (round % 2 == 0 || chance(50)) push_idle(1);
+        push_foreign(foreign_header(chance(40)), 32'(random64()));
+      end
+      if (round >= 4) id = new_command(1'b0, INFO_ADDR, 32'(random64()));
+      for (int i = 0; i < 10; i++) begin
+        push_idle(1);
+        push_foreign(foreign_header(1'b1), 32'(random64()));
+      end
+      push_idle(2);
+      ring_settle();
+    end
+
+    // mixed traffic, responses matched by tag
+    for (int i = 0; i < 400; i++) begin
+      case (below(6))
+        0, 1: if (outstanding() < 3) id = new_command(chance(30), chance(50) ? LIMIT_ADDR :
+                                                      hedge_addr(int'(below(LANES)), int'(below(KEYS)), 0),
+                                                      32'(random64()));
+        2: push_foreign(foreign_header(1'b0), 32'(random64()));
+        3: push_foreign(foreign_header(1'b1), 32'(random64()));
+        default: push_idle(int'(below(3)));
+      endcase
+      while (slot_queue.size() > 8) @(negedge ring_clk);
+    end
+    ring_settle();
+
+    // a header followed by an idle slot is discarded
+    for (int i = 0; i < 4; i++) begin
+      ring_sync();
+      slot_queue.push_back('{SLOT_FOREIGN, foreign_header(i % 2), -1, 1'b1});
+      push_idle(1);
+      id = new_command(1'b0, INFO_ADDR, 32'(random64()), 1'b1);
+      push_idle(1 + i);
+      id = new_command(1'b0, LIMIT_ADDR, 32'(random64()));
+      ring_settle();
+    end
+
+    // back-to-back commands until one finds four outstanding
+    for (int length = 5; length <= 20; length += 5) begin
+      ring_settle();
+      ring_sync();
+      for (int i = 0; i < length; i++) begin
+        case (i % 4)
+          0: id = new_command(1'b0, LIMIT_ADDR, 32'(random64()));
+          1: id = new_command(1'b1, LIMIT_ADDR, 32'(random64()));
+          2: id = new_command(1'b0, hedge_addr(int'(below(LANES)), int'(below(KEYS)), int'(below(SLOTS))),
+                              32'(random64()));
+          default: id = new_command(1'b0, INFO_ADDR, 32'(random64()));
+        endcase
+      end
+      ring_settle();
+    end
+    for (int length = 5; length <= 12; length += 7) begin
+      ring_sync();
+      for (int i = 0; i < 4; i++) id = new_command(1'b0, INFO_ADDR, 32'(random64()));
+      for (int i = 0; i < 12; i++) push_foreign(foreign_header(chance(50)), 32'(random64()));
+      for (int i = 0; i < length; i++) id = new_command(1'b0, LIMIT_ADDR, 32'(random64()));
+      ring_settle();
+    end
+  endtask
+
+  // ORDERING WITH FILLS IN FLIGHT
+  // Inventories stay small and skews below the limit, so that every record shows on which side of
+  // a bank command its fill was dispatched.
+  function automatic logic [17:0] moderate_ratio();
+    int magnitude = between(16384, 65536);
+    return 18'(chance(50) ? magnitude : -magnitude);
+  endfunction
+
+  function automatic logic [23:0] moderate_qty();
+    int magnitude = between(16, 64);
+    return 24'(chance(50) ? magnitude : -magnitude);
+  endfunction
+
+  function automatic logic [15:0] moderate_gain();
+    int magnitude = between(500, 1500);
+    return 16'(chance(50) ? magnitude : -magnitude);
+  endfunction
+
+  task automatic moderate_inventory(int lane, int contract);
+    logic [31:0] low = 32'(between(-(1 << 24), 1 << 24));
+    ring_write(inventory_addr(lane, contract, 0), low);
+    ring_write(inventory_addr(lane, contract, 1), {16'(random64()), {16{low[31]}}});
+  endtask
+
+  task automatic test_order();
+    int group [2][$];
+    int none [$];
+    int lane;
+    int contract;
+    int id;
+    int phase_keys [$];
+    int other_keys [$];
+    write_limit(127);
+    for (lane = 0; lane < LANES; lane++) begin
+      pool[lane].delete();
+      while (pool[lane].size() < 6) begin
+        contract = int'(below(CONTRACTS));
+        if (!(contract inside {pool[lane]})) pool[lane].push_back(contract);
+      end
+      foreach (pool[lane][i]) begin
+        moderate_inventory(lane, pool[lane][i]);
+        ring_write(inventory_addr(lane, pool[lane][i], 2), {16'(random64()), moderate_gain()});
+      end
+    end
+    group[0] = pick_keys(6, none);
+    group[1] = pick_keys(6, group[0]);
+    for (int g = 0; g < 2; g++)
+      foreach (group[g][i])
+        for (lane = 0; lane < LANES; lane++)
+          for (int slot = 0; slot < SLOTS; slot++)
+            load_entry(lane, group[g][i], slot, hedge_word(chance(60), pool[lane][below(6)], moderate_ratio()));
+    ring_settle();
+    for (int phase = 0; phase < 6; phase++) begin
+      phase_keys = group[phase % 2];
+      other_keys = group[(phase + 1) % 2];
+      for (int i = 0; i < 300; i++) offer(random_key(phase_keys), moderate_qty(), chance(90) ? 0 : int'(below(5)));
+      while (offers.size() > 30) begin
+        lane = int'(below(LANES));
+        contract = pool[lane][below(pool[lane].size())];
+        case (below(20))
+          0, 1, 2, 3: moderate_inventory(lane, contract);
+          4, 5: ring_command(1'b1, inventory_addr(lane, contract, 2), {16'(random64()), moderate_gain()}, id);
+          6, 7, 8: ring_command(1'b0, inventory_addr(lane, contract, int'(below(3))), 32'(random64()), id);
+          9: ring_command(1'b0, hedge_addr(lane, random_key(phase_keys), int'(below(SLOTS))), 32'(random64()), id);
+          10, 11: ring_command(1'b1, hedge_addr(lane, random_key(other_keys), int'(below(SLOTS))),
+                               hedge_word(chance(60), contract, moderate_ratio()), id);
+          12, 13: ring_command(1'b1, LIMIT_ADDR, 32'(between(100, 127)), id);
+          14: ring_command(1'b0, LIMIT_ADDR, 32'(random64()), id);
+          15: ring_command(1'b0, INFO_ADDR, 32'(random64()), id);
+          16: ring_command(chance(50), 14'h1003 + 14'(4 * below(64)), 32'(random64()), id);
+          default: wait_core(int'(below(30)));
+        endcase
+      end
+      settle();
+    end
+  endtask
+
+  // RESETS
+  int keys_before [$];
+  int keys_after [$];
+  int spare_key;
+
+  // Two sets of rows over separate halves of the pools: fills after a core reset use the second
+  // set, whose contracts no lost fill can have touched.
+  task automatic reset_setup();
+    int none [$];
+    int half;
+    write_limit(50);
+    load_pools(8, 32, -1000, 1000);
+    keys_before = pick_keys(8, none);
+    keys_after = pick_keys(4, keys_before);
+    none = keys_before;
+    foreach (keys_after[i]) none.push_back(keys_after[i]);
+    spare_key = int'(below(KEYS));
+    while (spare_key inside {none}) spare_key = int'(below(KEYS));
+    for (int set = 0; set < 2; set++)
+      foreach (keys_before[i]) begin
+        int key = set == 0 ? keys_before[i] : keys_after[i % keys_after.size()];
+        if (set == 1 && i >= keys_after.size()) continue;
+        for (int lane = 0; lane < LANES; lane++)
+          for (int slot = 0; slot < SLOTS; slot++) begin
+            half = set * 4 + int'(below(4));
+            load_entry(lane, key, slot, hedge_word(chance(65), pool[lane][half], random_ratio()));
+          end
+      end
+    load_spares(spare_key);
+    ring_settle();
+  endtask
+
+  task automatic after_reset();
+    wait_reset_done();
+    settle();
+    read_back_uncertain();
+    write_limit(int'(below(128)));
+    ring_settle();
+  endtask
+
+  task automatic stream(int count, int keys [$]);
+    for (int i = 0; i < count; i++) offer(random_key(keys), random_qty(14), chance(85) ? 0 : int'(below(4)));
+  endtask
+
+  // The three resets at their minimum length and longer, in mid-traffic.
+  task automatic reset_in_traffic(int kind, int round);
+    int id;
+    bit core_done;
+    bit ring_done;
+    real length = round % 2 ? 32.0 : 32.0 + 9.7 * round;
+    md_mode = 1;
+    md_density = 70;
+    stream(200, keys_before);
+    wait_accepted(fill_count + 40 + int'(below(60)));
+    for (int i = 0; i < 3; i++) spare_command(int'(below(8)), spare_key, id);
+    wait_core(int'(below(40)));
+    case (kind)
+      0: fork pulse_core_reset(length); join_none
+      1: fork pulse_ring_reset(length); join_none
+      default: fork pulse_both_resets(length, round % 3 == 0 ? 0.0 : (round % 3 == 1 ? 10.3 : -10.3),
+                                      round % 2 ? 32.0 : 45.0); join_none
+    endcase
+    if (kind != 1) begin
+      // a fill offered through the reset is taken at the first edge with fill_ready high
+      wait_core_state(EDGE_RESET);
+      offers.delete();
+      offer(keys_after[below(keys_after.size())], random_qty(14));
+      spare_command(int'(below(8)), spare_key, id);
+    end
+    // the first command after each reset; after a ring reset the node waits for an idle slot
+    core_done = kind == 1;
+    ring_done = kind == 0;
+    for (int waited = 0; waited < 200 && !(core_done && ring_done); waited++) begin
+      ring_sync();
+      if (!core_done && core_ring_state_at(ring_edge) == EDGE_EITHER &&
+          core_ring_state_at(ring_edge - 1) == EDGE_RESET) begin
+        id = new_command(1'b0, LIMIT_ADDR, 32'(random64()));
+        id = new_command(1'b0, INFO_ADDR, 32'(random64()));
+        core_done = 1'b1;
+      end
+      if (!ring_done && ring_state_at(ring_edge) == EDGE_EITHER && ring_state_at(ring_edge - 1) == EDGE_RESET) begin
+        push_idle(1);
+        id = new_command(1'b0, INFO_ADDR, 32'(random64()));
+        id = new_command(1'b1, LIMIT_ADDR, 32'(random64()));
+        ring_done = 1'b1;
+      end
+    end
+    if (!(core_done && ring_done)) fail("bench: reset release not seen");
+    wait_reset_done();
+    md_mode = 0;
+    after_reset();
+  endtask
+
+  // A reset asserted in each core cycle of a command's way to the core and back.
+  task automatic reset_sweep(int kind, int last);
+    int id;
+    for (int delay = 0; delay <= last; delay++) begin
+      ring_sync();
+      spare_command(delay + kind, spare_key, id);
+      wait_sent(id);
+      wait_core(delay);
+      case (kind)
+        0: pulse_core_reset(32.0 + 0.37 * (delay % 5));
+        1: pulse_ring_reset(32.0 + 0.37 * (delay % 5));
+        default: pulse_both_resets(32.0 + 0.37 * (delay % 3), 0.0, 32.0 + 0.41 * (delay % 4));
+      endcase
+      wait_reset_done();
+      push_idle(1);
+      id = new_command(1'b0, INFO_ADDR, 32'(random64()));
+      ring_settle();
+      if (delay % 8 == 7) read_back_uncertain();
+    end
+    read_back_uncertain();
+  endtask
+
+  // A ring reset released while frames run back to back; the node takes nothing until an idle slot.
+  task automatic reset_inside_frames(int round);
+    int id;
+    ring_sync();
+    for (int i = 0; i < 40; i++) begin
+      if (i % 5 == 2) id = new_command(1'b0, INFO_ADDR, 32'(random64()));
+      else push_foreign(foreign_header(chance(30)), 32'(random64()));
+    end
+    wait_ring(4 + round);
+    pulse_ring_reset(32.0 + 3.3 * round);
+    while (slot_queue.size() > 0) @(negedge ring_clk);
+    push_idle(1);
+    id = new_command(1'b0, LIMIT_ADDR, 32'(random64()));
+    ring_settle();
+    read_back_uncertain();
+  endtask
+
+  task automatic test_core_reset();
+    reset_setup();
+    for (int round = 0; round < 4; round++) reset_in_traffic(0, round);
+    reset_sweep(0, 90);
+
+    // a long reset with fills and commands offered throughout
+    stream(100, keys_before);
+    wait_accepted(fill_count + 30);
+    fork pulse_core_reset(300.0); join_none
+    wait_core_state(EDGE_RESET);
+    offers.delete();
+    stream(30, keys_after);
+    for (int i = 0; i < 12; i++) begin
+      int id;
+      spare_command(i, spare_key, id);
+      wait_ring(2);
+    end
+    after_reset();
+  endtask
+
+  task automatic test_ring_reset();
+    reset_setup();
+    for (int round = 0; round < 4; round++) reset_in_traffic(1, round);
+    reset_sweep(1, 90);
+    for (int round = 0; round < 4; round++) reset_inside_frames(round);
+  endtask
+
+  task automatic test_both_reset();
+    reset_setup();
+    for (int round = 0; round < 6; round++) reset_in_traffic(2, round);
+    reset_sweep(2, 90);
+  endtask
+
+  // MARKET DATA
+  task automatic test_mdata();
+    md_mode = 2;
+    for (int gap = 1; gap <= 6; gap++)
+      repeat (5) begin
+        md_script.push_back(1'b1);
+        repeat (gap) md_script.push_back(1'b0);
+      end
+    for (int length = 2; length <= 40; length = length * 2 - 1) begin
+      repeat (length) md_script.push_back(1'b1);
+      repeat (1 + below(3)) md_script.push_back(1'b0);
+    end
+    repeat (300) md_script.push_back(1'b1);
+    repeat (400) md_script.push_back(chance(50));
+    while (md_script.size() > 0) @(negedge core_clk);
+    wait_core(4);
+
+    // a core reset drops the words offered in it
+    md_mode = 1;
+    md_density = 80;
+    wait_core(50);
+    pulse_core_reset(32.0);
+    wait_reset_done();
+    wait_core(100);
+    md_density = 30;
+    fork pulse_core_reset(40.0); join_none
+    wait_core(200);
+    md_mode = 0;
+    after_reset();
+  endtask
+
+  // RANDOM MIX
+  // Bank writes with values over the whole range go in while no fill is in flight. During a stream
+  // the bank is only read, and written on contracts that no fill uses.
+  task automatic test_random();
+    int keys [$];
+    int none [$];
+    int id;
+    int lane;
+    int contract;
+    int kind;
+    logic [13:0] addr;
+    write_limit(int'(below(128)));
+    load_pools(6, between(20, 48), -32768, 32767);
+    keys = pick_keys(16, none);
+    spare_key = int'(below(KEYS));
+    while (spare_key inside {keys}) spare_key = int'(below(KEYS));
+    foreach (keys[i]) load_random_row(keys[i], between(20, 90));
+    load_spares(spare_key);
+    ring_settle();
+    md_mode = 1;
+    for (int round = 0; round < 16; round++) begin
+      md_density = int'(below(100));
+      for (int i = 0; i < int'(below(6)); i++) begin
+        lane = int'(below(LANES));
+        contract = pool[lane][below(pool[lane].size())];
+        case (below(4))
+          0: load_inventory(lane, contract, random_inventory(between(1, 48)));
+          1: ring_write(inventory_addr(lane, contract, 2), 32'(random64()));
+          2: load_random_row(random_key(keys), between(20, 90));
+          default: write_limit(int'(below(128)));
+        endcase
+      end
+      ring_settle();
+      for (int i = 0; i < between(20, 150); i++)
+        offer(random_key(keys), random_qty(between(1, 24)), chance(70) ? 0 : int'(below(10)));
+      while (offers.size() > 10) begin
+        lane = int'(below(LANES));
+        contract = pool[lane][below(pool[lane].size())];
+        case (below(12))
+          0, 1: ring_command(1'b0, inventory_addr(lane, contract, int'(below(3))), 32'(random64()), id);
+          2: ring_command(1'b1, inventory_addr(lane, spare_contract(lane), int'(below(3))), 32'(random64()), id);
+          3: ring_command(1'b1, LIMIT_ADDR, 32'(random64()), id);
+          4: ring_command(1'b0, hedge_addr(lane, random_key(keys), int'(below(SLOTS))), 32'(random64()), id);
+          5: begin
+            addr = 14'(random64());
+            if (command_status(1'b1, addr) == STATUS_ADDRESS || addr == LIMIT_ADDR)
+              ring_command(1'b1, addr, 32'(random64()), id);
+            else ring_command(1'b0, addr, 32'(random64()), id);
+          end
+          default: wait_core(int'(below(60)));
+        endcase
+      end
+      if (round % 4 == 3) begin
+        wait_core(int'(below(20)));
+        kind = int'(below(3));
+        case (kind)
+          0: fork pulse_core_reset(32.0 + real'(below(30))); join_none
+          1: fork pulse_ring_reset(32.0 + real'(below(30))); join_none
+          default: fork pulse_both_resets(32.0 + real'(below(20)), real'(between(-15, 15)), 32.0 + real'(below(20))); join_none
+        endcase
+        if (kind != 1) begin
+          wait_core_state(EDGE_RESET);
+          offers.delete();
+        end
+        wait_reset_done();
+        after_reset();
+      end
+      settle();
+    end
+    md_mode = 0;
+  endtask
+
+  task automatic run_test();
+    case (test_name)
+      "workload": test_workload();
+      "hazard": test_hazard();
+      "arith": test_arith();
+      "ring": test_ring();
+      "order": test_order();
+      "core_reset": test_core_reset();
+      "ring_reset": test_ring_reset();
+      "both_reset": test_both_reset();
+      "mdata": test_mdata();
+      "random": test_random();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+  endtask
+
+  // MAIN
+  longint watchdog_ns = 300000;
+
+  initial begin : main
+    longint unsigned seed;
+    if ($value$plusargs("seed=%d", seed)) seed_state = seed_state ^ (seed * 64'h2545_f491_4f6c_dd1d);
+    if (seed_state == 0) seed_state = 1;
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("trace=%d", trace_index));
+    trace_commands = $test$plusargs("trace_commands");
+    void'($value$plusargs("max_errors=%d", max_errors));
+    for (int i = 0; i < 8; i++) md_sent_valid[i] = 1'b0;
+    for (int lane = 0; lane < LANES; lane++) lost_count[lane] = 0;
+    add_limit_change(0, 0, FAR, 1'b1);
+    #(32.2);
+    core_rst_n = 1'b1;
+    ring_rst_n = 1'b1;
+    wait_reset_done();
+    run_test();
+    settle();
+    wait_ring(8);
+    finish_test();
+  end
+
+  initial begin : watchdog
+    #(1.0 * watchdog_ns);
+    fail($sformatf("watchdog: test %s still running after %0d ns", test_name, watchdog_ns));
+    $display("BENCH FAIL");
+    $finish;
+  end
+
+  function automatic void finish_test();
+    if (pending.size() > 0) fail($sformatf("%0d bank commands never placed", pending.size()));
+    $display("test %s: %0d fills, %0d records, %0d responses, %0d BUSY, %0d RESET, %0d words forwarded, %0d market-data words",
+             test_name, fill_count, records_checked, responses, busy_answers, reset_answers, forwarded, md_words);
+    if (errors == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL (%0d errors)", errors);
+    $finish;
+  endfunction
+
+endmodule
