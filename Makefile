@@ -12,8 +12,9 @@ export LOG_DIR = $(RESULTS_DIR)/logs
 export RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
 SIGNOFF_CONFIG = signoff/$(DESIGN_NAME).toml
+FINAL_STAGE = 12_eco
 
-.PHONY: all synth floorplan pdn place gpl cts grt route final picture equivalence flow-check early check bench model ci clean
+.PHONY: all synth floorplan pdn place gpl cts grt route eco final picture equivalence flow-check early check bench model ci clean
 all: place
 
 synth: $(RESULTS_DIR)/1_synth.v
@@ -24,8 +25,9 @@ place: $(RESULTS_DIR)/7_dpl.odb
 cts: $(RESULTS_DIR)/8_cts.odb
 grt: $(RESULTS_DIR)/9_grt.odb
 route: $(RESULTS_DIR)/10_drt.odb
-final: $(RESULTS_DIR)/11_final.gds
-picture: $(RESULTS_DIR)/11_final.png
+eco: $(RESULTS_DIR)/12_eco.odb
+final: $(RESULTS_DIR)/$(FINAL_STAGE).gds
+picture: $(RESULTS_DIR)/$(FINAL_STAGE).png
 
 # STAMPS
 # A stage is redone when the content of its inputs or its settings changes, whatever their dates.
@@ -57,7 +59,7 @@ FLOW_SDC_FILES = $(SDC_FILE) $(SYNTH_SDC)
 LAYOUT_SETTINGS = $(LIBRARY_SETTINGS) SDC_FILE RCX_RULES MAKE_TRACKS PLACE_SITE TAP_CELL_NAME HOLD_BUF_CELL FILL_CELLS \
   MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLK_ROUTING_LAYER TOP_SUPPLY_LAYER SCAN_CHAINS SCAN_CORE_CHAINS
 CTS_SETTINGS = SLOW_LIB_FILES FAST_LIB_FILES CTS_WIRE_LAYER CTS_ROOT_BUFFER CTS_BUFFERS CTS_MAX_SKEW CTS_MAX_SLEW \
-  CTS_LEAD_BUFFERS CTS_MACRO_BUFFER CTS_MACRO_LEAD CTS_SETUP_MARGIN CTS_HOLD_MARGIN
+  CTS_LEAD_BUFFERS CTS_MACRO_BUFFER CTS_MACRO_LEAD CTS_SETUP_MARGIN CTS_HOLD_MARGIN PORT_BUFFER
 GRT_SETTINGS = SLOW_LIB_FILES FAST_LIB_FILES GRT_LAYER_ADJUSTMENTS GRT_SETUP_MARGIN GRT_HOLD_MARGIN
 
 # SYNTHESIS
@@ -99,6 +101,9 @@ $(RESULTS_DIR)/10_drt.stamp: $(RESULTS_DIR)/9_grt.odb FORCE
 $(RESULTS_DIR)/11_final.stamp: $(RESULTS_DIR)/10_drt.odb FORCE
 	$(call stamp,$< flow/common.tcl flow/corners.tcl flow/stage_report.tcl flow/final.tcl $(FLOW_SDC_FILES),$(LAYOUT_SETTINGS) SLOW_LIB_FILES FAST_LIB_FILES)
 
+$(RESULTS_DIR)/12_eco.stamp: $(RESULTS_DIR)/11_final.odb FORCE
+	$(call stamp,$< flow/common.tcl flow/corners.tcl flow/stage_report.tcl flow/eco.tcl $(FLOW_SDC_FILES),$(LAYOUT_SETTINGS) SLOW_LIB_FILES FAST_LIB_FILES ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_PORT_HOLD_MARGIN HOLD_BUF_CELL)
+
 $(RESULTS_DIR)/2_floorplan.odb: $(RESULTS_DIR)/2_floorplan.stamp
 	$(call logged,2_floorplan,$(call LAYOUT_COMMAND,flow/floorplan.tcl))
 
@@ -129,13 +134,16 @@ $(RESULTS_DIR)/10_drt.odb: $(RESULTS_DIR)/10_drt.stamp
 $(RESULTS_DIR)/11_final.odb: $(RESULTS_DIR)/11_final.stamp
 	$(call logged,11_final,$(call LAYOUT_COMMAND,flow/final.tcl))
 
-# GDS AND PICTURE
-# The final DEF is streamed with the kit's cell GDS, and drawn from the GDS.
-$(RESULTS_DIR)/11_final.gds: $(RESULTS_DIR)/11_final.odb flow/stream_gds.py
-	$(call logged,11_gds,python3 flow/stream_gds.py $(RESULTS_DIR)/11_final.def $@)
+$(RESULTS_DIR)/12_eco.odb: $(RESULTS_DIR)/12_eco.stamp
+	$(call logged,12_eco,$(call LAYOUT_COMMAND,flow/eco.tcl))
 
-$(RESULTS_DIR)/11_final.png: $(RESULTS_DIR)/11_final.gds flow/layout_picture.py
-	$(call logged,11_picture,QT_QPA_PLATFORM=offscreen python3 flow/layout_picture.py $< $@ 800 $(PICTURE_LAYERS))
+# GDS AND PICTURE
+# The last stage's DEF is streamed with the kit's cell GDS, and drawn from the GDS.
+$(RESULTS_DIR)/%.gds: $(RESULTS_DIR)/%.odb flow/stream_gds.py
+	$(call logged,$*_gds,python3 flow/stream_gds.py $(RESULTS_DIR)/$*.def $@)
+
+$(RESULTS_DIR)/%.png: $(RESULTS_DIR)/%.gds flow/layout_picture.py
+	$(call logged,$*_picture,QT_QPA_PLATFORM=offscreen python3 flow/layout_picture.py $< $@ 800 $(PICTURE_LAYERS))
 
 # EQUIVALENCE
 # The netlist after scan stitching against the RTL, in functional mode.

@@ -97,11 +97,19 @@ puts "Core clock: [llength $core_clock_nets] nets, [llength $leaf_nets] of them 
 # is built here by hand: every leaf net gets the same short chain of buffers
 # in front of its registers, which delays all registers of the core clock
 # alike and leaves the skew between them as built.
+# The last buffer of a chain drives what the leaf's own buffer drove, so it
+# takes that buffer's size, and the registers keep the slew that the tree
+# builder sized for.
 set lead_buffers {}
 set index 0
 foreach net $leaf_nets {
   set loads [lmap iterm [register_clock_pins $net] {sta::db_to_sta_pin $iterm}]
-  foreach cell [lreverse $::env(CTS_LEAD_BUFFERS)] {
+  set chain $::env(CTS_LEAD_BUFFERS)
+  set driver [[[clock_net_driver $net] getInst] getMaster]
+  if {[string match BUF* [$driver getName]]} {
+    lset chain end [$driver getName]
+  }
+  foreach cell [lreverse $chain] {
     set buffer [insert_buffer -buffer_cell $cell -load_pins $loads \
       -buffer_name clock_lead_$index -net_name clock_lead_$index]
     lappend lead_buffers $buffer
@@ -250,8 +258,13 @@ report_clock_skew -setup
 report_clock_skew -hold
 
 # REPAIR
-# Setup at the slow corner and hold at the fast one, with the shift paths
-# included because the flow leaves scan_en free.
+# Setup and hold at both corners, with the shift paths included because the
+# flow leaves scan_en free.
+
+# Every input port gets a buffer of its own, so that no port drives logic
+# directly.
+buffer_ports -inputs -buffer_cell $::env(PORT_BUFFER)
+
 # The market-data stage 2 region is sized for its registers as they are, so
 # repair leaves them at their size.
 foreach group [$block getGroups] {
@@ -270,7 +283,7 @@ repair_timing -hold -hold_margin $::env(CTS_HOLD_MARGIN)
 # HOLD BUFFERS BY CAUSE
 # Each new buffer is followed down its chain to the pin that it pads: a scan
 # input, a macro input or a functional input. Those whose chain starts at a
-# port are counted apart among the functional ones.
+# port, through buffers alone, are counted apart among the functional ones.
 set hold_buffers {}
 foreach inst [$block getInsts] {
   if {![dict exists $before_hold [$inst getName]]} {
@@ -314,7 +327,7 @@ dict for {name inst} $hold_buffers {
     set source [[lindex [buffer_pins $inst INPUT] 0] getNet]
     while {[llength [$source getBTerms]] == 0} {
       set driver [clock_net_driver $source]
-      if {$driver eq "" || ![dict exists $hold_buffers [[$driver getInst] getName]]} {
+      if {$driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
         break
       }
       set source [[lindex [buffer_pins [$driver getInst] INPUT] 0] getNet]
@@ -333,6 +346,10 @@ dict for {cause count} $causes {
 close $hold_report
 
 # REGIONS
+# Every input port gets a buffer of its own, so that no port drives logic
+# directly.
+buffer_ports -inputs -buffer_cell $::env(PORT_BUFFER)
+
 # The market-data stage 2 region is sized for its registers alone. The clock
 # gate that the tree builder sized up and the buffers that the tree and repair
 # put into its group leave it, and are placed beside it.

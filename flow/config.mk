@@ -90,12 +90,13 @@ export CTS_WIRE_LAYER = M5
 export CTS_ROOT_BUFFER = BUFx12f_ASAP7_75t_R
 export CTS_BUFFERS = BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R
 export CTS_MAX_SKEW = 30
-export CTS_MAX_SLEW = 60
+export CTS_MAX_SLEW = 50
 export CTS_LEAD_BUFFERS = BUFx2_ASAP7_75t_R BUFx4_ASAP7_75t_R
 export CTS_MACRO_BUFFER = BUFx4_ASAP7_75t_R
 export CTS_MACRO_LEAD = 45
 export CTS_SETUP_MARGIN = 10
 export CTS_HOLD_MARGIN = 5
+export PORT_BUFFER = BUFx2_ASAP7_75t_R
 
 # GLOBAL ROUTE
 export GRT_LAYER_ADJUSTMENTS = M2-M3 0.25 M4-M7 0.1
@@ -110,3 +111,10 @@ export KLAYOUT_TECH_FILE = $(PLATFORM_DIR)/KLayout/asap7.lyt
 export KLAYOUT_LAYER_FILE = $(PLATFORM_DIR)/KLayout/asap7.lyp
 # GDS layers in the picture: M3, M4 and M6, where the signals run
 export PICTURE_LAYERS = 30 40 60
+
+# ECO
+# Margins in ps for the last repair on the extracted wires of the routed design. A hold
+# margin just under zero repairs the ends that miss and pads none that meet.
+export ECO_SETUP_MARGIN = 0
+export ECO_HOLD_MARGIN = -0.5
+export ECO_PORT_HOLD_MARGIN = 12

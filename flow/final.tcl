@@ -24,5 +24,7 @@ write_verilog -include_pwr_gnd [file join $::env(RESULTS_DIR) 11_final_pg.v]
 # TIMING
 # The router's checker and timing on the extracted wires, as sign-off reads them.
 detailed_route -check_only -output_drc [file join $::env(REPORTS_DIR) 11_final_drc.rpt]
-extract_parasitics -ext_model_file $::env(RCX_RULES) -for_timing
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef [file join $::env(RESULTS_DIR) 11_final.spef]
+read_spef [file join $::env(RESULTS_DIR) 11_final.spef]
 stage_report 11_final
