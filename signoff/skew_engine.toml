@@ -3,8 +3,8 @@ design = "design.json"
 
 [files]
 synth = "build/skew_engine/1_synth.v"
-def = "build/skew_engine/11_final.def"
-gds = "build/skew_engine/11_final.gds"
+def = "build/skew_engine/12_eco.def"
+gds = "build/skew_engine/12_eco.gds"
 
 [[macro]]
 name = "fakeram_256x128"
