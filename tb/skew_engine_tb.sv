@@ -1076,6 +1076,7 @@ module skew_engine_tb;
   } branch_t;
 
   branch_t branches [$];
+  branch_t work;
   int written_contracts [$];
   string branch_message;
 
@@ -1100,34 +1101,33 @@ module skew_engine_tb;
     return 1'b1;
   endfunction
 
-  // Applies a pending command to a branch, and returns 0 when a read disagrees with it.
-  function automatic bit branch_operation(ref branch_t branch, input operation_t operation);
+  // Applies a pending command to the working branch, and returns 0 when a read disagrees with it.
+  function automatic bit branch_operation(operation_t operation);
     place_t place = decode(operation.addr);
     int index = bank_index(place.lane, place.contract);
     logic [31:0] view;
-    if (!branch.known[index]) return 1'b1;
+    if (!work.known[index]) return 1'b1;
     if (operation.effect != EFFECT_DONE) begin
-      if (operation.write) branch.known[index] = 1'b0;
+      if (operation.write) work.known[index] = 1'b0;
       return 1'b1;
     end
     case (place.region)
-      REGION_INV_LO: view = branch.inventory[index][31:0];
-      REGION_INV_HI: view = sign_extend16(branch.inventory[index][47:32]);
-      default: view = sign_extend16(branch.gain[index]);
+      REGION_INV_LO: view = work.inventory[index][31:0];
+      REGION_INV_HI: view = sign_extend16(work.inventory[index][47:32]);
+      default: view = sign_extend16(work.gain[index]);
     endcase
     if (!operation.write) return view == operation.data;
     case (place.region)
-      REGION_INV_LO: branch.inventory[index][31:0] = operation.data;
-      REGION_INV_HI: branch.inventory[index][47:32] = operation.data[15:0];
-      default: branch.gain[index] = operation.data[15:0];
+      REGION_INV_LO: work.inventory[index][31:0] = operation.data;
+      REGION_INV_HI: work.inventory[index][47:32] = operation.data[15:0];
+      default: work.gain[index] = operation.data[15:0];
     endcase
     return 1'b1;
   endfunction
 
-  // Runs fill id on a branch, taking entries up to upto[lane] in each lane, and checks its
-  // records. Every record of one fill must use one limit, no older than the branch's floor.
-  function automatic bit branch_fill(ref branch_t branch, input int id, input int upto [LANES],
-                                     input bit verbose);
+  // Runs fill id on the working branch, taking entries up to upto[lane] in each lane, and checks
+  // its records. Every record of one fill must use one limit, no older than the branch's floor.
+  function automatic bit branch_fill(int id, int upto [LANES], bit verbose);
     logic [47:0] inventory;
     longint skew;
     longint pos;
@@ -1136,8 +1136,8 @@ module skew_engine_tb;
     bit allowed [$];
     bit match = 1'b1;
     bit any;
-    int low = branch.floor;
-    int high = branch.floor;
+    int low = work.floor;
+    int high = work.floor;
     longint dispatch = fills[id].dispatch_known ? fills[id].dispatch : -1;
     for (int h = 0; h < limit_history.size(); h++) begin
       if (limit_history[h].finish < fills[id].accepted && h > low) low = h;
@@ -1148,16 +1148,16 @@ module skew_engine_tb;
     for (int lane = 0; lane < LANES; lane++)
       for (int slot = 0; slot < upto[lane]; slot++) begin
         int index = bank_index(lane, int'(fills[id].target[lane][slot]));
-        if (!branch.known[index]) begin
+        if (!work.known[index]) begin
           if (verbose) fail($sformatf("bench: fill %0d uses contract %0d of lane %0d before it is known", id,
                                       fills[id].target[lane][slot], lane));
           return 1'b0;
         end
-        inventory = accumulate(branch.inventory[index], fills[id].qty, fills[id].ratio[lane][slot]);
-        branch.inventory[index] = inventory;
+        inventory = accumulate(work.inventory[index], fills[id].qty, fills[id].ratio[lane][slot]);
+        work.inventory[index] = inventory;
         if (slot >= fills[id].seen_count[lane]) continue;
         word = fills[id].seen[lane][slot];
-        skew = raw_skew(inventory, branch.gain[index]);
+        skew = raw_skew(inventory, work.gain[index]);
         pos = position(inventory);
         any = 1'b0;
         for (int h = low; h <= high; h++) begin
@@ -1173,14 +1173,14 @@ module skew_engine_tb;
                                        branch_message, lane, slot, word,
                                        make_record(64 * lane + int'(fills[id].target[lane][slot]),
                                                    clamp(skew, limit_history[high].value), pos),
-                                       limit_history[high].value, inventory, branch.gain[index]);
+                                       limit_history[high].value, inventory, work.gain[index]);
         end
       end
     any = 1'b0;
     foreach (allowed[h])
       if (allowed[h] && !any) begin
         any = 1'b1;
-        if (low + h > branch.floor) branch.floor = low + h;
+        if (low + h > work.floor) work.floor = low + h;
       end
     if (!any && match && verbose) branch_message = {branch_message, "; records of one fill use different limits"};
     return match && any;
@@ -1233,10 +1233,11 @@ module skew_engine_tb;
     end
     foreach (branches[b]) begin
       bit ok = 1'b1;
-      for (int i = branches[b].applied; i < pending.size(); i++)
-        if (!branch_operation(branches[b], pending[i])) ok = 1'b0;
-      branches[b].applied = pending.size();
-      if (ok) kept.push_back(branches[b]);
+      work = branches[b];
+      for (int i = work.applied; i < pending.size(); i++)
+        if (!branch_operation(pending[i])) ok = 1'b0;
+      work.applied = pending.size();
+      if (ok) kept.push_back(work);
     end
     if (kept.size() == 0) begin
       fail("bank reads fit no placement of the commands among the fills");
@@ -1257,7 +1258,6 @@ module skew_engine_tb;
 
   function automatic void process_fill(int id);
     branch_t next [$];
-    branch_t trial;
     int upto [LANES];
     int forced = 0;
     int reach = 0;
@@ -1279,20 +1279,20 @@ module skew_engine_tb;
       first = branches[b].applied > forced ? branches[b].applied : forced;
       last = reach > branches[b].applied ? reach : branches[b].applied;
       for (int k = first; k <= last; k++) begin
-        trial = branches[b];
+        work = branches[b];
         ok = 1'b1;
-        for (int i = trial.applied; i < k; i++) if (!branch_operation(trial, pending[i])) ok = 1'b0;
+        for (int i = work.applied; i < k; i++) if (!branch_operation(pending[i])) ok = 1'b0;
         if (!ok) continue;
-        trial.applied = k;
-        if (!branch_fill(trial, id, upto, 1'b0)) continue;
+        work.applied = k;
+        if (!branch_fill(id, upto, 1'b0)) continue;
         ok = 1'b1;
-        foreach (next[n]) if (same_branch(next[n], trial)) ok = 1'b0;
-        if (ok) next.push_back(trial);
+        foreach (next[n]) if (same_branch(next[n], work)) ok = 1'b0;
+        if (ok) next.push_back(work);
       end
     end
     if (next.size() == 0) begin
-      trial = branches[0];
-      first = trial.applied > forced ? trial.applied : forced;
+      work = branches[0];
+      first = work.applied > forced ? work.applied : forced;
       branch_message = "";
       for (int i = 0; i < pending.size() && i < 6; i++)
         branch_message = $sformatf("%s; pending command %0d %s %h data %h entered %0d answered %0d", branch_message,
@@ -1300,12 +1300,12 @@ module skew_engine_tb;
                                    pending[i].data, pending[i].start, pending[i].finish);
       branch_message = $sformatf("%s; %0d branches, commands %0d to %0d may precede", branch_message,
                                  branches.size(), forced, reach);
-      for (int i = trial.applied; i < first; i++) void'(branch_operation(trial, pending[i]));
-      trial.applied = first;
-      void'(branch_fill(trial, id, upto, 1'b1));
+      for (int i = work.applied; i < first; i++) void'(branch_operation(pending[i]));
+      work.applied = first;
+      void'(branch_fill(id, upto, 1'b1));
       fail($sformatf("fill %0d (key %0d qty %h, accepted %0d, dispatched %0d)%s", id, fills[id].key,
                      fills[id].qty, fills[id].accepted, fills[id].dispatch, branch_message));
-      next.push_back(trial);
+      next.push_back(work);
     end
     branches = next;
     commit_branches();
