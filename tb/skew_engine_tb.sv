@@ -217,6 +217,18 @@ module skew_engine_tb;
     bit reset;
   } limit_change_t;
 
+  typedef struct {
+    int applied;
+    int floor;
+    bit known [BANK];
+    logic [47:0] inventory [BANK];
+    logic [15:0] gain [BANK];
+  } branch_t;
+
+  branch_t branches [$];
+  branch_t work;
+  int written_contracts [$];
+
   limit_change_t limit_history [$];
   int limit_floor = 0;
 
@@ -1062,23 +1074,13 @@ module skew_engine_tb;
     chain_exact = 1'b1;
   endfunction
 
+  string branch_message;
+
   // FILL PROCESSING
   // A fill is checked once all its records are in and every command that entered before its
   // dispatch has been resolved. A bank command may have taken place between any two dispatches
   // from its entry to its response, so the bench follows every placement that the records so far
   // allow, each in a branch of its own, until the timing leaves one.
-  typedef struct {
-    int applied;
-    int floor;
-    bit known [BANK];
-    logic [47:0] inventory [BANK];
-    logic [15:0] gain [BANK];
-  } branch_t;
-
-  branch_t branches [$];
-  branch_t work;
-  int written_contracts [$];
-  string branch_message;
 
   function automatic branch_t model_branch();
     branch_t branch;
