@@ -1,0 +1,38 @@
+Runs
+====
+
+Slacks are sign-off's in functional mode, setup at SS and hold at the worst
+corner. Overflow is that of the last global route, and DRC counts the
+router's markers and the deck's judged ones. Area is standard-cell area and
+utilization of the core with the macros.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Area
+   * - r01
+     - 81de0e7
+     - 11_final, whole sign-off
+     - +45.7
+     - 0
+     - +2.0 (shift -9.1)
+     - 0
+     - 0
+     - 4,101 um2, 57.0%
+   * - r02
+     - fd6513b
+     - 12_eco, whole sign-off
+     - +25.7
+     - 0
+     - +1.2
+     - 0
+     - 0
+     - 4,025 um2, 56.6%
