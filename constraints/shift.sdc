@@ -18,6 +18,9 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram_256x128 */fak
 # MODE
 # Shift mode holds scan_en high, so every scan flop takes its scan input and every clock gate is open.
 set_case_analysis 1 [get_ports scan_en]
+# The tester holds both resets inactive while the chains shift. The synchronizers' first flops take
+# their scan input then, so the raw reset reaches no register in this mode.
+set_case_analysis 1 [get_ports {core_rst_n ring_rst_n}]
 
 # DRIVERS AND LOADS
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
@@ -51,16 +54,9 @@ set_output_delay {*}$ring_outside -min 0 $ring_outputs
 # CROSSINGS
 set core_period 1066.67
 
-# Both resets are asynchronous and enter each domain through a two-flop synchronizer. The raw reset
-# is bounded to one functional core period, as in functional mode.
-set_max_delay $core_period -ignore_clock_latency -from [get_ports {core_rst_n ring_rst_n}]
-# No hold check on an asynchronous reset, since it has no clock of its own.
-set_false_path -hold -from [get_ports {core_rst_n ring_rst_n}]
-
 # Gray pointers and the ring side's clear flag enter the other domain at a synchronizer's first stage.
 # The bound of one core period keeps a pointer's bits within one capture edge of each other. It
-# names the data pins alone, so the scan path into the same flop keeps its hold check, and the
-# reset synchronizers are left to the bound on the reset ports.
+# names the data pins alone, so the scan path into the same flop keeps its hold check.
 set synchronizer_inputs [get_pins u_config_cdc.*meta_q*/D]
 set_max_delay $core_period -ignore_clock_latency -to $synchronizer_inputs
 # No hold check into a synchronizer, since the clocks are asynchronous.
