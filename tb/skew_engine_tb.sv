@@ -502,7 +502,7 @@ module skew_engine_tb;
   function automatic void release_tag(int id, bit quarantine);
     int tag = int'(commands[id].tag);
     if (tag_owner[tag] == id) tag_owner[tag] = -1;
-    if (quarantine) tag_dead_until[tag] = ring_edge + 2000;
+    if (quarantine) tag_dead_until[tag] = ring_edge + 400;
   endfunction
 
   // The word on ring_out after edge u belongs to the slot sampled at edge u - 1.
@@ -671,6 +671,7 @@ module skew_engine_tb;
 
   // COMMAND RESOLUTION
   // Commands take effect in the model in arrival order, once each has been answered or dropped.
+  // A core reset clears the limit ahead of the first command that arrives after it falls.
   typedef struct {
     int command;
     bit write;
@@ -725,7 +726,7 @@ module skew_engine_tb;
   function automatic void resolve_commands();
     while (resolve_next < command_count) begin
       int id = resolve_next;
-      if (reset_markers.size() > 0 && reset_markers[0] <= id) begin
+      if (reset_markers.size() > 0 && commands[id].header_slot >= reset_markers[0]) begin
         model.core_reset();
         void'(reset_markers.pop_front());
         continue;
@@ -735,7 +736,7 @@ module skew_engine_tb;
       apply_command(id);
       resolve_next++;
     end
-    while (reset_markers.size() > 0 && reset_markers[0] <= resolve_next) begin
+    while (reset_markers.size() > 0 && ring_edge >= reset_markers[0]) begin
       model.core_reset();
       void'(reset_markers.pop_front());
     end
@@ -1196,7 +1197,10 @@ module skew_engine_tb;
     if (!branches[0].known[index]) apply_operation(operation);
   endfunction
 
+  int limit_changes_seen = 0;
+
   function automatic void copy_back(branch_t branch);
+    if (branch.floor > limit_floor) limit_changes_seen++;
     for (int i = 0; i < BANK; i++)
       if (branch.known[i]) begin
         if (!model.contract_known(i) || model.inventory[i][0] != branch.inventory[i])
@@ -1458,7 +1462,7 @@ module skew_engine_tb;
 
   function automatic void note_core_reset();
     add_limit_change(0, core_edge + 1, FAR, 1'b1);
-    reset_markers.push_back(command_count);
+    reset_markers.push_back(ring_edge + 1);
   endfunction
 
   task automatic pulse_core_reset(real length);
@@ -2193,6 +2197,10 @@ module skew_engine_tb;
     stream(200, keys_before);
     wait_accepted(fill_count + 40 + int'(below(60)));
     for (int i = 0; i < 3; i++) spare_command(int'(below(8)), spare_key, id);
+    // reads back to back through the assertion and the release, one arriving in every ring slot pair
+    for (int i = 0; i < 40; i++)
+      id = new_command(1'b0, i % 3 == 0 ? INFO_ADDR : (i % 3 == 1 ? LIMIT_ADDR :
+                             hedge_addr(int'(below(LANES)), spare_key, int'(below(SLOTS)))), 32'(random64()));
     wait_core(int'(below(40)));
     case (kind)
       0: fork pulse_core_reset(length); join_none
@@ -2453,10 +2461,29 @@ module skew_engine_tb;
     $finish;
   end
 
+  // Each run must have done what it is there for.
+  function automatic void expect_activity();
+    int fills_needed = test_name inside {"ring", "mdata"} ? 0 : 1000;
+    if (records_checked < fills_needed) fail($sformatf("only %0d records checked", records_checked));
+    case (test_name)
+      "workload": begin
+        if (limit_changes_seen < 4) fail($sformatf("only %0d limit changes seen in records", limit_changes_seen));
+        if (md_words < 1000) fail($sformatf("only %0d market-data words", md_words));
+      end
+      "ring": if (forwarded < 100 || responses < 300)
+        fail($sformatf("only %0d words forwarded and %0d responses", forwarded, responses));
+      "core_reset": if (reset_answers < 20) fail($sformatf("only %0d RESET answers", reset_answers));
+      "mdata": if (md_words < 500) fail($sformatf("only %0d market-data words", md_words));
+      default: ;
+    endcase
+  endfunction
+
   function automatic void finish_test();
+    expect_activity();
     if (pending.size() > 0) fail($sformatf("%0d bank commands never placed", pending.size()));
-    $display("test %s: %0d fills, %0d records, %0d responses, %0d BUSY, %0d RESET, %0d words forwarded, %0d market-data words",
-             test_name, fill_count, records_checked, responses, busy_answers, reset_answers, forwarded, md_words);
+    $display("test %s: %0d fills, %0d records, %0d responses, %0d BUSY, %0d RESET, %0d words forwarded, %0d market-data words, %0d limit changes",
+             test_name, fill_count, records_checked, responses, busy_answers, reset_answers, forwarded, md_words,
+             limit_changes_seen);
     if (errors == 0) $display("BENCH PASS");
     else $display("BENCH FAIL (%0d errors)", errors);
     $finish;
