@@ -12,9 +12,9 @@ export LOG_DIR = $(RESULTS_DIR)/logs
 export RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
 SIGNOFF_CONFIG = signoff/$(DESIGN_NAME).toml
-FINAL_STAGE = 12_eco
+FINAL_STAGE = 13_vt
 
-.PHONY: all synth floorplan pdn place gpl cts grt route eco final picture equivalence flow-check early check bench model ci clean
+.PHONY: all synth floorplan pdn place gpl cts grt route eco vt final picture equivalence flow-check early check bench model ci clean
 all: place
 
 synth: $(RESULTS_DIR)/1_synth.v
@@ -26,6 +26,7 @@ cts: $(RESULTS_DIR)/8_cts.odb
 grt: $(RESULTS_DIR)/9_grt.odb
 route: $(RESULTS_DIR)/10_drt.odb
 eco: $(RESULTS_DIR)/12_eco.odb
+vt: $(RESULTS_DIR)/13_vt.odb
 final: $(RESULTS_DIR)/$(FINAL_STAGE).gds
 picture: $(RESULTS_DIR)/$(FINAL_STAGE).png
 
@@ -104,6 +105,9 @@ $(RESULTS_DIR)/11_final.stamp: $(RESULTS_DIR)/10_drt.odb FORCE
 $(RESULTS_DIR)/12_eco.stamp: $(RESULTS_DIR)/11_final.odb FORCE
 	$(call stamp,$< flow/common.tcl flow/corners.tcl flow/stage_report.tcl flow/eco.tcl $(FLOW_SDC_FILES),$(LAYOUT_SETTINGS) SLOW_LIB_FILES FAST_LIB_FILES ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_PORT_HOLD_MARGIN HOLD_BUF_CELL)
 
+$(RESULTS_DIR)/13_vt.stamp: $(RESULTS_DIR)/12_eco.odb FORCE
+	$(call stamp,$< flow/common.tcl flow/corners.tcl flow/stage_report.tcl flow/vt_recovery.tcl $(FLOW_SDC_FILES),$(LAYOUT_SETTINGS) SLOW_LIB_FILES FAST_LIB_FILES VT_SLVT_MAX_PERCENT VT_RVT_MIN_PERCENT VT_RECOVERY_SETUP_MARGIN VT_RECOVERY_HOLD_MARGIN)
+
 $(RESULTS_DIR)/2_floorplan.odb: $(RESULTS_DIR)/2_floorplan.stamp
 	$(call logged,2_floorplan,$(call LAYOUT_COMMAND,flow/floorplan.tcl))
 
@@ -136,6 +140,10 @@ $(RESULTS_DIR)/11_final.odb: $(RESULTS_DIR)/11_final.stamp
 
 $(RESULTS_DIR)/12_eco.odb: $(RESULTS_DIR)/12_eco.stamp
 	$(call logged,12_eco,$(call LAYOUT_COMMAND,flow/eco.tcl))
+
+$(RESULTS_DIR)/13_vt.odb: $(RESULTS_DIR)/13_vt.stamp
+	$(call logged,13_vt,$(call LAYOUT_COMMAND,flow/vt_recovery.tcl))
+	@grep -E '^(Before|Pass|After|Vt recovery)' $(LOG_DIR)/13_vt.log
 
 # GDS AND PICTURE
 # The last stage's DEF is streamed with the kit's cell GDS, and drawn from the GDS.

@@ -6,7 +6,8 @@ foreach lef $::env(ADDITIONAL_LEFS) {
 foreach lib $::env(TYPICAL_LIB_FILES) {
   read_liberty $lib
 }
-read_def $::env(VT_REPORT_DEF)
+read_verilog $::env(VT_REPORT_NETLIST)
+link_design $::env(DESIGN_NAME)
 
 # CELLS BY FLAVOUR
 # Taps, fillers and decaps carry no logic and are left out, as are the macros.
@@ -57,7 +58,7 @@ if {$total == 0} {
   set total 1
 }
 set lines {}
-lappend lines "Vt mix of [file tail $::env(VT_REPORT_DEF)], standard-cell leakage at TT, 0.7 V, 25 C" ""
+lappend lines "Vt mix of [file tail $::env(VT_REPORT_NETLIST)], standard-cell leakage at TT, 0.7 V, 25 C" ""
 lappend lines [format "%-8s %8s %8s %14s" Flavour Cells Share "Leakage (uW)"]
 foreach suffix [dict keys $names] {
   lappend lines [format "%-8s %8d %7.1f%% %14.3f" [dict get $names $suffix] [dict get $cells $suffix] \
@@ -75,7 +76,8 @@ lappend lines [format "SLVT %.1f%% of cells, at most %s%%: %s" $slvt $::env(VT_S
   [expr {$slvt_met ? "met" : "MISSED"}]]
 lappend lines [format "RVT %.1f%% of cells, at least %s%%: %s" $rvt $::env(VT_RVT_MIN_PERCENT) \
   [expr {$rvt_met ? "met" : "MISSED"}]]
-if {!$slvt_met || !$rvt_met} {
+# A netlist from before recovery is reported without being judged
+if {$::env(VT_REPORT_JUDGED) && (!$slvt_met || !$rvt_met)} {
   lappend errors "the Vt mix misses its targets"
 }
 foreach error $errors {

@@ -5,7 +5,7 @@ include tools/simulation.mk
 CHECKS_DIR = $(RESULTS_DIR)/checks
 SIM_MACRO_MODELS = $(foreach macro,$(MACROS),rtl/sim/$(macro).sv)
 
-.PHONY: reset-x scan-flush vt-report vt-recover
+.PHONY: reset-x scan-flush vt-report
 
 # A run passes when the simulator exits 0 and the testbench prints its pass line
 define simulate
@@ -63,31 +63,20 @@ scan-flush: $(SCAN_FLUSH_NETLIST)
 	exit $$failed
 
 # VT MIX
-# The specification's mix, in percent of standard cells
-export VT_SLVT_MAX_PERCENT = 28
-export VT_RVT_MIN_PERCENT = 35
+# The final netlist, after recovery, must meet the mix. The ECO stage's netlist is reported
+# beside it, before recovery, and is not judged.
+VT_STAGE = $(FINAL_STAGE)
+VT_BEFORE_STAGE = 12_eco
 
-VT_STAGE = 7_dpl
-
-# The report of one stage, which fails when the mix is missed
 define vt_report
 	@mkdir -p $(REPORTS_DIR) $(CHECKS_DIR)
-	@VT_REPORT_DEF=$(RESULTS_DIR)/$(1).def VT_REPORT_FILE=$(REPORTS_DIR)/$(1)_vt.txt \
+	@VT_REPORT_NETLIST=$(RESULTS_DIR)/$(1).v VT_REPORT_FILE=$(REPORTS_DIR)/$(1)_vt.txt VT_REPORT_JUDGED=$(2) \
 	  $(call LAYOUT_COMMAND,checks/vt_report.tcl) > $(CHECKS_DIR)/$(1)_vt.log 2>&1 \
 	  || { cat $(REPORTS_DIR)/$(1)_vt.txt 2> /dev/null || tail -n 20 $(CHECKS_DIR)/$(1)_vt.log; exit 1; }
 	@cat $(REPORTS_DIR)/$(1)_vt.txt
 endef
 
-vt-report: $(RESULTS_DIR)/$(VT_STAGE).odb
-	$(call vt_report,$(VT_STAGE))
-
-# VT RECOVERY
-# Meant for the routed database. Setup margin in ps, as in the constraints.
-export VT_RECOVERY_FROM = 7_dpl
-export VT_RECOVERY_TO = $(VT_RECOVERY_FROM)_vt
-export VT_RECOVERY_SETUP_MARGIN = 0
-
-vt-recover: $(RESULTS_DIR)/$(VT_RECOVERY_FROM).odb
-	$(call logged,vt_recovery,$(call LAYOUT_COMMAND,flow/vt_recovery.tcl))
-	@grep -E '^(Before|Pass|After|Vt recovery)' $(LOG_DIR)/vt_recovery.log
-	$(call vt_report,$(VT_RECOVERY_TO))
+vt-report: $(RESULTS_DIR)/$(VT_STAGE).odb $(RESULTS_DIR)/$(VT_BEFORE_STAGE).odb
+	$(call vt_report,$(VT_BEFORE_STAGE),0)
+	@echo
+	$(call vt_report,$(VT_STAGE),1)

@@ -118,3 +118,13 @@ export PICTURE_LAYERS = 30 40 60
 export ECO_SETUP_MARGIN = 0
 export ECO_HOLD_MARGIN = -0.5
 export ECO_PORT_HOLD_MARGIN = 12
+
+# VT RECOVERY
+# The specification's mix, in percent of standard cells
+export VT_SLVT_MAX_PERCENT = 28
+export VT_RVT_MIN_PERCENT = 35
+# Slack in ps that a swap must leave wherever it was higher. Sign-off's slack on a single path can
+# differ from the flow's by several ps, so setup keeps 30 ps and hold, which the slower cells
+# mostly help, keeps 5 ps.
+export VT_RECOVERY_SETUP_MARGIN = 30
+export VT_RECOVERY_HOLD_MARGIN = 5

@@ -1,43 +1,22 @@
-source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] corners.tcl]
+source [file join [file dirname [info script]] stage_report.tcl]
 
-# CORNERS
-# Setup is judged at the slow corner and hold at the fast one. The typical
-# corner gives leakage.
-define_corners slow fast typical
-foreach lib $::env(SLOW_LIB_FILES) {
-  read_liberty -corner slow $lib
-}
-foreach lib $::env(FAST_LIB_FILES) {
-  read_liberty -corner fast $lib
-}
-foreach lib $::env(TYPICAL_LIB_FILES) {
-  read_liberty -corner typical $lib
-}
-read_db [file join $::env(RESULTS_DIR) $::env(VT_RECOVERY_FROM).odb]
-read_sdc $::env(SDC_FILE)
-source $::env(SET_RC_TCL)
+set ::clock_tree_built 1
+load_stage_corners 12_eco
+set_propagated_clock [all_clocks]
 
-# PARASITICS
-# Extracted once the design is routed, estimated from placement before.
+# Only masters change and the routed wires stay as they are, so the ECO
+# stage's extraction holds for every swap.
+foreach corner {slow fast} {
+  read_spef -corner $corner [file join $::env(RESULTS_DIR) 12_eco.spef]
+}
+
 set block [ord::get_db_block]
-set routed 0
-foreach net [$block getNets] {
-  if {[$net getWire] ne "NULL"} {
-    set routed 1
-    break
-  }
-}
-if {$routed} {
-  extract_parasitics -ext_model_file $::env(RCX_RULES) -for_timing
-} else {
-  estimate_parasitics -placement
-}
-
 set db [ord::get_db]
 set setup_margin $::env(VT_RECOVERY_SETUP_MARGIN)
+set hold_margin $::env(VT_RECOVERY_HOLD_MARGIN)
 set slvt_max [expr {$::env(VT_SLVT_MAX_PERCENT) / 100.0}]
 set rvt_min [expr {$::env(VT_RVT_MIN_PERCENT) / 100.0}]
-set typical [sta::find_scene typical]
 
 # CLOCK NETWORK
 # Buffers, inverters and clock gates from the clock ports to the register
@@ -77,7 +56,7 @@ while {[llength $nets]} {
 # to LVT, LVT to RVT), when it is not in the clock network or held.
 set slower {SL L L R}
 set logic_insts {}
-set counts {SL 0 L 0 R 0 SRAM 0}
+set counts {SL 0 L 0 R 0}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]
@@ -104,18 +83,6 @@ proc mix_line {} {
     [expr {100.0 * [dict get $counts R] / $total}] $total]
 }
 
-proc standard_cell_leakage {} {
-  global typical
-  set sum 0.0
-  foreach cell [get_cells *] {
-    set master [get_property $cell ref_name]
-    if {[regexp {_ASAP7_75t_[A-Z]+$} $master] && ![regexp {^(TAPCELL|FILLER|DECAP)} $master]} {
-      set sum [expr {$sum + [lindex [sta::instance_power $cell $typical] 2]}]
-    }
-  }
-  return $sum
-}
-
 proc output_pins {inst} {
   set pins {}
   foreach iterm [$inst getITerms] {
@@ -128,8 +95,7 @@ proc output_pins {inst} {
 
 # Pins on no timed path read INF
 proc slack {pin kind} {
-  set value [get_property $pin $kind]
-  return [string map {INF 1e30} $value]
+  return [string map {INF 1e30} [get_property $pin $kind]]
 }
 
 # A swap changes the cell's own delay and, through its input capacitance,
@@ -153,34 +119,36 @@ proc slacks {pins} {
   return [lmap pin $pins {list [slack $pin slack_max] [slack $pin slack_min]}]
 }
 
-# No pin slack may turn negative, or drop below the setup margin, or fall
-# further where it already was below.
-proc slacks_hold {before after} {
-  global setup_margin
+# No slack may fall below its margin where it was above, or fall at all
+# where it was below.
+proc kept {old new margin} {
+  return [expr {$new >= min($old, $margin) - 0.001}]
+}
+
+proc slacks_kept {before after} {
+  global setup_margin hold_margin
   foreach old $before new $after {
-    lassign $old old_setup old_hold
-    lassign $new new_setup new_hold
-    if {$new_setup < min($old_setup, $setup_margin) - 0.001 || $new_hold < min($old_hold, 0.0) - 0.001} {
+    if {![kept [lindex $old 0] [lindex $new 0] $setup_margin] || ![kept [lindex $old 1] [lindex $new 1] $hold_margin]} {
       return 0
     }
   }
   return 1
 }
 
-# A slew can also reach a path that does not pass the watched pins, where
-# it merges at a later gate, so the design's total negative slack of setup at
-# SS and hold at FF must not grow either.
-proc negative_slacks {} {
-  return [list [total_negative_slack -max -scene slow] [total_negative_slack -min -scene fast]]
+# A slower slew also reaches paths that do not pass the watched pins, where
+# they merge at a later gate, so the design's worst and total slacks, and its
+# count of slew violations, are held too.
+proc design_state {} {
+  return [list [worst_slack -max -scene slow] [worst_slack -min -scene fast] \
+    [total_negative_slack -max -scene slow] [total_negative_slack -min -scene fast] [sta::max_slew_violation_count]]
 }
 
-proc totals_hold {before after} {
-  foreach old $before new $after {
-    if {$new < $old - 0.001} {
-      return 0
-    }
-  }
-  return 1
+proc design_kept {before after} {
+  global setup_margin hold_margin
+  lassign $before setup hold setup_total hold_total slews
+  lassign $after new_setup new_hold new_setup_total new_hold_total new_slews
+  return [expr {[kept $setup $new_setup $setup_margin] && [kept $hold $new_hold $hold_margin]
+    && $new_setup_total >= $setup_total - 0.001 && $new_hold_total >= $hold_total - 0.001 && $new_slews <= $slews}]
 }
 
 proc worst_setup_slack {inst} {
@@ -192,51 +160,37 @@ proc worst_setup_slack {inst} {
 }
 
 # BEFORE
-proc report_state {label} {
-  set leakage [standard_cell_leakage]
-  puts "$label: [mix_line], standard-cell leakage [format %.3f [expr {1e6 * $leakage}]] uW at TT"
-  puts [format "%s: setup slack %.1f ps, TNS %.1f ps at SS, hold slack %.1f ps, TNS %.1f ps at FF" $label \
-    [worst_slack -max -scene slow] [total_negative_slack -max -scene slow] \
-    [worst_slack -min -scene fast] [total_negative_slack -min -scene fast]]
-  return $leakage
-}
-
-set leakage_before [report_state Before]
+stage_report 13_vt_before
+puts "Before: [mix_line]"
 
 # SWAPS
-# Each pass ranks the cells that may still move by their setup slack at the
-# slow corner, highest first, and swaps them one by one until the mix is met.
-# A swap that spoils a slack is taken back.
+# The first pass moves SLVT cells to LVT and the second LVT cells to RVT,
+# those moved in the first pass included. Each ranks its cells by setup slack
+# at the slow corner, highest first. Every swap lowers leakage and can only
+# bring the mix closer to its targets, so every cell with slack to spare is
+# tried, not only as many as the mix needs. A swap that spoils a slack is
+# taken back.
 set moved 0
 set refused 0
-set totals [negative_slacks]
-set passes 0
-while {![mix_met] && $passes < 4} {
-  incr passes
+set state [design_state]
+foreach from {SL L} {
   set candidates {}
   foreach inst $logic_insts {
-    regexp {^(.*_ASAP7_75t_)([A-Z]+)$} [[$inst getMaster] getName] -> base suffix
-    if {($suffix eq "SL" && [dict get $counts SL] > $slvt_max * $total)
-        || ($suffix eq "SL" && [dict get $counts R] < $rvt_min * $total)
-        || ($suffix eq "L" && [dict get $counts R] < $rvt_min * $total)} {
+    regexp {_ASAP7_75t_([A-Z]+)$} [[$inst getMaster] getName] -> suffix
+    if {$suffix eq $from} {
       set slack [worst_setup_slack $inst]
       if {$slack > $setup_margin} {
         lappend candidates [list $slack $inst]
       }
     }
   }
+
   set moved_in_pass 0
+  set target [dict get $slower $from]
   foreach candidate [lsort -real -decreasing -index 0 $candidates] {
-    if {[mix_met]} {
-      break
-    }
     set inst [lindex $candidate 1]
     set master [$inst getMaster]
-    regexp {^(.*_ASAP7_75t_)([A-Z]+)$} [$master getName] -> base suffix
-    set target [dict get $slower $suffix]
-    if {$suffix eq "L" && [dict get $counts R] >= $rvt_min * $total} {
-      continue
-    }
+    regexp {^(.*_ASAP7_75t_)[A-Z]+$} [$master getName] -> base
     set new_master [$db findMaster $base$target]
     if {$new_master eq "NULL" || [$new_master getWidth] != [$master getWidth]
         || [$new_master getHeight] != [$master getHeight]} {
@@ -245,27 +199,32 @@ while {![mix_met] && $passes < 4} {
     set pins [watched_pins $inst]
     set before [slacks $pins]
     $inst swapMaster $new_master
-    set new_totals [negative_slacks]
-    if {![slacks_hold $before [slacks $pins]] || ![totals_hold $totals $new_totals]} {
+    set new_state [design_state]
+    if {![slacks_kept $before [slacks $pins]] || ![design_kept $state $new_state]} {
       $inst swapMaster $master
       incr refused
       continue
     }
-    set totals $new_totals
-    dict incr counts $suffix -1
+    set state $new_state
+    dict incr counts $from -1
     dict incr counts $target
     incr moved
     incr moved_in_pass
   }
-  puts "Pass $passes: $moved_in_pass cells moved, [mix_line]"
-  if {$moved_in_pass == 0} {
-    break
-  }
+  puts "Pass $from to $target: [llength $candidates] cells tried, $moved_in_pass moved, [mix_line]"
 }
+puts "After: [mix_line], mix [expr {[mix_met] ? "met" : "missed"}]"
+puts "Vt recovery: $moved swaps, $refused taken back"
 
-# AFTER
-set leakage_after [report_state After]
-puts "Vt recovery: $moved swaps, $refused taken back, leakage [format %.3f [expr {1e6 * $leakage_before}]] to\
-  [format %.3f [expr {1e6 * $leakage_after}]] uW, mix [expr {[mix_met] ? "met" : "missed"}]"
+# DATABASE AND NETLIST
+save_stage 13_vt
+write_verilog [file join $::env(RESULTS_DIR) 13_vt.v]
 
-save_stage $::env(VT_RECOVERY_TO)
+# TIMING
+detailed_route -check_only -output_drc [file join $::env(REPORTS_DIR) 13_vt_drc.rpt]
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef [file join $::env(RESULTS_DIR) 13_vt.spef]
+foreach corner {slow fast} {
+  read_spef -corner $corner [file join $::env(RESULTS_DIR) 13_vt.spef]
+}
+stage_report 13_vt
