@@ -12,9 +12,9 @@ export LOG_DIR = $(RESULTS_DIR)/logs
 export RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
 SIGNOFF_CONFIG = signoff/$(DESIGN_NAME).toml
-FINAL_STAGE = 13_vt
+export FINAL_STAGE = 13_vt
 
-.PHONY: all synth floorplan pdn place gpl cts grt route eco vt final picture equivalence flow-check early check bench model ci clean
+.PHONY: all synth floorplan pdn place gpl cts grt route eco vt final picture views equivalence flow-check early check bench model ci clean
 all: place
 
 synth: $(RESULTS_DIR)/1_synth.v
@@ -152,6 +152,47 @@ $(RESULTS_DIR)/%.gds: $(RESULTS_DIR)/%.odb flow/stream_gds.py
 
 $(RESULTS_DIR)/%.png: $(RESULTS_DIR)/%.gds flow/layout_picture.py
 	$(call logged,$*_picture,QT_QPA_PLATFORM=offscreen python3 flow/layout_picture.py $< $@ 800 $(PICTURE_LAYERS))
+
+# HAND-OFF VIEWS
+# Written from the final stage. Each timing model and its SPEF come from a session with that
+# corner's Liberty alone.
+export VIEWS_DIR = $(RESULTS_DIR)/views
+VIEW = $(VIEWS_DIR)/$(DESIGN_NAME)
+VIEW_CORNERS = ss ff
+VIEW_LIB_FILES_ss = $(SLOW_LIB_FILES)
+VIEW_LIB_FILES_ff = $(FAST_LIB_FILES)
+VIEW_MODES = func shift
+VIEW_MODEL_SDC = $(RESULTS_DIR)/views_model.sdc
+VIEWS = $(VIEW).gds $(VIEW).lef $(VIEW).v $(foreach corner,$(VIEW_CORNERS),$(VIEW)_$(corner).lib $(VIEW)_$(corner).spef) \
+  $(foreach mode,$(VIEW_MODES),$(VIEW)_$(mode).sdc)
+
+views: $(VIEWS)
+	@ls -l $(VIEWS)
+
+$(VIEW).gds: $(RESULTS_DIR)/$(FINAL_STAGE).gds
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(VIEW).lef $(VIEW).v &: $(RESULTS_DIR)/$(FINAL_STAGE).odb flow/common.tcl flow/abstract_view.tcl
+	@mkdir -p $(VIEWS_DIR)
+	$(call logged,views_abstract,$(call LAYOUT_COMMAND,flow/abstract_view.tcl))
+
+# write_timing_model counts each input's driving cell, the clock's included, into every arc, and
+# the block's own hold would then read better at the top than it is. The models' constraints are
+# the functional ones without set_driving_cell.
+$(VIEW_MODEL_SDC): constraints/func.sdc
+	@mkdir -p $(@D)
+	sed '/^set_driving_cell /d' $< > $@
+
+$(VIEW)_%.lib $(VIEW)_%.spef: $(RESULTS_DIR)/$(FINAL_STAGE).odb $(VIEW_MODEL_SDC) flow/common.tcl flow/timing_view.tcl
+	@mkdir -p $(VIEWS_DIR)
+	$(call logged,views_$*,VIEW_CORNER=$* VIEW_LIB_FILES="$(VIEW_LIB_FILES_$*)" VIEW_SDC=$(VIEW_MODEL_SDC) \
+	  $(call LAYOUT_COMMAND,flow/timing_view.tcl))
+	@grep -E '^$*: mean' $(LOG_DIR)/views_$*.log
+
+$(VIEW)_%.sdc: $(RESULTS_DIR)/$(FINAL_STAGE).odb constraints/%.sdc flow/common.tcl flow/mode_sdc.tcl
+	@mkdir -p $(VIEWS_DIR)
+	$(call logged,views_$*_sdc,VIEW_MODE_SDC=constraints/$*.sdc VIEW_SDC=$@ $(call LAYOUT_COMMAND,flow/mode_sdc.tcl))
 
 # EQUIVALENCE
 # The netlist after scan stitching against the RTL, in functional mode.
