@@ -3,8 +3,8 @@ design = "design.json"
 
 [files]
 synth = "build/skew_engine/1_synth.v"
-def = "build/skew_engine/12_eco.def"
-gds = "build/skew_engine/12_eco.gds"
+def = "build/skew_engine/13_vt.def"
+gds = "build/skew_engine/13_vt.gds"
 
 [[macro]]
 name = "fakeram_256x128"
