@@ -36,3 +36,12 @@ utilization of the core with the macros.
      - 0
      - 0
      - 4,025 um2, 56.6%
+   * - r03
+     - 8b73d1e
+     - 13_vt, sign-off slack, clocks, electrical
+     - +26.4
+     - 0
+     - +1.2
+     - 0
+     - 0 (router's check)
+     - 4,025 um2, 56.6%
