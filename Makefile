@@ -14,7 +14,7 @@ export RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(op
 SIGNOFF_CONFIG = signoff/$(DESIGN_NAME).toml
 export FINAL_STAGE = 13_vt
 
-.PHONY: all synth floorplan pdn place gpl cts grt route eco vt final picture views equivalence flow-check early check bench model ci clean
+.PHONY: all synth floorplan pdn place gpl cts grt route eco vt final picture views equivalence flow-check early check bench signoff signoff-run model ci clean
 all: place
 
 synth: $(RESULTS_DIR)/1_synth.v
@@ -217,6 +217,32 @@ early: $(RESULTS_DIR)/$(EARLY_STAGE).odb
 
 bench:
 	signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) --only lock,design,bench
+
+# Only SIGNOFF PASS counts, since an open item leaves the block not signed off
+signoff-run:
+	@mkdir -p $(LOG_DIR)
+	signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) 2>&1 | tee $(LOG_DIR)/signoff.log
+	@grep -q '^SIGNOFF PASS' $(LOG_DIR)/signoff.log
+
+# A clean rebuild to the final GDS and the views, then the whole sign-off and the own checks.
+# Steps after the layout are not run once it fails, and count as failed.
+signoff:
+	rm -rf $(RESULTS_DIR)
+	@results=(); failed=0; \
+	step() { if $(MAKE) --no-print-directory "$$@"; then results+=("passed  $$*"); \
+	  else results+=("FAILED  $$*"); failed=$$((failed + 1)); return 1; fi; }; \
+	if step final; then \
+	  step views || true; step signoff-run || true; step reset-x || true; \
+	  step scan-flush SCAN_FLUSH_STAGE=$(FINAL_STAGE) || true; step vt-report || true; step check || true; \
+	else \
+	  for name in views signoff-run reset-x scan-flush vt-report check; do results+=("FAILED  $$name, not run"); done; \
+	  failed=$$((failed + 6)); \
+	fi; \
+	echo; echo "SIGN-OFF SUMMARY"; printf '%s\n' "$${results[@]}"; \
+	grep -h -E '^SIGNOFF ' $(LOG_DIR)/signoff.log 2> /dev/null; \
+	grep -h -E '^(SLVT|RVT) [0-9.]+% of cells' $(REPORTS_DIR)/$(FINAL_STAGE)_vt.txt 2> /dev/null; \
+	echo "$$(( $${#results[@]} - failed )) passed, $$failed failed"; \
+	test $$failed -eq 0
 
 # FLOW CHECK
 # Constraints, placement, macros and supplies of the placed design.
