@@ -146,12 +146,14 @@ $(RESULTS_DIR)/13_vt.odb: $(RESULTS_DIR)/13_vt.stamp
 	@grep -E '^(Before|Pass|After|Vt recovery)' $(LOG_DIR)/13_vt.log
 
 # GDS AND PICTURE
-# The last stage's DEF is streamed with the kit's cell GDS, and drawn from the GDS.
+# The last stage's DEF is streamed with the kit's cell GDS. The picture is drawn from the DEF,
+# since the macros have no GDS.
 $(RESULTS_DIR)/%.gds: $(RESULTS_DIR)/%.odb flow/stream_gds.py
 	$(call logged,$*_gds,python3 flow/stream_gds.py $(RESULTS_DIR)/$*.def $@)
 
-$(RESULTS_DIR)/%.png: $(RESULTS_DIR)/%.gds flow/layout_picture.py
-	$(call logged,$*_picture,QT_QPA_PLATFORM=offscreen python3 flow/layout_picture.py $< $@ 800 $(PICTURE_LAYERS))
+$(RESULTS_DIR)/%.png: $(RESULTS_DIR)/%.odb flow/layout_picture.tcl
+	$(call logged,$*_picture,PICTURE_DEF=$(RESULTS_DIR)/$*.def PICTURE_FILE=$@ QT_QPA_PLATFORM=offscreen \
+	  openroad -no_splash -exit flow/layout_picture.tcl)
 
 # HAND-OFF VIEWS
 # Written from the final stage. Each timing model and its SPEF come from a session with that
@@ -215,8 +217,9 @@ EARLY_STAGE ?= 7_dpl
 early: $(RESULTS_DIR)/$(EARLY_STAGE).odb
 	signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) --early $(RESULTS_DIR)/$(EARLY_STAGE).def --out build/signoff_early
 
+# The bench on the RTL, with its mutants and coverage, as CI runs it.
 bench:
-	signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) --only lock,design,bench
+	signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) --only lock,design,bench,mutants,coverage --out build/signoff_bench
 
 # Only SIGNOFF PASS counts, since an open item leaves the block not signed off
 signoff-run:

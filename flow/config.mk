@@ -108,9 +108,9 @@ export GRT_HOLD_MARGIN = -0.5
 export GDS_FILES = $(foreach vt,$(VT_LIST),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(call vt_tag,$(vt))_220121a.gds)
 export GDS_ALLOW_EMPTY = fakeram.*|fakeregfile.*
 export KLAYOUT_TECH_FILE = $(PLATFORM_DIR)/KLayout/asap7.lyt
-export KLAYOUT_LAYER_FILE = $(PLATFORM_DIR)/KLayout/asap7.lyp
-# GDS layers in the picture: M3, M4 and M6, where the signals run
-export PICTURE_LAYERS = 30 40 60
+
+# Microns per pixel of the layout picture
+export PICTURE_RESOLUTION = 0.3
 
 # ECO
 # Margins in ps for the last repair on the extracted wires of the routed design. A hold
