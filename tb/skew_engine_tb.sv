@@ -2089,6 +2089,27 @@ module skew_engine_tb;
     ring_write(inventory_addr(lane, contract, 1), {16'(random64()), {16{low[31]}}});
   endtask
 
+  // Bank commands back to back while fills stream, so that commands queue in the crossing.
+  task automatic bank_burst(int phase_keys [$], int other_keys [$]);
+    int id;
+    int lane;
+    int contract;
+    ring_settle();
+    ring_sync();
+    for (int i = 0; i < between(6, 12); i++) begin
+      lane = int'(below(LANES));
+      contract = pool[lane][below(pool[lane].size())];
+      case (below(5))
+        0: id = new_command(1'b1, inventory_addr(lane, contract, 2), {16'(random64()), moderate_gain()});
+        1: id = new_command(1'b0, inventory_addr(lane, contract, int'(below(3))), 32'(random64()));
+        2: id = new_command(1'b0, hedge_addr(lane, random_key(phase_keys), int'(below(SLOTS))), 32'(random64()));
+        3: id = new_command(1'b1, hedge_addr(lane, random_key(other_keys), int'(below(SLOTS))),
+                            hedge_word(chance(60), contract, moderate_ratio()));
+        default: id = new_command(1'b1, LIMIT_ADDR, 32'(between(100, 127)));
+      endcase
+    end
+  endtask
+
   task automatic test_order();
     int group [2][$];
     int none [$];
@@ -2135,6 +2156,7 @@ module skew_engine_tb;
           14: ring_command(1'b0, LIMIT_ADDR, 32'(random64()), id);
           15: ring_command(1'b0, INFO_ADDR, 32'(random64()), id);
           16: ring_command(chance(50), 14'h1003 + 14'(4 * below(64)), 32'(random64()), id);
+          17: bank_burst(phase_keys, other_keys);
           default: wait_core(int'(below(30)));
         endcase
       end
@@ -2278,10 +2300,42 @@ module skew_engine_tb;
     read_back_uncertain();
   endtask
 
+  // Distinct values pass through every entry of both crossings before each reset, so that an
+  // entry left over from before the reset and taken again would show in the reads after it.
+  task automatic reset_stale(int kind, int rounds);
+    int id;
+    for (int round = 0; round < rounds; round++) begin
+      for (int i = 0; i < 4 + round % 5; i++) begin
+        ring_write(LIMIT_ADDR, 32'(i * 16 + round % 16));
+        ring_write(hedge_addr(i % LANES, spare_key, round % SLOTS), 32'(random64()));
+      end
+      ring_write(LIMIT_ADDR, 32'(100 + round % 27));
+      if (round % 2) ring_settle();
+      wait_core(int'(below(12)));
+      case (kind)
+        0: pulse_core_reset(32.0 + 0.43 * (round % 7));
+        1: pulse_ring_reset(32.0 + 0.43 * (round % 7));
+        default: pulse_both_resets(32.0 + 0.43 * (round % 7), 0.0, 32.0 + 0.29 * (round % 5));
+      endcase
+      wait_reset_done();
+      push_idle(1);
+      ring_settle();
+      ring_read(LIMIT_ADDR);
+      for (int lane = 0; lane < LANES; lane++) ring_read(hedge_addr(lane, spare_key, round % SLOTS));
+      ring_settle();
+      read_back_uncertain();
+      for (int lane = 0; lane < LANES; lane++)
+        for (int slot = 0; slot < SLOTS; slot++)
+          if (!model.entry_known(lane, spare_key, slot)) ring_read(hedge_addr(lane, spare_key, slot));
+      ring_settle();
+    end
+  endtask
+
   task automatic test_core_reset();
     reset_setup();
     for (int round = 0; round < 4; round++) reset_in_traffic(0, round);
     reset_sweep(0, 90);
+    reset_stale(0, 24);
 
     // a long reset with fills and commands offered throughout
     stream(100, keys_before);
@@ -2302,6 +2356,7 @@ module skew_engine_tb;
     reset_setup();
     for (int round = 0; round < 4; round++) reset_in_traffic(1, round);
     reset_sweep(1, 90);
+    reset_stale(1, 24);
     for (int round = 0; round < 4; round++) reset_inside_frames(round);
   endtask
 
@@ -2309,6 +2364,7 @@ module skew_engine_tb;
     reset_setup();
     for (int round = 0; round < 6; round++) reset_in_traffic(2, round);
     reset_sweep(2, 90);
+    reset_stale(2, 24);
   endtask
 
   // MARKET DATA
