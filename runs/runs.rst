@@ -45,3 +45,12 @@ utilization of the core with the macros.
      - 0
      - 0 (router's check)
      - 4,025 um2, 56.6%
+   * - r04
+     - a30100c
+     - 13_vt from a clean build, whole sign-off (``make signoff``)
+     - +26.4
+     - 0
+     - +1.2
+     - 0
+     - 0
+     - 4,025 um2, 56.6%
