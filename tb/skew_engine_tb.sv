@@ -849,6 +849,7 @@ module skew_engine_tb;
   int lost_ends [$];
   int lost_fills = 0;
   int records_checked = 0;
+  int records_exact = 0;
   int lost_count [LANES];
   logic [5:0] lost_target [LANES][$];
   logic [17:0] lost_ratio [LANES][$];
@@ -979,6 +980,8 @@ module skew_engine_tb;
         fills[id].seen[lane][slot] = word;
         fills[id].seen_count[lane]++;
         records_checked++;
+        if (word[15:0] != 16'h7fff && word[15:0] != 16'h8000 && word[23:16] != 8'd127 && word[23:16] != 8'h81)
+          records_exact++;
       end
     end
     if (slot >= fills[id].most - 1) begin
@@ -1739,6 +1742,44 @@ module skew_engine_tb;
     while (commands[id].state == COMMAND_QUEUED) @(negedge core_clk);
   endtask
 
+  // Small values keep positions exact and skews below the limit, so that every record shows the
+  // whole inventory and gain it was made from.
+  function automatic logic [17:0] moderate_ratio();
+    int magnitude = between(16384, 65536);
+    return 18'(chance(50) ? magnitude : -magnitude);
+  endfunction
+
+  function automatic logic [23:0] moderate_qty();
+    int magnitude = between(16, 64);
+    return 24'(chance(50) ? magnitude : -magnitude);
+  endfunction
+
+  function automatic logic [15:0] moderate_gain();
+    int magnitude = between(500, 1500);
+    return 16'(chance(50) ? magnitude : -magnitude);
+  endfunction
+
+  task automatic moderate_inventory(int lane, int contract);
+    logic [31:0] low = 32'(between(-(1 << 24), 1 << 24));
+    ring_write(inventory_addr(lane, contract, 0), low);
+    ring_write(inventory_addr(lane, contract, 1), {16'(random64()), {16{low[31]}}});
+  endtask
+
+  task automatic moderate_pools(int size);
+    int contract;
+    for (int lane = 0; lane < LANES; lane++) begin
+      pool[lane].delete();
+      while (pool[lane].size() < size) begin
+        contract = int'(below(CONTRACTS));
+        if (!(contract inside {pool[lane]})) pool[lane].push_back(contract);
+      end
+      foreach (pool[lane][i]) begin
+        moderate_inventory(lane, pool[lane][i]);
+        ring_write(inventory_addr(lane, pool[lane][i], 2), {16'(random64()), moderate_gain()});
+      end
+    end
+  endtask
+
   // WORKLOAD
   task automatic test_workload();
     int keys [$];
@@ -1816,40 +1857,48 @@ module skew_engine_tb;
     int mask [LANES];
     int directed [$];
     write_limit(127);
-    load_pools(3, 28, -30000, 30000);
+    moderate_pools(3);
 
     // targets one, two and three entries apart inside a row, and at the row's end or start
-    directed = pick_keys(8, none);
+    directed = pick_keys(9, none);
     for (int lane = 0; lane < LANES; lane++) begin
       int a = pool[lane][0];
       int b = pool[lane][1];
       int c = pool[lane][2];
-      int rows [8][SLOTS] = '{'{a, a, a, a}, '{a, b, a, b}, '{a, b, c, a}, '{b, c, b, a},
-                             '{a, -1, -1, -1}, '{-1, -1, -1, a}, '{b, a, -1, -1}, '{-1, a, -1, a}};
-      for (int row = 0; row < 8; row++)
+      int rows [9][SLOTS] = '{'{a, a, a, a}, '{a, b, a, b}, '{a, b, c, a}, '{b, c, b, a},
+                             '{a, -1, -1, -1}, '{-1, -1, -1, a}, '{b, a, -1, -1}, '{-1, a, -1, a},
+                             '{-1, -1, -1, -1}};
+      for (int row = 0; row < 9; row++)
         for (int slot = 0; slot < SLOTS; slot++)
           load_entry(lane, directed[row], slot, hedge_word(rows[row][slot] >= 0, rows[row][slot] >= 0 ?
-                                                           rows[row][slot] : b, random_ratio()));
+                                                           rows[row][slot] : b, moderate_ratio()));
     end
     keys = pick_keys(24, directed);
-    foreach (keys[i]) begin
-      for (int lane = 0; lane < LANES; lane++) mask[lane] = int'(below(16));
-      load_masked_row(keys[i], mask);
-    end
+    foreach (keys[i])
+      for (int lane = 0; lane < LANES; lane++)
+        for (int slot = 0; slot < SLOTS; slot++)
+          load_entry(lane, keys[i], slot, hedge_word(chance(55), pool[lane][below(3)], moderate_ratio()));
     ring_settle();
 
-    // every ordered pair of directed rows back to back, then with gaps
+    // every ordered pair of directed rows back to back, then with gaps; the last row is empty
     for (int gap = 0; gap < 6; gap++)
-      for (int first = 0; first < 8; first++)
-        for (int second = 0; second < 8; second++) begin
-          offer(directed[first], random_qty(16), gap == 0 ? 0 : int'(below(2 * gap)));
-          offer(directed[second], random_qty(16));
+      for (int first = 0; first < 9; first++)
+        for (int second = 0; second < 9; second++) begin
+          offer(directed[first], moderate_qty(), gap == 0 ? 0 : int'(below(2 * gap)));
+          offer(directed[second], moderate_qty());
         end
     fills_settle();
 
     // random rows over three contracts a lane
     foreach (directed[i]) keys.push_back(directed[i]);
-    for (int i = 0; i < 900; i++) offer(random_key(keys), random_qty(chance(10) ? 24 : 16), chance(75) ? 0 : int'(below(9)));
+    for (int i = 0; i < 900; i++) offer(random_key(keys), moderate_qty(), chance(75) ? 0 : int'(below(9)));
+    fills_settle();
+
+    // the same hazards with large quantities, through saturation at both ends
+    for (int lane = 0; lane < LANES; lane++)
+      foreach (pool[lane][i]) load_contract(lane, pool[lane][i], random_inventory(48), 16'(random64()));
+    ring_settle();
+    for (int i = 0; i < 400; i++) offer(random_key(keys), random_qty(24), chance(75) ? 0 : int'(below(9)));
     fills_settle();
   endtask
 
@@ -2066,28 +2115,8 @@ module skew_engine_tb;
   endtask
 
   // ORDERING WITH FILLS IN FLIGHT
-  // Inventories stay small and skews below the limit, so that every record shows on which side of
-  // a bank command its fill was dispatched.
-  function automatic logic [17:0] moderate_ratio();
-    int magnitude = between(16384, 65536);
-    return 18'(chance(50) ? magnitude : -magnitude);
-  endfunction
-
-  function automatic logic [23:0] moderate_qty();
-    int magnitude = between(16, 64);
-    return 24'(chance(50) ? magnitude : -magnitude);
-  endfunction
-
-  function automatic logic [15:0] moderate_gain();
-    int magnitude = between(500, 1500);
-    return 16'(chance(50) ? magnitude : -magnitude);
-  endfunction
-
-  task automatic moderate_inventory(int lane, int contract);
-    logic [31:0] low = 32'(between(-(1 << 24), 1 << 24));
-    ring_write(inventory_addr(lane, contract, 0), low);
-    ring_write(inventory_addr(lane, contract, 1), {16'(random64()), {16{low[31]}}});
-  endtask
+  // Bank commands meet fills in flight. Values stay small, so every record shows on which side of
+  // a command its fill was dispatched.
 
   // Bank commands back to back while fills stream, so that commands queue in the crossing.
   task automatic bank_burst(int phase_keys [$], int other_keys [$]);
@@ -2119,17 +2148,7 @@ module skew_engine_tb;
     int phase_keys [$];
     int other_keys [$];
     write_limit(127);
-    for (lane = 0; lane < LANES; lane++) begin
-      pool[lane].delete();
-      while (pool[lane].size() < 6) begin
-        contract = int'(below(CONTRACTS));
-        if (!(contract inside {pool[lane]})) pool[lane].push_back(contract);
-      end
-      foreach (pool[lane][i]) begin
-        moderate_inventory(lane, pool[lane][i]);
-        ring_write(inventory_addr(lane, pool[lane][i], 2), {16'(random64()), moderate_gain()});
-      end
-    end
+    moderate_pools(6);
     group[0] = pick_keys(6, none);
     group[1] = pick_keys(6, group[0]);
     for (int g = 0; g < 2; g++)
@@ -2410,7 +2429,7 @@ module skew_engine_tb;
     int kind;
     logic [13:0] addr;
     write_limit(int'(below(128)));
-    load_pools(6, between(20, 48), -32768, 32767);
+    load_pools(6, between(20, 34), -3000, 3000);
     keys = pick_keys(16, none);
     spare_key = int'(below(KEYS));
     while (spare_key inside {keys}) spare_key = int'(below(KEYS));
@@ -2424,15 +2443,15 @@ module skew_engine_tb;
         lane = int'(below(LANES));
         contract = pool[lane][below(pool[lane].size())];
         case (below(4))
-          0: load_inventory(lane, contract, random_inventory(between(1, 48)));
-          1: ring_write(inventory_addr(lane, contract, 2), 32'(random64()));
+          0: load_inventory(lane, contract, random_inventory(chance(20) ? between(33, 48) : between(1, 32)));
+          1: ring_write(inventory_addr(lane, contract, 2), chance(20) ? 32'(random64()) : 32'(between(-3000, 3000)));
           2: load_random_row(random_key(keys), between(20, 90));
           default: write_limit(int'(below(128)));
         endcase
       end
       ring_settle();
       for (int i = 0; i < between(20, 150); i++)
-        offer(random_key(keys), random_qty(between(1, 24)), chance(70) ? 0 : int'(below(10)));
+        offer(random_key(keys), random_qty(chance(10) ? 24 : between(1, 12)), chance(70) ? 0 : int'(below(10)));
       while (offers.size() > 10) begin
         lane = int'(below(LANES));
         contract = pool[lane][below(pool[lane].size())];
@@ -2529,6 +2548,8 @@ module skew_engine_tb;
       "ring": if (forwarded < 100 || responses < 300)
         fail($sformatf("only %0d words forwarded and %0d responses", forwarded, responses));
       "core_reset": if (reset_answers < 20) fail($sformatf("only %0d RESET answers", reset_answers));
+      "hazard", "order": if (records_exact * 2 < records_checked)
+        fail($sformatf("only %0d of %0d records free of saturation and clamping", records_exact, records_checked));
       "mdata": if (md_words < 500) fail($sformatf("only %0d market-data words", md_words));
       default: ;
     endcase
@@ -2537,8 +2558,8 @@ module skew_engine_tb;
   function automatic void finish_test();
     expect_activity();
     if (pending.size() > 0) fail($sformatf("%0d bank commands never placed", pending.size()));
-    $display("test %s: %0d fills, %0d records, %0d responses, %0d BUSY, %0d RESET, %0d words forwarded, %0d market-data words, %0d limit changes",
-             test_name, fill_count, records_checked, responses, busy_answers, reset_answers, forwarded, md_words,
+    $display("test %s: %0d fills, %0d records (%0d exact), %0d responses, %0d BUSY, %0d RESET, %0d words forwarded, %0d market-data words, %0d limit changes",
+             test_name, fill_count, records_checked, records_exact, responses, busy_answers, reset_answers, forwarded, md_words,
              limit_changes_seen);
     if (errors == 0) $display("BENCH PASS");
     else $display("BENCH FAIL (%0d errors)", errors);
