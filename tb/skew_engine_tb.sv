@@ -794,13 +794,8 @@ module skew_engine_tb;
     return commands[resolve_next].entry > horizon;
   endfunction
 
-  int trace_index = -1;
   function automatic void apply_operation(operation_t operation);
     string message;
-    place_t tp = decode(operation.addr);
-    if (bank_index(tp.lane, tp.contract) == trace_index)
-      $display("trace %0d: op cmd %0d %s %h data %h start %0d finish %0d effect %0d at core %0d", trace_index, operation.command,
-        operation.write ? "W" : "R", operation.addr, operation.data, operation.start, operation.finish, operation.effect, core_edge);
     if (operation.effect == EFFECT_DONE) begin
       if (operation.write) model.write(operation.addr, operation.data);
       else begin
@@ -2513,7 +2508,6 @@ module skew_engine_tb;
     if ($value$plusargs("seed=%d", seed)) seed_state = seed_state ^ (seed * 64'h2545_f491_4f6c_dd1d);
     if (seed_state == 0) seed_state = 1;
     void'($value$plusargs("test=%s", test_name));
-    void'($value$plusargs("trace=%d", trace_index));
     trace_commands = $test$plusargs("trace_commands");
     void'($value$plusargs("max_errors=%d", max_errors));
     for (int i = 0; i < 8; i++) md_sent_valid[i] = 1'b0;
