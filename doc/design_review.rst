@@ -175,3 +175,21 @@ and a minor one is a floorplan detail.
      - serious
      - A header at the port never counts as free.
      - ``make model``, ``+test=core_reset``
+
+Not covered
+-----------
+
+``BUSY`` cannot be provoked at the specified clocks: the node answers each
+command within about six ring slots, so at most three accepted commands are
+ever outstanding. The refusal logic, the command FIFO's full flag and the
+configuration unit's wait on a full response FIFO are therefore exercised by
+no test. The ring message model checks the ``BUSY`` rule with a core of any
+speed, which is the only evidence for it. The same cause leaves one branch
+uncovered and one mutant surviving in the sign-off's mutant draw.
+
+Two other mutants of that draw survive. One removes the synchronized core reset
+from the ring node's view of the core, which then waits one ring cycle for the
+crossing's clear flag. A command caught at that edge is still answered
+``RESET``, one cycle later, and the specification does not time the answer
+more closely. The other removes the reset from a lane's broadcast valid, which
+nothing loads during a reset.

@@ -368,6 +368,12 @@ refused and answered with ``RESET``. The answer to a refused command is sent in
 that command's own two slots, ahead of any response still waiting, so the
 master must match responses to commands by ``tag`` and ``addr``, never by order
 alone.
+
+At the specified clock frequencies the node answers a command within about six
+ring slots of its header, so each command frame that arrives carries out an
+earlier answer, and no more than three accepted commands are outstanding.
+``BUSY`` is therefore not seen in normal operation. It guards the four-entry
+queue should the core answer more slowly, and no test provokes it.
 Responses to accepted commands leave in the order in which the commands
 arrived, and the core carries out accepted commands one at a time in that
 order.

@@ -931,6 +931,11 @@ starting utilization, and it is fixed at RTL freeze. Its figures come from
 ``make synth`` and ``make place`` on the current RTL. Figures that rest on the
 abstract macro views are estimates.
 
+RTL freeze was declared on the RTL of commit 656ba03, with a die of 200.88 by
+100.44 um, a core of 196.56 by 96.12 um (18,893 um2) and 54% starting
+utilization. From then on an RTL change needs a reason from a report, a
+review or a failing test.
+
 .. list-table::
    :header-rows: 1
    :widths: 40 60
@@ -1401,8 +1406,16 @@ SLVT on data paths. After closure, a recovery step swaps cells with slack to
 a slower Vt until SLVT is at most 28% of cells and RVT at least 35%, on the
 routed database and without rerouting, since the three Vt flavours of a cell
 share its footprint. Standard-cell leakage at TT, 25 C, is reported before and
-after recovery. After placement, before recovery, the mix is SLVT 8.8%,
-LVT 18.3% and RVT 73.0% of cells, with 18.0 uW of standard-cell leakage at TT.
+after recovery. After placement the mix is SLVT 8.8%, LVT 18.3% and RVT 73.0%
+of cells, with 18.0 uW of standard-cell leakage at TT.
+
+The routed layout already met the mix before recovery (SLVT 8.4%, RVT 73.9%,
+20.7 uW in run r03). Recovery therefore goes on while slack allows. It moves
+SLVT cells to LVT and then LVT cells to RVT, highest setup slack first, and
+takes back any swap that leaves a touched pin or the design under 30 ps of
+setup slack at SS or 5 ps of hold slack at FF. After it the mix is SLVT 2.0%,
+LVT 11.6% and RVT 86.4%, with 8.5 uW of leakage at TT, and setup slack at SS
+went from +25.7 to +26.4 ps (run r03, confirmed by the whole sign-off of r04).
 
 Targets
 -------
