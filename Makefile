@@ -236,10 +236,10 @@ signoff:
 	  else results+=("FAILED  $$*"); failed=$$((failed + 1)); return 1; fi; }; \
 	if step final; then \
 	  step views || true; step signoff-run || true; step reset-x || true; \
-	  step scan-flush SCAN_FLUSH_STAGE=$(FINAL_STAGE) || true; step vt-report || true; step check || true; \
+	  step scan-flush SCAN_FLUSH_STAGE=$(FINAL_STAGE) || true; step vt-report || true; step size-check || true; step check || true; \
 	else \
-	  for name in views signoff-run reset-x scan-flush vt-report check; do results+=("FAILED  $$name, not run"); done; \
-	  failed=$$((failed + 6)); \
+	  for name in views signoff-run reset-x scan-flush vt-report size-check check; do results+=("FAILED  $$name, not run"); done; \
+	  failed=$$((failed + 7)); \
 	fi; \
 	echo; echo "SIGN-OFF SUMMARY"; printf '%s\n' "$${results[@]}"; \
 	grep -h -E '^SIGNOFF ' $(LOG_DIR)/signoff.log 2> /dev/null; \

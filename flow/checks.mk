@@ -80,3 +80,9 @@ vt-report: $(RESULTS_DIR)/$(VT_STAGE).odb $(RESULTS_DIR)/$(VT_BEFORE_STAGE).odb
 	$(call vt_report,$(VT_BEFORE_STAGE),0)
 	@echo
 	$(call vt_report,$(VT_STAGE),1)
+
+# SIZE
+# Placed cells of the final layout against the specification's size target.
+.PHONY: size-check
+size-check: $(RESULTS_DIR)/$(FINAL_STAGE).odb
+	python3 checks/size_check.py $(RESULTS_DIR)/$(FINAL_STAGE).def signoff/pending
