@@ -2381,6 +2381,212 @@ module skew_engine_tb;
     reset_stale(2, 24);
   endtask
 
+  // PROTOCOL MODEL CASES
+  // The ring cases of the specification's protocol models, each swept so that the node first sees
+  // the core reset, or sees it end, at every ring edge around the case.
+  int case_resets = 0;
+  int case_ok = 0;
+  int case_refused = 0;
+  int case_marked = 0;
+  int case_edge_hits = 0;
+  int case_waiting_hits = 0;
+  longint case_fall_edge = 0;
+
+  // A core reset of the minimum length, falling delay ns from now.
+  task automatic case_reset(real delay);
+    if (delay > 0.0) #(delay);
+    quiet_moment();
+    core_rst_n = 1'b0;
+    case_fall_edge = ring_edge;
+    note_core_reset();
+    case_resets++;
+    #(32.0);
+    quiet_moment();
+    core_rst_n = 1'b1;
+  endtask
+
+  // Exactly one response, never BUSY, and a refused command answered in its own slots. A read
+  // answered OK must carry the expected word when it is known.
+  function automatic void check_case_answer(int id, string label, bit known, logic [31:0] expected);
+    command_t command = commands[id];
+    if (command.state != COMMAND_ANSWERED || command.consumed != 2) begin
+      fail($sformatf("%s: command %0d (tag %0d addr %h) in state %0d, not answered once", label, id, command.tag,
+                     command.addr, command.state));
+      return;
+    end
+    case (command.status)
+      STATUS_OK: begin
+        case_ok++;
+        if (!command.write && known && command.read_data != expected)
+          fail($sformatf("%s: read %h in slot %0d answered OK with %h, expected %h", label, command.addr,
+                         command.answer_slot, command.read_data, expected));
+      end
+      STATUS_RESET: begin
+        if (command.answer_slot == command.header_slot) case_refused++;
+        else case_marked++;
+        if (command.read_data != 32'd0)
+          fail($sformatf("%s: RESET answer to command %0d carries %h", label, id, command.read_data));
+      end
+      default: fail($sformatf("%s: command %0d (addr %h, header in slot %0d) answered status %0d", label, id,
+                              command.addr, command.header_slot, command.status));
+    endcase
+    if (command.arrival == EDGE_RESET && command.answer_slot != command.header_slot)
+      fail($sformatf("%s: command %0d refused in slot %0d but answered in slot %0d", label, id, command.header_slot,
+                     command.answer_slot));
+  endfunction
+
+  // Case 1: a write whose header reaches the node offset ring edges after the last edge that
+  // samples core_rst_n low. RESET means refused, so the write must not have been carried out.
+  // The refusal window ends at the second edge after the release, and a synchronizer may move
+  // that end by one edge, so offsets 2 and 3 may go either way.
+  task automatic release_case(int offset, bit memory);
+    int id;
+    int check;
+    longint start;
+    realtime fall;
+    int lane = offset % LANES;
+    int slot = (offset / LANES) % SLOTS;
+    logic [13:0] addr = memory ? hedge_addr(lane, spare_key, slot) : LIMIT_ADDR;
+    logic [31:0] data = memory ? 32'(random64()) : 32'(between(1, 127));
+    logic [31:0] previous = memory ? model.entry(lane, spare_key, slot) : 32'd0;
+    string label = $sformatf("release offset %0d %s", offset, memory ? "hedge write" : "LIMIT write");
+    ring_settle();
+    if (memory && !model.entry_known(lane, spare_key, slot)) fail($sformatf("bench: %s on an unknown entry", label));
+    ring_sync();
+    quiet_moment();
+    start = ring_edge;
+    fall = $realtime;
+    core_rst_n = 1'b0;
+    note_core_reset();
+    case_resets++;
+    while (ring_edge <= start + 4 + offset) begin
+      if (ring_edge == start + 3 + offset) id = new_command(1'b1, addr, data);
+      if (ring_edge == start + 4) begin
+        if (fall + 32.0 > $realtime) #(fall + 32.0 - $realtime);
+        quiet_moment();
+        core_rst_n = 1'b1;
+      end
+      ring_sync();
+    end
+    wait_reset_done();
+    ring_settle();
+    if (commands[id].header_slot != start + 4 + offset)
+      fail($sformatf("bench: %s header in slot %0d, planned %0d", label, commands[id].header_slot, start + 4 + offset));
+    check_case_answer(id, label, 1'b0, 32'd0);
+    if (offset < 2 && commands[id].status != STATUS_RESET)
+      fail($sformatf("%s: answered %0d inside the refusal window", label, commands[id].status));
+    if (offset > 3 && commands[id].status != STATUS_OK)
+      fail($sformatf("%s: answered %0d after the refusal window", label, commands[id].status));
+
+    // read back
+    check = new_command(1'b0, addr, 32'(random64()));
+    ring_settle();
+    if (commands[check].status != STATUS_OK)
+      fail($sformatf("%s: read-back answered %0d", label, commands[check].status));
+    else if (commands[id].status == STATUS_OK && commands[check].read_data != data)
+      fail($sformatf("%s: answered OK but reads back %h, written %h", label, commands[check].read_data, data));
+    else if (commands[id].status == STATUS_RESET && commands[check].read_data != previous)
+      fail($sformatf("%s: refused but reads back %h, not %h", label, commands[check].read_data, previous));
+  endtask
+
+  // Case 2: a read with the core reset falling delay ns after the edge three slots before its
+  // header. With blocked set, foreign frames behind it keep its response waiting.
+  task automatic read_case(int kind, bit blocked, real delay, output longint life);
+    int id;
+    int lane = int'(below(LANES));
+    int slot = int'(below(SLOTS));
+    logic [13:0] addr = kind == 0 ? INFO_ADDR : hedge_addr(lane, spare_key, slot);
+    logic [31:0] expected = kind == 0 ? INFO_VALUE : model.entry(lane, spare_key, slot);
+    string label = $sformatf("read %h with the reset %0.1f ns in%s", addr, delay, blocked ? ", blocked" : "");
+    ring_settle();
+    ring_sync();
+    fork
+      if (delay >= 0.0) case_reset(delay);
+      begin
+        repeat (2) ring_sync();
+        id = new_command(1'b0, addr, 32'(random64()));
+        if (blocked) for (int i = 0; i < 6; i++) push_foreign(foreign_header(chance(50)), 32'(random64()));
+      end
+    join
+    if (delay >= 0.0) wait_reset_done();
+    ring_settle();
+    check_case_answer(id, label, 1'b1, expected);
+    life = commands[id].answer_slot + 1 - commands[id].header_slot;
+  endtask
+
+  task automatic read_sweep(int kind, bit blocked);
+    longint life;
+    real step = ring_period / 5.0;
+    read_case(kind, blocked, -1.0, life);
+    for (real delay = 0.0; delay < (3 + life + 2) * ring_period; delay += step) read_case(kind, blocked, delay, life);
+  endtask
+
+  // Cases 3 and 4: commands A and B back to back, then C (after foreign frames that let a
+  // response wait, with waiting set), then a command F for another node.
+  task automatic train_case(real delay, bit waiting);
+    int a;
+    int b;
+    int c;
+    int forwarded_before = forwarded;
+    int words = waiting ? 18 : 2;
+    int lane = int'(below(LANES));
+    int slot = int'(below(SLOTS));
+    logic [31:0] entry = model.entry(lane, spare_key, slot);
+    string label = $sformatf("%s with the reset %0.1f ns in", waiting ? "refusal behind a waiting response" :
+                             "three commands", delay);
+    ring_settle();
+    ring_sync();
+    fork
+      case_reset(delay);
+      begin
+        repeat (3) ring_sync();
+        a = new_command(1'b0, INFO_ADDR, 32'(random64()));
+        b = new_command(1'b1, LIMIT_ADDR, 32'(between(1, 127)));
+        if (waiting) for (int i = 0; i < 8; i++) push_foreign(foreign_header(chance(50)), 32'(random64()));
+        c = new_command(1'b0, hedge_addr(lane, spare_key, slot), 32'(random64()));
+        push_foreign(foreign_header(1'b0), 32'(random64()));
+      end
+    join
+    wait_reset_done();
+    ring_settle();
+    wait_ring(3);
+    check_case_answer(a, {label, ", A"}, 1'b1, INFO_VALUE);
+    check_case_answer(b, {label, ", B"}, 1'b0, 32'd0);
+    check_case_answer(c, {label, ", C"}, 1'b1, entry);
+    if (forwarded - forwarded_before != words)
+      fail($sformatf("%s: %0d foreign words forwarded, expected %0d", label, forwarded - forwarded_before, words));
+    if (!waiting && case_fall_edge + 2 == commands[b].header_slot + 1) case_edge_hits++;
+    if (waiting && commands[c].status == STATUS_RESET && commands[c].answer_slot == commands[c].header_slot &&
+        commands[a].answer_slot > commands[c].header_slot && commands[b].answer_slot > commands[c].header_slot)
+      case_waiting_hits++;
+  endtask
+
+  task automatic test_model_cases();
+    real step = ring_period / 5.0;
+    spare_key = int'(below(KEYS));
+    load_spares(spare_key);
+    ring_settle();
+
+    // case 1: header at each ring edge around the release
+    for (int offset = 0; offset <= 6; offset++) begin
+      release_case(offset, 1'b0);
+      release_case(offset, 1'b1);
+    end
+
+    // case 2: the reset over a read's whole life
+    read_sweep(0, 1'b0);
+    read_sweep(1, 1'b0);
+    read_sweep(1, 1'b1);
+
+    // case 3: the node first sees the reset from two slots before A to C's data slot
+    for (real delay = 0.0; delay < 8.0 * ring_period; delay += step) train_case(delay, 1'b0);
+
+    // case 4: the node first sees the reset from four slots before C's header to F
+    for (real delay = 18.5 * ring_period; delay < 25.0 * ring_period; delay += step) train_case(delay, 1'b1);
+    $display("model cases: %0d resets, %0d OK, %0d refused, %0d queued answered RESET, %0d hits of B's data slot, %0d refusals behind a waiting response",
+             case_resets, case_ok, case_refused, case_marked, case_edge_hits, case_waiting_hits);
+  endtask
+
   // MARKET DATA
   task automatic test_mdata();
     md_mode = 2;
@@ -2496,6 +2702,7 @@ module skew_engine_tb;
       "both_reset": test_both_reset();
       "mdata": test_mdata();
       "random": test_random();
+      "model_cases": test_model_cases();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
   endtask
@@ -2532,7 +2739,7 @@ module skew_engine_tb;
 
   // Each run must have done what it is there for.
   function automatic void expect_activity();
-    int fills_needed = test_name inside {"ring", "mdata"} ? 0 : 1000;
+    int fills_needed = test_name inside {"ring", "mdata", "model_cases"} ? 0 : 1000;
     if (records_checked < fills_needed) fail($sformatf("only %0d records checked", records_checked));
     case (test_name)
       "workload": begin
@@ -2545,6 +2752,9 @@ module skew_engine_tb;
       "hazard", "order": if (records_exact * 2 < records_checked)
         fail($sformatf("only %0d of %0d records free of saturation and clamping", records_exact, records_checked));
       "mdata": if (md_words < 500) fail($sformatf("only %0d market-data words", md_words));
+      "model_cases": if (case_ok == 0 || case_refused == 0 || case_marked == 0 || case_edge_hits == 0 ||
+                         case_waiting_hits == 0)
+        fail("a protocol model case was never reached");
       default: ;
     endcase
   endfunction
