@@ -147,7 +147,7 @@ and a minor one is a floorplan detail.
      - serious
      - Refuse with ``RESET`` while the core is in reset or the ring side of
        the crossing is still clearing.
-     - ``make model``, ``+test=core_reset``, commands at the reset's release
+     - ``make model``, ``+test=model_cases``, commands at each edge after the reset's release
    * - R17
      - Command T is queued at ring edge ``r2``, the edge at which the node
        first sees a core reset. At ``r3`` T's response header leaves with
@@ -157,7 +157,7 @@ and a minor one is a floorplan detail.
      - Queued commands are answered ``RESET`` from the first cycle the reset
        is seen, and the response FIFO is not read while the reset or its
        clearing holds.
-     - ``make model``, ``+test=core_reset``
+     - ``make model``, ``+test=model_cases``, reset swept over a read's life
    * - R18
      - With one reject register and refusals decided in the data slot, frames
        A, B and C for this node and a foreign frame F arrive back to back,
@@ -166,7 +166,8 @@ and a minor one is a floorplan detail.
      - serious
      - A refusal is answered in its command's own two slots, ahead of any
        waiting response, and the reject register is removed.
-     - ``make model``, ``+test=core_reset``
+     - ``make model``, ``+test=model_cases``, A, B, C and F with the reset
+       swept over eight ring cycles
    * - R19
      - A header for this node at the port counts as free. The core reset is
        seen just after tag 4 is accepted, and with tag 3's header at the port
@@ -174,7 +175,7 @@ and a minor one is a floorplan detail.
        header slot, and tag 3's refusal is lost.
      - serious
      - A header at the port never counts as free.
-     - ``make model``, ``+test=core_reset``
+     - ``make model``, ``+test=model_cases``, a refusal while responses wait
 
 Not covered
 -----------
@@ -187,9 +188,5 @@ no test. The ring message model checks the ``BUSY`` rule with a core of any
 speed, which is the only evidence for it. The same cause leaves one branch
 uncovered and one mutant surviving in the sign-off's mutant draw.
 
-Two other mutants of that draw survive. One removes the synchronized core reset
-from the ring node's view of the core, which then waits one ring cycle for the
-crossing's clear flag. A command caught at that edge is still answered
-``RESET``, one cycle later, and the specification does not time the answer
-more closely. The other removes the reset from a lane's broadcast valid, which
-nothing loads during a reset.
+One other mutant of that draw survives. It removes the reset from a lane's
+broadcast valid, which nothing loads during a reset, so no input can show it.
