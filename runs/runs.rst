@@ -54,3 +54,12 @@ utilization of the core with the macros.
      - 0
      - 0
      - 4,025 um2, 56.6%
+   * - r05
+     - bc7a949
+     - 13_vt from a clean build, whole sign-off (``make signoff``), SIGNOFF PASS
+     - +26.4
+     - 0
+     - +1.2
+     - 0
+     - 0
+     - 4,025 um2, 56.6%
