@@ -103,3 +103,13 @@ max = 13
 [[goal]]
 figure = "bench_last_requote_cycles"
 max = 16
+
+# OUTLINE
+# Fixed at RTL freeze. The frozen RTL's cells (3,457 um2 with every flop at
+# its scan flop's size) and macros (6,554 um2) at 54% starting utilization,
+# W = 2H with 2.16 um core margins, give 353 rows and a die of 199.26 x
+# 99.63 um (19,852 um2). One row either way is allowed.
+[[goal]]
+figure = "die_area_um2"
+min = 19740
+max = 19961
