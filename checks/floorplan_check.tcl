@@ -55,6 +55,48 @@ foreach {side value} [list west [expr {[$core xMin] - [$die xMin]}] east [expr {
   }
 }
 
+# The frozen netlist's cells, every flop at its scan flop's size, and the
+# macros fill the core at the starting utilization, to within one row.
+set synth_netlist [file join $::env(RESULTS_DIR) 1_synth.v]
+if {[info exists ::env(CHECK_SYNTH)]} {
+  set synth_netlist $::env(CHECK_SYNTH)
+}
+set frozen_area 0.0
+set frozen_cells 0
+set netlist [open $synth_netlist]
+while {[gets $netlist line] >= 0} {
+  if {![regexp {^\s+([A-Za-z][A-Za-z0-9_]*)\s+\S+\s+\($} $line -> name]} {
+    continue
+  }
+  if {[regexp {^DFFHQN(x[0-9]+_.*)$} $name -> suffix]} {
+    set name SDFH$suffix
+  }
+  set master [$db findMaster $name]
+  if {$master eq "NULL"} {
+    continue
+  }
+  set frozen_area [expr {$frozen_area + double([$master getWidth]) * [$master getHeight]}]
+  incr frozen_cells
+}
+close $netlist
+if {$frozen_cells == 0} {
+  fail outline "no cell of the library found in $synth_netlist"
+} else {
+  set row_height [[lindex [$block getRows] 0] getSite]
+  set row_height [$row_height getHeight]
+  set rows [expr {[$core dy] / $row_height}]
+  set target [expr {$::env(CORE_UTILIZATION) / 100.0}]
+  set area [expr {$frozen_area / $target}]
+  set height [expr {(-$margin + sqrt(double($margin) * $margin + 2.0 * $area)) / 2.0}]
+  set wanted [expr {int(ceil($height / $row_height))}]
+  set start [expr {100.0 * $frozen_area / ([$core dx] * double([$core dy]))}]
+  if {abs($rows - $wanted) > 1} {
+    fail outline [format "core of %d rows starts at %.1f%%, %s%% gives %d rows" $rows $start $::env(CORE_UTILIZATION) $wanted]
+  } else {
+    pass outline [format "core of %d rows starts at %.1f%% (%d cells, %s%% gives %d rows)" $rows $start $frozen_cells $::env(CORE_UTILIZATION) $wanted]
+  }
+}
+
 # UTILIZATION
 # Cells, taps and macros over the core. Placement may add up to 8 points to
 # the starting utilization, which leaves the tree and hold repair their room.
@@ -191,13 +233,15 @@ pass pins "$pins_checked ports checked for edge and layer"
 
 # MACROS
 # Row stores stand flush on the south core edge mirrored (MY, pins east),
-# banks flush on the north core edge flipped (MX, pins west), and every
-# macro pin lies on an M4 track.
+# banks flipped (MX, pins west) less than one M4 pitch below the north core
+# edge, and every macro pin lies on an M4 track.
 set m4 [$tech findLayer M4]
 set m4_tracks {}
-foreach y [[$block findTrackGrid $m4] getGridY] {
+set m4_grid [[$block findTrackGrid $m4] getGridY]
+foreach y $m4_grid {
   dict set m4_tracks $y 1
 }
+set m4_pitch [expr {[lindex $m4_grid 1] - [lindex $m4_grid 0]}]
 
 proc pin_side {macro} {
   set box [$macro getBBox]
@@ -225,8 +269,8 @@ foreach {kind list edge orient side} [list "row store" $row_stores south MY east
     if {$edge eq "south" && [$box yMin] != [$core yMin]} {
       fail macros "$kind $name is not flush with the south core edge"
     }
-    if {$edge eq "north" && [$box yMax] != [$core yMax]} {
-      fail macros "$kind $name is not flush with the north core edge"
+    if {$edge eq "north" && ([$box yMax] > [$core yMax] || [$core yMax] - [$box yMax] >= $m4_pitch)} {
+      fail macros "$kind $name is not within one M4 pitch below the north core edge"
     }
     if {[$macro getOrient] ne $orient} {
       fail macros "$kind $name is placed [$macro getOrient], not $orient"

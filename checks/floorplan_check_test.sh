@@ -1,6 +1,7 @@
 #!/bin/bash
 # The floorplan check must pass on the placed design and fail, rule by rule,
-# on the same design broken by tests/cases/floorplan_bad.tcl.
+# on the same design broken by tests/cases/floorplan_bad.tcl, and on its
+# outline at the earlier 356 rows (tests/cases/floorplan_bad_outline.tcl).
 set -u
 good=${CHECK_DEF:-$RESULTS_DIR/7_dpl.def}
 bad=$RESULTS_DIR/floorplan_bad.def
@@ -49,4 +50,19 @@ LIST
 if [ $missing -ne 0 ]; then
   exit 1
 fi
-echo "floorplan check: passes the placed design and fails the bad case on every rule"
+outline=$RESULTS_DIR/floorplan_bad_outline.def
+if ! GOOD_DEF=$good BAD_DEF=$outline openroad -exit tests/cases/floorplan_bad_outline.tcl > "$logs/floorplan_bad_outline.log" 2>&1; then
+  tail -n 20 "$logs/floorplan_bad_outline.log"
+  echo "floorplan check: the 356-row outline could not be made"
+  exit 1
+fi
+if CHECK_DEF=$outline openroad -exit checks/floorplan_check.tcl > "$logs/floorplan_check_outline.log" 2>&1; then
+  echo "floorplan check: passes the 356-row outline"
+  exit 1
+fi
+if ! grep -q 'FAIL outline: core of 356 rows starts at .*, 54% gives 353 rows' "$logs/floorplan_check_outline.log"; then
+  grep FAIL "$logs/floorplan_check_outline.log"
+  echo "floorplan check: the 356-row outline does not fail on its rows"
+  exit 1
+fi
+echo "floorplan check: passes the placed design and fails the bad case on every rule and the 356-row outline"

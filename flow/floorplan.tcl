@@ -99,8 +99,9 @@ set margin_um [microns $margin]
 set core_height [expr {(-$margin_um + sqrt($margin_um * $margin_um + 2.0 * $core_area)) / 2.0}]
 set rows [expr {int(ceil([dbu $core_height] / double($row_height)))}]
 
-# Rows are added until a bank flush with the north edge, flipped about its
-# horizontal axis, has its pins on the platform's M4 tracks.
+# A bank flipped about its horizontal axis has its pins 2 M4 pitches apart.
+# It is lowered by less than one pitch from the north core edge, so that
+# they lie on the platform's M4 tracks.
 set tracks_file [open $::env(MAKE_TRACKS)]
 regexp {make_tracks M4 [^\n]*-y_offset ([0-9.]+) -y_pitch ([0-9.]+)} [read $tracks_file] -> m4_offset m4_pitch
 close $tracks_file
@@ -112,13 +113,7 @@ foreach mterm [$bank_master getMTerms] {
     break
   }
 }
-set least_rows $rows
-while {($margin + $rows * $row_height - $bank_pin_y - $m4_offset) % $m4_pitch} {
-  incr rows
-  if {$rows - $least_rows > $m4_pitch} {
-    error "no row count puts the bank pins on M4 tracks"
-  }
-}
+set bank_drop [expr {($margin + $rows * $row_height - $bank_pin_y - $m4_offset) % $m4_pitch}]
 
 set die_height [expr {$rows * $row_height + 2 * $margin}]
 set die_width [expr {2 * $die_height}]
@@ -168,9 +163,9 @@ set east_width [expr {$core_width - $west_width - $lanes * $column_width}]
 puts [format "Strips %.2f and %.2f um, lane columns %.2f um" [microns $west_width] [microns $east_width] [microns $column_width]]
 
 # Each row store stands flush on the south edge at its column's west side,
-# mirrored so that its pins face east into the lane. Each bank stands flush on
-# the north edge at its column's east side, flipped about its horizontal axis,
-# so that its pins face west into the lane's accumulator and stay on M4 tracks.
+# mirrored so that its pins face east into the lane. Each bank stands at the
+# north edge, lowered onto the M4 tracks, at its column's east side, flipped
+# about its horizontal axis, so that its pins face west into the lane's accumulator.
 # Where the core is under 112 um tall a bank then abuts the next lane's row
 # store, and no short row piece is left between them.
 set row_store_width [$row_store_master getWidth]
@@ -185,13 +180,14 @@ for {set lane 0} {$lane < $lanes} {incr lane} {
   $row_store setPlacementStatus FIRM
 
   set bank_left [expr {$left + $column_width - $bank_width}]
+  set bank_bottom [expr {$core_top - $bank_drop - $bank_height}]
   set bank [dict get $banks $lane]
   $bank setOrient MX
-  $bank setLocation $bank_left [expr {$core_top - $bank_height}]
+  $bank setLocation $bank_left $bank_bottom
   $bank setPlacementStatus FIRM
 
   puts [format "Lane %d: row store at (%.3f %.3f) MY, bank at (%.3f %.3f) MX" $lane \
-    [microns $left] [microns $core_bottom] [microns $bank_left] [microns [expr {$core_top - $bank_height}]]]
+    [microns $left] [microns $core_bottom] [microns $bank_left] [microns $bank_bottom]]
 }
 
 # MACRO KEEP-OUTS
