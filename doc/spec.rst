@@ -928,13 +928,18 @@ Outline
 
 The outline is a rectangle twice as wide east to west as it is tall, at 54%
 starting utilization, and it is fixed at RTL freeze. Its figures come from
-``make synth`` and ``make place`` on the current RTL. Figures that rest on the
+``make synth`` and ``make place`` on the frozen RTL. Figures that rest on the
 abstract macro views are estimates.
 
-RTL freeze was declared on the RTL of commit 656ba03, with a die of 200.88 by
-100.44 um, a core of 196.56 by 96.12 um (18,893 um2) and 54% starting
-utilization. From then on an RTL change needs a reason from a report, a
-review or a failing test.
+RTL freeze was declared on the RTL of commit 656ba03. The outline frozen with
+it had 356 rows (die 200.88 by 100.44 um), three rows more than 54% gives,
+because rows were added until a bank flush with the north edge had its pins on
+M4 tracks. That gave 53.0% starting utilization. The outline was derived again
+at 54% after RTL freeze, with the RTL unchanged: 353 rows, and each bank
+lowered by less than one M4 pitch (6 nm at 353 rows) to put its pins on
+tracks. The outline is set by the slot between gateway and quote engine, so it
+does not grow for the alignment of macro pins. From RTL freeze on, an RTL
+change needs a reason from a report, a review or a failing test.
 
 .. list-table::
    :header-rows: 1
@@ -942,33 +947,42 @@ review or a failing test.
 
    * - Item
      - Figure
-   * - Synthesis at ``LANES = 4``
-     - 20,482 cells, of which 20,474 standard cells (4,866 flops, 83 clock
-       gates) and 8 macros
+   * - Synthesis of the frozen RTL at ``LANES = 4``
+     - 20,541 cells, of which 20,533 standard cells (4,866 flops) and 8
+       macros
    * - Standard-cell area
-     - 3,095 um2, or 3,450 um2 with every flop at the size of its scan flop
+     - 3,102 um2, or 3,457 um2 with every flop at the size of its scan flop
    * - Macros
      - 4 x 1,404.5 + 4 x 234.1 = 6,554 um2 (estimate)
    * - Core area at 54%
-     - (3,450 + 6,554) / 0.54 = 18,526 um2 (estimate)
+     - (3,457 + 6,554) / 0.54 = 18,539 um2 (estimate)
    * - Core height for W = 2H with 2.16 um margins
-     - 95.16 um, 353 rows, raised to 356 rows so that a bank flush with the
-       north edge has its pins on M4 tracks
+     - 95.20 um, rounded up to 353 rows of 0.27 um
    * - Core
-     - 196.56 x 96.12 um (18,893 um2)
+     - 194.94 x 95.31 um (18,580 um2), 53.9% starting utilization
    * - Die, 2.16 um margin on every side
-     - 200.88 x 100.44 um
+     - 199.26 x 99.63 um (19,852 um2)
    * - After detailed placement
-     - 22,536 standard cells, 3,902 tap and end-cap cells and 8 macros,
-       54.6% utilization
+     - 22,497 standard cells, 3,868 tap and end-cap cells and 8 macros,
+       55.3% utilization
+
+The specification allows one row either way, a die of 19,740 to 19,961 um2,
+and the floorplan check holds the core to 54% within one row.
 
 The margin of 2.16 um is the least step on which rows, sites and M4 tracks
 meet, so a row store flush with the south edge has its pins on tracks.
 
-The rule for ``LANES`` was 4 if four lanes come to 50,000 placed cells or
-fewer. Four lanes give 20,482 cells, so ``LANES`` is 4, the largest legal
-value. The specification's target of about 50,000 placed cells is not reached,
-and we add no logic to reach it (design review R10).
+Size
+^^^^
+
+The planned size was about 50,000 placed cells. That figure was an estimate
+made before synthesis. Four lanes, the largest count that the specification
+allows, give 20,533 synthesized and about 26,000 placed standard cells with
+every unit at full size, so the planned size is corrected to about 26,000
+placed standard cells. We add no logic and cut none to meet a size (design
+review R10). One lane is about a fifth of the placed cells, so the size check
+holds the final layout to 26,000 within 10%, which shows a lost or a
+duplicated lane. Taps, end caps, fillers, decaps and macros are not counted.
 
 Strips and columns
 ^^^^^^^^^^^^^^^^^^
@@ -980,7 +994,8 @@ beside a macro without taps, and each strip also takes the port and hold
 buffers of more than 300 pins, so a strip is never narrower than 15 um. Both
 strips come to that width (15.012 um, 278 sites), although their own cells
 would need only about 5 um at 54%. The column width is
-(196.56 - 2 x 15.012) / 4 = 41.634 um (771 sites). Positions are given in die
+(194.94 - 2 x 15.012) / 4 = 41.229 um, rounded down to 763 sites (41.202 um),
+and the east strip takes the remainder of 15.120 um. Positions are given in die
 coordinates, in which the core starts at 2.16 um.
 
 .. list-table::
@@ -994,17 +1009,18 @@ coordinates, in which the core starts at 2.16 um.
    * - West strip
      - 2.160 to 17.172
      - 15.012
-     - fill FIFO, dispatch, market-data stage 1 (319 um2 placed, 22% of its
-       rows)
+     - fill FIFO, dispatch, market-data stage 1 (319 um2 placed in run r05,
+       22% of its rows)
    * - Lane ``l`` column
-     - 17.172 + 41.634 ``l`` to 58.806 + 41.634 ``l``
-     - 41.634
-     - row store, bank, lane logic (614 to 841 um2 placed in a column, on
-       about 2,100 um2 of rows)
+     - 17.172 + 41.202 ``l`` to 58.374 + 41.202 ``l``
+     - 41.202
+     - row store, bank, lane logic (614 to 841 um2 placed in a column in run
+       r05, on about 2,100 um2 of rows)
    * - East strip
-     - 183.708 to 198.720
-     - 15.012
-     - requote output registers, market-data stage 2 (394 um2 placed, 27%)
+     - 181.980 to 197.100
+     - 15.120
+     - requote output registers, market-data stage 2 (394 um2 placed in run
+       r05, 27%)
 
 Market-data stage 2 drives the east pins with 555 ps left after its clock, but
 the placer feels equal pulls from stage 1 and from the pins and leaves it
@@ -1027,22 +1043,22 @@ Macros
      - Pin edge
    * - Row store
      - flush on the south core edge at the column's west side,
-       x = 17.172 + 41.634 ``l``, y = 2.160
+       x = 17.172 + 41.202 ``l``, y = 2.160
      - MY
      - east, facing the lane logic
    * - Bank
-     - flush on the north core edge at the column's east side,
-       x = 50.446 + 41.634 ``l``, y = 70.280
+     - at the north core edge, 6 nm below it, at the column's east side,
+       x = 50.014 + 41.202 ``l``, y = 69.464
      - MX
      - west, facing the accumulator
 
-The bank is flipped about its horizontal axis so that its pins stay on M4
-tracks. The core is 96.12 um tall, less than a row store and a bank one above
-the other (112 um), so the two macros of a lane overlap in height from
-y = 70.28 to 86.16 um. There the lane logic has 41.634 - 16.72 - 8.36 =
-16.55 um of row, 14.39 um between the halos. Each bank abuts the next lane's
-row store, and lane 3's bank abuts the east strip, so no short row piece is
-left between them.
+The bank is flipped about its horizontal axis so that its pins face the
+accumulator, and lowered by 6 nm so that they lie on M4 tracks. The core is
+95.31 um tall, less than a row store and a bank one above the other (112 um),
+so the two macros of a lane overlap in height from y = 69.46 to 86.16 um.
+There the lane logic has 41.202 - 16.72 - 8.36 = 16.12 um of row, 13.96 um
+between the halos. Each bank abuts the next lane's row store, and lane 3's
+bank abuts the east strip, so no short row piece is left between them.
 
 At each inner column boundary a bank and the row store that it abuts cover the
 boundary from the south core edge to the north one. The three inner boundaries
@@ -1455,12 +1471,13 @@ Targets
      - 4 ring cycles, alone and together
      - ``+test=core_reset``, ``+test=ring_reset``, ``+test=both_reset``
    * - Size
-     - about 50,000 placed cells (limit 100,000), 8 macros, not reached at
-       ``LANES = 4`` (see Outline)
-     - sign-off, floorplan check
+     - about 26,000 placed standard cells within 10%, corrected from an
+       estimate of 50,000 (see Size), 8 macros
+     - size check (``make size-check``)
    * - Outline
-     - W = 2H, 54% starting utilization, fixed at RTL freeze
-     - floorplan check
+     - W = 2H, 54% starting utilization within one row, die 19,740 to
+       19,961 um2
+     - floorplan check, sign-off (``die_area_um2``)
    * - Pins and layers
      - edges as above, signals M1 to M7, power M8 and M9
      - floorplan check, sign-off

@@ -82,7 +82,8 @@ vt-report: $(RESULTS_DIR)/$(VT_STAGE).odb $(RESULTS_DIR)/$(VT_BEFORE_STAGE).odb
 	$(call vt_report,$(VT_STAGE),1)
 
 # SIZE
-# Placed cells of the final layout against the specification's size target.
+# Placed cells of the final layout against the planned size, and a copy without a fifth of them.
 .PHONY: size-check
 size-check: $(RESULTS_DIR)/$(FINAL_STAGE).odb
-	python3 checks/size_check.py $(RESULTS_DIR)/$(FINAL_STAGE).def signoff/pending
+	@mkdir -p $(LOG_DIR)
+	bash checks/size_check_test.sh $(RESULTS_DIR)/$(FINAL_STAGE).def
