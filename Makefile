@@ -151,9 +151,9 @@ $(RESULTS_DIR)/13_vt.odb: $(RESULTS_DIR)/13_vt.stamp
 $(RESULTS_DIR)/%.gds: $(RESULTS_DIR)/%.odb flow/stream_gds.py
 	$(call logged,$*_gds,python3 flow/stream_gds.py $(RESULTS_DIR)/$*.def $@)
 
-$(RESULTS_DIR)/%.png: $(RESULTS_DIR)/%.odb flow/layout_picture.tcl
-	$(call logged,$*_picture,PICTURE_DEF=$(RESULTS_DIR)/$*.def PICTURE_FILE=$@ QT_QPA_PLATFORM=offscreen \
-	  openroad -no_splash -exit flow/layout_picture.tcl)
+$(RESULTS_DIR)/%.png: $(RESULTS_DIR)/%.odb flow/layout_picture.py
+	$(call logged,$*_picture,python3 flow/layout_picture.py $(RESULTS_DIR)/$*.def $@ --lef $(SC_LEF) $(ADDITIONAL_LEFS))
+	@sed -n '/^unit /,/^all /p' $(LOG_DIR)/$*_picture.log
 
 # HAND-OFF VIEWS
 # Written from the final stage. Each timing model and its SPEF come from a session with that

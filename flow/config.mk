@@ -109,8 +109,6 @@ export GDS_FILES = $(foreach vt,$(VT_LIST),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(
 export GDS_ALLOW_EMPTY = fakeram.*|fakeregfile.*
 export KLAYOUT_TECH_FILE = $(PLATFORM_DIR)/KLayout/asap7.lyt
 
-# Microns per pixel of the layout picture
-export PICTURE_RESOLUTION = 0.3
 
 # ECO
 # Margins in ps for the last repair on the extracted wires of the routed design. A hold
