@@ -257,6 +257,8 @@ report_clock_latency
 report_clock_skew -setup
 report_clock_skew -hold
 
+source [file join [file dirname [info script]] scan_reorder.tcl]
+
 # REPAIR
 # Setup and hold at both corners, with the shift paths included because the
 # flow leaves scan_en free.
