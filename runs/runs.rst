@@ -63,3 +63,12 @@ utilization of the core with the macros.
      - 0
      - 0
      - 4,025 um2, 56.6%
+   * - r06
+     - 7928861
+     - 13_vt at 353 rows, whole sign-off, SIGNOFF PASS
+     - +34.6
+     - 0
+     - +1.2
+     - 0
+     - 0
+     - 4,030 um2, 57.6%
