@@ -65,3 +65,48 @@ from = ["ring_rst_n"]
 to = ["u_ring_rst.u_sync.meta_q", "u_ring_rst_core.u_sync.meta_q"]
 modes = ["func"]
 reason = "asynchronous ring reset, into a two-flop reset synchronizer in each of the two clock domains"
+
+# PLANTED FAULTS
+[[fault]]
+patch = "tests/cases/fault_gain_forward.patch"
+fails = "bench:run/test=hazard"
+
+[[fault]]
+patch = "tests/cases/fault_response_lookahead.patch"
+fails = "bench:run/test=ring"
+
+[[fault]]
+patch = "tests/cases/fault_reset_answer.patch"
+fails = "bench:run/test=core_reset"
+
+[[fault]]
+patch = "tests/cases/fault_clear_first_sight.patch"
+fails = "bench:run/test=core_reset"
+
+[[fault]]
+patch = "tests/cases/fault_md_stage2_gate.patch"
+fails = "bench:run/test=mdata"
+
+[[fault]]
+patch = "tests/cases/fault_limit_gate_reset.patch"
+fails = "bench:run/test=core_reset"
+
+[[fault]]
+patch = "tests/cases/fault_slot_order.patch"
+fails = "bench:run/test=workload"
+
+[[fault]]
+patch = "tests/cases/fault_ring_realign.patch"
+fails = "bench:run/test=ring_reset"
+
+[[fault]]
+patch = "tests/cases/fault_abandon_command.patch"
+fails = "bench:run/test=ring_reset"
+
+[[fault]]
+patch = "tests/cases/fault_response_tags.patch"
+fails = "bench:run/test=core_reset"
+
+[[fault]]
+patch = "tests/cases/fault_live_limit.patch"
+fails = "bench:run/test=workload"
