@@ -5,7 +5,10 @@ Each row is a case that broke the plan when it was worked through step by
 step, with the fix now in the specification. Rows R16 to R19 are
 counterexamples from the ring message model. A serious finding gives wrong
 records or responses or a hang, a moderate one misses a target or a budget,
-and a minor one is a floorplan detail.
+and a minor one is a floorplan detail. Where a serious case can be put back
+into the RTL, the last column also names the planted fault (a patch in
+``tests/cases/``) that sign-off's faults check applies to a copy of the
+project and that the named bench run must fail.
 
 .. list-table::
    :header-rows: 1
@@ -27,6 +30,7 @@ and a minor one is a floorplan detail.
        all 64 bits.
      - ``+test=hazard``, targets 1, 2 and 3 entries apart, within a row and
        across fills, ``make model``
+       (planted fault ``fault_gain_forward``)
    * - R2
      - A node holding a response sees an idle slot followed by another node's
        frame. It sends its header into the idle slot and must then drop or
@@ -36,6 +40,7 @@ and a minor one is a floorplan detail.
        look-ahead at the port, and a run of valid words is always whole
        frames.
      - ``+test=ring``, ``make model``
+       (planted fault ``fault_response_lookahead``)
    * - R3
      - The core is reset while a write waits in the command FIFO. No response
        ever comes, and the ring master waits for ever.
@@ -44,6 +49,7 @@ and a minor one is a floorplan detail.
        and answers each with ``RESET``. Commands that arrive during the core
        reset are answered ``RESET`` at once.
      - ``+test=core_reset``, reset in every core cycle of a command's way
+       (planted fault ``fault_reset_answer``)
    * - R4
      - The response FIFO is empty at pointer 2. The core side clears at about
        3 ns, the ring side sees a write pointer of 0 at 13 ns but the reset
@@ -54,6 +60,7 @@ and a minor one is a floorplan detail.
        both sides are clear.
      - ``+test=core_reset``, ``+test=ring_reset``, ``+test=both_reset``, in
        every core cycle of a command's way
+       (planted fault ``fault_clear_first_sight``)
    * - R5
      - ``md_in_valid`` is high for two cycles. Stage 2, gated by it, keeps the
        first word and loses the second. The gated ``LIMIT`` register never
@@ -62,12 +69,14 @@ and a minor one is a floorplan detail.
      - Stage 2 is gated by stage 1's valid, valid flops are never gated, and
        a gated group with a reset value has the reset in its enable.
      - ``+test=mdata``, ``+test=core_reset``, ``make reset-x``
+       (planted faults ``fault_md_stage2_gate`` and ``fault_limit_gate_reset``)
    * - R6
      - A row whose only valid entry in every lane sits in slot 3 issues at E7,
        and its record is captured at E15 against the bound of 13.
      - serious
      - Each lane issues the valid entries first, in slot order.
      - ``+test=workload``, with rows whose entries sit in late slots
+       (planted fault ``fault_slot_order``)
    * - R7
      - Every configuration command held dispatch for a drain, about four
        dispatch slots. With the gateway at full rate the fill FIFO never
@@ -113,6 +122,7 @@ and a minor one is a floorplan detail.
      - After its reset the node forwards and consumes nothing until the first
        idle slot, and a header followed by an idle slot is dropped.
      - ``+test=ring_reset``, reset released while frames run back to back
+       (planted fault ``fault_ring_realign``)
    * - R13
      - After a ring reset the core finishes a command from before the reset,
        and its response is taken as the answer to a new command.
@@ -121,6 +131,7 @@ and a minor one is a floorplan detail.
        its command without a response, and the core side reports clear only
        after that.
      - ``+test=ring_reset``
+       (planted fault ``fault_abandon_command``)
    * - R14
      - ``BUSY`` answers overtake waiting responses, and a core reset left the
        ring node only a count, so the master cannot tell which command a
@@ -130,6 +141,7 @@ and a minor one is a floorplan detail.
        survives the core reset, and every response, errors included, carries
        its command's ``tag`` and ``addr``.
      - ``+test=ring``, ``+test=core_reset``
+       (planted fault ``fault_response_tags``)
    * - R15
      - With one limit register in each lane, a ``LIMIT`` write changes the
        clamp of fills dispatched before it, and one fill's records can be
@@ -139,6 +151,7 @@ and a minor one is a floorplan detail.
        entry to the clamp. A new value applies from the next dispatched fill.
      - ``+test=workload``, ``+test=order``, ``LIMIT`` writes with fills in
        flight
+       (planted fault ``fault_live_limit``)
    * - R16
      - The node's view of a core reset ends at ring edge ``r1``, but the ring
        side's clear is registered, so the command FIFO reads full one cycle
