@@ -1098,7 +1098,7 @@ Pins
      - 1.7
    * - North
      - ``ring_in_*``, ``ring_out_*``, ``ring_clk``, ``ring_rst_n`` on M5, in
-       the gap between banks 1 and 2 (x = 101.5 to 127.6 um)
+       the gap between banks 1 and 2 (x = 100.7 to 126.8 um)
      - 68
      - 26.1
      - 2.6
@@ -1111,9 +1111,9 @@ Pins
 The track supply is 20.8 per um on M4 and M5 and 15.6 per um on M6, so no edge
 uses more than a fifth of it. Bit ``i`` of ``md_in_data`` and bit ``i`` of
 ``md_out_data`` sit on the same M6 track, so that the bus runs straight
-across. The middle of the south edge (x = 100.44 um) is the boundary at which
-lane 2's row store begins, so the core clock and reset pins go 3 um clear of
-it into lane 1's logic, with ``core_clk`` at x = 95.5 um (design review R11).
+across. The middle of the south edge (x = 99.63 um) lies where lane 2's row
+store begins (x = 99.58 um), so the core clock and reset pins go 3 um clear of
+it into lane 1's logic, with ``core_clk`` at x = 94.67 um (design review R11).
 The scan input and output of each core chain sit together below the chain's
 part of the core, and those of chain 7 beside the clock. At ``LANES = 3`` the
 east edge has 388 pins.
@@ -1291,8 +1291,11 @@ decides the drop at the banks.
 This leaves about 10 mV of the 21 mV for the resistance of the kit's vias,
 which sign-off takes from the database, and for the bank's power, which rests
 on a typical-only view. In standard-cell regions the current density is a
-tenth of a bank's, and the same steps give a few millivolts (estimate). The block is flat, so
-the whole 3% is its share of the chip's budget, measured from its own pins.
+tenth of a bank's, and the same steps give a few millivolts (estimate). The
+block's drop adds to that of the chip's grid up to its M9 pins, so the 3% is
+shared out between the two levels. Sign-off measured 5.9 mV for the block in
+run r06 (an estimate), 28% of the 21 mV, which leaves about 15 mV for the
+chip's grid.
 
 Hold plan and soft blockages
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^

@@ -10,11 +10,11 @@ module scan_flush_tb;
   localparam int REPORT_LIMIT = 5;
 
   // PORTS
-  // Functional inputs are held, with both resets asserted, while the chains shift.
+  // Functional inputs are held, with both resets inactive as in shift mode, while the chains shift.
   logic core_clk = 1'b0;
   logic ring_clk = 1'b0;
-  logic core_rst_n = 1'b0;
-  logic ring_rst_n = 1'b0;
+  logic core_rst_n = 1'b1;
+  logic ring_rst_n = 1'b1;
   logic fill_valid = 1'b0;
   logic [7:0] fill_key = '0;
   logic [23:0] fill_qty = '0;
