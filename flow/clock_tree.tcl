@@ -99,7 +99,8 @@ puts "Core clock: [llength $core_clock_nets] nets, [llength $leaf_nets] of them 
 # alike and leaves the skew between them as built.
 # The last buffer of a chain drives what the leaf's own buffer drove, so it
 # takes that buffer's size, and the registers keep the slew that the tree
-# builder sized for.
+# builder sized for. Where a clock gate drives its registers directly, the
+# last buffer is the smallest tree buffer of at least the gate's drive.
 set lead_buffers {}
 set index 0
 foreach net $leaf_nets {
@@ -108,6 +109,14 @@ foreach net $leaf_nets {
   set driver [[[clock_net_driver $net] getInst] getMaster]
   if {[string match BUF* [$driver getName]]} {
     lset chain end [$driver getName]
+  } elseif {[regexp {^ICGx([0-9]+)} [$driver getName] -> drive]} {
+    lset chain end [lindex $::env(CTS_BUFFERS) end]
+    foreach cell $::env(CTS_BUFFERS) {
+      if {[regexp {^BUFx([0-9]+)} $cell -> size] && $size >= $drive} {
+        lset chain end $cell
+        break
+      }
+    }
   }
   foreach cell [lreverse $chain] {
     set buffer [insert_buffer -buffer_cell $cell -load_pins $loads \
