@@ -33,7 +33,7 @@
     "seconds": 40,
     "plusargs": ["+test=workload", "+test=hazard", "+test=arith", "+test=ring", "+test=order",
                  "+test=core_reset", "+test=ring_reset", "+test=both_reset", "+test=mdata",
-                 "+test=random +seed=1", "+test=model_cases"]
+                 "+test=random +seed=1", "+test=model_cases", "+test=clock_stop"]
   },
   "spec": "doc/spec.rst",
   "model": "model/skew_model.sv",

@@ -33,8 +33,9 @@ Clocks and resets
      - in
      - Ring reset, asynchronous, active low.
 
-Both clocks must run while either reset is asserted. The reset rules are given
-under `Resets`_.
+Both clocks must run when a reset is released, and for the reset's minimum
+length before it. ``core_rst_n`` may fall while ``core_clk`` is stopped (see
+`Core clock stopped`_). The reset rules are given under `Resets`_.
 
 Ports
 -----
@@ -372,11 +373,45 @@ alone.
 At the specified clock frequencies the node answers a command within about six
 ring slots of its header, so each command frame that arrives carries out an
 earlier answer, and no more than three accepted commands are outstanding.
-``BUSY`` is therefore not seen in normal operation. It guards the four-entry
-queue should the core answer more slowly, and no test provokes it.
+``BUSY`` is therefore not seen while both clocks run. It guards the four-entry
+queue while the core answers more slowly, or not at all while ``core_clk`` is
+stopped (see `Core clock stopped`_).
 Responses to accepted commands leave in the order in which the commands
 arrived, and the core carries out accepted commands one at a time in that
 order.
+
+Core clock stopped
+^^^^^^^^^^^^^^^^^^
+
+The node runs on ``ring_clk`` alone, so the ring keeps working while
+``core_clk`` is stopped, for example while the core PLL has not yet locked and
+the master already loads the configuration. With the core out of reset the
+node behaves as follows:
+
+- It accepts commands until four are outstanding. Commands still unanswered
+  when the clock stopped count among the four.
+- Every later command for the node is answered ``BUSY`` in its own two slots,
+  with its ``write``, ``tag`` and ``addr`` copied and a data word of 0, and is
+  not carried out. Other frames are forwarded as usual, so the ring never
+  waits for the core.
+- Responses that the core had finished before the stop are still sent, and
+  no other command is answered while the clock is stopped. Once ``core_clk``
+  runs again, the core carries out the waiting commands one at a time in
+  arrival order, and their responses leave in that order. Responses that are
+  ready wait in the node and go out in the next free slot pairs, one pair
+  after another.
+
+The core reset may fall while ``core_clk`` is stopped. The ring domain sees it
+within three ring edges without the core clock. The node then answers every
+outstanding command ``RESET`` in arrival order as free slot pairs come, and
+answers arriving commands ``RESET`` in their own slots, so no command waits for
+the core clock. The core domain is in reset only from the second rising edge
+of ``core_clk`` after the clock runs again, so ``core_rst_n`` must stay low
+until ``core_clk`` has run for the reset's minimum length (see `Resets`_). The
+reset then acts as any core reset does, and a command answered ``RESET`` may or
+may not have been carried out. A release with the clock still stopped leaves
+the two sides of the crossing out of step, and the node can then answer later
+commands with data left over from earlier ones.
 
 Address map
 -----------
@@ -459,7 +494,9 @@ Resets
 
 Each reset is synchronized inside the block by two flip-flops in each clock
 domain that it acts on, and then acts synchronously. Each must be held low for
-at least 4 ``ring_clk`` cycles (32 ns), with both clocks running. That length
+at least 4 ``ring_clk`` cycles (32 ns) with both clocks running before it is
+released. The core reset may fall with ``core_clk`` stopped, and the 32 ns then
+count from the restart of the clock (see `Core clock stopped`_). That length
 covers both synchronizers in both domains and the clearing of the crossing
 FIFOs. We say that a domain is in reset from the second rising edge of its clock
 after the reset input falls until the second rising edge after it rises; a

@@ -86,7 +86,9 @@ module skew_engine_tb;
   realtime core_edge_time = 0.0;
   realtime ring_edge_time = 0.0;
   realtime core_period_sim = 1.066;
+  bit core_clock_stopped = 1'b0;
 
+  // A stopped clock stays low, and it restarts with a rising edge at the moment it is released.
   initial begin : core_clock
     real high;
     real low;
@@ -94,7 +96,9 @@ module skew_engine_tb;
     high = core_period / 2.0;
     low = core_period - high;
     forever begin
-      #(high) core_clk = 1'b1;
+      #(high);
+      wait (!core_clock_stopped);
+      core_clk = 1'b1;
       #(low) core_clk = 1'b0;
     end
   end
@@ -1452,7 +1456,7 @@ module skew_engine_tb;
   task automatic quiet_moment();
     forever begin
       realtime now = $realtime;
-      if (now - core_edge_time > 0.05 && core_edge_time + core_period_sim - now > 0.05 &&
+      if (now - core_edge_time > 0.05 && (core_clock_stopped || core_edge_time + core_period_sim - now > 0.05) &&
           now - ring_edge_time > 0.05 && ring_edge_time + ring_period - now > 0.05) return;
       #(0.1);
     end
@@ -2690,6 +2694,308 @@ module skew_engine_tb;
     md_mode = 0;
   endtask
 
+  // CORE CLOCK STOPPED
+  // The core clock stops while the ring goes on loading commands, as before the core PLL locks.
+  int stop_positions [8];
+  int stop_accepted = 0;
+  int stop_busy = 0;
+  int stop_drained = 0;
+  int stop_reset_queued = 0;
+  int stop_reset_refused = 0;
+  longint stop_slot = 0;
+  longint restart_slot = 0;
+
+  task automatic stop_core_clock();
+    stop_slot = ring_edge;
+    core_clock_stopped = 1'b1;
+  endtask
+
+  // The first rising edge falls at any point of a ring period.
+  task automatic restart_core_clock();
+    ring_sync();
+    #(0.2 + 7.0 * real'(below(1000)) / 1000.0);
+    restart_slot = ring_edge;
+    core_clock_stopped = 1'b0;
+    wait_core(2);
+  endtask
+
+  // Answers that came through the response FIFO since the start, for a run without resets.
+  function automatic int fifo_answers();
+    int count = 0;
+    foreach (commands[id])
+      if (commands[id].state == COMMAND_ANSWERED && commands[id].status inside {STATUS_OK, STATUS_ADDRESS}) count++;
+    return count;
+  endfunction
+
+  function automatic bit answered(int id, string label);
+    if (commands[id].state == COMMAND_ANSWERED) return 1'b1;
+    fail($sformatf("%s: command %0d (tag %0d addr %h) never answered", label, id, commands[id].tag, commands[id].addr));
+    return 1'b0;
+  endfunction
+
+  // Refused with BUSY in its own slots while the clock was stopped
+  function automatic void expect_busy(int id, string label);
+    if (!answered(id, label)) return;
+    if (commands[id].status != STATUS_BUSY || commands[id].answer_slot != commands[id].header_slot)
+      fail($sformatf("%s: command %0d (tag %0d addr %h, header in slot %0d) answered %0d in slot %0d, expected BUSY in its own slots",
+                     label, id, commands[id].tag, commands[id].addr, commands[id].header_slot, commands[id].status,
+                     commands[id].answer_slot));
+    else stop_busy++;
+  endfunction
+
+  // Accepted while the clock was stopped and answered once it ran again
+  function automatic void expect_done(int id, string label, longint slot);
+    if (!answered(id, label)) return;
+    if (commands[id].status != command_status(commands[id].write, commands[id].addr))
+      fail($sformatf("%s: command %0d (tag %0d addr %h) answered %0d, expected %0d", label, id, commands[id].tag,
+                     commands[id].addr, commands[id].status, command_status(commands[id].write, commands[id].addr)));
+    else if (commands[id].answer_slot <= restart_slot)
+      fail($sformatf("%s: command %0d answered in slot %0d, before the clock restarted after slot %0d", label, id,
+                     commands[id].answer_slot, restart_slot));
+    else if (slot >= 0 && commands[id].answer_slot != slot)
+      fail($sformatf("%s: command %0d answered in slot %0d, expected the free pair at slot %0d", label, id,
+                     commands[id].answer_slot, slot));
+    else stop_accepted++;
+  endfunction
+
+  function automatic void expect_arrival_order(int ids [$], string label);
+    for (int i = 1; i < ids.size(); i++)
+      if (commands[ids[i]].state == COMMAND_ANSWERED && commands[ids[i - 1]].state == COMMAND_ANSWERED &&
+          commands[ids[i]].answer_slot <= commands[ids[i - 1]].answer_slot)
+        fail($sformatf("%s: command %0d answered in slot %0d, not after command %0d in slot %0d", label, ids[i],
+                       commands[ids[i]].answer_slot, ids[i - 1], commands[ids[i - 1]].answer_slot));
+  endfunction
+
+  // The commands not yet answered, once the clock has stopped and the ring has sent every
+  // response that the core had finished.
+  function automatic void open_commands(ref int ids [$]);
+    ids.delete();
+    foreach (active_commands[i])
+      if (commands[active_commands[i]].state == COMMAND_OPEN) ids.push_back(active_commands[i]);
+  endfunction
+
+  // Four commands wait with the clock stopped, the ones behind them are refused, and the ring
+  // stays full while the clock restarts, so all four responses wait in the response FIFO. The
+  // position sets the FIFO's pointers at the start, so the rounds meet a full FIFO at each of
+  // its eight pointer positions.
+  task automatic queue_full_round(int position);
+    int train [$];
+    int blockers [$];
+    int id;
+    int lane = int'(below(LANES));
+    int contract = spare_contract(lane);
+    logic [13:0] entry = hedge_addr(lane, spare_key, int'(below(SLOTS)));
+    logic [31:0] word = 32'(random64());
+    longint gap;
+    string label = $sformatf("queue full at position %0d", position);
+
+    // align the FIFO pointers
+    ring_settle();
+    while (fifo_answers() % 8 != position) begin
+      ring_read(INFO_ADDR);
+      ring_settle();
+    end
+
+    // more than four commands with the clock stopped
+    ring_sync();
+    stop_core_clock();
+    wait_ring(between(1, 6));
+    train.push_back(new_command(1'b1, entry, word));
+    train.push_back(new_command(1'b1, LIMIT_ADDR, 32'(random64())));
+    train.push_back(new_command(1'b0, entry, 32'(random64())));
+    train.push_back(new_command(position % 2, position % 4 < 2 ? INFO_ADDR : inventory_addr(lane, contract, position % 3),
+                                32'(random64())));
+    for (int i = 0; i < between(1, 4); i++) begin
+      spare_command(i + position, spare_key, id);
+      train.push_back(id);
+    end
+    while (slot_queue.size() > 0) @(negedge ring_clk);
+    wait_ring(between(4, 40));
+
+    // the ring stays full through the restart, then a gap of four slot pairs
+    for (int i = 0; i < 24; i++) begin
+      if (i % 3 == 1) push_foreign(foreign_header(chance(50)), 32'(random64()));
+      else begin
+        spare_command(int'(below(8)), spare_key, id);
+        blockers.push_back(id);
+      end
+    end
+    push_idle(12);
+    while (slot_queue.size() > 40) @(negedge ring_clk);
+    restart_core_clock();
+    ring_settle();
+
+    gap = commands[blockers[$]].header_slot + 2;
+    foreach (train[i]) begin
+      if (i < 4) expect_done(train[i], label, gap + 2 * i);
+      else expect_busy(train[i], label);
+    end
+    foreach (blockers[i]) expect_busy(blockers[i], {label, ", blocker"});
+    stop_positions[position]++;
+
+    // refused commands changed nothing
+    ring_read(entry);
+    ring_read(LIMIT_ADDR);
+    ring_read(inventory_addr(lane, contract, 2));
+    ring_settle();
+  endtask
+
+  // The clock stops at a random point of fills and commands in flight.
+  task automatic traffic_stop_round(int round);
+    int burst [$];
+    int waiting [$];
+    int train [$];
+    int id;
+    int room;
+    string label = $sformatf("stop in traffic, round %0d", round);
+    md_mode = 1;
+    md_density = 60;
+    stream(between(60, 120), keys_before);
+    wait_accepted(fill_count + between(10, 30));
+    for (int i = 0; i <= round % 4; i++) begin
+      spare_command(int'(below(8)), spare_key, id);
+      burst.push_back(id);
+    end
+    wait_ring(between(0, 2 * burst.size() + 8));
+    #(real'(below(8000)) / 1000.0);
+    stop_core_clock();
+    wait_ring(16);
+
+    // the commands still open fill part of the queue
+    open_commands(waiting);
+    foreach (burst[i])
+      if (commands[burst[i]].state == COMMAND_ANSWERED && commands[burst[i]].answer_slot > stop_slot) stop_drained++;
+    room = 4 - waiting.size();
+    if (room < 0) fail($sformatf("%s: %0d commands open", label, waiting.size()));
+    for (int i = 0; i < room + between(1, 4); i++) begin
+      spare_command(int'(below(8)), spare_key, id);
+      train.push_back(id);
+    end
+    while (slot_queue.size() > 0) @(negedge ring_clk);
+    wait_ring(between(2, 30));
+    restart_core_clock();
+    settle();
+
+    foreach (waiting[i]) expect_done(waiting[i], label, -1);
+    foreach (train[i]) begin
+      if (i < room) begin
+        waiting.push_back(train[i]);
+        expect_done(train[i], label, -1);
+      end else begin
+        expect_busy(train[i], label);
+      end
+    end
+    expect_arrival_order(waiting, label);
+    md_mode = 0;
+  endtask
+
+  // The core reset falls while the clock is stopped, and rises only after the clock has run
+  // again for the reset's minimum length.
+  task automatic stopped_reset_round(int round);
+    int waiting [$];
+    int train [$];
+    int refused [$];
+    int id;
+    int room;
+    int limit_read;
+    int info_read;
+    longint fall_slot;
+    bit early = round % 2 == 0;
+    string label = $sformatf("core reset with the clock stopped, round %0d", round);
+    md_mode = 1;
+    md_density = 60;
+    stream(between(60, 120), keys_before);
+    wait_accepted(fill_count + between(10, 30));
+    for (int i = 0; i < round % 3; i++) spare_command(int'(below(8)), spare_key, id);
+    wait_ring(int'(below(4)));
+    #(real'(below(8000)) / 1000.0);
+    stop_core_clock();
+    wait_ring(16);
+    open_commands(waiting);
+    room = 4 - waiting.size();
+    for (int i = 0; i < room + between(1, 3); i++) begin
+      spare_command(int'(below(8)), spare_key, id);
+      train.push_back(id);
+      if (i < room) waiting.push_back(id);
+    end
+    while (slot_queue.size() > 0) @(negedge ring_clk);
+    wait_ring(between(1, 10));
+
+    // reset with the clock stopped, then commands once the node has seen it
+    quiet_moment();
+    core_rst_n = 1'b0;
+    note_core_reset();
+    fall_slot = ring_edge;
+    push_idle(4);
+    for (int i = 0; i < (early ? 6 : 16); i++) begin
+      spare_command(int'(below(8)), spare_key, id);
+      refused.push_back(id);
+      if (early) push_idle(int'(below(4)));
+    end
+    if (early) begin
+      push_idle(12);
+      while (slot_queue.size() > 0) @(negedge ring_clk);
+      wait_ring(between(2, 8));
+    end else begin
+      while (slot_queue.size() > 4) @(negedge ring_clk);
+    end
+
+    // clock back with the reset still low, then the release
+    restart_core_clock();
+    wait_core_state(EDGE_RESET);
+    offers.delete();
+    #(32.0 + real'(below(20)));
+    quiet_moment();
+    core_rst_n = 1'b1;
+    wait_reset_done();
+    ring_settle();
+    limit_read = new_command(1'b0, LIMIT_ADDR, 32'(random64()));
+    info_read = new_command(1'b0, INFO_ADDR, 32'(random64()));
+    ring_settle();
+
+    foreach (waiting[i]) begin
+      if (!answered(waiting[i], label)) continue;
+      if (commands[waiting[i]].status != STATUS_RESET || commands[waiting[i]].answer_slot == commands[waiting[i]].header_slot)
+        fail($sformatf("%s: queued command %0d (tag %0d addr %h) answered %0d in slot %0d, expected RESET from the queue",
+                       label, waiting[i], commands[waiting[i]].tag, commands[waiting[i]].addr,
+                       commands[waiting[i]].status, commands[waiting[i]].answer_slot));
+      else if (commands[waiting[i]].answer_slot < fall_slot + 2)
+        fail($sformatf("%s: queued command %0d answered RESET in slot %0d, before the node saw the reset", label,
+                       waiting[i], commands[waiting[i]].answer_slot));
+      else if (early && commands[waiting[i]].answer_slot >= restart_slot)
+        fail($sformatf("%s: queued command %0d answered in slot %0d, after the clock restarted", label, waiting[i],
+                       commands[waiting[i]].answer_slot));
+      else stop_reset_queued++;
+    end
+    expect_arrival_order(waiting, label);
+    for (int i = room; i < train.size(); i++) expect_busy(train[i], label);
+    foreach (refused[i]) begin
+      if (!answered(refused[i], label)) continue;
+      if (commands[refused[i]].status != STATUS_RESET || commands[refused[i]].answer_slot != commands[refused[i]].header_slot)
+        fail($sformatf("%s: command %0d (tag %0d addr %h) arriving in the reset answered %0d in slot %0d, expected RESET in slot %0d",
+                       label, refused[i], commands[refused[i]].tag, commands[refused[i]].addr,
+                       commands[refused[i]].status, commands[refused[i]].answer_slot, commands[refused[i]].header_slot));
+      else stop_reset_refused++;
+    end
+    if (answered(limit_read, label) && (commands[limit_read].status != STATUS_OK || commands[limit_read].read_data != 32'd0))
+      fail($sformatf("%s: LIMIT read after the reset answered %0d with %h", label, commands[limit_read].status,
+                     commands[limit_read].read_data));
+    if (answered(info_read, label) && (commands[info_read].status != STATUS_OK || commands[info_read].read_data != INFO_VALUE))
+      fail($sformatf("%s: INFO read after the reset answered %0d with %h", label, commands[info_read].status,
+                     commands[info_read].read_data));
+    md_mode = 0;
+    after_reset();
+  endtask
+
+  task automatic test_clock_stop();
+    reset_setup();
+    for (int position = 0; position < 8; position++) queue_full_round(position);
+    for (int round = 0; round < 8; round++) traffic_stop_round(round);
+    for (int round = 0; round < 4; round++) stopped_reset_round(round);
+    $display("clock stop: %0d commands completed after a restart, %0d sent while stopped, %0d BUSY in own slots, %0d queued and %0d arriving answered RESET",
+             stop_accepted, stop_drained, stop_busy, stop_reset_queued, stop_reset_refused);
+  endtask
+
   task automatic run_test();
     case (test_name)
       "workload": test_workload();
@@ -2703,6 +3009,7 @@ module skew_engine_tb;
       "mdata": test_mdata();
       "random": test_random();
       "model_cases": test_model_cases();
+      "clock_stop": test_clock_stop();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
   endtask
@@ -2752,6 +3059,13 @@ module skew_engine_tb;
       "hazard", "order": if (records_exact * 2 < records_checked)
         fail($sformatf("only %0d of %0d records free of saturation and clamping", records_exact, records_checked));
       "mdata": if (md_words < 500) fail($sformatf("only %0d market-data words", md_words));
+      "clock_stop": begin
+        foreach (stop_positions[i])
+          if (stop_positions[i] == 0) fail($sformatf("the full response FIFO never met pointer position %0d", i));
+        if (stop_busy < 40 || stop_reset_queued < 12 || stop_reset_refused < 30)
+          fail($sformatf("only %0d BUSY, %0d queued RESET and %0d arriving RESET answers checked", stop_busy,
+                         stop_reset_queued, stop_reset_refused));
+      end
       "model_cases": if (case_ok == 0 || case_refused == 0 || case_marked == 0 || case_edge_hits == 0 ||
                          case_waiting_hits == 0)
         fail("a protocol model case was never reached");
