@@ -156,8 +156,8 @@ $(RESULTS_DIR)/%.png: $(RESULTS_DIR)/%.odb flow/layout_picture.py
 	@sed -n '/^unit /,/^all /p' $(LOG_DIR)/$*_picture.log
 
 # HAND-OFF VIEWS
-# Written from the final stage. Each timing model and its SPEF come from a session with that
-# corner's Liberty alone.
+# Written from the final stage. The wires are extracted once by OpenRCX, as sign-off extracts them,
+# and each timing model comes from a session with that corner's Liberty alone.
 export VIEWS_DIR = $(RESULTS_DIR)/views
 VIEW = $(VIEWS_DIR)/$(DESIGN_NAME)
 VIEW_CORNERS = ss ff
@@ -186,9 +186,15 @@ $(VIEW_MODEL_SDC): constraints/func.sdc
 	@mkdir -p $(@D)
 	sed '/^set_driving_cell /d' $< > $@
 
-$(VIEW)_%.lib $(VIEW)_%.spef: $(RESULTS_DIR)/$(FINAL_STAGE).odb $(VIEW_MODEL_SDC) flow/common.tcl flow/timing_view.tcl
+# OpenROAD reads the final stage as DEF and writes one SPEF for both corners
+VIEW_SPEF = $(RESULTS_DIR)/views_parasitics.spef
+
+$(VIEW_SPEF): $(RESULTS_DIR)/$(FINAL_STAGE).odb flow/common.tcl flow/view_parasitics.tcl
+	$(call logged,views_parasitics,VIEW_SPEF=$@ openroad -no_init -no_splash -threads $(NUM_CORES) -exit flow/view_parasitics.tcl)
+
+$(VIEW)_%.lib $(VIEW)_%.spef: $(RESULTS_DIR)/$(FINAL_STAGE).odb $(VIEW_MODEL_SDC) $(VIEW_SPEF) flow/common.tcl flow/timing_view.tcl
 	@mkdir -p $(VIEWS_DIR)
-	$(call logged,views_$*,VIEW_CORNER=$* VIEW_LIB_FILES="$(VIEW_LIB_FILES_$*)" VIEW_SDC=$(VIEW_MODEL_SDC) \
+	$(call logged,views_$*,VIEW_CORNER=$* VIEW_LIB_FILES="$(VIEW_LIB_FILES_$*)" VIEW_SDC=$(VIEW_MODEL_SDC) VIEW_SPEF=$(VIEW_SPEF) \
 	  $(call LAYOUT_COMMAND,flow/timing_view.tcl))
 	@grep -E '^$*: mean' $(LOG_DIR)/views_$*.log
 
@@ -235,11 +241,11 @@ signoff:
 	step() { if $(MAKE) --no-print-directory "$$@"; then results+=("passed  $$*"); \
 	  else results+=("FAILED  $$*"); failed=$$((failed + 1)); return 1; fi; }; \
 	if step final; then \
-	  step views || true; step signoff-run || true; step reset-x || true; \
+	  step views || true; step signoff-run || true; step view-readback || true; step reset-x || true; \
 	  step scan-flush SCAN_FLUSH_STAGE=$(FINAL_STAGE) || true; step vt-report || true; step size-check || true; step check || true; \
 	else \
-	  for name in views signoff-run reset-x scan-flush vt-report size-check check; do results+=("FAILED  $$name, not run"); done; \
-	  failed=$$((failed + 7)); \
+	  for name in views signoff-run view-readback reset-x scan-flush vt-report size-check check; do results+=("FAILED  $$name, not run"); done; \
+	  failed=$$((failed + 8)); \
 	fi; \
 	echo; echo "SIGN-OFF SUMMARY"; printf '%s\n' "$${results[@]}"; \
 	grep -h -E '^SIGNOFF ' $(LOG_DIR)/signoff.log 2> /dev/null; \

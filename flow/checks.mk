@@ -87,3 +87,15 @@ vt-report: $(RESULTS_DIR)/$(VT_STAGE).odb $(RESULTS_DIR)/$(VT_BEFORE_STAGE).odb
 size-check: $(RESULTS_DIR)/$(FINAL_STAGE).odb
 	@mkdir -p $(LOG_DIR)
 	bash checks/size_check_test.sh $(RESULTS_DIR)/$(FINAL_STAGE).def
+
+# VIEW READBACK
+# The abstract and the timing models under a small top, against the layout and against the routed
+# block as sign-off timed it, then copies of the views broken by tests/cases/view_readback_bad.py.
+# The routed block is timed by the same timer as sign-off, from sign-off's own database, extraction
+# and libraries, so that its figures repeat sign-off's.
+VIEW_READBACK_SIGNOFF = build/signoff/$(DESIGN_NAME)
+
+.PHONY: view-readback
+view-readback: $(VIEWS) $(RESULTS_DIR)/$(FINAL_STAGE).odb
+	@READBACK_VIEW=$(VIEW) READBACK_DEF=$(RESULTS_DIR)/$(FINAL_STAGE).def READBACK_SIGNOFF=$(VIEW_READBACK_SIGNOFF) \
+	  READBACK_DIR=$(CHECKS_DIR)/view_readback READBACK_THREADS=$(NUM_CORES) bash checks/view_readback_test.sh

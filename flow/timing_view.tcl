@@ -18,11 +18,14 @@ read_sdc $::env(VIEW_SDC)
 set_propagated_clock [all_clocks]
 
 # PARASITICS
-# The platform has one set of extraction rules, so both corners carry the
-# same wires.
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $view.spef
-read_spef $view.spef
+# OpenRCX's extraction from view_parasitics.tcl, as sign-off has it. The
+# layout tool's own extraction moved the models' port slacks beyond the
+# readback's tolerance.
+read_spef $::env(VIEW_SPEF)
+
+# cp, since file copy keeps the source's date to the second, and make
+# would then take the copy for older than the source
+exec cp $::env(VIEW_SPEF) $view.spef
 
 # MODEL
 write_timing_model -library_name $::env(DESIGN_NAME)_$corner $view.lib
