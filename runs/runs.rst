@@ -72,3 +72,12 @@ utilization of the core with the macros.
      - 0
      - 0
      - 4,030 um2, 57.6%
+   * - r07
+     - 951eb7c
+     - 13_vt, scan chains ordered along the tree, whole sign-off with ``--record``, SIGNOFF PASS
+     - +29.1
+     - 0
+     - +5.9
+     - 0
+     - 0
+     - 3,930 um2, 57.0%
