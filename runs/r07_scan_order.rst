@@ -165,8 +165,10 @@ its own, and in the middle of lane 2's column, and the ring and configuration
 logic fills the middle of lane 1's column. Lane 3's logic shares lane 2's
 column. Timing and routing are met as placed, but the wires of the row stores'
 and banks' pins cross column boundaries on M5 and above. A region for each
-lane's logic would be the next floorplan change, with its effect judged at
-placement.
+lane would hold only its registers, since flat synthesis leaves the logic
+between them without the lane's name, and the placer keeps every cell outside
+a region's group out of it. Holding the lanes in their columns therefore needs
+synthesis that keeps the lane hierarchy, which was not tried.
 
 Not checked in this run: the DRC deck's other windows (it ran on 40 of 200),
 the 27,562 markers in rule classes that stock blocks also break, antennas
