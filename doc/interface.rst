@@ -384,9 +384,9 @@ Core clock stopped
 ^^^^^^^^^^^^^^^^^^
 
 The node runs on ``ring_clk`` alone, so the ring keeps working while
-``core_clk`` is stopped, for example while the core PLL has not yet locked and
-the master already loads the configuration. With the core out of reset the
-node behaves as follows:
+``core_clk`` is stopped, for example while the core PLL relocks or while the
+clock is stopped to save power with the core out of reset. With the core out of
+reset the node behaves as follows:
 
 - It accepts commands until four are outstanding. Commands still unanswered
   when the clock stopped count among the four.
@@ -395,23 +395,39 @@ node behaves as follows:
   not carried out. Other frames are forwarded as usual, so the ring never
   waits for the core.
 - Responses that the core had finished before the stop are still sent, and
-  no other command is answered while the clock is stopped. Once ``core_clk``
-  runs again, the core carries out the waiting commands one at a time in
-  arrival order, and their responses leave in that order. Responses that are
-  ready wait in the node and go out in the next free slot pairs, one pair
-  after another.
+  no accepted command is completed while the clock is stopped. Once
+  ``core_clk`` runs again, the core carries out the waiting commands one at a
+  time in arrival order, and their responses leave in that order. Responses
+  that are ready wait in the node and go out in the next free slot pairs, one
+  pair after another.
 
 The core reset may fall while ``core_clk`` is stopped. The ring domain sees it
 within three ring edges without the core clock. The node then answers every
 outstanding command ``RESET`` in arrival order as free slot pairs come, and
 answers arriving commands ``RESET`` in their own slots, so no command waits for
-the core clock. The core domain is in reset only from the second rising edge
+the core clock. This includes a command whose response the core finished
+before the stop and which still waits in the node for a free slot pair. That
+command is answered ``RESET`` with a data word of 0, although the core has
+carried it out. The core domain is in reset only from the second rising edge
 of ``core_clk`` after the clock runs again, so ``core_rst_n`` must stay low
 until ``core_clk`` has run for the reset's minimum length (see `Resets`_). The
 reset then acts as any core reset does, and a command answered ``RESET`` may or
-may not have been carried out. A release with the clock still stopped leaves
-the two sides of the crossing out of step, and the node can then answer later
-commands with data left over from earlier ones.
+may not have been carried out.
+
+The ring reset may also fall while ``core_clk`` is stopped, and it must then
+stay low until ``core_clk`` has run for the reset's minimum length. The node
+acts as in any ring reset. Its output is idle and the words that arrive are
+dropped for the whole reset, so the nodes downstream are cut off from the
+master until the reset rises. Outstanding commands, including those waiting in
+the core, are dropped without a response. After the release the node waits for
+an idle slot and then serves commands as usual.
+
+Neither reset may be released while ``core_clk`` is stopped. The core side of
+the crossing would never see such a reset, and the two sides would be left out
+of step. The node could then answer later commands ``OK`` with data left over
+from earlier responses, carry out commands that arrived before the reset, and
+answer ``BUSY`` with nothing outstanding. Only a reset given with both clocks
+running brings the node back.
 
 Address map
 -----------
@@ -495,8 +511,9 @@ Resets
 Each reset is synchronized inside the block by two flip-flops in each clock
 domain that it acts on, and then acts synchronously. Each must be held low for
 at least 4 ``ring_clk`` cycles (32 ns) with both clocks running before it is
-released. The core reset may fall with ``core_clk`` stopped, and the 32 ns then
-count from the restart of the clock (see `Core clock stopped`_). That length
+released. Either reset may fall with ``core_clk`` stopped, and the 32 ns then
+count from the restart of the clock. Neither may be released while
+``core_clk`` is stopped (see `Core clock stopped`_). That length
 covers both synchronizers in both domains and the clearing of the crossing
 FIFOs. We say that a domain is in reset from the second rising edge of its clock
 after the reset input falls until the second rising edge after it rises; a

@@ -2702,6 +2702,8 @@ module skew_engine_tb;
   int stop_drained = 0;
   int stop_reset_queued = 0;
   int stop_reset_refused = 0;
+  int stop_waiting_reset = 0;
+  int stop_ring_dropped = 0;
   longint stop_slot = 0;
   longint restart_slot = 0;
 
@@ -2987,13 +2989,202 @@ module skew_engine_tb;
     after_reset();
   endtask
 
+  // Lets the stopped clock make exactly count rising edges, then stops it again.
+  task automatic run_core_edges(int count);
+    core_clock_stopped = 1'b0;
+    repeat (count) @(posedge core_clk);
+    core_clock_stopped = 1'b1;
+  endtask
+
+  // Refused in its own slots, BUSY before the node sees the core reset and RESET from e2 on
+  function automatic void expect_refused(int id, longint fall_slot, string label);
+    logic [1:0] status;
+    if (!answered(id, label)) return;
+    status = commands[id].status;
+    if (commands[id].answer_slot != commands[id].header_slot ||
+        (commands[id].header_slot <= fall_slot + 1 && status != STATUS_BUSY) ||
+        (commands[id].header_slot >= fall_slot + 3 && status != STATUS_RESET) || !(status inside {STATUS_BUSY, STATUS_RESET}))
+      fail($sformatf("%s: command %0d (header in slot %0d, reset falling after slot %0d) answered %0d in slot %0d",
+                     label, id, commands[id].header_slot, fall_slot, status, commands[id].answer_slot));
+  endfunction
+
+  function automatic void expect_read(int id, logic [31:0] expected, string label);
+    if (!answered(id, label)) return;
+    if (commands[id].status != STATUS_OK || commands[id].read_data != expected)
+      fail($sformatf("%s: read of %h answered %0d with %h, expected OK with %h", label, commands[id].addr,
+                     commands[id].status, commands[id].read_data, expected));
+  endfunction
+
+  // The core finishes the first of four commands while the ring is full, so its OK response waits
+  // in the node, and the core reset falls before a free slot pair comes. All four are answered
+  // RESET from the queue, although the first was carried out.
+  task automatic waiting_reset_round(int round);
+    int train [$];
+    int blockers [$];
+    int id;
+    int first_lane = int'(below(LANES));
+    int second_lane = (first_lane + 1 + int'(below(LANES - 1))) % LANES;
+    int first_slot = int'(below(SLOTS));
+    int second_slot = int'(below(SLOTS));
+    logic [13:0] first = hedge_addr(first_lane, spare_key, first_slot);
+    logic [13:0] second = hedge_addr(second_lane, spare_key, second_slot);
+    logic [31:0] word = 32'(random64());
+    logic [31:0] kept = model.entry(second_lane, spare_key, second_slot);
+    int limit_read;
+    int first_read;
+    int second_read;
+    longint fall_slot;
+    string label = $sformatf("core reset behind a waiting response, round %0d", round);
+    settle();
+
+    // four commands wait with the clock stopped, and the ring stays full behind them
+    ring_sync();
+    stop_core_clock();
+    train.push_back(new_command(1'b1, first, word));
+    train.push_back(new_command(1'b1, second, 32'(random64())));
+    train.push_back(new_command(1'b0, INFO_ADDR, 32'(random64())));
+    train.push_back(new_command(round % 2, round % 2 ? LIMIT_ADDR : first, 32'(random64())));
+    for (int i = 0; i < 18; i++) begin
+      if (i % 3 == 1) push_foreign(foreign_header(chance(50)), 32'(random64()));
+      else begin
+        spare_command(int'(below(8)), spare_key, id);
+        blockers.push_back(id);
+      end
+    end
+    push_idle(12);
+    while (commands[train[3]].state != COMMAND_OPEN) @(negedge ring_clk);
+
+    // The first command's response is pushed at the ninth core edge after the restart. The second
+    // command is taken at the tenth and is still being decoded when the clock stops again.
+    run_core_edges(10);
+    wait_ring(3 + round % 4);
+    quiet_moment();
+    core_rst_n = 1'b0;
+    note_core_reset();
+    fall_slot = ring_edge;
+    while (slot_queue.size() > 0) @(negedge ring_clk);
+    wait_ring(between(2, 8));
+
+    // clock back with the reset still low, then the release
+    restart_core_clock();
+    wait_core_state(EDGE_RESET);
+    #(32.0 + real'(below(20)));
+    quiet_moment();
+    core_rst_n = 1'b1;
+    wait_reset_done();
+    ring_settle();
+    first_read = new_command(1'b0, first, 32'(random64()));
+    second_read = new_command(1'b0, second, 32'(random64()));
+    limit_read = new_command(1'b0, LIMIT_ADDR, 32'(random64()));
+    ring_settle();
+
+    foreach (train[i]) begin
+      if (!answered(train[i], label)) continue;
+      if (commands[train[i]].status != STATUS_RESET || commands[train[i]].answer_slot == commands[train[i]].header_slot ||
+          commands[train[i]].answer_slot < fall_slot + 2 || commands[train[i]].answer_slot >= restart_slot)
+        fail($sformatf("%s: queued command %0d (tag %0d addr %h) answered %0d in slot %0d, expected RESET from the queue between slots %0d and %0d",
+                       label, train[i], commands[train[i]].tag, commands[train[i]].addr, commands[train[i]].status,
+                       commands[train[i]].answer_slot, fall_slot + 2, restart_slot));
+      else stop_waiting_reset++;
+    end
+    expect_arrival_order(train, label);
+    foreach (blockers[i]) expect_refused(blockers[i], fall_slot, {label, ", blocker"});
+
+    // the first command was carried out, the second never reached the memory
+    expect_read(first_read, word, label);
+    expect_read(second_read, kept, label);
+    expect_read(limit_read, 32'd0, label);
+    after_reset();
+  endtask
+
+  // The ring reset falls with the clock stopped and rises once the clock has run again for the
+  // reset's minimum length. Commands outstanding in the core get no response, words arriving in
+  // the reset are dropped, and service is normal after it.
+  task automatic stopped_ring_reset_round(int round);
+    int waiting [$];
+    int dropped [$];
+    int after [$];
+    int id;
+    int lane = int'(below(LANES));
+    int slot = int'(below(SLOTS));
+    logic [13:0] entry = hedge_addr(lane, spare_key, slot);
+    logic [31:0] word = 32'(random64());
+    int limit = int'(below(128));
+    string label = $sformatf("ring reset with the clock stopped, round %0d", round);
+    settle();
+
+    // the clock stops with commands in the core
+    ring_sync();
+    for (int i = 0; i <= round % 4; i++) begin
+      spare_command(int'(below(8)), spare_key, id);
+      waiting.push_back(id);
+    end
+    while (commands[waiting[0]].header_slot == FAR) @(negedge ring_clk);
+    @(posedge ring_clk);
+    #(0.5 + real'(below(15000)) / 1000.0);
+    stop_core_clock();
+    while (slot_queue.size() > 0) @(negedge ring_clk);
+    wait_ring(between(8, 14));
+    open_commands(waiting);
+
+    // reset with the clock stopped, with commands and foreign frames arriving in it
+    quiet_moment();
+    ring_rst_n = 1'b0;
+    wait_ring(between(4, 8));
+    for (int i = 0; i < 3; i++) begin
+      spare_command(int'(below(8)), spare_key, id);
+      dropped.push_back(id);
+      push_foreign(foreign_header(chance(50)), 32'(random64()));
+    end
+    while (slot_queue.size() > 0) @(negedge ring_clk);
+    wait_ring(between(2, 8));
+    restart_core_clock();
+    #(32.0 + real'(below(20)));
+    quiet_moment();
+    ring_rst_n = 1'b1;
+    wait_reset_done();
+
+    // normal service after the first idle slot
+    push_idle(1 + int'(below(3)));
+    after.push_back(new_command(1'b0, INFO_ADDR, 32'(random64())));
+    after.push_back(new_command(1'b1, entry, word));
+    push_foreign(foreign_header(chance(50)), 32'(random64()));
+    after.push_back(new_command(1'b0, entry, 32'(random64())));
+    after.push_back(new_command(1'b1, LIMIT_ADDR, 32'(limit)));
+    after.push_back(new_command(1'b0, LIMIT_ADDR, 32'(random64())));
+    ring_settle();
+
+    foreach (waiting[i])
+      if (commands[waiting[i]].state != COMMAND_DROPPED)
+        fail($sformatf("%s: command %0d (tag %0d addr %h) outstanding in the core ended in state %0d, expected dropped",
+                       label, waiting[i], commands[waiting[i]].tag, commands[waiting[i]].addr, commands[waiting[i]].state));
+      else stop_ring_dropped++;
+    foreach (dropped[i])
+      if (commands[dropped[i]].state != COMMAND_IGNORED)
+        fail($sformatf("%s: command %0d arriving in the reset ended in state %0d, expected no response", label,
+                       dropped[i], commands[dropped[i]].state));
+    foreach (after[i])
+      if (answered(after[i], label) && commands[after[i]].status != STATUS_OK)
+        fail($sformatf("%s: command %0d (addr %h) after the reset answered %0d", label, after[i],
+                       commands[after[i]].addr, commands[after[i]].status));
+    expect_read(after[0], INFO_VALUE, label);
+    expect_read(after[2], word, label);
+    expect_read(after[4], 32'(limit), label);
+    expect_arrival_order(after, label);
+    settle();
+  endtask
+
   task automatic test_clock_stop();
     reset_setup();
     for (int position = 0; position < 8; position++) queue_full_round(position);
     for (int round = 0; round < 8; round++) traffic_stop_round(round);
     for (int round = 0; round < 4; round++) stopped_reset_round(round);
+    for (int round = 0; round < 4; round++) waiting_reset_round(round);
+    for (int round = 0; round < 4; round++) stopped_ring_reset_round(round);
     $display("clock stop: %0d commands completed after a restart, %0d sent while stopped, %0d BUSY in own slots, %0d queued and %0d arriving answered RESET",
              stop_accepted, stop_drained, stop_busy, stop_reset_queued, stop_reset_refused);
+    $display("clock stop: %0d queued commands answered RESET behind a waiting response, %0d dropped by a ring reset",
+             stop_waiting_reset, stop_ring_dropped);
   endtask
 
   task automatic run_test();
@@ -3065,6 +3256,9 @@ module skew_engine_tb;
         if (stop_busy < 40 || stop_reset_queued < 12 || stop_reset_refused < 30)
           fail($sformatf("only %0d BUSY, %0d queued RESET and %0d arriving RESET answers checked", stop_busy,
                          stop_reset_queued, stop_reset_refused));
+        if (stop_waiting_reset < 16 || stop_ring_dropped < 4)
+          fail($sformatf("only %0d RESET answers behind a waiting response and %0d commands dropped by a ring reset",
+                         stop_waiting_reset, stop_ring_dropped));
       end
       "model_cases": if (case_ok == 0 || case_refused == 0 || case_marked == 0 || case_edge_hits == 0 ||
                          case_waiting_hits == 0)
