@@ -3,7 +3,11 @@ Limber-SKE design review
 
 Each row is a case that broke the plan when it was worked through step by
 step, with the fix now in the specification. Rows R16 to R19 are
-counterexamples from the ring message model. A serious finding gives wrong
+counterexamples from the ring message model. Rows R20 to R25 came from a
+read of the signed-off block of run r05, and rows R26 to R33 from a review of
+the outline derived again at 54% and of the stopped core clock rule, by a
+reviewer who was given only the requirements and those parts of the
+specification. A serious finding gives wrong
 records or responses or a hang, a moderate one misses a target or a budget,
 and a minor one is a floorplan detail. Where a serious case can be put back
 into the RTL, the last column also names the planted fault (a patch in
@@ -190,16 +194,143 @@ project and that the named bench run must fail.
      - A header at the port never counts as free.
      - ``make model``, ``+test=model_cases``, a refusal while responses wait
 
+   * - R20
+     - The frozen outline has 356 rows, so the frozen RTL's 3,457 um2 of cells
+       and 6,554 um2 of macros start at 53.0%, not 54%. Three rows were added
+       only so that a bank flush with the north edge has its pins on M4
+       tracks.
+     - moderate
+     - 353 rows (die 199.26 x 99.63 um), and each bank lowered by 6 nm onto
+       the tracks. The floorplan check holds the core to 54% within one row.
+     - floorplan check and its 356-row bad case, sign-off ``die_area_um2``,
+       run r06
+   * - R21
+     - The planned size of about 50,000 placed cells was an estimate made
+       before synthesis. Four lanes at full size place about 26,000, so a
+       size check against 50,000 can never pass and shows nothing.
+     - moderate
+     - The planned size is corrected to about 26,000 placed standard cells,
+       held within 10%, which shows a lost or duplicated lane. No logic is
+       added or cut.
+     - ``make size-check`` and its bad case (a fifth of the cells removed)
+   * - R22
+     - ``BUSY``, the full command FIFO and the wait on a full response FIFO
+       are reached only while the core answers slowly, and no test stopped
+       the core clock. The ``rsp_full`` mutant survived.
+     - moderate
+     - The interface states what the ring does while ``core_clk`` is stopped,
+       and the bench stops the clock mid-traffic.
+     - ``+test=clock_stop`` (30 of 30 mutants caught)
+   * - R23
+     - 1,197 of the 2,032 hold buffers of run r05, about 5% of the placed
+       cells, pad scan hops between flops under different clock gates, where
+       the common-path credit is lost.
+     - moderate
+     - Each chain is ordered by clock gate and leaf net after the tree is
+       built, before hold repair.
+     - run r07 (78 scan hold buffers), scan-flush check, floorplan check
+   * - R24
+     - Where a clock gate drives its registers directly, the last buffer of
+       the clock lead chain is a BUFx4 for up to 32 registers, and the clock
+       slew reaches 59.9 ps at TT against the limit of 60 ps.
+     - moderate
+     - That buffer takes at least the gate's drive (35.3 ps).
+     - sign-off clocks check, run r07
+   * - R25
+     - The hand-off timing models rest on the layout tool's extraction, which
+       differs from sign-off's by up to 15.7 ps on the ring input group, so a
+       top timed with them reads a different slack from the block's.
+     - moderate
+     - The views are written on the same extraction as sign-off's.
+     - ``make view-readback`` (5 ps per port and port group) and its bad
+       copies
+
+   * - R26
+     - The west strip keeps 15.012 - 1.08 = 13.93 um of row beside row store
+       0's halo, and a lane keeps 13.96 um between the halos where its two
+       macros overlap, under the 14 um below which tap insertion can leave a
+       row piece without taps.
+     - minor
+     - None needed: every such piece has a tap cell at each end, and the
+       specification now says so.
+     - sign-off drc (taps between row cells), run r07
+   * - R27
+     - The corrected size of 26,000 within 10% reads against the 22,497 cells
+       after detailed placement, which lie below the band, and it gives no
+       figure for three lanes.
+     - moderate
+     - The size counts the final layout's standard cells, after the tree and
+       every repair, without taps. Three lanes would be about 21,000.
+     - ``make size-check`` (24,699 in run r07)
+   * - R28
+     - A ring reset falls while ``core_clk`` is stopped. Held until the clock
+       runs, it cuts the nodes downstream off from the master for the whole
+       stop. Released with the clock stopped, the core side never clears,
+       and later commands are answered ``OK`` with stale data, or ``BUSY``
+       with nothing outstanding, until a reset with both clocks running.
+     - serious
+     - None in the RTL, which is frozen. The interface forbids releasing
+       either reset with ``core_clk`` stopped and states that the ring is cut
+       off during a ring reset. A crossing that clears on an epoch bit would
+       lift the rule.
+     - ``+test=clock_stop`` (ring reset held past the restart), the released
+       case run once outside the bench and seen to fail
+   * - R29
+     - A core reset is pulsed and released while ``core_clk`` is stopped.
+       The core domain is never reset, and a ``LIMIT`` read is answered
+       ``OK`` with an old ``INFO`` word.
+     - moderate
+     - Forbidden by the interface, as R28.
+     - the released case run once outside the bench and seen to fail
+   * - R30
+     - A command's ``OK`` response waits in the node for free slots when the
+       core reset falls during a stop. The rule that finished responses are
+       still sent and the rule that outstanding commands are answered
+       ``RESET`` give different answers.
+     - moderate
+     - The command is answered ``RESET`` with data 0, although the core has
+       carried it out, as the RTL does.
+     - ``+test=clock_stop`` (16 such answers)
+   * - R31
+     - That ``BUSY`` is not seen while both clocks run rested on the node
+       answering "within about six slots", which no bound supports, and the
+       count of three outstanding was one short at the moment of acceptance.
+     - moderate
+     - The interface states only what the bench observed and makes ``BUSY``
+       a legal answer at any time.
+     - ``+test=ring``, ``+test=random``, ``+test=clock_stop``
+   * - R32
+     - The reason given for the bank's flip (pins facing the accumulator) is
+       wrong: the pins lie on the bank's west edge in either vertical
+       orientation.
+     - minor
+     - The specification gives the flip as kept from the first floorplan,
+       with no effect on pin access.
+     - floorplan check (pins on M4 tracks, facing west)
+   * - R33
+     - "No other command is answered while the clock is stopped" contradicts
+       the ``BUSY`` and ``RESET`` answers given then, and the example of a
+       master loading configuration before the core PLL locks cannot happen
+       with the core held in reset.
+     - minor
+     - The interface says that no accepted command is completed, and the
+       example is a PLL relock or a clock stop to save power.
+     - ``+test=clock_stop``
+
 Not covered
 -----------
 
-``BUSY`` cannot be provoked at the specified clocks: the node answers each
-command within about six ring slots, so at most three accepted commands are
-ever outstanding. The refusal logic, the command FIFO's full flag and the
-configuration unit's wait on a full response FIFO are therefore exercised by
-no test. The ring message model checks the ``BUSY`` rule with a core of any
-speed, which is the only evidence for it. The same cause leaves one branch
-uncovered and one mutant surviving in the sign-off's mutant draw.
+One branch of the configuration unit (the wait while the response FIFO is
+full) is not reached, and we believe it cannot be. A new command needs fewer
+than four outstanding, so the ring side has popped a response at least one
+ring cycle before the command's write. Both pointer updates cross through the
+same two-flop synchronizer, so the core side sees the freed entry first, and it
+needs two more cycles before it pushes. It therefore never finds more than
+three entries when it pushes, whatever the clock ratio or a stop of
+``core_clk``. This argument is not a proof, and no tool has checked it.
 
-One other mutant of that draw survives. It removes the reset from a lane's
-broadcast valid, which nothing loads during a reset, so no input can show it.
+One mutant of the sign-off's draw survives. It removes the reset from a
+lane's broadcast valid. The broadcast can load only in the first cycle of a
+core reset, and everything that the valid feeds stays in reset for the rest of
+the minimum reset length, so only a one-cycle reset pulse, which the interface
+forbids, could show it.

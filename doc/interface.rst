@@ -370,12 +370,13 @@ that command's own two slots, ahead of any response still waiting, so the
 master must match responses to commands by ``tag`` and ``addr``, never by order
 alone.
 
-At the specified clock frequencies the node answers a command within about six
-ring slots of its header, so each command frame that arrives carries out an
-earlier answer, and no more than three accepted commands are outstanding.
-``BUSY`` is therefore not seen while both clocks run. It guards the four-entry
-queue while the core answers more slowly, or not at all while ``core_clk`` is
-stopped (see `Core clock stopped`_).
+At the specified clock frequencies the core answers a command within a few
+ring slots of its header, and the bench, which sends command frames back to
+back for this node (``+test=ring``, ``+test=random``), never drew ``BUSY``
+with both clocks running. That is an observation, not a bound. ``BUSY`` is a
+legal answer whenever four commands are outstanding, and the master must
+accept it at any time. It is seen while the core answers slowly, or not at all
+while ``core_clk`` is stopped (see `Core clock stopped`_).
 Responses to accepted commands leave in the order in which the commands
 arrived, and the core carries out accepted commands one at a time in that
 order.

@@ -980,18 +980,25 @@ made before synthesis. Four lanes, the largest count that the specification
 allows, give 20,533 synthesized and about 26,000 placed standard cells with
 every unit at full size, so the planned size is corrected to about 26,000
 placed standard cells. We add no logic and cut none to meet a size (design
-review R10). One lane is about a fifth of the placed cells, so the size check
-holds the final layout to 26,000 within 10%, which shows a lost or a
-duplicated lane. Taps, end caps, fillers, decaps and macros are not counted.
+review R10). The size counts the standard cells of the final layout, after the
+clock tree and every repair, and leaves out taps, end caps, fillers, decaps
+and macros (22,497 cells after detailed placement grow to about 25,000 there).
+One lane is about a fifth of the placed cells, so the size check holds the
+final layout to 26,000 within 10% (23,400 to 28,600), which shows a lost or a
+duplicated lane. At ``LANES = 3`` the planned size would be about 21,000 with
+the same band (design review R27).
 
 Strips and columns
 ^^^^^^^^^^^^^^^^^^
 
 The core is cut into a west strip, one column a lane and an east strip, in the
 order of the data flow. Every macro has a halo of 1.08 um at its sides and
-0.54 um at its ends. The flow's tap insertion leaves rows shorter than 14 um
+0.54 um at its ends. Tap insertion can leave a row piece shorter than 14 um
 beside a macro without taps, and each strip also takes the port and hold
-buffers of more than 300 pins, so a strip is never narrower than 15 um. Both
+buffers of more than 300 pins, so a strip is never narrower than 15 um. The
+row pieces beside the macro halos come to 13.93 um in the west strip and 13.96
+um where a lane's two macros overlap. Each still has a tap cell at both ends,
+and sign-off's tap rule passes (design review R26). Both
 strips come to that width (15.012 um, 278 sites), although their own cells
 would need only about 5 um at 54%. The column width is
 (194.94 - 2 x 15.012) / 4 = 41.229 um, rounded down to 763 sites (41.202 um),
@@ -1052,8 +1059,11 @@ Macros
      - MX
      - west, facing the accumulator
 
-The bank is flipped about its horizontal axis so that its pins face the
-accumulator, and lowered by 6 nm so that they lie on M4 tracks. The core is
+The bank's pins lie on its west edge, so it faces the accumulator in either
+vertical orientation. It is flipped about its horizontal axis (MX), as in the
+first floorplan. The pins span 0.10 to 25.73 um of its 28 um height, so the
+flip does not change their access, and the 6 nm drop puts them on M4 tracks in
+either orientation (design review R32). The core is
 95.31 um tall, less than a row store and a bank one above the other (112 um),
 so the two macros of a lane overlap in height from y = 69.46 to 86.16 um.
 There the lane logic has 41.202 - 16.72 - 8.36 = 16.12 um of row, 13.96 um
