@@ -2,165 +2,496 @@ Limber-SKE integration notes
 ============================
 
 Limber-SKE is handed over as one flat hardened block, ``skew_engine``, on
-ASAP7. The die is 200.88 x 100.44 um, with its supply pins on M9 and its
-signal pins on M4 to M6. The chip carries one instance, clocked at 937.5 MHz
-on ``core_clk`` and 125 MHz on ``ring_clk``. Figures below name the run that
-made them (see the run records).
+ASAP7. The chip carries one instance, clocked at 937.5 MHz on ``core_clk`` and
+125 MHz on ``ring_clk``, with scan shift at 100 MHz on both. The die is
+199.26 x 99.63 um, with its supply pins on M9 and its signal pins on M4 to M6.
+Every measured figure below names the run that made it, and the run records
+give the details.
 
 Views
 -----
 
-``make views`` writes the views from the final stage (13_vt, after Vt
-recovery) into ``build/skew_engine/views/``. They are rebuilt, not committed.
+``make views`` writes the hand-off views from the final stage (13_vt, after
+Vt recovery) into ``build/skew_engine/views/``, and builds the layout first if
+it is missing. ``make final`` alone gives the final GDS as
+``build/skew_engine/13_vt.gds``. The views are rebuilt from the layout and are
+not committed.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 70
+   :widths: 30 14 56
 
    * - File
-     - Contents and origin
+     - Target
+     - Contents
    * - ``skew_engine.gds``
+     - ``make final``, copied by ``make views``
      - the final DEF streamed with the kit's cell GDS. The row stores and
        banks (``fakeram_256x128``, ``fakeregfile_64x64``) are empty cells,
        since the platform has only their abstracts, so the chip's GDS merge
        must supply them.
    * - ``skew_engine.lef``
-     - abstract of the routed block, with pins as drawn and every layer that
-       it uses blocked over the whole die
+     - ``make views``
+     - abstract of the routed block, with the pins as drawn and every layer
+       that the block uses blocked over the whole die
    * - ``skew_engine.v``
+     - ``make views``
      - the final netlist, without taps, fillers and decaps
    * - ``skew_engine_ss.lib``, ``skew_engine_ff.lib``
-     - timing models at SS (0.63 V, 100 C) and FF, each written in a session
-       with that corner's Liberty alone, in functional mode, from the
-       functional constraints without their ``set_driving_cell`` lines
+     - ``make views``
+     - timing models at SS (0.63 V, 100 C) and FF (0.77 V, 0 C). Each is
+       written in a session with that corner's Liberty alone, in functional
+       mode, from the functional constraints without their
+       ``set_driving_cell`` lines.
    * - ``skew_engine_ss.spef``, ``skew_engine_ff.spef``
-     - the flow's extraction with the platform's RCX rules, written by the
-       session of each model. ASAP7 has one set of rules, so both carry the
-       same wires.
+     - ``make views``
+     - OpenRCX's extraction of the final DEF with the platform's RCX rules,
+       the extraction that sign-off times, and the wires under both models.
+       ASAP7 has one set of rules, so both files carry the same wires.
    * - ``skew_engine_func.sdc``, ``skew_engine_shift.sdc``
+     - ``make views``
      - each mode's constraints as the routed block reads them, written from
-       the final database
+       the final database. The port budgets refer to the clock pin of the
+       register nearest the mean clock arrival.
 
-The models hold ``scan_en`` at 0, so they carry no scan arcs. Paths through
-the SRAMs rest on their typical-only views and are estimates.
+The models hold ``scan_en`` at 0, so they carry no scan arcs, and shift is
+timed by the block's own sign-off with the budgets under Port budgets. The
+models leave out the input drivers, so the top's timing counts its own
+drivers once. Paths through the SRAMs rest on their typical-only views and are
+estimates.
 
-Pins
-----
+Our own check ``make view-readback``, part of ``make signoff``, reads the views
+back. The LEF must equal the routed DEF in size and in every pin's name, layer,
+edge and position, and its obstructions must cover the block's metal on M1 to
+M9. The SS and FF models are read under a small top that instantiates the
+block with the functional port budgets, and each port group's worst setup and
+hold slack must lie within 5 ps of sign-off's flat figure for the same group.
+Both sides count each budget from the same register, and the top applies the
+constraints' derates, since the models' arcs are written without them. What
+remains is the models' own approximation: interpolation in their tables
+(about 1 ps on these nearly linear arcs) and a driving cell that sees a port
+net as the pin's lumped capacitance, without the wire resistance that shields
+part of it inside the block (10.4 fF of wire on ``ring_clk``), which moves an
+arrival by up to 3 ps. Together that is 4 ps, rounded up to 5 ps. The reset
+inputs are timed only by a maximum delay that ignores clock latency, and the
+models carry the capture clock's latency in their setup arcs, so a top timed
+with the models reads the reset inputs about 150 ps (SS) and 85 ps (FF) more
+optimistic than the block is. The check prints them and does not judge them,
+and the top must time the reset inputs against the block's own figure: in run
+r08 the block's slack on this bound was 138.9 ps for ``core_rst_n`` and
+231.0 ps for ``ring_rst_n`` at SS (345.7 and 390.9 ps at FF).
+
+Outline and pins
+----------------
 
 .. list-table::
    :header-rows: 1
-   :widths: 12 48 10 30
+   :widths: 30 70
+
+   * - Item
+     - Size
+   * - Die
+     - 199.26 x 99.63 um (19,852 um2), origin at its lower left corner
+   * - Core
+     - 194.94 x 95.31 um (18,580 um2), 353 rows of 0.27 um
+   * - Margin, die edge to core
+     - 2.16 um on every side
+
+The outline is derived in the Limber-SKE specification, section Floorplan.
+The abstract blocks every layer that the block uses over the whole die, so
+the top's wires end at the pins and route around the block. The table gives the signal pins as
+placed in run r08, in order from south to north on the west and east edges
+and from west to east on the north and south edges. Spans are between pin
+centres in die coordinates. Each signal pin is 0.4 um deep from the die edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 9 8 51 8 24
 
    * - Edge
-     - Ports
      - Layer
+     - Ports in order
+     - Pins
      - Span (um)
    * - West
-     - ``md_in_valid``, ``md_in_data[287:0]``
      - M6
-     - y = 2.1 to 98.3
+     - ``md_in_valid``, ``md_in_data[0]`` to ``md_in_data[287]``
+     - 289
+     - y = 2.128 to 97.488
    * - West
-     - ``fill_valid``, ``fill_key``, ``fill_qty``, ``fill_ready``
      - M4
-     - y = 42.1 to 58.4
+     - ``fill_valid``, ``fill_key[7:0]``, ``fill_qty[23:0]``, ``fill_ready``
+     - 34
+     - y = 41.676 to 57.996
    * - East
-     - ``md_out_valid``, ``md_out_data[287:0]``
      - M6
-     - y = 2.1 to 98.3
+     - ``md_out_valid``, ``md_out_data[0]`` to ``md_out_data[287]``
+     - 289
+     - y = 2.128 to 97.488
    * - East
-     - ``rq_valid[3:0]``, ``rq_data[127:0]``
      - M4
-     - y = 11.8 to 88.7
+     - for lane 0 to 3, ``rq_valid[l]`` followed by its 32 bits of
+       ``rq_data``
+     - 132
+     - y = 11.676 to 87.948
    * - North
-     - ``ring_in_*``, ``ring_out_*``, ``ring_clk``, ``ring_rst_n``
      - M5
-     - x = 101.5 to 127.6
+     - ``ring_in_valid``, ``ring_in_data[31:0]``, ``ring_clk``,
+       ``ring_rst_n``, ``ring_out_valid``, ``ring_out_data[31:0]``
+     - 68
+     - x = 100.668 to 126.780
    * - South
-     - ``core_clk`` (x = 95.5), ``core_rst_n``, ``scan_en``, ``scan_in[7:0]``,
-       ``scan_out[7:0]``
      - M5
-     - x = 13.7 to 185.2
+     - ``core_rst_n``, ``core_clk``, ``scan_en``
+     - 3
+     - x = 93.708 to 95.628
+   * - South
+     - M5
+     - ``scan_in[7:0]``, ``scan_out[7:0]``, in pairs (see Scan)
+     - 16
+     - x = 13.692 to 183.660
 
 Bit ``i`` of ``md_in_data`` and of ``md_out_data`` lie on the same M6 track,
-so the market-data bus can run straight through. The abstract blocks every
-layer over the whole die, so the top's wires end at the pins and route around
-the block.
+so the market-data bus can run straight through the block.
 
-Clocks and port budgets
------------------------
+Supply pins
+^^^^^^^^^^^
+
+VDD and VSS enter on M9 straps that run north to south over the core height.
+The grid below them is described in the Limber-SKE specification, section
+Power grid.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 8 10 12 36 24
+
+   * - Net
+     - Layer
+     - Straps
+     - Width (um)
+     - Strap centres, x (um)
+     - Span, y (um)
+   * - ``VDD``
+     - M9
+     - 18
+     - 1.6
+     - 6.76 to 190.36, pitch 10.8
+     - 2.151 to 97.479
+   * - ``VSS``
+     - M9
+     - 18
+     - 1.6
+     - 4.16 to 187.76, pitch 10.8
+     - 2.151 to 97.479
+
+Each VSS strap lies 2.6 um west of its VDD strap, 1.0 um apart. Sign-off held
+all 18 straps of each net at the ideal supply, so the chip's grid must feed
+each of them.
+
+Clocks
+------
 
 Every port budget counts from the block's own registers at their mean clock
 arrival. The top's tree must therefore reach ``core_clk`` and ``ring_clk``
 that much earlier than the neighbouring registers. The Liberty models carry
-this latency in their clock tree arcs, so a top timed with them sees it
-without further settings. Sign-off measured these mean arrivals in r03.
+this latency in their clock arcs, so a top timed with them sees it without
+further settings. The mean is taken over the registers of each clock, without
+macros and clock gates, midway between early and late arrival. Functional and
+shift mode give the same figures.
 
 .. list-table::
    :header-rows: 1
+   :widths: 14 22 12 12 12 28
 
    * - Clock
+     - Pin
      - SS
      - TT
      - FF
+     - Port registers off the mean, SS
    * - ``core_clk``
-     - 307 ps
-     - 214 ps
-     - 162 ps
+     - south, M5, x = 94.668
+     - 315.7 ps
+     - 219.3 ps
+     - 166.0 ps
+     - 11.3 ps (1,239 registers)
    * - ``ring_clk``
-     - 167 ps
-     - 116 ps
-     - 88 ps
+     - north, M5, x = 113.532
+     - 187.7 ps
+     - 130.6 ps
+     - 98.5 ps
+     - 5.9 ps (216 registers)
 
-Registers on port paths lie within 12.6 ps of the mean (r03). The table
-gives the time outside the block in functional mode. Each minimum is 0, so
-the block holds its own ports. The budgets assume the named driver at each
-input and the named load at each output.
+All figures in the table are from run r08. The last column is the largest
+distance of a register on a port path from the mean, which the budgets below
+must absorb. At TT and FF it is smaller (9.7 and 8.2 ps on ``core_clk``).
 
-.. list-table::
+Port budgets
+------------
+
+The tables give the time outside the block, counted from the mean clock
+arrival. Every minimum is 0, so the block holds its own ports. The budgets
+assume the named driver at each input and the named load at each output, and
+both modes use 32 ps of setup and 8 ps of hold uncertainty with a 5% derate.
+
+.. list-table:: Functional mode
    :header-rows: 1
+   :widths: 40 14 14 32
 
    * - Ports
      - Clock
-     - Outside the block
+     - Outside, max
      - Driver or load
-   * - ``fill_valid``, ``fill_key``, ``fill_qty`` in, ``fill_ready`` out
+   * - ``fill_valid``, ``fill_key``, ``fill_qty``
      - ``core_clk``
      - 425 ps
-     - BUFx2, 2 fF
-   * - ``md_in_*``
+     - ``BUFx2_ASAP7_75t_R``
+   * - ``fill_ready``
+     - ``core_clk``
+     - 425 ps
+     - 2 fF
+   * - ``md_in_valid``, ``md_in_data``
      - ``core_clk``
      - 530 ps
-     - BUFx4
-   * - ``md_out_*``
+     - ``BUFx4_ASAP7_75t_R``
+   * - ``md_out_valid``, ``md_out_data``
      - ``core_clk``
      - 480 ps
      - 6 fF
-   * - ``rq_*``
+   * - ``rq_valid``, ``rq_data``
      - ``core_clk``
      - 480 ps
      - 4 fF
-   * - ``ring_in_*``, ``ring_out_*``
+   * - ``ring_in_valid``, ``ring_in_data``
      - ``ring_clk``
      - 4 ns
-     - BUFx2, 4 fF
-   * - resets, ``scan_en``, ``scan_in``, ``scan_out``
-     - ``core_clk``, and ``ring_clk`` for ``ring_rst_n`` and chain 7
+     - ``BUFx2_ASAP7_75t_R``
+   * - ``ring_out_valid``, ``ring_out_data``
+     - ``ring_clk``
+     - 4 ns
+     - 4 fF
+   * - ``core_rst_n``, ``scan_en``, ``scan_in[6:0]``
+     - ``core_clk``
      - 500 ps
-     - BUFx4, 4 fF
+     - ``BUFx4_ASAP7_75t_R``
+   * - ``ring_rst_n``, ``scan_in[7]``
+     - ``ring_clk``
+     - 500 ps
+     - ``BUFx4_ASAP7_75t_R``
+   * - ``scan_out[6:0]``
+     - ``core_clk``
+     - 500 ps
+     - 4 fF
+   * - ``scan_out[7]``
+     - ``ring_clk``
+     - 500 ps
+     - 4 fF
+   * - ``core_clk``, ``ring_clk``
+     -
+     -
+     - ``BUFx4_ASAP7_75t_R``
 
-In scan shift both clocks run at 100 MHz, and every port has 2.5 ns outside
-the block. The resets are asynchronous and must stay inactive while the
-chains shift.
+The resets are asynchronous. Inside the block each one must reach its
+synchronizers within one core period (1,066.67 ps, without clock latency),
+and it has no hold check. ``scan_en`` is held at 0 in this mode.
 
-Ring address and resets
------------------------
+In shift mode both clocks run at 100 MHz with no fixed phase between them,
+and ``scan_en``, ``core_rst_n`` and ``ring_rst_n`` are held high. Every port
+then has 2.5 ns outside the block, against ``ring_clk`` for the ring ports,
+``ring_rst_n``, ``scan_in[7]`` and ``scan_out[7]`` and against ``core_clk``
+for all others. Every input is driven by ``BUFx4_ASAP7_75t_R`` and every
+output has 4 fF.
+
+Sign-off of run r08 met both modes at every corner. The worst setup slack was
++29.1 ps (functional, SS) and the worst hold slack +5.9 ps (FF, both
+modes).
+
+Power and IR drop
+-----------------
+
+Power is measured on the testbench's workload run (``+test=workload``, 13.9 us
+long) in functional mode at TT, with every pin
+annotated. The macros' power is what their typical-only Liberty gives, plus the
+row store power that the specification's limits add, so power and IR drop are
+estimates. The activity comes from a simulation without cell delays and leaves
+out glitch power.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Figure (run r08, estimates)
+     - Value
+     - Share of 3%
+   * - Block power at the workload
+     - 42.1 mW (60 mA at 0.7 V)
+     -
+   * - of which the eight SRAM macros
+     - 36.8 mW
+     -
+   * - of which standard cells (clock 1.6, registers 1.6, logic 2.1)
+     - 5.3 mW
+     -
+   * - Static drop on VDD, worst at lane 0's bank
+     - 5.9 mV (0.84%)
+     - 28%
+   * - Static drop on VSS, worst near lane 2's bank
+     - 5.8 mV (0.83%)
+     - 28%
+
+The specification allows a static drop of 3% a rail, 21 mV of the 0.7 V
+supply. Drops along the chip's grid and along the block's grid add, so this
+limit is shared between the two levels. The block takes 5.9 mV of it on VDD
+and 5.8 mV on VSS, measured from its own M9 pins. That leaves 15.1 mV (2.16%)
+on VDD and 15.2 mV (2.17%) on VSS for the chip's grid up to those pins.
+
+Resets
+------
+
+Both resets are asynchronous and active low. Each is synchronized inside the
+block by two flops in every clock domain that it acts on, and then acts
+synchronously. What each reset does at the ports is given in the Limber-SKE
+interface, section Resets.
+
+- Each reset must be held low for at least four ``ring_clk`` cycles (32 ns),
+  alone or together with the other, with both clocks running before it is
+  released. A reset may fall with ``core_clk`` stopped, and the 32 ns then
+  count from the restart of the clock.
+- The two resets may fall and rise in any order. The crossing between the
+  clock domains clears from the first reset to fall until after the last one
+  to rise.
+- At power-up both resets are asserted with both clocks running. The hedge
+  rows, inventories and gains have no reset value and keep their contents
+  through both resets, so they must be written over the ring before the first
+  fill.
+- Commands whose header reaches the node up to the second ring edge after
+  ``core_rst_n`` rises, or the third if a synchronizer goes metastable, are
+  still answered ``RESET`` and not carried out. The ring master retries them.
+- After ``ring_rst_n`` rises the node takes no word until it sees an idle
+  slot, so the ring master sends an idle word first.
+- The first fill after a core reset is taken at the first edge at which
+  ``fill_ready`` is high.
+- While the chains shift, both resets are held high.
+
+Ring
+----
 
 The block's ring node answers to the address in the 6-bit parameter
 ``RING_NODE``, which is 1 in the views. Every node on the chip's ring needs an
 address of its own. A different address needs a rebuild with the parameter's
-value changed in ``rtl/skew_engine.sv``, since the hardened netlist holds it
-as constants.
+value changed in the block's RTL, since the hardened netlist holds it as
+constants. The ``INFO`` register returns the address in bits 13:8, so the
+chip can read it back over the ring. The register and memory addresses behind
+the node are given in the Limber-SKE interface, section Address map.
 
-Each reset must be held low for at least four ``ring_clk`` cycles (32 ns),
-with both clocks running. The interface note, section Resets, gives what each
-reset does at the ports.
+What the ring does while ``core_clk`` is stopped is given in the Limber-SKE
+interface, section Core clock stopped. Commands are accepted up to four
+outstanding and later ones answered ``BUSY``, and the four complete in arrival
+order once the clock runs again. Either reset may fall while ``core_clk`` is
+stopped, but neither may be released until ``core_clk`` has run for the
+reset's minimum length. A ring reset during the stop cuts the nodes
+downstream off from the master until it is released.
+
+Scan
+----
+
+The block has eight muxed-flop scan chains for the tester. ``scan_en`` high
+selects shift in every chain and opens every clock gate. Chains 0 to 6 hold
+the core domain's registers and shift on ``core_clk``, and chain 7 holds the
+ring domain's and shifts on ``ring_clk``. Both clocks must run at the shift
+rate while the chains shift. Each core chain's input and output pins lie
+together on the south edge below the chain's part of the core, and those of
+chain 7 beside ``core_clk``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 30 14 12 36
+
+   * - Chain
+     - ``scan_in``, ``scan_out`` at x (um)
+     - Clock
+     - Flops
+     - ``scan_out`` after ``L`` edges
+   * - 0
+     - 13.692, 14.652
+     - ``core_clk``
+     - 640
+     - ``scan_in`` as sent
+   * - 1
+     - 43.452, 44.412
+     - ``core_clk``
+     - 639
+     - ``scan_in`` inverted
+   * - 2
+     - 77.628, 78.588
+     - ``core_clk``
+     - 639
+     - ``scan_in`` inverted
+   * - 3
+     - 96.108, 97.068
+     - ``core_clk``
+     - 640
+     - ``scan_in`` as sent
+   * - 4
+     - 127.020, 127.980
+     - ``core_clk``
+     - 639
+     - ``scan_in`` inverted
+   * - 5
+     - 159.996, 160.956
+     - ``core_clk``
+     - 639
+     - ``scan_in`` inverted
+   * - 6
+     - 182.700, 183.660
+     - ``core_clk``
+     - 639
+     - ``scan_in`` inverted
+   * - 7
+     - 90.828, 91.788
+     - ``ring_clk``
+     - 391
+     - ``scan_in`` inverted
+
+Pin positions and lengths are from run r08, 4,866 flops in all. A bit set on
+``scan_in[i]`` before shift edge ``k`` appears on ``scan_out[i]`` after edge
+``k + L - 1``, where ``L`` is the chain's length, so the longest chain unloads
+in 640 shift cycles (6.4 us at 100 MHz). ASAP7's scan flop has only an
+inverted output, and each flop takes its scan input from the inverted output
+of the one before it. A chain therefore inverts once per flop, and the
+buffers and inverter pairs that the flow puts on a chain keep its polarity. A
+chain of even length passes its bits unchanged and a chain of odd length
+inverts them. The scan-flush check traces each chain in the final netlist,
+counts its inversions, shifts random bits through all eight chains and
+expects each ``scan_out`` to follow that count.
+
+The order of the flops within each chain follows the layout and may change
+between runs, while the lengths and clocks stay. The tester takes the order
+from the netlist view of the same run, tracing each chain back from its
+``scan_out``. Only shift is checked in this project, and the hand-off holds
+no capture patterns.
+
+Vt mix and leakage
+------------------
+
+Flops and clock buffers are RVT. After routing, Vt recovery moves cells with
+slack to a slower Vt on the routed database. The specification's limits are
+SLVT at most 28% and RVT at least 35% of cells.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Value
+     - Run
+   * - SLVT, LVT, RVT share of 24,699 standard cells
+     - 2.1%, 11.8%, 86.1%
+     - r08
+   * - Standard-cell leakage at TT, 25 C, before and after recovery
+     - 18.0 uW and 8.4 uW
+     - r08
+
+Taps, end caps, fillers, decaps and macros are not counted. The whole block's
+leakage at TT, macros included, was 1.04 mW in run r08 and is part of the
+power above.

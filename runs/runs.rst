@@ -81,3 +81,12 @@ utilization of the core with the macros.
      - 0
      - 0
      - 3,930 um2, 57.0%
+   * - r08
+     - 37475ca
+     - 13_vt from a fresh clone (``make signoff``), then ``signoff run --release``, SIGNOFF PASS, release 1.0
+     - +29.1
+     - 0
+     - +5.9
+     - 0
+     - 0
+     - 3,930 um2, 57.0%
