@@ -95,6 +95,73 @@ The reset inputs are timed only by a maximum delay that ignores clock latency,
 which the models cannot carry, so the check prints them without judging them,
 and the integration notes give the block's own figure.
 
+Worst paths
+-----------
+
+The final DEF of r08 equals that of r07 but for its date and folder names, and so do its paths. Sign-off's
+database, extraction and constraints were timed again with the path fields
+that sign-off's report leaves out (input pins), and the slacks equal those in
+sign-off's reports. Clock figures are arrivals at the register's clock
+pin with the 5% derates applied (late for the launch, early for the capture).
+
+.. list-table:: Setup, functional mode, SS
+   :header-rows: 1
+
+   * - Start
+     - End
+     - Slack
+     - What dominates
+   * - ``g_lane[0].u_lane.s4_inventory[13]``
+     - ``g_lane[0].u_lane.s5_product_high[22]``
+     - +29.1 ps
+     - logic: 918 ps in 28 cells of the gain multiply, 4 ps of wire; clock:
+       launch at 348 ps, capture at 291 ps
+   * - ``g_lane[0].u_lane.s4_inventory[13]``
+     - ``g_lane[0].u_lane.s5_product_high[23]``
+     - +34.5 ps
+     - as above (915 ps in 23 cells)
+   * - ``g_lane[0].u_lane.s4_inventory[13]``
+     - ``g_lane[0].u_lane.s5_product_high[21]``
+     - +34.7 ps
+     - as above (914 ps in 28 cells)
+   * - ``g_lane[0].u_lane.s2_match_1``
+     - ``g_lane[0].u_lane.acc_q[37]``
+     - +34.7 ps
+     - logic: 934 ps in 25 cells of the accumulate loop, 4 ps of wire;
+       clock: launch at 336 ps, capture at 298 ps
+   * - ``g_lane[0].u_lane.s4_inventory[13]``
+     - ``g_lane[0].u_lane.s5_product_high[24]``
+     - +35.8 ps
+     - as the first (911 ps in 28 cells)
+
+.. list-table:: Hold
+   :header-rows: 1
+
+   * - Mode, corner
+     - Start and end
+     - Slack
+     - What dominates
+   * - func, FF
+     - ``g_lane[0].u_lane.bc_limit[3]`` to ``g_lane[0].u_lane.row_limit[5]``
+     - +5.9 ps
+     - clock: the capture register's gate branch arrives 31 ps after the
+       launch's, against 37 ps of clock-to-output and no logic
+   * - shift, SS
+     - ``g_lane[1].u_lane.bc_limit[3]`` to ``g_lane[1].u_lane.row_limit[5]``
+     - +20.7 ps
+     - the same kind of path. No scan hop is among the worst in shift mode.
+
+The setup paths are logic: the gain multiply's second stage and the
+accumulate loop take about 920 ps of the 1,067 ps period in 23 to 28 cells,
+and wires add under 5 ps. The clock costs the rest. The s4 registers hang
+under a clock gate of drive 3 (``u_gate_s4``) on a branch that shares only the
+root buffer with the s5 registers' branch, so the launch arrives about 57 ps
+after the capture, most of it the derates on unshared tree. The next fix would
+be useful skew on the s5 and ``acc_q`` leaves (a lead chain one buffer
+longer), or a stronger ``u_gate_s4``. SLVT, at 2.1% of the 28% allowed, would
+also buy time on these cones. The hold paths are clock branches of different
+gates with no logic between the registers, and all meet.
+
 What was not checked: the DRC deck ran on 40 of the die's 200 windows, and
 27,562 markers in rule classes that stock blocks also break are not judged.
 ASAP7 has no antenna rules and no LVS deck, so LVS traced metal to the cells'
