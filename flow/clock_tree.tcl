@@ -10,6 +10,7 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
 set_wire_rc -clock -layer $::env(CTS_WIRE_LAYER)
 
 set block [ord::get_db_block]
+set fences [lift_fences]
 
 proc is_register {inst} {
   return [string match SDFH* [[$inst getMaster] getName]]
@@ -278,10 +279,9 @@ buffer_ports -inputs -buffer_cell $::env(PORT_BUFFER)
 
 # The market-data stage 2 region is sized for its registers as they are, so
 # repair leaves them at their size.
-foreach group [$block getGroups] {
-  foreach inst [$group getInsts] {
-    $inst setDoNotTouch 1
-  }
+set md_stage2 [$block findGroup md_stage2]
+foreach inst [$md_stage2 getInsts] {
+  $inst setDoNotTouch 1
 }
 repair_design
 repair_timing -setup -setup_margin $::env(CTS_SETUP_MARGIN)
@@ -293,8 +293,9 @@ repair_timing -hold -hold_margin $::env(CTS_HOLD_MARGIN)
 
 # HOLD BUFFERS BY CAUSE
 # Each new buffer is followed down its chain to the pin that it pads: a scan
-# input, a macro input or a functional input. Those whose chain starts at a
-# port, through buffers alone, are counted apart among the functional ones.
+# input, a macro input, a functional input or an output port. Those whose
+# chain starts at a port, through buffers alone, are counted apart among the
+# functional ones.
 set hold_buffers {}
 foreach inst [$block getInsts] {
   if {![dict exists $before_hold [$inst getName]]} {
@@ -308,7 +309,7 @@ proc buffer_pins {inst direction} {
   }]
 }
 
-set causes {scan 0 macro 0 functional 0 port 0}
+set causes {scan 0 macro 0 functional 0 port 0 output 0}
 dict for {name inst} $hold_buffers {
   set chain [list $inst]
   set ends {}
@@ -329,7 +330,9 @@ dict for {name inst} $hold_buffers {
     }
   }
   set end [lindex $ends 0]
-  if {[[[$end getInst] getMaster] isBlock]} {
+  if {$end eq ""} {
+    set cause output
+  } elseif {[[[$end getInst] getMaster] isBlock]} {
     set cause macro
   } elseif {[[$end getMTerm] getName] eq "SI"} {
     set cause scan
@@ -357,20 +360,16 @@ dict for {cause count} $causes {
 close $hold_report
 
 # REGIONS
-# Every input port gets a buffer of its own, so that no port drives logic
-# directly.
-buffer_ports -inputs -buffer_cell $::env(PORT_BUFFER)
-
 # The market-data stage 2 region is sized for its registers alone. The clock
 # gate that the tree builder sized up and the buffers that the tree and repair
 # put into its group leave it, and are placed beside it.
-foreach group [$block getGroups] {
-  foreach inst [$group getInsts] {
-    if {![is_register $inst]} {
-      $group removeInst $inst
-    }
+foreach inst [$md_stage2 getInsts] {
+  if {![is_register $inst]} {
+    $md_stage2 removeInst $inst
   }
 }
+restore_fences $fences
+join_fences
 
 detailed_placement
 check_placement -verbose

@@ -3,7 +3,8 @@ export DESIGN_NAME = skew_engine
 export PLATFORM = asap7
 export FLOW_HOME ?= /opt/orfs/flow
 export PLATFORM_DIR = $(FLOW_HOME)/platforms/$(PLATFORM)
-export NUM_CORES ?= 4
+# Runs repeat exactly only at a fixed thread count, and the recorded runs use 8.
+export NUM_CORES ?= 8
 
 # CLOCKS
 # Periods in ps, as in the constraints.

@@ -11,6 +11,7 @@ estimate_parasitics -placement
 repair_design
 
 # LEGALIZATION
+join_fences
 detailed_placement
 check_placement -verbose
 

@@ -80,6 +80,7 @@ foreach inst [$block getInsts] {
     lappend locked $inst
   }
 }
+join_fences
 detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED

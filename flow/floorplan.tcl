@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] units.tcl]
 
 # NETLIST
 read_physical_libraries
@@ -63,6 +64,14 @@ set bank_master [[dict get $banks 0] getMaster]
 
 # CORE SIZE
 # Flops count as the scan flops that replace them after the floorplan.
+proc scan_area {inst} {
+  set master [$inst getMaster]
+  if {[regexp {^DFFHQN(x[0-9]+_.*)$} [$master getName] -> suffix]} {
+    set master [[ord::get_db] findMaster SDFH$suffix]
+  }
+  return [master_area $master]
+}
+
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -71,10 +80,7 @@ foreach inst [$block getInsts] {
     set macro_area [expr {$macro_area + [master_area $master]}]
     continue
   }
-  if {[regexp {^DFFHQN(x[0-9]+_.*)$} [$master getName] -> suffix]} {
-    set master [$db findMaster SDFH$suffix]
-  }
-  set cell_area [expr {$cell_area + [master_area $master]}]
+  set cell_area [expr {$cell_area + [scan_area $inst]}]
 }
 set utilization [expr {$::env(CORE_UTILIZATION) / 100.0}]
 set core_area [expr {($cell_area + $macro_area) / $utilization}]
@@ -250,6 +256,72 @@ foreach inst $md_stage2 {
 }
 puts [format "Region md_stage2: %d cells in the east %.2f um" [llength $md_stage2] [microns $region_width]]
 
+# FENCES
+# Each lane's cells are fenced into its column, beside its row store and
+# bank. The ring and configuration logic is fenced into the north end of the
+# east strip, beside market-data stage 2, where the strip has room to spare,
+# and the ring pins stand above it. The west strip and the rest of the east
+# strip fence their own units. Clock tree and repair buffers join the fence
+# that they are placed in (join_fences).
+set units [cell_units $block]
+set unit_cells {}
+foreach inst [$block getInsts] {
+  if {[dict exists $units [$inst getName]] && ![[$inst getMaster] isBlock]} {
+    dict lappend unit_cells [dict get $units [$inst getName]] $inst
+  }
+}
+foreach unit $::unit_names {
+  set area 0.0
+  foreach inst [expr {[dict exists $unit_cells $unit] ? [dict get $unit_cells $unit] : {}}] {
+    set area [expr {$area + [scan_area $inst]}]
+  }
+  dict set unit_area $unit $area
+  puts [format "Unit %-6s %6d cells, %7.1f um2 with scan flops" $unit \
+    [expr {[dict exists $unit_cells $unit] ? [llength [dict get $unit_cells $unit]] : 0}] $area]
+}
+if {[dict exists $unit_cells none]} {
+  error "[llength [dict get $unit_cells none]] cells belong to no unit"
+}
+
+proc fence {name boxes insts} {
+  set region [odb::dbRegion_create [ord::get_db_block] $name]
+  $region setRegionType EXCLUSIVE
+  foreach box $boxes {
+    odb::dbBox_create $region {*}$box
+  }
+  set group [odb::dbGroup_create $region $name]
+  foreach inst $insts {
+    $group addInst $inst
+  }
+  return $region
+}
+
+# The ring fence spans the east strip up to market-data stage 2 and is sized
+# for the ring unit at half density.
+set ring_density 0.5
+set ring_left [expr {$core_right - $east_width}]
+set ring_right [expr {$core_right - $region_width}]
+set ring_height [dbu [expr {[dict get $unit_area ring] / $ring_density / [microns [expr {$ring_right - $ring_left}]]}]]
+set ring_height [expr {(($ring_height + $row_height - 1) / $row_height) * $row_height}]
+set ring_bottom [expr {$core_top - $ring_height}]
+fence ring [list [list $ring_left $ring_bottom $ring_right $core_top]] [dict get $unit_cells ring]
+puts [format "Fence ring: %d cells in (%.3f %.3f) to (%.3f %.3f)" [llength [dict get $unit_cells ring]] \
+  [microns $ring_left] [microns $ring_bottom] [microns $ring_right] [microns $core_top]]
+
+fence west [list [list $core_left $core_bottom [expr {$core_left + $west_width}] $core_top]] [dict get $unit_cells west]
+set east_cells [lmap inst [dict get $unit_cells east] {expr {[$inst getGroup] eq "NULL" ? $inst : [continue]}}]
+fence east [list [list $ring_left $core_bottom $ring_right $ring_bottom]] $east_cells
+puts [format "Fence west: %d cells, fence east: %d cells beside market-data stage 2" \
+  [llength [dict get $unit_cells west]] [llength $east_cells]]
+
+for {set lane 0} {$lane < $lanes} {incr lane} {
+  set left [expr {$core_left + $west_width + $lane * $column_width}]
+  set right [expr {$left + $column_width}]
+  fence lane$lane [list [list $left $core_bottom $right $core_top]] [dict get $unit_cells lane$lane]
+  puts [format "Fence lane%d: %d cells, %.0f um2, in x %.3f to %.3f" $lane [llength [dict get $unit_cells lane$lane]] \
+    [dict get $unit_area lane$lane] [microns $left] [microns $right]]
+}
+
 # PINS
 # Pins are spread evenly over a stretch of an edge, each on the nearest free
 # track of its layer.
@@ -326,18 +398,14 @@ for {set lane 0} {$lane < $lanes} {incr lane} {
 set margin_y [expr {$core_height / 10}]
 place_edge_pins $requote_ports east M4 [expr {$core_bottom + $margin_y}] [expr {$core_top - $margin_y}]
 
-# The ring enters and leaves on M5 at the middle of the north edge, in the
-# gap between the two middle banks, inputs west of the ring clock and reset.
+# The ring enters and leaves on M5 at the north edge above the ring fence,
+# inputs west of the ring clock and reset, one pin every fourth track.
 set ring_ports [concat ring_in_valid [bus ring_in_data 32] ring_clk ring_rst_n ring_out_valid [bus ring_out_data 32]]
-set middle_x [expr {$die_width / 2}]
-set ring_span [expr {[llength $ring_ports] * [dbu 0.384]}]
-set gap_left [[[dict get $banks [expr {$lanes / 2 - 1}]] getBBox] xMax]
-set gap_right [[[dict get $banks [expr {$lanes / 2}]] getBBox] xMin]
-if {$gap_right - $gap_left < $ring_span + 2 * $halo_x} {
-  error "the ring pins need [microns $ring_span] um between the middle banks"
+set ring_span [expr {[llength $ring_ports] * [dbu 0.192]}]
+if {$ring_right - $ring_left < $ring_span} {
+  error "the ring pins need [microns $ring_span] um above the ring fence"
 }
-set ring_from [expr {max($middle_x - $ring_span / 2, $gap_left + $halo_x)}]
-set ring_from [expr {min($ring_from, $gap_right - $halo_x - $ring_span)}]
+set ring_from [expr {($ring_left + $ring_right - $ring_span) / 2}]
 place_edge_pins $ring_ports north M5 $ring_from [expr {$ring_from + $ring_span}]
 
 # South pins stay off the row stores, where the edge has no logic under it.
@@ -356,6 +424,8 @@ proc south_gap_point {x} {
   return $x
 }
 
+set middle_x [expr {$die_width / 2}]
+
 # The core clock and reset go in the logic gap nearest the middle (just west
 # of the row store of the middle column), with the scan enable beside them.
 set clock_x [south_gap_point $middle_x]
@@ -364,7 +434,8 @@ place_edge_pins {core_rst_n core_clk scan_en} south M5 [expr {$clock_x - 3 * $st
 
 # The core chains cut the core domain into slabs, west to east, each with its
 # scan input and output together at the south edge below it. The last chain
-# serves the ring domain under the north middle and sits beside the clock.
+# serves the ring domain in the ring fence, and its pins sit below the east
+# strip.
 set core_chains $::env(SCAN_CORE_CHAINS)
 for {set chain 0} {$chain < $core_chains} {incr chain} {
   set x [expr {$core_left + round(($chain + 0.5) * $core_width / $core_chains)}]
@@ -372,7 +443,8 @@ for {set chain 0} {$chain < $core_chains} {incr chain} {
   place_edge_pins [list "scan_in\[$chain\]" "scan_out\[$chain\]"] south M5 [expr {$x - $step / 2}] [expr {$x + $step / 2}]
 }
 set ring_chain [expr {$::env(SCAN_CHAINS) - 1}]
-place_edge_pins [list "scan_in\[$ring_chain\]" "scan_out\[$ring_chain\]"] south M5 [expr {$clock_x - 6 * $step}] [expr {$clock_x - 5 * $step}]
+set ring_chain_x [expr {($ring_left + $ring_right) / 2}]
+place_edge_pins [list "scan_in\[$ring_chain\]" "scan_out\[$ring_chain\]"] south M5 [expr {$ring_chain_x - $step / 2}] [expr {$ring_chain_x + $step / 2}]
 
 foreach bterm [$block getBTerms] {
   if {[$bterm getFirstPinPlacementStatus] eq "NONE"} {

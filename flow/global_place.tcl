@@ -27,8 +27,11 @@ set density [expr {min(0.9, $cell_area / $free_area + 0.2)}]
 puts [format "Global placement: cells %.0f um2 in %.0f um2 free, density %.2f" $cell_area $free_area $density]
 
 # PLACEMENT
-# Timing-driven from the first run, at the slow corner with ideal clocks.
-global_placement -timing_driven -density $density
+# Timing-driven from the first run, at the slow corner with ideal clocks. The
+# placer leaves the netlist as it is, because buffers that it adds belong to
+# no fence and would be kept outside all of them, in the strips. Repair after
+# placement buffers instead, and its buffers join the fence they stand in.
+global_placement -timing_driven -keep_resize_below_overflow 0 -density $density
 
 # REPORTS
 estimate_parasitics -placement

@@ -35,6 +35,7 @@ global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $::env(GRT_SETUP_MARGIN)
 repair_timing -hold -hold_margin $::env(GRT_HOLD_MARGIN)
+join_fences
 detailed_placement
 global_route -end_incremental -congestion_report_file $congestion_report
 check_placement -verbose

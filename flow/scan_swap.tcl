@@ -14,6 +14,10 @@ set tie [odb::dbInst_create $block [$db findMaster $tie_cell] scan_in_tie]
 set tie_net [odb::dbNet_create $block scan_in_tie]
 [$tie findITerm $tie_port] connect $tie_net
 
+# Fences cover the whole core, and a cell of none finds no row, so the tie
+# is placed in the west fence until stitching removes it.
+[$block findGroup west] addInst $tie
+
 # SWAP
 # Each DFFHQN becomes the SDFH of the same drive, which keeps D, CLK and QN.
 # The cells differ in pin count, so the scan flop is a new instance that
