@@ -64,22 +64,35 @@ foreach blockage [$block getBlockages] {
 }
 
 # SCAN CHAINS
+# Repair puts buffers into the longer links, so a link is followed through
+# buffers to the next scan input.
+proc next_flop {net} {
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[[$iterm getMTerm] getName] eq "SI"} {
+      return $inst
+    }
+    if {[string match BUF* [[$inst getMaster] getName]]} {
+      set output [[$inst findITerm Y] getNet]
+      if {$output ne "NULL" && [set flop [next_flop $output]] ne ""} {
+        return $flop
+      }
+    }
+  }
+  return ""
+}
+
 proc chain_flops {chain} {
   set net [[[ord::get_db_block] findBTerm "scan_in\[$chain\]"] getNet]
   set flops {}
-  while {1} {
-    set next ""
-    foreach iterm [$net getITerms] {
-      if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "SI"} {
-        set next [$iterm getInst]
-      }
-    }
-    if {$next eq ""} {
-      return $flops
-    }
+  while {[set next [next_flop $net]] ne ""} {
     lappend flops $next
     set net [[$next findITerm QN] getNet]
   }
+  return $flops
 }
 
 proc scan_input_from {flop net} {
