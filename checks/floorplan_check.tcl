@@ -10,6 +10,10 @@ proc pass {rule message} {
   puts "floorplan_check: ok   $rule: $message"
 }
 
+proc note {rule message} {
+  puts "floorplan_check: note $rule: $message"
+}
+
 # DESIGN
 # The placed stage's DEF, unless CHECK_DEF names another.
 read_lef $::env(TECH_LEF)
@@ -320,6 +324,121 @@ foreach macro $macros {
   }
 }
 pass keep-outs "[llength $soft_blockages] soft blockages"
+
+# UNITS
+# Every cell's unit comes from the flow's own rule, and each lane's column
+# from its macros, from the west edge of its row store to the east edge of its
+# bank. The DEF's regions are not read, so that a layout without fences is
+# judged the same way.
+source [file join [file dirname [info script]] .. flow units.tcl]
+set units [cell_units $block]
+set least_share 95.0
+
+set centres {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[[$inst getMaster] isBlock] || ![dict exists $units $name]} {
+    continue
+  }
+  set box [$inst getBBox]
+  dict lappend centres [dict get $units $name] [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+if {[dict exists $centres none]} {
+  note units "[llength [dict get $centres none]] cells belong to no unit and are not judged"
+}
+
+# Returns the share in percent of a unit's cells whose centre lies in the box,
+# and the count of its cells.
+proc share {unit x_min y_min x_max y_max} {
+  global centres
+  set cells [expr {[dict exists $centres $unit] ? [dict get $centres $unit] : {}}]
+  set inside 0
+  foreach centre $cells {
+    lassign $centre x y
+    if {$x >= $x_min && $x <= $x_max && $y >= $y_min && $y <= $y_max} {
+      incr inside
+    }
+  }
+  set count [llength $cells]
+  return [list [expr {$count ? 100.0 * $inside / $count : 0.0}] $count]
+}
+
+set columns {}
+foreach {kind list} [list row_store $row_stores bank $banks] {
+  foreach macro $list {
+    dict lappend columns [dict get $units [$macro getName]] $kind [$macro getBBox]
+  }
+}
+foreach unit $::unit_names {
+  if {![string match lane* $unit]} {
+    continue
+  }
+  set macro_boxes [expr {[dict exists $columns $unit] ? [dict get $columns $unit] : {}}]
+  if {[llength $macro_boxes] != 4 || ![dict exists $macro_boxes row_store] || ![dict exists $macro_boxes bank]} {
+    fail lanes "$unit has no single row store and bank to give its column"
+    continue
+  }
+  set left [[dict get $macro_boxes row_store] xMin]
+  set right [[dict get $macro_boxes bank] xMax]
+  if {$right <= $left} {
+    fail lanes "$unit's bank ends at x [um $right] um, west of its row store at [um $left] um"
+    continue
+  }
+  lassign [share $unit $left [$core yMin] $right [$core yMax]] percent count
+  set message [format "%s has %.1f%% of its %d cells in its column (x %s to %s um)" $unit $percent $count [um $left] [um $right]]
+  if {$count == 0} {
+    fail lanes "$unit has no cells"
+  } elseif {$percent < $least_share} {
+    fail lanes "$message, under $least_share%"
+  } else {
+    pass lanes $message
+  }
+}
+
+# The ring unit belongs in the north half of the east strip, under the ring
+# pins.
+set west_edge [tcl::mathfunc::min {*}[lmap macro $row_stores {[$macro getBBox] xMin}]]
+set east_edge [tcl::mathfunc::max {*}[lmap macro $banks {[$macro getBBox] xMax}]]
+set middle [expr {([$core yMin] + [$core yMax]) / 2}]
+lassign [share ring $east_edge $middle [$core xMax] [$core yMax]] percent count
+set message [format "%.1f%% of the %d ring cells in the east strip (x from %s um) north of y %s um" \
+  $percent $count [um $east_edge] [um $middle]]
+if {$count == 0} {
+  fail ring "the ring unit has no cells"
+} elseif {$percent < $least_share} {
+  fail ring "$message, under $least_share%"
+} else {
+  pass ring $message
+}
+
+set ring_pins {}
+foreach bterm [$block getBTerms] {
+  if {[string match ring_* [$bterm getName]]} {
+    foreach bpin [$bterm getBPins] {
+      lappend ring_pins {*}[$bpin getBoxes]
+    }
+  }
+}
+if {[llength $ring_pins] == 0} {
+  fail ring "no ring pin is placed"
+} else {
+  set pins_left [tcl::mathfunc::min {*}[lmap box $ring_pins {$box xMin}]]
+  set pins_right [tcl::mathfunc::max {*}[lmap box $ring_pins {$box xMax}]]
+  set message "ring pins span x [um $pins_left] to [um $pins_right] um"
+  if {$pins_left < $east_edge || $pins_right > [$core xMax]} {
+    fail ring "$message, beyond the east strip (x [um $east_edge] to [um [$core xMax]] um)"
+  } else {
+    pass ring "$message, over the east strip"
+  }
+}
+
+# The strips' units are shown but not judged. The market-data bus's repair
+# buffers stand along its whole length and count for the east unit, which
+# they drive.
+lassign [share west [$core xMin] [$core yMin] $west_edge [$core yMax]] percent count
+note strips [format "west unit has %.1f%% of its %d cells in the west strip, not judged" $percent $count]
+lassign [share east $east_edge [$core yMin] [$core xMax] [$core yMax]] percent count
+note strips [format "east unit has %.1f%% of its %d cells in the east strip, not judged" $percent $count]
 
 # SCAN CHAINS
 proc driver_iterm {net} {

@@ -45,6 +45,9 @@ FAIL keep-outs: no soft blockage in front of the pins of .*lane\[2\].*u_row_stor
 FAIL chains: chain 0 of core_clk holds .* of 'ring_clk'
 FAIL chains: chain [2-6] ends on the synchronizer stage
 FAIL chains: .* is in no chain
+FAIL lanes: lane1 has 0.0% of its .* cells in its column
+FAIL ring: 0.0% of the .* ring cells in the east strip
+FAIL ring: ring pins span x .* beyond the east strip
 LIST
 
 if [ $missing -ne 0 ]; then

@@ -41,6 +41,33 @@ place_pin -pin_name {md_in_data[0]} -layer M4 -location {0.1 40.020} -pin_size {
 place_pin -pin_name {rq_data[0]} -layer M8 -location [list [expr {([$die xMax] - 100) / 1000.0}] 30.036] -pin_size {0.2 0.04}
 place_pin -pin_name core_clk -layer M5 -location [list [expr {([$row_store xMin] + [$row_store xMax]) / 2000.0}] 0.1] -pin_size {0.024 0.2}
 
+# UNITS
+# Lane 1's cells move into lane 0's column and the ring's cells into lane 2's,
+# each to the middle of the column at its own height, and the ring input
+# valid moves over lane 0. This is done before the macros are moved, so the
+# columns are those of the good layout. Row store 3, turned below, also
+# shifts lane 3's column, so lane 3 fails as well.
+source [file join [file dirname [info script]] .. .. flow units.tcl]
+set units [cell_units $block]
+
+proc column_middle {lane} {
+  set row_store [[find_macro $lane row_store] getBBox]
+  set bank [[find_macro $lane bank] getBBox]
+  return [expr {([$row_store xMin] + [$bank xMax]) / 2}]
+}
+
+foreach {unit lane} {lane1 0 ring 2} {
+  set middle [column_middle $lane]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] || ![dict exists $units [$inst getName]] || [dict get $units [$inst getName]] ne $unit} {
+      continue
+    }
+    set box [$inst getBBox]
+    $inst setLocation [expr {$middle - [$box getDX] / 2}] [$box yMin]
+  }
+}
+place_pin -pin_name ring_in_valid -layer M5 -location [list [expr {[column_middle 0] / 1000.0}] [expr {([$die yMax] - 100) / 1000.0}]] -pin_size {0.024 0.2}
+
 # MACROS
 # Bank 0 unflipped, row store 1 lifted off the south edge, row store 3 with
 # its pins facing west.
