@@ -68,7 +68,7 @@ FAIL macros: row store .*lane\[1\].* is not flush with the south core edge
 FAIL macros: row store .*lane\[3\].* has its pins facing west, not east
 FAIL keep-outs: no soft blockage in front of the pins of .*lane\[2\].*u_row_store
 FAIL lanes: lane1 has 0.0% of its .* cells in its column
-FAIL ring: 0.0% of the .* ring cells in the east strip
+FAIL ring: 0\.[0-9]% of the .* ring cells in the east strip
 FAIL ring: ring pins span x .* beyond the east strip
 FAIL chains: chain 0 of core_clk holds .* of 'ring_clk'
 FAIL chains: chain [2-6] ends on the synchronizer stage

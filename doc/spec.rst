@@ -21,7 +21,7 @@ inventory bank, one entry a cycle. Every entry gives one record, and the
 records leave on the east edge from output registers in the east strip. The
 market-data bus runs the full width of the block beside them, with stage 1 at
 the west edge and stage 2 at the east edge. Configuration enters from the ring
-at the middle of the north edge, crosses into the core through two small
+at the north edge above the east strip, crosses into the core through two small
 asynchronous FIFOs and is carried out by the configuration unit between
 dispatches.
 
@@ -1026,16 +1026,89 @@ coordinates, in which the core starts at 2.16 um.
    * - East strip
      - 181.980 to 197.100
      - 15.120
-     - requote output registers, market-data stage 2 (394 um2 placed in run
-       r05, 27%)
+     - requote output registers and market-data stage 2 (394 um2 placed in
+       run r05, 27%), and since run r09 the ring and configuration logic at
+       its north end (see Fences)
 
-Market-data stage 2 drives the east pins with 555 ps left after its clock, but
-the placer feels equal pulls from stage 1 and from the pins and leaves it
-anywhere between. It is therefore held in a region of the east 1.51 um of the
-core, sized for its 290 cells at 60%. No other region is set. Placement put
-the fill FIFO and dispatch in the west strip, and the ring node, the crossing
-FIFOs and the configuration unit in lane 1's column at mid-height, just west
-of the lane 1 and 2 boundary.
+Fences
+^^^^^^
+
+Every standard cell belongs to one unit, and each unit is fenced into its
+place in the data flow. Registers, clock gates and macros keep their RTL names
+through synthesis, so their unit comes from the name. The unnamed logic that
+flat synthesis leaves, and every repair buffer, takes the unit that most of
+the cells it drives belong to, settled from the registers backwards, with a
+tie going to the unit that comes first in the data flow. A cell that drives
+no cell of a unit takes the unit of its drivers. The flow (the FENCES section
+of the floorplan stage) and the floorplan check apply the same rule, and so
+does the layout picture.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 32 24 30
+
+   * - Unit
+     - Cells
+     - Fence (die coordinates, um)
+     - Rows, and use at the floorplan
+   * - West
+     - fill FIFO, dispatch, market-data stage 1
+     - west strip, x = 2.160 to 17.172, full height
+     - 1,339 um2, 309 um2 of cells (23%)
+   * - Lane ``l``
+     - the lane's logic, next to its row store and bank
+     - its column, x = 17.172 + 41.202 ``l`` to 58.374 + 41.202 ``l``, full
+       height
+     - 2,062 to 2,134 um2, 642 to 697 um2 of cells (31 to 34%)
+   * - Ring
+     - ring node, crossing FIFOs, configuration unit, the four reset
+       synchronizers
+     - x = 181.980 to 195.588, y = 49.410 to 97.470, under the ring pins
+     - 623 um2, 326 um2 of cells (52%)
+   * - East
+     - requote output registers
+     - x = 181.980 to 195.588, y = 2.160 to 49.410
+     - 643 um2, 86 um2 of cells (13%)
+   * - Market-data stage 2
+     - the stage 2 registers and their clock gate
+     - x = 195.588 to 197.100, full height
+     - 144 um2, 106 um2 of cells (73%)
+
+Cell areas count every flop at the size of its scan flop. A lane's column is
+fixed by its macros, and its free rows come to three times its cells, which
+leaves the clock tree and repair their room. The ring fence takes the north
+end of the east strip, where the strip has rows to spare, at half density for
+the ring's cells: 326.3 / 0.5 / 13.608 = 47.95 um, rounded up to 178 rows
+(48.06 um). The east strip's own registers need only the rest. Market-data
+stage 2 drives the east pins with 555 ps left after its clock, so it keeps its
+own region of the east 1.51 um of the core, sized for its 290 cells at 60%.
+
+All fences are exclusive, because the placer closes every region to the cells
+of other regions, whatever its type, and together they cover the core. The
+placer therefore must not buffer (a buffer that it adds belongs to no fence
+and finds no row), so global placement leaves the netlist alone and repair
+buffers afterwards. Each buffer or tree cell added after placement joins the
+fence that it stands in, or the nearest fence when it stands in none (a
+buffer at a pin), before every legalization. Clock tree and repair buffers
+may therefore go anywhere. The tree builder finds no room inside fences, so
+the fences are lifted while the tree is built and set again, with the cells
+that they held, before the tree is legalized.
+
+The ring's wires no longer cross the lanes, and the configuration buses now
+enter the lanes from the east (see Routing across the macros). The core reset
+enters at the south edge and reaches its synchronizers in the ring fence,
+which the reset's bound of one core period allows.
+
+The floorplan check holds each lane to at least 95% of its cells, by the rule
+above and without the clock tree, inside its column, and the ring unit to 90%
+inside the east strip, with the ring pins over that strip. The cells of a lane
+outside its column are repair buffers on nets that cross columns, which the
+rule counts by what they drive. The ring's bound is lower because its status
+and read-back nets come from every lane, and the repair buffers along them
+drive ring cells. Release 1.0 (run r08) had 58%, 36%, 29% and 41% of the
+lanes' cells in their columns and none of the ring's cells in the east strip,
+and the check fails it. The first fenced layout (run r09) has 97.4% to 99.4%
+for the lanes and 94.2% for the ring after detailed placement.
 
 Macros
 ^^^^^^
@@ -1107,11 +1180,11 @@ Pins
      - 76.9
      - 1.7
    * - North
-     - ``ring_in_*``, ``ring_out_*``, ``ring_clk``, ``ring_rst_n`` on M5, in
-       the gap between banks 1 and 2 (x = 100.7 to 126.8 um)
+     - ``ring_in_*``, ``ring_out_*``, ``ring_clk``, ``ring_rst_n`` on M5, over
+       the ring fence (x = 182.3 to 195.3 um)
      - 68
-     - 26.1
-     - 2.6
+     - 13.1
+     - 5.2
    * - South
      - ``core_clk``, ``core_rst_n``, ``scan_en`` and ``scan_*`` on M5
      - 19
@@ -1119,13 +1192,15 @@ Pins
      -
 
 The track supply is 20.8 per um on M4 and M5 and 15.6 per um on M6, so no edge
-uses more than a fifth of it. Bit ``i`` of ``md_in_data`` and bit ``i`` of
+uses more than a quarter of it. The ring pins take one M5 track in four, so
+that all 68 stand over the ring fence. Bit ``i`` of ``md_in_data`` and bit ``i`` of
 ``md_out_data`` sit on the same M6 track, so that the bus runs straight
 across. The middle of the south edge (x = 99.63 um) lies where lane 2's row
 store begins (x = 99.58 um), so the core clock and reset pins go 3 um clear of
 it into lane 1's logic, with ``core_clk`` at x = 94.67 um (design review R11).
 The scan input and output of each core chain sit together below the chain's
-part of the core, and those of chain 7 beside the clock. At ``LANES = 3`` the
+part of the core, and those of chain 7, which serves the ring fence, below the
+east strip (x = 188.3 um). At ``LANES = 3`` the
 east edge has 388 pins.
 
 Routing across the macros
@@ -1134,7 +1209,7 @@ Routing across the macros
 M6 has 1,569 tracks over the die height. The 18 pairs of M6 power straps take
 12 tracks each, which leaves 1,353. The table counts the wires that cross each
 inner column boundary, with the configuration buses of Lane interface and the
-configuration path where placement put it, in lane 1's column.
+configuration path in the ring fence, east of every lane.
 
 .. list-table::
    :header-rows: 1
@@ -1158,24 +1233,19 @@ configuration path where placement put it, in lane 1's column.
      - 99
    * - Configuration buses, with limit and hold to dispatch
      - 89
-     - 116
-     - 80
-   * - Ring ports to the ring node
-     - 0
-     - 68
-     - 0
+     - 125
+     - 161
    * - Total
      - 451 (33%)
-     - 579 (43%)
-     - 508 (38%)
+     - 520 (38%)
+     - 589 (44%)
 
-The data path alone takes at most 428 tracks (32%). The boundary between lanes
-1 and 2 is still the tightest cut, because the ring's wires cross it on their
-way to the node, and the first routed run checks it. A region for the
-configuration path east of the boundary, under the ring pins, would take those
-68 wires off this cut. The configuration buses would then cross it from the
-other side in the same number, and only the 9 limit and hold wires would be
-added.
+The data path alone takes at most 428 tracks (32%). The configuration buses
+cross each boundary with 44 shared wires, 36 for each lane to the west of it
+and the 9 limit and hold wires to dispatch, so the boundary between lanes 2
+and 3 is now the tightest cut. The ring's 68 wires no longer cross any
+boundary. The first fenced run (r09) routed globally with one overflowed gcell
+edge, as release 1.0 did.
 
 Power grid
 ^^^^^^^^^^
