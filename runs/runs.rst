@@ -90,3 +90,12 @@ utilization of the core with the macros.
      - 0
      - 0
      - 3,930 um2, 57.0%
+   * - r09
+     - 85ce7fb
+     - 13_vt with every unit fenced, whole sign-off, failed only ``record`` (figures of r08)
+     - +23.4
+     - 0
+     - +1.7
+     - 1
+     - 0
+     - 4,006 um2, 57.4%
