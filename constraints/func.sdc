@@ -35,6 +35,14 @@ set_load 4 [get_ports {rq_valid[*] rq_data[*]}]
 set_load 4 [get_ports {ring_out_valid ring_out_data[*]}]
 set_load 4 [get_ports {scan_out[*]}]
 
+# FANOUT
+# Every net is held to 48 loads. With its share of the wire a load adds about 1.1 fF at SS (r08),
+# so 48 loads are about 53 fF, on which a BUFx8 keeps its slew to 105 ps, a tenth of the core
+# period, and a BUFx12f to 73 ps. At 64 loads a BUFx8 reaches 138 ps. The tree builder takes the
+# limit for its leaves too. The largest leaf of r08, 43 register clock pins on a BUFx12f, had 38 ps
+# of slew at SS against the tree's aim of 50 ps.
+set_max_fanout 48 [current_design]
+
 # PORT BUDGETS
 # Budgets count from the mean clock arrival at the registers.
 source /opt/signoff/sdc.tcl

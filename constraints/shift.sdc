@@ -26,6 +26,10 @@ set_case_analysis 1 [get_ports {core_rst_n ring_rst_n}]
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 4 [all_outputs]
 
+# FANOUT
+# The same limit as in functional mode, since both modes time one layout.
+set_max_fanout 48 [current_design]
+
 # PORT BUDGETS
 # Budgets count from the mean clock arrival at the registers.
 source /opt/signoff/sdc.tcl
