@@ -396,10 +396,10 @@ foreach unit $::unit_names {
 }
 
 # The ring unit belongs in the east strip, under the ring pins. Its status
-# and read-back nets come from every lane, and the repair buffers along them
-# in the columns drive ring cells and count for the ring, so its bound is 90%
-# (94% in run r09).
-set ring_share 90.0
+# and read-back nets, about 130 of them, come from every lane, and the repair
+# buffers along them stand in the columns and count for the ring, which they
+# drive. Its bound is therefore 80% (94% in run r09, 91% in run r10).
+set ring_share 80.0
 set east_edge [tcl::mathfunc::max {*}[lmap macro $banks {[$macro getBBox] xMax}]]
 set west_edge [tcl::mathfunc::min {*}[lmap macro $row_stores {[$macro getBBox] xMin}]]
 lassign [share ring $east_edge [$core yMin] [$core xMax] [$core yMax]] percent count

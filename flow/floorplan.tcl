@@ -387,7 +387,8 @@ set middle_y [expr {($core_bottom + $core_top) / 2}]
 set fill_span [expr {[llength $fill_ports] * [dbu 0.48]}]
 place_edge_pins $fill_ports west M4 [expr {$middle_y - $fill_span / 2}] [expr {$middle_y + $fill_span / 2}]
 
-# Records leave on M4 over the middle four fifths of the east edge, lane 0 south.
+# Records leave on M4 beside the east fence, which holds their registers,
+# lane 0 south.
 set requote_ports {}
 for {set lane 0} {$lane < $lanes} {incr lane} {
   lappend requote_ports "rq_valid\[$lane\]"
@@ -395,8 +396,7 @@ for {set lane 0} {$lane < $lanes} {incr lane} {
     lappend requote_ports "rq_data\[[expr {32 * $lane + $bit}]\]"
   }
 }
-set margin_y [expr {$core_height / 10}]
-place_edge_pins $requote_ports east M4 [expr {$core_bottom + $margin_y}] [expr {$core_top - $margin_y}]
+place_edge_pins $requote_ports east M4 [expr {$core_bottom + $row_height}] [expr {$ring_bottom - $row_height}]
 
 # The ring enters and leaves on M5 at the north edge above the ring fence,
 # inputs west of the ring clock and reset, one pin every fourth track.
@@ -426,11 +426,11 @@ proc south_gap_point {x} {
 
 set middle_x [expr {$die_width / 2}]
 
-# The core clock and reset go in the logic gap nearest the middle (just west
-# of the row store of the middle column), with the scan enable beside them.
+# The core clock goes in the logic gap nearest the middle (just west of the
+# row store of the middle column), with the scan enable beside it.
 set clock_x [south_gap_point $middle_x]
 set step [dbu 0.96]
-place_edge_pins {core_rst_n core_clk scan_en} south M5 [expr {$clock_x - 3 * $step}] [expr {$clock_x - $step}]
+place_edge_pins {core_clk scan_en} south M5 [expr {$clock_x - 2 * $step}] [expr {$clock_x - $step}]
 
 # The core chains cut the core domain into slabs, west to east, each with its
 # scan input and output together at the south edge below it. The last chain
@@ -445,6 +445,11 @@ for {set chain 0} {$chain < $core_chains} {incr chain} {
 set ring_chain [expr {$::env(SCAN_CHAINS) - 1}]
 set ring_chain_x [expr {($ring_left + $ring_right) / 2}]
 place_edge_pins [list "scan_in\[$ring_chain\]" "scan_out\[$ring_chain\]"] south M5 [expr {$ring_chain_x - $step / 2}] [expr {$ring_chain_x + $step / 2}]
+
+# The core reset enters below the east strip, the nearest edge to its
+# synchronizers in the ring fence, since its bound of one core period counts
+# from the port.
+place_edge_pins {core_rst_n} south M5 [expr {$ring_chain_x + 2 * $step}] [expr {$ring_chain_x + 2 * $step}]
 
 foreach bterm [$block getBTerms] {
   if {[$bterm getFirstPinPlacementStatus] eq "NONE"} {

@@ -265,42 +265,69 @@ def votes(ends):
     return counts
 
 
-def majority(counts):
+def clear_majority(counts):
+    """The unit with most votes, or None where two or more units share the most."""
+    if not counts:
+        return None
     best = max(counts.values())
-    return next(unit for unit in UNIT_NAMES if counts.get(unit) == best)
+    winners = [unit for unit, count in counts.items() if count == best]
+    return winners[0] if len(winners) == 1 else None
 
 
-# Logic and repair buffers take the unit of what they drive, working back from the registers.
-# A cell whose loads are all known is settled first, so that a shared cone is split by its real fan-out.
-# What drives nothing with a unit (a scan-out buffer, say) takes the unit of its drivers.
+# Each unnamed cell counts the register and output pins of each unit that its fan-out reaches
+# through other unnamed cells, worked back from the registers, so that a buffer changes no count.
+# A cell takes the unit with the most pins. A cell whose pins are split evenly between units, or
+# that reaches none (a scan-out buffer, say), takes the unit that most of its drivers have. What is
+# left goes to the first unit in the data flow among those it reaches.
 pending = [name for name in cells if name not in unit_of]
+unnamed = set(pending)
+waiting = {name: sum(1 for end in loads[name] if end in unnamed) for name in pending}
+users = collections.defaultdict(list)
+for name in pending:
+    for end in set(loads[name]):
+        if end in unnamed:
+            users[end].append(name)
+reach = {}
+ready = [name for name in pending if waiting[name] == 0]
+while ready:
+    name = ready.pop()
+    counts = collections.Counter()
+    for end in loads[name]:
+        if end.startswith("PORT:"):
+            unit = port_unit.get(port_group(end[5:]))
+            if unit:
+                counts[unit] += 1
+        elif end in reach:
+            counts.update(reach[end])
+        elif unit_of.get(end) not in (None, "clock"):
+            counts[unit_of[end]] += 1
+    reach[name] = counts
+    for user in users[name]:
+        waiting[user] -= loads[user].count(name)
+        if waiting[user] == 0:
+            ready.append(user)
+
+for name in pending:
+    unit = clear_majority(reach.get(name))
+    if unit:
+        unit_of[name] = unit
+pending = [name for name in pending if name not in unit_of]
 while pending:
-    progress = False
-    for complete in (True, False):
-        settled = {}
-        for name in pending:
-            ends = loads[name]
-            known = [end for end in ends if end.startswith("PORT:") or end in unit_of]
-            if complete and len(known) < len(ends):
-                continue
-            counts = votes(known)
-            if counts:
-                settled[name] = majority(counts)
-        if settled:
-            unit_of.update(settled)
-            pending = [name for name in pending if name not in settled]
-            progress = True
-            break
-    if not progress:
-        settled = {}
-        for name in pending:
-            counts = votes(drivers[name])
-            if counts:
-                settled[name] = majority(counts)
-        if not settled:
-            break
-        unit_of.update(settled)
-        pending = [name for name in pending if name not in settled]
+    settled = {}
+    for name in pending:
+        unit = clear_majority(votes(drivers[name]))
+        if unit:
+            settled[name] = unit
+    if not settled:
+        break
+    unit_of.update(settled)
+    pending = [name for name in pending if name not in settled]
+for name in pending:
+    counts = reach.get(name) or {}
+    if counts:
+        most = max(counts.values())
+        unit_of[name] = next(unit for unit in UNIT_NAMES if counts.get(unit) == most)
+pending = [name for name in pending if name not in unit_of]
 for name in pending:
     unit_of[name] = "other"
 

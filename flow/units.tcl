@@ -45,36 +45,27 @@ proc is_physical {inst} {
   return [regexp {^(TAPCELL|FILLER|DECAP)} [[$inst getMaster] getName]]
 }
 
-# The unit that most ends vote for, ties going to the unit that comes first
-# in the data flow.
-proc majority {counts} {
+# The unit with most votes in a dictionary of counts, or "" where two or more
+# units share the most.
+proc clear_majority {counts} {
   set best ""
-  foreach unit $::unit_names {
-    if {[dict exists $counts $unit] && ($best eq "" || [dict get $counts $unit] > [dict get $counts $best])} {
+  set tied 0
+  dict for {unit count} $counts {
+    if {$best eq "" || $count > [dict get $counts $best]} {
       set best $unit
+      set tied 0
+    } elseif {$count == [dict get $counts $best]} {
+      set tied 1
     }
   }
-  return $best
+  return [expr {$tied ? "" : $best}]
 }
 
-proc vote {ends units} {
-  set counts {}
-  set known 0
-  foreach end $ends {
-    if {[string match PORT:* $end]} {
-      incr known
-      set unit [string range $end 5 end]
-    } elseif {[dict exists $units $end]} {
-      incr known
-      set unit [dict get $units $end]
-    } else {
-      continue
-    }
-    if {$unit ne "none" && $unit ne "clock"} {
-      dict incr counts $unit
-    }
+proc add_counts {total counts} {
+  dict for {unit count} $counts {
+    dict incr total $unit $count
   }
-  return [list $known [majority $counts]]
+  return $total
 }
 
 # Returns a dictionary from each standard cell's name to its unit. Cells on
@@ -140,33 +131,92 @@ proc cell_units {block} {
     dict set drivers $name $inputs
   }
 
-  # A cell whose loads all have a unit is settled first, so that a shared
-  # cone is split by its real fan-out. What drives nothing with a unit (a
-  # scan output buffer, say) takes the unit of its drivers.
-  set pending [dict keys $loads]
-  while {[llength $pending]} {
-    set settled {}
-    foreach complete {1 0} {
-      foreach name $pending {
-        set ends [dict get $loads $name]
-        lassign [vote $ends $units] known unit
-        if {$complete && $known < [llength $ends]} {
-          continue
-        }
-        if {$unit ne ""} {
-          dict set settled $name $unit
-        }
-      }
-      if {[dict size $settled]} {
-        break
+  # Each unnamed cell counts the register and output pins of each unit that
+  # its fan-out reaches through other unnamed cells, worked back from the
+  # registers, so that a buffer changes no count. A cell takes the unit with
+  # the most pins. A cell whose pins are split evenly between units (shared
+  # logic that feeds every lane alike), or that reaches none (a scan output
+  # buffer, say), takes the unit that most of its drivers have. What is left
+  # goes to the first unit in the data flow among those it reaches.
+  set reach {}
+  set waiting {}
+  set ready {}
+  dict for {name ends} $loads {
+    set open 0
+    foreach end $ends {
+      if {[dict exists $loads $end]} {
+        incr open
       }
     }
-    if {![dict size $settled]} {
-      foreach name $pending {
-        lassign [vote [dict get $drivers $name] $units] known unit
-        if {$unit ne ""} {
-          dict set settled $name $unit
+    dict set waiting $name $open
+    if {!$open} {
+      lappend ready $name
+    }
+  }
+  set users {}
+  dict for {name ends} $loads {
+    foreach end [lsort -unique $ends] {
+      if {[dict exists $loads $end]} {
+        dict lappend users $end $name
+      }
+    }
+  }
+  while {[llength $ready]} {
+    set name [lindex $ready end]
+    set ready [lrange $ready 0 end-1]
+    set counts {}
+    foreach end [dict get $loads $name] {
+      if {[string match PORT:* $end]} {
+        set unit [string range $end 5 end]
+        if {$unit ne "none"} {
+          dict incr counts $unit
         }
+      } elseif {[dict exists $reach $end]} {
+        set counts [add_counts $counts [dict get $reach $end]]
+      } elseif {[dict exists $units $end] && [dict get $units $end] ni {none clock}} {
+        dict incr counts [dict get $units $end]
+      }
+    }
+    dict set reach $name $counts
+    if {[dict exists $users $name]} {
+      foreach user [dict get $users $name] {
+        set open [expr {[dict get $waiting $user] - [llength [lsearch -all -exact [dict get $loads $user] $name]]}]
+        dict set waiting $user $open
+        if {!$open} {
+          lappend ready $user
+        }
+      }
+    }
+  }
+
+  set pending {}
+  dict for {name ends} $loads {
+    set unit [expr {[dict exists $reach $name] ? [clear_majority [dict get $reach $name]] : ""}]
+    if {$unit ne ""} {
+      dict set units $name $unit
+    } else {
+      lappend pending $name
+    }
+  }
+  while {[llength $pending]} {
+    set settled {}
+    foreach name $pending {
+      set counts {}
+      foreach end [dict get $drivers $name] {
+        if {[string match PORT:* $end]} {
+          set unit [string range $end 5 end]
+        } elseif {[dict exists $units $end]} {
+          set unit [dict get $units $end]
+        } else {
+          continue
+        }
+        if {$unit ni {none clock}} {
+          dict incr counts $unit
+        }
+      }
+      set unit [clear_majority $counts]
+      if {$unit ne ""} {
+        dict set settled $name $unit
       }
     }
     if {![dict size $settled]} {
@@ -175,6 +225,17 @@ proc cell_units {block} {
     set units [dict merge $units $settled]
     set pending [lmap name $pending {expr {[dict exists $settled $name] ? [continue] : $name}}]
   }
+  foreach name $pending {
+    set counts [expr {[dict exists $reach $name] ? [dict get $reach $name] : {}}]
+    set most [expr {[dict size $counts] ? [tcl::mathfunc::max {*}[dict values $counts]] : 0}]
+    foreach unit $::unit_names {
+      if {$most && [dict exists $counts $unit] && [dict get $counts $unit] == $most} {
+        dict set units $name $unit
+        break
+      }
+    }
+  }
+  set pending [lmap name $pending {expr {[dict exists $units $name] ? [continue] : $name}}]
   foreach name $pending {
     dict set units $name none
   }
