@@ -4,8 +4,9 @@ Limber-SKE design review
 Each row is a case that broke the plan when it was worked through step by
 step, with the fix now in the specification. Rows R16 to R19 are
 counterexamples from the ring message model. Rows R20 to R25 came from a
-read of the signed-off block of run r05, and rows R26 to R33 from a review of
-the outline derived again at 54% and of the stopped core clock rule, by a
+read of the signed-off block of run r05, rows R26 to R33 from a review of the
+outline derived again at 54% and of the stopped core clock rule, and rows R34
+to R41 from a review of the fenced floorplan of release 1.1, each by a
 reviewer who was given only the requirements and those parts of the
 specification. A serious finding gives wrong
 records or responses or a hang, a moderate one misses a target or a budget,
@@ -316,6 +317,80 @@ project and that the named bench run must fail.
      - The interface says that no accepted command is completed, and the
        example is a PLL relock or a clock stop to save power.
      - ``+test=clock_stop``
+   * - R34
+     - The market-data stage 2 region (1.512 um wide) holds one register a
+       row, 290 of its 353 rows. If a buffer at an east pin joined the
+       nearest region, 421 pin buffers and the scan hold buffers there would
+       need at least 115 um of row against 95 um free.
+     - moderate
+     - No change to the flow. The region keeps its registers and clock gate
+       alone, and every other cell that stands in it joins the fence beside
+       it before legalization. Outputs get no port buffers. The
+       specification now says so.
+     - run r10: 290 cells in the region (80% of its rows), legal placement
+       at every stage
+   * - R35
+     - The specification gave one rule for repair buffers (by what they
+       drive) and another (the fence they stand in), and said that the flow
+       and the check apply the same one.
+     - minor
+     - The specification now says that the flow applies the rule to the
+       synthesized netlist and places later cells by position, while the
+       check and the picture count every cell by the rule.
+     - floorplan check, lanes and ring rules
+   * - R36
+     - A cell with one load in each lane (an inverter on a shared
+       configuration wire) tied between the lanes and went to lane 0, at the
+       far end from the configuration unit, 239 um in x from its driver to
+       lane 3's bank instead of 8 um. The layout held 219 such cells in lane
+       0's column.
+     - moderate
+     - A cell now counts the register pins that its fan-out reaches, so a
+       buffer changes no count, and a tie goes to the unit of its drivers.
+       The 219 cells moved to the dispatch and configuration fences.
+     - run r10 floorplan (lanes 4,080 to 4,173 cells), floorplan check
+   * - R37
+     - The core reset enters at the south middle and must reach its
+       synchronizers in the north-east fence, 135 to 197 um away, within
+       534.67 ps (one period less the 500 ps input delay and the
+       uncertainty). At 3 ps/um a synchronizer above y = 72 um misses.
+     - moderate
+     - ``core_rst_n`` moves to the south edge below the east strip
+       (x = 190.7 um), the nearest edge to its synchronizers.
+     - run r10: +125.4 ps on the reset bound at SS (r09, from the middle:
+       +81.3 ps)
+   * - R38
+     - At ``LANES = 3`` the outline at 54% is 309 rows (83.4 um) tall, less
+       than a row store (84.0 um), and the fence figures hold for four lanes.
+     - minor
+     - None. The lane count is frozen at 4 since RTL freeze, and an outline
+       at 3 lanes would have to be derived again. The flow finds columns,
+       fences and pins from the macros and the lane count by query.
+     - not built
+   * - R39
+     - Half of the ``rq_*`` pins (lanes 2 and 3) stood north of the east
+       fence that holds their registers, with their wires crossing the ring
+       fence.
+     - minor
+     - The requote pins now stand beside the east fence (y = 2.4 to
+       48.3 um, 2.9 pins per um on M4).
+     - floorplan check pins rule, sign-off port budgets
+   * - R40
+     - The 68 ring pins at one M5 track in four span 13.1 um, and two or
+       three M5 strap pairs lie under that span.
+     - minor
+     - None. The straps end at the core edge, inside the pins, and the
+       router reaches every pin.
+     - run r10: routing, DRC and LVS pass, no router marker
+   * - R41
+     - Figures of the old outline stayed in the specification: 1,569 M6
+       tracks (1,556 at 99.63 um), pin spans of 96.1 and 76.9 um, a ring
+       fence "at half density" that is 52% of its rows, and a ring rule for
+       the north half that left out the fence's lowest rows.
+     - minor
+     - Recomputed for the 353-row outline. The ring rule judges the east
+       strip.
+     - specification, floorplan check
 
 Not covered
 -----------

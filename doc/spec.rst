@@ -1035,13 +1035,21 @@ Fences
 
 Every standard cell belongs to one unit, and each unit is fenced into its
 place in the data flow. Registers, clock gates and macros keep their RTL names
-through synthesis, so their unit comes from the name. The unnamed logic that
-flat synthesis leaves, and every repair buffer, takes the unit that most of
-the cells it drives belong to, settled from the registers backwards, with a
-tie going to the unit that comes first in the data flow. A cell that drives
-no cell of a unit takes the unit of its drivers. The flow (the FENCES section
-of the floorplan stage) and the floorplan check apply the same rule, and so
-does the layout picture.
+through synthesis, so their unit comes from the name. Every other cell counts
+the register and output pins of each unit that its fan-out reaches through
+unnamed cells, and takes the unit with the most. A buffer therefore changes no
+count. Shared logic whose pins are split evenly between units (a decode that
+feeds every lane alike), and a cell that reaches no pin of a unit (a scan
+output buffer), take the unit that most of their drivers have, which puts
+them with the dispatch or configuration logic that drives them. A tie that the
+drivers cannot settle goes to the first unit in the data flow among those
+reached.
+
+The flow applies the rule once, to the synthesized netlist at the floorplan,
+and fences the cells by it. A cell added later (a repair, tree or hold buffer)
+joins the fence that it stands in. The floorplan check and the layout picture
+apply the rule to every cell of the layout that they read, so they count a
+repair buffer by what it drives, wherever it stands.
 
 .. list-table::
    :header-rows: 1
@@ -1054,21 +1062,21 @@ does the layout picture.
    * - West
      - fill FIFO, dispatch, market-data stage 1
      - west strip, x = 2.160 to 17.172, full height
-     - 1,339 um2, 309 um2 of cells (23%)
+     - 1,339 um2, 348 um2 of cells (26%)
    * - Lane ``l``
      - the lane's logic, next to its row store and bank
      - its column, x = 17.172 + 41.202 ``l`` to 58.374 + 41.202 ``l``, full
        height
-     - 2,062 to 2,134 um2, 642 to 697 um2 of cells (31 to 34%)
+     - 2,062 to 2,134 um2, 642 to 650 um2 of cells (30 to 32%)
    * - Ring
      - ring node, crossing FIFOs, configuration unit, the four reset
        synchronizers
-     - x = 181.980 to 195.588, y = 49.410 to 97.470, under the ring pins
-     - 623 um2, 326 um2 of cells (52%)
+     - x = 181.980 to 195.588, y = 48.600 to 97.470, under the ring pins
+     - 634 um2, 333 um2 of cells (52%)
    * - East
      - requote output registers
-     - x = 181.980 to 195.588, y = 2.160 to 49.410
-     - 643 um2, 86 um2 of cells (13%)
+     - x = 181.980 to 195.588, y = 2.160 to 48.600
+     - 632 um2, 86 um2 of cells (14%)
    * - Market-data stage 2
      - the stage 2 registers and their clock gate
      - x = 195.588 to 197.100, full height
@@ -1077,11 +1085,15 @@ does the layout picture.
 Cell areas count every flop at the size of its scan flop. A lane's column is
 fixed by its macros, and its free rows come to three times its cells, which
 leaves the clock tree and repair their room. The ring fence takes the north
-end of the east strip, where the strip has rows to spare, at half density for
-the ring's cells: 326.3 / 0.5 / 13.608 = 47.95 um, rounded up to 178 rows
-(48.06 um). The east strip's own registers need only the rest. Market-data
-stage 2 drives the east pins with 555 ps left after its clock, so it keeps its
-own region of the east 1.51 um of the core, sized for its 290 cells at 60%.
+end of the east strip, where the strip has rows to spare. Its box is sized
+for the ring's cells at half density, 332.5 / 0.5 / 13.608 = 48.87 um, which
+is 181 rows, and the bank's halo leaves 52% of its rows used. The east strip's
+own registers need only the rest. Market-data stage 2 drives the east pins
+with 555 ps left after its clock, so it keeps its own region of the east
+1.51 um of the core, sized for its 290 registers and their clock gate at 60%.
+That region holds those cells alone: buffers that the tree and repair put
+into it are taken out before each legalization and join the fence beside
+it.
 
 All fences are exclusive, because the placer closes every region to the cells
 of other regions, whatever its type, and together they cover the core. The
@@ -1096,19 +1108,22 @@ that they held, before the tree is legalized.
 
 The ring's wires no longer cross the lanes, and the configuration buses now
 enter the lanes from the east (see Routing across the macros). The core reset
-enters at the south edge and reaches its synchronizers in the ring fence,
-which the reset's bound of one core period allows.
+enters at the south edge below the east strip, the nearest edge to its two
+synchronizers in the ring fence, because its bound of one core period counts
+from the port, less the 500 ps input delay. The requote pins stand beside the
+east fence, which holds their registers.
 
 The floorplan check holds each lane to at least 95% of its cells, by the rule
-above and without the clock tree, inside its column, and the ring unit to 90%
+above and without the clock tree, inside its column, and the ring unit to 80%
 inside the east strip, with the ring pins over that strip. The cells of a lane
 outside its column are repair buffers on nets that cross columns, which the
 rule counts by what they drive. The ring's bound is lower because its status
-and read-back nets come from every lane, and the repair buffers along them
-drive ring cells. Release 1.0 (run r08) had 58%, 36%, 29% and 41% of the
-lanes' cells in their columns and none of the ring's cells in the east strip,
-and the check fails it. The first fenced layout (run r09) has 97.4% to 99.4%
-for the lanes and 94.2% for the ring after detailed placement.
+and read-back nets, about 130 of them, come from every lane, and the repair
+buffers along them stand in the columns and drive ring cells. Release 1.0 (run
+r08) had 58%, 36%, 29% and 41% of the lanes' cells in their columns and none
+of the ring's cells in the east strip, and the check fails it. Run r10 has
+97.0% to 99.7% for the lanes and 90.6% for the ring after detailed
+placement.
 
 Macros
 ^^^^^^
@@ -1162,7 +1177,7 @@ Pins
    * - West
      - ``md_in_*`` on M6 over the core height
      - 289
-     - 96.1
+     - 95.4
      - 3.0
    * - West
      - ``fill_*`` on M4 at the middle, next to the FIFO
@@ -1172,13 +1187,13 @@ Pins
    * - East
      - ``md_out_*`` on M6 over the core height
      - 289
-     - 96.1
+     - 95.4
      - 3.0
    * - East
-     - ``rq_*`` on M4 over the middle four fifths, lane 0 south
+     - ``rq_*`` on M4 beside the east fence (y = 2.4 to 48.3 um), lane 0 south
      - 132
-     - 76.9
-     - 1.7
+     - 45.9
+     - 2.9
    * - North
      - ``ring_in_*``, ``ring_out_*``, ``ring_clk``, ``ring_rst_n`` on M5, over
        the ring fence (x = 182.3 to 195.3 um)
@@ -1186,7 +1201,8 @@ Pins
      - 13.1
      - 5.2
    * - South
-     - ``core_clk``, ``core_rst_n``, ``scan_en`` and ``scan_*`` on M5
+     - ``core_clk`` and ``scan_en`` at the middle, ``core_rst_n`` below the
+       east strip, ``scan_*`` below their chains, on M5
      - 19
      -
      -
@@ -1196,8 +1212,10 @@ uses more than a quarter of it. The ring pins take one M5 track in four, so
 that all 68 stand over the ring fence. Bit ``i`` of ``md_in_data`` and bit ``i`` of
 ``md_out_data`` sit on the same M6 track, so that the bus runs straight
 across. The middle of the south edge (x = 99.63 um) lies where lane 2's row
-store begins (x = 99.58 um), so the core clock and reset pins go 3 um clear of
-it into lane 1's logic, with ``core_clk`` at x = 94.67 um (design review R11).
+store begins (x = 99.58 um), so the core clock and scan enable pins go 3 um
+clear of it into lane 1's logic, with ``core_clk`` at x = 94.67 um (design
+review R11). The core reset pin stands at x = 190.7 um, below the ring fence
+that holds its synchronizers.
 The scan input and output of each core chain sit together below the chain's
 part of the core, and those of chain 7, which serves the ring fence, below the
 east strip (x = 188.3 um). At ``LANES = 3`` the
@@ -1206,8 +1224,8 @@ east edge has 388 pins.
 Routing across the macros
 ^^^^^^^^^^^^^^^^^^^^^^^^^
 
-M6 has 1,569 tracks over the die height. The 18 pairs of M6 power straps take
-12 tracks each, which leaves 1,353. The table counts the wires that cross each
+M6 has 1,556 tracks over the die height. The 18 pairs of M6 power straps take
+12 tracks each, which leaves 1,340. The table counts the wires that cross each
 inner column boundary, with the configuration buses of Lane interface and the
 configuration path in the ring fence, east of every lane.
 
@@ -1236,8 +1254,8 @@ configuration path in the ring fence, east of every lane.
      - 125
      - 161
    * - Total
-     - 451 (33%)
-     - 520 (38%)
+     - 451 (34%)
+     - 520 (39%)
      - 589 (44%)
 
 The data path alone takes at most 428 tracks (32%). The configuration buses
