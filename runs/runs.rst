@@ -99,3 +99,12 @@ utilization of the core with the macros.
      - 1
      - 0
      - 4,006 um2, 57.4%
+   * - r10
+     - 790ade9
+     - 13_vt with units by reached pins, reset and requote pins beside their fences, fanout limit 48; whole sign-off, failed only ``record``
+     - +35.0
+     - 0
+     - +7.4
+     - 2
+     - 0
+     - 4,027 um2, 57.6%
