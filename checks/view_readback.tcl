@@ -129,13 +129,13 @@ if {$side eq "views"} {
     }
   }
   $reader alias get_ports recorded_ports
-  foreach command {get_pins get_cells get_nets get_lib_cells} {
+  foreach command {get_pins get_cells get_nets get_lib_cells current_design} {
     $reader alias $command list @inside
   }
   $reader alias all_clocks list @clocks
   $reader alias get_clocks list @clocks
   foreach command {create_clock set_clock_uncertainty set_timing_derate set_case_analysis set_driving_cell set_load
-    set_input_delay set_output_delay set_max_delay set_false_path} {
+    set_input_delay set_output_delay set_max_delay set_false_path set_max_fanout} {
     $reader alias $command record $command
   }
   $reader alias unknown refuse
