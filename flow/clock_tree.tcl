@@ -63,6 +63,232 @@ proc clock_net_driver {net} {
   return ""
 }
 
+# LANE TRUNKS
+# The tree builder spreads a lane's clock gates over several branches of the
+# half-die buffers, so that registers of neighbouring pipeline stages share
+# only the top two levels of the tree and the derates act on all the rest.
+# Each lane therefore gets a trunk buffer of its own at the third level, which
+# feeds all of the lane's clock gates. The levels that stood between the third
+# level and a gate are copied for that gate alone, and the copy next to the
+# gate is sized to keep the gate's clock where the tree builder put it.
+proc clock_chain {iterm} {
+  set chain {}
+  set net [$iterm getNet]
+  while {[set driver [clock_net_driver $net]] ne ""} {
+    set inst [$driver getInst]
+    set chain [linsert $chain 0 $inst]
+    set net [[$inst findITerm A] getNet]
+  }
+  return $chain
+}
+
+proc gate_arrival {gate} {
+  set pin [sta::db_to_sta_pin [$gate findITerm GCLK]]
+  return [list [clock_arrival $pin slow] [clock_arrival $pin fast]]
+}
+
+proc clock_arrival {pin scene} {
+  with_output_to_variable text {report_arrival -scene $scene -digits 3 $pin}
+  regexp {\(core_clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late
+  return [expr {($early + $late) / 2.0}]
+}
+
+set lane_gates {}
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]] &&
+      [regexp {^g_lane\\\[([0-9]+)\\\]\.u_lane\.} [$inst getName] -> lane]} {
+    dict lappend lane_gates $lane $inst
+  }
+}
+
+estimate_parasitics -placement
+set gate_targets {}
+dict for {lane gates} $lane_gates {
+  foreach gate $gates {
+    dict set gate_targets [$gate getName] [gate_arrival $gate]
+  }
+}
+
+set db [ord::get_db]
+set replaced {}
+set lane_trunks {}
+set half_feeds {}
+set copy_buffers {}
+dict for {lane gates} $lane_gates {
+  # A gate that hangs on a half-die buffer itself comes too early for the
+  # trunk. It takes a buffer of its own on the trunk's feed instead.
+  set chains {}
+  set trunk_gates {}
+  set feed_gates {}
+  set all_halves {}
+  foreach gate $gates {
+    set chain [clock_chain [$gate findITerm CLK]]
+    lappend all_halves [lindex $chain 1]
+    if {[llength $chain] >= 3} {
+      lappend trunk_gates $gate
+      lappend chains $chain
+    } else {
+      lappend feed_gates $gate
+    }
+  }
+  set gates $trunk_gates
+  set halves [lsort -unique $all_halves]
+  if {[llength $halves] != 1} {
+    puts "Lane $lane: clock gates on more than one half-die buffer, trunk left out"
+    dict set lane_gates $lane {}
+    continue
+  }
+  set half_net [[[lindex $halves 0] findITerm Y] getNet]
+
+  set tops {}
+  set sum_x 0
+  set sum_y 0
+  foreach gate $gates chain $chains {
+    lassign [$gate getLocation] x y
+    incr sum_x $x
+    incr sum_y $y
+    set loads [list [sta::db_to_sta_pin [$gate findITerm CLK]]]
+    set last ""
+    foreach buffer [lreverse [lrange $chain 3 end]] {
+      lassign [$buffer getLocation] bx by
+      set copy [insert_buffer -buffer_cell [[$buffer getMaster] getName] -load_pins $loads \
+        -location [list [microns $bx] [microns $by]] -buffer_name lane_clock_copy -net_name lane_clock_copy]
+      lappend copy_buffers $copy
+      if {$last eq ""} {
+        set last $copy
+      }
+      set loads [get_pins -of_objects $copy -filter "direction == input"]
+    }
+    dict set gate_last [$gate getName] $last
+    lappend tops {*}$loads
+    lappend replaced {*}[lrange $chain 2 end]
+  }
+  set count [llength $gates]
+  set trunk [insert_buffer -buffer_cell $::env(CTS_ROOT_BUFFER) -load_pins $tops -load_pins_on_diff_nets \
+    -location [list [microns [expr {$sum_x / $count}]] [microns [expr {$sum_y / $count}]]] \
+    -buffer_name lane_clock_$lane -net_name lane_clock_$lane]
+  set input [[$block findInst [get_full_name $trunk]] findITerm A]
+  $input disconnect
+  $input connect $half_net
+
+  # The trunk's own feed from the root net stands in for the half-die buffer,
+  # which would have the lane's long trunk net as one more load.
+  set half [lindex $halves 0]
+  lassign [$half getLocation] x y
+  set feed [insert_buffer -buffer_cell [[$half getMaster] getName] -load_pins [list [sta::db_to_sta_pin $input]] \
+    -location [list [microns $x] [microns $y]] -buffer_name lane_clock_feed -net_name lane_clock_feed]
+  set feed_input [[$block findInst [get_full_name $feed]] findITerm A]
+  $feed_input disconnect
+  $feed_input connect [[$half findITerm A] getNet]
+  set feed_net [$input getNet]
+  foreach gate $feed_gates {
+    lassign [$gate getLocation] x y
+    set copy [insert_buffer -buffer_cell $::env(CTS_ROOT_BUFFER) -load_pins [list [sta::db_to_sta_pin [$gate findITerm CLK]]] \
+      -location [list [microns $x] [microns $y]] -buffer_name lane_clock_copy -net_name lane_clock_copy]
+    set copy_input [[$block findInst [get_full_name $copy]] findITerm A]
+    $copy_input disconnect
+    $copy_input connect $feed_net
+    lappend copy_buffers $copy
+    dict set gate_last [$gate getName] $copy
+  }
+  dict set lane_trunks $lane [list $feed $trunk]
+  dict set half_feeds [$half_net getName] $lane $feed_net
+}
+
+# Buffers of the old branches that now drive nothing
+set removed 0
+set pending [lsort -unique $replaced]
+while {[llength $pending]} {
+  set kept {}
+  foreach buffer $pending {
+    set net [[$buffer findITerm Y] getNet]
+    if {[llength [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]] == 0} {
+      odb::dbInst_destroy $buffer
+      odb::dbNet_destroy $net
+      incr removed
+    } else {
+      lappend kept $buffer
+    }
+  }
+  if {[llength $kept] == [llength $pending]} {
+    break
+  }
+  set pending $kept
+}
+
+# SIZING
+# The trunk drives the whole lane, a longer net than a third-level buffer of
+# the tree builder's, so it takes the size that keeps the lane's gates nearest
+# to their clocks as built. The copy next to each gate then trims that gate.
+proc clock_error {gates} {
+  global gate_targets
+  set error 0
+  foreach gate $gates {
+    lassign [dict get $gate_targets [$gate getName]] target_slow target_fast
+    lassign [gate_arrival $gate] slow fast
+    set error [expr {$error + abs($slow - $target_slow) + abs($fast - $target_fast)}]
+  }
+  return $error
+}
+
+dict for {lane buffers} $lane_trunks {
+  lassign [lmap buffer $buffers {$block findInst [get_full_name $buffer]}] feed_inst trunk_inst
+  set best ""
+  foreach feed_cell $::env(CTS_BUFFERS) {
+    foreach trunk_cell $::env(CTS_TRUNK_BUFFERS) {
+      $feed_inst swapMaster [$db findMaster $feed_cell]
+      $trunk_inst swapMaster [$db findMaster $trunk_cell]
+      estimate_parasitics -placement
+      set error [clock_error [dict get $lane_gates $lane]]
+      if {$best eq "" || $error < $best_error} {
+        set best [list $feed_cell $trunk_cell]
+        set best_error $error
+      }
+    }
+  }
+  $feed_inst swapMaster [$db findMaster [lindex $best 0]]
+  $trunk_inst swapMaster [$db findMaster [lindex $best 1]]
+  puts "Lane $lane: feed [lindex $best 0], trunk [lindex $best 1]"
+}
+
+estimate_parasitics -placement
+dict for {lane gates} $lane_gates {
+  foreach gate $gates {
+    set copy [dict get $gate_last [$gate getName]]
+    if {$copy eq ""} {
+      continue
+    }
+    lassign [dict get $gate_targets [$gate getName]] target_slow target_fast
+    set copy_inst [$block findInst [get_full_name $copy]]
+    set best ""
+    foreach cell $::env(CTS_BUFFERS) {
+      $copy_inst swapMaster [$db findMaster $cell]
+      estimate_parasitics -placement
+      lassign [gate_arrival $gate] slow fast
+      set error [expr {abs($slow - $target_slow) + abs($fast - $target_fast)}]
+      if {$best eq "" || $error < $best_error} {
+        set best $cell
+        set best_error $error
+      }
+    }
+    $copy_inst swapMaster [$db findMaster $best]
+  }
+}
+# The old branches have lost part of their load, so what they still drive
+# (the east strip's output registers among it) comes earlier than the mean
+# arrival. The tree tool evens the tree out again around the trunks.
+repair_clock_tree -max_skew $::env(CTS_MAX_SKEW) -max_slew $::env(CTS_MAX_SLEW)
+puts "Lane trunks: [dict size $lane_trunks], [llength $copy_buffers] copied buffers, $removed buffers removed"
+estimate_parasitics -placement
+dict for {lane gates} $lane_gates {
+  foreach gate $gates {
+    lassign [dict get $gate_targets [$gate getName]] target_slow target_fast
+    lassign [gate_arrival $gate] slow fast
+    puts [format "%s: clock %+.1f ps at SS, %+.1f ps at FF from the tree as built" [$gate getName] \
+      [expr {$slow - $target_slow}] [expr {$fast - $target_fast}]]
+  }
+}
+
 set core_clock_nets {}
 set pending [list [[$block findBTerm core_clk] getNet]]
 while {[llength $pending]} {
@@ -162,11 +388,6 @@ foreach net $leaf_nets {
 # the nearest free leaf net's driver side, and moves up the tree one net at a
 # time until the macro's clock leads the mean register arrival at the fast
 # corner by the planned amount.
-proc clock_arrival {pin scene} {
-  with_output_to_variable text {report_arrival -scene $scene -digits 3 $pin}
-  regexp {\(core_clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late
-  return [expr {($early + $late) / 2.0}]
-}
 
 proc parent_net {net} {
   set driver [clock_net_driver $net]
@@ -227,6 +448,17 @@ foreach inst [lsort -unique [lmap iterm $macro_clock_pins {$iterm getInst}]] {
     $input connect $net
     estimate_parasitics -placement
   }
+  # A lane's macro that would load a half-die net takes its lane's feed,
+  # which stands at the same level.
+  if {[dict exists $half_feeds [$net getName]] &&
+      [regexp {^g_lane\\\[([0-9]+)\\\]\.} [$inst getName] -> lane] &&
+      [dict exists $half_feeds [$net getName] $lane]} {
+    set net [dict get $half_feeds [$net getName] $lane]
+    $input disconnect
+    $input connect $net
+    estimate_parasitics -placement
+    set lead [expr {$mean_fast - [clock_arrival [sta::db_to_sta_pin [lindex $pins 0]] fast]}]
+  }
   puts [format "%s: %d clock pins behind a buffer on %s, lead %.1f ps at the fast corner" [$inst getName] \
     [llength $pins] [$net getName] $lead]
 }
@@ -235,7 +467,7 @@ foreach inst [lsort -unique [lmap iterm $macro_clock_pins {$iterm getInst}]] {
 foreach net $core_clock_nets {
   set_dont_touch [get_nets [$net getName]]
 }
-foreach buffer [concat $lead_buffers $macro_buffers] {
+foreach buffer [concat $lead_buffers $macro_buffers {*}[dict values $lane_trunks] $copy_buffers] {
   set_dont_touch $buffer
 }
 
