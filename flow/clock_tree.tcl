@@ -64,9 +64,10 @@ proc clock_net_driver {net} {
 }
 
 # LANE TRUNKS
-# The tree builder spreads a lane's clock gates over several branches of the
-# half-die buffers, so that registers of neighbouring pipeline stages share
-# only the top two levels of the tree and the derates act on all the rest.
+# The tree builder spreads a lane's clock gates over several branches below
+# the root buffer, so that registers of neighbouring pipeline stages share
+# only the top one or two levels of the tree and the derates act on all the
+# rest.
 # Each lane therefore gets a trunk buffer of its own at the third level, which
 # feeds all of the lane's clock gates. The levels that stood between the third
 # level and a gate are copied for that gate alone, and the copy next to the
@@ -115,7 +116,7 @@ set lane_trunks {}
 set half_feeds {}
 set copy_buffers {}
 dict for {lane gates} $lane_gates {
-  # A gate that hangs on a half-die buffer itself comes too early for the
+  # A gate that hangs on a second-level buffer itself comes too early for the
   # trunk. It takes a buffer of its own on the trunk's feed instead.
   set chains {}
   set trunk_gates {}
@@ -133,12 +134,12 @@ dict for {lane gates} $lane_gates {
   }
   set gates $trunk_gates
   set halves [lsort -unique $all_halves]
-  if {[llength $halves] != 1} {
-    puts "Lane $lane: clock gates on more than one half-die buffer, trunk left out"
+  set roots [lsort -unique [lmap half $halves {[$half findITerm A] getNet}]]
+  if {[llength $roots] != 1 || [lsearch -exact $halves ""] >= 0} {
+    puts "Lane $lane: clock gates under more than one root net, trunk left out"
     dict set lane_gates $lane {}
     continue
   }
-  set half_net [[[lindex $halves 0] findITerm Y] getNet]
 
   set tops {}
   set sum_x 0
@@ -164,22 +165,30 @@ dict for {lane gates} $lane_gates {
     lappend replaced {*}[lrange $chain 2 end]
   }
   set count [llength $gates]
+  set center_x [expr {$sum_x / $count}]
+  set center_y [expr {$sum_y / $count}]
   set trunk [insert_buffer -buffer_cell $::env(CTS_ROOT_BUFFER) -load_pins $tops -load_pins_on_diff_nets \
-    -location [list [microns [expr {$sum_x / $count}]] [microns [expr {$sum_y / $count}]]] \
-    -buffer_name lane_clock_$lane -net_name lane_clock_$lane]
+    -location [list [microns $center_x] [microns $center_y]] -buffer_name lane_clock_$lane -net_name lane_clock_$lane]
   set input [[$block findInst [get_full_name $trunk]] findITerm A]
-  $input disconnect
-  $input connect $half_net
 
-  # The trunk's own feed from the root net stands in for the half-die buffer,
-  # which would have the lane's long trunk net as one more load.
-  set half [lindex $halves 0]
+  # The trunk's own feed from the root net stands in for the second-level
+  # buffers, which would have the lane's long trunk net as one more load. It
+  # stands where the one nearest the lane's gates stands.
+  set half ""
+  foreach candidate $halves {
+    lassign [$candidate getLocation] x y
+    set distance [expr {abs($x - $center_x) + abs($y - $center_y)}]
+    if {$half eq "" || $distance < $half_distance} {
+      set half $candidate
+      set half_distance $distance
+    }
+  }
   lassign [$half getLocation] x y
   set feed [insert_buffer -buffer_cell [[$half getMaster] getName] -load_pins [list [sta::db_to_sta_pin $input]] \
     -location [list [microns $x] [microns $y]] -buffer_name lane_clock_feed -net_name lane_clock_feed]
   set feed_input [[$block findInst [get_full_name $feed]] findITerm A]
   $feed_input disconnect
-  $feed_input connect [[$half findITerm A] getNet]
+  $feed_input connect [lindex $roots 0]
   set feed_net [$input getNet]
   foreach gate $feed_gates {
     lassign [$gate getLocation] x y
@@ -192,7 +201,9 @@ dict for {lane gates} $lane_gates {
     dict set gate_last [$gate getName] $copy
   }
   dict set lane_trunks $lane [list $feed $trunk]
-  dict set half_feeds [$half_net getName] $lane $feed_net
+  foreach half $halves {
+    dict set half_feeds [[[$half findITerm Y] getNet] getName] $lane $feed_net
+  }
 }
 
 # Buffers of the old branches that now drive nothing
@@ -261,7 +272,7 @@ dict for {lane gates} $lane_gates {
     lassign [dict get $gate_targets [$gate getName]] target_slow target_fast
     set copy_inst [$block findInst [get_full_name $copy]]
     set best ""
-    foreach cell $::env(CTS_BUFFERS) {
+    foreach cell $::env(CTS_TRIM_BUFFERS) {
       $copy_inst swapMaster [$db findMaster $cell]
       estimate_parasitics -placement
       lassign [gate_arrival $gate] slow fast
@@ -274,10 +285,6 @@ dict for {lane gates} $lane_gates {
     $copy_inst swapMaster [$db findMaster $best]
   }
 }
-# The old branches have lost part of their load, so what they still drive
-# (the east strip's output registers among it) comes earlier than the mean
-# arrival. The tree tool evens the tree out again around the trunks.
-repair_clock_tree -max_skew $::env(CTS_MAX_SKEW) -max_slew $::env(CTS_MAX_SLEW)
 puts "Lane trunks: [dict size $lane_trunks], [llength $copy_buffers] copied buffers, $removed buffers removed"
 estimate_parasitics -placement
 dict for {lane gates} $lane_gates {
@@ -448,8 +455,8 @@ foreach inst [lsort -unique [lmap iterm $macro_clock_pins {$iterm getInst}]] {
     $input connect $net
     estimate_parasitics -placement
   }
-  # A lane's macro that would load a half-die net takes its lane's feed,
-  # which stands at the same level.
+  # A lane's macro that would load a second-level net of its lane's gates
+  # takes its lane's feed, which stands at the same level.
   if {[dict exists $half_feeds [$net getName]] &&
       [regexp {^g_lane\\\[([0-9]+)\\\]\.} [$inst getName] -> lane] &&
       [dict exists $half_feeds [$net getName] $lane]} {

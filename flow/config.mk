@@ -94,6 +94,8 @@ export CTS_MAX_SKEW = 30
 export CTS_MAX_SLEW = 50
 # A lane's trunk drives all of its clock gates, a longer net than the tree's own buffers drive.
 export CTS_TRUNK_BUFFERS = BUFx12f_ASAP7_75t_R BUFx16f_ASAP7_75t_R BUFx24_ASAP7_75t_R
+export CTS_TRIM_BUFFERS = BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx10_ASAP7_75t_R BUFx12_ASAP7_75t_R \
+  BUFx12f_ASAP7_75t_R BUFx16f_ASAP7_75t_R
 export CTS_LEAD_BUFFERS = BUFx2_ASAP7_75t_R BUFx4_ASAP7_75t_R
 export CTS_MACRO_BUFFER = BUFx4_ASAP7_75t_R
 export CTS_MACRO_LEAD = 45
