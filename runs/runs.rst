@@ -108,3 +108,12 @@ utilization of the core with the macros.
      - 2
      - 0
      - 4,027 um2, 57.6%
+   * - r11
+     - 2340439
+     - 13_vt with a clock trunk for each lane, sign-off slack and clocks only
+     - +36.3
+     - 0
+     - +7.1
+     - 1
+     - not run
+     - not run
