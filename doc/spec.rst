@@ -776,6 +776,30 @@ its enable, or the reset would never reach it. Stage 2 of the market data is
 gated by stage 1's valid and not by the input valid, which would hold a stale
 word (design review R5).
 
+Clock tree
+^^^^^^^^^^
+
+The tree builder balances the core clock's registers from the south pin, with
+the fences lifted (see Fences). It spreads a lane's eleven clock gates over
+several branches, to balance gates with deep and shallow subtrees, so the
+registers of neighbouring pipeline stages shared only the root and one
+second-level buffer. The 5% early and late derates then act on about 235 ps
+of tree that launch and capture do not share, about 44 ps on each inter-stage
+path of a lane, which was most of the setup loss of release 1.0 and of run
+r09 (run record r11).
+
+Each lane therefore gets a trunk of its own after the tree is built. A feed
+buffer on the root net drives a trunk buffer at the centre of the lane's
+gates, and the trunk drives every gate of the lane, through copies of the
+buffers that stood between the third level and the gate. The sizes of feed,
+trunk and the copy next to each gate are chosen to keep each gate's clock
+where the tree builder put it, at SS and FF. Registers of two stages of one
+lane then share the tree down to the trunk, which raises the credit of the
+worst paths from 9 to 17 ps to 26 to 28 ps. After the trunks, every leaf gets
+its lead chain for the macros' hold (see Hold plan and soft blockages), the
+macro clock pins are hung on the register tree, and the scan chains are
+ordered along the tree.
+
 Scan
 ^^^^
 

@@ -57,7 +57,7 @@ Fix
 
 The stage log gives each gate's clock against the tree as built. On r09's
 floorplan a ``repair_clock_tree`` after the trunks was needed, since the
-east strip's output registers came 28 ps early at SS. On the lead
+east strip's output registers came 28 ps early at SS. On r10's
 floorplan (commit 790ade9) they stay within 18.2 ps, and the repair moved
 gates by up to 16 ps, so it is left out.
 
@@ -65,7 +65,7 @@ Results
 -------
 
 Both runs start from commit 790ade9, with ``make final NUM_CORES=4``. The
-first column is that commit, the second this branch (2340439). Slacks are
+first column is that commit, the second the trunks (commit 5acdf36). Slacks are
 the flow's own. Vt recovery trades every ps above 30 ps for leakage, so
 13_vt says little about the clock. The tree-stage and 11_final figures
 show the change.
@@ -117,9 +117,9 @@ show the change.
      - 25,450, 1.7%, 11.4%, 87.0%
      - 25,198, 1.7%, 11.5%, 86.8%
 
-Sign-off's slack and clocks checks ran on this branch's layout
+Sign-off's slack and clocks checks ran on the trunks' layout
 (``--only slack,clocks``, 4 threads) and passed. r10 signed off commit
-790ade9 on 8 threads, and its hold-buffer counts equal those of our 4-thread
+790ade9 on 8 threads, and its hold-buffer counts equal those of the 4-thread
 run of that commit.
 
 .. list-table::
@@ -138,14 +138,14 @@ run of that commit.
      - not read
      - 36.3 ps
 
-On r09's floorplan (85ce7fb), the first version of the trunks took the
+On r09's floorplan (85ce7fb), a first version of the trunks took the
 worst setup at 13_vt from +19.3 to +27.4 ps and the worst hold at FF from
 +1.3 to +8.7 ps.
 
 Open
 ----
 
-- The lead floorplan gains less than r09's did. The gates that hang on a
+- r10's floorplan gains less than r09's did. The gates that hang on a
   trunk directly cannot be trimmed and land up to 16 ps from their built
   clock (lane 1's ``u_gate_s4`` +16.2 ps, ``u_gate_s5`` -7.7 ps at SS), and
   lane 1's s4 to s5 paths now bound 11_final (launch 368 ps, capture

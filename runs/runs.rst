@@ -109,7 +109,7 @@ utilization of the core with the macros.
      - 0
      - 4,027 um2, 57.6%
    * - r11
-     - 2340439
+     - 5acdf36
      - 13_vt with a clock trunk for each lane, sign-off slack and clocks only
      - +36.3
      - 0
