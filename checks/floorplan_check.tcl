@@ -363,6 +363,16 @@ proc share {unit x_min y_min x_max y_max} {
   return [list [expr {$count ? 100.0 * $inside / $count : 0.0}] $count]
 }
 
+proc judge_share {rule unit percent count bound message} {
+  if {$count == 0} {
+    fail $rule "$unit has no cells"
+  } elseif {$percent < $bound} {
+    fail $rule "$message, under $bound%"
+  } else {
+    pass $rule $message
+  }
+}
+
 set columns {}
 foreach {kind list} [list row_store $row_stores bank $banks] {
   foreach macro $list {
@@ -385,14 +395,8 @@ foreach unit $::unit_names {
     continue
   }
   lassign [share $unit $left [$core yMin] $right [$core yMax]] percent count
-  set message [format "%s has %.1f%% of its %d cells in its column (x %s to %s um)" $unit $percent $count [um $left] [um $right]]
-  if {$count == 0} {
-    fail lanes "$unit has no cells"
-  } elseif {$percent < $least_share} {
-    fail lanes "$message, under $least_share%"
-  } else {
-    pass lanes $message
-  }
+  judge_share lanes $unit $percent $count $least_share \
+    [format "%s has %.1f%% of its %d cells in its column (x %s to %s um)" $unit $percent $count [um $left] [um $right]]
 }
 
 # The ring unit belongs in the east strip, under the ring pins. Its status
@@ -403,14 +407,8 @@ set ring_share 80.0
 set east_edge [tcl::mathfunc::max {*}[lmap macro $banks {[$macro getBBox] xMax}]]
 set west_edge [tcl::mathfunc::min {*}[lmap macro $row_stores {[$macro getBBox] xMin}]]
 lassign [share ring $east_edge [$core yMin] [$core xMax] [$core yMax]] percent count
-set message [format "%.1f%% of the %d ring cells in the east strip (x from %s um)" $percent $count [um $east_edge]]
-if {$count == 0} {
-  fail ring "the ring unit has no cells"
-} elseif {$percent < $ring_share} {
-  fail ring "$message, under $ring_share%"
-} else {
-  pass ring $message
-}
+judge_share ring ring $percent $count $ring_share \
+  [format "%.1f%% of the %d ring cells in the east strip (x from %s um)" $percent $count [um $east_edge]]
 
 set ring_pins {}
 foreach bterm [$block getBTerms] {
