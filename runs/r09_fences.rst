@@ -73,8 +73,9 @@ check but ``record``, whose figures still held r08's::
    * - Global-route and routed wire length
      - 366,944 um, 307,307 um
      - 399,593 um, 337,868 um
-   * - Overflow at global route, router and judged DRC markers
-     - 1 edge, 0, 0
+   * - Overflow at global route (gcell edges over their adjusted capacity,
+       none short of free tracks), router and judged DRC markers
+     - 3 edges, 0, 0
      - 1 edge, 0, 0
    * - Setup WNS at SS (func, shift), TNS
      - +29.1 ps, +717 ps, 0

@@ -117,3 +117,12 @@ utilization of the core with the macros.
      - 1
      - not run
      - not run
+   * - r12
+     - 5d28688
+     - 13_vt, fenced floorplan with lane trunks, whole sign-off with ``--record``, SIGNOFF PASS
+     - +36.3
+     - 0
+     - +7.1
+     - 1
+     - 0
+     - 4,003 um2, 57.4%
