@@ -71,15 +71,16 @@ constraints' derates, since the models' arcs are written without them. What
 remains is the models' own approximation: interpolation in their tables
 (about 1 ps on these nearly linear arcs) and a driving cell that sees a port
 net as the pin's lumped capacitance, without the wire resistance that shields
-part of it inside the block (10.4 fF of wire on ``ring_clk``), which moves an
-arrival by up to 3 ps. Together that is 4 ps, rounded up to 5 ps. The reset
-inputs are timed only by a maximum delay that ignores clock latency, and the
-models carry the capture clock's latency in their setup arcs, so a top timed
-with the models reads the reset inputs about 150 ps (SS) and 85 ps (FF) more
-optimistic than the block is. The check prints them and does not judge them,
-and the top must time the reset inputs against the block's own figure: in run
-r08 the block's slack on this bound was 138.9 ps for ``core_rst_n`` and
-231.0 ps for ``ring_rst_n`` at SS (345.7 and 390.9 ps at FF).
+part of it inside the block (5.5 fF of wire on ``ring_clk`` in run r12), which
+moves an arrival by up to 3 ps. Together that is 4 ps, rounded up to 5 ps. The
+reset inputs are timed only by a maximum delay that ignores clock latency, and
+the models carry the capture clock's latency in their setup arcs, so in run
+r12 a top timed with the models reads the reset inputs about 144 ps (SS) and
+77 ps (FF) more optimistic than the block is. The check prints them and does
+not judge them, and the top must time the reset inputs against the block's
+own figure: in run r12 the block's slack on this bound was 126.9 ps for
+``core_rst_n`` and 296.9 ps for ``ring_rst_n`` at SS (337.0 and 430.4 ps at
+FF).
 
 Outline and pins
 ----------------
@@ -99,10 +100,11 @@ Outline and pins
 
 The outline is derived in the Limber-SKE specification, section Floorplan.
 The abstract blocks every layer that the block uses over the whole die, so
-the top's wires end at the pins and route around the block. The table gives the signal pins as
-placed in run r08, in order from south to north on the west and east edges
-and from west to east on the north and south edges. Spans are between pin
-centres in die coordinates. Each signal pin is 0.4 um deep from the die edge.
+the top's wires end at the pins and route around the block. The table gives
+the signal pins as placed in run r12, in order from south to north on the west
+and east edges and from west to east on the north and south edges. Spans are
+between pin centres in die coordinates. Each signal pin is 0.4 um deep from
+the die edge.
 
 .. list-table::
    :header-rows: 1
@@ -133,26 +135,37 @@ centres in die coordinates. Each signal pin is 0.4 um deep from the die edge.
      - for lane 0 to 3, ``rq_valid[l]`` followed by its 32 bits of
        ``rq_data``
      - 132
-     - y = 11.676 to 87.948
+     - y = 2.412 to 48.348
    * - North
      - M5
      - ``ring_in_valid``, ``ring_in_data[31:0]``, ``ring_clk``,
        ``ring_rst_n``, ``ring_out_valid``, ``ring_out_data[31:0]``
      - 68
-     - x = 100.668 to 126.780
+     - x = 182.268 to 195.324
    * - South
      - M5
-     - ``core_rst_n``, ``core_clk``, ``scan_en``
-     - 3
-     - x = 93.708 to 95.628
+     - ``core_clk``, ``scan_en``
+     - 2
+     - x = 94.668 to 95.628
    * - South
      - M5
      - ``scan_in[7:0]``, ``scan_out[7:0]``, in pairs (see Scan)
      - 16
-     - x = 13.692 to 183.660
+     - x = 13.692 to 189.276
+   * - South
+     - M5
+     - ``core_rst_n``
+     - 1
+     - x = 190.716
 
 Bit ``i`` of ``md_in_data`` and of ``md_out_data`` lie on the same M6 track,
 so the market-data bus can run straight through the block.
+
+The ring pins lie on the north edge above the core's east strip (x = 181.980
+to 195.588 um), whose north half holds the ring node and the reset
+synchronizers. The requote pins lie on the east edge beside the strip's
+south half, which holds their output registers. ``core_rst_n`` and chain 7's
+scan pins lie on the south edge below the strip.
 
 Supply pins
 ^^^^^^^^^^^
@@ -211,20 +224,20 @@ shift mode give the same figures.
      - Port registers off the mean, SS
    * - ``core_clk``
      - south, M5, x = 94.668
-     - 315.7 ps
-     - 219.3 ps
-     - 166.0 ps
-     - 11.3 ps (1,239 registers)
+     - 321.3 ps
+     - 224.7 ps
+     - 170.8 ps
+     - 18.1 ps (1,241 registers)
    * - ``ring_clk``
-     - north, M5, x = 113.532
-     - 187.7 ps
-     - 130.6 ps
-     - 98.5 ps
-     - 5.9 ps (216 registers)
+     - north, M5, x = 188.700
+     - 168.4 ps
+     - 117.0 ps
+     - 88.3 ps
+     - 2.7 ps (218 registers)
 
-All figures in the table are from run r08. The last column is the largest
+All figures in the table are from run r12. The last column is the largest
 distance of a register on a port path from the mean, which the budgets below
-must absorb. At TT and FF it is smaller (9.7 and 8.2 ps on ``core_clk``).
+must absorb. At TT and FF it is smaller (13.7 and 14.3 ps on ``core_clk``).
 
 Port budgets
 ------------
@@ -302,8 +315,8 @@ then has 2.5 ns outside the block, against ``ring_clk`` for the ring ports,
 for all others. Every input is driven by ``BUFx4_ASAP7_75t_R`` and every
 output has 4 fF.
 
-Sign-off of run r08 met both modes at every corner. The worst setup slack was
-+29.1 ps (functional, SS) and the worst hold slack +5.9 ps (FF, both
+Sign-off of run r12 met both modes at every corner. The worst setup slack was
++36.3 ps (functional, SS) and the worst hold slack +7.1 ps (FF, both
 modes).
 
 Power and IR drop
@@ -320,30 +333,31 @@ out glitch power.
    :header-rows: 1
    :widths: 50 25 25
 
-   * - Figure (run r08, estimates)
+   * - Figure (run r12, estimates)
      - Value
      - Share of 3%
    * - Block power at the workload
-     - 42.1 mW (60 mA at 0.7 V)
+     - 42.4 mW (61 mA at 0.7 V)
      -
    * - of which the eight SRAM macros
      - 36.8 mW
      -
-   * - of which standard cells (clock 1.6, registers 1.6, logic 2.1)
-     - 5.3 mW
+   * - of which standard cells (clock 1.9, registers 1.6, logic 2.1)
+     - 5.6 mW
      -
    * - Static drop on VDD, worst at lane 0's bank
      - 5.9 mV (0.84%)
      - 28%
-   * - Static drop on VSS, worst near lane 2's bank
-     - 5.8 mV (0.83%)
-     - 28%
+   * - Static drop on VSS, worst at lane 1's bank
+     - 5.7 mV (0.82%)
+     - 27%
 
 The specification allows a static drop of 3% a rail, 21 mV of the 0.7 V
 supply. Drops along the chip's grid and along the block's grid add, so this
-limit is shared between the two levels. The block takes 5.9 mV of it on VDD
-and 5.8 mV on VSS, measured from its own M9 pins. That leaves 15.1 mV (2.16%)
-on VDD and 15.2 mV (2.17%) on VSS for the chip's grid up to those pins.
+limit is shared between the two levels. In run r12 the block takes 5.9 mV of
+it on VDD and 5.7 mV on VSS, measured from its own M9 pins. That leaves
+15.1 mV (2.16%) on VDD and 15.3 mV (2.18%) on VSS for the chip's grid up to
+those pins.
 
 Resets
 ------
@@ -401,7 +415,7 @@ the core domain's registers and shift on ``core_clk``, and chain 7 holds the
 ring domain's and shifts on ``ring_clk``. Both clocks must run at the shift
 rate while the chains shift. Each core chain's input and output pins lie
 together on the south edge below the chain's part of the core, and those of
-chain 7 beside ``core_clk``.
+chain 7 below the east strip, beside ``core_rst_n``.
 
 .. list-table::
    :header-rows: 1
@@ -448,12 +462,12 @@ chain 7 beside ``core_clk``.
      - 639
      - ``scan_in`` inverted
    * - 7
-     - 90.828, 91.788
+     - 188.316, 189.276
      - ``ring_clk``
      - 391
      - ``scan_in`` inverted
 
-Pin positions and lengths are from run r08, 4,866 flops in all. A bit set on
+Pin positions and lengths are from run r12, 4,866 flops in all. A bit set on
 ``scan_in[i]`` before shift edge ``k`` appears on ``scan_out[i]`` after edge
 ``k + L - 1``, where ``L`` is the chain's length, so the longest chain unloads
 in 640 shift cycles (6.4 us at 100 MHz). ASAP7's scan flop has only an
@@ -485,13 +499,13 @@ SLVT at most 28% and RVT at least 35% of cells.
    * - Figure
      - Value
      - Run
-   * - SLVT, LVT, RVT share of 24,699 standard cells
-     - 2.1%, 11.8%, 86.1%
-     - r08
+   * - SLVT, LVT, RVT share of 25,198 standard cells
+     - 1.7%, 11.5%, 86.8%
+     - r12
    * - Standard-cell leakage at TT, 25 C, before and after recovery
-     - 18.0 uW and 8.4 uW
-     - r08
+     - 20.9 uW and 8.1 uW
+     - r12
 
 Taps, end caps, fillers, decaps and macros are not counted. The whole block's
-leakage at TT, macros included, was 1.04 mW in run r08 and is part of the
+leakage at TT, macros included, was 1.04 mW in run r12 and is part of the
 power above.
