@@ -356,7 +356,7 @@ project and that the named bench run must fail.
        uncertainty). At 3 ps/um a synchronizer above y = 72 um misses.
      - moderate
      - ``core_rst_n`` moves to the south edge below the east strip
-       (x = 190.7 um), the nearest edge to its synchronizers.
+       (x = 190.7 um), about 50 um from its synchronizers.
      - run r10: +125.4 ps on the reset bound at SS (r09, from the middle:
        +81.3 ps)
    * - R38

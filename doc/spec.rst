@@ -1132,9 +1132,9 @@ that they held, before the tree is legalized.
 
 The ring's wires no longer cross the lanes, and the configuration buses now
 enter the lanes from the east (see Routing across the macros). The core reset
-enters at the south edge below the east strip, the nearest edge to its two
-synchronizers in the ring fence, because its bound of one core period counts
-from the port, less the 500 ps input delay. The requote pins stand beside the
+enters at the south edge below the east strip, about 50 um from its two
+synchronizers at the foot of the ring fence, because its bound of one core
+period counts from the port, less the 500 ps input delay. The requote pins stand beside the
 east fence, which holds their registers.
 
 The floorplan check holds each lane to at least 95% of its cells, by the rule

@@ -446,9 +446,9 @@ set ring_chain [expr {$::env(SCAN_CHAINS) - 1}]
 set ring_chain_x [expr {($ring_left + $ring_right) / 2}]
 place_edge_pins [list "scan_in\[$ring_chain\]" "scan_out\[$ring_chain\]"] south M5 [expr {$ring_chain_x - $step / 2}] [expr {$ring_chain_x + $step / 2}]
 
-# The core reset enters below the east strip, the nearest edge to its
-# synchronizers in the ring fence, since its bound of one core period counts
-# from the port.
+# The core reset enters below the east strip, close to its synchronizers at
+# the foot of the ring fence, since its bound of one core period counts from
+# the port.
 place_edge_pins {core_rst_n} south M5 [expr {$ring_chain_x + 2 * $step}] [expr {$ring_chain_x + 2 * $step}]
 
 foreach bterm [$block getBTerms] {
