@@ -6,7 +6,8 @@ ASAP7. The chip carries one instance, clocked at 937.5 MHz on ``core_clk`` and
 125 MHz on ``ring_clk``, with scan shift at 100 MHz on both. The die is
 199.26 x 99.63 um, with its supply pins on M9 and its signal pins on M4 to M6.
 Every measured figure below names the run that made it, and the run records
-give the details.
+give the details. The release run of 1.1, r13, gave the same layout as run
+r12.
 
 Views
 -----

@@ -1144,7 +1144,7 @@ outside its column are repair buffers on nets that cross columns, which the
 rule counts by what they drive. The ring's bound is lower because its status
 and read-back nets, about 130 of them, come from every lane, and the repair
 buffers along them stand in the columns and drive ring cells. Release 1.0 (run
-r08) had 58%, 36%, 29% and 41% of the lanes' cells in their columns and none
+r08) had 66%, 37%, 28% and 40% of the lanes' cells in their columns and none
 of the ring's cells in the east strip, and the check fails it. Run r10 has
 97.0% to 99.7% for the lanes and 90.6% for the ring after detailed
 placement.

@@ -2,8 +2,9 @@ r09: every unit fenced into its place
 =====================================
 
 Release 1.0 (r08) met timing, but its placement worked against the floorplan.
-Measured by the unit rule of the specification (section Fences), the lanes
-had 58%, 36%, 29% and 41% of their cells in their own columns, lane 1 lay in
+Measured by the first unit rule (each unnamed cell by the majority of its
+direct loads), the lanes had 58%, 36%, 29% and 41% of their cells in their
+own columns (66%, 37%, 28% and 40% by the rule of r10 onwards), lane 1 lay in
 three columns, and the ring and configuration logic sat in lane 1's column.
 The cause was simple: no region held any unit except market-data stage 2.
 This run fences every unit, judged at each stage of the layout before the

@@ -42,7 +42,7 @@ figures are r08's::
      - r09
      - r10
    * - Lane cells in their columns after detailed placement
-     - 58%, 36%, 29%, 41%
+     - 58%, 36%, 29%, 41% (first unit rule)
      - 98.4%, 97.4%, 97.8%, 99.4%
      - 97.0%, 98.9%, 99.7%, 98.7%
    * - Ring cells in the east strip

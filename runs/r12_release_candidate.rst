@@ -29,7 +29,7 @@ from commit 37475ca at 8 threads gave a final DEF equal to r08's.
      - r08 (release 1.0)
      - r12
    * - Lane cells in their columns, detailed placement and final layout
-     - 58%, 36%, 29%, 41% (placement)
+     - 66.1%, 37.4%, 27.8%, 40.2% (placement)
      - 97.0%, 98.9%, 99.7%, 98.7% and 96.9%, 98.9%, 99.7%, 99.5%
    * - Ring cells in the east strip (placement)
      - 0%

@@ -126,3 +126,12 @@ utilization of the core with the macros.
      - 1
      - 0
      - 4,003 um2, 57.4%
+   * - r13
+     - 5a90ede
+     - 13_vt from a fresh clone (``make signoff``), then ``signoff run --release``, SIGNOFF PASS, release 1.1
+     - +36.3
+     - 0
+     - +7.1
+     - 1
+     - 0
+     - 4,003 um2, 57.4%
