@@ -6,8 +6,8 @@ ASAP7. The chip carries one instance, clocked at 937.5 MHz on ``core_clk`` and
 125 MHz on ``ring_clk``, with scan shift at 100 MHz on both. The die is
 199.26 x 99.63 um, with its supply pins on M9 and its signal pins on M4 to M6.
 Every measured figure below names the run that made it, and the run records
-give the details. The release run of 1.1, r13, gave the same layout as run
-r12.
+give the details. The figures are those of run r13, the release run of 1.1,
+whose layout and sign-off figures equal those of run r12.
 
 Views
 -----
@@ -72,14 +72,14 @@ constraints' derates, since the models' arcs are written without them. What
 remains is the models' own approximation: interpolation in their tables
 (about 1 ps on these nearly linear arcs) and a driving cell that sees a port
 net as the pin's lumped capacitance, without the wire resistance that shields
-part of it inside the block (5.5 fF of wire on ``ring_clk`` in run r12), which
+part of it inside the block (5.5 fF of wire on ``ring_clk`` in run r13), which
 moves an arrival by up to 3 ps. Together that is 4 ps, rounded up to 5 ps. The
 reset inputs are timed only by a maximum delay that ignores clock latency, and
 the models carry the capture clock's latency in their setup arcs, so in run
-r12 a top timed with the models reads the reset inputs about 144 ps (SS) and
+r13 a top timed with the models reads the reset inputs about 144 ps (SS) and
 77 ps (FF) more optimistic than the block is. The check prints them and does
 not judge them, and the top must time the reset inputs against the block's
-own figure: in run r12 the block's slack on this bound was 126.9 ps for
+own figure: in run r13 the block's slack on this bound was 126.9 ps for
 ``core_rst_n`` and 296.9 ps for ``ring_rst_n`` at SS (337.0 and 430.4 ps at
 FF).
 
@@ -102,7 +102,7 @@ Outline and pins
 The outline is derived in the Limber-SKE specification, section Floorplan.
 The abstract blocks every layer that the block uses over the whole die, so
 the top's wires end at the pins and route around the block. The table gives
-the signal pins as placed in run r12, in order from south to north on the west
+the signal pins as placed in run r13, in order from south to north on the west
 and east edges and from west to east on the north and south edges. Spans are
 between pin centres in die coordinates. Each signal pin is 0.4 um deep from
 the die edge.
@@ -236,7 +236,7 @@ shift mode give the same figures.
      - 88.3 ps
      - 2.7 ps (218 registers)
 
-All figures in the table are from run r12. The last column is the largest
+All figures in the table are from run r13. The last column is the largest
 distance of a register on a port path from the mean, which the budgets below
 must absorb. At TT and FF it is smaller (13.7 and 14.3 ps on ``core_clk``).
 
@@ -316,7 +316,7 @@ then has 2.5 ns outside the block, against ``ring_clk`` for the ring ports,
 for all others. Every input is driven by ``BUFx4_ASAP7_75t_R`` and every
 output has 4 fF.
 
-Sign-off of run r12 met both modes at every corner. The worst setup slack was
+Sign-off of run r13 met both modes at every corner. The worst setup slack was
 +36.3 ps (functional, SS) and the worst hold slack +7.1 ps (FF, both
 modes).
 
@@ -334,7 +334,7 @@ out glitch power.
    :header-rows: 1
    :widths: 50 25 25
 
-   * - Figure (run r12, estimates)
+   * - Figure (run r13, estimates)
      - Value
      - Share of 3%
    * - Block power at the workload
@@ -355,7 +355,7 @@ out glitch power.
 
 The specification allows a static drop of 3% a rail, 21 mV of the 0.7 V
 supply. Drops along the chip's grid and along the block's grid add, so this
-limit is shared between the two levels. In run r12 the block takes 5.9 mV of
+limit is shared between the two levels. In run r13 the block takes 5.9 mV of
 it on VDD and 5.7 mV on VSS, measured from its own M9 pins. That leaves
 15.1 mV (2.16%) on VDD and 15.3 mV (2.18%) on VSS for the chip's grid up to
 those pins.
@@ -468,7 +468,7 @@ chain 7 below the east strip, beside ``core_rst_n``.
      - 391
      - ``scan_in`` inverted
 
-Pin positions and lengths are from run r12, 4,866 flops in all. A bit set on
+Pin positions and lengths are from run r13, 4,866 flops in all. A bit set on
 ``scan_in[i]`` before shift edge ``k`` appears on ``scan_out[i]`` after edge
 ``k + L - 1``, where ``L`` is the chain's length, so the longest chain unloads
 in 640 shift cycles (6.4 us at 100 MHz). ASAP7's scan flop has only an
@@ -502,11 +502,11 @@ SLVT at most 28% and RVT at least 35% of cells.
      - Run
    * - SLVT, LVT, RVT share of 25,198 standard cells
      - 1.7%, 11.5%, 86.8%
-     - r12
+     - r13
    * - Standard-cell leakage at TT, 25 C, before and after recovery
      - 20.9 uW and 8.1 uW
-     - r12
+     - r13
 
 Taps, end caps, fillers, decaps and macros are not counted. The whole block's
-leakage at TT, macros included, was 1.04 mW in run r12 and is part of the
+leakage at TT, macros included, was 1.04 mW in run r13 and is part of the
 power above.
