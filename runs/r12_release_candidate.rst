@@ -83,6 +83,16 @@ from commit 37475ca at 8 threads gave a final DEF equal to r08's.
      - 18.0, 8.4 uW
      - 20.9, 8.1 uW
 
+The floorplan check of this release, run once on r08's placement (the
+detailed placement of release 1.0's build), fails it as it must::
+
+  floorplan_check: FAIL lanes: lane0 has 66.1% of its 4357 cells in its column (x 17.172 to 58.374 um), under 95.0%
+  floorplan_check: FAIL lanes: lane1 has 37.4% of its 4384 cells in its column (x 58.374 to 99.576 um), under 95.0%
+  floorplan_check: FAIL lanes: lane2 has 27.8% of its 4454 cells in its column (x 99.576 to 140.778 um), under 95.0%
+  floorplan_check: FAIL lanes: lane3 has 40.2% of its 4341 cells in its column (x 140.778 to 181.980 um), under 95.0%
+  floorplan_check: FAIL ring: 0.0% of the 1741 ring cells in the east strip (x from 181.980 um), under 80.0%
+  floorplan_check: FAIL ring: ring pins span x 100.656 to 126.792 um, beyond the east strip (x 181.980 to 197.100 um)
+
 The wire grew 5.8%, most of it the market-data bus, which now runs its full
 length from stage 1 in the west strip to stage 2 at the east edge (r09), and
 the configuration buses, which now leave the north-east corner for every
