@@ -284,3 +284,6 @@ FORCE:
 
 # OWN CHECKS
 include flow/checks.mk
+
+# RELEASE 1.2
+include flow/reset_eco.mk
