@@ -5,11 +5,13 @@
 ECO_DIR = $(CURDIR)/build/eco
 ECO_PATCH = eco/rtl.patch
 ECO_RTL_FILES = $(patsubst rtl/%,$(ECO_DIR)/rtl/%,$(RTL_FILES))
+ECO_STAGE = 14_reset_eco
 
-.PHONY: eco-rtl eco-synth
+.PHONY: eco-rtl eco-synth eco-cones
 
 eco-rtl: $(ECO_DIR)/rtl/patched
 eco-synth: $(ECO_DIR)/1_synth.v
+eco-cones: $(ECO_DIR)/new_registers.txt
 
 # PATCHED RTL
 # The copy is made afresh whenever rtl/ or the patch changes. A hunk that does not apply exactly
@@ -32,3 +34,14 @@ $(ECO_DIR)/1_synth.v: LOG_DIR = $(ECO_DIR)/logs
 $(ECO_DIR)/1_synth.v: $(ECO_DIR)/1_synth.stamp
 	$(call logged,1_synth,RESULTS_DIR=$(ECO_DIR) REPORTS_DIR=$(ECO_DIR)/reports RTL_FILES="$(ECO_RTL_FILES)" \
 	  $(SYNTH_COMMAND))
+
+# NEW REGISTERS
+# The registers that 1.1 lacks and the gates of their fan-in cones, as the corrected synthesis
+# built them, with the 1.1 registers and ports that feed those cones. The patch also rewrites the
+# next state of the ring side's clearing flag, whose cone is taken from there too.
+ECO_CHANGED_REGISTERS = u_config_cdc.clear_ring_q
+
+$(ECO_DIR)/new_registers.txt: $(ECO_DIR)/1_synth.v $(RESULTS_DIR)/1_synth.v flow/reset_eco_cones.tcl flow/reset_eco.mk
+	$(call logged,$(ECO_STAGE)_cones,ECO_NETLIST=$(ECO_DIR)/1_synth.v BASE_NETLIST=$(RESULTS_DIR)/1_synth.v \
+	  ECO_CHANGED_REGISTERS="$(ECO_CHANGED_REGISTERS)" ECO_CONES=$@ $(call LAYOUT_COMMAND,flow/reset_eco_cones.tcl))
+	@grep -c '^register' $@ | sed 's/$$/ new registers/'
