@@ -5,13 +5,20 @@
 ECO_DIR = $(CURDIR)/build/eco
 ECO_PATCH = eco/rtl.patch
 ECO_RTL_FILES = $(patsubst rtl/%,$(ECO_DIR)/rtl/%,$(RTL_FILES))
+ECO_BASE_STAGE = 13_vt
 ECO_STAGE = 14_reset_eco
 
-.PHONY: eco-rtl eco-synth eco-cones
+# Hold margin in ps on the new paths, as Vt recovery keeps it, since sign-off reads single paths a
+# few ps away from the flow.
+export RESET_ECO_HOLD_MARGIN = 5
+
+.PHONY: eco-rtl eco-synth eco-cones reset-eco eco-final eco-equivalence eco-scan-flush
 
 eco-rtl: $(ECO_DIR)/rtl/patched
 eco-synth: $(ECO_DIR)/1_synth.v
 eco-cones: $(ECO_DIR)/new_registers.txt
+reset-eco: $(RESULTS_DIR)/$(ECO_STAGE).odb
+eco-final: $(RESULTS_DIR)/$(ECO_STAGE).gds
 
 # PATCHED RTL
 # The copy is made afresh whenever rtl/ or the patch changes. A hunk that does not apply exactly
@@ -45,3 +52,31 @@ $(ECO_DIR)/new_registers.txt: $(ECO_DIR)/1_synth.v $(RESULTS_DIR)/1_synth.v flow
 	$(call logged,$(ECO_STAGE)_cones,ECO_NETLIST=$(ECO_DIR)/1_synth.v BASE_NETLIST=$(RESULTS_DIR)/1_synth.v \
 	  ECO_CHANGED_REGISTERS="$(ECO_CHANGED_REGISTERS)" ECO_CONES=$@ $(call LAYOUT_COMMAND,flow/reset_eco_cones.tcl))
 	@grep -c '^register' $@ | sed 's/$$/ new registers/'
+
+# STAGE 14
+$(RESULTS_DIR)/$(ECO_STAGE).stamp: $(RESULTS_DIR)/$(ECO_BASE_STAGE).odb $(ECO_DIR)/new_registers.txt FORCE
+	$(call stamp,$(RESULTS_DIR)/$(ECO_BASE_STAGE).odb $(RESULTS_DIR)/$(ECO_BASE_STAGE).spef $(ECO_DIR)/new_registers.txt \
+	  flow/common.tcl flow/corners.tcl flow/units.tcl flow/stage_report.tcl flow/reset_eco.tcl $(FLOW_SDC_FILES), \
+	  $(LAYOUT_SETTINGS) SLOW_LIB_FILES FAST_LIB_FILES HOLD_BUF_CELL RESET_ECO_HOLD_MARGIN)
+
+$(RESULTS_DIR)/$(ECO_STAGE).odb: $(RESULTS_DIR)/$(ECO_STAGE).stamp
+	$(call logged,$(ECO_STAGE),ECO_BASE_STAGE=$(ECO_BASE_STAGE) ECO_STAGE=$(ECO_STAGE) ECO_CONES=$(ECO_DIR)/new_registers.txt \
+	  $(call LAYOUT_COMMAND,flow/reset_eco.tcl))
+	@grep -E '^(ECO|Cells|Nets|$(ECO_STAGE)(_before)?:)' $(LOG_DIR)/$(ECO_STAGE).log
+
+# EQUIVALENCE
+# The ECO's netlist against the patched RTL, with the corrected synthesis's stages as hints.
+ECO_EQUIV_DIR = $(RESULTS_DIR)/equivalence_eco
+
+$(ECO_EQUIV_DIR)/passed: EQUIV_NETLIST = $(RESULTS_DIR)/$(ECO_STAGE).v
+$(ECO_EQUIV_DIR)/passed: EQUIV_DIR = $(ECO_EQUIV_DIR)
+$(ECO_EQUIV_DIR)/passed: $(RESULTS_DIR)/$(ECO_STAGE).odb $(ECO_DIR)/1_synth.v
+	@rm -f $@
+	$(call logged,eco_equivalence,RESULTS_DIR=$(ECO_DIR) RTL_FILES="$(ECO_RTL_FILES)" $(EQUIV_COMMAND))
+	@touch $@
+
+eco-equivalence: $(ECO_EQUIV_DIR)/passed
+
+# SCAN SHIFT
+eco-scan-flush: $(RESULTS_DIR)/$(ECO_STAGE).odb
+	$(MAKE) --no-print-directory scan-flush SCAN_FLUSH_STAGE=$(ECO_STAGE)
