@@ -1,0 +1,143 @@
+include = "signoff/skew_engine.limits.toml"
+design = "eco/design.json"
+name = "skew_engine_eco"
+
+[files]
+synth = "build/eco/1_synth.v"
+def = "build/skew_engine/14_reset_eco.def"
+gds = "build/skew_engine/14_reset_eco.gds"
+
+# Release 1.2 is an ECO on the routed database of release 1.1
+[frozen]
+start = "build/skew_engine/13_vt.def"
+keep = ["ports", "placement", "pins", "pin_order", "outline"]
+reason = "the ECO adds cells on free sites and rewires nets; no cell of 1.1 moves or goes, and the ports and outline stay"
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["rtl/sim/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["rtl/sim/fakeregfile_64x64.sv"]
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after global placement; the ECO's registers join the chains of their clocks"
+
+# CROSSINGS
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_config_cdc.cmd_wgray_q", "u_config_cdc.cmd_rgray_q", "u_config_cdc.rsp_wgray_q", "u_config_cdc.rsp_rgray_q"]
+reason = "Gray-coded FIFO pointers, one bit changing a write or read, each into a two-flop synchronizer of the other clock"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_config_cdc.clear_ring_q"]
+to = ["u_config_cdc.u_clear_sync.meta_q"]
+reason = "the ring side's clear flag of the clearing handshake, a level held until both sides report clear, into a two-flop synchronizer of the core clock"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_config_cdc.core_ack_q", "u_config_cdc.clear_ack_q", "u_config_cdc.wait_unseen_q"]
+to = ["u_config_cdc.u_core_ack_sync.meta_q", "u_config_cdc.u_clear_ack_sync.meta_q", "u_config_cdc.u_wait_sync.meta_q"]
+reason = "the core domain's reset, clearing and waiting acknowledgements, levels that the ring domain samples, each into a two-flop synchronizer of the ring clock"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_config_cdc.core_missed_q", "u_config_cdc.ring_missed_q"]
+to = ["u_config_cdc.u_core_missed_sync.meta_q", "u_config_cdc.u_ring_missed_sync.meta_q"]
+reason = "the ring domain's requests for a missed core or ring reset, held until the core domain is seen to act, each into a two-flop synchronizer of the core clock"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_config_cdc.g_cmd_entry[*].entry_q"]
+to = ["u_config_unit.cmd_q"]
+reason = "command FIFO words, read by the core side only through a select that its synchronized copy of the Gray write pointer qualifies, so a word is still while read"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_config_cdc.g_rsp_entry[*].entry_q"]
+to = ["u_ring_node.out_data_q"]
+reason = "response FIFO words, read by the ring side only through a select that its synchronized copy of the Gray write pointer qualifies, so a word is still while read"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["u_core_rst.u_sync.meta_q", "u_core_rst_ring.u_sync.meta_q"]
+modes = ["func"]
+reason = "asynchronous core reset, into a two-flop reset synchronizer in each of the two clock domains"
+
+[[crossing]]
+scheme = "reset"
+from = ["ring_rst_n"]
+to = ["u_ring_rst.u_sync.meta_q", "u_ring_rst_core.u_sync.meta_q"]
+modes = ["func"]
+reason = "asynchronous ring reset, into a two-flop reset synchronizer in each of the two clock domains"
+
+# PLANTED FAULTS
+# Planted in rtl/, under the ECO's patch, in the copy that make eco-rtl builds
+[[fault]]
+build = "make eco-rtl"
+patch = "tests/cases/fault_gain_forward.patch"
+fails = "bench:run/test=hazard"
+
+[[fault]]
+build = "make eco-rtl"
+patch = "tests/cases/fault_response_lookahead.patch"
+fails = "bench:run/test=ring"
+
+[[fault]]
+build = "make eco-rtl"
+patch = "tests/cases/fault_reset_answer.patch"
+fails = "bench:run/test=core_reset"
+
+[[fault]]
+build = "make eco-rtl"
+patch = "tests/cases/fault_clear_first_sight.patch"
+fails = "bench:run/test=core_reset"
+
+[[fault]]
+build = "make eco-rtl"
+patch = "tests/cases/fault_md_stage2_gate.patch"
+fails = "bench:run/test=mdata"
+
+[[fault]]
+build = "make eco-rtl"
+patch = "tests/cases/fault_limit_gate_reset.patch"
+fails = "bench:run/test=core_reset"
+
+[[fault]]
+build = "make eco-rtl"
+patch = "tests/cases/fault_slot_order.patch"
+fails = "bench:run/test=workload"
+
+[[fault]]
+build = "make eco-rtl"
+patch = "tests/cases/fault_ring_realign.patch"
+fails = "bench:run/test=ring_reset"
+
+[[fault]]
+build = "make eco-rtl"
+patch = "tests/cases/fault_abandon_command.patch"
+fails = "bench:run/test=ring_reset"
+
+[[fault]]
+build = "make eco-rtl"
+patch = "tests/cases/fault_response_tags.patch"
+fails = "bench:run/test=core_reset"
+
+[[fault]]
+build = "make eco-rtl"
+patch = "tests/cases/fault_live_limit.patch"
+fails = "bench:run/test=workload"
