@@ -803,6 +803,9 @@ puts "ECO: router check, $drc_count violations"
 
 stage_report $stage
 clock_slacks $stage
+set setup_worst [tcl::mathfunc::min {*}[lmap iterm $endpoints {string map {INF 1e30} [get_property [sta::db_to_sta_pin $iterm] slack_max]}]]
+set hold_worst [tcl::mathfunc::min {*}[lmap iterm $endpoints {hold_slack $iterm}]]
+puts [format "ECO: %d new endpoints, worst setup %.1f ps, worst hold %.1f ps" [llength $endpoints] $setup_worst $hold_worst]
 
 # CHANGES
 # Start cells against the snapshot, and every added cell with its pins.
