@@ -12,7 +12,7 @@ ECO_STAGE = 14_reset_eco
 # few ps away from the flow.
 export RESET_ECO_HOLD_MARGIN = 5
 
-.PHONY: eco-rtl eco-synth eco-cones reset-eco eco-final eco-equivalence eco-scan-flush
+.PHONY: eco-rtl eco-synth eco-cones reset-eco eco-final eco-equivalence eco-scan-flush eco-reset-x
 
 eco-rtl: $(ECO_DIR)/rtl/patched
 eco-synth: $(ECO_DIR)/1_synth.v
@@ -80,3 +80,8 @@ eco-equivalence: $(ECO_EQUIV_DIR)/passed
 # SCAN SHIFT
 eco-scan-flush: $(RESULTS_DIR)/$(ECO_STAGE).odb
 	$(MAKE) --no-print-directory scan-flush SCAN_FLUSH_STAGE=$(ECO_STAGE)
+
+# RESET FROM UNKNOWN
+eco-reset-x: $(ECO_DIR)/1_synth.v
+	$(MAKE) --no-print-directory reset-x RESET_X_RTL_FILES="$(ECO_RTL_FILES)" RESET_X_NETLIST=$(ECO_DIR)/1_synth.v \
+	  CHECKS_DIR=$(ECO_DIR)/checks
