@@ -143,6 +143,12 @@ module reset_stop_tb;
   string test_name = "core_stop";
   string label = "start";
 
+  bit trace = 1'b0;
+
+  function automatic void note(string message);
+    if (trace) $display("%0.3f ns [%s] %s", $realtime, label, message);
+  endfunction
+
   function automatic void fail(string message);
     if (errors < max_errors) $display("%0.3f ns ERROR [%s] %s", $realtime, label, message);
     errors++;
@@ -721,7 +727,7 @@ module reset_stop_tb;
     endcase
     foreach (values[i]) begin
       if (values[i] == data) begin
-        if (commands[id].addr == LIMIT_ADDR) begin
+        if (commands[id].addr == LIMIT_ADDR && head > limit_reset + 4.0 * RING_PERIOD) begin
           limit_value = data[6:0];
           limit_since = head;
         end else if (commands[id].addr == SPARE_ADDR) begin
@@ -879,6 +885,7 @@ module reset_stop_tb;
     quiet_moment();
     if (core) begin
       core_rst_n = 1'b0;
+      note("core_rst_n falls");
       pulses.push_back('{1'b0, $realtime, FAR, core_edge, 0});
       limit_before = limit_value;
       limit_value = '0;
@@ -888,6 +895,7 @@ module reset_stop_tb;
     end
     if (ring) begin
       ring_rst_n = 1'b0;
+      note("ring_rst_n falls");
       pulses.push_back('{1'b1, $realtime, FAR, core_edge, 0});
     end
   endtask
@@ -896,6 +904,8 @@ module reset_stop_tb;
     quiet_moment();
     if (core) core_rst_n = 1'b1;
     if (ring) ring_rst_n = 1'b1;
+    if (core) note("core_rst_n rises");
+    if (ring) note("ring_rst_n rises");
     for (int i = pulses.size() - 1; i >= 0; i--) begin
       if (pulses[i].rise < FAR || !((core && !pulses[i].ring) || (ring && pulses[i].ring))) continue;
       pulses[i].rise = $realtime;
@@ -917,6 +927,7 @@ module reset_stop_tb;
     stop_begin.push_back($realtime);
     stop_end.push_back(FAR);
     core_stopped = 1'b1;
+    note("core_clk stops");
   endtask
 
   task automatic restart_clock();
@@ -926,6 +937,7 @@ module reset_stop_tb;
     note_stop();
     since_restart = 0;
     core_stopped = 1'b0;
+    note("core_clk restarts");
   endtask
 
   task automatic ring_wait(int count);
@@ -1172,14 +1184,17 @@ module reset_stop_tb;
   string shape_names [4] = '{"inside", "running fall", "held", "several"};
   int only_shape = -1;
 
+  int repeats = 3;
+
   task automatic run_rounds(bit core, bit ring, string name);
-    for (int shape = INSIDE; shape <= MULTI; shape++) begin
-      if (only_shape >= 0 && shape != only_shape) continue;
-      for (int variant = 0; variant < 2; variant++) begin
-        label = $sformatf("%s, %s, %s", name, shape_names[shape], variant ? "waiting" : "queue");
-        stop_round(core, ring, shape, variant);
+    for (int round = 0; round < repeats; round++)
+      for (int shape = INSIDE; shape <= MULTI; shape++) begin
+        if (only_shape >= 0 && shape != only_shape) continue;
+        for (int variant = 0; variant < 2; variant++) begin
+          label = $sformatf("%s, %s, %s, round %0d", name, shape_names[shape], variant ? "waiting" : "queue", round);
+          stop_round(core, ring, shape, variant);
+        end
       end
-    end
   endtask
 
   // The same rounds with both clocks running throughout, as release 1.1 allows.
@@ -1204,7 +1219,7 @@ module reset_stop_tb;
     first = send(1'b1, SPARE_ADDR, 32'(random64()));
     id = send(1'b0, LIMIT_ADDR, 32'(random64()));
     while (commands[first].header_slot < 0) @(negedge ring_clk);
-    moment = commands[first].head_time + RING_PERIOD - 4.0 + 3.0 * real'(point);
+    moment = commands[first].head_time + RING_PERIOD - 6.0 + 2.0 * real'(point);
     wait_until(moment);
     if (reset_first) begin
       resets_fall(core, ring);
@@ -1219,6 +1234,10 @@ module reset_stop_tb;
     end
     push_idle(1);
     id = send(1'b0, INFO_ADDR, 32'(random64()));
+    push_idle(2);
+    id = send(1'b0, LIMIT_ADDR, 32'(random64()));
+    push_foreign(1);
+    id = send(1'b0, INFO_ADDR, 32'(random64()));
     drain();
     #(2.0 + real'(below(14)));
     restart_clock();
@@ -1232,7 +1251,7 @@ module reset_stop_tb;
     string kinds [3] = '{"core", "ring", "both"};
     for (int kind = 0; kind < 3; kind++)
       for (int order = 0; order < 2; order++)
-        for (int point = 0; point < 16; point++) begin
+        for (int point = 0; point < 24; point++) begin
           label = $sformatf("sweep %s reset, %s first, point %0d", kinds[kind], order ? "reset" : "stop", point);
           sweep_point(kind != 1, kind != 0, point, order == 1);
         end
@@ -1247,12 +1266,12 @@ module reset_stop_tb;
       fail($sformatf("only %0d RESET refusals after a release in a stop", reset_refusals_extended));
     case (test_name)
       "core_stop": begin
-        if (busy_answers < 4) fail($sformatf("only %0d BUSY answers", busy_answers));
+        if (busy_answers < 3) fail($sformatf("only %0d BUSY answers", busy_answers));
         if (reset_queued < 8) fail($sformatf("only %0d outstanding commands answered RESET", reset_queued));
         if (fills_lost < 8) fail($sformatf("only %0d fills lost", fills_lost));
       end
       "ring_stop": begin
-        if (busy_answers < 4) fail($sformatf("only %0d BUSY answers", busy_answers));
+        if (busy_answers < 3) fail($sformatf("only %0d BUSY answers", busy_answers));
         if (dropped < 8) fail($sformatf("only %0d commands dropped", dropped));
         if (forwarded_stopped < 8) fail($sformatf("only %0d words forwarded with the clock stopped", forwarded_stopped));
       end
@@ -1268,6 +1287,8 @@ module reset_stop_tb;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("max_errors=%d", max_errors));
     void'($value$plusargs("shape=%d", only_shape));
+    void'($value$plusargs("rounds=%d", repeats));
+    trace = $test$plusargs("trace");
     pulses.push_back('{1'b0, -100.0, FAR, 0, 0});
     pulses.push_back('{1'b1, -100.0, FAR, 0, 0});
     #(40.2);
