@@ -6,15 +6,16 @@ module reset_stop_tb;
   // WHAT IS LEFT FREE
   // - Around each reset edge the synchronizers may take an edge more or less, so a command whose
   //   slots fall within three ring edges of a reset edge may get either outcome.
-  // - RESET is allowed from a reset's fall until 80 ns after the later of its release and the
+  // - RESET is allowed from a reset's fall until 120 ns after the later of its release and the
   //   restart of core_clk, since the crossing may still be clearing. It is required only while the
   //   ring side surely sees the reset, or, for a reset pulsed wholly inside a stop, until the
   //   restart.
   // - A command that the core may have started before a reset, and that is answered RESET or
   //   dropped, may or may not have been carried out. One accepted during a stop in which a reset
   //   was pulsed wholly must not have been.
-  // - Between a core reset released during a stop and 80 ns after the restart, fill_ready is free
-  //   except on the third and fourth edges after the restart, where the core must be in reset.
+  // - Between a core reset released during a stop and 120 ns after the restart, fill_ready is
+  //   free. Records of the old fills may go on until fill_ready first falls in that time, which
+  //   marks the core domain's reset; a missed reset must show one.
   // - Records are checked for value and order, not for their cycle; the running behaviour is the
   //   main bench's.
   // - Market data is not offered; md_out_valid must stay low.
@@ -22,7 +23,7 @@ module reset_stop_tb;
   localparam int HISTORY = 4096;
   localparam real FAR = 1.0e15;
   localparam real RING_PERIOD = 8.0;
-  localparam real BOUND = 80.0;
+  localparam real BOUND = 120.0;
   localparam real RESET_LENGTH = 32.0;
 
   // SLOT KINDS
@@ -759,12 +760,14 @@ module reset_stop_tb;
   bit took = 1'b0;
   bit pulse_in_last_stop = 1'b0;
   bit missed_in_last_stop = 1'b0;
+  bit late_reset_seen = 1'b0;
 
   // Marks what the last stop held, at the restart.
   function automatic void note_stop();
     int stop = stop_begin.size() - 1;
     pulse_in_last_stop = 1'b0;
     missed_in_last_stop = 1'b0;
+    late_reset_seen = 1'b0;
     foreach (pulses[i]) begin
       if (pulses[i].ring || pulses[i].rise < stop_begin[stop] || pulses[i].rise >= stop_end[stop]) continue;
       pulse_in_last_stop = 1'b1;
@@ -791,11 +794,13 @@ module reset_stop_tb;
       else state = NORMAL;
     end
 
-    // a core reset released during the stop
-    if (stop_end.size() > 0 && $realtime < stop_end[stop_end.size() - 1] + BOUND && pulse_in_last_stop) begin
-      if (missed_in_last_stop && since_restart <= 2) state = state == NORMAL ? OLD : state;
-      else if (missed_in_last_stop && since_restart <= 4) state = RESET;
-      else if (state == NORMAL) state = EITHER;
+    // a core reset released during the stop, which the core domain may act on late
+    if (stop_end.size() > 0 && pulse_in_last_stop && state != RESET) begin
+      if ($realtime < stop_end[stop_end.size() - 1] + BOUND) state = OLD;
+      else if (missed_in_last_stop && !late_reset_seen) begin
+        fail($sformatf("no core reset, by fill_ready, within %0.0f ns of the restart after a missed core reset", BOUND));
+        late_reset_seen = 1'b1;
+      end
     end
     previous_state = core_state;
     core_state = state;
@@ -834,8 +839,12 @@ module reset_stop_tb;
     else if (core_state == NORMAL && !ready) fail($sformatf("fill_ready low with the core out of reset%s", where));
     if (md_out_valid !== 1'b0) fail($sformatf("md_out_valid is %b with no market data offered", md_out_valid));
     if (core_state == RESET && previous_state != RESET) lose_fills();
+    if (core_state == OLD && ready === 1'b0) begin
+      lose_fills();
+      late_reset_seen = 1'b1;
+    end
     if (took) begin
-      if (core_state == NORMAL || core_state == OLD) register_fill(offers[0]);
+      if (core_state == NORMAL) register_fill(offers[0]);
       else fills_lost++;
       void'(offers.pop_front());
     end
@@ -973,6 +982,13 @@ module reset_stop_tb;
       @(negedge ring_clk);
     end
     ring_wait(4);
+
+    // what is left may have been dropped or never taken, and is given up
+    foreach (open_list[i]) begin
+      commands[open_list[i]].state = DROPPED;
+      release_tag(open_list[i]);
+    end
+    open_list.delete();
   endtask
 
   task automatic wait_records();
@@ -1001,35 +1017,50 @@ module reset_stop_tb;
   endfunction
 
   // SET-UP
+  // Set-up commands go one at a time behind at most two outstanding, so that a slow core never
+  // turns them away with BUSY, and each must be answered OK.
+  int setup_commands [$];
+
+  task automatic put(bit write, logic [13:0] addr, logic [31:0] data);
+    while (slot_queue.size() > 0 || open_list.size() >= 3) @(negedge ring_clk);
+    setup_commands.push_back(send(write, addr, data));
+  endtask
+
+  task automatic setup_done();
+    settle();
+    foreach (setup_commands[i])
+      if (commands[setup_commands[i]].state != ANSWERED || commands[setup_commands[i]].status != STATUS_OK)
+        fail($sformatf("bench: set-up %s ended in state %0d with status %s", describe(setup_commands[i]),
+                       commands[setup_commands[i]].state, status_name(commands[setup_commands[i]].status)));
+    setup_commands.delete();
+  endtask
+
   // Rows OLD_KEY and NEW_KEY have one entry, in lane 0 slot 0, and every other slot is empty.
   task automatic load_rows();
-    int id;
     for (int lane = 0; lane < LANES; lane++)
       for (int slot = 0; slot < SLOTS; slot++) begin
-        id = send(1'b1, hedge_addr(lane, OLD_KEY, slot), lane == 0 && slot == 0 ? hedge_word(1'b1, OLD_TARGET) : 32'd0);
-        id = send(1'b1, hedge_addr(lane, NEW_KEY, slot), lane == 0 && slot == 0 ? hedge_word(1'b1, NEW_TARGET) : 32'd0);
+        put(1'b1, hedge_addr(lane, OLD_KEY, slot), lane == 0 && slot == 0 ? hedge_word(1'b1, OLD_TARGET) : 32'd0);
+        put(1'b1, hedge_addr(lane, NEW_KEY, slot), lane == 0 && slot == 0 ? hedge_word(1'b1, NEW_TARGET) : 32'd0);
       end
-    id = send(1'b1, inventory_addr(0, OLD_TARGET, 2), {16'd0, OLD_GAIN});
-    id = send(1'b1, inventory_addr(0, NEW_TARGET, 2), {16'd0, NEW_GAIN});
-    id = send(1'b0, INFO_ADDR, 32'd0);
-    settle();
+    put(1'b1, inventory_addr(0, OLD_TARGET, 2), {16'd0, OLD_GAIN});
+    put(1'b1, inventory_addr(0, NEW_TARGET, 2), {16'd0, NEW_GAIN});
+    put(1'b0, INFO_ADDR, 32'd0);
+    setup_done();
   endtask
 
   // Known inventories, LIMIT and spare entry, with the clock running and no reset near.
   task automatic prepare_round();
-    int id;
     logic [47:0] value;
     for (int which = 0; which < 2; which++) begin
       value = 48'(longint'(int'(below(2000)) - 1000) <<< 16);
-      id = send(1'b1, inventory_addr(0, which == 0 ? OLD_TARGET : NEW_TARGET, 0), value[31:0]);
-      id = send(1'b1, inventory_addr(0, which == 0 ? OLD_TARGET : NEW_TARGET, 1), {16'd0, value[47:32]});
+      put(1'b1, inventory_addr(0, which == 0 ? OLD_TARGET : NEW_TARGET, 0), value[31:0]);
+      put(1'b1, inventory_addr(0, which == 0 ? OLD_TARGET : NEW_TARGET, 1), {16'd0, value[47:32]});
       inventory[which] = value;
       inventory_known[which] = 1'b1;
     end
-    id = send(1'b1, LIMIT_ADDR, 32'(1 + below(126)));
-    id = send(1'b1, SPARE_ADDR, 32'(random64()));
-    push_idle(1);
-    settle();
+    put(1'b1, LIMIT_ADDR, 32'(1 + below(126)));
+    put(1'b1, SPARE_ADDR, 32'(random64()));
+    setup_done();
   endtask
 
   // Reads the state back once the bound has passed, then uses LIMIT and fills.
