@@ -492,7 +492,7 @@ module reset_stop_tb;
     if (parse_phase == 1) begin
       parse_phase = 0;
       if (valid && free) begin
-        handle_response(parse_header, word, parse_slot, s);
+        handle_response(parse_header, word, parse_slot);
         return;
       end
       if (state_in == NORMAL)
@@ -536,7 +536,7 @@ module reset_stop_tb;
                      commands[id].header_slot, commands[id].head_time);
   endfunction
 
-  function automatic void handle_response(logic [31:0] header_word, logic [31:0] data, longint slot, longint data_slot);
+  function automatic void handle_response(logic [31:0] header_word, logic [31:0] data, longint slot);
     header_t header = header_word;
     int id;
     responses++;
@@ -1030,7 +1030,7 @@ module reset_stop_tb;
     settle();
     foreach (setup_commands[i])
       if (commands[setup_commands[i]].state != ANSWERED || commands[setup_commands[i]].status != STATUS_OK)
-        fail($sformatf("bench: set-up %s ended in state %0d with status %s", describe(setup_commands[i]),
+        fail($sformatf("set-up %s ended in state %0d with status %s", describe(setup_commands[i]),
                        commands[setup_commands[i]].state, status_name(commands[setup_commands[i]].status)));
     setup_commands.delete();
   endtask
@@ -1065,13 +1065,12 @@ module reset_stop_tb;
 
   // Reads the state back once the bound has passed, then uses LIMIT and fills.
   task automatic check_after(bit fills);
-    int id;
-    id = send(1'b0, LIMIT_ADDR, 32'(random64()));
-    id = send(1'b0, SPARE_ADDR, 32'(random64()));
+    void'(send(1'b0, LIMIT_ADDR, 32'(random64())));
+    void'(send(1'b0, SPARE_ADDR, 32'(random64())));
     push_idle(below(2));
-    id = send(1'b0, INFO_ADDR, 32'(random64()));
+    void'(send(1'b0, INFO_ADDR, 32'(random64())));
     settle();
-    id = send(1'b1, LIMIT_ADDR, 32'(random64()));
+    void'(send(1'b1, LIMIT_ADDR, 32'(random64())));
     settle();
     if (fills) begin
       offer_burst(NEW_KEY, 4);
@@ -1082,7 +1081,7 @@ module reset_stop_tb;
   // Commands through the restart and the bound, a few slots apart.
   function automatic void probe_train(int count);
     repeat (count) begin
-      int id = send(1'b0, below(2) ? INFO_ADDR : LIMIT_ADDR, 32'(random64()));
+      void'(send(1'b0, below(2) ? INFO_ADDR : LIMIT_ADDR, 32'(random64())));
       push_idle(1 + below(2));
     end
   endfunction
@@ -1092,14 +1091,13 @@ module reset_stop_tb;
   // stops; with the queue variant, four commands are accepted in the stop and a fifth is refused,
   // and with the waiting variant, three responses wait behind foreign frames when the reset falls.
   task automatic stop_round(bit core, bit ring, int shape, int variant);
-    int id;
     real offset = core && ring ? real'(below(25)) - 12.0 : 0.0;
     prepare_round();
 
     if (variant == 1) begin
-      id = send(1'b0, LIMIT_ADDR, 32'(random64()));
-      id = send(1'b0, SPARE_ADDR, 32'(random64()));
-      id = send(1'b0, INFO_ADDR, 32'(random64()));
+      void'(send(1'b0, LIMIT_ADDR, 32'(random64())));
+      void'(send(1'b0, SPARE_ADDR, 32'(random64())));
+      void'(send(1'b0, INFO_ADDR, 32'(random64())));
       push_foreign(18);
       ring_wait(12);
     end
@@ -1115,13 +1113,13 @@ module reset_stop_tb;
 
     // With the clock running the LIMIT write would reach the waiting fills, so it becomes a read.
     if (variant == 0 && shape != RUN_FALL) begin
-      id = send(stops_enabled, LIMIT_ADDR, 32'(random64()));
-      id = send(1'b1, SPARE_ADDR, 32'(random64()));
-      id = send(1'b0, LIMIT_ADDR, 32'(random64()));
+      void'(send(stops_enabled, LIMIT_ADDR, 32'(random64())));
+      void'(send(1'b1, SPARE_ADDR, 32'(random64())));
+      void'(send(1'b0, LIMIT_ADDR, 32'(random64())));
       push_idle(below(3));
-      id = send(1'b0, INFO_ADDR, 32'(random64()));
+      void'(send(1'b0, INFO_ADDR, 32'(random64())));
       push_idle(below(2));
-      id = send(1'b0, SPARE_ADDR, 32'(random64()));
+      void'(send(1'b0, SPARE_ADDR, 32'(random64())));
       push_foreign(1);
       push_idle(1);
       drain();
@@ -1131,16 +1129,16 @@ module reset_stop_tb;
     // the resets, with commands and frames arriving in them
     if (shape != RUN_FALL) both_fall(core, ring, offset);
     push_idle(1);
-    id = send(1'b0, INFO_ADDR, 32'(random64()));
+    void'(send(1'b0, INFO_ADDR, 32'(random64())));
     push_foreign(1);
-    id = send(1'b1, SPARE_ADDR, 32'(random64()));
+    void'(send(1'b1, SPARE_ADDR, 32'(random64())));
     case (shape)
       HELD: ;
       MULTI: begin
         both_rise_after(core, ring, offset, real'(below(9)));
         for (int n = 0; n < 1 + variant; n++) begin
           #(RESET_LENGTH + real'(below(9)));
-          id = send(1'b0, INFO_ADDR, 32'(random64()));
+          void'(send(1'b0, INFO_ADDR, 32'(random64())));
           pulse(core, ring, real'(below(9)));
         end
       end
@@ -1151,15 +1149,15 @@ module reset_stop_tb;
     if (shape != HELD) begin
       push_idle(2);
       push_foreign(2);
-      id = send(1'b0, INFO_ADDR, 32'(random64()));
+      void'(send(1'b0, INFO_ADDR, 32'(random64())));
       push_foreign(1);
-      id = send(1'b1, LIMIT_ADDR, 32'(random64()));
+      void'(send(1'b1, LIMIT_ADDR, 32'(random64())));
       push_idle(1);
-      id = send(1'b0, SPARE_ADDR, 32'(random64()));
+      void'(send(1'b0, SPARE_ADDR, 32'(random64())));
       push_idle(1);
-      id = send(1'b0, INFO_ADDR, 32'(random64()));
+      void'(send(1'b0, INFO_ADDR, 32'(random64())));
       push_idle(1);
-      id = send(1'b0, LIMIT_ADDR, 32'(random64()));
+      void'(send(1'b0, LIMIT_ADDR, 32'(random64())));
     end
     drain();
     ring_wait(1 + below(6));
@@ -1242,13 +1240,12 @@ module reset_stop_tb;
   // their way to the core and back. Every reset is of the minimum length.
   task automatic sweep_point(bit core, bit ring, int point, bit reset_first);
     int first;
-    int id;
     real moment;
     real gap = reset_first ? 0.3 + real'(point % 6) * 1.1 : 0.4 + real'(point % 3) * 5.0;
     prepare_round();
     @(negedge ring_clk);
     first = send(1'b1, SPARE_ADDR, 32'(random64()));
-    id = send(1'b0, LIMIT_ADDR, 32'(random64()));
+    void'(send(1'b0, LIMIT_ADDR, 32'(random64())));
     while (commands[first].header_slot < 0) @(negedge ring_clk);
     moment = commands[first].head_time + RING_PERIOD - 6.0 + 2.0 * real'(point);
     wait_until(moment);
@@ -1264,11 +1261,11 @@ module reset_stop_tb;
       pulse(core, ring, 0.0);
     end
     push_idle(1);
-    id = send(1'b0, INFO_ADDR, 32'(random64()));
+    void'(send(1'b0, INFO_ADDR, 32'(random64())));
     push_idle(2);
-    id = send(1'b0, LIMIT_ADDR, 32'(random64()));
+    void'(send(1'b0, LIMIT_ADDR, 32'(random64())));
     push_foreign(1);
-    id = send(1'b0, INFO_ADDR, 32'(random64()));
+    void'(send(1'b0, INFO_ADDR, 32'(random64())));
     drain();
     #(2.0 + real'(below(14)));
     restart_clock();
