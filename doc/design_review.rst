@@ -8,7 +8,10 @@ read of the signed-off block of run r05, rows R26 to R33 from a review of the
 outline derived again at 54% and of the stopped core clock rule, and rows R34
 to R41 from a review of the fenced floorplan of release 1.1, each by a
 reviewer who was given only the requirements and those parts of the
-specification. A serious finding gives wrong
+specification. Rows R42 to R47 came from a review of the release 1.2 change
+against the interface before its RTL was written, by a reviewer who had the
+interface, the change's note, the specification's reset sections and the 1.1
+RTL that it changes. A serious finding gives wrong
 records or responses or a hang, a moderate one misses a target or a budget,
 and a minor one is a floorplan detail. Where a serious case can be put back
 into the RTL, the last column also names the planted fault (a patch in
@@ -270,19 +273,24 @@ project and that the named bench run must fail.
        and later commands are answered ``OK`` with stale data, or ``BUSY``
        with nothing outstanding, until a reset with both clocks running.
      - serious
-     - None in the RTL, which is frozen. The interface forbids releasing
-       either reset with ``core_clk`` stopped and states that the ring is cut
-       off during a ring reset. A crossing that clears on an epoch bit would
-       lift the rule.
-     - ``+test=clock_stop`` (ring reset held past the restart), the released
-       case run once outside the bench and seen to fail
+     - Closed in release 1.2. The ring domain catches a reset that the core
+       domain missed and asks the core side to clear once the clock runs,
+       and the node answers its own commands ``RESET`` until then
+       (specification, Missed resets). The rule against releasing a reset
+       during a stop is gone from the interface.
+     - reset-stop bench (``+test=ring_stop``, ``+test=both_stop``,
+       ``+test=sweep``) on the RTL and the final netlist, ring model with
+       clock stops (planted fault ``fault_release_1_1``)
    * - R29
      - A core reset is pulsed and released while ``core_clk`` is stopped.
        The core domain is never reset, and a ``LIMIT`` read is answered
        ``OK`` with an old ``INFO`` word.
      - moderate
-     - Forbidden by the interface, as R28.
-     - the released case run once outside the bench and seen to fail
+     - Closed in release 1.2, as R28. The core-reset request resets the core
+       domain after the restart.
+     - reset-stop bench (``+test=core_stop``, ``+test=both_stop``,
+       ``+test=sweep``), ring model with clock stops (planted fault
+       ``fault_release_1_1``)
    * - R30
      - A command's ``OK`` response waits in the node for free slots when the
        core reset falls during a stop. The rule that finished responses are
@@ -391,6 +399,67 @@ project and that the named bench run must fail.
      - Recomputed for the 353-row outline. The ring rule judges the east
        strip.
      - specification, floorplan check
+
+   * - R42
+     - With both clocks running, ``wait_unseen_q`` of the first draft was
+       high for the whole reset and fell four core edges after the release.
+       When a ring edge came first, the clearing flag stayed up one ring
+       cycle longer than in 1.1 and a command was answered ``RESET``
+       instead of ``OK``.
+     - serious
+     - ``wait_unseen_q`` needs the core side out of reset and the flag seen
+       low, so it is never high with both clocks running.
+     - locked bench, all runs unchanged; reset-stop bench
+   * - R43
+     - A reset released 16 to 32 ns before ``core_clk`` restarts: the
+       request is raised only when the ring domain's view ends, and the core
+       side ran up to 35 ns on a crossing out of step, carrying out an old
+       command again.
+     - serious
+     - The core side of the crossing and the configuration unit also hold
+       while they see the ring side's clearing flag, which is up from the
+       start of the reset, so they stop at the second core edge after the
+       restart.
+     - reset-stop bench ``+test=sweep`` (restart across the release)
+   * - R44
+     - A restart less than 8 ns before the release gives the core domain a
+       reset of one or two cycles, which the ring domain may not see. The
+       request then resets the core domain a second time after the release.
+     - serious
+     - No change in the logic. Holding the acknowledgement longer would let
+       a stop freeze it high outside a reset and hide a later reset. The
+       interface now states the second reset and bounds it by the same
+       120 ns.
+     - interface, Core clock stopped; reset-stop bench ``+test=sweep``
+   * - R45
+     - The clearing flag fell for one ring cycle at the edge where a request
+       was raised, and a command in that slot was accepted, or answered
+       ``BUSY`` with nothing outstanding.
+     - serious
+     - The flag is loaded from the next value of each request and its
+       present value, so it rises with the request and falls one edge after
+       it.
+     - reset-stop bench, ring model with clock stops
+   * - R46
+     - Fills taken and records presented in the first core cycles after a
+       restart belong to the state from before a missed reset, and a
+       command that the configuration unit was running may complete after it
+       was answered ``RESET``. The interface said nothing of either.
+     - moderate
+     - The interface now bounds that time (48 ns) and says that a command
+       running at the stop may complete at the first edge after the
+       restart.
+     - reset-stop bench (no record of a lost fill after the bound)
+   * - R47
+     - The draft counted 22 new flops where it described 19, placed the new
+       OR on the root of the core reset net, and gave an 80 ns bound with no
+       margin.
+     - minor
+     - 19 flops. The OR stays at the root, since the ECO then changes one
+       net and the reset paths keep their 1.1 slack. The bound is 120 ns
+       against about 90 ns worked through, with every synchronizer at its
+       third edge.
+     - specification, Missed resets; ECO timing in run r14
 
 Not covered
 -----------

@@ -33,9 +33,9 @@ Clocks and resets
      - in
      - Ring reset, asynchronous, active low.
 
-Both clocks must run when a reset is released, and for the reset's minimum
-length before it. ``core_rst_n`` may fall while ``core_clk`` is stopped (see
-`Core clock stopped`_). The reset rules are given under `Resets`_.
+``ring_clk`` must run whenever a reset is given. Either reset may fall and
+rise while ``core_clk`` runs or while it is stopped (see `Core clock
+stopped`_). The reset rules are given under `Resets`_.
 
 Ports
 -----
@@ -402,33 +402,49 @@ reset the node behaves as follows:
   that are ready wait in the node and go out in the next free slot pairs, one
   pair after another.
 
-The core reset may fall while ``core_clk`` is stopped. The ring domain sees it
-within three ring edges without the core clock. The node then answers every
-outstanding command ``RESET`` in arrival order as free slot pairs come, and
-answers arriving commands ``RESET`` in their own slots, so no command waits for
-the core clock. This includes a command whose response the core finished
-before the stop and which still waits in the node for a free slot pair. That
-command is answered ``RESET`` with a data word of 0, although the core has
-carried it out. The core domain is in reset only from the second rising edge
-of ``core_clk`` after the clock runs again, so ``core_rst_n`` must stay low
-until ``core_clk`` has run for the reset's minimum length (see `Resets`_). The
-reset then acts as any core reset does, and a command answered ``RESET`` may or
-may not have been carried out.
+Either reset may fall and rise while ``core_clk`` is stopped. The ring domain
+sees it within three ring edges without the core clock.
 
-The ring reset may also fall while ``core_clk`` is stopped, and it must then
-stay low until ``core_clk`` has run for the reset's minimum length. The node
-acts as in any ring reset. Its output is idle and the words that arrive are
-dropped for the whole reset, so the nodes downstream are cut off from the
-master until the reset rises. Outstanding commands, including those waiting in
-the core, are dropped without a response. After the release the node waits for
-an idle slot and then serves commands as usual.
+- During a core reset the node answers every outstanding command ``RESET`` in
+  arrival order as free slot pairs come, and answers arriving commands
+  ``RESET`` in their own slots, so no command waits for the core clock. This
+  includes a command whose response the core finished before the stop and
+  which still waits in the node for a free slot pair. That command is answered
+  ``RESET`` with a data word of 0, although the core has carried it out.
+- During a ring reset the node acts as in any ring reset. Its output is idle,
+  the words that arrive are dropped, and outstanding commands, including those
+  waiting in the core, are dropped without a response. After the release the
+  node waits for an idle slot and then forwards frames at once.
+- After either reset ends, and until the core side of the crossing has caught
+  up with it, the node answers its own commands ``RESET`` in their own slots,
+  as while the crossing clears after any reset. With ``core_clk`` still
+  stopped this lasts until the clock runs again. Other frames are forwarded as
+  usual.
 
-Neither reset may be released while ``core_clk`` is stopped. The core side of
-the crossing would never see such a reset, and the two sides would be left out
-of step. The node could then answer later commands ``OK`` with data left over
-from earlier responses, carry out commands that arrived before the reset, and
-answer ``BUSY`` with nothing outstanding. Only a reset given with both clocks
-running brings the node back.
+Once ``core_clk`` runs again the block catches up with every reset that the
+core domain missed.
+
+- After a missed core reset the core domain is reset as by any core reset.
+  ``LIMIT`` returns to 0, and fills waiting or in flight are lost.
+- After a missed ring reset the core side of the crossing clears, and the
+  configuration unit abandons the command that it was running.
+- After either, no command that arrived before the reset is started after the
+  restart, and none is answered again. A command that the configuration unit
+  was running when the clock stopped may still complete at the first edge
+  after the restart, as any command outstanding at a reset may.
+- The configuration side stops from the second rising edge of ``core_clk``
+  after the restart. The rest of the core domain runs on its state from before
+  the reset until the core domain's reset begins, at most 48 ns after the
+  restart. A fill taken in that time is lost, and records of fills from before
+  the reset may still be presented then.
+- Within 120 ns of the restart the block is as after a reset given with both
+  clocks running, and the node serves commands again.
+
+Several resets during one stop have the effect of one of each kind. If
+``core_clk`` restarts less than 8 ns before a core reset rises, the core
+domain may be reset a second time, within the same 120 ns. If ``core_clk``
+stops again before the block has caught up, the node answers its own commands
+``RESET`` until the clock runs again.
 
 Address map
 -----------
@@ -511,14 +527,17 @@ Resets
 
 Each reset is synchronized inside the block by two flip-flops in each clock
 domain that it acts on, and then acts synchronously. Each must be held low for
-at least 4 ``ring_clk`` cycles (32 ns) with both clocks running before it is
-released. Either reset may fall with ``core_clk`` stopped, and the 32 ns then
-count from the restart of the clock. Neither may be released while
-``core_clk`` is stopped (see `Core clock stopped`_). That length
-covers both synchronizers in both domains and the clearing of the crossing
-FIFOs. We say that a domain is in reset from the second rising edge of its clock
-after the reset input falls until the second rising edge after it rises; a
-synchronizer may add one more edge at either end.
+at least 4 ``ring_clk`` cycles (32 ns), with ``ring_clk`` running, whether
+``core_clk`` runs or not. That length covers both synchronizers in both
+domains and the clearing of the crossing FIFOs. Where ``core_clk`` may stop,
+each reset must also stay high for at least 32 ns between two pulses. At
+power-up both resets are given with both clocks running.
+
+With both clocks running we say that a domain is in reset from the second
+rising edge of its clock after the reset input falls until the second rising
+edge after it rises; a synchronizer may add one more edge at either end. A
+reset given while ``core_clk`` is stopped acts on the core domain as given
+under `Core clock stopped`_.
 
 Core reset (``core_rst_n``)
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^

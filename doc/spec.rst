@@ -464,6 +464,109 @@ the core side would then never leave clearing, which is one reason for the
 minimum length below. For resets of the minimum length or longer the wait for
 the ring side's flag never holds the core side back.
 
+Missed resets
+^^^^^^^^^^^^^
+
+``ring_clk`` never stops, but ``core_clk`` may, and a domain sees a reset only
+on its own clock edges. A reset that falls and rises while ``core_clk`` is
+stopped therefore reaches the ring domain alone. Without more logic the core
+domain would never be reset, the two sides of the crossing would be left out of
+step, and the core side would wait for ever for a clearing flag that rose and
+fell during the stop (design review R28, R29). Release 1.2 adds a catch-up path,
+made as an ECO on the routed 1.1 database. Every new register is a plain flop
+of its domain, so every register can still be a scan flop.
+
+The ring domain watches each reset. While it sees a reset, it also watches the
+core domain's acknowledgement (the core domain in reset for a core reset, the
+core side of the crossing clearing for a ring reset). If the acknowledgement
+did not rise during the ring domain's view of the reset, the core domain
+missed it, and the ring domain raises a request that it holds until the
+acknowledgement is seen. Only a rise counts, because an acknowledgement that is
+already high may be left over from before a clock stop: the ring domain sees
+the core domain leave reset up to three ring edges late. The core domain takes a core-reset request as a core
+reset and a ring-reset request as a ring reset seen in the core.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 12 62
+
+   * - Register
+     - Clock
+     - Function
+   * - ``core_active_q``, ``ring_active_q``
+     - ``ring_clk``
+     - the ring domain's view of each reset one edge earlier, to find its end
+   * - ``core_ack_prev_q``, ``clear_ack_prev_q``
+     - ``ring_clk``
+     - each acknowledgement one edge earlier, to find where it rises
+   * - ``core_covered_q``, ``ring_covered_q``
+     - ``ring_clk``
+     - the acknowledgement rose during the present view
+   * - ``core_missed_q``, ``ring_missed_q``
+     - ``ring_clk``
+     - request, raised at the end of a view that was not covered and dropped
+       when the acknowledgement is seen
+   * - ``core_ack_q``
+     - ``core_clk``
+     - the core reset as the core domain uses it
+   * - ``clear_ack_q``
+     - ``core_clk``
+     - the core side's reset of the crossing
+   * - ``wait_unseen_q``
+     - ``core_clk``
+     - the core side waits for the clearing flag, is out of reset, and has not
+       seen the flag high while it is low
+
+The requests enter the core domain and the three core registers enter the ring
+domain through two-flop synchronizers of their own (``u_core_missed_sync``,
+``u_ring_missed_sync``, ``u_core_ack_sync``, ``u_clear_ack_sync``,
+``u_wait_sync``), 21 flops in all. The core reset that every core register
+uses becomes the synchronizer's output or the core-reset request. The ring
+side's clearing flag also stays up while a request is open or about to be
+raised, and while ``wait_unseen_q`` is seen, so the node answers its own
+commands ``RESET`` until the core domain has caught up. The core side of the
+crossing also holds its flags, its pointers and the configuration unit while
+it sees the flag, so that after a restart it stops at the second core edge,
+before the request arrives.
+
+With both clocks running none of this acts, so the block behaves as release
+1.1. A reset input falls at T and rises at T1, at least 32 ns later.
+
+- The core domain is in reset from T + 2.1 to T1 + 3.2 ns at most, and its
+  acknowledgement reaches the ring domain two or three ring edges after that
+  begins, by T + 27.2 ns.
+- The ring domain's view runs from at most T + 24 ns to at least T1 + 8 ns, so
+  the acknowledgement is seen during every view and no request is raised.
+- ``wait_unseen_q`` needs the flag low while the core side still waits, but the
+  flag falls no earlier than 16 ns after T1, when the core side has long seen
+  it high. The flag and the core side's hold therefore keep their 1.1 timing.
+
+A stop changes that as follows.
+
+- A reset wholly inside a stop is not covered, and the request is raised one
+  ring edge after the view ends, at most 32 ns after the input rises. When
+  ``core_clk`` restarts at S, the core side sees the flag from the second edge,
+  and the request starts the core domain's reset by S + 44.3 ns, 48 ns at
+  most, for a reset that rises just at the restart. The acknowledgement drops
+  the request by about S + 78 ns, the flag falls one ring edge later, and the
+  core side leaves its wait by about S + 90 ns. The interface gives 120 ns.
+- A reset during which the clock stops is covered if the core domain was in
+  reset when it stopped, since the acknowledgement then stays high. The core
+  domain stays in reset until after the restart, which serves as the reset.
+- A reset that falls during a stop and rises after the restart is seen by the
+  core domain and acts as in 1.1.
+- A restart less than 8 ns before the input rises gives the core domain a
+  reset of one or two cycles, which the ring domain may miss. The request then
+  resets the core domain a second time, within the same bound.
+
+Two limits follow. A reset must stay high for at least 32 ns between two
+pulses where ``core_clk`` may stop, because the acknowledgement of one reset is
+seen in the ring domain for up to 27.2 ns after that reset ends and would cover
+a reset that began in that time with the clock stopped. And at power-up both
+resets must be given with both clocks running: the new registers have no reset
+of their own and take known values only from the acknowledgements, which are
+high while the core domain is in reset.
+
 Configuration unit
 ^^^^^^^^^^^^^^^^^^
 
@@ -722,9 +825,10 @@ at the ports is in the Limber-SKE interface, section Resets.
      - ``LIMIT`` to 0, memories kept
      - all kept
 
-Each reset must be held low for at least four ring cycles (32 ns) with both
-clocks running. The length follows from the synchronizers and the clearing
-handshake.
+Each reset must be held low for at least four ring cycles (32 ns), whatever
+``core_clk`` does. The length follows from the synchronizers and the clearing
+handshake. What a reset given during a stop of ``core_clk`` does is given under
+Missed resets.
 
 - A synchronizer's first flop may go metastable at the edge nearest a change.
   A low level is sampled cleanly by at least one ring edge only if it lasts two

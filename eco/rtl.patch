@@ -21,7 +21,7 @@
    // RING SIDE CLEAR
    logic rst_any_ring;
    logic clear_ring_q;
-@@ -50,8 +57,61 @@
+@@ -50,8 +57,70 @@
  
    assign rst_any_ring = ring_rst | core_rst_ring;
  
@@ -39,6 +39,8 @@
 +  logic ring_active_q;
 +  logic ring_covered_q;
 +  logic ring_missed_q;
++  logic core_ack_prev_q;
++  logic clear_ack_prev_q;
 +
 +  sync_2ff #(.WIDTH(1)) u_core_ack_sync (
 +    .clk (ring_clk),
@@ -61,16 +63,23 @@
 +  logic core_missed_next;
 +  logic ring_missed_next;
 +
-+  assign core_missed_next = ~core_ack_ring & (core_missed_q | (core_active_q & ~core_rst_ring & ~core_covered_q));
-+  assign ring_missed_next = ~clear_ack_ring & (ring_missed_q | (ring_active_q & ~ring_rst & ~ring_covered_q));
++  // Only an acknowledgement that rises during the view covers it. One that is
++  // already high may be left over from before a clock stop, since the ring
++  // domain sees the core domain leave reset up to three ring edges late. A
++  // request is raised only when the acknowledgement has been low for two
++  // edges, which also gives these registers known values after power-up.
++  assign core_missed_next = ~core_ack_ring & (core_missed_q | (core_active_q & ~core_rst_ring & ~core_covered_q & ~core_ack_prev_q));
++  assign ring_missed_next = ~clear_ack_ring & (ring_missed_q | (ring_active_q & ~ring_rst & ~ring_covered_q & ~clear_ack_prev_q));
 +
    always_ff @(posedge ring_clk) begin
 -    clear_ring_q <= rst_any_ring;
++    core_ack_prev_q <= core_ack_ring;
 +    core_active_q <= core_rst_ring;
-+    core_covered_q <= core_rst_ring & (core_covered_q | core_ack_ring);
++    core_covered_q <= core_rst_ring & (core_covered_q | (core_ack_ring & ~core_ack_prev_q));
 +    core_missed_q <= core_missed_next;
++    clear_ack_prev_q <= clear_ack_ring;
 +    ring_active_q <= ring_rst;
-+    ring_covered_q <= ring_rst & (ring_covered_q | clear_ack_ring);
++    ring_covered_q <= ring_rst & (ring_covered_q | (clear_ack_ring & ~clear_ack_prev_q));
 +    ring_missed_q <= ring_missed_next;
 +  end
 +
@@ -84,7 +93,7 @@
    end
  
    // Flags go safe on the unregistered reset. A reset of either domain changes
-@@ -68,7 +128,19 @@
+@@ -68,7 +137,19 @@
    logic ring_clear_seen_q;
    logic clear_wait_q;
  
@@ -105,7 +114,7 @@
  
    sync_2ff #(.WIDTH(1)) u_clear_sync (
      .clk (core_clk),
-@@ -92,7 +164,16 @@
+@@ -92,7 +173,16 @@
      end
    end
  
