@@ -11,7 +11,7 @@ gds = "build/skew_engine/14_reset_eco.gds"
 [frozen]
 start = "build/skew_engine/13_vt.def"
 keep = ["ports", "placement", "pins", "pin_order", "outline"]
-reason = "the ECO adds cells on free sites and rewires nets; no cell of 1.1 moves or goes, and the ports and outline stay"
+reason = "the ECO adds cells on free sites and rewires the nets that the change touches, and no cell of 1.1 moves or goes. netlist, logic and base_layers cannot hold after a functional change that adds cells; clock_tree cannot hold because the new registers are new sinks on existing leaves of both trees"
 
 [[macro]]
 name = "fakeram_256x128"
@@ -35,6 +35,12 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement; the ECO's registers join the chains of their clocks"
 
+# RESET-STOP BENCH
+[[extra_bench]]
+top = "reset_stop_tb"
+files = ["model/skew_model.sv", "eco/tb/reset_stop_tb.sv"]
+plusargs = ["+test=core_stop", "+test=ring_stop", "+test=both_stop", "+test=sweep", "+test=running"]
+
 # CROSSINGS
 [[crossing]]
 scheme = "synchroniser"
@@ -45,7 +51,7 @@ reason = "Gray-coded FIFO pointers, one bit changing a write or read, each into 
 scheme = "synchroniser"
 from = ["u_config_cdc.clear_ring_q"]
 to = ["u_config_cdc.u_clear_sync.meta_q"]
-reason = "the ring side's clear flag of the clearing handshake, a level held until both sides report clear, into a two-flop synchronizer of the core clock"
+reason = "the ring side's clearing flag, a level held while the ring domain sees a reset, a missed-reset request is open or the core side waits for a flag that it has not seen, into a two-flop synchronizer of the core clock"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -76,16 +82,21 @@ scheme = "reset"
 from = ["core_rst_n"]
 to = ["u_core_rst.u_sync.meta_q", "u_core_rst_ring.u_sync.meta_q"]
 modes = ["func"]
-reason = "asynchronous core reset, into a two-flop reset synchronizer in each of the two clock domains"
+reason = "asynchronous core reset, into a two-flop reset synchronizer in each of the two clock domains; one that the core domain misses while core_clk is stopped reaches it as a request from the ring domain"
 
 [[crossing]]
 scheme = "reset"
 from = ["ring_rst_n"]
 to = ["u_ring_rst.u_sync.meta_q", "u_ring_rst_core.u_sync.meta_q"]
 modes = ["func"]
-reason = "asynchronous ring reset, into a two-flop reset synchronizer in each of the two clock domains"
+reason = "asynchronous ring reset, into a two-flop reset synchronizer in each of the two clock domains; one that the core domain misses while core_clk is stopped reaches it as a request from the ring domain"
 
 # PLANTED FAULTS
+# The patched copy taken back to release 1.1, which misses a reset released while core_clk is stopped
+[[fault]]
+patch = "tests/cases/fault_release_1_1.patch"
+fails = "bench"
+
 # Planted in rtl/, under the ECO's patch, in the copy that make eco-rtl builds
 [[fault]]
 build = "make eco-rtl"
