@@ -11,8 +11,10 @@ export REPORTS_DIR = $(RESULTS_DIR)/reports
 export LOG_DIR = $(RESULTS_DIR)/logs
 export RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
-SIGNOFF_CONFIG = signoff/$(DESIGN_NAME).toml
-export FINAL_STAGE = 13_vt
+# Release 1.2 is an ECO on release 1.1's final stage; the base keeps its own sign-off configuration
+SIGNOFF_CONFIG = signoff/$(DESIGN_NAME)_eco.toml
+BASE_SIGNOFF_CONFIG = signoff/$(DESIGN_NAME).toml
+export FINAL_STAGE = 14_reset_eco
 
 .PHONY: all synth floorplan pdn place gpl cts grt route eco vt final picture views equivalence flow-check early check bench signoff signoff-run model ci clean
 all: place
@@ -220,15 +222,15 @@ equivalence: $(EQUIV_DIR)/passed
 # SIGN-OFF
 # Constraints and taps on the placed design.
 EARLY_STAGE ?= 7_dpl
-early: $(RESULTS_DIR)/$(EARLY_STAGE).odb
+early: $(RESULTS_DIR)/$(EARLY_STAGE).odb eco-rtl
 	signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) --early $(RESULTS_DIR)/$(EARLY_STAGE).def --out build/signoff_early
 
 # The bench on the RTL, with its mutants and coverage, as CI runs it.
-bench:
+bench: eco-rtl
 	signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) --only lock,design,bench,mutants,coverage --out build/signoff_bench
 
 # Only SIGNOFF PASS counts, since an open item leaves the block not signed off
-signoff-run:
+signoff-run: eco-rtl
 	@mkdir -p $(LOG_DIR)
 	signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) 2>&1 | tee $(LOG_DIR)/signoff.log
 	@grep -q '^SIGNOFF PASS' $(LOG_DIR)/signoff.log
@@ -236,16 +238,18 @@ signoff-run:
 # A clean rebuild to the final GDS and the views, then the whole sign-off and the own checks.
 # Steps after the layout are not run once it fails, and count as failed.
 signoff:
-	rm -rf $(RESULTS_DIR)
+	rm -rf $(RESULTS_DIR) $(ECO_DIR)
 	@results=(); failed=0; \
 	step() { if $(MAKE) --no-print-directory "$$@"; then results+=("passed  $$*"); \
 	  else results+=("FAILED  $$*"); failed=$$((failed + 1)); return 1; fi; }; \
 	if step final; then \
-	  step views || true; step signoff-run || true; step view-readback || true; step reset-x || true; \
+	  step views || true; step signoff-run || true; step view-readback || true; step eco-reset-x || true; \
 	  step scan-flush SCAN_FLUSH_STAGE=$(FINAL_STAGE) || true; step vt-report || true; step size-check || true; step check || true; \
+	  step eco-equivalence || true; step reset-stop-netlist || true; \
 	else \
-	  for name in views signoff-run view-readback reset-x scan-flush vt-report size-check check; do results+=("FAILED  $$name, not run"); done; \
-	  failed=$$((failed + 8)); \
+	  for name in views signoff-run view-readback eco-reset-x scan-flush vt-report size-check check eco-equivalence reset-stop-netlist; do \
+	    results+=("FAILED  $$name, not run"); done; \
+	  failed=$$((failed + 10)); \
 	fi; \
 	echo; echo "SIGN-OFF SUMMARY"; printf '%s\n' "$${results[@]}"; \
 	grep -h -E '^SIGNOFF ' $(LOG_DIR)/signoff.log 2> /dev/null; \
@@ -275,6 +279,8 @@ ci:
 	step bench || true; \
 	if step place; then step flow-check || true; step equivalence || true; step early || true; step check || true; \
 	else failed=$$((failed + 4)); fi; \
+	if step final; then step eco-equivalence || true; step reset-stop-netlist || true; \
+	else failed=$$((failed + 2)); fi; \
 	echo "$$passed passed, $$failed failed"; test $$failed -eq 0
 
 clean:

@@ -93,7 +93,7 @@ size-check: $(RESULTS_DIR)/$(FINAL_STAGE).odb
 # block as sign-off timed it, then copies of the views broken by tests/cases/view_readback_bad.py.
 # The routed block is timed by the same timer as sign-off, from sign-off's own database, extraction
 # and libraries, so that its figures repeat sign-off's.
-VIEW_READBACK_SIGNOFF = build/signoff/$(DESIGN_NAME)
+VIEW_READBACK_SIGNOFF = build/signoff/$(DESIGN_NAME)_eco
 
 .PHONY: view-readback
 view-readback: $(VIEWS) $(RESULTS_DIR)/$(FINAL_STAGE).odb

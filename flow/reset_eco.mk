@@ -85,3 +85,25 @@ eco-scan-flush: $(RESULTS_DIR)/$(ECO_STAGE).odb
 eco-reset-x: $(ECO_DIR)/1_synth.v
 	$(MAKE) --no-print-directory reset-x RESET_X_RTL_FILES="$(ECO_RTL_FILES)" RESET_X_NETLIST=$(ECO_DIR)/1_synth.v \
 	  CHECKS_DIR=$(ECO_DIR)/checks
+
+# RESET-STOP BENCH ON THE FINAL NETLIST
+# The bench that releases resets while core_clk is stopped, on a netlist written from the ECO's
+# layout, one run for each test.
+RESET_STOP_DIR = $(CHECKS_DIR)/reset_stop
+RESET_STOP_NETLIST = $(RESET_STOP_DIR)/$(ECO_STAGE).v
+RESET_STOP_TESTS = core_stop ring_stop both_stop sweep running
+
+$(RESET_STOP_NETLIST): $(RESULTS_DIR)/$(ECO_STAGE).odb
+	@mkdir -p $(@D)
+	@NETLIST_DEF=$(RESULTS_DIR)/$(ECO_STAGE).def NETLIST_FILE=$@ \
+	  $(call LAYOUT_COMMAND,checks/write_netlist.tcl) > $(@D)/write_netlist.log 2>&1 \
+	  || { tail -n 20 $(@D)/write_netlist.log; exit 1; }
+
+.PHONY: reset-stop-netlist
+reset-stop-netlist: $(RESET_STOP_NETLIST)
+	@failed=0; \
+	for test in $(RESET_STOP_TESTS); do \
+	  mkdir -p $(RESET_STOP_DIR)/$$test; \
+	  $(call simulate,$(RESET_STOP_DIR)/$$test,reset_stop_tb,1,$(SIM_MACRO_MODELS) $(RESET_STOP_NETLIST) model/skew_model.sv eco/tb/reset_stop_tb.sv +test=$$test,BENCH PASS); \
+	done; \
+	exit $$failed
