@@ -12,6 +12,12 @@ ECO_STAGE = 14_reset_eco
 # few ps away from the flow.
 export RESET_ECO_HOLD_MARGIN = 5
 
+# Bound on the added cells, from the change's size: for each new register its flop, up to two
+# gates of its next-state cone and one hold buffer, and one gate at each of the three edited roots
+# (core reset, ring reset seen by the core, the core side's clear).
+export RESET_ECO_CELLS_PER_REGISTER = 4
+export RESET_ECO_ROOT_GATES = 3
+
 .PHONY: eco-rtl eco-synth eco-cones reset-eco eco-final eco-equivalence eco-scan-flush eco-reset-x
 
 eco-rtl: $(ECO_DIR)/rtl/patched
@@ -57,7 +63,8 @@ $(ECO_DIR)/new_registers.txt: $(ECO_DIR)/1_synth.v $(RESULTS_DIR)/1_synth.v flow
 $(RESULTS_DIR)/$(ECO_STAGE).stamp: $(RESULTS_DIR)/$(ECO_BASE_STAGE).odb $(ECO_DIR)/new_registers.txt FORCE
 	$(call stamp,$(RESULTS_DIR)/$(ECO_BASE_STAGE).odb $(RESULTS_DIR)/$(ECO_BASE_STAGE).spef $(ECO_DIR)/new_registers.txt \
 	  flow/common.tcl flow/corners.tcl flow/units.tcl flow/stage_report.tcl flow/reset_eco.tcl $(FLOW_SDC_FILES), \
-	  $(LAYOUT_SETTINGS) SLOW_LIB_FILES FAST_LIB_FILES HOLD_BUF_CELL RESET_ECO_HOLD_MARGIN)
+	  $(LAYOUT_SETTINGS) SLOW_LIB_FILES FAST_LIB_FILES HOLD_BUF_CELL RESET_ECO_HOLD_MARGIN \
+	  RESET_ECO_CELLS_PER_REGISTER RESET_ECO_ROOT_GATES)
 
 $(RESULTS_DIR)/$(ECO_STAGE).odb: $(RESULTS_DIR)/$(ECO_STAGE).stamp
 	$(call logged,$(ECO_STAGE),ECO_BASE_STAGE=$(ECO_BASE_STAGE) ECO_STAGE=$(ECO_STAGE) ECO_CONES=$(ECO_DIR)/new_registers.txt \

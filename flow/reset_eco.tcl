@@ -868,3 +868,13 @@ puts "Cells: [llength $added] added ([llength $new_registers] registers, [llengt
 puts "Fill: [dict size $fill_before] cells before, $fill_removed removed around new cells, $fill_kept kept in place"
 puts "Nets: [llength [lsort -unique $rerouted]] routed again"
 puts [join $lines \n]
+
+# BOUND
+# Each new register may bring its flop, its share of the next-state cone and
+# a hold buffer, and each edited root one gate. A larger patch means that the
+# edit copied more than the change needs.
+set bound [expr {$::env(RESET_ECO_CELLS_PER_REGISTER) * [llength $new_registers] + $::env(RESET_ECO_ROOT_GATES)}]
+puts "ECO: [llength $added] cells added, bound $bound"
+if {[llength $added] > $bound || $removed > 0 || $moved > 0} {
+  error "ECO: [llength $added] cells added (bound $bound), $removed removed, $moved start cells moved"
+}
