@@ -369,9 +369,17 @@ synchronously. What each reset does at the ports is given in the Limber-SKE
 interface, section Resets.
 
 - Each reset must be held low for at least four ``ring_clk`` cycles (32 ns),
-  alone or together with the other, with both clocks running before it is
-  released. A reset may fall with ``core_clk`` stopped, and the 32 ns then
-  count from the restart of the clock.
+  alone or together with the other, with ``ring_clk`` running. Since release
+  1.2 either reset may fall and rise while ``core_clk`` runs or while it is
+  stopped, so the chip's reset controller need not know when the core PLL
+  relocks or the clock is stopped to save power.
+- Where ``core_clk`` may stop, each reset stays high for at least 32 ns
+  between two pulses.
+- Once ``core_clk`` runs again after a reset given while it was stopped, the
+  block catches up within 120 ns. The core domain's reset then begins within
+  48 ns of the restart, and a fill taken before it is lost, as at any core
+  reset. Until the block has caught up, the node answers this block's
+  commands ``RESET`` and forwards every other frame.
 - The two resets may fall and rise in any order. The crossing between the
   clock domains clears from the first reset to fall until after the last one
   to rise.
@@ -402,10 +410,11 @@ the node are given in the Limber-SKE interface, section Address map.
 What the ring does while ``core_clk`` is stopped is given in the Limber-SKE
 interface, section Core clock stopped. Commands are accepted up to four
 outstanding and later ones answered ``BUSY``, and the four complete in arrival
-order once the clock runs again. Either reset may fall while ``core_clk`` is
-stopped, but neither may be released until ``core_clk`` has run for the
-reset's minimum length. A ring reset during the stop cuts the nodes
-downstream off from the master until it is released.
+order once the clock runs again. Either reset may fall and rise while
+``core_clk`` is stopped. After a ring reset released during the stop the node
+forwards frames again at once, so the nodes downstream are cut off only for
+the reset's own length, and it answers its own commands ``RESET`` until the
+clock runs again and the block has caught up (see Resets above).
 
 Scan
 ----

@@ -92,10 +92,11 @@ modes = ["func"]
 reason = "asynchronous ring reset, into a two-flop reset synchronizer in each of the two clock domains; one that the core domain misses while core_clk is stopped reaches it as a request from the ring domain"
 
 # PLANTED FAULTS
-# The patched copy taken back to release 1.1, which misses a reset released while core_clk is stopped
+# The patched copy taken back to release 1.1, which misses a reset released while core_clk is stopped.
+# The reset-stop bench runs in the mutants check, whose clean runs must all pass.
 [[fault]]
 patch = "tests/cases/fault_release_1_1.patch"
-fails = "bench"
+fails = "mutants"
 
 # Planted in rtl/, under the ECO's patch, in the copy that make eco-rtl builds
 [[fault]]
