@@ -245,11 +245,11 @@ signoff:
 	if step final; then \
 	  step views || true; step signoff-run || true; step view-readback || true; step eco-reset-x || true; \
 	  step scan-flush SCAN_FLUSH_STAGE=$(FINAL_STAGE) || true; step vt-report || true; step size-check || true; step check || true; \
-	  step eco-equivalence || true; step reset-stop-netlist || true; \
+	  step eco-equivalence || true; step reset-stop-rtl || true; step reset-stop-netlist || true; \
 	else \
-	  for name in views signoff-run view-readback eco-reset-x scan-flush vt-report size-check check eco-equivalence reset-stop-netlist; do \
-	    results+=("FAILED  $$name, not run"); done; \
-	  failed=$$((failed + 10)); \
+	  for name in views signoff-run view-readback eco-reset-x scan-flush vt-report size-check check eco-equivalence \
+	    reset-stop-rtl reset-stop-netlist; do results+=("FAILED  $$name, not run"); done; \
+	  failed=$$((failed + 11)); \
 	fi; \
 	echo; echo "SIGN-OFF SUMMARY"; printf '%s\n' "$${results[@]}"; \
 	grep -h -E '^SIGNOFF ' $(LOG_DIR)/signoff.log 2> /dev/null; \
@@ -276,7 +276,7 @@ ci:
 	@passed=0; failed=0; \
 	step() { if $(MAKE) --no-print-directory $$1; then passed=$$((passed + 1)); \
 	  else failed=$$((failed + 1)); echo "ci: $$1 failed"; return 1; fi; }; \
-	step bench || true; \
+	step bench || true; step reset-stop-rtl || true; \
 	if step place; then step flow-check || true; step equivalence || true; step early || true; step check || true; \
 	else failed=$$((failed + 4)); fi; \
 	if step final; then step eco-equivalence || true; step reset-stop-netlist || true; \

@@ -114,3 +114,16 @@ reset-stop-netlist: $(RESET_STOP_NETLIST)
 	  $(call simulate,$(RESET_STOP_DIR)/$$test,reset_stop_tb,1,$(SIM_MACRO_MODELS) $(RESET_STOP_NETLIST) model/skew_model.sv eco/tb/reset_stop_tb.sv +test=$$test,BENCH PASS); \
 	done; \
 	exit $$failed
+
+# RESET-STOP BENCH ON THE PATCHED RTL
+# The same runs on the patched copy as it stands, without remaking it, so that a fault planted in
+# the copy stays in place.
+.PHONY: reset-stop-rtl
+reset-stop-rtl:
+	@test -f $(ECO_DIR)/rtl/patched || { echo "reset-stop-rtl: no patched RTL, run make eco-rtl"; exit 1; }
+	@failed=0; \
+	for test in $(RESET_STOP_TESTS); do \
+	  mkdir -p $(ECO_DIR)/checks/reset_stop/$$test; \
+	  $(call simulate,$(ECO_DIR)/checks/reset_stop/$$test,reset_stop_tb,1,$(ECO_RTL_FILES) $(SIM_MACRO_MODELS) model/skew_model.sv eco/tb/reset_stop_tb.sv +test=$$test,BENCH PASS); \
+	done; \
+	exit $$failed

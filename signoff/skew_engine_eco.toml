@@ -93,10 +93,13 @@ reason = "asynchronous ring reset, into a two-flop reset synchronizer in each of
 
 # PLANTED FAULTS
 # The patched copy taken back to release 1.1, which misses a reset released while core_clk is stopped.
-# The reset-stop bench runs in the mutants check, whose clean runs must all pass.
+# Sign-off runs the reset-stop bench only for coverage and mutants, so the project's own run of it
+# on the RTL must catch this.
 [[fault]]
+name = "fault_release_1_1"
 patch = "tests/cases/fault_release_1_1.patch"
-fails = "mutants"
+command = "make reset-stop-rtl"
+says = "reset_stop_tb core_stop seed 1: failed"
 
 # Planted in rtl/, under the ECO's patch, in the copy that make eco-rtl builds
 [[fault]]
