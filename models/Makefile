@@ -2,15 +2,29 @@ BUILD ?= ../build/models
 THREADS ?= 2
 TIME_LIMIT ?= 300
 
+# ring is the clearing logic of release 1.2 and must pass. ring_1_1 is the
+# same model with the 1.1 logic, which must fail on a reset released while
+# core_clk is stopped.
 MODELS := ring lane
+FAILING := ring_1_1
 
 RUMUR_FLAGS := --threads $(THREADS) --deadlock-detection off
 CFLAGS := -O2 -mcx16 -pthread
 
-.PHONY: all clean $(MODELS)
-.PRECIOUS: $(BUILD)/%.c
+MAKEFLAGS += --keep-going
 
-all: $(MODELS)
+.PHONY: all clean $(MODELS) $(FAILING)
+.PRECIOUS: $(BUILD)/%.c $(BUILD)/%.m
+
+all: $(MODELS) $(FAILING)
+
+$(BUILD)/ring_1_1.m: ring.m
+	@mkdir -p $(BUILD)
+	sed 's/^  RELEASE: 12;/  RELEASE: 11;/' $< > $@
+	grep -q '^  RELEASE: 11;' $@
+
+$(BUILD)/ring_1_1.c: $(BUILD)/ring_1_1.m
+	rumur $(RUMUR_FLAGS) --output $@ $<
 
 $(BUILD)/%.c: %.m
 	@mkdir -p $(BUILD)
@@ -21,10 +35,21 @@ $(BUILD)/%: $(BUILD)/%.c
 
 # The verifier exits non-zero when it finds an error, and timeout gives 124.
 $(MODELS): %: $(BUILD)/%
-	@status=0; timeout $(TIME_LIMIT) $< > $<.log 2>&1 || status=$$?; \
-	grep -E 'states,|error|cover' $<.log | sed 's/^\s*/$@: /'; \
+	@status=0; start=$$(date +%s); timeout $(TIME_LIMIT) $< > $<.log 2>&1 || status=$$?; \
+	grep -E 'states,|error|cover "|Assertion|Invariant|Liveness' $<.log | sed 's/^\s*/$@: /'; \
+	echo "$@: $$(( $$(date +%s) - start )) s"; \
 	if [ $$status -eq 124 ]; then echo "$@: stopped at the limit of $(TIME_LIMIT) s"; exit 1; fi; \
 	if [ $$status -ne 0 ]; then echo "$@: failed, trace in $<.log"; exit 1; fi
+
+# A model that must fail passes only when the verifier reports an error.
+$(FAILING): %: $(BUILD)/%
+	@status=0; start=$$(date +%s); timeout $(TIME_LIMIT) $< > $<.log 2>&1 || status=$$?; \
+	grep -E 'states,|error|Assertion|Invariant|Liveness' $<.log | sed 's/^\s*/$@: /'; \
+	echo "$@: $$(( $$(date +%s) - start )) s"; \
+	if [ $$status -eq 124 ]; then echo "$@: stopped at the limit of $(TIME_LIMIT) s"; exit 1; fi; \
+	if [ $$status -eq 0 ]; then echo "$@: passed, but the 1.1 logic must fail"; exit 1; fi; \
+	if ! grep -q 'error(s) found' $<.log; then echo "$@: verifier did not run, see $<.log"; exit 1; fi; \
+	echo "$@: fails as expected, trace in $<.log"
 
 clean:
 	rm -rf $(BUILD)

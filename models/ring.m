@@ -1,9 +1,14 @@
 -- CONSTANTS
 
+-- The node and the crossing are cut from four entries to two, and the tags
+-- to match, because the full size ran past five minutes with core_clk stops.
 const
-  TAGS: 6;
-  QUEUE_DEPTH: 4;
-  FIFO_DEPTH: 4;
+  RELEASE: 12;                    -- clearing logic of release 11 or 12
+  TAGS: 4;
+  QUEUE_DEPTH: 2;
+  FIFO_DEPTH: 2;
+  RESET_LENGTH: 4;                -- ring cycles low, and high between pulses
+  RESET_BOUND: 10;                -- running ring cycles for the core to act on a reset
 
 -- TYPES
 
@@ -11,16 +16,32 @@ type
   Tag: scalarset(TAGS);
   QueueIndex: 0..QUEUE_DEPTH - 1;
   QueueCount: 0..QUEUE_DEPTH;
-  FifoIndex: 0..FIFO_DEPTH - 1;
-  FifoCount: 0..FIFO_DEPTH;
+  Slot: 0..FIFO_DEPTH - 1;
+  Pointer: 0..2 * FIFO_DEPTH - 1;
   OrderIndex: 0..QUEUE_DEPTH;
   OrderCount: 0..QUEUE_DEPTH + 1;
+  Length: 0..RESET_LENGTH + 1;
+  DueAge: 0..RESET_BOUND;
 
   Kind: enum { IDLE, HEADER, DATA };
   Frame: enum { CMD_OURS, CMD_OTHER, RSP_UPSTREAM, RSP_OURS };
   Status: enum { OK, BUSY, RESET };
   Input: enum { IN_IDLE, IN_DATA, IN_CUT, IN_CMD_OTHER, IN_RSP_UPSTREAM };
   TagState: enum { FREE, ISSUED, ACCEPTED, REJECTED };
+
+  -- EMPTY: never written, or already read. OLD: written before a reset that
+  -- the ring side has seen. DEAD: old, and the core side has cleared since.
+  Age: enum { EMPTY, FRESH, OLD, DEAD };
+
+  -- A reset input changes early in a ring cycle, so the core sees it in the
+  -- same cycle, or late, so the core sees it in the next one and the ring
+  -- synchronizer's first flop may or may not take it.
+  Change: enum { KEEP, EARLY, LATE, LATE_MISSED };
+
+  -- core_clk in the coming ring cycle. STARTING: the core's first edges,
+  -- still on its synchronizers' values from before the stop, may pop one
+  -- command. STARTED: they have.
+  Clock: enum { STOPPED, STARTING, STARTED, RUNNING };
 
   -- kind and frame say what the word really is, and the node decodes a word
   -- only through looks_like_command
@@ -29,7 +50,7 @@ type
     frame: Frame;                 -- undefined when idle
     tag: Tag;                     -- commands to this node and its responses
     status: Status;               -- response headers of this node
-    junk: boolean;                -- response data of this node
+    age: Age;                     -- response data of this node
   end;
 
   Entry: record
@@ -37,13 +58,17 @@ type
     reset: boolean;
   end;
 
+  FifoEntry: record
+    age: Age;
+    tag: Tag;                     -- undefined when empty or dead
+  end;
+
 -- STATE
 
 var
   -- ring node
-  ring_reset: boolean;            -- node held in ring reset this cycle
-  core_reset: boolean;            -- synchronized core reset, as the node sees it
-  clearing: boolean;              -- ring side of both crossing FIFOs held clear
+  ring_reset: boolean;            -- ring_rst, the ring domain's view of the ring reset
+  core_reset: boolean;            -- core_rst_ring
   aligned: boolean;
   in_q: Word;                     -- idle for words dropped ahead of the first idle slot
   in_header: boolean;
@@ -51,14 +76,68 @@ var
   out_q: Word;
   sending: boolean;
   send_word: Word;
+  send_from_fifo: boolean;        -- send_word pops the response FIFO
   queue: array [QueueIndex] of Entry;
   queue_count: QueueCount;
 
-  -- core side, one command at a time in order
-  cmd_fifo: array [FifoIndex] of Tag;
-  cmd_count: FifoCount;
-  rsp_fifo: array [FifoIndex] of Tag;
-  rsp_count: FifoCount;
+  -- reset inputs and the ring domain's first synchronizer flops
+  core_input: boolean;            -- core_rst_n low
+  ring_input: boolean;            -- ring_rst_n low
+  core_length: Length;            -- ring cycles since the input last changed
+  ring_length: Length;
+  core_late: boolean;             -- the last change came late in its cycle
+  ring_late: boolean;
+  core_first: boolean;
+  ring_first: boolean;
+  core_change: Change;            -- change in the coming ring cycle
+  ring_change: Change;
+
+  -- ring side of the crossing
+  clear_ring: boolean;            -- clear_ring_q
+  cmd_write: Pointer;
+  rsp_read: Pointer;
+  cmd_read_first: Pointer;        -- core pointers through the ring's synchronizers
+  cmd_read_ring: Pointer;
+  rsp_write_first: Pointer;
+  rsp_write_ring: Pointer;
+  cmd_entry: array [Slot] of FifoEntry;
+  rsp_entry: array [Slot] of FifoEntry;
+
+  -- missed resets, ring domain
+  core_active: boolean;
+  core_covered: boolean;
+  core_missed: boolean;
+  ring_active: boolean;
+  ring_covered: boolean;
+  ring_missed: boolean;
+  core_ack_first: boolean;
+  core_ack_ring: boolean;
+  clear_ack_first: boolean;
+  clear_ack_ring: boolean;
+  unseen_first: boolean;
+  unseen_ring: boolean;
+
+  -- core domain
+  clock: Clock;
+  core_view: boolean;             -- core_rst_sync
+  ring_view: boolean;             -- ring_rst_core
+  core_missed_view: boolean;
+  ring_missed_view: boolean;
+  clear_view: boolean;            -- clear_ring_q through the core's synchronizer
+  clear_seen: boolean;
+  clear_wait: boolean;
+  core_ack: boolean;
+  clear_ack: boolean;
+  wait_unseen: boolean;
+  cmd_read: Pointer;
+  rsp_write: Pointer;
+  cmd_write_core: Pointer;        -- ring pointers through the core's synchronizers
+  rsp_read_core: Pointer;
+
+  -- resets not yet acted on in the core domain
+  core_due: boolean;              -- core state from before a core reset
+  clear_due: boolean;             -- core side of the crossing not cleared since a reset
+  due_age: DueAge;
 
   -- ring master and upstream traffic
   pending: boolean;
@@ -67,7 +146,7 @@ var
   tag_state: array [Tag] of TagState;
   order: array [OrderIndex] of Tag;
   order_count: OrderCount;
-  calm: boolean;                  -- no reset or cut frame from here on
+  calm: boolean;                  -- no new reset or cut frame from here on
 
 -- WORDS
 
@@ -77,7 +156,7 @@ begin
   undefine w.frame;
   undefine w.tag;
   undefine w.status;
-  undefine w.junk;
+  undefine w.age;
 end;
 
 -- A data word holds any 32 bits, so the model gives it the worst case: a
@@ -93,7 +172,10 @@ procedure deliver(header: Word; data: Word);
 begin
   assert header.frame = data.frame "data word belongs to another frame";
   if data.frame = RSP_OURS then
-    assert !data.junk "response data read from a response FIFO that is not yet clear";
+    if header.status = OK then
+      assert data.age != EMPTY "OK carries data from a response FIFO entry already read";
+      assert data.age = FRESH "OK carries the response of a command from before a reset";
+    end;
     assert header.tag = data.tag "response data belongs to another command";
     switch tag_state[header.tag]
     case ACCEPTED:
@@ -116,6 +198,103 @@ begin
   end;
 end;
 
+-- FIFO ENTRIES
+
+procedure spend(var e: FifoEntry);
+begin
+  e.age := EMPTY;
+  undefine e.tag;
+end;
+
+procedure age_entries(older: Age; newer: Age);
+begin
+  for i: Slot do
+    if cmd_entry[i].age = older then
+      cmd_entry[i].age := newer;
+      if newer = DEAD then
+        undefine cmd_entry[i].tag;
+      end;
+    end;
+    if rsp_entry[i].age = older then
+      rsp_entry[i].age := newer;
+      if newer = DEAD then
+        undefine rsp_entry[i].tag;
+      end;
+    end;
+  end;
+end;
+
+-- CORE DOMAIN
+
+function core_domain_reset(): boolean;
+begin
+  return core_view | (RELEASE = 12 & core_missed_view);
+end;
+
+function core_side_reset(): boolean;
+begin
+  return core_domain_reset() | ring_view | (RELEASE = 12 & ring_missed_view);
+end;
+
+function core_side_clear(): boolean;
+begin
+  return core_side_reset() | clear_wait;
+end;
+
+-- The core's registers settle within a ring cycle once their inputs are
+-- steady, so one pass stands for all the core edges of a phase.
+procedure settle_core();
+begin
+  if core_side_reset() then
+    clear_seen := false;
+    clear_wait := true;
+  elsif clear_view then
+    clear_seen := true;
+  elsif clear_seen then
+    clear_wait := false;
+  end;
+  if core_side_clear() then
+    cmd_read := 0;
+    rsp_write := 0;
+    age_entries(OLD, DEAD);
+  end;
+  if core_domain_reset() then
+    core_due := false;
+  end;
+  if core_side_reset() then
+    clear_due := false;
+  end;
+  if !core_due & !clear_due then
+    due_age := 0;
+  end;
+  if RELEASE = 12 then
+    core_ack := core_domain_reset();
+    clear_ack := core_side_reset();
+    wait_unseen := clear_wait & !clear_seen;
+  end;
+end;
+
+function can_carry(): boolean;
+begin
+  return !core_side_clear() & cmd_read != cmd_write_core
+       & (rsp_write + 2 * FIFO_DEPTH - rsp_read_core) % (2 * FIFO_DEPTH) != FIFO_DEPTH;
+end;
+
+-- The configuration unit pops a command, carries it out and pushes its
+-- response, all in one step.
+procedure carry_out();
+var
+  slot: Slot;
+begin
+  slot := cmd_read % FIFO_DEPTH;
+  assert cmd_entry[slot].age != EMPTY "core reads a command entry already read or never written";
+  assert cmd_entry[slot].age != DEAD "command from before a reset carried out after the core cleared";
+  rsp_entry[rsp_write % FIFO_DEPTH] := cmd_entry[slot];
+  rsp_write := (rsp_write + 1) % (2 * FIFO_DEPTH);
+  spend(cmd_entry[slot]);
+  cmd_read := (cmd_read + 1) % (2 * FIFO_DEPTH);
+end;
+
 -- NODE RESET
 
 procedure reset_node();
@@ -127,20 +306,19 @@ begin
   make_idle(out_q);
   sending := false;
   make_idle(send_word);
+  send_from_fifo := false;
   undefine queue;
   queue_count := 0;
-  undefine cmd_fifo;
-  cmd_count := 0;
-  undefine rsp_fifo;
-  rsp_count := 0;
   undefine order;
   order_count := 0;
-  clearing := true;
+  for u: Tag do
+    tag_state[u] := FREE;
+  end;
 end;
 
 -- RING EDGE
 
-procedure ring_edge(w: Word; next_core_reset: boolean; next_ring_reset: boolean; junk: boolean);
+procedure node_edge(w: Word; clearing: boolean);
 var
   word: Word;
   in_valid: boolean;
@@ -148,30 +326,21 @@ var
   lone: boolean;
   take: boolean;
   unavailable: boolean;
+  cmd_full: boolean;
+  rsp_empty: boolean;
   refuse: boolean;
   refuse_status: Status;
   forward: boolean;
   slot_free: boolean;
   next_free: boolean;
-  rsp_ready: boolean;
   head_reset: boolean;
   head_ready: boolean;
   start: boolean;
   answered: boolean;
   old_queue_count: QueueCount;
   t: Tag;
+  slot: Slot;
 begin
-  -- reset: words on the input are dropped, outstanding commands too
-  if ring_reset then
-    reset_node();
-    for u: Tag do
-      tag_state[u] := FREE;
-    end;
-    core_reset := next_core_reset;
-    ring_reset := next_ring_reset;
-    return;
-  end;
-
   -- slot decode
   in_valid := in_q.kind != IDLE;
   frame_start := in_valid & in_header & w.kind != IDLE;
@@ -186,11 +355,14 @@ begin
   cover "lone header discarded" lone;
   cover "lone command to this node discarded" lone & looks_like_command(in_q);
 
+  -- crossing flags
+  cmd_full := clearing
+            | (cmd_write + 2 * FIFO_DEPTH - cmd_read_ring) % (2 * FIFO_DEPTH) = FIFO_DEPTH;
+  rsp_empty := clearing | rsp_read = rsp_write_ring;
+
   -- refusal
-  -- The node sees the core reset and the crossing's clear after it as one
-  -- signal, and the command FIFO reads full throughout.
-  unavailable := core_reset | clearing;
-  refuse := take & (unavailable | cmd_count = FIFO_DEPTH | queue_count = QUEUE_DEPTH);
+  unavailable := core_reset | clear_ring;
+  refuse := take & (unavailable | cmd_full | queue_count = QUEUE_DEPTH);
   if unavailable then
     refuse_status := RESET;
   else
@@ -198,11 +370,8 @@ begin
   end;
 
   -- queue head
-  -- The model lets the response FIFO read non-empty with a stale entry in the
-  -- first cycle of a core reset, so the node must not trust its flags then.
-  rsp_ready := (!unavailable & rsp_count > 0) | junk;
   head_reset := queue_count > 0 & (queue[0].reset | unavailable);
-  head_ready := queue_count > 0 & (head_reset | rsp_ready);
+  head_ready := queue_count > 0 & (head_reset | !rsp_empty);
   start := !sending & slot_free & next_free & (refuse | head_ready);
   cover "refusal answered ahead of a waiting response" start & refuse & head_ready;
   cover "response held back by a command header at the input"
@@ -216,7 +385,12 @@ begin
   if sending then
     assert !forward "response data overwrites a word that must be forwarded";
     word := send_word;
+    if send_from_fifo & !rsp_empty then
+      spend(rsp_entry[rsp_read % FIFO_DEPTH]);
+      rsp_read := (rsp_read + 1) % (2 * FIFO_DEPTH);
+    end;
     sending := false;
+    send_from_fifo := false;
     make_idle(send_word);
   elsif start & refuse then
     word.kind := HEADER;
@@ -226,7 +400,7 @@ begin
     send_word.kind := DATA;
     send_word.frame := RSP_OURS;
     send_word.tag := in_q.tag;
-    send_word.junk := false;
+    send_word.age := FRESH;
     sending := true;
     answered := true;
   elsif start then
@@ -235,27 +409,20 @@ begin
     word.tag := queue[0].tag;
     send_word.kind := DATA;
     send_word.frame := RSP_OURS;
-    send_word.junk := false;
     if head_reset then
       word.status := RESET;
       send_word.tag := queue[0].tag;
+      send_word.age := FRESH;
     else
       word.status := OK;
-      if junk then
-        send_word.junk := true;
-        send_word.tag := queue[0].tag;
+      slot := rsp_read % FIFO_DEPTH;
+      send_word.age := rsp_entry[slot].age;
+      if rsp_entry[slot].age = FRESH | rsp_entry[slot].age = OLD then
+        send_word.tag := rsp_entry[slot].tag;
       else
-        send_word.tag := rsp_fifo[0];
+        send_word.tag := queue[0].tag;
       end;
-      for i: FifoIndex do
-        if i + 1 < rsp_count then
-          rsp_fifo[i] := rsp_fifo[i + 1];
-        end;
-      end;
-      if rsp_count > 0 then
-        rsp_count := rsp_count - 1;
-        undefine rsp_fifo[rsp_count];
-      end;
+      send_from_fifo := true;
     end;
     sending := true;
     for i: QueueIndex do
@@ -276,14 +443,15 @@ begin
     if refuse then
       assert answered "refused command left without an answer";
       if refuse_status = BUSY then
-        assert old_queue_count = QUEUE_DEPTH "BUSY with fewer than four commands outstanding";
+        assert old_queue_count = QUEUE_DEPTH "BUSY with the queue not full";
       end;
       tag_state[t] := REJECTED;
     else
       -- the command FIFO takes the header and the data word at the port
-      assert cmd_count < FIFO_DEPTH "command FIFO cannot take an accepted command";
-      cmd_fifo[cmd_count] := t;
-      cmd_count := cmd_count + 1;
+      slot := cmd_write % FIFO_DEPTH;
+      cmd_entry[slot].age := FRESH;
+      cmd_entry[slot].tag := t;
+      cmd_write := (cmd_write + 1) % (2 * FIFO_DEPTH);
       queue[queue_count].tag := t;
       queue[queue_count].reset := false;
       queue_count := queue_count + 1;
@@ -293,7 +461,7 @@ begin
     end;
   end;
 
-  -- core reset marks every queued header and clears both FIFOs
+  -- marks for RESET answers
   if unavailable then
     for i: QueueIndex do
       if i < queue_count then
@@ -301,13 +469,6 @@ begin
       end;
     end;
   end;
-  if core_reset then
-    undefine cmd_fifo;
-    cmd_count := 0;
-    undefine rsp_fifo;
-    rsp_count := 0;
-  end;
-  clearing := core_reset;
 
   -- input register, dropping words ahead of the first idle slot
   cover "ring reset ends inside a frame" !aligned & w.kind = DATA;
@@ -338,9 +499,107 @@ begin
     assert word.frame != CMD_OURS "command to this node forwarded";
   end;
   out_q := word;
+end;
 
-  core_reset := next_core_reset;
-  ring_reset := next_ring_reset;
+procedure ring_edge(w: Word; core_change: Change; ring_change: Change; meta: boolean;
+                    core_ack_was: boolean; clear_ack_was: boolean; unseen_was: boolean);
+var
+  rst_any: boolean;
+  clearing: boolean;
+  next_clear: boolean;
+  next_core_missed: boolean;
+  next_ring_missed: boolean;
+begin
+  rst_any := ring_reset | core_reset;
+  clearing := rst_any | clear_ring;
+
+  -- node
+  if ring_reset then
+    reset_node();
+  else
+    node_edge(w, clearing);
+  end;
+
+  -- ring side of the crossing
+  if clearing then
+    cmd_write := 0;
+    rsp_read := 0;
+  end;
+  if rst_any then
+    age_entries(FRESH, OLD);
+  end;
+  cmd_read_ring := cmd_read_first;
+  rsp_write_ring := rsp_write_first;
+  cmd_read_first := cmd_read;
+  rsp_write_first := rsp_write;
+
+  -- clearing flag and missed resets
+  if RELEASE = 12 then
+    next_core_missed := (core_active & !core_reset & !core_covered & !core_ack_ring)
+                      | (core_missed & !core_ack_ring);
+    next_ring_missed := (ring_active & !ring_reset & !ring_covered & !clear_ack_ring)
+                      | (ring_missed & !clear_ack_ring);
+    cover "missed core reset raised" next_core_missed & !core_missed;
+    cover "missed ring reset raised" next_ring_missed & !ring_missed;
+    cover "clearing flag raised again for a waiting core side"
+      unseen_ring & !rst_any & !core_missed & !ring_missed & !clear_ring;
+    next_clear := rst_any | core_missed | ring_missed | unseen_ring;
+    core_covered := core_reset & (core_covered | core_ack_ring);
+    ring_covered := ring_reset & (ring_covered | clear_ack_ring);
+    core_active := core_reset;
+    ring_active := ring_reset;
+    core_missed := next_core_missed;
+    ring_missed := next_ring_missed;
+
+    -- synchronizers of the core's status, whose first flops may miss a
+    -- change made in this cycle
+    core_ack_ring := core_ack_first;
+    clear_ack_ring := clear_ack_first;
+    unseen_ring := unseen_first;
+    if !meta | core_ack = core_ack_was then
+      core_ack_first := core_ack;
+    end;
+    if !meta | clear_ack = clear_ack_was then
+      clear_ack_first := clear_ack;
+    end;
+    if !meta | wait_unseen = unseen_was then
+      unseen_first := wait_unseen;
+    end;
+  else
+    next_clear := rst_any;
+  end;
+  clear_ring := next_clear;
+
+  -- reset synchronizers
+  core_reset := core_first;
+  ring_reset := ring_first;
+  if core_change != LATE_MISSED then
+    core_first := core_input;
+  end;
+  if ring_change != LATE_MISSED then
+    ring_first := ring_input;
+  end;
+end;
+
+-- RESET INPUTS
+
+function change_allowed(change: Change; input: boolean; length: Length; late: boolean): boolean;
+begin
+  if change = KEEP then
+    return true;
+  end;
+  if calm & !input then
+    return false;
+  end;
+  return length = RESET_LENGTH + 1 | (length = RESET_LENGTH & (!late | change != EARLY));
+end;
+
+function next_length(length: Length): Length;
+begin
+  if length < RESET_LENGTH + 1 then
+    return length + 1;
+  end;
+  return length;
 end;
 
 -- SOURCE
@@ -367,18 +626,104 @@ begin
   end;
 end;
 
-function resets_allowed(next_core_reset: boolean; next_ring_reset: boolean; junk: boolean): boolean;
+-- ONE RING CYCLE
+
+procedure step(w: Word; meta: boolean);
+var
+  run: boolean;
+  core_ack_was: boolean;
+  clear_ack_was: boolean;
+  unseen_was: boolean;
+  stopped_with_commands: boolean;
 begin
-  return (!calm | (!next_core_reset & !next_ring_reset))
-       & (!junk | (core_reset & !clearing & !ring_reset));
+  run := clock != STOPPED;
+  core_ack_was := core_ack;
+  clear_ack_was := clear_ack;
+  unseen_was := wait_unseen;
+
+  -- core domain, on the ring's registers of the last edge
+  if run then
+    core_view := core_input;
+    ring_view := ring_input;
+    clear_view := clear_ring;
+    core_missed_view := core_missed;
+    ring_missed_view := ring_missed;
+    cmd_write_core := cmd_write;
+    rsp_read_core := rsp_read;
+    settle_core();
+  end;
+
+  -- reset inputs
+  stopped_with_commands := !run & (queue_count > 0 | cmd_write != cmd_read | rsp_write != rsp_read);
+  if core_change != KEEP then
+    if core_input then
+      cover "core reset released during a stop, command queued in the node" !run & queue_count > 0;
+      cover "core reset released during a stop, command in the command FIFO" !run & cmd_write != cmd_read;
+      cover "core reset released during a stop, response in the response FIFO" !run & rsp_write != rsp_read;
+      cover "core reset falls and rises inside one stop" !run & core_due & stopped_with_commands;
+    else
+      core_due := core_due | !core_domain_reset();
+      clear_due := clear_due | !core_side_clear();
+    end;
+    core_input := !core_input;
+    core_length := 0;
+    core_late := core_change != EARLY;
+  end;
+  if ring_change != KEEP then
+    if ring_input then
+      cover "ring reset released during a stop, command queued in the node" !run & queue_count > 0;
+      cover "ring reset released during a stop, command in the command FIFO" !run & cmd_write != cmd_read;
+      cover "ring reset released during a stop, response in the response FIFO" !run & rsp_write != rsp_read;
+      cover "ring reset falls and rises inside one stop" !run & clear_due & stopped_with_commands;
+    else
+      clear_due := clear_due | !core_side_clear();
+    end;
+    ring_input := !ring_input;
+    ring_length := 0;
+    ring_late := ring_change != EARLY;
+  end;
+
+  -- core domain, changes early in the cycle
+  if run & (core_change = EARLY | ring_change = EARLY) then
+    if core_change = EARLY then
+      core_view := core_input;
+    end;
+    if ring_change = EARLY then
+      ring_view := ring_input;
+    end;
+    settle_core();
+  end;
+
+  ring_edge(w, core_change, ring_change, meta, core_ack_was, clear_ack_was, unseen_was);
+
+  -- reset lengths
+  core_length := next_length(core_length);
+  ring_length := next_length(ring_length);
+  if core_length = RESET_LENGTH + 1 then
+    undefine core_late;
+  end;
+  if ring_length = RESET_LENGTH + 1 then
+    undefine ring_late;
+  end;
+
+  -- bound on the core's reaction
+  if run & (core_due | clear_due) then
+    assert !core_due | due_age + 1 < RESET_BOUND "core domain not reset after a core reset";
+    assert !clear_due | due_age + 1 < RESET_BOUND "core side of the crossing not cleared after a reset";
+    due_age := due_age + 1;
+  end;
+  core_change := KEEP;
+  ring_change := KEEP;
+  if run then
+    clock := RUNNING;
+  end;
 end;
 
 -- RULES
 
-ruleset input: Input; next_core_reset: boolean; next_ring_reset: boolean; junk: boolean do
+ruleset input: Input; meta: boolean do
   rule "ring edge"
-    resets_allowed(next_core_reset, next_ring_reset, junk)
-    & (pending -> (input = IN_DATA | (input = IN_CUT & !calm)))
+    (pending -> (input = IN_DATA | (input = IN_CUT & !calm)))
     & (!pending -> (input != IN_DATA & input != IN_CUT))
   ==>
   var
@@ -403,14 +748,13 @@ ruleset input: Input; next_core_reset: boolean; next_ring_reset: boolean; junk: 
     else
     end;
     source_step(w, cut);
-    ring_edge(w, next_core_reset, next_ring_reset, junk);
+    step(w, meta);
   end;
 end;
 
-ruleset t: Tag; next_core_reset: boolean; next_ring_reset: boolean; junk: boolean do
+ruleset t: Tag; meta: boolean do
   rule "ring edge, command to this node"
-    resets_allowed(next_core_reset, next_ring_reset, junk)
-    & !pending & tag_state[t] = FREE & !ring_reset
+    !pending & tag_state[t] = FREE & !ring_reset
   ==>
   var
     w: Word;
@@ -420,23 +764,52 @@ ruleset t: Tag; next_core_reset: boolean; next_ring_reset: boolean; junk: boolea
     w.frame := CMD_OURS;
     w.tag := t;
     source_step(w, false);
-    ring_edge(w, next_core_reset, next_ring_reset, junk);
+    step(w, meta);
   end;
 end;
 
-rule "core carries out the oldest command"
-  !core_reset & !clearing & cmd_count > 0 & rsp_count < FIFO_DEPTH
+ruleset change: Change do
+  rule "core reset input changes"
+    change != KEEP & core_change = KEEP
+    & change_allowed(change, core_input, core_length, core_late)
+  ==>
+  begin
+    core_change := change;
+  end;
+
+  rule "ring reset input changes"
+    change != KEEP & ring_change = KEEP
+    & change_allowed(change, ring_input, ring_length, ring_late)
+  ==>
+  begin
+    ring_change := change;
+  end;
+end;
+
+rule "core_clk stops"
+  clock = RUNNING
 ==>
 begin
-  rsp_fifo[rsp_count] := cmd_fifo[0];
-  rsp_count := rsp_count + 1;
-  for i: FifoIndex do
-    if i + 1 < cmd_count then
-      cmd_fifo[i] := cmd_fifo[i + 1];
-    end;
+  clock := STOPPED;
+end;
+
+rule "core_clk starts"
+  clock = STOPPED
+==>
+begin
+  clock := STARTING;
+end;
+
+rule "core carries out the oldest command"
+  (clock = RUNNING | clock = STARTING) & can_carry()
+==>
+begin
+  if clock = STARTING then
+    cover "command from before a reset carried out as core_clk starts"
+      cmd_entry[cmd_read % FIFO_DEPTH].age = OLD;
+    clock := STARTED;
   end;
-  cmd_count := cmd_count - 1;
-  undefine cmd_fifo[cmd_count];
+  carry_out();
 end;
 
 rule "resets stop"
@@ -448,17 +821,71 @@ end;
 
 -- START
 
+-- Power-up: both resets low for long, both clocks running.
 startstate
 begin
   reset_node();
   ring_reset := true;
   core_reset := true;
+  core_input := true;
+  ring_input := true;
+  core_length := RESET_LENGTH + 1;
+  ring_length := RESET_LENGTH + 1;
+  undefine core_late;
+  undefine ring_late;
+  core_first := true;
+  ring_first := true;
+  core_change := KEEP;
+  ring_change := KEEP;
+
+  clear_ring := true;
+  cmd_write := 0;
+  rsp_read := 0;
+  cmd_read_first := 0;
+  cmd_read_ring := 0;
+  rsp_write_first := 0;
+  rsp_write_ring := 0;
+  for i: Slot do
+    spend(cmd_entry[i]);
+    spend(rsp_entry[i]);
+  end;
+
+  core_active := RELEASE = 12;
+  core_covered := RELEASE = 12;
+  core_missed := false;
+  ring_active := RELEASE = 12;
+  ring_covered := RELEASE = 12;
+  ring_missed := false;
+  core_ack_first := RELEASE = 12;
+  core_ack_ring := RELEASE = 12;
+  clear_ack_first := RELEASE = 12;
+  clear_ack_ring := RELEASE = 12;
+  unseen_first := RELEASE = 12;
+  unseen_ring := RELEASE = 12;
+
+  clock := RUNNING;
+  core_view := true;
+  ring_view := true;
+  core_missed_view := false;
+  ring_missed_view := false;
+  clear_view := true;
+  clear_seen := false;
+  clear_wait := true;
+  core_ack := RELEASE = 12;
+  clear_ack := RELEASE = 12;
+  wait_unseen := RELEASE = 12;
+  cmd_read := 0;
+  rsp_write := 0;
+  cmd_write_core := 0;
+  rsp_read_core := 0;
+
+  core_due := false;
+  clear_due := false;
+  due_age := 0;
+
   pending := false;
   undefine pending_frame;
   undefine pending_tag;
-  for u: Tag do
-    tag_state[u] := FREE;
-  end;
   calm := false;
 end;
 
@@ -477,7 +904,7 @@ cover "RESET answer for a new command leaves"
   out_q.kind = HEADER & out_q.frame = RSP_OURS & out_q.status = RESET & tag_state[out_q.tag] = REJECTED;
 
 cover "BUSY answer while the response FIFO holds an answer"
-  out_q.kind = HEADER & out_q.frame = RSP_OURS & out_q.status = BUSY & rsp_count > 0;
+  out_q.kind = HEADER & out_q.frame = RSP_OURS & out_q.status = BUSY & rsp_read != rsp_write_ring;
 
 cover "response header in the slot of a consumed command"
   out_q.kind = HEADER & out_q.frame = RSP_OURS & consumed;
@@ -490,10 +917,14 @@ cover "every tag but one outstanding"
     tag_state[u] = FREE & forall v: Tag do v = u | tag_state[v] != FREE end
   end;
 
--- A refusal is answered at once, so at most five commands are outstanding and
--- the master never waits for a tag.
+-- A refusal is answered at once, so at most QUEUE_DEPTH + 1 commands are
+-- outstanding and the master never waits for a tag.
 invariant "the master always has a free tag"
   exists u: Tag do tag_state[u] = FREE end;
 
 liveness "every command is answered once resets stop"
   calm & forall u: Tag do tag_state[u] = FREE end;
+
+liveness "the node serves commands again once resets stop"
+  calm & !core_input & !ring_input & aligned & !ring_reset & !core_reset & !clear_ring
+  & clock = RUNNING & !core_side_clear();
