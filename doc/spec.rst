@@ -933,7 +933,9 @@ Protocol models
 
 Two models written in Murphi check the rules of the ring node and the lane
 exhaustively. ``make model`` builds and runs both, with two threads and a
-limit of five minutes each. It is not part of CI.
+limit of five minutes each. The ring model is run twice from one source, with
+the clearing logic of release 1.2, which must pass, and with that of release
+1.1, which must fail. It is not part of CI.
 
 .. list-table::
    :header-rows: 1
@@ -942,12 +944,17 @@ limit of five minutes each. It is not part of CI.
    * - Model
      - Covers
      - Result
-   * - Ring
-     - one ring node slot by slot with the rules of Ring node, the crossing
-       FIFOs as counts, a core that carries out the oldest command, both
-       resets at any length from one ring cycle, a ring master with six tags,
-       and other nodes' traffic as any whole frames, cut frames included
-     - passes, 5,092 states in about 1 s, all 14 covers reached
+   * - Ring, 1.2
+     - one ring node slot by slot with the rules of Ring node, both sides of
+       the crossing FIFOs with their own pointers, entries and clearing, the
+       clearing handshake with the missed-reset requests of release 1.2,
+       ``core_clk`` stopping and starting, both reset inputs under the rules
+       of the release, a ring master with four tags, and other nodes'
+       traffic as any whole frames, cut frames included
+     - fails, 5,990,839 states in 136 s (see below)
+   * - Ring, 1.1
+     - the same with the 1.1 clearing logic
+     - fails as it must, 4,320,710 states in 86 s
    * - Lane
      - the entry stages, the forwarding and the bank's read and write edges
        cycle by cycle, with the dispatch spacing, every compacted row of up
@@ -960,7 +967,54 @@ accepted ones in arrival order, that ``BUSY`` comes only with four commands
 outstanding and a refused command is never answered ``OK``, that no response
 carries data from a response FIFO not yet clear, and that no frame is split.
 It also checks that the master always has a free tag and that every command
-can still be answered once resets stop. The lane model checks that every
+can still be answered once resets stop. For resets released while
+``core_clk`` is stopped it adds these checks.
+
+- ``OK`` never carries the response of another command, an entry already
+  read, or a response to a command from before a reset.
+- The core never reads a command entry already read or never written, and
+  never carries out a command from before a reset once its side of the
+  crossing has cleared.
+- After a core reset the core domain is reset, and after either reset the
+  core side of the crossing clears, within 10 ring cycles of ``core_clk``
+  running.
+- The node serves commands again once resets stop.
+
+Covers show each reset released during a stop with a command queued in the
+node, in the command FIFO and in the response FIFO, and a reset that falls and
+rises inside one stop.
+
+The model counts time in ring cycles. A reset input changes early in a cycle,
+and the core sees it in that cycle, or late, and the core sees it in the next
+cycle while the ring's first synchronizer flop may miss it. Every synchronizer
+into the ring domain has its two flops, and the first flops of the core's
+status may miss a change made in the same cycle. The core's registers settle
+once a cycle on the ring's registers of the last edge. A stop or start takes
+a whole ring cycle, and the first edges after a start may pop one command on
+the synchronizers' values from before the stop. Resets are held low, and high
+between pulses, for at least four ring cycles.
+
+The 1.1 logic fails as expected. A command waits in the command FIFO, the core
+reset falls late in a ring cycle and ``core_clk`` stops before the core sees
+it. The ring side clears and answers the command ``RESET``, and the reset is
+released during the stop. After the restart the core, never reset, carries
+out the command and then reads an entry that was never written.
+
+The 1.2 logic fails too, which is a finding against the design note.
+``core_clk`` is stopped while the core is in reset, and the core reset is
+released during the stop. The clock then runs for under one ring cycle, in
+which the core leaves reset, and the core reset falls again four ring cycles
+after its release. The ring domain still sees the acknowledgement of the
+frozen reset and takes the new reset as covered, the reset is released during
+the next stop, and the core domain is never reset. The rule that a reset stays
+high for 32 ns between pulses does not help here, because the core sees the
+release only when its clock starts. Another run of the same model, with its
+threads in a different order, found the clearing flag raised again by
+``wait_unseen`` after the core side had finished its handshake, when a missed
+request was dropped by such a stale acknowledgement. The ring side then
+cleared while the core side was open.
+
+The lane model checks that every
 update sees all earlier updates of its contract, never uses a corrupt read and
 carries the bank's gain, that ``row_q`` is never reloaded with entries left,
 and that the hold waits at most 9 busy edges.
@@ -1037,9 +1091,14 @@ a counterexample.
 What the models leave out is left to the testbench.
 
 - Ring: only one node is modelled, and the address is folded into the tag.
-  There are no data values and no ``ADDRESS`` status. FIFO pointer timing and
-  the clearing handshake are not modelled. The FIFOs clear at the edge at
-  which the ring side sees the reset, with a one-cycle window of stale data.
+  There are no data values and no ``ADDRESS`` status. The queue and both
+  FIFOs are cut to two entries and the tags to four, because four entries ran
+  past five minutes, so ``BUSY`` is checked at a full queue of two. The
+  configuration unit carries out a command in one step, and fills, records
+  and ``LIMIT`` are reduced to whether the core domain has been reset. A stop
+  or start of ``core_clk`` inside a ring cycle is only modelled through the
+  early and late changes above, and metastability in the pointer
+  synchronizers is not modelled.
 - Lane: the inventory counts modulo 4 with one added for each entry, the gain
   has one bit, and rows are arbitrary for each fill. Row store contents and
   the hedge entry read-modify-write are not modelled, only that the lane is
