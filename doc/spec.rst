@@ -951,10 +951,11 @@ the clearing logic of release 1.2, which must pass, and with that of release
        ``core_clk`` stopping and starting, both reset inputs under the rules
        of the release, a ring master with four tags, and other nodes'
        traffic as any whole frames, cut frames included
-     - fails, 5,990,839 states in 136 s (see below)
+     - no error in 13,130,000 states, stopped at the five-minute limit with
+       about 3.6 million states queued, so not a pass (see below)
    * - Ring, 1.1
      - the same with the 1.1 clearing logic
-     - fails as it must, 4,320,710 states in 86 s
+     - fails as it must, 4,330,056 states in 83 s
    * - Lane
      - the entry stages, the forwarding and the bank's read and write edges
        cycle by cycle, with the dispatch spacing, every compacted row of up
@@ -991,8 +992,9 @@ into the ring domain has its two flops, and the first flops of the core's
 status may miss a change made in the same cycle. The core's registers settle
 once a cycle on the ring's registers of the last edge. A stop or start takes
 a whole ring cycle, and the first edges after a start may pop one command on
-the synchronizers' values from before the stop. Resets are held low, and high
-between pulses, for at least four ring cycles.
+the synchronizers' values from before the stop. Resets are held low for at
+least four ring cycles, and high between pulses for at least four
+(``RESET_GAP``). The covered flags have no reset and start with any value.
 
 The 1.1 logic fails as expected. A command waits in the command FIFO, the core
 reset falls late in a ring cycle and ``core_clk`` stops before the core sees
@@ -1000,19 +1002,18 @@ it. The ring side clears and answers the command ``RESET``, and the reset is
 released during the stop. After the restart the core, never reset, carries
 out the command and then reads an entry that was never written.
 
-The 1.2 logic fails too, which is a finding against the design note.
-``core_clk`` is stopped while the core is in reset, and the core reset is
-released during the stop. The clock then runs for under one ring cycle, in
-which the core leaves reset, and the core reset falls again four ring cycles
-after its release. The ring domain still sees the acknowledgement of the
-frozen reset and takes the new reset as covered, the reset is released during
-the next stop, and the core domain is never reset. The rule that a reset stays
-high for 32 ns between pulses does not help here, because the core sees the
-release only when its clock starts. Another run of the same model, with its
-threads in a different order, found the clearing flag raised again by
-``wait_unseen`` after the core side had finished its handshake, when a missed
-request was dropped by such a stale acknowledgement. The ring side then
-cleared while the core side was open.
+The model follows the revised 1.2 logic: a view is covered only by a rise of
+the acknowledgement, a request is raised only after the acknowledgement has
+been low for two edges, the clearing flag is loaded from the next value of the
+requests, ``wait_unseen_q`` rises only out of reset with the flag low and not
+yet seen, and the core side also holds while it sees the flag. An earlier
+draft of this logic failed in two ways, both through an acknowledgement left
+high from before a clock stop. The revised logic found no error in 13,130,000
+states before the five-minute limit, with two threads. This is not a proof:
+the search had not finished, and the error in the earlier draft was found at
+about 6 million states. The same model with no rule on the time between two
+pulses (``RESET_GAP`` of 0) also found no error in 13,110,000 states before
+the limit.
 
 The lane model checks that every
 update sees all earlier updates of its contract, never uses a corrupt read and

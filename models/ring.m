@@ -2,12 +2,16 @@
 
 -- The node and the crossing are cut from four entries to two, and the tags
 -- to match, because the full size ran past five minutes with core_clk stops.
+-- With the 1.2 logic even this cut does not finish in five minutes: no error
+-- in 13.1 million states. RESET_GAP of 0 drops the rule on the time between
+-- pulses.
 const
   RELEASE: 12;                    -- clearing logic of release 11 or 12
   TAGS: 4;
   QUEUE_DEPTH: 2;
   FIFO_DEPTH: 2;
-  RESET_LENGTH: 4;                -- ring cycles low, and high between pulses
+  RESET_LENGTH: 4;                -- ring cycles low
+  RESET_GAP: 4;                   -- ring cycles high between pulses
   RESET_BOUND: 10;                -- running ring cycles for the core to act on a reset
 
 -- TYPES
@@ -112,8 +116,10 @@ var
   ring_missed: boolean;
   core_ack_first: boolean;
   core_ack_ring: boolean;
+  core_ack_prev: boolean;
   clear_ack_first: boolean;
   clear_ack_ring: boolean;
+  clear_ack_prev: boolean;
   unseen_first: boolean;
   unseen_ring: boolean;
 
@@ -236,9 +242,16 @@ begin
   return core_domain_reset() | ring_view | (RELEASE = 12 & ring_missed_view);
 end;
 
-function core_side_clear(): boolean;
+-- The core side's reset and wait, which clear it for a reset.
+function core_side_cleared(): boolean;
 begin
   return core_side_reset() | clear_wait;
+end;
+
+-- In 1.2 the ring side's flag also holds the core side.
+function core_side_clear(): boolean;
+begin
+  return core_side_cleared() | (RELEASE = 12 & clear_view);
 end;
 
 -- The core's registers settle within a ring cycle once their inputs are
@@ -270,7 +283,7 @@ begin
   if RELEASE = 12 then
     core_ack := core_domain_reset();
     clear_ack := core_side_reset();
-    wait_unseen := clear_wait & !clear_seen;
+    wait_unseen := clear_wait & !core_side_reset() & !clear_seen & !clear_view;
   end;
 end;
 
@@ -535,21 +548,29 @@ begin
 
   -- clearing flag and missed resets
   if RELEASE = 12 then
-    next_core_missed := (core_active & !core_reset & !core_covered & !core_ack_ring)
-                      | (core_missed & !core_ack_ring);
-    next_ring_missed := (ring_active & !ring_reset & !ring_covered & !clear_ack_ring)
-                      | (ring_missed & !clear_ack_ring);
+    -- a view is covered only by a rise of the acknowledgement
+    next_core_missed := !core_ack_ring
+                      & (core_missed | (core_active & !core_reset & !core_covered & !core_ack_prev));
+    next_ring_missed := !clear_ack_ring
+                      & (ring_missed | (ring_active & !ring_reset & !ring_covered & !clear_ack_prev));
     cover "missed core reset raised" next_core_missed & !core_missed;
     cover "missed ring reset raised" next_ring_missed & !ring_missed;
+    cover "core reset view covered by a rise"
+      core_reset & !core_covered & core_ack_ring & !core_ack_prev;
+    cover "core reset view ends uncovered under a high acknowledgement"
+      core_active & !core_reset & !core_covered & core_ack_ring;
     cover "clearing flag raised again for a waiting core side"
       unseen_ring & !rst_any & !core_missed & !ring_missed & !clear_ring;
-    next_clear := rst_any | core_missed | ring_missed | unseen_ring;
-    core_covered := core_reset & (core_covered | core_ack_ring);
-    ring_covered := ring_reset & (ring_covered | clear_ack_ring);
+    next_clear := rst_any | next_core_missed | core_missed | next_ring_missed | ring_missed
+                | unseen_ring;
+    core_covered := core_reset & (core_covered | (core_ack_ring & !core_ack_prev));
+    ring_covered := ring_reset & (ring_covered | (clear_ack_ring & !clear_ack_prev));
     core_active := core_reset;
     ring_active := ring_reset;
     core_missed := next_core_missed;
     ring_missed := next_ring_missed;
+    core_ack_prev := core_ack_ring;
+    clear_ack_prev := clear_ack_ring;
 
     -- synchronizers of the core's status, whose first flops may miss a
     -- change made in this cycle
@@ -584,6 +605,8 @@ end;
 -- RESET INPUTS
 
 function change_allowed(change: Change; input: boolean; length: Length; late: boolean): boolean;
+var
+  least: Length;
 begin
   if change = KEEP then
     return true;
@@ -591,7 +614,12 @@ begin
   if calm & !input then
     return false;
   end;
-  return length = RESET_LENGTH + 1 | (length = RESET_LENGTH & (!late | change != EARLY));
+  if input then
+    least := RESET_LENGTH;
+  else
+    least := RESET_GAP;
+  end;
+  return length > least | (length = least & (!late | change != EARLY));
 end;
 
 function next_length(length: Length): Length;
@@ -663,7 +691,7 @@ begin
       cover "core reset falls and rises inside one stop" !run & core_due & stopped_with_commands;
     else
       core_due := core_due | !core_domain_reset();
-      clear_due := clear_due | !core_side_clear();
+      clear_due := clear_due | !core_side_cleared();
     end;
     core_input := !core_input;
     core_length := 0;
@@ -676,7 +704,7 @@ begin
       cover "ring reset released during a stop, response in the response FIFO" !run & rsp_write != rsp_read;
       cover "ring reset falls and rises inside one stop" !run & clear_due & stopped_with_commands;
     else
-      clear_due := clear_due | !core_side_clear();
+      clear_due := clear_due | !core_side_cleared();
     end;
     ring_input := !ring_input;
     ring_length := 0;
@@ -821,7 +849,10 @@ end;
 
 -- START
 
--- Power-up: both resets low for long, both clocks running.
+-- Power-up: both resets low for long, both clocks running. The covered
+-- flags have no reset and a steady acknowledgement leaves them as they came
+-- up.
+ruleset covered: boolean do
 startstate
 begin
   reset_node();
@@ -851,17 +882,19 @@ begin
   end;
 
   core_active := RELEASE = 12;
-  core_covered := RELEASE = 12;
+  core_covered := RELEASE = 12 & covered;
   core_missed := false;
   ring_active := RELEASE = 12;
-  ring_covered := RELEASE = 12;
+  ring_covered := RELEASE = 12 & covered;
   ring_missed := false;
   core_ack_first := RELEASE = 12;
   core_ack_ring := RELEASE = 12;
+  core_ack_prev := RELEASE = 12;
   clear_ack_first := RELEASE = 12;
   clear_ack_ring := RELEASE = 12;
-  unseen_first := RELEASE = 12;
-  unseen_ring := RELEASE = 12;
+  clear_ack_prev := RELEASE = 12;
+  unseen_first := false;
+  unseen_ring := false;
 
   clock := RUNNING;
   core_view := true;
@@ -873,7 +906,7 @@ begin
   clear_wait := true;
   core_ack := RELEASE = 12;
   clear_ack := RELEASE = 12;
-  wait_unseen := RELEASE = 12;
+  wait_unseen := false;
   cmd_read := 0;
   rsp_write := 0;
   cmd_write_core := 0;
@@ -887,6 +920,7 @@ begin
   undefine pending_frame;
   undefine pending_tag;
   calm := false;
+end;
 end;
 
 -- PROPERTIES
