@@ -932,7 +932,7 @@ Protocol models
 ---------------
 
 Two models written in Murphi check the rules of the ring node and the lane
-exhaustively. ``make model`` builds and runs both, with two threads and a
+exhaustively. ``make model`` builds and runs both, with eight threads and a
 limit of five minutes each. The ring model is run twice from one source, with
 the clearing logic of release 1.2, which must pass, and with that of release
 1.1, which must fail. It is not part of CI.
@@ -951,8 +951,8 @@ the clearing logic of release 1.2, which must pass, and with that of release
        ``core_clk`` stopping and starting, both reset inputs under the rules
        of the release, a ring master with four tags, and other nodes'
        traffic as any whole frames, cut frames included
-     - no error in 13,130,000 states, stopped at the five-minute limit with
-       about 3.6 million states queued, so not a pass (see below)
+     - no safety error in 39.7 million states, every cover reached; the
+       liveness proof did not finish, so not a pass (see below)
    * - Ring, 1.1
      - the same with the 1.1 clearing logic
      - fails as it must, 4,330,056 states in 83 s
@@ -1008,12 +1008,21 @@ been low for two edges, the clearing flag is loaded from the next value of the
 requests, ``wait_unseen_q`` rises only out of reset with the flag low and not
 yet seen, and the core side also holds while it sees the flag. An earlier
 draft of this logic failed in two ways, both through an acknowledgement left
-high from before a clock stop. The revised logic found no error in 13,130,000
-states before the five-minute limit, with two threads. This is not a proof:
-the search had not finished, and the error in the earlier draft was found at
-about 6 million states. The same model with no rule on the time between two
-pulses (``RESET_GAP`` of 0) also found no error in 13,110,000 states before
-the limit.
+high from before a clock stop. At the sizes above, with any number of resets
+and stops, the revised logic found no error in 13,130,000 states before the
+five-minute limit on two threads, and the search had not finished. The model
+is therefore cut further: after the first reset at most two more pulses of
+either input (``PULSES``) and one stop of ``core_clk`` (``STOPS``). The cut
+leaves out traces with a second stop or a third pulse, which the reset-stop
+bench covers in simulation. At this cut the 1.1 logic fails in 9 s (1.3
+million states, "core domain not reset after a core reset"). The 1.2 logic
+explored every state, 39.7 million, in about 460 s on six threads with no
+safety error and every cover reached. Its liveness proof had 63.6 million
+constraints left when it was stopped after 817 s, so the two liveness
+properties are not proved for 1.2, and ``make model``, which stops each run at
+five minutes on eight threads, reports the 1.2 run as stopped at the limit.
+An earlier run without the rule on the time between two pulses (``RESET_GAP``
+of 0) found no error in 13,110,000 states before the limit.
 
 The lane model checks that every
 update sees all earlier updates of its contract, never uses a corrupt read and

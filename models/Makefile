@@ -1,5 +1,5 @@
 BUILD ?= ../build/models
-THREADS ?= 2
+THREADS ?= 8
 TIME_LIMIT ?= 300
 
 # ring is the clearing logic of release 1.2 and must pass. ring_1_1 is the

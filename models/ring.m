@@ -2,8 +2,9 @@
 
 -- The node and the crossing are cut from four entries to two, and the tags
 -- to match, because the full size ran past five minutes with core_clk stops.
--- With the 1.2 logic even this cut does not finish in five minutes: no error
--- in 13.1 million states. RESET_GAP of 0 drops the rule on the time between
+-- Resets and stops are bounded too (PULSES, STOPS). With the 1.2 logic the
+-- safety search then ends in about eight minutes on six threads, and the
+-- liveness proof does not. RESET_GAP of 0 drops the rule on the time between
 -- pulses.
 const
   RELEASE: 12;                    -- clearing logic of release 11 or 12
@@ -13,6 +14,8 @@ const
   RESET_LENGTH: 4;                -- ring cycles low
   RESET_GAP: 4;                   -- ring cycles high between pulses
   RESET_BOUND: 10;                -- running ring cycles for the core to act on a reset
+  PULSES: 2;                      -- reset pulses after the first, both inputs together
+  STOPS: 1;                       -- stops of core_clk
 
 -- TYPES
 
@@ -94,6 +97,8 @@ var
   core_first: boolean;
   ring_first: boolean;
   core_change: Change;            -- change in the coming ring cycle
+  pulses: 0..PULSES;              -- reset pulses begun since the start
+  stops: 0..STOPS;                -- stops of core_clk since the start
   ring_change: Change;
 
   -- ring side of the crossing
@@ -699,11 +704,11 @@ begin
   end;
   if ring_change != KEEP then
     if ring_input then
-      cover "ring reset released during a stop, command queued in the node" !run & queue_count > 0;
       cover "ring reset released during a stop, command in the command FIFO" !run & cmd_write != cmd_read;
       cover "ring reset released during a stop, response in the response FIFO" !run & rsp_write != rsp_read;
       cover "ring reset falls and rises inside one stop" !run & clear_due & stopped_with_commands;
     else
+      cover "ring reset falls during a stop, command queued in the node" !run & queue_count > 0;
       clear_due := clear_due | !core_side_cleared();
     end;
     ring_input := !ring_input;
@@ -800,25 +805,34 @@ ruleset change: Change do
   rule "core reset input changes"
     change != KEEP & core_change = KEEP
     & change_allowed(change, core_input, core_length, core_late)
+    & (core_input | pulses < PULSES)
   ==>
   begin
     core_change := change;
+    if !core_input then
+      pulses := pulses + 1;
+    end;
   end;
 
   rule "ring reset input changes"
     change != KEEP & ring_change = KEEP
     & change_allowed(change, ring_input, ring_length, ring_late)
+    & (ring_input | pulses < PULSES)
   ==>
   begin
     ring_change := change;
+    if !ring_input then
+      pulses := pulses + 1;
+    end;
   end;
 end;
 
 rule "core_clk stops"
-  clock = RUNNING
+  clock = RUNNING & stops < STOPS
 ==>
 begin
   clock := STOPPED;
+  stops := stops + 1;
 end;
 
 rule "core_clk starts"
@@ -866,6 +880,8 @@ begin
   undefine ring_late;
   core_first := true;
   ring_first := true;
+  stops := 0;
+  pulses := 0;
   core_change := KEEP;
   ring_change := KEEP;
 

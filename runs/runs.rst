@@ -135,3 +135,21 @@ utilization of the core with the macros.
      - 1
      - 0
      - 4,003 um2, 57.4%
+   * - r14
+     - 2915e6d
+     - 14_reset_eco, the reset ECO on r13's final stage, whole sign-off of the ECO configuration with ``--record``, SIGNOFF PASS
+     - +31.5
+     - 0
+     - +5.7
+     - 1 (base, not rerun)
+     - 0
+     - 4,013 um2, 57.5%
+   * - r15
+     - 4c163b3
+     - 14_reset_eco from a fresh clone (``make signoff``), then ``signoff run --release``, release 1.2
+     - +31.5
+     - 0
+     - +5.7
+     - 1 (base, not rerun)
+     - 0
+     - 4,013 um2, 57.5%
