@@ -6,8 +6,9 @@ ASAP7. The chip carries one instance, clocked at 937.5 MHz on ``core_clk`` and
 125 MHz on ``ring_clk``, with scan shift at 100 MHz on both. The die is
 199.26 x 99.63 um, with its supply pins on M9 and its signal pins on M4 to M6.
 Every measured figure below names the run that made it, and the run records
-give the details. The figures are those of run r13, the release run of 1.1,
-whose layout and sign-off figures equal those of run r12.
+give the details. The figures are those of run r15, the release run of 1.2.
+A figure that names run r13, the release run of 1.1, is one that the ECO of
+release 1.2 leaves where it was (see `Release 1.2 ECO`_).
 
 Views
 -----
@@ -76,11 +77,11 @@ part of it inside the block (5.5 fF of wire on ``ring_clk`` in run r13), which
 moves an arrival by up to 3 ps. Together that is 4 ps, rounded up to 5 ps. The
 reset inputs are timed only by a maximum delay that ignores clock latency, and
 the models carry the capture clock's latency in their setup arcs, so in run
-r13 a top timed with the models reads the reset inputs about 144 ps (SS) and
-77 ps (FF) more optimistic than the block is. The check prints them and does
+r15 a top timed with the models reads the reset inputs about 148 ps (SS) and
+78 ps (FF) more optimistic than the block is. The check prints them and does
 not judge them, and the top must time the reset inputs against the block's
-own figure: in run r13 the block's slack on this bound was 126.9 ps for
-``core_rst_n`` and 296.9 ps for ``ring_rst_n`` at SS (337.0 and 430.4 ps at
+own figure: in run r15 the block's slack on this bound was 125.9 ps for
+``core_rst_n`` and 297.2 ps for ``ring_rst_n`` at SS (337.0 and 430.5 ps at
 FF).
 
 Outline and pins
@@ -225,18 +226,20 @@ shift mode give the same figures.
      - Port registers off the mean, SS
    * - ``core_clk``
      - south, M5, x = 94.668
-     - 321.3 ps
-     - 224.7 ps
+     - 321.4 ps
+     - 224.8 ps
      - 170.8 ps
-     - 18.1 ps (1,241 registers)
+     - 18.2 ps (1,241 registers)
    * - ``ring_clk``
      - north, M5, x = 188.700
-     - 168.4 ps
-     - 117.0 ps
-     - 88.3 ps
+     - 168.8 ps
+     - 117.3 ps
+     - 88.6 ps
      - 2.7 ps (218 registers)
 
-All figures in the table are from run r13. The last column is the largest
+The arrivals and the ``core_clk`` port figure are from run r15, the
+``ring_clk`` port figure and the register counts from run r13, since the ECO
+adds no port register. The last column is the largest
 distance of a register on a port path from the mean, which the budgets below
 must absorb. At TT and FF it is smaller (13.7 and 14.3 ps on ``core_clk``).
 
@@ -316,9 +319,10 @@ then has 2.5 ns outside the block, against ``ring_clk`` for the ring ports,
 for all others. Every input is driven by ``BUFx4_ASAP7_75t_R`` and every
 output has 4 fF.
 
-Sign-off of run r13 met both modes at every corner. The worst setup slack was
-+36.3 ps (functional, SS) and the worst hold slack +7.1 ps (FF, both
-modes).
+Sign-off of run r15 met both modes at every corner. The worst setup slack was
++31.5 ps (functional, SS), on the core reset's path through the ECO's gate to
+market-data stage 1, and the worst hold slack +5.7 ps (FF, both modes), on a
+scan link of the ECO's new registers.
 
 Power and IR drop
 -----------------
@@ -334,7 +338,7 @@ out glitch power.
    :header-rows: 1
    :widths: 50 25 25
 
-   * - Figure (run r13, estimates)
+   * - Figure (run r15, estimates)
      - Value
      - Share of 3%
    * - Block power at the workload
@@ -355,7 +359,7 @@ out glitch power.
 
 The specification allows a static drop of 3% a rail, 21 mV of the 0.7 V
 supply. Drops along the chip's grid and along the block's grid add, so this
-limit is shared between the two levels. In run r13 the block takes 5.9 mV of
+limit is shared between the two levels. In run r15 the block takes 5.9 mV of
 it on VDD and 5.7 mV on VSS, measured from its own M9 pins. That leaves
 15.1 mV (2.16%) on VDD and 15.3 mV (2.18%) on VSS for the chip's grid up to
 those pins.
@@ -469,18 +473,18 @@ chain 7 below the east strip, beside ``core_rst_n``.
    * - 6
      - 182.700, 183.660
      - ``core_clk``
-     - 639
-     - ``scan_in`` inverted
+     - 646
+     - ``scan_in`` as sent
    * - 7
      - 188.316, 189.276
      - ``ring_clk``
-     - 391
+     - 405
      - ``scan_in`` inverted
 
-Pin positions and lengths are from run r13, 4,866 flops in all. A bit set on
+Pin positions and lengths are from run r15, 4,887 flops in all. A bit set on
 ``scan_in[i]`` before shift edge ``k`` appears on ``scan_out[i]`` after edge
 ``k + L - 1``, where ``L`` is the chain's length, so the longest chain unloads
-in 640 shift cycles (6.4 us at 100 MHz). ASAP7's scan flop has only an
+in 646 shift cycles (6.5 us at 100 MHz). ASAP7's scan flop has only an
 inverted output, and each flop takes its scan input from the inverted output
 of the one before it. A chain therefore inverts once per flop, and the
 buffers and inverter pairs that the flow puts on a chain keep its polarity. A
@@ -509,13 +513,37 @@ SLVT at most 28% and RVT at least 35% of cells.
    * - Figure
      - Value
      - Run
-   * - SLVT, LVT, RVT share of 25,198 standard cells
+   * - SLVT, LVT, RVT share of 25,255 standard cells
      - 1.7%, 11.5%, 86.8%
-     - r13
+     - r15
    * - Standard-cell leakage at TT, 25 C, before and after recovery
-     - 20.9 uW and 8.1 uW
-     - r13
+     - 20.9 uW (r13) and 8.2 uW after recovery and the ECO
+     - r15
 
 Taps, end caps, fillers, decaps and macros are not counted. The whole block's
-leakage at TT, macros included, was 1.04 mW in run r13 and is part of the
+leakage at TT, macros included, was 1.04 mW in run r15 and is part of the
 power above.
+
+Release 1.2 ECO
+---------------
+
+Release 1.2 was made as a functional ECO on release 1.1's routed database, as
+a late fix on a hardened block would be made. 1.1's final stage is rebuilt
+unchanged, and stage ``14_reset_eco`` adds the catch-up logic for resets given
+while ``core_clk`` is stopped (Limber-SKE specification, section Missed
+resets). In run r15 the frozen comparison with 1.1's final stage gave 57
+cells added (21 registers and 36 gates, against a bound of 87 derived from the
+change's size), none removed, resized or moved, and 108 nets routed again. No
+hold buffer was needed. Ports, pins, outline and every placed cell of 1.1 are
+where they were, so a top built around 1.1's views keeps its floorplan, and
+only the block's timing views and netlist change.
+
+None of it could have been metal-only. Release 1.1 carries no spare cells, and
+the change needs 21 new flops of both clocks beside the crossing and gates at
+three reset roots. A metal-only change would have needed spare flops of each
+clock and spare gates placed in the ring fence before routing.
+
+The new registers sit on existing leaves of both clock trees, so the mean
+arrivals above moved by less than 0.5 ps, and they join scan chains 6 and 7,
+whose lengths are in the table under Scan.
+
