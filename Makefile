@@ -11,10 +11,11 @@ export REPORTS_DIR = $(RESULTS_DIR)/reports
 export LOG_DIR = $(RESULTS_DIR)/logs
 export RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
-# Release 1.2 is an ECO on release 1.1's final stage; the base keeps its own sign-off configuration
-SIGNOFF_CONFIG = signoff/$(DESIGN_NAME)_eco.toml
-BASE_SIGNOFF_CONFIG = signoff/$(DESIGN_NAME).toml
-export FINAL_STAGE = 14_reset_eco
+# One layout is signed off at both grades, each with its own configuration. The bench and the
+# early checks take the grade that the flow closes.
+SIGNOFF_CONFIGS = signoff/$(DESIGN_NAME)_1000.toml signoff/$(DESIGN_NAME).toml
+SIGNOFF_CONFIG = $(firstword $(SIGNOFF_CONFIGS))
+export FINAL_STAGE = 13_vt
 
 .PHONY: all synth floorplan pdn place gpl cts grt route eco vt final picture views equivalence flow-check early check bench signoff signoff-run model ci clean
 all: place
@@ -56,7 +57,7 @@ define logged
 	echo "$(1): $$seconds s"; echo "$(1) $$seconds" >> $(LOG_DIR)/times.txt
 endef
 
-LIBRARY_SETTINGS = VT_LIST LIB_FILES FAST_LIB_FILES TECH_LEF SC_LEF ADDITIONAL_LEFS SET_RC_TCL DONT_USE_CELLS \
+LIBRARY_SETTINGS = CORE_CLOCK_PERIOD VT_LIST LIB_FILES FAST_LIB_FILES TECH_LEF SC_LEF ADDITIONAL_LEFS SET_RC_TCL DONT_USE_CELLS \
   TIEHI_CELL_AND_PORT TIELO_CELL_AND_PORT
 FLOW_SDC_FILES = $(SDC_FILE) $(SYNTH_SDC)
 LAYOUT_SETTINGS = $(LIBRARY_SETTINGS) SDC_FILE RCX_RULES MAKE_TRACKS PLACE_SITE TAP_CELL_NAME HOLD_BUF_CELL FILL_CELLS \
@@ -222,37 +223,46 @@ equivalence: $(EQUIV_DIR)/passed
 # SIGN-OFF
 # Constraints and taps on the placed design.
 EARLY_STAGE ?= 7_dpl
-early: $(RESULTS_DIR)/$(EARLY_STAGE).odb eco-rtl
+early: $(RESULTS_DIR)/$(EARLY_STAGE).odb
 	signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) --early $(RESULTS_DIR)/$(EARLY_STAGE).def --out build/signoff_early
 
 # The bench on the RTL, with its mutants and coverage, as CI runs it.
-bench: eco-rtl
+bench:
 	signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) --only lock,design,bench,mutants,coverage --out build/signoff_bench
 
-# Only SIGNOFF PASS counts, since an open item leaves the block not signed off
-signoff-run: eco-rtl
+# Only SIGNOFF PASS counts, since an open item leaves the block not signed off. The
+# configurations run one after the other, each into its own folder.
+signoff-run:
 	@mkdir -p $(LOG_DIR)
-	signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) 2>&1 | tee $(LOG_DIR)/signoff.log
-	@grep -q '^SIGNOFF PASS' $(LOG_DIR)/signoff.log
+	@failed=0; \
+	for config in $(SIGNOFF_CONFIGS); do \
+	  name=$$(basename $$config .toml); \
+	  signoff run $$config -j $(NUM_CORES) 2>&1 | tee $(LOG_DIR)/signoff_$$name.log; \
+	  grep -q '^SIGNOFF PASS' $(LOG_DIR)/signoff_$$name.log || failed=1; \
+	done; \
+	exit $$failed
 
 # A clean rebuild to the final GDS and the views, then the whole sign-off and the own checks.
 # Steps after the layout are not run once it fails, and count as failed.
+AFTER_LAYOUT = views signoff-run view-readback reset-x scan-flush vt-report size-check check reset-stop-rtl reset-stop-netlist
+
 signoff:
-	rm -rf $(RESULTS_DIR) $(ECO_DIR)
+	rm -rf $(RESULTS_DIR)
 	@results=(); failed=0; \
 	step() { if $(MAKE) --no-print-directory "$$@"; then results+=("passed  $$*"); \
 	  else results+=("FAILED  $$*"); failed=$$((failed + 1)); return 1; fi; }; \
 	if step final; then \
-	  step views || true; step signoff-run || true; step view-readback || true; step eco-reset-x || true; \
-	  step scan-flush SCAN_FLUSH_STAGE=$(FINAL_STAGE) || true; step vt-report || true; step size-check || true; step check || true; \
-	  step eco-equivalence || true; step reset-stop-rtl || true; step reset-stop-netlist || true; \
+	  for name in $(AFTER_LAYOUT); do \
+	    if [ $$name = scan-flush ]; then step scan-flush SCAN_FLUSH_STAGE=$(FINAL_STAGE) || true; else step $$name || true; fi; \
+	  done; \
 	else \
-	  for name in views signoff-run view-readback eco-reset-x scan-flush vt-report size-check check eco-equivalence \
-	    reset-stop-rtl reset-stop-netlist; do results+=("FAILED  $$name, not run"); done; \
-	  failed=$$((failed + 11)); \
+	  for name in $(AFTER_LAYOUT); do results+=("FAILED  $$name, not run"); failed=$$((failed + 1)); done; \
 	fi; \
 	echo; echo "SIGN-OFF SUMMARY"; printf '%s\n' "$${results[@]}"; \
-	grep -h -E '^SIGNOFF ' $(LOG_DIR)/signoff.log 2> /dev/null; \
+	for config in $(SIGNOFF_CONFIGS); do \
+	  name=$$(basename $$config .toml); \
+	  grep -h -E '^SIGNOFF ' $(LOG_DIR)/signoff_$$name.log 2> /dev/null | sed "s/^/$$name: /"; \
+	done; \
 	grep -h -E '^(SLVT|RVT) [0-9.]+% of cells' $(REPORTS_DIR)/$(FINAL_STAGE)_vt.txt 2> /dev/null; \
 	echo "$$(( $${#results[@]} - failed )) passed, $$failed failed"; \
 	test $$failed -eq 0
@@ -279,8 +289,8 @@ ci:
 	step bench || true; step reset-stop-rtl || true; \
 	if step place; then step flow-check || true; step equivalence || true; step early || true; step check || true; \
 	else failed=$$((failed + 4)); fi; \
-	if step final; then step eco-equivalence || true; step reset-stop-netlist || true; \
-	else failed=$$((failed + 2)); fi; \
+	if step final; then step reset-stop-netlist || true; \
+	else failed=$$((failed + 1)); fi; \
 	echo "$$passed passed, $$failed failed"; test $$failed -eq 0
 
 clean:
@@ -290,6 +300,3 @@ FORCE:
 
 # OWN CHECKS
 include flow/checks.mk
-
-# RELEASE 1.2
-include flow/reset_eco.mk

@@ -11,5 +11,5 @@ unset_case_analysis [get_ports scan_en]
 # ignores clock latency at the registers.
 set_input_delay -clock core_clk -max 500 [get_ports scan_en]
 set_input_delay -clock core_clk -min 0 [get_ports scan_en]
-set_max_delay 1066.67 -ignore_clock_latency -from [get_ports scan_en]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports scan_en]
 set_false_path -hold -from [get_ports scan_en]

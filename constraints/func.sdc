@@ -1,5 +1,7 @@
 # CLOCKS
-create_clock -name core_clk -period 1066.67 [get_ports core_clk]
+# The core period in ps is set by the grade, in the flow settings or in sign-off.
+set core_period $::env(CORE_CLOCK_PERIOD)
+create_clock -name core_clk -period $core_period [get_ports core_clk]
 create_clock -name ring_clk -period 8000 [get_ports ring_clk]
 set_clock_uncertainty -setup 32 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
@@ -87,8 +89,6 @@ set_output_delay {*}$ring_outside -max 500 $ring_scan_outputs
 set_output_delay {*}$ring_outside -min 0 $ring_scan_outputs
 
 # CROSSINGS
-set core_period 1066.67
-
 # Both resets are asynchronous and enter each domain through a two-flop synchronizer. The raw reset
 # is bounded to one core period so that both domains see it within a cycle of each other.
 set_max_delay $core_period -ignore_clock_latency -from [get_ports {core_rst_n ring_rst_n}]

@@ -56,7 +56,8 @@ set_output_delay {*}$ring_outside -max 2500 $ring_outputs
 set_output_delay {*}$ring_outside -min 0 $ring_outputs
 
 # CROSSINGS
-set core_period 1066.67
+# The bounds are those of functional mode, one core period of the grade.
+set core_period $::env(CORE_CLOCK_PERIOD)
 
 # Gray pointers and the ring side's clear flag enter the other domain at a synchronizer's first stage.
 # The bound of one core period keeps a pointer's bits within one capture edge of each other. It

@@ -93,9 +93,41 @@ size-check: $(RESULTS_DIR)/$(FINAL_STAGE).odb
 # block as sign-off timed it, then copies of the views broken by tests/cases/view_readback_bad.py.
 # The routed block is timed by the same timer as sign-off, from sign-off's own database, extraction
 # and libraries, so that its figures repeat sign-off's.
-VIEW_READBACK_SIGNOFF = build/signoff/$(DESIGN_NAME)_eco
+VIEW_READBACK_SIGNOFF = build/signoff/$(notdir $(basename $(SIGNOFF_CONFIG)))
 
 .PHONY: view-readback
 view-readback: $(VIEWS) $(RESULTS_DIR)/$(FINAL_STAGE).odb
 	@READBACK_VIEW=$(VIEW) READBACK_DEF=$(RESULTS_DIR)/$(FINAL_STAGE).def READBACK_SIGNOFF=$(VIEW_READBACK_SIGNOFF) \
 	  READBACK_DIR=$(CHECKS_DIR)/view_readback READBACK_THREADS=$(NUM_CORES) bash checks/view_readback_test.sh
+
+# RESET-STOP BENCH
+# Resets released while core_clk is stopped, one run for each test, on the RTL as it stands and
+# on a netlist written from the final layout. The RTL run builds nothing, so that a fault planted
+# in rtl/ stays in place.
+RESET_STOP_DIR = $(CHECKS_DIR)/reset_stop
+RESET_STOP_NETLIST = $(RESET_STOP_DIR)/$(FINAL_STAGE).v
+RESET_STOP_TESTS = core_stop ring_stop both_stop sweep running
+RESET_STOP_BENCH = model/skew_model.sv tests/reset_stop_tb.sv
+
+.PHONY: reset-stop-rtl reset-stop-netlist
+reset-stop-rtl:
+	@failed=0; \
+	for test in $(RESET_STOP_TESTS); do \
+	  mkdir -p $(RESET_STOP_DIR)/rtl/$$test; \
+	  $(call simulate,$(RESET_STOP_DIR)/rtl/$$test,reset_stop_tb,1,$(RTL_FILES) $(SIM_MACRO_MODELS) $(RESET_STOP_BENCH) +test=$$test,BENCH PASS); \
+	done; \
+	exit $$failed
+
+$(RESET_STOP_NETLIST): $(RESULTS_DIR)/$(FINAL_STAGE).odb
+	@mkdir -p $(@D)
+	@NETLIST_DEF=$(RESULTS_DIR)/$(FINAL_STAGE).def NETLIST_FILE=$@ \
+	  $(call LAYOUT_COMMAND,checks/write_netlist.tcl) > $(@D)/write_netlist.log 2>&1 \
+	  || { tail -n 20 $(@D)/write_netlist.log; exit 1; }
+
+reset-stop-netlist: $(RESET_STOP_NETLIST)
+	@failed=0; \
+	for test in $(RESET_STOP_TESTS); do \
+	  mkdir -p $(RESET_STOP_DIR)/netlist/$$test; \
+	  $(call simulate,$(RESET_STOP_DIR)/netlist/$$test,reset_stop_tb,1,$(SIM_MACRO_MODELS) $(RESET_STOP_NETLIST) $(RESET_STOP_BENCH) +test=$$test,BENCH PASS); \
+	done; \
+	exit $$failed

@@ -7,8 +7,9 @@ export PLATFORM_DIR = $(FLOW_HOME)/platforms/$(PLATFORM)
 export NUM_CORES ?= 8
 
 # CLOCKS
-# Periods in ps, as in the constraints.
-export CORE_CLOCK_PERIOD = 1066.67
+# Periods in ps. The layout is closed at the 1000 MHz grade, and the constraints take the core
+# period from here. Sign-off sets each grade's own.
+export CORE_CLOCK_PERIOD = 1000
 export RING_CLOCK_PERIOD = 8000
 export SHIFT_CLOCK_PERIOD = 10000
 

@@ -32,7 +32,9 @@ module skew_engine #(
 );
 
   // RESET SYNCHRONIZERS
-  logic core_rst;       // core reset in the core domain
+  logic core_rst;       // core reset in the core domain, own or caught by the ring domain
+  logic core_rst_sync;  // core reset through the core domain's own synchronizer
+  logic core_missed;    // core reset that only the ring domain saw
   logic ring_rst;       // ring reset in the ring domain
   logic ring_rst_core;  // ring reset seen by the core domain
   logic core_rst_ring;  // core reset seen by the ring domain
@@ -40,8 +42,12 @@ module skew_engine #(
   reset_sync u_core_rst (
     .clk         (core_clk),
     .rst_n_async (core_rst_n),
-    .rst         (core_rst)
+    .rst         (core_rst_sync)
   );
+
+  // A core reset given while core_clk is stopped reaches the core domain
+  // only through the ring domain.
+  assign core_rst = core_rst_sync | core_missed;
 
   reset_sync u_ring_rst (
     .clk         (ring_clk),
@@ -211,6 +217,7 @@ module skew_engine #(
     .core_clk      (core_clk),
     .core_rst      (core_rst),
     .ring_rst_core (ring_rst_core),
+    .core_missed   (core_missed),
     .cmd_pop       (core_cmd_pop),
     .cmd_rdata     (core_cmd_data),
     .cmd_empty     (core_cmd_empty),

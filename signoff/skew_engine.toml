@@ -1,4 +1,4 @@
-include = "signoff/skew_engine.limits.toml"
+include = ["signoff/skew_engine.limits.toml", "signoff/skew_engine_common.toml"]
 design = "design.json"
 
 [files]
@@ -6,107 +6,16 @@ synth = "build/skew_engine/1_synth.v"
 def = "build/skew_engine/13_vt.def"
 gds = "build/skew_engine/13_vt.gds"
 
-[[macro]]
-name = "fakeram_256x128"
-model = ["rtl/sim/fakeram_256x128.sv"]
-
-[[macro]]
-name = "fakeregfile_64x64"
-model = ["rtl/sim/fakeregfile_64x64.sv"]
+# The 937.5 MHz grade: core period in ps, read by both modes' constraints
+[vars]
+core_period = "1066.67"
 
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]
+vars = { CORE_CLOCK_PERIOD = "$core_period" }
 
 [[mode]]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
-
-[[inserted]]
-hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "scan flops are swapped in after the floorplan and stitched after global placement"
-
-# CROSSINGS
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_config_cdc.cmd_wgray_q", "u_config_cdc.cmd_rgray_q", "u_config_cdc.rsp_wgray_q", "u_config_cdc.rsp_rgray_q"]
-reason = "Gray-coded FIFO pointers, one bit changing a write or read, each into a two-flop synchronizer of the other clock"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_config_cdc.clear_ring_q"]
-to = ["u_config_cdc.u_clear_sync.meta_q"]
-reason = "the ring side's clear flag of the clearing handshake, a level held until both sides report clear, into a two-flop synchronizer of the core clock"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_config_cdc.g_cmd_entry[*].entry_q"]
-to = ["u_config_unit.cmd_q"]
-reason = "command FIFO words, read by the core side only through a select that its synchronized copy of the Gray write pointer qualifies, so a word is still while read"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_config_cdc.g_rsp_entry[*].entry_q"]
-to = ["u_ring_node.out_data_q"]
-reason = "response FIFO words, read by the ring side only through a select that its synchronized copy of the Gray write pointer qualifies, so a word is still while read"
-
-[[crossing]]
-scheme = "reset"
-from = ["core_rst_n"]
-to = ["u_core_rst.u_sync.meta_q", "u_core_rst_ring.u_sync.meta_q"]
-modes = ["func"]
-reason = "asynchronous core reset, into a two-flop reset synchronizer in each of the two clock domains"
-
-[[crossing]]
-scheme = "reset"
-from = ["ring_rst_n"]
-to = ["u_ring_rst.u_sync.meta_q", "u_ring_rst_core.u_sync.meta_q"]
-modes = ["func"]
-reason = "asynchronous ring reset, into a two-flop reset synchronizer in each of the two clock domains"
-
-# PLANTED FAULTS
-[[fault]]
-patch = "tests/cases/fault_gain_forward.patch"
-fails = "bench:run/test=hazard"
-
-[[fault]]
-patch = "tests/cases/fault_response_lookahead.patch"
-fails = "bench:run/test=ring"
-
-[[fault]]
-patch = "tests/cases/fault_reset_answer.patch"
-fails = "bench:run/test=core_reset"
-
-[[fault]]
-patch = "tests/cases/fault_clear_first_sight.patch"
-fails = "bench:run/test=core_reset"
-
-[[fault]]
-patch = "tests/cases/fault_md_stage2_gate.patch"
-fails = "bench:run/test=mdata"
-
-[[fault]]
-patch = "tests/cases/fault_limit_gate_reset.patch"
-fails = "bench:run/test=core_reset"
-
-[[fault]]
-patch = "tests/cases/fault_slot_order.patch"
-fails = "bench:run/test=workload"
-
-[[fault]]
-patch = "tests/cases/fault_ring_realign.patch"
-fails = "bench:run/test=ring_reset"
-
-[[fault]]
-patch = "tests/cases/fault_abandon_command.patch"
-fails = "bench:run/test=ring_reset"
-
-[[fault]]
-patch = "tests/cases/fault_response_tags.patch"
-fails = "bench:run/test=core_reset"
-
-[[fault]]
-patch = "tests/cases/fault_live_limit.patch"
-fails = "bench:run/test=workload"
+vars = { CORE_CLOCK_PERIOD = "$core_period" }

@@ -1,18 +1,3 @@
-include = "signoff/skew_engine.limits.toml"
-design = "eco/design.json"
-name = "skew_engine_eco"
-
-[files]
-synth = "build/eco/1_synth.v"
-def = "build/skew_engine/14_reset_eco.def"
-gds = "build/skew_engine/14_reset_eco.gds"
-
-# Release 1.2 is an ECO on the routed database of release 1.1
-[frozen]
-start = "build/skew_engine/13_vt.def"
-keep = ["ports", "placement", "pins", "pin_order", "outline"]
-reason = "the ECO adds cells on free sites and rewires the nets that the change touches, and no cell of 1.1 moves or goes. netlist, logic and base_layers cannot hold after a functional change that adds cells; clock_tree cannot hold because the new registers are new sinks on existing leaves of both trees"
-
 [[macro]]
 name = "fakeram_256x128"
 model = ["rtl/sim/fakeram_256x128.sv"]
@@ -21,24 +6,16 @@ model = ["rtl/sim/fakeram_256x128.sv"]
 name = "fakeregfile_64x64"
 model = ["rtl/sim/fakeregfile_64x64.sv"]
 
-[[mode]]
-name = "func"
-sdc = ["constraints/func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/shift.sdc"]
-
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops are swapped in after the floorplan and stitched after global placement; the ECO's registers join the chains of their clocks"
+reason = "scan flops are swapped in after the floorplan and stitched after global placement"
 
 # RESET-STOP BENCH
 [[extra_bench]]
 top = "reset_stop_tb"
-files = ["model/skew_model.sv", "eco/tb/reset_stop_tb.sv"]
+files = ["model/skew_model.sv", "tests/reset_stop_tb.sv"]
 plusargs = ["+test=core_stop", "+test=ring_stop", "+test=both_stop", "+test=sweep", "+test=running"]
 
 # CROSSINGS
@@ -92,7 +69,7 @@ modes = ["func"]
 reason = "asynchronous ring reset, into a two-flop reset synchronizer in each of the two clock domains; one that the core domain misses while core_clk is stopped reaches it as a request from the ring domain"
 
 # PLANTED FAULTS
-# The patched copy taken back to release 1.1, which misses a reset released while core_clk is stopped.
+# The clearing logic of release 1.1, which misses a reset released while core_clk is stopped.
 # Sign-off runs the reset-stop bench only for coverage and mutants, so the project's own run of it
 # on the RTL must catch this.
 [[fault]]
@@ -101,58 +78,46 @@ patch = "tests/cases/fault_release_1_1.patch"
 command = "make reset-stop-rtl"
 says = "reset_stop_tb core_stop seed 1: failed"
 
-# Planted in rtl/, under the ECO's patch, in the copy that make eco-rtl builds
 [[fault]]
-build = "make eco-rtl"
 patch = "tests/cases/fault_gain_forward.patch"
 fails = "bench:run/test=hazard"
 
 [[fault]]
-build = "make eco-rtl"
 patch = "tests/cases/fault_response_lookahead.patch"
 fails = "bench:run/test=ring"
 
 [[fault]]
-build = "make eco-rtl"
 patch = "tests/cases/fault_reset_answer.patch"
 fails = "bench:run/test=core_reset"
 
 [[fault]]
-build = "make eco-rtl"
 patch = "tests/cases/fault_clear_first_sight.patch"
 fails = "bench:run/test=core_reset"
 
 [[fault]]
-build = "make eco-rtl"
 patch = "tests/cases/fault_md_stage2_gate.patch"
 fails = "bench:run/test=mdata"
 
 [[fault]]
-build = "make eco-rtl"
 patch = "tests/cases/fault_limit_gate_reset.patch"
 fails = "bench:run/test=core_reset"
 
 [[fault]]
-build = "make eco-rtl"
 patch = "tests/cases/fault_slot_order.patch"
 fails = "bench:run/test=workload"
 
 [[fault]]
-build = "make eco-rtl"
 patch = "tests/cases/fault_ring_realign.patch"
 fails = "bench:run/test=ring_reset"
 
 [[fault]]
-build = "make eco-rtl"
 patch = "tests/cases/fault_abandon_command.patch"
 fails = "bench:run/test=ring_reset"
 
 [[fault]]
-build = "make eco-rtl"
 patch = "tests/cases/fault_response_tags.patch"
 fails = "bench:run/test=core_reset"
 
 [[fault]]
-build = "make eco-rtl"
 patch = "tests/cases/fault_live_limit.patch"
 fails = "bench:run/test=workload"

@@ -1,0 +1,21 @@
+include = ["signoff/skew_engine_1000.limits.toml", "signoff/skew_engine_common.toml"]
+design = "design.json"
+
+[files]
+synth = "build/skew_engine/1_synth.v"
+def = "build/skew_engine/13_vt.def"
+gds = "build/skew_engine/13_vt.gds"
+
+# The 1000 MHz grade: core period in ps, read by both modes' constraints
+[vars]
+core_period = "1000"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+vars = { CORE_CLOCK_PERIOD = "$core_period" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+vars = { CORE_CLOCK_PERIOD = "$core_period" }
