@@ -1731,6 +1731,229 @@ setup slack at SS or 5 ps of hold slack at FF. After it the mix is SLVT 2.0%,
 LVT 11.6% and RVT 86.4%, with 8.5 uW of leakage at TT, and setup slack at SS
 went from +25.7 to +26.4 ps (run r03, confirmed by the whole sign-off of r04).
 
+Closure at 1000 MHz
+^^^^^^^^^^^^^^^^^^^
+
+The 1000 MHz grade keeps every cycle count, port budget in ps, corner,
+uncertainty, ring and shift clock, outline, fence and the Vt mix, and only the
+core period shrinks, by 66.7 ps. One layout is closed at 1.0 ns and signed off
+at both grades, each with its own limits and its own period in the
+constraints. The flop-to-flop budget shrinks like this.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - Core clock at SS, 0.63 V, 100 C
+     - 937.5 MHz
+     - 1000 MHz
+   * - Period
+     - 1,066.7
+     - 1,000.0
+   * - Less setup uncertainty
+     - 1,034.7
+     - 968.0
+   * - Divided by 1.05 for the 5% derate on the data path
+     - 985
+     - 922
+   * - Less clock-to-output (80) and setup (37) of the scan flop
+     - 868
+     - 805
+   * - Clock tree not shared by launch and capture, 10% of it lost to the
+       derates less the credit
+     - 12 to 18
+     - 12 to 18
+
+We timed release 1.2's layout at 1.0 ns with the flow's timer on its own
+extraction (``make path-classes`` on stage 14 of run r15, and on stage 12
+of the same build, the 1.1 layout before Vt recovery). Every failing setup
+endpoint of functional mode at SS falls in one of the classes below. The Vt
+mix is that of the cells on the five worst paths of the class, and the clock
+columns are their mean launch and capture arrivals (late and early) and
+reconvergence credit.
+
+.. list-table:: Failing endpoints at 1.0 ns, release 1.2 after Vt recovery (r15)
+   :header-rows: 1
+   :widths: 22 8 9 10 17 17 17
+
+   * - Class
+     - Count
+     - WNS ps
+     - TNS ps
+     - RVT/LVT/SLVT %
+     - Launch/capture ps
+     - Credit ps
+   * - Accumulate loop
+     - 130
+     - -36.5
+     - -3,461
+     - 25/67/9
+     - 353/297
+     - 27.6
+   * - Quantity-by-ratio multiply
+     - 138
+     - -36.5
+     - -3,181
+     - 20/54/26
+     - 353/294
+     - 27.1
+   * - Gain multiply, tick rounding, clamp
+     - 176
+     - -36.5
+     - -4,472
+     - 20/58/22
+     - 359/295
+     - 27.6
+   * - Row-store read
+     - 0
+     -
+     -
+     -
+     -
+     -
+   * - Other macro paths
+     - 18
+     - -34.5
+     - -271
+     - 42/58/0
+     - 352/229
+     - 10.3
+   * - Ports
+     - 0
+     -
+     -
+     -
+     -
+     -
+   * - Reset and clock-gate enables
+     - 1
+     - -44.5
+     - -45
+     - 73/18/9
+     - 368/112
+     - 10.3
+   * - Crossings
+     - 0
+     -
+     -
+     -
+     -
+     -
+   * - Other
+     - 25
+     - -33.2
+     - -284
+     - 76/24/0
+     - 343/294
+     - 32.9
+
+Before Vt recovery (1.1's stage 12, SLVT 8.6% of cells) only 84 endpoints
+fail, all in the lanes: the accumulate loop 3 at worst -11.9 ps, the ratio
+multiply 40 at -28.0 ps and the gain multiply 41 at -32.6 ps (TNS -959 ps in
+all). Recovery had left every lane path at its margin of 30 ps at 937.5 MHz,
+which is -36.7 ps at 1.0 ns, so the counts after it say more about the
+recovery margin than about the logic.
+
+The clock costs every lane class about 57 ps between late launch and early
+capture, of which the credit returns 27. Two causes stand out in the register
+arrivals of r15 at SS.
+
+- The mean arrival of a lane's gated groups spreads over up to 40 ps (lane 2:
+  ``s3`` at 353 ps, ``s4`` at 374 ps, ``s5`` at 345 ps). The trunks keep each
+  gate where the tree builder put it, but the tree builder balanced the gates
+  for the subtrees that it built, before the lead chains. A gate that hangs
+  straight on its lane trunk has no copy buffer to trim it (``u_gate_s4`` of
+  lanes 1 and 2, 16 and 18 ps late at SS).
+- The bank macros' clock leads the registers by 60 ps at FF in lanes 0 and 2
+  (94 and 90 ps at SS) against a plan of 45, because the lead moves one net at
+  a time up the tree. Every path into the bank or row store pays the lead at
+  SS.
+
+The outside classes have causes of their own. The other-macro paths run from
+the configuration unit's command register in the east strip to the row
+stores' write data, across half the die, and are captured by the macros'
+early clock. The reset class is one path, the core reset through release
+1.2's added root gate to market-data stage 1's clock-gate enable, which the
+gate's own early clock captures at 112 ps. The other class holds the fill
+FIFO's count update (-33.2 ps), the configuration unit's value decode
+(-26.3 ps) and the broadcast from the FIFO read pointer to the lanes'
+broadcast registers (-20.7 ps), all paths that recovery had left at RVT.
+
+Plan by class
+"
+
+Each fix goes at its cause, and the order is clock, Vt, sizing and placement,
+and RTL last.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Class
+     - Fix
+   * - Accumulate loop
+     - The ``s2`` to ``s3`` paths gain what the lane balance gives back (about
+       50 ps between ``s2_match_1`` at 357 ps and ``acc_q`` at 302 ps early in
+       lane 3). The ``acc_q`` loop itself shares its gate and gains only the
+       credit, so it is closed by Vt: synthesis and repair may use SLVT on it.
+   * - Quantity-by-ratio multiply
+     - Lane balance for ``row_q`` to ``s1`` and ``s1`` to ``s2``, then SLVT on
+       the partial products and their sum. At 37% SLVT before recovery it
+       missed by 28 ps, so SLVT alone is not expected to close it.
+   * - Gain multiply, tick rounding, clamp
+     - Lane balance, above all the trimming of ``u_gate_s4``, whose registers
+       launch ``s4`` to ``s5`` about 30 ps late in lanes 1 and 2. Then SLVT.
+   * - Row-store read
+     - None. The lead still gives it 60 to 85 ps at SS.
+   * - Other macro paths
+     - The lead trimmed to 45 ps at FF, and repair buffering the command
+       register's long wires to the lanes. The command word is written from
+       the configuration unit one word a command, so a register stage in the
+       lane would cost only configuration throughput, but it is an RTL change
+       and stays last.
+   * - Ports
+     - None. The budgets in ps are unchanged and counted from the mean
+       arrival.
+   * - Reset and clock-gate enables
+     - The folded RTL is synthesized whole, so the core reset's root no longer
+       has a gate added on the routed layout, and repair sizes it with the
+       rest.
+   * - Crossings
+     - None. Their bounds shrink with the period to 1.0 ns, and none fails
+       at it.
+   * - Other
+     - Vt and sizing. None of these failed before recovery.
+
+The clock work goes into the clock tree stage.
+
+- Every gate of a lane gets a trim buffer of its own between the trunk and
+  the gate, also where it hangs straight on the trunk, and the trims are
+  sized so that the mean arrival of each gate's registers meets one target
+  for the lane at SS and FF, rather than the gate's clock as built. The aim
+  is 10 ps between any two gated groups of a lane at SS.
+- The macro clock buffer is sized after its net is chosen, to bring the lead
+  to 45 ps at FF within 5 ps.
+- Register skew is bounded as before (the tree builder's 30 ps). Sign-off's
+  port-register rule, 30 ps of the mean, stays what it was.
+
+Vt and sizing follow the clock. Synthesis reads the constraints at the flow's
+period of 1.0 ns, so it maps for it, and repair may use SLVT after the tree,
+at global route and on the extracted wires. Recovery keeps its setup margin
+of 30 ps at SS at 1.0 ns, so the layout keeps 96.7 ps at 937.5 MHz, and it
+keeps 5 ps of hold at FF. The mix is judged after recovery: SLVT at most 28%
+of cells and RVT at least 35%. The 28% cap is a limit for the whole block,
+and the lanes, which are two thirds of the cells, may take it where their
+paths need it.
+
+Placement keeps the fences. Global placement is timing-driven and reads the
+1.0 ns constraints, and repair's buffers join the fence that they stand in.
+
+An RTL change comes last, and only where a path report shows that a class
+misses after the clock, Vt and sizing. The first and last records leave at
+edges 12 and 15 against bounds of 13 and 16, so one register stage could be
+spent in a multiply within the bounds. It would still be an RTL change, to be
+followed by the bench, mutants and coverage.
+
 Targets
 -------
 
