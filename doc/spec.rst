@@ -1756,25 +1756,28 @@ constraints. The flop-to-flop budget shrinks like this.
    * - Divided by 1.05 for the 5% derate on the data path
      - 985
      - 922
-   * - Less clock-to-output (80) and setup (37) of the scan flop
-     - 868
-     - 805
-   * - Clock tree not shared by launch and capture, 10% of it lost to the
-       derates less the credit
-     - 12 to 18
-     - 12 to 18
+   * - Less clock-to-output (80 to 106 with load) and setup (37 to 42) of
+       the scan flop
+     - 837 to 868
+     - 774 to 805
+   * - Less the clock's cost on lane paths (late launch less early capture
+       less the credit, r15)
+     - 808 to 853
+     - 738 to 790
 
 We timed release 1.2's layout at 1.0 ns with the flow's timer on its own
 extraction (``make path-classes`` on stage 14 of run r15, and on stage 12
-of the same build, the 1.1 layout before Vt recovery). Every failing setup
-endpoint of functional mode at SS falls in one of the classes below. The Vt
-mix is that of the cells on the five worst paths of the class, and the clock
-columns are their mean launch and capture arrivals (late and early) and
-reconvergence credit.
+of the same build, the 1.1 layout before Vt recovery). The flow's
+constraints are the functional ones with ``scan_en`` free and bounded to one
+core period, so the scan enable's tree shows as a class of its own. Every
+failing setup endpoint at SS falls in one of the classes below. The Vt mix is
+that of the cells on the five worst paths of the class, and the clock columns
+are their mean launch arrival (late), capture arrival (early), reconvergence
+credit and the clock's cost, launch less capture less credit.
 
 .. list-table:: Failing endpoints at 1.0 ns, release 1.2 after Vt recovery (r15)
    :header-rows: 1
-   :widths: 22 8 9 10 17 17 17
+   :widths: 22 8 9 9 15 15 10 10
 
    * - Class
      - Count
@@ -1783,6 +1786,7 @@ reconvergence credit.
      - RVT/LVT/SLVT %
      - Launch/capture ps
      - Credit ps
+     - Cost ps
    * - Accumulate loop
      - 130
      - -36.5
@@ -1790,6 +1794,7 @@ reconvergence credit.
      - 25/67/9
      - 353/297
      - 27.6
+     - 29.0
    * - Quantity-by-ratio multiply
      - 138
      - -36.5
@@ -1797,15 +1802,18 @@ reconvergence credit.
      - 20/54/26
      - 353/294
      - 27.1
+     - 32.2
    * - Gain multiply, tick rounding, clamp
      - 176
      - -36.5
-     - -4,472
+     - -4,470
      - 20/58/22
      - 359/295
      - 27.6
+     - 36.4
    * - Row-store read
      - 0
+     -
      -
      -
      -
@@ -1818,8 +1826,10 @@ reconvergence credit.
      - 42/58/0
      - 352/229
      - 10.3
+     - 112.8
    * - Ports
      - 0
+     -
      -
      -
      -
@@ -1832,11 +1842,21 @@ reconvergence credit.
      - 73/18/9
      - 368/112
      - 10.3
+     - 245.5
    * - Crossings
      - 0
      -
      -
      -
+     -
+     -
+     -
+   * - Scan enable, bounded to one period
+     - 1
+     - -33.7
+     - -34
+     - 71/29/0
+     - port
      -
      -
    * - Other
@@ -1846,6 +1866,7 @@ reconvergence credit.
      - 76/24/0
      - 343/294
      - 32.9
+     - 15.7
 
 Before Vt recovery (1.1's stage 12, SLVT 8.6% of cells) only 84 endpoints
 fail, all in the lanes: the accumulate loop 3 at worst -11.9 ps, the ratio
@@ -1854,36 +1875,55 @@ all). Recovery had left every lane path at its margin of 30 ps at 937.5 MHz,
 which is -36.7 ps at 1.0 ns, so the counts after it say more about the
 recovery margin than about the logic.
 
-The clock costs every lane class about 57 ps between late launch and early
-capture, of which the credit returns 27. Two causes stand out in the register
-arrivals of r15 at SS.
+The clock costs the lane classes 29 to 36 ps. ``make path-classes`` also
+gives the worst path across each register boundary of each lane, and there
+the cost splits in two.
 
-- The mean arrival of a lane's gated groups spreads over up to 40 ps (lane 2:
-  ``s3`` at 353 ps, ``s4`` at 374 ps, ``s5`` at 345 ps). The trunks keep each
-  gate where the tree builder put it, but the tree builder balanced the gates
-  for the subtrees that it built, before the lead chains. A gate that hangs
-  straight on its lane trunk has no copy buffer to trim it (``u_gate_s4`` of
-  lanes 1 and 2, 16 and 18 ps late at SS).
-- The bank macros' clock leads the registers by 60 ps at FF in lanes 0 and 2
-  (94 and 90 ps at SS) against a plan of 45, because the lead moves one net at
-  a time up the tree. Every path into the bank or row store pays the lead at
-  SS.
+- Two registers under one gate still pay 14 to 18 ps (the ``acc_q`` loop),
+  from leaf skew and the leaves and lead chains that they do not share. That
+  part stays whatever the gates do.
+- Registers under two gates pay 23 to 40 ps, and 54 to 58 ps from ``s4`` to
+  ``s5`` in lanes 1 and 2. The mean arrival of a lane's gated groups spreads
+  over up to 40 ps (lane 2: ``s3`` at 353 ps, ``s4`` at 374 ps, ``s5`` at 345
+  ps). The trunks keep each gate where the tree builder put it, but the tree
+  builder balanced the gates for the subtrees that it built, before the lead
+  chains. A gate that hangs straight on its lane trunk has no copy buffer to
+  trim it (``u_gate_s4`` of lanes 1 and 2, 16 and 18 ps late at SS).
 
-The outside classes have causes of their own. The other-macro paths run from
-the configuration unit's command register in the east strip to the row
-stores' write data, across half the die, and are captured by the macros'
-early clock. The reset class is one path, the core reset through release
-1.2's added root gate to market-data stage 1's clock-gate enable, which the
-gate's own early clock captures at 112 ps. The other class holds the fill
-FIFO's count update (-33.2 ps), the configuration unit's value decode
-(-26.3 ps) and the broadcast from the FIFO read pointer to the lanes'
-broadcast registers (-20.7 ps), all paths that recovery had left at RVT.
+Balancing the groups therefore brings the cross-gate paths down towards the
+same-gate cost, about 16 ps, and no further. It moves slack between
+boundaries rather than creating it: the late ``s4`` group of lanes 1 and 2
+costs ``s4`` to ``s5`` 54 to 58 ps but ``acc_q`` to ``s4`` only 12 to 16 ps,
+and both sit at -36 ps. Taking ``s4`` back to the mean moves about 17 ps from
+one to the other. So most of the 36.7 ps must come from Vt and sizing, and
+the clock gives the worst cross-gate boundaries 10 to 20 ps.
+
+The outside classes have causes of their own.
+
+- Other macro paths: all 18 are the row stores' write data in lanes 0, 2 and
+  3, from the configuration unit's command register in the east strip,
+  across half the die, into the macros' early clock. Their leads at FF are
+  50.7, 38.2 and 37.5 ps, about 1.7 times that at SS.
+- Reset and clock-gate enables: one path, the core reset through release
+  1.2's added root gate (30 ps of it) to market-data stage 1's clock-gate
+  enable, which the gate's own early clock captures at 112 ps against a
+  368 ps launch, with 75 ps of gate setup and three small buffers of slow
+  slew on the way.
+- Scan enable: the flow bounds ``scan_en`` to one core period so that repair
+  buffers its tree. At 1.0 ns the lane 1 ``s2`` gate's test enable misses by
+  33.7 ps. Sign-off holds ``scan_en`` by case analysis in both modes, so this
+  bound is the flow's own.
+- Other: the fill FIFO's count update (-33.2 ps), the configuration unit's
+  value decode (-26.3 ps) and the broadcast from the FIFO read pointer to the
+  lanes' broadcast registers (-20.7 ps), all paths that recovery had left at
+  RVT.
 
 Plan by class
 "
 
 Each fix goes at its cause, and the order is clock, Vt, sizing and placement,
-and RTL last.
+and RTL last. The test of each is its row in ``make path-classes`` and the
+lane boundary table on the routed layout, and sign-off at both grades.
 
 .. list-table::
    :header-rows: 1
@@ -1892,58 +1932,69 @@ and RTL last.
    * - Class
      - Fix
    * - Accumulate loop
-     - The ``s2`` to ``s3`` paths gain what the lane balance gives back (about
-       50 ps between ``s2_match_1`` at 357 ps and ``acc_q`` at 302 ps early in
-       lane 3). The ``acc_q`` loop itself shares its gate and gains only the
-       credit, so it is closed by Vt: synthesis and repair may use SLVT on it.
+     - The ``s2`` to ``s3`` paths gain the lane balance, down to the same-gate
+       cost. The ``acc_q`` loop itself gains nothing from the clock and is
+       closed by Vt and sizing: synthesis and repair may use SLVT on it.
    * - Quantity-by-ratio multiply
      - Lane balance for ``row_q`` to ``s1`` and ``s1`` to ``s2``, then SLVT on
        the partial products and their sum. At 37% SLVT before recovery it
-       missed by 28 ps, so SLVT alone is not expected to close it.
+       missed by 28 ps, so synthesis at 1.0 ns and repair must find the rest.
    * - Gain multiply, tick rounding, clamp
-     - Lane balance, above all the trimming of ``u_gate_s4``, whose registers
-       launch ``s4`` to ``s5`` about 30 ps late in lanes 1 and 2. Then SLVT.
+     - The three boundaries ``acc_q`` to ``s4``, ``s4`` to ``s5`` and ``s5`` to
+       ``s6`` are budgeted together. The gate of ``s4`` gets its trim buffer
+       and the lane balance, and all three boundaries must then close by Vt
+       and sizing, each at or above zero in the lane boundary table.
    * - Row-store read
      - None. The lead still gives it 60 to 85 ps at SS.
    * - Other macro paths
-     - The lead trimmed to 45 ps at FF, and repair buffering the command
-       register's long wires to the lanes. The command word is written from
-       the configuration unit one word a command, so a register stage in the
-       lane would cost only configuration throughput, but it is an RTL change
-       and stays last.
+     - The lead of each macro is trimmed into 40 to 50 ps at FF, which is
+       enough for the macros' hold (see Hold plan) and costs the write-data
+       paths less than lane 0's 51 ps did. Repair buffers the command
+       register's long wires to the lanes. A register stage in the lane would
+       cost only configuration throughput, but it is an RTL change and stays
+       last.
    * - Ports
      - None. The budgets in ps are unchanged and counted from the mean
        arrival.
    * - Reset and clock-gate enables
-     - The folded RTL is synthesized whole, so the core reset's root no longer
-       has a gate added on the routed layout, and repair sizes it with the
-       rest.
+     - The folded RTL is synthesized whole, so the root gate is no longer
+       added on a routed layout, and repair sizes the reset-to-enable tree
+       with the rest. If it still misses at global route, the gate's enable
+       takes the reset from a copy of its own.
    * - Crossings
      - None. Their bounds shrink with the period to 1.0 ns, and none fails
        at it.
+   * - Scan enable
+     - Repair reads the flow's bound and buffers the tree under it. The
+       stage reports' path-delay group must stay at or above zero.
    * - Other
      - Vt and sizing. None of these failed before recovery.
 
 The clock work goes into the clock tree stage.
 
 - Every gate of a lane gets a trim buffer of its own between the trunk and
-  the gate, also where it hangs straight on the trunk, and the trims are
-  sized so that the mean arrival of each gate's registers meets one target
-  for the lane at SS and FF, rather than the gate's clock as built. The aim
-  is 10 ps between any two gated groups of a lane at SS.
-- The macro clock buffer is sized after its net is chosen, to bring the lead
-  to 45 ps at FF within 5 ps.
+  the gate, also where it hangs straight on the trunk. The trims are sized so
+  that the mean arrival of each gate's registers, after the lead chains,
+  meets the mean arrival of all core registers, and the error that they
+  minimize is the sum of those at SS and FF. Where the slowest trim still
+  leaves a group more than 5 ps early at SS, a delay buffer goes in front of
+  it. The aim is 10 ps between any two gated groups of a lane at SS.
+- The macro clock buffer is sized after its net is chosen, to bring each
+  lead into 40 to 50 ps at FF.
 - Register skew is bounded as before (the tree builder's 30 ps). Sign-off's
-  port-register rule, 30 ps of the mean, stays what it was.
+  rule for registers on port paths, within 5% of the period or 30 ps of the
+  mean arrival, is checked again on the new layout, since the trims move
+  the lane groups that hold the ``rq_*`` registers' feeders.
 
 Vt and sizing follow the clock. Synthesis reads the constraints at the flow's
 period of 1.0 ns, so it maps for it, and repair may use SLVT after the tree,
 at global route and on the extracted wires. Recovery keeps its setup margin
-of 30 ps at SS at 1.0 ns, so the layout keeps 96.7 ps at 937.5 MHz, and it
-keeps 5 ps of hold at FF. The mix is judged after recovery: SLVT at most 28%
-of cells and RVT at least 35%. The 28% cap is a limit for the whole block,
-and the lanes, which are two thirds of the cells, may take it where their
-paths need it.
+of 30 ps at SS at 1.0 ns, which is 96.7 ps at 937.5 MHz, and 5 ps of hold at
+FF. Below the margin a swap may not lower any slack at all, so recovery
+never worsens the worst path. The mix is judged after recovery: SLVT at most
+28% of cells and RVT at least 35%. The 28% cap is a limit for the whole
+block, and the lanes, which are two thirds of the cells, may take it where
+their paths need it.
 
 Placement keeps the fences. Global placement is timing-driven and reads the
 1.0 ns constraints, and repair's buffers join the fence that they stand in.

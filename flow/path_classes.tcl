@@ -9,7 +9,7 @@ foreach lib $::env(SLOW_LIB_FILES) {
 read_physical_libraries
 read_def $::env(CLASS_DEF)
 set ::clock_tree_built 1
-read_sdc constraints/func.sdc
+read_sdc constraints/flow.sdc
 set_propagated_clock [all_clocks]
 read_spef $::env(CLASS_SPEF)
 
@@ -30,6 +30,9 @@ proc path_class {path_end} {
   set end [get_property $path_end endpoint]
   set start_name [get_full_name $start]
   set end_name [get_full_name $end]
+  if {[get_property $start is_port] && $start_name eq "scan_en"} {
+    return scan_enable
+  }
   if {[$path_end is_path_delay]} {
     return crossing
   }
@@ -88,12 +91,13 @@ set period $::env(CORE_CLOCK_PERIOD)
 set limit [expr {$::env(CLASS_PATHS)}]
 set path_ends [find_timing_paths -path_delay max -group_path_count $limit -endpoint_path_count 1 -slack_max 0]
 
-set classes {accumulate ratio_multiply gain_multiply row_store_read other_macro port reset_or_gate_enable crossing other}
+set classes {accumulate ratio_multiply gain_multiply row_store_read other_macro port reset_or_gate_enable crossing
+  scan_enable other}
 foreach class $classes {
   dict set summary $class [dict create count 0 worst 0.0 total 0.0 paths {}]
 }
 set report [open $::env(CLASS_REPORT) w]
-puts $report [format "Failing setup endpoints of functional mode at SS, core period %s ps" $period]
+puts $report [format "Failing setup endpoints at SS under the flow constraints, core period %s ps" $period]
 puts $report ""
 puts $report [format "%-22s %8s %-60s %-60s %6s %6s %6s %7s %7s %6s" \
   class slack start end R L SL launch capture crpr]
@@ -129,7 +133,7 @@ close $report
 
 # SUMMARY
 # The worst five paths of each class give its Vt mix and its clock figures.
-puts [format "%-22s %6s %8s %10s %6s %6s %6s %8s %8s %6s" class count WNS TNS "R%" "L%" "SL%" launch capture crpr]
+puts [format "%-22s %6s %8s %10s %6s %6s %6s %8s %8s %6s %6s" class count WNS TNS "R%" "L%" "SL%" launch capture crpr clock]
 foreach class $classes {
   set entry [dict get $summary $class]
   set cells {R 0 L 0 SL 0}
@@ -148,13 +152,46 @@ foreach class $classes {
   }
   set total_cells [expr {max(1, [dict get $cells R] + [dict get $cells L] + [dict get $cells SL])}]
   set count [expr {max(1, [llength $paths])}]
-  puts [format "%-22s %6d %8.1f %10.1f %6.0f %6.0f %6.0f %8.1f %8.1f %6.1f" $class [dict get $entry count] \
+  # The clock's cost is the late launch less the early capture and the credit
+  puts [format "%-22s %6d %8.1f %10.1f %6.0f %6.0f %6.0f %8.1f %8.1f %6.1f %6.1f" $class [dict get $entry count] \
     [dict get $entry worst] [dict get $entry total] \
     [expr {100.0 * [dict get $cells R] / $total_cells}] [expr {100.0 * [dict get $cells L] / $total_cells}] \
     [expr {100.0 * [dict get $cells SL] / $total_cells}] \
-    [expr {$launch / $count}] [expr {$capture / $count}] [expr {$crpr / $count}]]
+    [expr {$launch / $count}] [expr {$capture / $count}] [expr {$crpr / $count}] \
+    [expr {($launch - $capture - $crpr) / $count}]]
 }
 puts "Failing endpoints: [llength $path_ends] (limit $limit)"
+
+# LANE BOUNDARIES
+# Worst setup slack across each register boundary of the lane pipeline, met
+# or not, with the clock's cost on that path.
+set boundaries {
+  row_to_s1   {row_q* row_entry* row_qty*}      {s1_product*}
+  s1_to_s2    {s1_product*}                      {s2_product*}
+  s2_to_s3    {rd_q* s2_match* s2_product*}      {acc_q*}
+  s3_loop     {acc_q*}                           {acc_q*}
+  s3_to_s4    {acc_q*}                           {s4_inventory*}
+  s4_to_s5    {s4_inventory* acc_d1*}            {s5_product*}
+  s5_to_s6    {s5_product* s5_position*}         {s6_tick*}
+  s6_to_s7    {s6_*}                             {rec_q*}
+}
+puts [format "%-6s %-12s %8s %8s" lane boundary slack clock]
+for {set lane 0} {$lane < 4} {incr lane} {
+  foreach {name from to} $boundaries {
+    set prefix "g_lane\\\[$lane\\\].u_lane."
+    set from_cells [get_cells -quiet [lmap pattern $from {expr {"$prefix$pattern"}}]]
+    set to_cells [get_cells -quiet [lmap pattern $to {expr {"$prefix$pattern"}}]]
+    if {![llength $from_cells] || ![llength $to_cells]} {
+      puts "Error: lane $lane $name matches no registers"
+      exit 1
+    }
+    set path_end [lindex [find_timing_paths -path_delay max -from $from_cells -to $to_cells] 0]
+    set clock_pin [get_pins -of_objects [get_cells -of_objects [get_property $path_end startpoint]] -filter "is_clock"]
+    set cost [expr {[get_property [lindex $clock_pin 0] arrival_max_rise] - [$path_end target_clk_delay] * 1e12
+      - [$path_end crpr] * 1e12}]
+    puts [format "%-6d %-12s %8.1f %8.1f" $lane $name [get_property $path_end slack] $cost]
+  }
+}
 if {[llength $path_ends] >= $limit} {
   puts "Error: the limit was reached, so the counts are incomplete"
   exit 1
