@@ -160,6 +160,16 @@ dict for {lane gates} $lane_gates {
       }
       set loads [get_pins -of_objects $copy -filter "direction == input"]
     }
+
+    # A gate that hung straight on the third level would have nothing to
+    # trim it, so it gets a buffer of its own beside it.
+    if {$last eq ""} {
+      set copy [insert_buffer -buffer_cell $::env(CTS_ROOT_BUFFER) -load_pins $loads \
+        -location [list [microns $x] [microns $y]] -buffer_name lane_clock_copy -net_name lane_clock_copy]
+      lappend copy_buffers $copy
+      set last $copy
+      set loads [get_pins -of_objects $copy -filter "direction == input"]
+    }
     dict set gate_last [$gate getName] $last
     lappend tops {*}$loads
     lappend replaced {*}[lrange $chain 2 end]
@@ -262,39 +272,7 @@ dict for {lane buffers} $lane_trunks {
   puts "Lane $lane: feed [lindex $best 0], trunk [lindex $best 1]"
 }
 
-estimate_parasitics -placement
-dict for {lane gates} $lane_gates {
-  foreach gate $gates {
-    set copy [dict get $gate_last [$gate getName]]
-    if {$copy eq ""} {
-      continue
-    }
-    lassign [dict get $gate_targets [$gate getName]] target_slow target_fast
-    set copy_inst [$block findInst [get_full_name $copy]]
-    set best ""
-    foreach cell $::env(CTS_TRIM_BUFFERS) {
-      $copy_inst swapMaster [$db findMaster $cell]
-      estimate_parasitics -placement
-      lassign [gate_arrival $gate] slow fast
-      set error [expr {abs($slow - $target_slow) + abs($fast - $target_fast)}]
-      if {$best eq "" || $error < $best_error} {
-        set best $cell
-        set best_error $error
-      }
-    }
-    $copy_inst swapMaster [$db findMaster $best]
-  }
-}
 puts "Lane trunks: [dict size $lane_trunks], [llength $copy_buffers] copied buffers, $removed buffers removed"
-estimate_parasitics -placement
-dict for {lane gates} $lane_gates {
-  foreach gate $gates {
-    lassign [dict get $gate_targets [$gate getName]] target_slow target_fast
-    lassign [gate_arrival $gate] slow fast
-    puts [format "%s: clock %+.1f ps at SS, %+.1f ps at FF from the tree as built" [$gate getName] \
-      [expr {$slow - $target_slow}] [expr {$fast - $target_fast}]]
-  }
-}
 
 set core_clock_nets {}
 set pending [list [[$block findBTerm core_clk] getNet]]
@@ -361,6 +339,122 @@ foreach net $leaf_nets {
   }
 }
 puts "Lead buffers: [llength $lead_buffers] on [llength $leaf_nets] leaf nets"
+
+# LANE BALANCE
+# The tree builder balanced each gate for the subtree that it built below it,
+# but the trunks and lead chains change both, and a lane's gated groups came
+# out up to 40 ps apart. Each gate's trim buffer is therefore sized so that
+# the mean arrival of the gate's registers meets the mean arrival of all
+# registers of the core clock, at SS and FF. Where the slowest trim still
+# leaves the registers early, a delay buffer goes in front of it.
+proc gate_registers {gate} {
+  set pins {}
+  set nets [list [[$gate findITerm GCLK] getNet]]
+  while {[llength $nets]} {
+    set net [lindex $nets end]
+    set nets [lrange $nets 0 end-1]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[is_register $inst]} {
+        lappend pins [sta::db_to_sta_pin $iterm]
+      } elseif {![[$inst getMaster] isBlock]} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend nets [$output getNet]
+          }
+        }
+      }
+    }
+  }
+  return $pins
+}
+
+proc register_error {pins targets} {
+  lassign $targets target_slow target_fast
+  set sum_slow 0.0
+  set sum_fast 0.0
+  foreach pin $pins {
+    set sum_slow [expr {$sum_slow + [clock_arrival $pin slow]}]
+    set sum_fast [expr {$sum_fast + [clock_arrival $pin fast]}]
+  }
+  set slow [expr {$sum_slow / [llength $pins] - $target_slow}]
+  set fast [expr {$sum_fast / [llength $pins] - $target_fast}]
+  return [list [expr {abs($slow) + abs($fast)}] $slow $fast]
+}
+
+proc best_trim {inst pins targets} {
+  set db [ord::get_db]
+  set best ""
+  foreach cell $::env(CTS_TRIM_BUFFERS) {
+    $inst swapMaster [$db findMaster $cell]
+    estimate_parasitics -placement
+    set result [register_error $pins $targets]
+    if {$best eq "" || [lindex $result 0] < [lindex $best 1 0]} {
+      set best [list $cell $result]
+    }
+  }
+  $inst swapMaster [$db findMaster [lindex $best 0]]
+  estimate_parasitics -placement
+  return $best
+}
+
+set ::clock_tree_built 1
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set register_target [list [mean_clock_arrival core_clk slow] [mean_clock_arrival core_clk fast]]
+set delay_buffers 0
+dict for {lane gates} $lane_gates {
+  foreach gate $gates {
+    set copy [dict get $gate_last [$gate getName]]
+    set copy_inst [$block findInst [get_full_name $copy]]
+    # A dozen registers spread over the group stand for all of it
+    set pins [gate_registers $gate]
+    if {![llength $pins]} {
+      continue
+    }
+    set step [expr {max(1, [llength $pins] / 12)}]
+    set sample {}
+    for {set index 0} {$index < [llength $pins]} {incr index $step} {
+      lappend sample [lindex $pins $index]
+    }
+    set pins $sample
+    set before [register_error $pins $register_target]
+    set best [best_trim $copy_inst $pins $register_target]
+    lassign [lindex $best 1] error slow fast
+    if {$slow < -5.0} {
+      set input [lindex [get_pins -of_objects $copy -filter "direction == input"] 0]
+      lassign [$copy_inst getLocation] x y
+      set delay [insert_buffer -buffer_cell [lindex $::env(CTS_LEAD_BUFFERS) 0] -load_pins [list $input] \
+        -location [list [microns $x] [microns $y]] -buffer_name lane_clock_delay -net_name lane_clock_delay]
+      set delayed [best_trim $copy_inst $pins $register_target]
+      if {[lindex $delayed 1 0] < $error} {
+        set best $delayed
+        lappend copy_buffers $delay
+        incr delay_buffers
+      } else {
+        set delay_inst [$block findInst [get_full_name $delay]]
+        set delay_output [[$delay_inst findITerm Y] getNet]
+        set delay_input [[$delay_inst findITerm A] getNet]
+        foreach iterm [$delay_output getITerms] {
+          if {[$iterm isInputSignal]} {
+            $iterm disconnect
+            $iterm connect $delay_input
+          }
+        }
+        odb::dbInst_destroy $delay_inst
+        odb::dbNet_destroy $delay_output
+        best_trim $copy_inst $pins $register_target
+      }
+    }
+    lassign [lindex $best 1] error slow fast
+    puts [format "%s: registers %+.1f ps at SS, %+.1f ps at FF from the mean, were %+.1f and %+.1f" [$gate getName] \
+      $slow $fast [lindex $before 1] [lindex $before 2]]
+  }
+}
+puts [format "Lane balance: target %.1f ps at SS, %.1f ps at FF, %d delay buffers" {*}$register_target $delay_buffers]
 
 # A macro clock pin may only join a leaf net that no clock gate feeds.
 proc is_gated {net} {
@@ -466,8 +560,24 @@ foreach inst [lsort -unique [lmap iterm $macro_clock_pins {$iterm getInst}]] {
     estimate_parasitics -placement
     set lead [expr {$mean_fast - [clock_arrival [sta::db_to_sta_pin [lindex $pins 0]] fast]}]
   }
-  puts [format "%s: %d clock pins behind a buffer on %s, lead %.1f ps at the fast corner" [$inst getName] \
-    [llength $pins] [$net getName] $lead]
+
+  # The buffer's size then trims the lead, since one net up or down the tree
+  # moves it by 10 to 20 ps.
+  set buffer_inst [$block findInst [get_full_name $buffer]]
+  set best ""
+  foreach cell $::env(CTS_MACRO_BUFFERS) {
+    $buffer_inst swapMaster [$db findMaster $cell]
+    estimate_parasitics -placement
+    set trial [expr {$mean_fast - [clock_arrival [sta::db_to_sta_pin [lindex $pins 0]] fast]}]
+    if {$best eq "" || abs($trial - $::env(CTS_MACRO_LEAD)) < abs([lindex $best 1] - $::env(CTS_MACRO_LEAD))} {
+      set best [list $cell $trial]
+    }
+  }
+  lassign $best cell lead
+  $buffer_inst swapMaster [$db findMaster $cell]
+  estimate_parasitics -placement
+  puts [format "%s: %d clock pins behind a %s on %s, lead %.1f ps at the fast corner" [$inst getName] \
+    [llength $pins] $cell [$net getName] $lead]
 }
 
 # The clock network stays as built from here on.
