@@ -19,3 +19,7 @@ vars = { CORE_CLOCK_PERIOD = "$core_period" }
 name = "shift"
 sdc = ["constraints/shift.sdc"]
 vars = { CORE_CLOCK_PERIOD = "$core_period" }
+
+# The workload runs at the grade's period, so that power and IR drop are those of 1000 MHz
+[power]
+workload = "test=workload +period_ns=1.0"
