@@ -11,7 +11,10 @@ reviewer who was given only the requirements and those parts of the
 specification. Rows R42 to R47 came from a review of the release 1.2 change
 against the interface before its RTL was written, by a reviewer who had the
 interface, the change's note, the specification's reset sections and the 1.1
-RTL that it changes. A serious finding gives wrong
+RTL that it changes. Rows R48 to R53 came from a review of the closure plan
+for the 1000 MHz grade before its first full run, by a reviewer who had the
+plan, its table of failing endpoints with the path data behind it, and the
+specification's closure and clock sections. A serious finding gives wrong
 records or responses or a hang, a moderate one misses a target or a budget,
 and a minor one is a floorplan detail. Where a serious case can be put back
 into the RTL, the last column also names the planted fault (a patch in
@@ -460,6 +463,70 @@ project and that the named bench run must fail.
        against about 90 ns worked through, with every synchronizer at its
        third edge.
      - specification, Missed resets; ECO timing in run r14
+
+   * - R48
+     - The plan counted about 50 ps of clock to win back on the worst lane
+       paths. Worked from the path data, the clock costs them 29 to 36 ps
+       (late launch less early capture less the credit), and two registers
+       under one gate still pay 14 to 18 ps of it, so balancing the gates
+       could give back only a few ps on the worst paths of each class.
+     - serious
+     - The plan now splits the clock's cost into its same-gate and
+       cross-gate parts, expects 10 to 20 ps from the balance on the worst
+       cross-gate boundaries and the rest from Vt and sizing, and
+       ``make path-classes`` prints the cost of every lane boundary.
+     - lane boundary table of runs r16 and r17
+   * - R49
+     - Trimming the late ``s4`` group of lanes 1 and 2 back to the mean takes
+       from ``acc_q`` to ``s4`` what it gives ``s4`` to ``s5``, and both
+       boundaries sat at -36 ps, so the gain multiply could not close by the
+       trim alone.
+     - serious
+     - The three boundaries ``acc_q`` to ``s4``, ``s4`` to ``s5`` and ``s5``
+       to ``s6`` are budgeted together and closed by Vt and sizing after the
+       balance, each at or above zero.
+     - lane boundary table of run r17 (lanes 1 and 2: +30.6 to +33.1,
+       +22.9 to +30.2, +28.6 to +29.5 ps)
+   * - R50
+     - The other-macro failures are all row-store write data, whose leads at
+       FF were 51, 38 and 38 ps. A lead aimed at 45 ps within 5 would cut
+       lane 0's miss only to about -25 ps and raise the leads of lanes 2 and
+       3, losing them up to 13 ps at SS.
+     - serious
+     - Each macro's clock buffer is sized for a lead of 40 to 50 ps at FF,
+       and repair buffers the command register's wires to the lanes. The
+       macros' hold at FF is judged by sign-off.
+     - run r17: no other-macro path fails at 1.0 ns, leads 40.9 to 50.3 ps
+       at FF, sign-off hold passes
+   * - R51
+     - The reset class fix removed only release 1.2's root gate, 30 ps of a
+       44.5 ps miss. The rest is the gate's early capture clock, 75 ps of
+       clock-gate setup and three small buffers of slow slew.
+     - serious
+     - The folded RTL is synthesized whole and repair sizes the
+       reset-to-enable tree, with a reset copy for the gate's enable named
+       as the next step had it still missed.
+     - run r17: no reset or enable path fails at 1.0 ns
+   * - R52
+     - The flow bounds ``scan_en`` to one core period so that repair buffers
+       its tree, and at 1.0 ns release 1.2's tree missed that bound by
+       33.7 ps. The plan's table, timed under the functional constraints,
+       could not show it.
+     - serious
+     - ``make path-classes`` now times under the flow's constraints, with the
+       scan enable as a class of its own, and repair works to the bound.
+     - run r17: no scan-enable path fails at 1.0 ns
+   * - R53
+     - Smaller points: the budget's clock-to-output and setup figures
+       disagreed between two tables, the port table still gave 937.5 MHz
+       figures, the port-register rule was stated three ways, trimming the
+       bank leads costs the bank reads, and one trim cannot meet a target at
+       both corners.
+     - minor
+     - The budget table gives both grades with the scan flop's measured
+       figures, the trims minimize the sum of the SS and FF errors, and the
+       port-register rule and the bank reads are judged by sign-off.
+     - sign-off of run r17 at both grades
 
 Not covered
 -----------

@@ -22,7 +22,7 @@ Clocks and resets
      - Description
    * - ``core_clk``
      - in
-     - Core clock, 937.5 MHz (1.06667 ns). The fill, market-data and requote ports and scan chains 0 to 6 are timed to its rising edge.
+     - Core clock, 1000 MHz (1.0 ns) in the faster grade and 937.5 MHz (1.06667 ns) in the other. The fill, market-data and requote ports and scan chains 0 to 6 are timed to its rising edge.
    * - ``core_rst_n``
      - in
      - Core reset, asynchronous, active low.

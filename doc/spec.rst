@@ -5,8 +5,9 @@ Limber-SKE applies every fill from the order gateway to the contracts named in
 the fill's hedge row and sends one requote record for each updated contract to
 the quote engine. It also carries the feed decoder's market-data bus through
 two register stages on its way east. The block is one flat level,
-``skew_engine``, on ASAP7. The core clock runs at 937.5 MHz and the
-configuration ring at 125 MHz, asynchronous to the core. The ports, ring
+``skew_engine``, on ASAP7. The core clock runs at 1000 MHz, and the same
+layout is also signed off at 937.5 MHz, the earlier grade. The configuration
+ring runs at 125 MHz, asynchronous to the core. The ports, ring
 frames, address map and reset behaviour seen from outside are given in the
 Limber-SKE interface, and this note does not repeat them.
 
@@ -472,9 +473,10 @@ on its own clock edges. A reset that falls and rises while ``core_clk`` is
 stopped therefore reaches the ring domain alone. Without more logic the core
 domain would never be reset, the two sides of the crossing would be left out of
 step, and the core side would wait for ever for a clearing flag that rose and
-fell during the stop (design review R28, R29). Release 1.2 adds a catch-up path,
-made as an ECO on the routed 1.1 database. Every new register is a plain flop
-of its domain, so every register can still be a scan flop.
+fell during the stop (design review R28, R29). Release 1.2 added a catch-up
+path, first as an ECO on the routed 1.1 database and since release 1.3 in the
+RTL itself. Every new register is a plain flop of its domain, so every
+register can still be a scan flop.
 
 The ring domain watches each reset. While it sees a reset, it also watches the
 core domain's acknowledgement (the core domain in reset for a core reset, the
@@ -895,14 +897,22 @@ r09 (run record r11).
 Each lane therefore gets a trunk of its own after the tree is built. A feed
 buffer on the root net drives a trunk buffer at the centre of the lane's
 gates, and the trunk drives every gate of the lane, through copies of the
-buffers that stood between the third level and the gate. The sizes of feed,
-trunk and the copy next to each gate are chosen to keep each gate's clock
-where the tree builder put it, at SS and FF. Registers of two stages of one
+buffers that stood between the third level and the gate. A gate that hung
+straight on the third level gets one such buffer of its own, so that every
+gate has one to trim it. The sizes of feed and trunk are chosen to keep the
+lane's gates nearest to their clocks as built. Registers of two stages of one
 lane then share the tree down to the trunk, which raises the credit of the
-worst paths from 9 to 17 ps to 26 to 28 ps. After the trunks, every leaf gets
-its lead chain for the macros' hold (see Hold plan and soft blockages), the
-macro clock pins are hung on the register tree, and the scan chains are
-ordered along the tree.
+worst paths from 9 to 17 ps to 26 to 28 ps.
+
+After the trunks, every leaf gets its lead chain for the macros' hold (see
+Hold plan and soft blockages). The buffer next to each gate is then sized so
+that the mean arrival of the gate's registers meets the mean arrival of all
+core registers, summing the errors at SS and FF, with a delay buffer in front
+where the slowest size still leaves the group more than 5 ps early. The tree
+builder had balanced each gate for its own subtree before the lead chains,
+and in release 1.2 a lane's gated groups were up to 40 ps apart (see Closure
+at 1000 MHz). Then the macro clock pins are hung on the register tree, and
+the scan chains are ordered along the tree.
 
 Scan
 ^^^^
@@ -1609,6 +1619,10 @@ measure about 45 ps at FF. At SS it is about twice that, which it takes from
 the flop-to-macro paths (short address and data wires with large slack) and
 gives to the macro-to-flop paths. The tree builder ignores clock latency set
 on pins, which is why the lead is built after the tree and not asked of it.
+Each macro's clock buffer moves up the tree one net at a time until its lead
+reaches 45 ps, and its size is then chosen among seven buffers to bring the
+lead nearest 45 ps. The window is 40 to 50 ps, since the row stores' write
+data from the configuration unit pay the lead at SS.
 
 .. list-table::
    :header-rows: 1
@@ -1668,9 +1682,9 @@ ps, or 240 ps derated, estimates) is followed only by the compaction before
 Ports
 ^^^^^
 
-The budgets are the specification's input and output delays. What is left
-inside the block at SS, before the derate, is one period less the external
-delay and the setup uncertainty.
+The budgets are the specification's input and output delays, the same in ps
+at both grades. What is left inside the block at SS, before the derate, is one
+period less the external delay and the setup uncertainty.
 
 .. list-table::
    :header-rows: 1
@@ -1678,23 +1692,23 @@ delay and the setup uncertainty.
 
    * - Ports
      - External delay
-     - Left inside
+     - Left inside, 937.5 / 1000 MHz
      - What must fit
    * - ``fill_*`` in
      - 425 ps
-     - 610 ps
+     - 610 / 543 ps
      - input wire, FIFO write select, setup
    * - ``fill_ready`` out
      - 425 ps
-     - 610 ps
+     - 610 / 543 ps
      - clock latency, clock-to-output, wire to the pin
    * - ``md_in_*``
      - 530 ps
-     - 505 ps
+     - 505 / 438 ps
      - wire from the pin to stage 1 in the west strip, setup
    * - ``md_out_*``, ``rq_*``
      - 480 ps
-     - 555 ps
+     - 555 / 488 ps
      - clock latency, clock-to-output, wire from the east strip to the pin
    * - ``ring_*``
      - 4 ns
