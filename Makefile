@@ -169,7 +169,7 @@ VIEW_LIB_FILES_ff = $(FAST_LIB_FILES)
 VIEW_MODES = func shift
 VIEW_MODEL_SDC = $(RESULTS_DIR)/views_model.sdc
 VIEWS = $(VIEW).gds $(VIEW).lef $(VIEW).v $(foreach corner,$(VIEW_CORNERS),$(VIEW)_$(corner).lib $(VIEW)_$(corner).spef) \
-  $(foreach mode,$(VIEW_MODES),$(VIEW)_$(mode).sdc)
+  $(foreach mode,$(VIEW_MODES),$(VIEW)_$(mode).sdc $(VIEW)_$(mode)_937.sdc)
 
 views: $(VIEWS)
 	@ls -l $(VIEWS)
@@ -200,6 +200,12 @@ $(VIEW)_%.lib $(VIEW)_%.spef: $(RESULTS_DIR)/$(FINAL_STAGE).odb $(VIEW_MODEL_SDC
 	$(call logged,views_$*,VIEW_CORNER=$* VIEW_LIB_FILES="$(VIEW_LIB_FILES_$*)" VIEW_SDC=$(VIEW_MODEL_SDC) VIEW_SPEF=$(VIEW_SPEF) \
 	  $(call LAYOUT_COMMAND,flow/timing_view.tcl))
 	@grep -E '^$*: mean' $(LOG_DIR)/views_$*.log
+
+# Each mode's constraints at the flow's grade, and at 937.5 MHz from the same files
+$(VIEW)_%_937.sdc: $(RESULTS_DIR)/$(FINAL_STAGE).odb constraints/%.sdc flow/common.tcl flow/mode_sdc.tcl
+	@mkdir -p $(VIEWS_DIR)
+	$(call logged,views_$*_937_sdc,CORE_CLOCK_PERIOD=1066.67 VIEW_MODE_SDC=constraints/$*.sdc VIEW_SDC=$@ \
+	  $(call LAYOUT_COMMAND,flow/mode_sdc.tcl))
 
 $(VIEW)_%.sdc: $(RESULTS_DIR)/$(FINAL_STAGE).odb constraints/%.sdc flow/common.tcl flow/mode_sdc.tcl
 	@mkdir -p $(VIEWS_DIR)
