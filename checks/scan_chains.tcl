@@ -57,7 +57,7 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     } elseif {[regexp {^(BUF|HB)} $master]} {
       incr buffers
       set net [[$inst findITerm A] getNet]
-    } elseif {[regexp {^INV} $master]} {
+    } elseif {[regexp {^(INV|CKINV)} $master]} {
       incr inversions
       set net [[$inst findITerm A] getNet]
     } else {
