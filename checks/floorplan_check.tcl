@@ -107,6 +107,7 @@ if {$frozen_cells == 0} {
 set used 0.0
 set macros {}
 set scan_flops {}
+set spares {}
 set plain_flops {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
@@ -116,6 +117,8 @@ foreach inst [$block getInsts] {
   set used [expr {$used + double([$master getWidth]) * [$master getHeight]}]
   if {[$master isBlock]} {
     lappend macros $inst
+  } elseif {[string match spare_* [$inst getName]]} {
+    lappend spares $inst
   } elseif {[string match SDFH* [$master getName]]} {
     lappend scan_flops $inst
   } elseif {[regexp {^(DFF|SDF|DHL|DLL)} [$master getName]]} {
@@ -581,6 +584,12 @@ foreach flop $scan_flops {
 }
 if {$missed > 5} {
   fail chains "[expr {$missed - 5}] more scan flops are in no chain"
+}
+# Spare flops stay off the chains until a fix uses them.
+foreach flop $spares {
+  if {[string match SDFH* [[$flop getMaster] getName]] && [dict exists $chained [$flop getName]]} {
+    fail chains "spare [$flop getName] is in chain [dict get $chained [$flop getName]]"
+  }
 }
 foreach flop $plain_flops {
   fail chains "[plain [$flop getName]] is a [[$flop getMaster] getName], not a scan flop"

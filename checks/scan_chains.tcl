@@ -73,10 +73,16 @@ for {set chain 0} {$chain < $chains} {incr chain} {
 }
 
 # COVERAGE
-# Every scan flop must sit on exactly one chain.
+# Every scan flop must sit on exactly one chain, and the spare flops on none.
 set scan_flops 0
 set missed 0
 foreach inst [$block getInsts] {
+  if {[string match spare_* [$inst getName]]} {
+    if {[dict exists $on_chain [$inst getName]]} {
+      lappend errors "spare [$inst getName] is on chain [dict get $on_chain [$inst getName]]"
+    }
+    continue
+  }
   if {[regexp {^SDFH} [[$inst getMaster] getName]]} {
     incr scan_flops
     if {![dict exists $on_chain [$inst getName]]} {
