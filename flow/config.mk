@@ -84,6 +84,19 @@ export TOP_SUPPLY_LAYER = M9
 export SCAN_CHAINS = 8
 export SCAN_CORE_CHAINS = 7
 
+# SPARE CELLS
+# Clusters for metal-only fixes, placed with the cells at detailed placement. A fence gets one
+# cluster for every SPARE_CLUSTER_CELLS of its cells, and at least one for each clock of its
+# registers. Each cluster holds one scan flop, the gates below and a high and a low tie. The kit
+# has no mux, so an AO22 and an AOI22 stand in for one. Clusters of a fence stand at least
+# SPARE_SPACING um apart, and each cell within SPARE_RADIUS um of its cluster's centre.
+export SPARE_CLUSTER_CELLS = 400
+export SPARE_FLOP = SDFHx1_ASAP7_75t_R
+export SPARE_GATES = NAND2x1_ASAP7_75t_R NOR2x1_ASAP7_75t_R AOI21x1_ASAP7_75t_R OAI21x1_ASAP7_75t_R \
+  XOR2x1_ASAP7_75t_R AO22x1_ASAP7_75t_R AOI22x1_ASAP7_75t_R INVx2_ASAP7_75t_R BUFx4_ASAP7_75t_R
+export SPARE_SPACING = 5
+export SPARE_RADIUS = 5
+
 # CLOCK TREE
 # Clock wires are estimated on M5, where the tree runs. Skew is bounded, since
 # the port registers must stay within 5% of the period of the mean arrival.

@@ -11,8 +11,12 @@ estimate_parasitics -placement
 repair_design
 
 # LEGALIZATION
+# The spare cells go in once the fences hold the repair buffers, which they
+# count, and are legalized with the rest. They stay where they are from here on.
 join_fences
+source [file join [file dirname [info script]] spare_cells.tcl]
 detailed_placement
+lock_spare_cells
 check_placement -verbose
 
 # REPORTS
