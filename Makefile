@@ -251,7 +251,7 @@ signoff-run:
 
 # A clean rebuild to the final GDS and the views, then the whole sign-off and the own checks.
 # Steps after the layout are not run once it fails, and count as failed.
-AFTER_LAYOUT = views signoff-run view-readback reset-x scan-flush vt-report size-check check reset-stop-rtl reset-stop-netlist
+AFTER_LAYOUT = views signoff-run view-readback reset-x scan-flush vt-report size-check check spare-check reset-stop-rtl reset-stop-netlist
 
 signoff:
 	rm -rf $(RESULTS_DIR)

@@ -131,3 +131,11 @@ reset-stop-netlist: $(RESET_STOP_NETLIST)
 	  $(call simulate,$(RESET_STOP_DIR)/netlist/$$test,reset_stop_tb,1,$(SIM_MACRO_MODELS) $(RESET_STOP_NETLIST) $(RESET_STOP_BENCH) +test=$$test,BENCH PASS); \
 	done; \
 	exit $$failed
+
+# SPARE CELLS
+# The spare clusters of the final layout against their plan from detailed placement, and a broken
+# copy that must fail.
+.PHONY: spare-check
+spare-check: $(RESULTS_DIR)/$(FINAL_STAGE).odb
+	@mkdir -p $(LOG_DIR)
+	@SPARE_LAYOUT="$(call LAYOUT_COMMAND,)" bash checks/spare_check_test.sh $(RESULTS_DIR)/$(FINAL_STAGE).def

@@ -1,0 +1,86 @@
+#!/bin/bash
+# The spare check must pass on the final layout and fail, rule by rule, on the
+# same layout broken by tests/cases/spare_bad.tcl and checked at half the
+# cells per cluster, as if the settings had changed since the build. It must
+# also fail on the stage before the spares are placed. SPARE_LAYOUT is the
+# layout tool's command line, to which the script is appended.
+set -u
+good=${1:-$RESULTS_DIR/$FINAL_STAGE.def}
+bad=$RESULTS_DIR/spare_bad.def
+bare=$RESULTS_DIR/6_scan_stitch.def
+logs=$RESULTS_DIR/logs
+mkdir -p "$logs"
+rm -f "$bad"
+
+# RUNS
+# The broken copy exits 2 when it could not be made, else with the check's status.
+CHECK_DEF=$good $SPARE_LAYOUT checks/spare_check.tcl > "$logs/spare_check.log" 2>&1 &
+good_run=$!
+(
+  GOOD_DEF=$good BAD_DEF=$bad $SPARE_LAYOUT tests/cases/spare_bad.tcl > "$logs/spare_bad.log" 2>&1 && [ -s "$bad" ] || exit 2
+  SPARE_CLUSTER_CELLS=$((SPARE_CLUSTER_CELLS / 2)) CHECK_DEF=$bad $SPARE_LAYOUT checks/spare_check.tcl \
+    > "$logs/spare_check_bad.log" 2>&1
+) &
+bad_run=$!
+CHECK_DEF=$bare $SPARE_LAYOUT checks/spare_check.tcl > "$logs/spare_check_bare.log" 2>&1 &
+bare_run=$!
+wait $good_run
+good_status=$?
+wait $bad_run
+bad_status=$?
+wait $bare_run
+bare_status=$?
+
+# GOOD LAYOUT
+sed -n '/^fence /,/^spare_check: ok/p' "$logs/spare_check.log"
+if [ $good_status -ne 0 ] || ! grep -q '^spare_check: passed' "$logs/spare_check.log"; then
+  grep -E 'FAIL|Error' "$logs/spare_check.log"
+  echo "spare check: fails on $good"
+  exit 1
+fi
+
+# BAD CASE
+if [ $bad_status -eq 2 ]; then
+  tail -n 20 "$logs/spare_bad.log"
+  echo "spare check: the bad case could not be made"
+  exit 1
+fi
+if [ $bad_status -eq 0 ]; then
+  echo "spare check: passes the bad case"
+  exit 1
+fi
+
+missing=0
+while read -r expected; do
+  if ! grep -q -- "$expected" "$logs/spare_check_bad.log"; then
+    echo "spare check: the bad case does not show '$expected'"
+    missing=1
+  fi
+done <<'LIST'
+FAIL inside: spare_lane1_[0-9]*_[a-z0-9]* of lane1 stands in lane0
+FAIL count: lane1 has 0 flop, 0 nand2, .* where the plan has [0-9]* of each
+FAIL count: lane0 has [0-9]* flop, .* where the plan has [0-9]* of each
+FAIL count: ring has [0-9]* flop, .* where the plan has [0-9]* of each
+FAIL count: ring has [0-9]* spare flops on ring_clk, the plan [0-9]*
+FAIL spread: west has all [0-9]* clusters in one half of its height
+FAIL open: spare_east_0_inv/Y drives spare_east_0_link
+FAIL tied: spare_east_0_buf/A is on spare_east_0_link, not on a tie of its cluster
+FAIL clock: spare_east_1_flop/CLK leads back to spare_east_1_tielo
+FAIL fixed: spare_east_1_nor2 is PLACED
+FAIL masters: spare_ring_1_xor2 is a XOR2x1_ASAP7_75t_L, not a XOR2x1_ASAP7_75t_R
+FAIL cluster: spare_lane2_0_inv stands [0-9.]* um from its cluster's centre
+FAIL plan: lane0 has [0-9]* clusters in the plan, [0-9]* cells at one for every [0-9]* give [0-9]*
+LIST
+
+if [ $missing -ne 0 ]; then
+  grep FAIL "$logs/spare_check_bad.log"
+  exit 1
+fi
+
+# LAYOUT WITHOUT SPARES
+if [ $bare_status -eq 0 ] || ! grep -q 'FAIL input: .* has no spare cells' "$logs/spare_check_bare.log"; then
+  tail -n 5 "$logs/spare_check_bare.log"
+  echo "spare check: does not fail on $bare, which has no spares"
+  exit 1
+fi
+echo "spare check: passes the final layout, fails the bad case on every rule and the layout without spares"
