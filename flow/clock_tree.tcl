@@ -346,7 +346,10 @@ puts "Lead buffers: [llength $lead_buffers] on [llength $leaf_nets] leaf nets"
 # out up to 40 ps apart. Each gate's trim buffer is therefore sized so that
 # the mean arrival of the gate's registers meets the mean arrival of all
 # registers of the core clock, at SS and FF. Where the slowest trim still
-# leaves the registers early, a delay buffer goes in front of it.
+# leaves the registers early, a delay buffer goes in front of it. A second
+# pass then trims each gate again, now to the median of its own lane's gated
+# groups, so that the groups of one lane end closer to each other than to the
+# core's mean: a lane's paths run between its own groups.
 proc gate_registers {gate} {
   set pins {}
   set nets [list [[$gate findITerm GCLK] getNet]]
@@ -404,57 +407,87 @@ proc best_trim {inst pins targets} {
 set ::clock_tree_built 1
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-set register_target [list [mean_clock_arrival core_clk slow] [mean_clock_arrival core_clk fast]]
-set delay_buffers 0
-dict for {lane gates} $lane_gates {
-  foreach gate $gates {
-    set copy [dict get $gate_last [$gate getName]]
-    set copy_inst [$block findInst [get_full_name $copy]]
-    # A dozen registers spread over the group stand for all of it
-    set pins [gate_registers $gate]
-    if {![llength $pins]} {
-      continue
-    }
-    set step [expr {max(1, [llength $pins] / 12)}]
-    set sample {}
-    for {set index 0} {$index < [llength $pins]} {incr index $step} {
-      lappend sample [lindex $pins $index]
-    }
-    set pins $sample
-    set before [register_error $pins $register_target]
-    set best [best_trim $copy_inst $pins $register_target]
-    lassign [lindex $best 1] error slow fast
-    if {$slow < -5.0} {
-      set input [lindex [get_pins -of_objects $copy -filter "direction == input"] 0]
-      lassign [$copy_inst getLocation] x y
-      set delay [insert_buffer -buffer_cell [lindex $::env(CTS_LEAD_BUFFERS) 0] -load_pins [list $input] \
-        -location [list [microns $x] [microns $y]] -buffer_name lane_clock_delay -net_name lane_clock_delay]
-      set delayed [best_trim $copy_inst $pins $register_target]
-      if {[lindex $delayed 1 0] < $error} {
-        set best $delayed
-        lappend copy_buffers $delay
-        incr delay_buffers
-      } else {
-        set delay_inst [$block findInst [get_full_name $delay]]
-        set delay_output [[$delay_inst findITerm Y] getNet]
-        set delay_input [[$delay_inst findITerm A] getNet]
-        foreach iterm [$delay_output getITerms] {
-          if {[$iterm isInputSignal]} {
-            $iterm disconnect
-            $iterm connect $delay_input
-          }
-        }
-        odb::dbInst_destroy $delay_inst
-        odb::dbNet_destroy $delay_output
-        best_trim $copy_inst $pins $register_target
-      }
-    }
-    lassign [lindex $best 1] error slow fast
-    puts [format "%s: registers %+.1f ps at SS, %+.1f ps at FF from the mean, were %+.1f and %+.1f" [$gate getName] \
-      $slow $fast [lindex $before 1] [lindex $before 2]]
+
+# A dozen registers spread over the group stand for all of it
+proc sampled_registers {gate} {
+  set pins [gate_registers $gate]
+  set step [expr {max(1, [llength $pins] / 12)}]
+  set sample {}
+  for {set index 0} {$index < [llength $pins]} {incr index $step} {
+    lappend sample [lindex $pins $index]
   }
+  return $sample
 }
-puts [format "Lane balance: target %.1f ps at SS, %.1f ps at FF, %d delay buffers" {*}$register_target $delay_buffers]
+
+# One gate's trim, with a delay buffer in front of it where the slowest trim
+# leaves its registers more than 5 ps early. Gives the error at SS and FF.
+proc balance_gate {gate targets} {
+  global gate_last gate_delays copy_buffers block
+  set copy [dict get $gate_last [$gate getName]]
+  set copy_inst [$block findInst [get_full_name $copy]]
+  set pins [sampled_registers $gate]
+  set best [best_trim $copy_inst $pins $targets]
+  lassign [lindex $best 1] error slow fast
+  if {$slow < -5.0 && ![dict exists $gate_delays [$gate getName]]} {
+    set input [lindex [get_pins -of_objects $copy -filter "direction == input"] 0]
+    lassign [$copy_inst getLocation] x y
+    set delay [insert_buffer -buffer_cell [lindex $::env(CTS_LEAD_BUFFERS) 0] -load_pins [list $input] \
+      -location [list [microns $x] [microns $y]] -buffer_name lane_clock_delay -net_name lane_clock_delay]
+    set delayed [best_trim $copy_inst $pins $targets]
+    if {[lindex $delayed 1 0] < $error} {
+      set best $delayed
+      lappend copy_buffers $delay
+      dict set gate_delays [$gate getName] $delay
+    } else {
+      set delay_inst [$block findInst [get_full_name $delay]]
+      set delay_output [[$delay_inst findITerm Y] getNet]
+      set delay_input [[$delay_inst findITerm A] getNet]
+      foreach iterm [$delay_output getITerms] {
+        if {[$iterm isInputSignal]} {
+          $iterm disconnect
+          $iterm connect $delay_input
+        }
+      }
+      odb::dbInst_destroy $delay_inst
+      odb::dbNet_destroy $delay_output
+      set best [best_trim $copy_inst $pins $targets]
+    }
+  }
+  return [lrange [lindex $best 1] 1 2]
+}
+
+proc median {values} {
+  set sorted [lsort -real $values]
+  return [lindex $sorted [expr {[llength $sorted] / 2}]]
+}
+
+# The first pass aims every group at the mean of all core registers. A lane
+# whose trunk comes late cannot bring its late groups that far forward, so
+# the second pass aims the lane's groups at their own median instead, which
+# delays the early ones to meet the rest.
+set register_target [list [mean_clock_arrival core_clk slow] [mean_clock_arrival core_clk fast]]
+set gate_delays {}
+set lane_targets {}
+dict for {lane gates} $lane_gates {
+  set gates [lmap gate $gates {expr {[llength [gate_registers $gate]] ? $gate : [continue]}}]
+  dict set lane_gates $lane $gates
+  set errors {}
+  foreach gate $gates {
+    dict set before [$gate getName] [lrange [register_error [sampled_registers $gate] $register_target] 1 2]
+    lappend errors [balance_gate $gate $register_target]
+  }
+  set lane_target [list [expr {[lindex $register_target 0] + max(0.0, [median [lmap error $errors {lindex $error 0}]])}] \
+    [expr {[lindex $register_target 1] + max(0.0, [median [lmap error $errors {lindex $error 1}]])}]]
+  dict set lane_targets $lane $lane_target
+  foreach gate $gates {
+    lassign [balance_gate $gate $lane_target] slow fast
+    lassign [dict get $before [$gate getName]] was_slow was_fast
+    puts [format "%s: registers %+.1f ps at SS, %+.1f ps at FF from the lane's target, were %+.1f and %+.1f from the mean" \
+      [$gate getName] $slow $fast $was_slow $was_fast]
+  }
+  puts [format "Lane %s: target %.1f ps at SS, %.1f ps at FF" $lane {*}$lane_target]
+}
+puts [format "Lane balance: mean %.1f ps at SS, %.1f ps at FF, %d delay buffers" {*}$register_target [dict size $gate_delays]]
 
 # A macro clock pin may only join a leaf net that no clock gate feeds.
 proc is_gated {net} {
