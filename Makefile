@@ -275,18 +275,20 @@ signoff:
 	test $$failed -eq 0
 
 # SETUP CLASSES
-# Failing setup endpoints of functional mode at SS on a routed stage and its extracted wires,
-# sorted by the classes of the closure plan. CLASS_DEF and CLASS_SPEF may name another layout,
-# and CORE_CLOCK_PERIOD another grade.
+# Setup endpoints of functional mode at SS under CLASS_SLACK_MAX ps (the failing ones by
+# default) on a routed stage and its extracted wires, sorted by the classes of the closure
+# plan. CLASS_DEF and CLASS_SPEF may name another layout, and CORE_CLOCK_PERIOD another grade.
 CLASS_STAGE = $(FINAL_STAGE)
 CLASS_DEF = $(RESULTS_DIR)/$(CLASS_STAGE).def
 CLASS_SPEF = $(RESULTS_DIR)/$(CLASS_STAGE).spef
-CLASS_REPORT = $(REPORTS_DIR)/$(CLASS_STAGE)_classes_$(CORE_CLOCK_PERIOD).txt
+CLASS_SLACK_MAX = 0
+CLASS_REPORT = $(REPORTS_DIR)/$(CLASS_STAGE)_classes_$(CORE_CLOCK_PERIOD)_$(CLASS_SLACK_MAX).txt
 
 .PHONY: path-classes
 path-classes:
 	@mkdir -p $(REPORTS_DIR) $(LOG_DIR)
 	@CLASS_DEF=$(CLASS_DEF) CLASS_SPEF=$(CLASS_SPEF) CLASS_REPORT=$(CLASS_REPORT) CLASS_PATHS=100000 \
+	  CLASS_SLACK_MAX=$(CLASS_SLACK_MAX) \
 	  $(call LAYOUT_COMMAND,flow/path_classes.tcl) > $(LOG_DIR)/path_classes.log 2>&1 \
 	  || { tail -n 20 $(LOG_DIR)/path_classes.log; exit 1; }
 	@sed -n '/^class /,$$p' $(LOG_DIR)/path_classes.log

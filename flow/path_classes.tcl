@@ -89,15 +89,16 @@ proc vt_mix {path_end} {
 
 set period $::env(CORE_CLOCK_PERIOD)
 set limit [expr {$::env(CLASS_PATHS)}]
-set path_ends [find_timing_paths -path_delay max -group_path_count $limit -endpoint_path_count 1 -slack_max 0]
+set slack_max $::env(CLASS_SLACK_MAX)
+set path_ends [find_timing_paths -path_delay max -group_path_count $limit -endpoint_path_count 1 -slack_max $slack_max]
 
 set classes {accumulate ratio_multiply gain_multiply row_store_read other_macro port reset_or_gate_enable crossing
   scan_enable other}
 foreach class $classes {
-  dict set summary $class [dict create count 0 worst 0.0 total 0.0 paths {}]
+  dict set summary $class [dict create count 0 worst {} total 0.0 paths {}]
 }
 set report [open $::env(CLASS_REPORT) w]
-puts $report [format "Failing setup endpoints at SS under the flow constraints, core period %s ps" $period]
+puts $report [format "Setup endpoints at SS with slack under %s ps, flow constraints, core period %s ps" $slack_max $period]
 puts $report ""
 puts $report [format "%-22s %8s %-60s %-60s %6s %6s %6s %7s %7s %6s" \
   class slack start end R L SL launch capture crpr]
@@ -118,7 +119,7 @@ foreach path_end $path_ends {
   set entry [dict get $summary $class]
   dict incr entry count
   dict set entry total [expr {[dict get $entry total] + $slack}]
-  if {$slack < [dict get $entry worst]} {
+  if {[dict get $entry worst] eq "" || $slack < [dict get $entry worst]} {
     dict set entry worst $slack
   }
   if {[llength [dict get $entry paths]] < 5} {
@@ -154,13 +155,13 @@ foreach class $classes {
   set count [expr {max(1, [llength $paths])}]
   # The clock's cost is the late launch less the early capture and the credit
   puts [format "%-22s %6d %8.1f %10.1f %6.0f %6.0f %6.0f %8.1f %8.1f %6.1f %6.1f" $class [dict get $entry count] \
-    [dict get $entry worst] [dict get $entry total] \
+    [expr {[dict get $entry count] ? [dict get $entry worst] : 0.0}] [dict get $entry total] \
     [expr {100.0 * [dict get $cells R] / $total_cells}] [expr {100.0 * [dict get $cells L] / $total_cells}] \
     [expr {100.0 * [dict get $cells SL] / $total_cells}] \
     [expr {$launch / $count}] [expr {$capture / $count}] [expr {$crpr / $count}] \
     [expr {($launch - $capture - $crpr) / $count}]]
 }
-puts "Failing endpoints: [llength $path_ends] (limit $limit)"
+puts "Endpoints with slack under $slack_max ps: [llength $path_ends] (limit $limit)"
 
 # LANE BOUNDARIES
 # Worst setup slack across each register boundary of the lane pipeline, met
