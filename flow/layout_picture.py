@@ -30,12 +30,14 @@ UNITS = [
     ("lane3", "Lane 3", 0xE15759),
     ("east", "East: requote out, market data stage 2", 0x4FB6B0),
     ("ring", "Ring, configuration, reset syncs", 0xEDC948),
+    ("spare", "Spare cells", 0x00E5FF),
     ("clock", "Clock tree", 0x3A3A3A),
     ("other", "No unit", 0xFF00FF),
 ]
 UNIT_NAMES = [unit for unit, _, _ in UNITS]
 
 UNIT_PATTERNS = [
+    (r"spare_", "spare"),
     (r"g_lane\[(\d)\]\.", None),
     (r"u_md_pipe\.(stage1_|u_gate_stage1\.)", "west"),
     (r"(u_fill_fifo|u_dispatch)\.", "west"),
