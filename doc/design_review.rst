@@ -485,8 +485,8 @@ project and that the named bench run must fail.
      - The three boundaries ``acc_q`` to ``s4``, ``s4`` to ``s5`` and ``s5``
        to ``s6`` are budgeted together and closed by Vt and sizing after the
        balance, each at or above zero.
-     - lane boundary table of run r17 (lanes 1 and 2: +30.6 to +33.1,
-       +22.9 to +30.2, +28.6 to +29.5 ps)
+     - lane boundary table of run r17 (lanes 1 and 2: +32.9 and +90.7,
+       +28.9 and +30.3, +28.0 and +30.1 ps)
    * - R50
      - The other-macro failures are all row-store write data, whose leads at
        FF were 51, 38 and 38 ps. A lead aimed at 45 ps within 5 would cut
@@ -496,8 +496,8 @@ project and that the named bench run must fail.
      - Each macro's clock buffer is sized for a lead of 40 to 50 ps at FF,
        and repair buffers the command register's wires to the lanes. The
        macros' hold at FF is judged by sign-off.
-     - run r17: no other-macro path fails at 1.0 ns, leads 40.9 to 50.3 ps
-       at FF, sign-off hold passes
+     - run r17: no other-macro path fails at 1.0 ns, leads 35.9 to 45.6 ps
+       at FF (three banks under the floor of 40), sign-off hold passes
    * - R51
      - The reset class fix removed only release 1.2's root gate, 30 ps of a
        44.5 ps miss. The rest is the gate's early capture clock, 75 ps of

@@ -2,13 +2,15 @@ Limber-SKE integration notes
 ============================
 
 Limber-SKE is handed over as one flat hardened block, ``skew_engine``, on
-ASAP7. The chip carries one instance, clocked at 937.5 MHz on ``core_clk`` and
-125 MHz on ``ring_clk``, with scan shift at 100 MHz on both. The die is
-199.26 x 99.63 um, with its supply pins on M9 and its signal pins on M4 to M6.
-Every measured figure below names the run that made it, and the run records
-give the details. The figures are those of run r15, the release run of 1.2.
-A figure that names run r13, the release run of 1.1, is one that the ECO of
-release 1.2 leaves where it was (see `Release 1.2 ECO`_).
+ASAP7. The chip carries one instance, clocked at 1000 MHz on ``core_clk`` and
+125 MHz on ``ring_clk``, with scan shift at 100 MHz on both. The same layout
+is also signed off at 937.5 MHz, the grade of releases 1.0 to 1.2, for a chip
+that keeps that clock. The die is 199.26 x 99.63 um, with its supply pins on
+M9 and its signal pins on M4 to M6. Every measured figure below names the run
+that made it, and the run records give the details. The figures are those of
+run r18, the release run of 1.3, which rebuilt the layout of run r17
+unchanged. A figure that names run r13, the release run of 1.1, is one that
+the new layout keeps, such as a pin position.
 
 Views
 -----
@@ -52,9 +54,13 @@ not committed.
        ASAP7 has one set of rules, so both files carry the same wires.
    * - ``skew_engine_func.sdc``, ``skew_engine_shift.sdc``
      - ``make views``
-     - each mode's constraints as the routed block reads them, written from
-       the final database. The port budgets refer to the clock pin of the
-       register nearest the mean clock arrival.
+     - each mode's constraints at 1000 MHz as the routed block reads them,
+       written from the final database. The port budgets refer to the clock
+       pin of the register nearest the mean clock arrival.
+   * - ``skew_engine_func_937.sdc``, ``skew_engine_shift_937.sdc``
+     - ``make views``
+     - the same constraints at 937.5 MHz, for a chip that runs that grade.
+       The port budgets in ps are the same at both grades.
 
 The models hold ``scan_en`` at 0, so they carry no scan arcs, and shift is
 timed by the block's own sign-off with the budgets under Port budgets. The
@@ -226,22 +232,22 @@ shift mode give the same figures.
      - Port registers off the mean, SS
    * - ``core_clk``
      - south, M5, x = 94.668
-     - 321.4 ps
-     - 224.8 ps
-     - 170.8 ps
-     - 18.2 ps (1,241 registers)
+     - 357.0 ps
+     - 249.2 ps
+     - 189.8 ps
+     - 28.4 ps (1,241 registers)
    * - ``ring_clk``
      - north, M5, x = 188.700
-     - 168.8 ps
-     - 117.3 ps
-     - 88.6 ps
-     - 2.7 ps (218 registers)
+     - 170.1 ps
+     - 118.3 ps
+     - 89.6 ps
+     - 3.3 ps (217 registers)
 
-The arrivals and the ``core_clk`` port figure are from run r15, the
-``ring_clk`` port figure and the register counts from run r13, since the ECO
-adds no port register. The last column is the largest
-distance of a register on a port path from the mean, which the budgets below
-must absorb. At TT and FF it is smaller (13.7 and 14.3 ps on ``core_clk``).
+The figures are from run r18 and are the same at both grades, since the clock
+tree does not change with the period. The last column is the largest distance
+of a register on a port path from the mean, which the budgets below must
+absorb. At TT and FF it is smaller (18.8 and 16.4 ps on ``core_clk``). The 53
+spare flops hang on leaves of the two trees and count in the mean.
 
 Port budgets
 ------------
@@ -309,8 +315,8 @@ both modes use 32 ps of setup and 8 ps of hold uncertainty with a 5% derate.
      - ``BUFx4_ASAP7_75t_R``
 
 The resets are asynchronous. Inside the block each one must reach its
-synchronizers within one core period (1,066.67 ps, without clock latency),
-and it has no hold check. ``scan_en`` is held at 0 in this mode.
+synchronizers within one core period (1,000 ps at 1000 MHz and 1,066.67 ps
+at 937.5 MHz, without clock latency), and it has no hold check. ``scan_en`` is held at 0 in this mode.
 
 In shift mode both clocks run at 100 MHz with no fixed phase between them,
 and ``scan_en``, ``core_rst_n`` and ``ring_rst_n`` are held high. Every port
@@ -319,17 +325,35 @@ then has 2.5 ns outside the block, against ``ring_clk`` for the ring ports,
 for all others. Every input is driven by ``BUFx4_ASAP7_75t_R`` and every
 output has 4 fF.
 
-Sign-off of run r15 met both modes at every corner. The worst setup slack was
-+31.5 ps (functional, SS), on the core reset's path through the ECO's gate to
-market-data stage 1, and the worst hold slack +5.7 ps (FF, both modes), on a
-scan link of the ECO's new registers.
+Sign-off of run r18 met both modes at every corner at both grades.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Worst slack
+     - 1000 MHz
+     - 937.5 MHz
+   * - Setup, functional, SS / TT / FF
+     - +30.8 / +178.7 / +246.9 ps
+     - +97.5 / +245.4 / +313.6 ps
+   * - Setup, shift, SS
+     - +681.0 ps
+     - +747.7 ps
+   * - Hold, both modes, SS / TT / FF
+     - +31.0 / +14.4 / +4.2 ps
+     - +31.0 / +14.4 / +4.2 ps
+
+The worst setup path at 1000 MHz is lane 2's quantity-by-ratio multiply, from
+``row_qty`` into ``s1_product_high``. The worst hold path is a scan link in
+the fill FIFO, from an entry register to the write pointer's scan input.
 
 Power and IR drop
 -----------------
 
-Power is measured on the testbench's workload run (``+test=workload``, 13.9 us
-long) in functional mode at TT, with every pin
-annotated. The macros' power is what their typical-only Liberty gives, plus the
+Power is measured on the testbench's workload run (``+test=workload``, run at
+each grade's period, 13.6 us at 1000 MHz and 13.9 us at 937.5 MHz) in
+functional mode at TT, with every pin annotated. The macros' power is what their typical-only Liberty gives, plus the
 row store power that the specification's limits add, so power and IR drop are
 estimates. The activity comes from a simulation without cell delays and leaves
 out glitch power.
@@ -338,31 +362,31 @@ out glitch power.
    :header-rows: 1
    :widths: 50 25 25
 
-   * - Figure (run r15, estimates)
-     - Value
-     - Share of 3%
+   * - Figure (run r18, estimates)
+     - 1000 MHz
+     - 937.5 MHz
    * - Block power at the workload
-     - 42.4 mW (61 mA at 0.7 V)
-     -
+     - 45.6 mW (65 mA at 0.7 V)
+     - 43.0 mW (61 mA)
    * - of which the eight SRAM macros
+     - 39.2 mW
      - 36.8 mW
-     -
-   * - of which standard cells (clock 1.9, registers 1.6, logic 2.1)
-     - 5.6 mW
-     -
+   * - of which standard cells
+     - 6.4 mW (clock 2.5, registers 1.7, logic 2.2)
+     - 6.2 mW (clock 2.3, registers 1.7, logic 2.2)
    * - Static drop on VDD, worst at lane 0's bank
+     - 6.3 mV (0.90%), 30% of the 3%
      - 5.9 mV (0.84%)
-     - 28%
    * - Static drop on VSS, worst at lane 1's bank
+     - 6.1 mV (0.87%), 29% of the 3%
      - 5.7 mV (0.82%)
-     - 27%
 
 The specification allows a static drop of 3% a rail, 21 mV of the 0.7 V
 supply. Drops along the chip's grid and along the block's grid add, so this
-limit is shared between the two levels. In run r15 the block takes 5.9 mV of
-it on VDD and 5.7 mV on VSS, measured from its own M9 pins. That leaves
-15.1 mV (2.16%) on VDD and 15.3 mV (2.18%) on VSS for the chip's grid up to
-those pins.
+limit is shared between the two levels. At 1000 MHz in run r18 the block
+takes 6.3 mV of it on VDD and 6.1 mV on VSS, measured from its own M9 pins.
+That leaves 14.7 mV (2.10%) on VDD and 14.9 mV (2.13%) on VSS for the chip's
+grid up to those pins.
 
 Resets
 ------
@@ -443,37 +467,37 @@ chain 7 below the east strip, beside ``core_rst_n``.
    * - 0
      - 13.692, 14.652
      - ``core_clk``
-     - 640
-     - ``scan_in`` as sent
+     - 641
+     - ``scan_in`` inverted
    * - 1
      - 43.452, 44.412
      - ``core_clk``
-     - 639
-     - ``scan_in`` inverted
+     - 640
+     - ``scan_in`` as sent
    * - 2
      - 77.628, 78.588
      - ``core_clk``
-     - 639
-     - ``scan_in`` inverted
+     - 640
+     - ``scan_in`` as sent
    * - 3
      - 96.108, 97.068
      - ``core_clk``
-     - 640
-     - ``scan_in`` as sent
+     - 641
+     - ``scan_in`` inverted
    * - 4
      - 127.020, 127.980
      - ``core_clk``
-     - 639
-     - ``scan_in`` inverted
+     - 640
+     - ``scan_in`` as sent
    * - 5
      - 159.996, 160.956
      - ``core_clk``
-     - 639
-     - ``scan_in`` inverted
+     - 640
+     - ``scan_in`` as sent
    * - 6
      - 182.700, 183.660
      - ``core_clk``
-     - 646
+     - 640
      - ``scan_in`` as sent
    * - 7
      - 188.316, 189.276
@@ -481,10 +505,11 @@ chain 7 below the east strip, beside ``core_rst_n``.
      - 405
      - ``scan_in`` inverted
 
-Pin positions and lengths are from run r15, 4,887 flops in all. A bit set on
-``scan_in[i]`` before shift edge ``k`` appears on ``scan_out[i]`` after edge
-``k + L - 1``, where ``L`` is the chain's length, so the longest chain unloads
-in 646 shift cycles (6.5 us at 100 MHz). ASAP7's scan flop has only an
+Pin positions are those of run r13 and lengths those of run r18, 4,887 flops
+in all. The 53 spare flops are on no chain (see `Metal-only fixes with the
+spare cells`_). A bit set on ``scan_in[i]`` before shift edge ``k`` appears on
+``scan_out[i]`` after edge ``k + L - 1``, where ``L`` is the chain's length,
+so the longest chain unloads in 641 shift cycles (6.4 us at 100 MHz). ASAP7's scan flop has only an
 inverted output, and each flop takes its scan input from the inverted output
 of the one before it. A chain therefore inverts once per flop, and the
 buffers and inverter pairs that the flow puts on a chain keep its polarity. A
@@ -513,37 +538,118 @@ SLVT at most 28% and RVT at least 35% of cells.
    * - Figure
      - Value
      - Run
-   * - SLVT, LVT, RVT share of 25,255 standard cells
-     - 1.7%, 11.5%, 86.8%
-     - r15
+   * - SLVT, LVT, RVT share of 26,099 standard cells, before recovery
+     - 12.9%, 13.8%, 73.3%
+     - r18
+   * - SLVT, LVT, RVT share after recovery
+     - 2.2%, 12.0%, 85.9%
+     - r18
    * - Standard-cell leakage at TT, 25 C, before and after recovery
-     - 20.9 uW (r13) and 8.2 uW after recovery and the ECO
-     - r15
+     - 31.5 uW and 9.7 uW
+     - r18
 
-Taps, end caps, fillers, decaps and macros are not counted. The whole block's
-leakage at TT, macros included, was 1.04 mW in run r15 and is part of the
-power above.
+The layout closes at 1000 MHz with recovery's margin of 30 ps of setup at SS
+kept, so the 937.5 MHz grade has the same cells and 96.7 ps more margin. The
+636 spare cells are RVT and count in the shares. Taps, end caps, fillers,
+decaps and macros are not counted. The whole block's leakage at TT, macros
+included, was 1.04 mW in run r18 and is part of the power above.
 
-Release 1.2 ECO
----------------
+Releases
+--------
 
-Release 1.2 was made as a functional ECO on release 1.1's routed database, as
-a late fix on a hardened block would be made. 1.1's final stage is rebuilt
-unchanged, and stage ``14_reset_eco`` adds the catch-up logic for resets given
-while ``core_clk`` is stopped (Limber-SKE specification, section Missed
-resets). In run r15 the frozen comparison with 1.1's final stage gave 57
-cells added (21 registers and 36 gates, against a bound of 87 derived from the
-change's size), none removed, resized or moved, and 108 nets routed again. No
-hold buffer was needed. Ports, pins, outline and every placed cell of 1.1 are
-where they were, so a top built around 1.1's views keeps its floorplan, and
-only the block's timing views and netlist change.
+Release 1.2 was made as a functional ECO on release 1.1's routed database,
+and added 21 registers and 36 gates in the ring fence without moving a cell of
+1.1. None of it could have been metal-only, because 1.1 carried no spare
+cells. Release 1.3 takes 1.2's corrected RTL into the main flow and is a new
+layout at the 1000 MHz grade, with release 1.1's outline, pins and fences and
+with spare cells for the next late fix. Its cells therefore stand elsewhere
+than 1.2's, while a top built around 1.2's views keeps its floorplan.
 
-None of it could have been metal-only. Release 1.1 carries no spare cells, and
-the change needs 21 new flops of both clocks beside the crossing and gates at
-three reset roots. A metal-only change would have needed spare flops of each
-clock and spare gates placed in the ring fence before routing.
+Metal-only fixes with the spare cells
+-------------------------------------
 
-The new registers sit on existing leaves of both clock trees, so the mean
-arrivals above moved by less than 0.5 ps, and they join scan chains 6 and 7,
-whose lengths are in the table under Scan.
+The block carries 53 clusters of spare cells, each with one scan flop on its
+clock's tree, nine gates and a high and a low tie (Limber-SKE specification,
+section Spare cells). A late fix that fits into them can be made in metal
+alone: every cell of the released layout, fill included, stays where it is,
+and only wires and vias change. The block's GDS base layers, its ports, pins
+and outline and its clock tree are then those of the release, and a top built
+around the block keeps its floorplan.
 
+Pick the cluster nearest the logic to be changed, in the same fence, and
+for a flop the cluster whose flop is on the right clock. ``make spare-check``
+prints the clusters by fence, and every spare is named
+``spare_FENCE_CLUSTER_KIND`` (for example ``spare_lane0_3_buf``), with its tie
+nets ``spare_FENCE_CLUSTER_hi`` and ``_lo``.
+
+ECO script
+^^^^^^^^^^
+
+The fix is a script of OpenROAD commands on the released final database
+(``13_vt.odb``), in the same form as the flow's ECO stage, without its
+placement steps:
+
+#. Load the stage with its constraints and routing layers, and start an
+   incremental global route (``global_route -start_incremental``).
+#. Clear ``dont_touch`` on each spare that the fix uses and on its tie nets
+   (``$inst setDoNotTouch 0``, ``$net setDoNotTouch 0``). The spares are kept
+   from repair by ``dont_touch``, and the database refuses to reconnect such
+   a cell's pins (ODB-0370).
+#. Reconnect the pins: ``$iterm disconnect`` from the tie, then ``$iterm
+   connect`` to the fix's net, and ``odb::dbNet_create`` for each new net.
+   Unused inputs stay on their ties.
+#. Remove the wires of every touched net, the fix's nets and the tie nets
+   that lost a pin, with ``odb::dbWire_destroy [$net getWire]``.
+#. Finish the global route (``global_route -end_incremental``) and route
+   with ``detailed_route`` on M2 to M7, as the ECO stage does.
+#. Write the database, DEF and netlist, extract with OpenRCX and time both
+   corners. No ``detailed_placement``, ``filler_placement`` or repair may run,
+   since any of them would move or add cells.
+
+A spare flop needs no clock wiring, because its clock pin already hangs on a
+leaf of its clock's tree. Its scan connection is made as the specification
+describes, by rewiring one link of the nearest chain of its clock.
+
+Frozen comparison
+^^^^^^^^^^^^^^^^^
+
+Sign-off's ``frozen`` check compares the fixed layout with the released one.
+A copy of the released final DEF is kept as the start, and the
+configuration of the fix gets:
+
+.. code-block:: toml
+
+   [frozen]
+   start = "build/release/13_vt.def"
+   keep = ["base_layers", "placement", "ports", "pins", "outline", "clock_tree"]
+   reason = "a metal-only fix rewires spare cells, which stand where they were placed"
+
+``base_layers`` holds every cell and fill cell in its place, which is what
+makes the change metal-only, and ``clock_tree`` holds the tree's cells, places
+and sinks. No ``except`` entry is needed, because nothing under these keeps
+changes when spares are only rewired, and an ``except`` name that matches no
+change fails the check. ``except = ["spare*"]`` is only of use together with
+``netlist``, where it excuses the spares' own pins. The cells whose inputs a
+fix moves onto a spare's output still show as changed, so ``netlist`` cannot
+be kept for a functional fix.
+
+A trial of the steps above on the final layout (run r17) put
+``spare_lane0_3_buf`` into net ``_18795_`` in front of one AO21 input, 1.7 um
+away. The database refused the first ``disconnect`` (ODB-0370) until
+``dont_touch`` was cleared. The router left no violation. With the keeps
+above, ``frozen`` passed all six items with 0 cells added, removed, resized or
+moved and 3 nets routed again. With ``except = ["spare*"]`` added it failed on
+the unmatched name, and with ``netlist`` kept it reported the AO21's new input
+as a change.
+
+After the fix
+^^^^^^^^^^^^^
+
+* The equivalence and RTL checks compare against the changed RTL, and the
+  bench runs on it.
+* ``make spare-check`` then fails for the used spares: their inputs are no
+  longer on ties and their outputs are no longer open. Used spares keep their
+  names, so the plan can list them as taken, and the check's rule is changed
+  with the fix, not waived.
+* A used flop that joined a chain changes that chain's length. One left off
+  the chains is not scanned, and the fix's record says so.

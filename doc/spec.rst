@@ -908,11 +908,14 @@ After the trunks, every leaf gets its lead chain for the macros' hold (see
 Hold plan and soft blockages). The buffer next to each gate is then sized so
 that the mean arrival of the gate's registers meets the mean arrival of all
 core registers, summing the errors at SS and FF, with a delay buffer in front
-where the slowest size still leaves the group more than 5 ps early. The tree
-builder had balanced each gate for its own subtree before the lead chains,
-and in release 1.2 a lane's gated groups were up to 40 ps apart (see Closure
-at 1000 MHz). Then the macro clock pins are hung on the register tree, and
-the scan chains are ordered along the tree.
+where the slowest size still leaves the group more than 5 ps early. A second
+pass sizes each of these buffers again, now to the median of its own lane's
+group arrivals, because a lane's paths run between its own groups and the
+first pass leaves each lane a few ps off the core's mean. The tree builder
+had balanced each gate for its own subtree before the lead chains, and in
+release 1.2 a lane's gated groups were up to 40 ps apart (see Closure at
+1000 MHz). Then the macro clock pins are hung on the register tree, and the
+scan chains are ordered along the tree.
 
 Scan
 ^^^^
@@ -1548,7 +1551,9 @@ an estimate.
 
 The macros' Liberty already charges 1.345 pJ on each edge of every clock pin,
 plus leakage, so the limits add only what the row store lacks of the
-specification's 4 mW and nothing to the bank (design review R8). A bank draws
+specification's 4 mW and nothing to the bank (design review R8). At 1000 MHz
+the row store's 4 mW scales to 4.27 mW, and the 1000 MHz limits add 1.44 mW
+to it. A bank draws
 7.4 mA through 234 um2, which is 31.7 uA/um2, about ten times the block's
 average of 3.3 uA/um2 and eight times a row store's. The banks are therefore
 the worst spots of the grid, and each bank's macro grid has its M5 straps
@@ -1647,6 +1652,206 @@ pin edge, 2.16 um deep at a row store and 3.73 um at a bank (286 um2 a lane),
 so that five buffers on every macro input would fill them to half. They keep
 the global placement out of the space where hold buffers for the macro inputs
 must go.
+
+Spare cells
+-----------
+
+The block carries clusters of spare cells so that a late fix can be made in
+metal alone. They are placed at detailed placement (stage ``7_dpl``), before
+the clock tree and routing, and stay where they are placed for the rest of
+the flow.
+
+Each cluster holds one scan flop, nine gates and two ties, all RVT and of
+size x1 or larger:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 12 30 30
+
+   * - Cell
+     - Count
+     - Inputs
+     - Use
+   * - ``SDFHx1_ASAP7_75t_R``
+     - 1
+     - CLK on its clock's tree, D, SI and SE low
+     - register, on ``core_clk`` or ``ring_clk``
+   * - ``NAND2x1_ASAP7_75t_R``
+     - 1
+     - A, B high
+     -
+   * - ``NOR2x1_ASAP7_75t_R``
+     - 1
+     - A, B low
+     -
+   * - ``AOI21x1_ASAP7_75t_R``
+     - 1
+     - A1, A2 high, B low
+     -
+   * - ``OAI21x1_ASAP7_75t_R``
+     - 1
+     - A1, A2 low, B high
+     -
+   * - ``XOR2x1_ASAP7_75t_R``
+     - 1
+     - A, B low
+     -
+   * - ``AO22x1_ASAP7_75t_R``
+     - 1
+     - A1, A2 high, B1, B2 low
+     - mux with the AOI22 or the inverter
+   * - ``AOI22x1_ASAP7_75t_R``
+     - 1
+     - A1, A2 high, B1, B2 low
+     - inverting mux
+   * - ``INVx2_ASAP7_75t_R``
+     - 1
+     - A low
+     - select inverter, or Q from the flop's QN
+   * - ``BUFx4_ASAP7_75t_R``
+     - 1
+     - A low
+     - buffer for a long or loaded net
+   * - ``TIEHIx1_ASAP7_75t_R``, ``TIELOx1_ASAP7_75t_R``
+     - 1 each
+     - none
+     - ties of the cluster
+
+The ASAP7 kit has no mux cell, so a 2:1 mux is built as an AO22 (or AOI22)
+with the cluster's inverter on the select. One cluster is 5.45 um of row
+(1.47 um2).
+
+Every input is tied to the value that does not control the output: high
+within an AND term, low within an OR term, and the second term of a
+two-level cell so that it lets the first term through. A fix that uses fewer
+inputs than the cell has then rewires only the pins it uses. Each cluster has
+one TIEHI and one TIELO, which drive 9 and 16 pins of their own cluster and
+nothing else. Outputs are left open.
+
+Count and spread
+^^^^^^^^^^^^^^^^
+
+A fence gets one cluster for every 400 of its standard cells at detailed
+placement, repair buffers included, and at least one for each clock of its
+registers. Where a fence has registers of both clocks, the flops are shared
+in proportion to their register counts. The ``md_stage2`` region is not a
+fence and gets no spares.
+
+The fence's outline is cut into a grid of tiles of about its own shape, and
+the clusters take tiles spread evenly over those that have rows. A cluster is
+placed at the roomiest spot near the middle of its tile, away from macros and
+from the soft keep-outs in front of macro pins, which are left to hold
+repair. The rules below are checked on the final layout by ``make
+spare-check``:
+
+* Each fence holds exactly its planned count of every spare kind, and of
+  spare flops on each clock.
+* Every spare lies whole inside its own fence.
+* Every cell lies within 5 um of its cluster's centre (``SPARE_RADIUS``).
+* Cluster centres of one fence are at least 5 um apart (``SPARE_SPACING``).
+* A fence with two or more clusters has cluster centres in both halves of
+  its longer side.
+* Every spare is fixed (``LOCKED``, written as ``FIXED`` in DEF) and keeps
+  its master.
+* Every input is on a tie of its own cluster, except the flop's clock pin,
+  which hangs on an ungated leaf of its clock's tree. Every output is open.
+
+Count by fence in run r17:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 16 16 26 26
+
+   * - Fence
+     - Cells at placement
+     - Clusters
+     - Flops by clock
+     - Closest clusters (um)
+   * - west
+     - 1,513
+     - 4
+     - 4 ``core_clk``
+     - 12.96
+   * - lane0
+     - 4,443
+     - 11
+     - 11 ``core_clk``
+     - 6.09
+   * - lane1
+     - 4,513
+     - 11
+     - 11 ``core_clk``
+     - 6.19
+   * - lane2
+     - 4,423
+     - 11
+     - 11 ``core_clk``
+     - 6.89
+   * - lane3
+     - 4,167
+     - 10
+     - 10 ``core_clk``
+     - 6.05
+   * - east
+     - 990
+     - 2
+     - 2 ``core_clk``
+     - 28.08
+   * - ring
+     - 1,674
+     - 4
+     - 2 ``core_clk``, 2 ``ring_clk``
+     - 10.94
+   * - Total
+     - 21,723
+     - 53
+     - 51 ``core_clk``, 2 ``ring_clk``
+     -
+
+This is 636 cells, 78 um2, or 2.4% of the 26,099 standard cells of the final
+layout. No cell lies more than 2.1 um from its cluster's centre.
+
+Status
+^^^^^^
+
+The spares are legalized once, with the rest of stage ``7_dpl``, and locked
+at once. Later legalization, repair, tree building and Vt recovery leave
+locked cells where they are. The gates, ties and tie nets are also
+``dont_touch``, so repair neither buffers nor resizes them. The flops are not
+``dont_touch``, because the flow's lead buffers are inserted in front of
+every register clock pin, and an insertion in front of a ``dont_touch`` flop
+stops the stage. Vt recovery skips locked and ``dont_touch``
+cells, so every spare stays RVT. The spares count as cells in the Vt mix.
+
+Clock
+^^^^^
+
+A spare flop's clock pin is joined to its clock port's net before the tree is
+built, so the tree builder hangs it on a leaf like any register (in the final
+layout, a net of the lead buffers, such as ``clock_lead_65215021`` of
+``spare_lane0_0_flop``). With the clock pin on a tie, ``check_setup`` reports
+an unclocked register, which the flow check and sign-off's ``constrained``
+check fail. The flops load the tree with 53 clock pins of 4,940, and take part
+in the mean register arrival from which the port budgets count.
+
+Use in a metal-only fix
+^^^^^^^^^^^^^^^^^^^^^^^
+
+* The flop's clock needs no change. Its D pin is cut from the tie and joined
+  to the fix's logic. Its output is QN; the cluster's inverter gives Q.
+* To keep scan coverage, the flop joins the nearest chain of its clock by
+  rewiring one link. The SI pin of the chain flop after the nearest chain
+  flop is cut from that flop's QN and joined to the spare's QN, and the
+  spare's SI takes the nearest chain flop's QN. The spare's SE is cut from
+  the tie and joined to the nearest ``scan_en`` buffer's net. The chain grows
+  by one flop and one inversion, so the shift bench and the test patterns
+  take the new length.
+* Where the link cannot be reached in metal, SI and SE stay tied low. The
+  flop then works in functional mode but is not scanned, and the fix's record
+  must say so. The floorplan check and the scan trace leave flops named
+  ``spare_*`` out of chain coverage, so such a flop passes them.
+* An unused gate input stays on its tie, which already holds it at the
+  value that lets the used inputs through.
 
 Timing and Vt plan
 ------------------
@@ -1933,7 +2138,7 @@ The outside classes have causes of their own.
   RVT.
 
 Plan by class
-"
+"""""""""""""
 
 Each fix goes at its cause, and the order is clock, Vt, sizing and placement,
 and RTL last. The test of each is its row in ``make path-classes`` and the
@@ -2019,6 +2224,138 @@ edges 12 and 15 against bounds of 13 and 16, so one register stage could be
 spent in a multiply within the bounds. It would still be an RTL change, to be
 followed by the bench, mutants and coverage.
 
+Result
+""""""
+
+The layout of run r17 closes at 1.0 ns with release 1.2's RTL unchanged, so
+no register stage was spent. Sign-off passes at both grades on the one build.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Sign-off, functional mode
+     - 1000 MHz
+     - 937.5 MHz
+   * - Setup at SS, TT, FF (ps)
+     - +30.8, +178.7, +246.9
+     - +97.5, +245.4, +313.6
+   * - Hold at SS, TT, FF (ps)
+     - +31.0, +14.4, +4.2
+     - +31.0, +14.4, +4.2
+
+Every class of the plan now has positive slack at 1.0 ns. The table gives the
+flow's timer on the final stage (``make path-classes CLASS_SLACK_MAX=60``),
+with the Vt mix and clock cost of each class's five worst paths, beside
+release 1.2's figures at 1.0 ns.
+
+.. list-table:: Worst setup slack by class at 1.0 ns, flow timer at SS
+   :header-rows: 1
+   :widths: 28 14 14 22 11 11
+
+   * - Class
+     - r15 WNS ps
+     - r17 WNS ps
+     - r17 RVT/LVT/SLVT %
+     - r15 cost ps
+     - r17 cost ps
+   * - Accumulate loop
+     - -36.5
+     - +27.1
+     - 14/54/32
+     - 29.0
+     - 28.2
+   * - Quantity-by-ratio multiply
+     - -36.5
+     - +21.9
+     - 18/46/36
+     - 32.2
+     - 25.6
+   * - Gain multiply, tick rounding, clamp
+     - -36.5
+     - +24.2
+     - 15/57/27
+     - 36.4
+     - 31.9
+   * - Row-store read
+     - met
+     - above +60
+     -
+     -
+     -
+   * - Other macro paths
+     - -34.5
+     - +31.8
+     - 52/48/0
+     - 112.8
+     - 60.7
+   * - Ports
+     - met
+     - +42.9
+     - 49/26/26
+     -
+     -
+   * - Reset and clock-gate enables
+     - -44.5
+     - +43.1
+     - 62/38/0
+     - 245.5
+     - 209.2
+   * - Crossings
+     - met
+     - +38.3
+     - 33/0/67
+     -
+     -
+   * - Scan enable, bounded to one period
+     - -33.7
+     - +30.8
+     - 49/51/0
+     -
+     -
+   * - Other
+     - -33.2
+     - +32.3
+     - 64/36/0
+     - 15.7
+     - 13.1
+
+What closed each class:
+
+- The lane classes were closed by synthesis at 1.0 ns and by repair with
+  SLVT. Before recovery the block had 12.9% SLVT, against 8.6% for release
+  1.1's layout. Recovery then took it to 2.2% (LVT 12.0%, RVT 85.9%) and kept
+  its 30 ps margin, which leaves the grade about 26% of cells of SLVT
+  headroom under the cap. Standard-cell leakage at TT is 31.5 uW before
+  recovery and 9.7 uW after it, against 20.9 and 8.2 uW in release 1.2.
+- The clock's cost on the row stores' write data (other macro paths) fell
+  from 112.8 to 60.7 ps with the shorter macro leads.
+- The reset-to-enable path closed with its root gate synthesized with the
+  rest, and needed no copy of the reset.
+- The scan enable's tree closed under the flow's bound.
+
+The clock did less than planned.
+
+- The lane groups end within 6.6, 7.1 and 8.7 ps of each other at SS in
+  lanes 0, 1 and 3 (clock tree stage, sampled registers). Lane 2 misses the
+  aim of 10 ps: its ``u_gate_s1`` and ``u_gate_s4`` groups stay 16.0 and
+  12.2 ps late at SS while within 4 ps at FF, since the trims minimize the
+  sum of both corners. Lane 2's ``s1`` to ``s2`` boundary therefore still
+  costs 43.9 ps.
+- The leads of the bank macros are 35.9 to 42.7 ps at FF on the final layout
+  (47.5 to 61.3 ps at SS), against 60 ps in release 1.2. Three of the four
+  banks are under the window's floor of 40 ps, and the macros' hold still
+  passes at sign-off.
+- Sign-off's register skew rose from 51.2 ps in release 1.2 to 59.7 ps,
+  because the second balance pass trims each lane to its own median and lane
+  0's groups sit about 25 ps after the core's mean. Port-register skew is
+  28.4 ps, within sign-off's 50 ps.
+- A build with release 1.2's clock tree stage and no spare cells gave 35.0
+  ps of setup and 44.0 ps of register skew at sign-off (run r17), better
+  than this layout. After Vt recovery the worst slack sits at recovery's
+  margin, so this comparison weighs the trees less than the SLVT share
+  needed to close would. That share was not measured for that build.
+
 Targets
 -------
 
@@ -2030,8 +2367,9 @@ Targets
      - Value
      - Measured by
    * - Core clock
-     - 937.5 MHz at SS, 0.63 V, 100 C, 5% OCV, hold also at FF
-     - sign-off, both modes
+     - 1000 MHz, and 937.5 MHz as the second grade, at SS, 0.63 V, 100 C,
+       5% OCV, hold also at FF
+     - sign-off of each grade, both modes
    * - Ring clock, scan shift
      - 125 MHz, 100 MHz
      - sign-off

@@ -153,3 +153,21 @@ utilization of the core with the macros.
      - 1 (base, not rerun)
      - 0
      - 4,013 um2, 57.5%
+   * - r16
+     - 4c163b3
+     - r15's final stage timed at 1.0 ns by the flow's timer, nothing built
+     - -44.5 (flow, 1.0 ns)
+     - -11,745 (flow)
+     - not timed
+     - not rerun
+     - not rerun
+     - 4,013 um2, 57.5%
+   * - r17
+     - 73a34bd
+     - 13_vt at 1.0 ns with spare cells, whole sign-off of both grades with ``--record``, SIGNOFF PASS
+     - +30.8 (937.5 MHz: +97.5)
+     - 0
+     - +4.2
+     - 0
+     - 0
+     - 4,141 um2, 58.2%
