@@ -83,12 +83,12 @@ part of it inside the block (5.5 fF of wire on ``ring_clk`` in run r13), which
 moves an arrival by up to 3 ps. Together that is 4 ps, rounded up to 5 ps. The
 reset inputs are timed only by a maximum delay that ignores clock latency, and
 the models carry the capture clock's latency in their setup arcs, so in run
-r15 a top timed with the models reads the reset inputs about 148 ps (SS) and
-78 ps (FF) more optimistic than the block is. The check prints them and does
-not judge them, and the top must time the reset inputs against the block's
-own figure: in run r15 the block's slack on this bound was 125.9 ps for
-``core_rst_n`` and 297.2 ps for ``ring_rst_n`` at SS (337.0 and 430.5 ps at
-FF).
+r18 a top timed with the models at 1000 MHz reads the reset inputs about
+147 ps (SS) and 80 ps (FF) more optimistic than the block is. The check prints
+them and does not judge them, and the top must time the reset inputs against
+the block's own figure: in run r18 the block's slack on this bound at
+1000 MHz was 43.0 ps for ``core_rst_n`` and 219.0 ps for ``ring_rst_n`` at SS
+(256.5 and 357.5 ps at FF).
 
 Outline and pins
 ----------------

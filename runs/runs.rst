@@ -171,3 +171,12 @@ utilization of the core with the macros.
      - 0
      - 0
      - 4,141 um2, 58.2%
+   * - r18
+     - dff5080
+     - 13_vt from a fresh clone (``make signoff``, both grades), then ``signoff run --release`` of both, release 1.3
+     - +30.8 (937.5 MHz: +97.5)
+     - 0
+     - +4.2
+     - 0
+     - 0
+     - 4,141 um2, 58.2%
