@@ -1822,6 +1822,8 @@ locked cells where they are. The gates, ties and tie nets are also
 every register clock pin, and an insertion in front of a ``dont_touch`` flop
 stops the stage. Vt recovery skips locked and ``dont_touch``
 cells, so every spare stays RVT. The spares count as cells in the Vt mix.
+Sign-off's structure check passes with them in the layout, so the
+configurations list none of them.
 
 Clock
 ^^^^^

@@ -36,6 +36,13 @@ sign-off. Their databases were not kept.
      - 59.7 ps
      - 28.4 ps
 
+The RTL of all four builds is release 1.2's corrected RTL, folded into
+``rtl/`` at 678df71. It was shown equal to 1.2's patched copy by file: ``make
+eco-rtl`` at 4c163b3 writes that copy to ``build/eco/rtl/``, and ``diff -r``
+against ``rtl/`` found no difference, with equal sha256 sums for every file.
+The benches and the faults check ran on ``rtl/`` unchanged, and sign-off's
+``rtl`` check compares this run's final netlist with it.
+
 Each figure is one build. After Vt recovery the worst slack sits at the
 recovery margin, so the sign-off slacks above say little about the trees. The
 build with release 1.2's tree gave the best setup and skew, and its SLVT share
