@@ -59,7 +59,10 @@ release.
 
 Releases 1.0, 1.1 and 1.2 were rebuilt from their own commits (37475ca,
 5a90ede, 4c163b3) before this release run, with ``make final`` at eight
-threads, and their final DEFs equalled those of r08, r13 and r15. Their whole
+threads, and their final DEFs equalled those of r08, r13 and r15. After the
+release runs they were built again from fresh clones on the same machine:
+each ``make final`` completed (2 min 13 s, 2 min 22 s and 3 min 3 s), and the
+base stage ``13_vt.def`` of 1.2 equals 1.1's byte for byte. Their whole
 sign-offs were not run again.
 
 Not checked by this release: DRC beyond the deck's 40 of 200 windows and its
