@@ -139,24 +139,33 @@ set top_level [[$tech findLayer $::env(MAX_ROUTING_LAYER)] getRoutingLevel]
 if {$top_level > [[$tech findLayer M7] getRoutingLevel]} {
   fail layers "the settings route signals up to $::env(MAX_ROUTING_LAYER), the specification allows M7"
 }
+# The wires are read through the decoder, since a dbWire gives no list of its
+# shapes. A via counts at its upper layer.
 set high_wires 0
+set decoder [odb::dbWireDecoder]
+set wire_opcodes [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT $odb::dbWireDecoder_VWIRE]
 foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND}} {
+  if {[$net getSigType] in {POWER GROUND} || [set wire [$net getWire]] eq "NULL"} {
     continue
   }
-  set wire [$net getWire]
-  if {$wire eq "NULL"} {
-    continue
-  }
-  foreach shape [$wire getShapes] {
-    set layer [$shape getTechLayer]
-    if {$layer ne "NULL" && [$layer getRoutingLevel] > $top_level} {
+  $decoder begin $wire
+  while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+    if {$opcode in $wire_opcodes} {
+      set layer [$decoder getLayer]
+    } elseif {$opcode == $odb::dbWireDecoder_TECH_VIA} {
+      set layer [[$decoder getTechVia] getTopLayer]
+    } elseif {$opcode == $odb::dbWireDecoder_VIA} {
+      set layer [[$decoder getVia] getTopLayer]
+    } else {
+      continue
+    }
+    if {[$layer getRoutingLevel] > $top_level} {
       incr high_wires
     }
   }
 }
 if {$high_wires} {
-  fail layers "$high_wires signal wire shapes lie above $::env(MAX_ROUTING_LAYER)"
+  fail layers "$high_wires signal wire segments and vias lie above $::env(MAX_ROUTING_LAYER)"
 }
 
 # PINS
@@ -585,10 +594,24 @@ foreach flop $scan_flops {
 if {$missed > 5} {
   fail chains "[expr {$missed - 5}] more scan flops are in no chain"
 }
-# Spare flops stay off the chains until a fix uses them.
+# A spare flop that the list names sits in a chain, and is judged above for
+# its clock. Every other spare flop stays off the chains.
+source [file join [file dirname [info script]] used_spares.tcl]
+lassign [read_used_spares $block] used list_faults
+foreach fault $list_faults {
+  fail list $fault
+}
 foreach flop $spares {
-  if {[string match SDFH* [[$flop getMaster] getName]] && [dict exists $chained [$flop getName]]} {
-    fail chains "spare [$flop getName] is in chain [dict get $chained [$flop getName]]"
+  set name [$flop getName]
+  if {![string match SDFH* [[$flop getMaster] getName]]} {
+    continue
+  }
+  if {[dict exists $used $name] && ![dict exists $chained $name]} {
+    fail chains "spare $name is listed but in no chain"
+  } elseif {[dict exists $used $name]} {
+    pass chains "spare $name is listed and in chain [dict get $chained $name]"
+  } elseif {[dict exists $chained $name]} {
+    fail chains "spare $name is in chain [dict get $chained $name] but not listed"
   }
 }
 foreach flop $plain_flops {

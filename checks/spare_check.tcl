@@ -6,7 +6,7 @@ proc fail {rule message} {
   global failures shown
   incr failures
   dict incr shown $rule
-  if {[dict get $shown $rule] <= 5 || $rule in {input plan count spread}} {
+  if {[dict get $shown $rule] <= 5 || $rule in {input plan count spread list used}} {
     puts "spare_check: FAIL $rule: $message"
   }
 }
@@ -18,7 +18,7 @@ proc pass {rule message} {
 proc verdict {} {
   global failures shown def
   dict for {rule count} $shown {
-    if {$count > 5 && $rule ni {input plan count spread}} {
+    if {$count > 5 && $rule ni {input plan count spread list used}} {
       puts "spare_check: FAIL $rule: [expr {$count - 5}] more failures"
     }
   }
@@ -170,10 +170,20 @@ if {[dict size $spares] == 0} {
   verdict
 }
 
+# USED SPARES
+source [file join [file dirname [info script]] used_spares.tcl]
+lassign [read_used_spares $block] used list_faults
+foreach fault $list_faults {
+  fail list $fault
+}
+
 # CONNECTIONS
-# Every input is on a tie of its own cluster, but a flop's clock pin, which
-# hangs on an ungated leaf of its clock's tree. A tie drives spare pins of
-# its cluster alone, and every output is open.
+# A flop's clock pin hangs on an ungated leaf of its clock's tree, used or
+# not. A spare that the list does not name keeps every other input on a tie
+# of its own cluster and its output open, and its ties drive spare pins of
+# their cluster alone. A listed gate drives a load and has at least one input
+# off the ties. A listed flop has D and SE off the ties and QN driving a load.
+# A listed tie drives a pin outside its cluster.
 proc driver_of {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
@@ -204,53 +214,78 @@ proc clock_source {net} {
 
 set clock_ports [lmap port {core_clk ring_clk} {expr {[$block findBTerm $port] ne "NULL" ? $port : [continue]}}]
 set flop_clocks {}
+set used_count 0
 dict for {name inst} $spares {
   regexp {^(spare_[a-z0-9]+_[0-9]+)_([a-z0-9]+)$} $name -> prefix kind
   set tie [expr {$kind in {tiehi tielo}}]
+  set loads {}
+  set untied {}
   foreach iterm [$inst getITerms] {
     if {[$iterm getSigType] in {POWER GROUND}} {
       continue
     }
     set pin [[$iterm getMTerm] getName]
     set net [$iterm getNet]
-    if {[$iterm isOutputSignal] && !$tie} {
-      if {$net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
-        fail open "$name/$pin drives [$net getName]"
-      }
-      continue
-    }
-    if {[$iterm isOutputSignal]} {
-      if {$net eq "NULL"} {
+    if {[$iterm isOutputSignal] && $net eq "NULL"} {
+      if {$tie} {
         fail tied "$name/$pin drives no net"
-        continue
       }
+    } elseif {[$iterm isOutputSignal] && $tie} {
       foreach load [$net getITerms] {
         if {$load ne $iterm && ![string match ${prefix}_* [[$load getInst] getName]]} {
-          fail tied "$name/$pin also drives [[$load getInst] getName]/[[$load getMTerm] getName]"
+          lappend loads "$name/$pin also drives [[$load getInst] getName]/[[$load getMTerm] getName]"
         }
       }
       if {[llength [$net getBTerms]]} {
-        fail tied "$name/$pin drives a port"
+        lappend loads "$name/$pin drives a port"
       }
-      continue
-    }
-    if {$net eq "NULL"} {
+    } elseif {[$iterm isOutputSignal]} {
+      if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+        lappend loads "$name/$pin drives [$net getName]"
+      }
+    } elseif {$net eq "NULL"} {
       fail tied "$name/$pin is on no net"
-      continue
-    }
-    if {$kind eq "flop" && $pin eq "CLK"} {
+    } elseif {$kind eq "flop" && $pin eq "CLK"} {
       set source [clock_source $net]
       if {$source ni $clock_ports} {
         fail clock "$name/CLK leads back to $source, not to a clock port through buffers"
       }
       dict set flop_clocks $name $source
-      continue
+    } else {
+      set driver [driver_of $net]
+      set driver_name [expr {$driver eq "" ? "" : [[$driver getInst] getName]}]
+      if {$driver_name ni [list ${prefix}_tiehi ${prefix}_tielo]} {
+        dict set untied $pin "$name/$pin is on [$net getName], not on a tie of its cluster"
+      }
     }
-    set driver [driver_of $net]
-    set driver_name [expr {$driver eq "" ? "" : [[$driver getInst] getName]}]
-    if {$driver_name ni [list ${prefix}_tiehi ${prefix}_tielo]} {
-      fail tied "$name/$pin is on [$net getName], not on a tie of its cluster"
+  }
+
+  if {![dict exists $used $name]} {
+    foreach load $loads {
+      fail [expr {$tie ? "tied" : "open"}] $load
     }
+    foreach message [dict values $untied] {
+      fail tied $message
+    }
+    continue
+  }
+  set unused {}
+  if {$kind eq "flop"} {
+    foreach pin {D SE} {
+      if {![dict exists $untied $pin]} {
+        lappend unused "$pin on a tie"
+      }
+    }
+  } elseif {!$tie && [dict size $untied] == 0} {
+    lappend unused "every input on a tie"
+  }
+  if {[llength $loads] == 0} {
+    lappend unused [expr {$tie ? "drives pins of its cluster alone" : "output open"}]
+  }
+  if {[llength $unused]} {
+    fail used "$name is listed but unused ([join $unused {, }])"
+  } else {
+    incr used_count
   }
 }
 
@@ -368,4 +403,7 @@ puts "least distance between cluster centres (um). Widest: greatest distance of 
 puts "cluster's centre (um)."
 puts ""
 pass spares "[dict size $spares] cells in [dict size $clusters] clusters checked"
+if {[llength $list_faults] == 0 && $used_count == [dict size $used]} {
+  pass used [expr {$used_count ? "$::env(USED_SPARES) lists $used_count spares, each of them used" : "$::env(USED_SPARES) lists no spare"}]
+}
 verdict

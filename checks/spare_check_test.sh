@@ -1,28 +1,40 @@
 #!/bin/bash
-# The spare check must pass on the final layout and fail, rule by rule, on the
-# same layout broken by tests/cases/spare_bad.tcl and checked at half the
-# cells per cluster, as if the settings had changed since the build. It must
-# also fail on the stage before the spares are placed. SPARE_LAYOUT is the
-# layout tool's command line, to which the script is appended.
+# The spare check must pass on the final layout with its list of used spares
+# (USED_SPARES) and fail, rule by rule, on the same layout broken by
+# tests/cases/spare_bad.tcl and checked at half the cells per cluster, as if
+# the settings had changed since the build. It must also fail on the stage
+# before the spares are placed, and once the unused spares of
+# tests/cases/used_spares_bad.txt join the list. The rewired layout
+# (REWIRED_DEF) must pass with its list and fail with the list that leaves
+# out its flop. SPARE_LAYOUT is the layout tool's command line, to which the
+# script is appended.
 set -u
 good=${1:-$RESULTS_DIR/$FINAL_STAGE.def}
+list=${USED_SPARES:-}
+rewired=${REWIRED_DEF:-$RESULTS_DIR/spare_rewired.def}
 bad=$RESULTS_DIR/spare_bad.def
 bare=$RESULTS_DIR/6_scan_stitch.def
 logs=$RESULTS_DIR/logs
 mkdir -p "$logs"
 rm -f "$bad"
 
+bad_list=$RESULTS_DIR/used_spares_bad.txt
+if [ -z "$list" ] || ! cat "$list" tests/cases/used_spares_bad.txt > "$bad_list"; then
+  echo "spare check: no readable list of used spares in USED_SPARES ('$list')"
+  exit 1
+fi
+
 # RUNS
 # The broken copy exits 2 when it could not be made, else with the check's status.
-CHECK_DEF=$good $SPARE_LAYOUT checks/spare_check.tcl > "$logs/spare_check.log" 2>&1 &
+CHECK_DEF=$good USED_SPARES=$list $SPARE_LAYOUT checks/spare_check.tcl > "$logs/spare_check.log" 2>&1 &
 good_run=$!
 (
   GOOD_DEF=$good BAD_DEF=$bad $SPARE_LAYOUT tests/cases/spare_bad.tcl > "$logs/spare_bad.log" 2>&1 && [ -s "$bad" ] || exit 2
-  SPARE_CLUSTER_CELLS=$((SPARE_CLUSTER_CELLS / 2)) CHECK_DEF=$bad $SPARE_LAYOUT checks/spare_check.tcl \
+  SPARE_CLUSTER_CELLS=$((SPARE_CLUSTER_CELLS / 2)) CHECK_DEF=$bad USED_SPARES=$list $SPARE_LAYOUT checks/spare_check.tcl \
     > "$logs/spare_check_bad.log" 2>&1
 ) &
 bad_run=$!
-CHECK_DEF=$bare $SPARE_LAYOUT checks/spare_check.tcl > "$logs/spare_check_bare.log" 2>&1 &
+CHECK_DEF=$bare USED_SPARES=$list $SPARE_LAYOUT checks/spare_check.tcl > "$logs/spare_check_bare.log" 2>&1 &
 bare_run=$!
 wait $good_run
 good_status=$?
@@ -32,10 +44,10 @@ wait $bare_run
 bare_status=$?
 
 # GOOD LAYOUT
-sed -n '/^fence /,/^spare_check: ok/p' "$logs/spare_check.log"
+sed -n '/^fence /,/^spare_check: ok   used/p' "$logs/spare_check.log"
 if [ $good_status -ne 0 ] || ! grep -q '^spare_check: passed' "$logs/spare_check.log"; then
   grep -E 'FAIL|Error' "$logs/spare_check.log"
-  echo "spare check: fails on $good"
+  echo "spare check: fails on $good with $list"
   exit 1
 fi
 
@@ -83,4 +95,50 @@ if [ $bare_status -eq 0 ] || ! grep -q 'FAIL input: .* has no spare cells' "$log
   echo "spare check: does not fail on $bare, which has no spares"
   exit 1
 fi
-echo "spare check: passes the final layout, fails the bad case on every rule and the layout without spares"
+
+# LISTS
+# A case must fail and show every line given.
+must_fail() {
+  local name=$1 status=$2 log=$3 expected missing=0
+  shift 3
+  if [ "$status" -eq 0 ]; then
+    echo "spare check: passes $name"
+    return 1
+  fi
+  for expected in "$@"; do
+    if ! grep -q -- "$expected" "$logs/$log"; then
+      echo "spare check: $name does not show '$expected'"
+      missing=1
+    fi
+  done
+  if [ $missing -ne 0 ]; then
+    grep FAIL "$logs/$log"
+  fi
+  return $missing
+}
+
+CHECK_DEF=$good USED_SPARES=$bad_list $SPARE_LAYOUT checks/spare_check.tcl > "$logs/spare_check_list.log" 2>&1
+must_fail "the unused spares listed" $? spare_check_list.log \
+  'FAIL used: spare_west_0_flop is listed but unused (D on a tie, SE on a tie, output open)' \
+  'FAIL used: spare_west_1_nor2 is listed but unused (every input on a tie, output open)' \
+  'FAIL used: spare_west_1_tiehi is listed but unused (drives pins of its cluster alone)' \
+  'FAIL list: .* line [0-9]*: spare_north_0_buf is no spare cell of the layout' \
+  "FAIL list: .* line [0-9]*: 'spare_west_1_xor2' gives no use after the name" \
+  'FAIL list: .* line [0-9]*: spare_west_1_nor2 is listed twice' || exit 1
+
+# REWIRED LAYOUT
+if ! CHECK_DEF=$rewired USED_SPARES=tests/cases/spare_rewired.txt $SPARE_LAYOUT checks/spare_check.tcl \
+    > "$logs/spare_check_rewired.log" 2>&1 || ! grep -q '^spare_check: passed' "$logs/spare_check_rewired.log"; then
+  grep -E 'FAIL|Error' "$logs/spare_check_rewired.log"
+  echo "spare check: fails on $rewired with tests/cases/spare_rewired.txt"
+  exit 1
+fi
+grep '^spare_check: ok   used' "$logs/spare_check_rewired.log"
+CHECK_DEF=$rewired USED_SPARES=tests/cases/spare_rewired_gate.txt $SPARE_LAYOUT checks/spare_check.tcl \
+  > "$logs/spare_check_rewired_gate.log" 2>&1
+must_fail "the rewired layout without its flop listed" $? spare_check_rewired_gate.log \
+  'FAIL open: spare_lane0_3_flop/QN drives rewire_flop_out' \
+  'FAIL tied: spare_lane0_3_flop/D is on rewire_gate_out, not on a tie of its cluster' \
+  'FAIL tied: spare_lane0_3_flop/SE is on .*, not on a tie of its cluster' || exit 1
+echo "spare check: passes the final layout and the rewired one, fails the bad case on every rule, the layout without"
+echo "spares, the unused spares listed and the rewired flop unlisted"

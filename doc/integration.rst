@@ -647,9 +647,13 @@ After the fix
 
 * The equivalence and RTL checks compare against the changed RTL, and the
   bench runs on it.
-* ``make spare-check`` then fails for the used spares: their inputs are no
-  longer on ties and their outputs are no longer open. Used spares keep their
-  names, so the plan can list them as taken, and the check's rule is changed
-  with the fix, not waived.
-* A used flop that joined a chain changes that chain's length. One left off
-  the chains is not scanned, and the fix's record says so.
+* Every used spare is added to ``eco/used_spares.txt`` with its use, in the
+  same change as the fix (Limber-SKE specification, section Used spares).
+  Used spares keep their names, and the rules are not waived. The spare check
+  fails a used spare that is not listed, because its inputs are no longer on
+  ties and its output is no longer open, and it fails a listed spare that the
+  fix does not use.
+* Every used flop joins a chain of its own clock, which grows by one flop and
+  one inversion. The scan trace and the floorplan check fail a listed flop
+  on no chain or on a chain of the other clock, and a spare flop on a chain
+  that is not listed. The shift bench takes the new length from the trace.

@@ -41,6 +41,16 @@ place_pin -pin_name {md_in_data[0]} -layer M4 -location {0.1 40.020} -pin_size {
 place_pin -pin_name {rq_data[0]} -layer M8 -location [list [expr {([$die xMax] - 100) / 1000.0}] 30.036] -pin_size {0.2 0.04}
 place_pin -pin_name core_clk -layer M5 -location [list [expr {([$row_store xMin] + [$row_store xMax]) / 2000.0}] 0.1] -pin_size {0.024 0.2}
 
+# ROUTING LAYERS
+# A fill input gets a 10 um wire on M8.
+set wire [odb::dbWire_create [[$block findBTerm {fill_key[0]}] getNet]]
+set encoder [odb::dbWireEncoder]
+$encoder begin $wire
+$encoder newPath [[$db getTech] findLayer M8] ROUTED
+$encoder addPoint 20000 20000
+$encoder addPoint 30000 20000
+$encoder end
+
 # UNITS
 # Lane 1's cells move into lane 0's column and the ring's cells into lane 2's,
 # each to the middle of the column at its own height, and the ring input
