@@ -425,7 +425,8 @@ Once ``core_clk`` runs again the block catches up with every reset that the
 core domain missed.
 
 - After a missed core reset the core domain is reset as by any core reset.
-  ``LIMIT`` returns to 0, and fills waiting or in flight are lost.
+  ``LIMIT`` returns to 0, the saturation flags are cleared, and fills waiting
+  or in flight are lost.
 - After a missed ring reset the core side of the crossing clears, and the
   configuration unit abandons the command that it was running.
 - After either, no command that arrived before the reset is started after the
@@ -483,7 +484,23 @@ lane at or above ``LANES``, or a write to a read-only register is answered with
    * - ``0x2001``
      - ``INFO``
      - read only
-     - ``LANES`` in bits 3:0, ``RING_NODE`` in bits 13:8, other bits 0
+     - ``LANES`` in bits 3:0, ``RING_NODE`` in bits 13:8, the layout revision in bits 19:16, other bits 0
+   * - ``0x2002``
+     - ``STATUS``
+     - read, write one to clear
+     - Bit ``l`` is lane ``l``'s saturation flag for ``l`` below ``LANES``, other bits read 0; a write clears each flag whose data bit is 1
+
+The layout revision is 0 in releases 1.0 to 1.3 and 1 from release 1.4, which
+adds ``STATUS`` to the routed layout of release 1.3. In earlier releases
+``0x2002`` is unmapped.
+
+A lane's saturation flag is set by every update whose sum is saturated in step
+2 of the per-entry arithmetic, that is where ``sat48`` changes the value, in
+either direction and whether or not the update follows another of the same
+contract closely. The flag stays set until a ``STATUS`` write with its bit at
+1 or a core reset clears it. A ``STATUS`` write is answered ``OK`` and echoes
+its data word, as any write does. See `Ordering`_ for a read or a clear while
+fills stream.
 
 Hedge rows, inventories and gains are held in SRAM. They have no reset value
 and keep their contents through both resets, so they must be written before the
@@ -511,6 +528,8 @@ resource.
      - Dispatch is not held. The new value travels with every fill dispatched after the configuration unit takes the write, and every record of one fill uses the same limit. A fill accepted after the response has left the block uses the new value, and a fill dispatched before the command entered the block uses the old one.
    * - A ``LIMIT`` read
      - Returns the last value written, whether or not a fill has used it yet.
+   * - A ``STATUS`` read or clear while fills stream
+     - Dispatch is not held. A saturating update sets its lane's flag one cycle after it writes the inventory, which is five cycles before the quote engine captures that update's record. The configuration unit reads or clears the flags at one core edge, at least nine edges after the command entered the block (the ring edge that samples its header) and before its response leaves. A read therefore shows every saturation whose record was captured up to 14 cycles after the command entered the block, and none whose record is captured after the response has left the block. A clear clears the first kind and keeps the second. In between the outcome is not specified, but a read and a clear taken at the same edge meet the same saturations, so a saturation that such a read would not show survives the clear.
    * - A command while four commands are outstanding
      - Answered at once with ``BUSY``, not carried out.
    * - A command while the core is in reset
@@ -550,7 +569,7 @@ Core reset (``core_rst_n``)
   after it.
 - ``md_out_valid`` is low while the core is in reset, and words offered on
   ``md_in`` then are dropped.
-- ``LIMIT`` returns to 0.
+- ``LIMIT`` returns to 0, and every saturation flag is cleared.
 - The ring node stays up. It answers each outstanding command with ``RESET`` and
   answers commands with ``RESET`` while the core is in reset.
 - Hedge rows, inventories and gains keep their contents.
@@ -567,7 +586,8 @@ Ring reset (``ring_rst_n``)
   abandons the command it is running, if any, and its response is never sent.
 - After the reset, the node waits for an idle slot before it takes or forwards
   a word.
-- Fills, records, market data, ``LIMIT`` and the memories are not affected.
+- Fills, records, market data, ``LIMIT``, the saturation flags and the
+  memories are not affected.
 
 Both resets together have the effects of both.
 

@@ -191,7 +191,7 @@ fill (E0), and ``n`` is the edge at which an entry issues.
      - inventory forward from ``acc_q``, 48-bit add, saturation
    * - ``n+3``
      - bank write of ``acc_q`` inside the macro, rounded inventory (24 bits),
-       delayed copy of ``acc_q``
+       delayed copy of ``acc_q``, saturation flag
      - rounding to 24 bits
    * - ``n+4``
      - the two partial products of inventory and gain, position (16 bits)
@@ -266,6 +266,37 @@ all three are registered. The loop from ``acc_q`` through a 2:1 select, the
 48-bit adder and the saturation back to ``acc_q`` is then the block's only
 single-cycle loop. A configuration access to the bank happens only with the
 lanes drained, so no forward ever crosses one.
+
+Saturation status
+^^^^^^^^^^^^^^^^^
+
+From release 1.4 each lane has a sticky saturation flag, read and cleared as
+``STATUS`` over the ring. The saturation test ends the accumulate loop, the
+block's closest class at 1000 MHz, and the change is made in metal with RVT
+spare flops on ungated leaves. No gate may therefore stand in front of the
+first register. The lane registers the raw test at ``n+2``, beside ``acc_q``,
+in two flops that take every edge (``sat_high_q`` for a sum that saturates up,
+``sat_low_q`` for one that saturates down, the two selects that synthesis
+builds). The flag ``sat_flag_q`` follows at ``n+3`` from those flops, the
+stage's valid (``s3_valid``), the clear and the core reset. The raw flops have
+no reset, and ``s3_valid`` masks what they hold after a reset or in a cycle
+without an accumulate.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Register
+     - Next state
+   * - ``sat_high_q``, ``sat_low_q``
+     - bits 48:47 of the sum are ``01`` or ``10``, at every edge
+   * - ``sat_flag_q``
+     - 0 in core reset, else set if ``s3_valid`` and either raw flop is set,
+       else kept unless the lane's clear is high
+
+A saturation and a clear at the same edge leave the flag set. The core reset
+that the lanes use includes a missed core reset caught up after a clock stop,
+so that one clears the flags too. A ring reset does not reach them.
 
 Limit
 ^^^^^
@@ -607,6 +638,14 @@ out and pushes one response. It takes one command at a time, in arrival order.
      - not held
      - register
      - the value
+   * - ``STATUS`` read
+     - not held
+     - the lanes' flags
+     - the flags in bits ``LANES-1`` to 0
+   * - ``STATUS`` write
+     - not held
+     - clear of each flag whose data bit is 1
+     - the command's data word
    * - Unmapped address, lane at or above ``LANES``, write to ``INFO``
      - not held
      - none
@@ -629,6 +668,11 @@ pops the command and A0 the edge at which the unit takes the memories.
      - Edges
    * - ``LIMIT`` write
      - staged at C1, response pushed at C2
+   * - ``STATUS`` read
+     - flags as they stand after C0 taken at C1, response pushed at C2
+   * - ``STATUS`` write
+     - flags cleared at C1, except a flag that a saturation sets at C1,
+       response pushed at C2
    * - Other register commands, ``ADDRESS`` answers
      - response pushed at C2
    * - Any memory command
@@ -659,6 +703,31 @@ A ``LIMIT`` write is staged without holding dispatch, and dispatch copies the
 staged value into every broadcast (design review R7). The staged value is
 reset to 0 by the core reset and kept through a ring reset and through the
 clearing of the crossing.
+
+A ``STATUS`` read or write holds nothing either. Both act at C1, so both meet
+the flags set at C0 or earlier and neither meets one set at C1 or later. A
+flag is set at ``n+3`` for an entry issued at ``n``, one edge after its
+inventory and five edges before the quote engine captures its record at
+``n+8``. The window in the Limber-SKE interface, section Ordering, follows
+from the way a command reaches the unit.
+
+- The command FIFO takes a command at the ring edge after its header, when the
+  data word is at the port. That is 8 ns later, at least seven core edges at
+  937.5 MHz and eight at 1000 MHz.
+- The write pointer crosses two flops of ``core_clk``, and an idle unit pops
+  the command at the next edge. A first flop that resolves early takes the
+  pointer at the core edge just before the ring edge, so C0 comes at least two
+  core edges after the last core edge before the data word's ring edge.
+- C0 therefore lies at least nine core edges after the last core edge before
+  the header's ring edge. Every flag set by then is met, which covers each
+  record captured up to 14 edges after it. In simulation C0 comes three edges
+  after the data word's ring edge, 10 or 11 edges after the header's.
+- The response is pushed at C2 and crosses two ring flops before the node can
+  send it, at least one ring period (seven core edges) later. A record
+  captured after the response has left belongs to a flag set after C1.
+
+A unit that is busy with earlier commands pops later, so only the first bound
+is a cycle count.
 
 Lane interface
 ^^^^^^^^^^^^^^
@@ -708,6 +777,14 @@ stay narrow.
      - 1 a lane
      - from each lane
      - a fill in flight up to its last bank write
+   * - ``sat_clear``
+     - 1 a lane
+     - to one lane
+     - clear of the lane's saturation flag (``STATUS`` write)
+   * - ``saturated``
+     - 1 a lane
+     - from each lane
+     - the lane's saturation flag
 
 - A hedge entry read registers the selected slot of the row store's output.
 - A hedge entry write first reads the row. The lane then writes back the row
@@ -1753,8 +1830,10 @@ spare-check``:
   its longer side.
 * Every spare is fixed (``LOCKED``, written as ``FIXED`` in DEF) and keeps
   its master.
-* Every input is on a tie of its own cluster, except the flop's clock pin,
-  which hangs on an ungated leaf of its clock's tree. Every output is open.
+* Every flop's clock pin hangs on an ungated leaf of its clock's tree.
+* A spare that the list of used spares does not name (see Used spares below)
+  keeps every other input on a tie of its own cluster and its output open,
+  and its ties drive pins of their own cluster alone.
 
 Count by fence in run r17:
 
@@ -1841,19 +1920,56 @@ Use in a metal-only fix
 
 * The flop's clock needs no change. Its D pin is cut from the tie and joined
   to the fix's logic. Its output is QN; the cluster's inverter gives Q.
-* To keep scan coverage, the flop joins the nearest chain of its clock by
-  rewiring one link. The SI pin of the chain flop after the nearest chain
-  flop is cut from that flop's QN and joined to the spare's QN, and the
-  spare's SI takes the nearest chain flop's QN. The spare's SE is cut from
-  the tie and joined to the nearest ``scan_en`` buffer's net. The chain grows
-  by one flop and one inversion, so the shift bench and the test patterns
-  take the new length.
-* Where the link cannot be reached in metal, SI and SE stay tied low. The
-  flop then works in functional mode but is not scanned, and the fix's record
-  must say so. The floorplan check and the scan trace leave flops named
-  ``spare_*`` out of chain coverage, so such a flop passes them.
+* Every used flop joins a chain of its own clock by rewiring one link. The
+  pin that starts the link after a chain flop (the next flop's SI, or the
+  input of the link's first buffer) is cut from that flop's QN and joined to
+  the spare's QN, and the spare's SI takes the chain flop's QN. The spare's
+  SE is cut from the tie and joined to the chain flop's ``scan_en`` net. The
+  chain grows by one flop and one inversion, so the shift bench and the test
+  patterns take the new length.
 * An unused gate input stays on its tie, which already holds it at the
   value that lets the used inputs through.
+
+Used spares
+^^^^^^^^^^^
+
+Every spare that a metal-only fix uses is listed in ``eco/used_spares.txt``,
+one a line, with its instance name first and a short note of its use after
+it. A ``#`` starts a comment, and blank lines are skipped. Release 1.3 uses no
+spare, so the list has no entries.
+
+The make variable ``USED_SPARES`` names the list, and make passes it to the
+spare check, the scan trace and the floorplan check when they run on the
+final stage. A stage before it uses no spare and is checked against an empty
+list. The floorplan check therefore judges the placed design in CI with an
+empty list and is run again on the final stage (``make check
+FLOORPLAN_STAGE=13_vt``, which ``make signoff`` also runs). Each check fails
+on a list that cannot be read, on a line without a use after the name, on a
+name listed twice and on a name that is no spare cell of the layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Check
+     - Rule for the listed spares
+   * - ``make spare-check``
+     - A listed gate drives a load and has at least one input off its
+       cluster's ties. A listed flop has D and SE off the ties and QN driving
+       a load, and its clock pin stays on its leaf. A listed tie drives a pin
+       outside its cluster.
+   * - Scan trace (``make scan-flush``)
+     - A listed flop sits on exactly one chain, and the other flops of that
+       chain are on its clock. A spare flop that is not listed is on no
+       chain.
+   * - ``make check``
+     - A listed flop sits in exactly one chain, of its own clock. A spare
+       flop that is not listed is in no chain.
+
+Each check is also run on release 1.3's final layout with one NAND2 and one
+flop of cluster ``lane0_3`` rewired as a fix would, without routing. It must
+pass with a list of the two and fail with a list that leaves out the flop,
+and it must fail when unused spares are listed.
 
 Timing and Vt plan
 ------------------
