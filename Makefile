@@ -11,11 +11,12 @@ export REPORTS_DIR = $(RESULTS_DIR)/reports
 export LOG_DIR = $(RESULTS_DIR)/logs
 export RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
-# One layout is signed off at both grades, each with its own configuration. The bench and the
-# early checks take the grade that the flow closes.
-SIGNOFF_CONFIGS = signoff/$(DESIGN_NAME)_1000.toml signoff/$(DESIGN_NAME).toml
+# One layout is signed off at both grades, each with its own configuration. Release 1.4 is the
+# saturation status ECO on release 1.3's layout, so the configurations are the ECO's. The bench
+# and the early checks take the grade that the flow closes.
+SIGNOFF_CONFIGS = signoff/$(DESIGN_NAME)_1000_eco.toml signoff/$(DESIGN_NAME)_eco.toml
 SIGNOFF_CONFIG = $(firstword $(SIGNOFF_CONFIGS))
-export FINAL_STAGE = 13_vt
+export FINAL_STAGE = 14_status
 
 .PHONY: all synth floorplan pdn place gpl cts grt route eco vt final picture views equivalence flow-check early check bench signoff signoff-run model ci clean
 all: place
@@ -234,7 +235,7 @@ early: $(RESULTS_DIR)/$(EARLY_STAGE).odb
 	signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) --early $(RESULTS_DIR)/$(EARLY_STAGE).def --out build/signoff_early
 
 # The bench on the RTL, with its mutants and coverage, as CI runs it.
-bench:
+bench: eco-rtl
 	signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) --only lock,design,bench,mutants,coverage --out build/signoff_bench
 
 # Only SIGNOFF PASS counts, since an open item leaves the block not signed off. The
@@ -251,7 +252,8 @@ signoff-run:
 
 # A clean rebuild to the final GDS and the views, then the whole sign-off and the own checks.
 # Steps after the layout are not run once it fails, and count as failed.
-AFTER_LAYOUT = views signoff-run view-readback reset-x scan-flush vt-report size-check check spare-check reset-stop-rtl reset-stop-netlist
+AFTER_LAYOUT = views eco-rtl signoff-run view-readback eco-reset-x scan-flush vt-report size-check check check-final \
+  spare-check eco-reset-stop-rtl reset-stop-netlist
 
 signoff:
 	rm -rf $(RESULTS_DIR)
@@ -260,7 +262,11 @@ signoff:
 	  else results+=("FAILED  $$*"); failed=$$((failed + 1)); return 1; fi; }; \
 	if step final; then \
 	  for name in $(AFTER_LAYOUT); do \
-	    if [ $$name = scan-flush ]; then step scan-flush SCAN_FLUSH_STAGE=$(FINAL_STAGE) || true; else step $$name || true; fi; \
+	    case $$name in \
+	      scan-flush) step scan-flush SCAN_FLUSH_STAGE=$(FINAL_STAGE) || true ;; \
+	      check-final) step check FLOORPLAN_STAGE=$(FINAL_STAGE) || true ;; \
+	      *) step $$name || true ;; \
+	    esac; \
 	  done; \
 	else \
 	  for name in $(AFTER_LAYOUT); do results+=("FAILED  $$name, not run"); failed=$$((failed + 1)); done; \
@@ -299,10 +305,34 @@ path-classes:
 flow-check: $(RESULTS_DIR)/7_dpl.odb
 	$(call logged,flow_check,$(call LAYOUT_CHECK_COMMAND,checks/flow_check.tcl))
 
+# USED SPARES
+# The spares that a metal-only fix has used are listed for the final layout, and the spare
+# check, the scan trace and the floorplan check read the list. A stage before it uses none.
+USED_SPARES = eco/used_spares.txt
+stage_spares = $(if $(filter $(FINAL_STAGE),$(1)),$(USED_SPARES),$(if $(filter spare_rewired,$(1)),$(SPARE_REWIRED_LIST),/dev/null))
+
+# Release 1.3's final layout with one spare gate and one spare flop rewired, without routing, as
+# the checks' own good case. The list names both.
+SPARE_REWIRE_STAGE = 13_vt
+SPARE_REWIRED = $(RESULTS_DIR)/spare_rewired
+SPARE_REWIRED_LIST = tests/cases/spare_rewired.txt
+
+$(SPARE_REWIRED).def $(SPARE_REWIRED).odb &: $(RESULTS_DIR)/$(SPARE_REWIRE_STAGE).odb tests/cases/spare_rewire.tcl
+	@mkdir -p $(LOG_DIR)
+	@GOOD_DEF=$(RESULTS_DIR)/$(SPARE_REWIRE_STAGE).def REWIRED_DEF=$(SPARE_REWIRED).def REWIRED_ODB=$(SPARE_REWIRED).odb \
+	  $(call LAYOUT_COMMAND,tests/cases/spare_rewire.tcl) > $(LOG_DIR)/spare_rewire.log 2>&1 \
+	  || { tail -n 20 $(LOG_DIR)/spare_rewire.log; exit 1; }
+	@grep -E '^(Gate|Flop):' $(LOG_DIR)/spare_rewire.log
+
 # FLOORPLAN CHECK
-# The placed design against the floorplan and scan targets, and a broken copy that must fail.
-check: $(RESULTS_DIR)/7_dpl.odb
-	$(call logged,check,bash checks/floorplan_check_test.sh)
+# The placed design against the floorplan and scan targets, and broken copies that must fail.
+# On the final stage the broken copies give way to the rewired layout.
+FLOORPLAN_STAGE = 7_dpl
+FLOORPLAN_REWIRED = $(if $(filter $(FINAL_STAGE),$(FLOORPLAN_STAGE)),$(SPARE_REWIRED).def)
+
+check: $(RESULTS_DIR)/$(FLOORPLAN_STAGE).odb $(FLOORPLAN_REWIRED)
+	$(call logged,check_$(FLOORPLAN_STAGE),CHECK_DEF=$(RESULTS_DIR)/$(FLOORPLAN_STAGE).def \
+	  USED_SPARES=$(call stage_spares,$(FLOORPLAN_STAGE)) REWIRED_DEF=$(FLOORPLAN_REWIRED) bash checks/floorplan_check_test.sh)
 
 model:
 	$(MAKE) -C models
@@ -313,7 +343,7 @@ ci:
 	@passed=0; failed=0; \
 	step() { if $(MAKE) --no-print-directory $$1; then passed=$$((passed + 1)); \
 	  else failed=$$((failed + 1)); echo "ci: $$1 failed"; return 1; fi; }; \
-	step bench || true; step reset-stop-rtl || true; \
+	step bench || true; step reset-stop-rtl || true; step eco-reset-stop-rtl || true; \
 	if step place; then step flow-check || true; step equivalence || true; step early || true; step check || true; \
 	else failed=$$((failed + 4)); fi; \
 	if step final; then step reset-stop-netlist || true; \
@@ -327,3 +357,7 @@ FORCE:
 
 # OWN CHECKS
 include flow/checks.mk
+
+# RELEASE 1.4
+include flow/status_eco_rtl.mk
+include flow/status_eco.mk

@@ -33,28 +33,27 @@ reset-x: $(RESET_X_NETLIST)
 	exit $$failed
 
 # SCAN SHIFT
-# The chains are traced in a netlist written from the stage's layout, and the
-# simulator shifts random bits through all of them.
+# The chains are traced in a netlist written from the stage's layout, with the stage's list of used
+# spares, and the simulator shifts random bits through all of them. The trace must also fail a bad
+# list, and on the final stage pass the rewired layout and fail it with bad lists.
 SCAN_FLUSH_STAGE = 7_dpl
 SCAN_FLUSH_DIR = $(CHECKS_DIR)/scan_flush
 SCAN_FLUSH_NETLIST = $(SCAN_FLUSH_DIR)/$(SCAN_FLUSH_STAGE).v
+SCAN_FLUSH_REWIRED = $(if $(filter $(FINAL_STAGE),$(SCAN_FLUSH_STAGE)),$(SCAN_FLUSH_DIR)/spare_rewired.v)
 
-$(SCAN_FLUSH_DIR)/$(SCAN_FLUSH_STAGE).v: $(RESULTS_DIR)/$(SCAN_FLUSH_STAGE).odb
+$(SCAN_FLUSH_DIR)/%.v: $(RESULTS_DIR)/%.odb
 	@mkdir -p $(@D)
-	@NETLIST_DEF=$(RESULTS_DIR)/$(SCAN_FLUSH_STAGE).def NETLIST_FILE=$@ \
-	  $(call LAYOUT_COMMAND,checks/write_netlist.tcl) > $(@D)/write_netlist.log 2>&1 \
-	  || { tail -n 20 $(@D)/write_netlist.log; exit 1; }
+	@NETLIST_DEF=$(RESULTS_DIR)/$*.def NETLIST_FILE=$@ \
+	  $(call LAYOUT_COMMAND,checks/write_netlist.tcl) > $(@D)/write_netlist_$*.log 2>&1 \
+	  || { tail -n 20 $(@D)/write_netlist_$*.log; exit 1; }
 
-scan-flush: $(SCAN_FLUSH_NETLIST)
+scan-flush: $(SCAN_FLUSH_NETLIST) $(SCAN_FLUSH_REWIRED)
 	@mkdir -p $(SCAN_FLUSH_DIR)/shift
 	@failed=0; \
 	rm -f $(SCAN_FLUSH_DIR)/chains.f; \
-	if SCAN_NETLIST=$(SCAN_FLUSH_NETLIST) SCAN_PLUSARGS=$(SCAN_FLUSH_DIR)/chains.f \
-	  $(call LAYOUT_COMMAND,checks/scan_chains.tcl) > $(SCAN_FLUSH_DIR)/trace.log 2>&1; then \
-	  grep -E '^(Chain|Scan flops)' $(SCAN_FLUSH_DIR)/trace.log; \
-	else \
-	  grep -E '^(Chain|Scan flops|Error)' $(SCAN_FLUSH_DIR)/trace.log; echo "chain trace: failed"; failed=1; \
-	fi; \
+	SCAN_NETLIST=$(SCAN_FLUSH_NETLIST) SCAN_PLUSARGS=$(SCAN_FLUSH_DIR)/chains.f \
+	  USED_SPARES=$(call stage_spares,$(SCAN_FLUSH_STAGE)) REWIRED_NETLIST=$(SCAN_FLUSH_REWIRED) \
+	  SCAN_LAYOUT="$(call LAYOUT_COMMAND,)" bash checks/scan_chains_test.sh || failed=1; \
 	if [ -s $(SCAN_FLUSH_DIR)/chains.f ]; then \
 	  $(call simulate,$(SCAN_FLUSH_DIR)/shift,scan_flush_tb,1,$(SIM_MACRO_MODELS) $(SCAN_FLUSH_NETLIST) tests/scan_flush_tb.sv -f $(SCAN_FLUSH_DIR)/chains.f,SCAN-FLUSH PASS); \
 	else \
@@ -133,9 +132,10 @@ reset-stop-netlist: $(RESET_STOP_NETLIST)
 	exit $$failed
 
 # SPARE CELLS
-# The spare clusters of the final layout against their plan from detailed placement, and a broken
-# copy that must fail.
+# The spare clusters of the final layout against their plan from detailed placement and the list of
+# used spares, a broken copy and bad lists that must fail, and the rewired layout.
 .PHONY: spare-check
-spare-check: $(RESULTS_DIR)/$(FINAL_STAGE).odb
+spare-check: $(RESULTS_DIR)/$(FINAL_STAGE).odb $(SPARE_REWIRED).def
 	@mkdir -p $(LOG_DIR)
-	@SPARE_LAYOUT="$(call LAYOUT_COMMAND,)" bash checks/spare_check_test.sh $(RESULTS_DIR)/$(FINAL_STAGE).def
+	@SPARE_LAYOUT="$(call LAYOUT_COMMAND,)" USED_SPARES=$(USED_SPARES) REWIRED_DEF=$(SPARE_REWIRED).def \
+	  bash checks/spare_check_test.sh $(RESULTS_DIR)/$(FINAL_STAGE).def
