@@ -20,12 +20,23 @@ gatesyn ref --top "$DESIGN_NAME" "${libs[@]}" --remove-port scan_out \
 
 # NETLIST
 # A copy of the layout's netlist in which scan_out is an inner wire.
-python3 - "$netlist" "$work/in/netlist.v" "$DESIGN_NAME" <<'EOF'
+python3 - "$netlist" "$work/in/netlist.v" "$DESIGN_NAME" "${EQUIV_RENAMES:-}" <<'EOF'
 import re
 import sys
 
-source, target, top = sys.argv[1:4]
+source, target, top, renames = sys.argv[1:5]
 text = open(source).read()
+
+# Cells renamed to the registers that they hold, such as spare flops that an ECO has used
+if renames:
+    for line in open(renames):
+        fields = line.split("#")[0].split()
+        if not fields:
+            continue
+        old, new = fields
+        text, count = re.subn(r"(?<=\s)" + re.escape(old) + r"(?=\s*\()", "\\\\" + new.replace("\\", "") + "$_DFF_P_ ", text)
+        if count != 1:
+            sys.exit(f"{old} is not one cell of the netlist")
 header = re.search(r"module\s+" + re.escape(top) + r"\s*\((.*?)\);", text, re.S)
 ports = [port.strip() for port in header.group(1).split(",")]
 kept = ", ".join(port for port in ports if port != "scan_out")
