@@ -157,7 +157,8 @@ $(RESULTS_DIR)/%.gds: $(RESULTS_DIR)/%.odb flow/stream_gds.py
 	$(call logged,$*_gds,python3 flow/stream_gds.py $(RESULTS_DIR)/$*.def $@)
 
 $(RESULTS_DIR)/%.png: $(RESULTS_DIR)/%.odb flow/layout_picture.py
-	$(call logged,$*_picture,python3 flow/layout_picture.py $(RESULTS_DIR)/$*.def $@ --lef $(SC_LEF) $(ADDITIONAL_LEFS))
+	$(call logged,$*_picture,python3 flow/layout_picture.py $(RESULTS_DIR)/$*.def $@ --lef $(SC_LEF) $(ADDITIONAL_LEFS) \
+	  --used-spares $(call stage_spares,$*))
 	@sed -n '/^unit /,/^all /p' $(LOG_DIR)/$*_picture.log
 
 # HAND-OFF VIEWS

@@ -75,8 +75,8 @@ FAIL count: lane0 has [0-9]* flop, .* where the plan has [0-9]* of each
 FAIL count: ring has [0-9]* flop, .* where the plan has [0-9]* of each
 FAIL count: ring has [0-9]* spare flops on ring_clk, the plan [0-9]*
 FAIL spread: west has all [0-9]* clusters in one half of its height
-FAIL open: spare_east_0_inv/Y drives spare_east_0_link
-FAIL tied: spare_east_0_buf/A is on spare_east_0_link, not on a tie of its cluster
+FAIL open: spare_west_2_inv/Y drives spare_west_2_link
+FAIL tied: spare_west_2_buf/A is on spare_west_2_link, not on a tie of its cluster
 FAIL clock: spare_east_1_flop/CLK leads back to spare_east_1_tielo
 FAIL fixed: spare_east_1_nor2 is PLACED
 FAIL masters: spare_ring_1_xor2 is a XOR2x1_ASAP7_75t_L, not a XOR2x1_ASAP7_75t_R

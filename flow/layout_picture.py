@@ -13,6 +13,7 @@ parser.add_argument("png_file")
 parser.add_argument("--lef", nargs="+", required=True)
 parser.add_argument("--title", default="")
 parser.add_argument("--width", type=int, default=1300)
+parser.add_argument("--used-spares", help="list of spare cells that a fix uses, drawn apart")
 parser.add_argument("--max-other", type=float, default=1.0, help="percent of cells allowed outside every unit")
 args = parser.parse_args()
 
@@ -31,6 +32,7 @@ UNITS = [
     ("east", "East: requote out, market data stage 2", 0x4FB6B0),
     ("ring", "Ring, configuration, reset syncs", 0xEDC948),
     ("spare", "Spare cells", 0x00E5FF),
+    ("spare_used", "Spare cells used by the saturation status ECO", 0x64DD17),
     ("clock", "Clock tree", 0x3A3A3A),
     ("other", "No unit", 0xFF00FF),
 ]
@@ -59,11 +61,21 @@ for lane in range(4):
     MACROS[f"g_lane[{lane}].u_lane.u_row_store.u_macro"] = (f"ROW STORE {lane}", f"lane{lane}")
     MACROS[f"g_lane[{lane}].u_lane.u_bank.u_macro"] = (f"BANK {lane}", f"lane{lane}")
 
+USED_SPARES = set()
+if args.used_spares:
+    with open(args.used_spares) as used:
+        for line in used:
+            fields = line.split("#")[0].split()
+            if fields:
+                USED_SPARES.add(fields[0])
+
 PHYSICAL = re.compile(r"(TAPCELL|FILLER|DECAP)")
 REPAIR = re.compile(r"(hold|rebuffer|input|output|load_slew|port_hold|scan_out_buffer)\d")
 
 
 def named_unit(name):
+    if name in USED_SPARES:
+        return "spare_used"
     for pattern, unit in UNIT_PATTERNS:
         match = re.match(pattern, name)
         if match:
@@ -255,6 +267,10 @@ named = set(unit_of)
 port_unit = {group: unit for group, _, _, _, unit in PORT_GROUPS}
 
 
+# The clock and the spares give no unit to the logic around them
+NO_VOTE = ("clock", "spare", "spare_used")
+
+
 def votes(ends):
     counts = collections.Counter()
     for end in ends:
@@ -262,7 +278,7 @@ def votes(ends):
             unit = port_unit.get(port_group(end[5:]))
         else:
             unit = unit_of.get(end)
-        if unit and unit != "clock":
+        if unit and unit not in NO_VOTE:
             counts[unit] += 1
     return counts
 
@@ -301,7 +317,7 @@ while ready:
                 counts[unit] += 1
         elif end in reach:
             counts.update(reach[end])
-        elif unit_of.get(end) not in (None, "clock"):
+        elif unit_of.get(end) not in (None, *NO_VOTE):
             counts[unit_of[end]] += 1
     reach[name] = counts
     for user in users[name]:

@@ -38,9 +38,10 @@ eco-connected: $(ECO_CONNECTED)
 
 $(ECO_EQUIV_DIR)/passed: EQUIV_NETLIST = $(ECO_CONNECTED)
 $(ECO_EQUIV_DIR)/passed: EQUIV_DIR = $(ECO_EQUIV_DIR)
-$(ECO_EQUIV_DIR)/passed: $(ECO_CONNECTED) $(ECO_DIR)/1_synth.v $(EQUIV_SCRIPTS)
+$(ECO_EQUIV_DIR)/passed: $(ECO_CONNECTED) $(ECO_DIR)/1_synth.v $(EQUIV_SCRIPTS) eco/spare_registers.txt
 	@rm -f $@
-	$(call logged,eco_equivalence,RESULTS_DIR=$(ECO_DIR) RTL_FILES="$(ECO_RTL_FILES)" $(EQUIV_COMMAND))
+	$(call logged,eco_equivalence,RESULTS_DIR=$(ECO_DIR) RTL_FILES="$(ECO_RTL_FILES)" EQUIV_RENAMES=eco/spare_registers.txt \
+	  $(EQUIV_COMMAND))
 	@touch $@
 
 eco-equivalence: $(ECO_EQUIV_DIR)/passed

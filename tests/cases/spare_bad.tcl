@@ -68,13 +68,13 @@ lassign [$stray getLocation] x y
 move_to $stray $x [expr {$y + 20 * [$block getDbUnitsPerMicron]}]
 
 # CONNECTIONS
-# East cluster 0's inverter drives its buffer, and east cluster 1's flop
+# West cluster 2's inverter drives its buffer, and east cluster 1's flop
 # takes its clock from its low tie.
-set net [odb::dbNet_create $block spare_east_0_link]
-set buffer_input [[lindex [spares spare_east_0_buf] 0] findITerm A]
+set net [odb::dbNet_create $block spare_west_2_link]
+set buffer_input [[lindex [spares spare_west_2_buf] 0] findITerm A]
 $buffer_input disconnect
 $buffer_input connect $net
-[[lindex [spares spare_east_0_inv] 0] findITerm Y] connect $net
+[[lindex [spares spare_west_2_inv] 0] findITerm Y] connect $net
 
 set clock_pin [[lindex [spares spare_east_1_flop] 0] findITerm CLK]
 $clock_pin disconnect
