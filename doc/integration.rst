@@ -7,19 +7,23 @@ ASAP7. The chip carries one instance, clocked at 1000 MHz on ``core_clk`` and
 is also signed off at 937.5 MHz, the grade of releases 1.0 to 1.2, for a chip
 that keeps that clock. The die is 199.26 x 99.63 um, with its supply pins on
 M9 and its signal pins on M4 to M6. Every measured figure below names the run
-that made it, and the run records give the details. The figures are those of
-run r18, the release run of 1.3, which rebuilt the layout of run r17
-unchanged. A figure that names run r13, the release run of 1.1, is one that
-the new layout keeps, such as a pin position.
+that made it, and the run records give the details. Release 1.4, a
+metal-only fix, keeps every cell of release 1.3 where it was (see Releases).
+The figures of run r18, the release run of 1.3, which rebuilt the layout of
+run r17 unchanged, therefore still give the cells, pins and clock tree, and
+the sign-off of 1.4's routed layout is recorded in runs r19 and r20. A figure
+that names run r13, the release run of 1.1, is one that the later layouts
+keep, such as a pin position.
 
 Views
 -----
 
-``make views`` writes the hand-off views from the final stage (13_vt, after
-Vt recovery) into ``build/skew_engine/views/``, and builds the layout first if
-it is missing. ``make final`` alone gives the final GDS as
-``build/skew_engine/13_vt.gds``. The views are rebuilt from the layout and are
-not committed.
+``make views`` writes the hand-off views from the final stage into
+``build/skew_engine/views/``, and builds the layout first if it is missing.
+The final stage is ``14_status``, the saturation status fix on release 1.3's
+last stage ``13_vt`` (see `Release 1.4`_). ``make final`` alone gives the
+final GDS as ``build/skew_engine/14_status.gds``. The views are rebuilt from
+the layout and are not committed.
 
 .. list-table::
    :header-rows: 1
@@ -325,7 +329,10 @@ then has 2.5 ns outside the block, against ``ring_clk`` for the ring ports,
 for all others. Every input is driven by ``BUFx4_ASAP7_75t_R`` and every
 output has 4 fF.
 
-Sign-off of run r18 met both modes at every corner at both grades.
+Sign-off of run r18 met both modes at every corner at both grades. Release
+1.4 adds paths from the lanes' accumulate loops into spare flops (Limber-SKE
+specification, section Saturation status ECO), and its slacks are recorded in
+runs r19 and r20.
 
 .. list-table::
    :header-rows: 1
@@ -472,28 +479,28 @@ chain 7 below the east strip, beside ``core_rst_n``.
    * - 1
      - 43.452, 44.412
      - ``core_clk``
-     - 640
+     - 642
      - ``scan_in`` as sent
    * - 2
      - 77.628, 78.588
      - ``core_clk``
-     - 640
-     - ``scan_in`` as sent
+     - 643
+     - ``scan_in`` inverted
    * - 3
      - 96.108, 97.068
      - ``core_clk``
-     - 641
-     - ``scan_in`` inverted
+     - 642
+     - ``scan_in`` as sent
    * - 4
      - 127.020, 127.980
      - ``core_clk``
-     - 640
-     - ``scan_in`` as sent
+     - 645
+     - ``scan_in`` inverted
    * - 5
      - 159.996, 160.956
      - ``core_clk``
-     - 640
-     - ``scan_in`` as sent
+     - 641
+     - ``scan_in`` inverted
    * - 6
      - 182.700, 183.660
      - ``core_clk``
@@ -505,13 +512,16 @@ chain 7 below the east strip, beside ``core_rst_n``.
      - 405
      - ``scan_in`` inverted
 
-Pin positions are those of run r13 and lengths those of run r18, 4,887 flops
-in all. The 53 spare flops are on no chain (see `Metal-only fixes with the
-spare cells`_). A bit set on ``scan_in[i]`` before shift edge ``k`` appears on
-``scan_out[i]`` after edge ``k + L - 1``, where ``L`` is the chain's length,
-so the longest chain unloads in 641 shift cycles (6.4 us at 100 MHz). ASAP7's scan flop has only an
-inverted output, and each flop takes its scan input from the inverted output
-of the one before it. A chain therefore inverts once per flop, and the
+Pin positions are those of run r13, and the lengths are those of release
+1.4, 4,899 flops in all. Release 1.3's chains held 641, 640, 640, 641, 640,
+640, 640 and 405 flops (4,887), and release 1.4 added its 12 spare flops to
+chains 1 to 5, which changed the polarity of chains 2 to 5. The other 41
+spare flops are on no chain (see `Metal-only fixes with the spare cells`_). A
+bit set on ``scan_in[i]`` before shift edge ``k`` appears on ``scan_out[i]``
+after edge ``k + L - 1``, where ``L`` is the chain's length, so the longest
+chain unloads in 645 shift cycles (6.45 us at 100 MHz). ASAP7's scan flop has
+only an inverted output, and each flop takes its scan input from the inverted
+output of the one before it. A chain therefore inverts once per flop, and the
 buffers and inverter pairs that the flow puts on a chain keep its polarity. A
 chain of even length passes its bits unchanged and a chain of odd length
 inverts them. The scan-flush check traces each chain in the final netlist,
@@ -550,9 +560,10 @@ SLVT at most 28% and RVT at least 35% of cells.
 
 The layout closes at 1000 MHz with recovery's margin of 30 ps of setup at SS
 kept, so the 937.5 MHz grade has the same cells and 96.7 ps more margin. The
-636 spare cells are RVT and count in the shares. Taps, end caps, fillers,
-decaps and macros are not counted. The whole block's leakage at TT, macros
-included, was 1.04 mW in run r18 and is part of the power above.
+636 spare cells are RVT and count in the shares. Release 1.4 changes no cell,
+so these shares are also its own. Taps, end caps, fillers, decaps and macros
+are not counted. The whole block's leakage at TT, macros included, was
+1.04 mW in run r18 and is part of the power above.
 
 Releases
 --------
@@ -565,6 +576,15 @@ layout at the 1000 MHz grade, with release 1.1's outline, pins and fences and
 with spare cells for the next late fix. Its cells therefore stand elsewhere
 than 1.2's, while a top built around 1.2's views keeps its floorplan.
 
+Release 1.4 is a metal-only fix on release 1.3's routed layout. It adds the
+``STATUS`` register, with a sticky saturation flag for each lane, and the
+layout revision in ``INFO`` bits 19:16, which reads 1 (Limber-SKE interface,
+section Address map). The new logic is made of spare cells, and every cell
+of 1.3, fill included, stays where it is. The outline, pins, abstract and
+clock tree are those of 1.3, so a top built around 1.3's views keeps its
+floorplan. The netlist, GDS, timing models and parasitics change with the
+new wires, and 1.4's views replace 1.3's.
+
 Metal-only fixes with the spare cells
 -------------------------------------
 
@@ -574,20 +594,34 @@ section Spare cells). A late fix that fits into them can be made in metal
 alone: every cell of the released layout, fill included, stays where it is,
 and only wires and vias change. The block's GDS base layers, its ports, pins
 and outline and its clock tree are then those of the release, and a top built
-around the block keeps its floorplan.
+around the block keeps its floorplan. Release 1.4 was made in this way (see
+`Release 1.4`_).
 
 Pick the cluster nearest the logic to be changed, in the same fence, and
-for a flop the cluster whose flop is on the right clock. ``make spare-check``
-prints the clusters by fence, and every spare is named
-``spare_FENCE_CLUSTER_KIND`` (for example ``spare_lane0_3_buf``), with its tie
-nets ``spare_FENCE_CLUSTER_hi`` and ``_lo``.
+for a flop the cluster whose flop is on the right clock. A flop that
+registers a tight path also needs a clock that arrives late enough, so the
+nearest flop is not always the one to take. ``make spare-check`` prints the
+clusters by fence, and every spare is named ``spare_FENCE_CLUSTER_KIND`` (for
+example ``spare_lane0_3_buf``), with its tie nets ``spare_FENCE_CLUSTER_hi``
+and ``_lo``.
+
+Release 1.4 uses 80 of the 636 spare cells, all listed in
+``eco/used_spares.txt``. Few are left near the configuration unit. Of the
+ring and east fences' gates only one inverter, two AO22, one buffer and the
+XOR2s are unused, besides their six flops, so a further fix in the unit must
+take gates from the nearest lane 3 clusters, as release 1.4 did for its flag
+reads. The XOR2 spares are best left alone, because the flow cannot time
+their A input at FF (Limber-SKE specification, section Saturation status
+ECO).
 
 ECO script
 ^^^^^^^^^^
 
-The fix is a script of OpenROAD commands on the released final database
-(``13_vt.odb``), in the same form as the flow's ECO stage, without its
-placement steps:
+A fix is a gate list applied by a stage of OpenROAD commands to the released
+final database, which is ``14_status.odb`` from release 1.4 on. Release 1.4's
+stage (``flow/status_eco.tcl``, run by ``make status-eco``) reads its gate
+list and takes the steps below, which are those of the flow's ECO stage
+without its placement steps.
 
 #. Load the stage with its constraints and routing layers, and start an
    incremental global route (``global_route -start_incremental``).
@@ -602,27 +636,32 @@ placement steps:
    that lost a pin, with ``odb::dbWire_destroy [$net getWire]``.
 #. Finish the global route (``global_route -end_incremental``) and route
    with ``detailed_route`` on M2 to M7, as the ECO stage does.
-#. Write the database, DEF and netlist, extract with OpenRCX and time both
-   corners. No ``detailed_placement``, ``filler_placement`` or repair may run,
-   since any of them would move or add cells.
+#. Check that no cell was added, removed, resized or moved. Then write the
+   database, DEF and netlist, extract with OpenRCX and time both corners. No
+   ``detailed_placement``, ``filler_placement`` or repair may run, since any
+   of them would move or add cells.
 
 A spare flop needs no clock wiring, because its clock pin already hangs on a
 leaf of its clock's tree. Its scan connection is made as the specification
-describes, by rewiring one link of the nearest chain of its clock.
+describes, by rewiring one link of a nearby chain of its clock whose next flop
+is clocked no later than the spare.
 
 Frozen comparison
 ^^^^^^^^^^^^^^^^^
 
 Sign-off's ``frozen`` check compares the fixed layout with the released one.
-A copy of the released final DEF is kept as the start, and the
-configuration of the fix gets:
+Release 1.4's configurations start from ``13_vt.def`` of the same build,
+which ``make status-eco`` first checks against release 1.3's final DEF by
+its sha256 (``eco/release_1_3.sha256``). They keep these items:
 
 .. code-block:: toml
 
    [frozen]
-   start = "build/release/13_vt.def"
-   keep = ["base_layers", "placement", "ports", "pins", "outline", "clock_tree"]
-   reason = "a metal-only fix rewires spare cells, which stand where they were placed"
+   start = "build/skew_engine/13_vt.def"
+   keep = ["base_layers", "placement", "ports", "pins", "pin_order", "outline", "clock_tree"]
+
+Goals of at most 0 on ``cells_added``, ``cells_removed``, ``cells_resized``
+and ``cells_moved`` hold every cell in place as well.
 
 ``base_layers`` holds every cell and fill cell in its place, which is what
 makes the change metal-only, and ``clock_tree`` holds the tree's cells, places
@@ -637,16 +676,55 @@ A trial of the steps above on the final layout (run r17) put
 ``spare_lane0_3_buf`` into net ``_18795_`` in front of one AO21 input, 1.7 um
 away. The database refused the first ``disconnect`` (ODB-0370) until
 ``dont_touch`` was cleared. The router left no violation. With the keeps
-above, ``frozen`` passed all six items with 0 cells added, removed, resized or
-moved and 3 nets routed again. With ``except = ["spare*"]`` added it failed on
-the unmatched name, and with ``netlist`` kept it reported the AO21's new input
-as a change.
+above less ``pin_order``, ``frozen`` passed all six items with 0 cells added,
+removed, resized or moved and 3 nets routed again. With ``except =
+["spare*"]`` added it failed on the unmatched name, and with ``netlist`` kept
+it reported the AO21's new input as a change.
+
+Release 1.4
+^^^^^^^^^^^
+
+The change of release 1.4 is the gate list ``eco/status_gates.tsv``, in which
+each line joins one pin to one net (Limber-SKE specification, section
+Saturation status ECO). Stage ``14_status`` applies it to release 1.3's
+``13_vt`` with the steps above. It connects 80 spare cells, moves 22 input
+pins of existing cells onto their outputs and routes only the touched nets
+again. The stage stops on a line that names a missing cell or pin, on a pin
+of an existing cell that is not an input and on a net left with two drivers.
+It also stops if a cell was added or removed or has changed its master, place
+or orientation.
+
+The fix was checked in three steps.
+
+#. The gate list was simulated with random inputs against the next-state
+   rules of the patched RTL.
+#. Sign-off's ``frozen``, ``equiv`` and ``rtl`` checks were run alone on the
+   netlist as connected before routing (``make eco-connected``). ``frozen``
+   passed 7 of 7 items, ``equiv`` 6 of 6 with 4,899 of 4,899 registers paired
+   and proved, and ``rtl`` 7 of 7.
+#. The whole sign-off of the routed layout at both grades followed, with the
+   project's own checks, in runs r19 and r20.
+
+Layout revision
+^^^^^^^^^^^^^^^
+
+Every later metal fix raises the layout revision in ``INFO`` bits 19:16, so
+that software can tell the layout from ``INFO``. Release 1.4 reads 1. Bits 16
+and 17 each pass an OAI21 of the ring fence with one input on a tie of its
+own cluster (``spare_ring_1_oai21`` on the low tie for bit 16,
+``spare_ring_0_oai21`` on the high tie for bit 17). A low tie raises the bit
+on an ``INFO`` read and a high tie leaves it 0, so moving these inputs
+between the ties gives revisions 2 and 3 without another cell. Beyond 3,
+gates from the spares must also drive bits 18 and 19, which the existing
+logic holds at 0.
 
 After the fix
 ^^^^^^^^^^^^^
 
 * The equivalence and RTL checks compare against the changed RTL, and the
-  bench runs on it.
+  bench runs on it. For release 1.4 these are patched copies of the RTL, the
+  model and the benches, which ``make eco-rtl`` writes under ``build/eco``
+  and the fix's sign-off configurations read.
 * Every used spare is added to ``eco/used_spares.txt`` with its use, in the
   same change as the fix (Limber-SKE specification, section Used spares).
   Used spares keep their names, and the rules are not waived. The spare check
@@ -657,3 +735,8 @@ After the fix
   one inversion. The scan trace and the floorplan check fail a listed flop
   on no chain or on a chain of the other clock, and a spare flop on a chain
   that is not listed. The shift bench takes the new length from the trace.
+  Release 1.4's lengths are given under Scan.
+* Every used flop is listed in ``eco/spare_registers.txt`` with the RTL
+  register that it holds, so that the equivalence check pairs the two by
+  name.
+* The layout revision is raised (see Layout revision above).

@@ -1018,6 +1018,9 @@ chains are stitched.
      - ``ring_clk``
      - 391 flops (ring node, command FIFO data, ring-side pointers)
 
+Release 1.4 adds 12 spare flops to chains 1 to 5 (see Saturation status
+ECO).
+
 Protocol models
 ---------------
 
@@ -1935,15 +1938,16 @@ Used spares
 
 Every spare that a metal-only fix uses is listed in ``eco/used_spares.txt``,
 one a line, with its instance name first and a short note of its use after
-it. A ``#`` starts a comment, and blank lines are skipped. Release 1.3 uses no
-spare, so the list has no entries.
+it. A ``#`` starts a comment, and blank lines are skipped. Release 1.3 used
+no spare. Release 1.4 lists the 80 spares of the saturation status ECO (see
+Saturation status ECO below).
 
 The make variable ``USED_SPARES`` names the list, and make passes it to the
 spare check, the scan trace and the floorplan check when they run on the
 final stage. A stage before it uses no spare and is checked against an empty
 list. The floorplan check therefore judges the placed design in CI with an
 empty list and is run again on the final stage (``make check
-FLOORPLAN_STAGE=13_vt``, which ``make signoff`` also runs). Each check fails
+FLOORPLAN_STAGE=14_status``, which ``make signoff`` also runs). Each check fails
 on a list that cannot be read, on a line without a use after the name, on a
 name listed twice and on a name that is no spare cell of the layout.
 
@@ -1970,6 +1974,350 @@ Each check is also run on release 1.3's final layout with one NAND2 and one
 flop of cluster ``lane0_3`` rewired as a fix would, without routing. It must
 pass with a list of the two and fail with a list that leaves out the flop,
 and it must fail when unused spares are listed.
+
+Saturation status ECO
+---------------------
+
+Release 1.4 adds the saturation status (see Saturation status and
+Configuration unit) to release 1.3's routed layout in metal alone. The change
+is the gate list ``eco/status_gates.tsv``, in which each line joins one pin
+of a cell to a net. Stage ``14_status`` (``make status-eco``) applies it to
+release 1.3's final stage ``13_vt``. It connects spare cells and moves 22
+input pins of existing cells onto the spares' outputs, then removes the wires
+of the touched nets and routes those nets again. No placement, legalization,
+fill or repair step runs, so every cell of release 1.3 keeps its master,
+place and orientation. ``14_status`` is the final stage, and its database,
+DEF, netlist and GDS and the hand-off views are written from it.
+
+Registers
+^^^^^^^^^
+
+The plan had two registers a lane, the registered saturation test and the
+flag. Release 1.3's netlist has no single net that carries the test.
+Synthesis built the saturate-up and saturate-down selects separately, each as
+a small buffer tree that drives the 48 result muxes of the accumulate loop,
+and bit 47 of the sum before the select is not a net either. Each of the two
+raw tests therefore has a flop of its own, and the patched RTL has three
+registers a lane.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Register
+     - Built as
+   * - ``sat_high_q``
+     - spare flop with D on a leaf of the saturate-up select, no gate in front
+   * - ``sat_low_q``
+     - spare flop with D on a leaf of the saturate-down select, no gate in
+       front
+   * - ``sat_flag_q``
+     - spare flop behind the flag logic below, which holds the core reset
+
+``eco/spare_registers.txt`` gives the RTL register that each of the 12 flops
+holds, so that the equivalence check pairs them by name.
+
+Taps
+^^^^
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 24 28 36
+
+   * - Lane
+     - Raw test
+     - Tapped net
+     - Spare flop
+   * - 0
+     - up
+     - ``net16372``
+     - ``spare_lane0_9_flop``
+   * - 0
+     - down
+     - ``_09745_``
+     - ``spare_lane0_4_flop``
+   * - 1
+     - up
+     - ``net16367``
+     - ``spare_lane1_7_flop``
+   * - 1
+     - down
+     - ``net16366``
+     - ``spare_lane1_8_flop``
+   * - 2
+     - up
+     - ``net16557``
+     - ``spare_lane2_8_flop``
+   * - 2
+     - down
+     - ``net16358``
+     - ``spare_lane2_5_flop``
+   * - 3
+     - up
+     - ``_11560_``
+     - ``spare_lane3_8_flop``
+   * - 3
+     - down
+     - ``net16370``
+     - ``spare_lane3_5_flop``
+
+Each leaf was chosen together with its flop, by the slack through the leaf
+and by the distance to a spare flop whose clock arrives late enough. The
+nearest spare flop is therefore not always the one taken. Lane 0 is the
+tightest. With the flow's timer at SS and 1.0 ns, its up tap (a BUFx3 leaf)
+has +9.5 ps and its down tap (an INVx2 leaf) has -1.5 ps, and the worst path
+of the accumulate loop class went from +27.1 ps before the ECO to +23.5 ps
+after it. The first choice for the up tap, ``net16371`` behind a BUFx2, gave
+-5.3 ps. The down tap misses on the flow's timer, and sign-off's slack of the
+ECO layout is recorded in runs r19 and r20.
+
+Flag logic
+^^^^^^^^^^
+
+A NAND2 of the two raw flops' QN gives the lane's saturation. The flag's next
+state is 0 in reset, and otherwise 1 when the lane saturated with
+``s3_valid`` high, or when the flag is set and the lane's clear is not.
+Lanes 0 and 1 build this as an AOI22 and an OAI21 on the core reset nets
+``net16213`` and ``net16227``, which are high in reset. Lanes 2 and 3 build it
+as two AO22 on ``net13700``, the inverted reset. The flag's QN is inverted by
+an INVx2 and buffered by a BUFx4 on its way to the configuration unit in the
+ring fence. The clear comes from the unit as one active-low net a lane.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 22 40 28
+
+   * - Lane
+     - NAND2
+     - Next state
+     - Flag flop, INVx2, BUFx4
+   * - 0
+     - ``lane0_9``
+     - AOI22 and OAI21 of ``lane0_1``
+     - ``lane0_1``
+   * - 1
+     - ``lane1_7``
+     - AOI22 and OAI21 of ``lane1_9``
+     - ``lane1_9``
+   * - 2
+     - ``lane2_8``
+     - AO22 of ``lane2_9``, AO22 of ``lane2_10``
+     - ``lane2_9``
+   * - 3
+     - ``lane3_8``
+     - AO22 of ``lane3_9``, AO22 of ``lane3_8``
+     - ``lane3_9``
+
+The table gives clusters. The NAND2 stands in the cluster of the saturate-up
+flop. A cluster has one AO22, so lanes 2 and 3 take their second one from a
+neighbouring cluster.
+
+Configuration unit
+^^^^^^^^^^^^^^^^^^
+
+The unit's part is built in the ring fence's clusters ``ring_0`` to
+``ring_3``, in the east fence's ``east_0`` and ``east_1`` south of them, and in
+lane 3's cluster 7. Every new term comes from the command register and the
+state register, and each joins the existing logic at one input.
+
+- Decode. ``addr[13:2] == 0x800`` is formed from the existing terms for
+  ``addr[13:8]`` and ``addr[7:4]`` and from address bits 3 and 2.
+  ``addr[1:0]`` then selects ``STATUS`` or ``INFO``, and ``state_q == DECODE``
+  is decoded from the state register. With the write bit these give a
+  ``STATUS`` read, an ``INFO`` read and a ``STATUS`` write.
+- Response code. The address-error term into the D logic of ``status_q`` no
+  longer includes ``STATUS``, so a ``STATUS`` command is answered ``OK``.
+- Bits 8 and 2. Both read 1 on an ``INFO`` read (from ``RING_NODE`` and
+  ``LANES``). They are cleared on an address error and on a ``STATUS`` read,
+  and bit 2 also takes lane 2's flag.
+- Write echo. The echo term for ``addr[7:0] == 0`` also takes
+  ``addr[7:0] == 2``, so a ``STATUS`` write echoes its data word.
+- Clear. Each lane gets one active-low net (``status_clear_0_n`` to
+  ``status_clear_3_n``), driven by a BUFx4. Decode, the write bit, the
+  lane's data bit and the term that the core is neither in reset nor
+  clearing are combined first, and the address compare enters last, at the
+  gate in front of each buffer.
+- Bits 3:0. On a ``STATUS`` read each lane's flag enters the early input of
+  its bit's last gate. The four gates that read the flags are in lane 3's
+  cluster 7.
+- Revision. ``INFO`` bits 16 and 17 each pass an OAI21 (``spare_ring_1_oai21``
+  and ``spare_ring_0_oai21``) with one input on a tie of its cluster. The low
+  tie raises the bit on an ``INFO`` read and the high tie leaves it 0, so
+  bit 16 reads 1 and bit 17 reads 0. Bits 19:18 read 0 from the existing
+  logic, and raising them would take two more spares. How later fixes raise
+  the revision is given in the Limber-SKE integration notes, section
+  Metal-only fixes with the spare cells.
+
+Spares used
+^^^^^^^^^^^
+
+The ECO uses 80 of the 636 spare cells, listed in ``eco/used_spares.txt``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 8 8 8 8 8 8 8 8 8 8
+
+   * - Fence
+     - Flop
+     - NAND2
+     - NOR2
+     - AOI21
+     - OAI21
+     - AO22
+     - AOI22
+     - INV
+     - BUF
+     - All
+   * - lane0
+     - 3
+     - 1
+     - 0
+     - 0
+     - 1
+     - 0
+     - 1
+     - 1
+     - 1
+     - 8
+   * - lane1
+     - 3
+     - 1
+     - 0
+     - 0
+     - 1
+     - 0
+     - 1
+     - 1
+     - 1
+     - 8
+   * - lane2
+     - 3
+     - 1
+     - 0
+     - 0
+     - 0
+     - 2
+     - 0
+     - 1
+     - 1
+     - 8
+   * - lane3
+     - 3
+     - 2
+     - 0
+     - 1
+     - 1
+     - 2
+     - 1
+     - 1
+     - 1
+     - 12
+   * - ring
+     - 0
+     - 4
+     - 4
+     - 4
+     - 4
+     - 4
+     - 4
+     - 3
+     - 4
+     - 31
+   * - east
+     - 0
+     - 2
+     - 2
+     - 2
+     - 2
+     - 0
+     - 2
+     - 2
+     - 1
+     - 13
+   * - Total
+     - 12
+     - 11
+     - 6
+     - 7
+     - 9
+     - 8
+     - 9
+     - 9
+     - 9
+     - 80
+
+Lane 3's count holds the four gates of cluster 7 that read the flags. No XOR2
+is used, because the FF library that the flow reads lacks the XOR2's arcs
+from A to Y, and the flow could not time a path through that input at FF.
+
+The clusters were chosen as follows.
+
+- Each raw flop's cluster is the one chosen with its tap (see Taps).
+- The flag logic stands in the flag flop's cluster, apart from the NAND2 and
+  the second AO22 of lanes 2 and 3 (see Flag logic).
+- The configuration unit's logic takes the clusters nearest the unit, those
+  of the ring fence and then those of the east fence below it.
+- The four flag reads stand in lane 3's cluster 7, because the ring and east
+  fences had run out of two-input gates close to the unit.
+
+Scan links
+^^^^^^^^^^
+
+Each used flop joins one ``core_clk`` chain by one link, as Use in a
+metal-only fix describes. Its SI takes the QN net of the link's previous
+flop, the link's first sink moves to its QN, and its SE takes the scan-enable
+leaf of the link's next flop. Each link was chosen so that its next flop is
+clocked no later than the spare, and no link needed a hold buffer. On the
+flow's timer the hold slack at the new SI pins, the lesser of SS and FF,
+lies between +9.0 and +42.1 ps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 60 14
+
+   * - Spare flop
+     - Link
+     - Chain
+   * - ``spare_lane0_9_flop``
+     - lane 0 ``row_valid[0]`` to ``row_valid[3]``
+     - 1
+   * - ``spare_lane0_4_flop``
+     - fill FIFO ``g_entry[10].entry_data[27]`` to ``entry_data[2]``
+     - 1
+   * - ``spare_lane0_1_flop``
+     - lane 0 ``s6_valid`` to ``s5_valid``
+     - 2
+   * - ``spare_lane1_7_flop``
+     - lane 1 ``row_valid[1]`` to ``row_valid[3]``
+     - 2
+   * - ``spare_lane1_8_flop``
+     - lane 1 ``bc_valid`` to ``row_read``
+     - 3
+   * - ``spare_lane1_9_flop``
+     - lane 1 ``s4_valid`` to ``s5_valid``
+     - 2
+   * - ``spare_lane2_8_flop``
+     - lane 2 ``row_valid[0]`` to ``row_valid[3]``
+     - 4
+   * - ``spare_lane2_5_flop``
+     - lane 2 ``row_valid[1]`` to ``row_valid[0]``
+     - 4
+   * - ``spare_lane2_9_flop``
+     - lane 2 ``s1_valid`` to ``cfg_bank_fetch``
+     - 4
+   * - ``spare_lane3_8_flop``
+     - lane 3 ``cfg_bank_fetch`` to ``row_read``
+     - 4
+   * - ``spare_lane3_5_flop``
+     - lane 3 ``s6_target[5]`` to ``s5_valid``
+     - 5
+   * - ``spare_lane3_9_flop``
+     - lane 3 ``bc_valid`` to lane 2 ``row_read``
+     - 4
+
+The block then has 4,899 scan flops. The chain lengths are given in the
+Limber-SKE integration notes, section Scan, and the scan-flush check passes
+with them.
 
 Timing and Vt plan
 ------------------
