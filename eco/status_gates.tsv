@@ -6,7 +6,7 @@
 # Raw tests, registered every edge from the saturate-up and saturate-down selects of the
 # accumulate loop, each flop joining a scan chain ahead of the link's next flop
 spare_lane0_9_flop                       D    net16372
-spare_lane0_9_flop                       SE   net14253
+spare_lane0_9_flop                       SE   net14257
 spare_lane0_9_flop                       SI   _04764_
 spare_lane0_9_flop                       QN   status_lane0_high_n
 g_lane[0].u_lane.row_valid[3]$_DFF_P_    SI   status_lane0_high_n
@@ -30,7 +30,7 @@ spare_lane0_1_oai21                      A1   net16213
 spare_lane0_1_oai21                      A2   status_lane0_next_n
 spare_lane0_1_oai21                      Y    status_lane0_next
 spare_lane0_1_flop                       D    status_lane0_next
-spare_lane0_1_flop                       SE   net14237
+spare_lane0_1_flop                       SE   net14209
 spare_lane0_1_flop                       SI   _04868_
 spare_lane0_1_flop                       QN   status_lane0_flag_n
 g_lane[0].u_lane.s5_valid$_DFF_P_        SI   status_lane0_flag_n
@@ -62,7 +62,7 @@ spare_lane1_9_oai21                      A1   net16227
 spare_lane1_9_oai21                      A2   status_lane1_next_n
 spare_lane1_9_oai21                      Y    status_lane1_next
 spare_lane1_9_flop                       D    status_lane1_next
-spare_lane1_9_flop                       SE   net14158
+spare_lane1_9_flop                       SE   net16617
 spare_lane1_9_flop                       SI   _04877_
 spare_lane1_9_flop                       QN   status_lane1_flag_n
 g_lane[1].u_lane.s5_valid$_DFF_P_        SI   status_lane1_flag_n
@@ -71,12 +71,12 @@ spare_lane1_9_buf                        Y    status_flag_1
 
 # LANE 2
 spare_lane2_8_flop                       D    net16557
-spare_lane2_8_flop                       SE   net14168
+spare_lane2_8_flop                       SE   net14187
 spare_lane2_8_flop                       SI   _04760_
 spare_lane2_8_flop                       QN   status_lane2_high_n
 g_lane[2].u_lane.row_valid[3]$_DFF_P_    SI   status_lane2_high_n
 spare_lane2_5_flop                       D    net16358
-spare_lane2_5_flop                       SE   net14168
+spare_lane2_5_flop                       SE   net16431
 spare_lane2_5_flop                       SI   _04761_
 spare_lane2_5_flop                       QN   status_lane2_low_n
 g_lane[2].u_lane.row_valid[0]$_DFF_P_    SI   status_lane2_low_n
@@ -136,7 +136,7 @@ spare_lane3_9_buf                        Y    status_flag_3
 # CONFIGURATION UNIT: DECODE
 # Every select is built from the command and state registers. net13470 and net13472 are the
 # buffered inverted address bits 0 and 1, which also feed the lanes' selects, so each is tapped
-# close by; QN of cmd_q[34], cmd_q[35] and cmd_q[46] is the inverted address bits 2 and 3 and
+# only close by and further uses take the spares' copies; QN of cmd_q[34], cmd_q[35] and cmd_q[46] is the inverted address bits 2 and 3 and
 # the inverted write bit, _07419_ the write bit, _07453_ addr[13:8] == 0x20 and _07454_
 # addr[7:4] == 0.
 spare_ring_3_inv                         A    net13470
@@ -205,8 +205,10 @@ spare_ring_3_aoi22                       Y    status_constant_off
 _25587_                                  D    status_constant_off
 
 # Write echo: the echo term for addr[7:0] == 0 also takes addr[7:0] == 2
+spare_ring_0_inv                         A    status_addr_0
+spare_ring_0_inv                         Y    status_addr_0_n
 spare_ring_0_aoi22                       A1   _07454_
-spare_ring_0_aoi22                       A2   net13470
+spare_ring_0_aoi22                       A2   status_addr_0_n
 spare_ring_0_aoi22                       Y    status_addr_7_4_0_n
 spare_east_1_nor2                        A    status_addr_3_2_any
 spare_east_1_nor2                        B    status_addr_7_4_0_n

@@ -51,6 +51,7 @@ spare_east_1_inv       output status_info_read_n
 spare_ring_1_aoi22     output status_write
 spare_ring_2_aoi22     output status_address_error
 spare_ring_3_aoi22     output status_constant_off
+spare_ring_0_inv       output status_addr_0_n
 spare_ring_0_aoi22     output status_addr_7_4_0_n
 spare_east_1_nor2      output status_echo_low
 spare_ring_0_nand2     output status_decode_ok_n

@@ -88,7 +88,7 @@ foreach entry $lines {
   dict set touched $net_name $net
 }
 
-# Every output that the list connects must drive a net of its own
+# Every net that the list touches has one driver, so that a misspelt net shows
 dict for {name net} $touched {
   set drivers 0
   foreach iterm [$net getITerms] {
@@ -98,6 +98,9 @@ dict for {name net} $touched {
   }
   if {$drivers > 1} {
     error "net $name has $drivers drivers after the gate list"
+  }
+  if {$drivers == 0 && [llength [$net getITerms]] && [llength [$net getBTerms]] == 0} {
+    error "net $name has loads and no driver after the gate list"
   }
 }
 
