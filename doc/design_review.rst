@@ -14,7 +14,12 @@ interface, the change's note, the specification's reset sections and the 1.1
 RTL that it changes. Rows R48 to R53 came from a review of the closure plan
 for the 1000 MHz grade before its first full run, by a reviewer who had the
 plan, its table of failing endpoints with the path data behind it, and the
-specification's closure and clock sections. A serious finding gives wrong
+specification's closure and clock sections. Rows E1 to E3 came from a review
+of the plan for release 1.4's metal-only ECO (the saturation status), by a
+reviewer who had the requirements, that plan and release 1.3 as landed, and
+rows E4 to E8 from a review of its gate list, taps, chain links and ECO
+configurations before the first routed release run, by a reviewer who read
+them and the layout's netlist and timing. A serious finding gives wrong
 records or responses or a hang, a moderate one misses a target or a budget,
 and a minor one is a floorplan detail. Where a serious case can be put back
 into the RTL, the last column also names the planted fault (a patch in
@@ -527,6 +532,84 @@ project and that the named bench run must fail.
        figures, the trims minimize the sum of the SS and FF errors, and the
        port-register rule and the bank reads are judged by sign-off.
      - sign-off of run r17 at both grades
+   * - E1
+     - The flag's spare flop took the saturation test from a leaf of the
+       select's buffer tree through two RVT x1 spare gates into an RVT spare
+       flop on an ungated leaf. The accumulate loop had +27.1 ps at 1.0 ns
+       with SLVT on its worst paths, and the ungated capture loses 10 to
+       20 ps, so the estimate was -10 to -50 ps, with no resize allowed.
+     - serious
+     - A spare flop registers the raw test with no gate in front of D, and a
+       second one builds the flag an edge later. The netlist has separate
+       saturate-up and saturate-down selects and no single net for the test,
+       so each lane has two raw flops. Every new endpoint was timed on the
+       extracted ECO before the list was fixed.
+     - runs r19 and r20: every new endpoint meets setup at SS and hold at FF
+       at both grades
+   * - E2
+     - Changing the locked bench and model in place fails ``lock``, runs the
+       changed bench on 1.3's RTL and compares the ECO netlist with 1.3's
+       RTL.
+     - serious
+     - ``rtl/``, ``tb/``, ``model/`` and the 1.3 configurations stay as they
+       are; the ECO patches copies and has a configuration for each grade.
+     - ``lock`` and ``rtl`` in both ECO configurations (runs r19, r20)
+       (planted fault ``fault_status_clear_wins``)
+   * - E3
+     - The scan trace and the floorplan check fail any spare flop on a
+       chain, the new links run straight at +4.2 ps of hold at FF, and a
+       rewiring could bypass a link's hold buffers.
+     - serious
+     - One list of used spares drives the spare check, the scan trace and the
+       floorplan check. Each link is chosen so that its next flop is clocked
+       no later than the spare, ahead of any hold buffer (none of the twelve
+       links had one).
+     - the three checks on the ECO's layout, each failing a bad list, and
+       shift hold at FF in sign-off (run r19)
+   * - E4
+     - Lane 0's saturate-down flop is the block's worst setup endpoint at
+       1.0 ns: -1.5 ps in the flow's timer and +6.3 ps in sign-off, from a tap
+       on the select's first inverter 32 um away. An earlier leaf of the same
+       select exists but carries the inverted test, and the up tap costs the
+       loop's worst path 4 ps.
+     - serious
+     - Kept. The earlier leaf would need the patched RTL to hold the
+       inverted test in every lane and an inverter in each flag's logic; the
+       tap as built meets sign-off at both grades, with the loop above
+       +23 ps in the flow's timer.
+     - runs r19 and r20, setup at SS at 1000 MHz
+   * - E5
+     - The router rips up and routes again about 120 nets that the gate list
+       does not name, a ``core_clk`` leaf among them, while ``frozen`` and
+       the goals pass.
+     - serious
+     - Not fixed. The stage removes the wires of the touched nets only, and
+       the router moves neighbours to legalize the new wires. Holding them
+       needs every untouched net turned into special wiring around the route;
+       the count is recorded (``nets_rerouted``) and listed as open.
+     - run r19 (figure ``nets_rerouted``); open in the README
+   * - E6
+     - Four scan-enable leaves carry 49 or 50 loads after the spares' SE pins
+       joined them, over the fanout limit of 48 that the flow's constraints
+       set; sign-off holds ``scan_en`` constant and cannot see it.
+     - moderate
+     - The five SE pins moved to leaves with 18 to 30 loads.
+     - the ECO stage's report (no fanout violation), run r19
+   * - E7
+     - Three spare inputs on the buffered address bit 0, one 31 um away, slow
+       the row stores' write data paths by 12 ps.
+     - moderate
+     - The far use takes a spare inverter's copy of the bit.
+     - run r19, row-store write data at 1.0 ns
+   * - E8
+     - Smaller points: three old inverters drive nothing, INFO bits 19:18 have
+       no tie, lane 3's cluster 7 serves the configuration unit, two spare
+       flops join chains of another unit, and a misspelt net in the gate list
+       would make a new, undriven net.
+     - minor
+     - The stage stops on a touched net with loads and no driver; the rest is
+       stated in the specification.
+     - run r19
 
 Not covered
 -----------

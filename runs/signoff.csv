@@ -31,3 +31,35 @@ skew_engine_1000,setup_slack_ns,0.03078
 skew_engine_1000,synth_cells,20552
 skew_engine_1000,timed_endpoints,22860
 skew_engine_1000,wire_length_um,326662
+skew_engine_1000_eco,bench_fill_interval_cycles,4
+skew_engine_1000_eco,bench_first_requote_cycles,12
+skew_engine_1000_eco,bench_last_requote_cycles,15
+skew_engine_1000_eco,cell_area_um2,4141.32
+skew_engine_1000_eco,core_area_um2,18579.7
+skew_engine_1000_eco,die_area_um2,19852.3
+skew_engine_1000_eco,excepted_endpoints,396
+skew_engine_1000_eco,exceptions,17
+skew_engine_1000_eco,hold_slack_ns,0.004281
+skew_engine_1000_eco,max_delays_ns,1
+skew_engine_1000_eco,period_ns,1
+skew_engine_1000_eco,power_mw,45.6379
+skew_engine_1000_eco,setup_slack_ns,0.006247
+skew_engine_1000_eco,synth_cells,20731
+skew_engine_1000_eco,timed_endpoints,22908
+skew_engine_1000_eco,wire_length_um,330308
+skew_engine_eco,bench_fill_interval_cycles,4
+skew_engine_eco,bench_first_requote_cycles,12
+skew_engine_eco,bench_last_requote_cycles,15
+skew_engine_eco,cell_area_um2,4141.32
+skew_engine_eco,core_area_um2,18579.7
+skew_engine_eco,die_area_um2,19852.3
+skew_engine_eco,excepted_endpoints,396
+skew_engine_eco,exceptions,17
+skew_engine_eco,hold_slack_ns,0.004281
+skew_engine_eco,max_delays_ns,1.06667
+skew_engine_eco,period_ns,1.06667
+skew_engine_eco,power_mw,42.989
+skew_engine_eco,setup_slack_ns,0.072917
+skew_engine_eco,synth_cells,20731
+skew_engine_eco,timed_endpoints,22908
+skew_engine_eco,wire_length_um,330308
