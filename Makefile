@@ -253,7 +253,7 @@ signoff-run:
 
 # A clean rebuild to the final GDS and the views, then the whole sign-off and the own checks.
 # Steps after the layout are not run once it fails, and count as failed.
-AFTER_LAYOUT = views eco-rtl signoff-run view-readback eco-reset-x scan-flush vt-report size-check check check-final \
+AFTER_LAYOUT = views eco-synth eco-equivalence signoff-run view-readback eco-reset-x scan-flush vt-report size-check check check-final \
   spare-check eco-reset-stop-rtl reset-stop-netlist
 
 signoff:
