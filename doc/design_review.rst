@@ -568,7 +568,7 @@ project and that the named bench run must fail.
        shift hold at FF in sign-off (run r19)
    * - E4
      - Lane 0's saturate-down flop is the block's worst setup endpoint at
-       1.0 ns: -1.5 ps in the flow's timer and +6.3 ps in sign-off, from a tap
+       1.0 ns: -1.5 ps in the flow's timer and +6.2 ps in sign-off, from a tap
        on the select's first inverter 32 um away. An earlier leaf of the same
        select exists but carries the inverted test, and the up tap costs the
        loop's worst path 4 ps.

@@ -75,7 +75,7 @@ up tap on ``net16371`` (BUFx2) gave -5.3 ps at the spare flop, and on
 ``net16372`` (BUFx3, 9 ps earlier) +9.5 ps. The down tap on ``_09745_`` is
 the earliest true-polarity leaf of its select and gave -1.5 ps at 32 um; the
 nearer flops are clocked 20 to 40 ps earlier still. Sign-off's timer gives it
-+6.3 ps at 1000 MHz (below), so no fourth attempt was made. The flow's timer
++6.2 ps at 1000 MHz (below), so no fourth attempt was made. The flow's timer
 puts the accumulate class at +23.5 ps, against +27.1 ps before the ECO (lane
 0's ``s2_to_s3`` boundary, 30.7 to 23.5 ps, from the up tap's load).
 

@@ -180,3 +180,21 @@ utilization of the core with the macros.
      - 0
      - 0
      - 4,141 um2, 58.2%
+   * - r19
+     - b080460
+     - 14_status, the saturation status ECO on 13_vt: the gate list timed on six routed trials, then whole sign-off of both ECO configurations with ``--record``, SIGNOFF PASS
+     - +6.2 (937.5 MHz: +72.9)
+     - 0
+     - +4.3
+     - not reported by the incremental route
+     - 0
+     - 4,141 um2, 58.2%
+   * - r20
+     - 84fa5f5
+     - 14_status from a fresh clone (``make signoff``, both ECO configurations), then ``signoff run --release`` of both, release 1.4
+     - +6.2 (937.5 MHz: +72.9)
+     - 0
+     - +4.3
+     - not reported by the incremental route
+     - 0
+     - 4,141 um2, 58.2%
