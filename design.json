@@ -13,6 +13,7 @@
     "rtl/md_pipe.sv",
     "rtl/ring_node.sv",
     "rtl/config_cdc.sv",
+    "rtl/layout_revision.sv",
     "rtl/config_unit.sv",
     "rtl/skew_engine.sv"
   ],
@@ -32,7 +33,7 @@
     "data": [],
     "seconds": 40,
     "plusargs": ["+test=workload", "+test=hazard", "+test=arith", "+test=ring", "+test=order",
-                 "+test=core_reset", "+test=ring_reset", "+test=both_reset", "+test=mdata",
+                 "+test=core_reset", "+test=ring_reset", "+test=both_reset", "+test=mdata,status",
                  "+test=random +seed=1", "+test=model_cases", "+test=clock_stop"]
   },
   "spec": "doc/spec.rst",

@@ -27,7 +27,10 @@ module config_unit #(
   output logic [1:0]           cfg_select,
   output logic [31:0]          cfg_wdata,
   input  logic [32*LANES-1:0]  cfg_rdata,
-  output logic [6:0]           limit
+  output logic [6:0]           limit,
+  // saturation status
+  input  logic [LANES-1:0]     saturated,
+  output logic [LANES-1:0]     status_clear
 );
 
   localparam logic [1:0] STATUS_OK = 2'd0;
@@ -75,12 +78,14 @@ module config_unit #(
   logic             is_bank;
   logic             is_limit;
   logic             is_info;
+  logic             is_status;
   logic             is_memory;
 
   assign is_hedge = (cmd_addr[13:12] == 2'b00) & ({2'b00, cmd_addr[11:10]} < LANE_COUNT);
   assign is_bank = (cmd_addr[13:10] == 4'b0100) & ({2'b00, cmd_addr[9:8]} < LANE_COUNT) & (cmd_addr[1:0] != 2'd3);
   assign is_limit = (cmd_addr == 14'h2000);
   assign is_info = (cmd_addr == 14'h2001);
+  assign is_status = (cmd_addr == 14'h2002);
   assign is_memory = is_hedge | is_bank;
   assign lane = is_hedge ? cmd_addr[11:10] : cmd_addr[9:8];
 
@@ -148,7 +153,7 @@ module config_unit #(
             hold_q <= 1'b1;
             state_q <= DRAIN;
           end else begin
-            status_q <= (is_limit | (is_info & ~cmd_write)) ? STATUS_OK : STATUS_ADDRESS;
+            status_q <= (is_limit | is_status | (is_info & ~cmd_write)) ? STATUS_OK : STATUS_ADDRESS;
             state_q <= RESPOND;
           end
         end
@@ -196,6 +201,16 @@ module config_unit #(
   assign cfg_select = cmd_addr[1:0];
   assign cfg_wdata = cmd_value;
 
+  // LAYOUT REVISION
+  // The bits come from tie cells that synthesis keeps, so that a metal fix can move each one.
+  logic [3:0] revision;
+
+  layout_revision #(
+    .VALUE (4'd2)
+  ) u_revision (
+    .revision (revision)
+  );
+
   // RESPONSE VALUE
   // Writes echo the command's data word, reads return the value, and an
   // ADDRESS answer carries 0.
@@ -210,8 +225,10 @@ module config_unit #(
       if (is_limit && !cmd_write) begin
         value_d = {25'd0, limit};
       end else if (is_info && !cmd_write) begin
-        value_d = {18'd0, RING_NODE, 4'd0, LANE_COUNT};
-      end else if (!is_limit) begin
+        value_d = {12'd0, revision, 2'd0, RING_NODE, 4'd0, LANE_COUNT};
+      end else if (is_status && !cmd_write) begin
+        value_d = 32'(saturated);
+      end else if (!is_limit && !is_status) begin
         value_d = 32'd0;
       end
     end else if (finish) begin
@@ -261,5 +278,9 @@ module config_unit #(
   end
 
   assign limit = limit_q;
+
+  // SATURATION STATUS
+  // Write one to clear. A command abandoned by a ring reset clears nothing.
+  assign status_clear = ((state_q == DECODE) & is_status & cmd_write & ~clear) ? cmd_value[LANES-1:0] : '0;
 
 endmodule

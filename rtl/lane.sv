@@ -21,6 +21,9 @@ module lane #(
   input  logic [31:0]  cfg_wdata,
   output logic [31:0]  cfg_rdata,
 
+  input  logic         sat_clear,
+  output logic         saturated,
+
   output logic         busy,
   output logic         rec_valid,
   output logic [31:0]  rec_data
@@ -345,6 +348,28 @@ module lane #(
     s3_limit  <= s2_limit;
     acc_q     <= {rd_q[63:48], accumulate_sat};
   end
+
+  // SATURATION STATUS
+  // Nothing goes in front of the raw registers, because the test ends the accumulate loop. The
+  // flag follows one edge later, and a saturation in the cycle of a clear wins.
+  logic sat_high_q;  // the add of this edge saturated up
+  logic sat_low_q;   // the add of this edge saturated down
+  logic sat_flag_q;
+
+  always_ff @(posedge core_clk) begin
+    sat_high_q <= accumulate_sum[48:47] == 2'b01;
+    sat_low_q  <= accumulate_sum[48:47] == 2'b10;
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (rst) begin
+      sat_flag_q <= 1'b0;
+    end else begin
+      sat_flag_q <= ((sat_high_q || sat_low_q) && s3_valid) || (sat_flag_q && !sat_clear);
+    end
+  end
+
+  assign saturated = sat_flag_q;
 
   // STAGE 4: ROUND INVENTORY
   // Half to even: add one half, and on an exact tie clear the low bit.

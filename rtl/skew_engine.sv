@@ -123,6 +123,8 @@ module skew_engine #(
   logic [31:0]           cfg_wdata;
   logic [32*LANES-1:0]   cfg_rdata;
   logic [LANES-1:0]      lanes_busy;
+  logic [LANES-1:0]      saturated;
+  logic [LANES-1:0]      status_clear;
   logic [LANES-1:0]      rec_valid;
   logic [32*LANES-1:0]   rec_data;
 
@@ -146,6 +148,8 @@ module skew_engine #(
       .cfg_select     (cfg_select),
       .cfg_wdata      (cfg_wdata),
       .cfg_rdata      (cfg_rdata[32*l +: 32]),
+      .sat_clear      (status_clear[l]),
+      .saturated      (saturated[l]),
       .busy           (lanes_busy[l]),
       .rec_valid      (rec_valid[l]),
       .rec_data       (rec_data[32*l +: 32])
@@ -264,7 +268,9 @@ module skew_engine #(
     .cfg_select     (cfg_select),
     .cfg_wdata      (cfg_wdata),
     .cfg_rdata      (cfg_rdata),
-    .limit          (limit)
+    .limit          (limit),
+    .saturated      (saturated),
+    .status_clear   (status_clear)
   );
 
   // Scan chains are stitched after placement
