@@ -343,23 +343,23 @@ module lane #(
     .gated_clk   (s3_clk)
   );
 
+  // The raw saturation tests load with acc_q. Nothing goes in front of them, because the test
+  // ends the accumulate loop.
+  logic sat_high_q;  // the add into acc_q saturated up
+  logic sat_low_q;   // the add into acc_q saturated down
+
   always_ff @(posedge s3_clk) begin
-    s3_target <= s2_target;
-    s3_limit  <= s2_limit;
-    acc_q     <= {rd_q[63:48], accumulate_sat};
-  end
-
-  // SATURATION STATUS
-  // Nothing goes in front of the raw registers, because the test ends the accumulate loop. The
-  // flag follows one edge later, and a saturation in the cycle of a clear wins.
-  logic sat_high_q;  // the add of this edge saturated up
-  logic sat_low_q;   // the add of this edge saturated down
-  logic sat_flag_q;
-
-  always_ff @(posedge core_clk) begin
+    s3_target  <= s2_target;
+    s3_limit   <= s2_limit;
+    acc_q      <= {rd_q[63:48], accumulate_sat};
     sat_high_q <= accumulate_sum[48:47] == 2'b01;
     sat_low_q  <= accumulate_sum[48:47] == 2'b10;
   end
+
+  // SATURATION STATUS
+  // The flag follows the raw tests one edge later, while s3_valid marks them as fresh, and a
+  // saturation in the cycle of a clear wins.
+  logic sat_flag_q;
 
   always_ff @(posedge core_clk) begin
     if (rst) begin

@@ -96,7 +96,7 @@ fails = "bench:run/test=core_reset"
 
 [[fault]]
 patch = "tests/cases/fault_md_stage2_gate.patch"
-fails = "bench:run/test=mdata"
+fails = "bench:run/test=mdata,status"
 
 [[fault]]
 patch = "tests/cases/fault_limit_gate_reset.patch"
@@ -121,3 +121,7 @@ fails = "bench:run/test=core_reset"
 [[fault]]
 patch = "tests/cases/fault_live_limit.patch"
 fails = "bench:run/test=workload"
+
+[[fault]]
+patch = "tests/cases/fault_status_clear_wins.patch"
+fails = "bench:run/test=mdata,status"
