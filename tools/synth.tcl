@@ -29,6 +29,10 @@ read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 # The clock gates are instantiated by hand and stay as written, also where an enable is constant.
 set_dont_touch [get_cells -hierarchical -filter "ref_name =~ ICG*" *]
 
+# The layout revision's tie cells stay, and their outputs are not taken for constants, so that each
+# revision bit keeps a load pin of its own that a metal fix can move.
+set_dont_touch [get_cells -hierarchical -filter "ref_name =~ TIE*" *]
+
 synthesize -effort $::env(SYNTH_EFFORT) -stages $results/1_synth_stages
 
 # NETLIST
