@@ -11,12 +11,11 @@ export REPORTS_DIR = $(RESULTS_DIR)/reports
 export LOG_DIR = $(RESULTS_DIR)/logs
 export RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
-# One layout is signed off at both grades, each with its own configuration. Release 1.4 is the
-# saturation status ECO on release 1.3's layout, so the configurations are the ECO's. The bench
-# and the early checks take the grade that the flow closes.
-SIGNOFF_CONFIGS = signoff/$(DESIGN_NAME)_1000_eco.toml signoff/$(DESIGN_NAME)_eco.toml
+# One layout is signed off at both grades, each with its own configuration. The bench and the
+# early checks take the grade that the flow closes.
+SIGNOFF_CONFIGS = signoff/$(DESIGN_NAME)_1000.toml signoff/$(DESIGN_NAME).toml
 SIGNOFF_CONFIG = $(firstword $(SIGNOFF_CONFIGS))
-export FINAL_STAGE = 14_status
+export FINAL_STAGE = 13_vt
 
 .PHONY: all synth floorplan pdn place gpl cts grt route eco vt final picture views equivalence flow-check early check bench signoff signoff-run model ci clean
 all: place
@@ -236,7 +235,7 @@ early: $(RESULTS_DIR)/$(EARLY_STAGE).odb
 	signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) --early $(RESULTS_DIR)/$(EARLY_STAGE).def --out build/signoff_early
 
 # The bench on the RTL, with its mutants and coverage, as CI runs it.
-bench: eco-rtl
+bench:
 	signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) --only lock,design,bench,mutants,coverage --out build/signoff_bench
 
 # Only SIGNOFF PASS counts, since an open item leaves the block not signed off. The
@@ -253,8 +252,8 @@ signoff-run:
 
 # A clean rebuild to the final GDS and the views, then the whole sign-off and the own checks.
 # Steps after the layout are not run once it fails, and count as failed.
-AFTER_LAYOUT = views eco-synth eco-equivalence signoff-run view-readback eco-reset-x scan-flush vt-report size-check check check-final \
-  spare-check eco-reset-stop-rtl reset-stop-netlist
+AFTER_LAYOUT = views signoff-run view-readback reset-x scan-flush vt-report size-check check check-final spare-check \
+  revision-check reset-stop-rtl reset-stop-netlist
 
 signoff:
 	rm -rf $(RESULTS_DIR)
@@ -309,7 +308,7 @@ flow-check: $(RESULTS_DIR)/7_dpl.odb
 # USED SPARES
 # The spares that a metal-only fix has used are listed for the final layout, and the spare
 # check, the scan trace and the floorplan check read the list. A stage before it uses none.
-USED_SPARES = eco/used_spares.txt
+USED_SPARES = flow/used_spares.txt
 stage_spares = $(if $(filter $(FINAL_STAGE),$(1)),$(USED_SPARES),$(if $(filter spare_rewired,$(1)),$(SPARE_REWIRED_LIST),/dev/null))
 
 # Release 1.3's final layout with one spare gate and one spare flop rewired, without routing, as
@@ -338,17 +337,34 @@ check: $(RESULTS_DIR)/$(FLOORPLAN_STAGE).odb $(FLOORPLAN_REWIRED)
 model:
 	$(MAKE) -C models
 
+# EARLIER RELEASES
+# A release is rebuilt with make final in a clone of its own commit, in a clean environment, and
+# its final DEF must match the checksum in flow/releases.tsv.
+RELEASE = 1.4
+RELEASE_DIR = $(CURDIR)/build/releases/$(RELEASE)
+
+.PHONY: release-rebuild
+release-rebuild:
+	@line=$$(awk -v release=$(RELEASE) '$$1 == release' flow/releases.tsv); \
+	test -n "$$line" || { echo "release $(RELEASE) is not in flow/releases.tsv"; exit 1; }; \
+	set -- $$line; commit=$$2; stage=$$3; checksum=$$4; \
+	rm -rf $(RELEASE_DIR); git clone -q $(CURDIR) $(RELEASE_DIR) && git -C $(RELEASE_DIR) checkout -q $$commit || exit 1; \
+	echo "release $(RELEASE): make final in $(RELEASE_DIR) at commit $$commit"; \
+	env -i PATH="$$PATH" HOME="$$HOME" TMPDIR=/tmp $(MAKE) -C $(RELEASE_DIR) final NUM_CORES=$(NUM_CORES) \
+	  > $(RELEASE_DIR).log 2>&1 || { tail -n 20 $(RELEASE_DIR).log; exit 1; }; \
+	cd $(RELEASE_DIR)/build/$(DESIGN_NAME) && echo "$$checksum  $$stage.def" | sha256sum -c
+
 # CONTINUOUS INTEGRATION
 # Steps after the layout are not run once it fails, and count as failed.
 ci:
 	@passed=0; failed=0; \
 	step() { if $(MAKE) --no-print-directory $$1; then passed=$$((passed + 1)); \
 	  else failed=$$((failed + 1)); echo "ci: $$1 failed"; return 1; fi; }; \
-	step bench || true; step reset-stop-rtl || true; step eco-reset-stop-rtl || true; \
+	step bench || true; step reset-stop-rtl || true; \
 	if step place; then step flow-check || true; step equivalence || true; step early || true; step check || true; \
 	else failed=$$((failed + 4)); fi; \
-	if step final; then step reset-stop-netlist || true; \
-	else failed=$$((failed + 1)); fi; \
+	if step final; then step revision-check || true; step reset-stop-netlist || true; \
+	else failed=$$((failed + 2)); fi; \
 	echo "$$passed passed, $$failed failed"; test $$failed -eq 0
 
 clean:
@@ -359,6 +375,3 @@ FORCE:
 # OWN CHECKS
 include flow/checks.mk
 
-# RELEASE 1.4
-include flow/status_eco_rtl.mk
-include flow/status_eco.mk

@@ -13,6 +13,10 @@ export CORE_CLOCK_PERIOD = 1000
 export RING_CLOCK_PERIOD = 8000
 export SHIFT_CLOCK_PERIOD = 10000
 
+# LAYOUT REVISION
+# INFO bits 19:16, held on the revision's tie cells. The revision check holds the final netlist to it.
+export LAYOUT_REVISION = 2
+
 # LIBRARIES
 # The first threshold gives the flops, clock gates and clock buffers.
 export VT_LIST = RVT LVT SLVT

@@ -322,6 +322,56 @@ for {set lane 0} {$lane < $lanes} {incr lane} {
     [dict get $unit_area lane$lane] [microns $left] [microns $right]]
 }
 
+# LAYOUT REVISION
+# The revision's tie-high and tie-low cells stand side by side in the middle of the ring fence,
+# among the configuration unit's response registers. They are fixed and kept from repair, so that
+# a metal fix finds both nets where the floorplan put them.
+set revision_ties [lsort [lmap inst [insts_matching {*u_revision*}] {
+  expr {[string match TIE* [[$inst getMaster] getName]] ? $inst : [continue]}
+}]]
+if {[llength $revision_ties] != 2} {
+  error "expected the revision's two tie cells, found [llength $revision_ties]"
+}
+set tie_y [expr {$core_bottom + (($ring_bottom + $core_top) / 2 - $core_bottom) / $row_height * $row_height}]
+foreach row [$block getRows] {
+  if {[[$row getBBox] yMin] == $tie_y} {
+    set tie_orient [$row getOrient]
+  }
+}
+set tie_x [expr {$core_left + (($ring_left + $ring_right) / 2 - $core_left) / $site_width * $site_width}]
+proc site_taken {x y width} {
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst getPlacementStatus] eq "NONE" || [$inst getPlacementStatus] eq "UNPLACED"} {
+      continue
+    }
+    set box [$inst getBBox]
+    if {[$box yMin] <= $y && [$box yMax] > $y && [$box xMin] < $x + $width && [$box xMax] > $x} {
+      return 1
+    }
+  }
+  return 0
+}
+set ties_width 0
+foreach inst $revision_ties {
+  incr ties_width [[$inst getMaster] getWidth]
+}
+while {[site_taken $tie_x $tie_y $ties_width]} {
+  incr tie_x $site_width
+}
+foreach inst $revision_ties {
+  $inst setOrient $tie_orient
+  $inst setLocation $tie_x $tie_y
+  $inst setPlacementStatus FIRM
+  $inst setDoNotTouch 1
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      [$iterm getNet] setDoNotTouch 1
+    }
+  }
+  puts [format "Revision tie %s at (%.3f %.3f)" [$inst getName] [microns $tie_x] [microns $tie_y]]
+  incr tie_x [[$inst getMaster] getWidth]
+}
+
 # PINS
 # Pins are spread evenly over a stretch of an edge, each on the nearest free
 # track of its layer.

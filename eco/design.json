@@ -1,45 +1,0 @@
-{
-  "top": "skew_engine",
-  "files": [
-    "build/eco/rtl/clock_gate.sv",
-    "build/eco/rtl/sync_2ff.sv",
-    "build/eco/rtl/reset_sync.sv",
-    "build/eco/rtl/sram_row_store.sv",
-    "build/eco/rtl/sram_inventory.sv",
-    "build/eco/rtl/fill_fifo.sv",
-    "build/eco/rtl/dispatch.sv",
-    "build/eco/rtl/lane.sv",
-    "build/eco/rtl/requote_out.sv",
-    "build/eco/rtl/md_pipe.sv",
-    "build/eco/rtl/ring_node.sv",
-    "build/eco/rtl/config_cdc.sv",
-    "build/eco/rtl/config_unit.sv",
-    "build/eco/rtl/skew_engine.sv"
-  ],
-  "inc": [],
-  "clocks": [
-    {"port": "core_clk", "period_ns": 1.06667, "target_ns": 1.06667},
-    {"port": "ring_clk", "period_ns": 8.0, "target_ns": 8.0}
-  ],
-  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
-  "more_resets": [
-    {"port": "ring_rst_n", "active": "low", "sync": false}
-  ],
-  "bench": {
-    "top": "skew_engine_tb",
-    "files": ["build/eco/model/skew_model.sv", "build/eco/tb/skew_engine_tb.sv"],
-    "inc": [],
-    "data": [],
-    "seconds": 40,
-    "plusargs": ["+test=workload", "+test=hazard", "+test=arith", "+test=ring", "+test=order",
-                 "+test=core_reset", "+test=ring_reset", "+test=both_reset", "+test=mdata,status",
-                 "+test=random +seed=1", "+test=model_cases", "+test=clock_stop"]
-  },
-  "spec": "doc/spec.rst",
-  "model": "build/eco/model/skew_model.sv",
-  "macros": ["fakeram_256x128", "fakeregfile_64x64"],
-  "platform": "asap7",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/func.sdc"]},
-  "goal": {"figure": null, "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
-}

@@ -1,26 +1,0 @@
-include = ["signoff/skew_engine_1000.limits.toml", "signoff/skew_engine_eco_common.toml"]
-design = "eco/design.json"
-name = "skew_engine_1000_eco"
-
-[files]
-synth = "build/eco/1_synth.v"
-def = "build/skew_engine/14_status.def"
-gds = "build/skew_engine/14_status.gds"
-
-# The 1000 MHz grade: core period in ps, read by both modes' constraints
-[vars]
-core_period = "1000"
-
-[[mode]]
-name = "func"
-sdc = ["constraints/func.sdc"]
-vars = { CORE_CLOCK_PERIOD = "$core_period" }
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/shift.sdc"]
-vars = { CORE_CLOCK_PERIOD = "$core_period" }
-
-# The workload runs at the grade's period, so that power and IR drop are those of 1000 MHz
-[power]
-workload = "test=workload +period_ns=1.0"

@@ -1,164 +1,0 @@
-# METAL-ONLY ECO
-# Release 1.4 starts from release 1.3's final DEF, which the ECO stage checks by its sha256, and
-# changes wires and vias only.
-[frozen]
-start = "build/skew_engine/13_vt.def"
-keep = ["base_layers", "placement", "ports", "pins", "pin_order", "outline", "clock_tree"]
-reason = "the saturation status is wired from spare cells that stand where release 1.3 placed them, and only the nets that the gate list touches are routed again"
-
-[[goal]]
-figure = "cells_added"
-max = 0
-
-[[goal]]
-figure = "cells_removed"
-max = 0
-
-[[goal]]
-figure = "cells_resized"
-max = 0
-
-[[goal]]
-figure = "cells_moved"
-max = 0
-
-[[macro]]
-name = "fakeram_256x128"
-model = ["rtl/sim/fakeram_256x128.sv"]
-
-[[macro]]
-name = "fakeregfile_64x64"
-model = ["rtl/sim/fakeregfile_64x64.sv"]
-
-[[inserted]]
-hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "scan flops are swapped in after the floorplan and stitched after global placement; the spare flops that the ECO uses join the chains of their clock"
-
-# RESET-STOP BENCH
-[[extra_bench]]
-top = "reset_stop_tb"
-files = ["build/eco/model/skew_model.sv", "build/eco/tests/reset_stop_tb.sv"]
-plusargs = ["+test=core_stop", "+test=ring_stop", "+test=both_stop", "+test=sweep", "+test=running"]
-
-# CROSSINGS
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_config_cdc.cmd_wgray_q", "u_config_cdc.cmd_rgray_q", "u_config_cdc.rsp_wgray_q", "u_config_cdc.rsp_rgray_q"]
-reason = "Gray-coded FIFO pointers, one bit changing a write or read, each into a two-flop synchronizer of the other clock"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_config_cdc.clear_ring_q"]
-to = ["u_config_cdc.u_clear_sync.meta_q"]
-reason = "the ring side's clearing flag, a level held while the ring domain sees a reset, a missed-reset request is open or the core side waits for a flag that it has not seen, into a two-flop synchronizer of the core clock"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_config_cdc.core_ack_q", "u_config_cdc.clear_ack_q", "u_config_cdc.wait_unseen_q"]
-to = ["u_config_cdc.u_core_ack_sync.meta_q", "u_config_cdc.u_clear_ack_sync.meta_q", "u_config_cdc.u_wait_sync.meta_q"]
-reason = "the core domain's reset, clearing and waiting acknowledgements, levels that the ring domain samples, each into a two-flop synchronizer of the ring clock"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_config_cdc.core_missed_q", "u_config_cdc.ring_missed_q"]
-to = ["u_config_cdc.u_core_missed_sync.meta_q", "u_config_cdc.u_ring_missed_sync.meta_q"]
-reason = "the ring domain's requests for a missed core or ring reset, held until the core domain is seen to act, each into a two-flop synchronizer of the core clock"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_config_cdc.g_cmd_entry[*].entry_q"]
-to = ["u_config_unit.cmd_q"]
-reason = "command FIFO words, read by the core side only through a select that its synchronized copy of the Gray write pointer qualifies, so a word is still while read"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_config_cdc.g_rsp_entry[*].entry_q"]
-to = ["u_ring_node.out_data_q"]
-reason = "response FIFO words, read by the ring side only through a select that its synchronized copy of the Gray write pointer qualifies, so a word is still while read"
-
-[[crossing]]
-scheme = "reset"
-from = ["core_rst_n"]
-to = ["u_core_rst.u_sync.meta_q", "u_core_rst_ring.u_sync.meta_q"]
-modes = ["func"]
-reason = "asynchronous core reset, into a two-flop reset synchronizer in each of the two clock domains; one that the core domain misses while core_clk is stopped reaches it as a request from the ring domain"
-
-[[crossing]]
-scheme = "reset"
-from = ["ring_rst_n"]
-to = ["u_ring_rst.u_sync.meta_q", "u_ring_rst_core.u_sync.meta_q"]
-modes = ["func"]
-reason = "asynchronous ring reset, into a two-flop reset synchronizer in each of the two clock domains; one that the core domain misses while core_clk is stopped reaches it as a request from the ring domain"
-
-# PLANTED FAULTS
-# Each fault is planted in rtl/ or in eco/rtl.patch, and make eco-rtl builds the patched copies
-# with it. Sign-off runs the reset-stop bench only for coverage and mutants, so the project's own
-# run of it on the patched RTL must catch the clearing logic of release 1.1.
-[[fault]]
-name = "fault_release_1_1"
-patch = "tests/cases/fault_release_1_1.patch"
-build = "make eco-rtl"
-command = "make eco-reset-stop-rtl"
-says = "reset_stop_tb core_stop seed 1: failed"
-
-[[fault]]
-build = "make eco-rtl"
-patch = "tests/cases/fault_gain_forward.patch"
-fails = "bench:run/test=hazard"
-
-[[fault]]
-build = "make eco-rtl"
-patch = "tests/cases/fault_response_lookahead.patch"
-fails = "bench:run/test=ring"
-
-[[fault]]
-build = "make eco-rtl"
-patch = "tests/cases/fault_reset_answer.patch"
-fails = "bench:run/test=core_reset"
-
-[[fault]]
-build = "make eco-rtl"
-patch = "tests/cases/fault_clear_first_sight.patch"
-fails = "bench:run/test=core_reset"
-
-[[fault]]
-build = "make eco-rtl"
-patch = "tests/cases/fault_md_stage2_gate.patch"
-fails = "bench:run/test=mdata,status"
-
-[[fault]]
-build = "make eco-rtl"
-patch = "tests/cases/fault_limit_gate_reset.patch"
-fails = "bench:run/test=core_reset"
-
-[[fault]]
-build = "make eco-rtl"
-patch = "tests/cases/fault_slot_order.patch"
-fails = "bench:run/test=workload"
-
-[[fault]]
-build = "make eco-rtl"
-patch = "tests/cases/fault_ring_realign.patch"
-fails = "bench:run/test=ring_reset"
-
-[[fault]]
-build = "make eco-rtl"
-patch = "tests/cases/fault_abandon_command.patch"
-fails = "bench:run/test=ring_reset"
-
-[[fault]]
-build = "make eco-rtl"
-patch = "tests/cases/fault_response_tags.patch"
-fails = "bench:run/test=core_reset"
-
-[[fault]]
-build = "make eco-rtl"
-patch = "tests/cases/fault_live_limit.patch"
-fails = "bench:run/test=workload"
-
-[[fault]]
-build = "make eco-rtl"
-patch = "tests/cases/fault_status_clear_wins.patch"
-fails = "bench:run/test=mdata,status"
