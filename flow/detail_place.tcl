@@ -10,6 +10,45 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
 estimate_parasitics -placement
 repair_design
 
+# REVISION TIES
+# The ties move from the middle of the ring fence to the middle of their load pins, which global
+# placement has now put in place, so that their nets stay short for a metal fix. They are fixed
+# once legalized.
+set block [ord::get_db_block]
+set revision_ties {}
+foreach inst [$block getInsts] {
+  if {[string match *u_revision* [$inst getName]] && [string match TIE* [[$inst getMaster] getName]]} {
+    lappend revision_ties $inst
+  }
+}
+if {[llength $revision_ties] != 2} {
+  error "expected the revision's two tie cells, found [llength $revision_ties]"
+}
+set load_x 0
+set load_y 0
+set loads 0
+foreach inst $revision_ties {
+  foreach iterm [[[$inst findITerm [expr {[string match TIEHI* [[$inst getMaster] getName]] ? "H" : "L"}]] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [$iterm getAvgXY] found x y
+      incr load_x $x
+      incr load_y $y
+      incr loads
+    }
+  }
+}
+if {$loads == 0} {
+  error "the revision's ties drive no pin"
+}
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+set x [expr {$load_x / $loads / $site_width * $site_width}]
+set y [expr {$load_y / $loads}]
+foreach inst $revision_ties {
+  $inst setPlacementStatus PLACED
+  $inst setLocation $x $y
+  incr x [[$inst getMaster] getWidth]
+}
+
 # LEGALIZATION
 # The spare cells go in once the fences hold the repair buffers, which they
 # count, and are legalized with the rest. They stay where they are from here on.
@@ -17,6 +56,11 @@ join_fences
 source [file join [file dirname [info script]] spare_cells.tcl]
 detailed_placement
 lock_spare_cells
+foreach inst $revision_ties {
+  $inst setPlacementStatus FIRM
+  puts [format "Revision tie %s at (%.3f %.3f), %d load pins" [$inst getName] \
+    [microns [lindex [$inst getLocation] 0]] [microns [lindex [$inst getLocation] 1]] $loads]
+}
 check_placement -verbose
 
 # REPORTS

@@ -323,9 +323,9 @@ for {set lane 0} {$lane < $lanes} {incr lane} {
 }
 
 # LAYOUT REVISION
-# The revision's tie-high and tie-low cells stand side by side in the middle of the ring fence,
-# among the configuration unit's response registers. They are fixed and kept from repair, so that
-# a metal fix finds both nets where the floorplan put them.
+# The revision's tie-high and tie-low cells stand side by side in the middle of the ring fence
+# until their loads are placed (see detailed placement). They are kept from repair, so that a
+# metal fix finds both nets as synthesis left them.
 set revision_ties [lsort [lmap inst [insts_matching {*u_revision*}] {
   expr {[string match TIE* [[$inst getMaster] getName]] ? $inst : [continue]}
 }]]
