@@ -375,3 +375,4 @@ FORCE:
 # OWN CHECKS
 include flow/checks.mk
 
+include flow/metal_fix.mk
