@@ -19,8 +19,13 @@ of the plan for release 1.4's metal-only ECO (the saturation status), by a
 reviewer who had the requirements, that plan and release 1.3 as landed, and
 rows E4 to E8 from a review of its gate list, taps, chain links and ECO
 configurations before the first routed release run, by a reviewer who read
-them and the layout's netlist and timing. A serious finding gives wrong
-records or responses or a hang, a moderate one misses a target or a budget,
+them and the layout's netlist and timing. Rows B1 to B6 came from a review
+of the plan for the base-layer revision of release 1.5, which folds the
+saturation status into the design and lays the block out again, by a
+reviewer who had the requirements and the whole plan. Rows B7 to B11 came
+from a reading review of the fold, the revision cells and the approach to the
+clock tree before the first full layout, by one reviewer. A serious finding
+gives wrong records or responses or a hang, a moderate one misses a target or a budget,
 and a minor one is a floorplan detail. Where a serious case can be put back
 into the RTL, the last column also names the planted fault (a patch in
 ``tests/cases/``) that sign-off's faults check applies to a copy of the
@@ -610,6 +615,98 @@ project and that the named bench run must fail.
      - The stage stops on a touched net with loads and no driver; the rest is
        stated in the specification.
      - run r19
+   * - B1
+     - The plan locked release 1.4's bench while raising the layout revision
+       to 2. A bench that expects revision 1 fails ``bench`` or ``lock`` at
+       every landing of the fold.
+     - serious
+     - The bench takes every ``INFO`` value from the model package
+       (``INFO_VALUE``), so the locked bench holds no revision, and the
+       model, which is not locked, carries 2. Earlier releases are rebuilt
+       with ``make final`` and checked by their DEF checksums, not signed off
+       against the later lock.
+     - ``lock`` and ``bench`` on the first landing of the fold (run r21:
+       lock 3 of 3, bench 16 of 16)
+   * - B2
+     - A trial that raises the revision from 2 to 3 moves only bit 16, from
+       low to high. A bit whose constant synthesis absorbed into the response
+       logic passes that trial and a check of the cells, and fails at the
+       next metal change.
+     - moderate
+     - The trial raises the revision to 13 (``1101``), which moves every bit
+       and one of them from high to low, and the final layout is checked for
+       each bit's own load pin on its tie net.
+     - the revision trial, 2 to 13, and the revision check (runs r21 and
+       r23)
+   * - B3
+     - A tie-high and a tie-low cell for each bit leave four of the eight
+       cells driving nothing.
+     - minor
+     - One tie-high and one tie-low shared by the four bits, each bit a load
+       pin on one of their nets.
+     - the revision check (one tie of each kind, four load pins)
+   * - B4
+     - The plan's setup floor of +30.8 ps named no timer, and release 1.3
+       itself misses it in the flow's timer (+27.1 ps for the accumulate
+       class).
+     - minor
+     - The floor is sign-off's setup slack at SS at 1000 MHz.
+     - sign-off of ``skew_engine_1000`` (run r24)
+   * - B5
+     - The raw-test registers stay ungated without a written reason, while
+       the block gates its clocks throughout. They were ungated in release
+       1.4 only because a spare flop cannot be gated.
+     - minor
+     - They load with ``acc_q`` on the stage 3 gated clock, and the flag
+       reads them only under ``s3_valid``. The equivalence checker did not
+       decide the change, which rests on the argument in the specification,
+       section Saturation status, and on the bench.
+     - the bench, mutants, coverage and faults on the gated RTL (run r21)
+   * - B6
+     - The specification's ECO section gives two flops a lane, while release
+       1.4 built three.
+     - minor
+     - The section gives three registers and why, and the fold keeps them.
+     - the specification, section Saturation status ECO (no test)
+   * - B7
+     - A gated group that comes out late cannot be brought back by its trim.
+       In the clock-tree trial lane 3's ``u_gate_s2`` group was 12.2 ps late
+       and lane 2's groups spread over 10.7 ps.
+     - serious
+     - (clock-tree rework, run r22)
+     - (clock-tree rework, run r22)
+   * - B8
+     - The median pass can only move a lane later, which spends register
+       skew.
+     - serious
+     - (clock-tree rework, run r22)
+     - (clock-tree rework, run r22)
+   * - B9
+     - Banks moved onto a lane feed net leave the window of 40 to 50 ps, and
+       the leads are measured against a mean taken before the macro buffers
+       load the feeds.
+     - moderate
+     - (clock-tree rework, run r22)
+     - (clock-tree rework, run r22)
+   * - B10
+     - The revision ties were fixed in the middle of the ring fence, 17 to
+       19 um from their load pins, so a metal change would route the tie
+       nets over that distance.
+     - minor
+     - After global placement, detailed placement moves both ties to the
+       mean position of their four load pins, legalizes them in the ring
+       fence and fixes them (first layout: (190.2, 89.9) um, beside their
+       loads).
+     - the revision check, and the revision trial's two nets routed again
+       (run r23)
+   * - B11
+     - The raw tests were gated after the equivalence proof against release
+       1.4, and the documents still described release 1.4.
+     - minor
+     - The specification records the gating, its argument and its checks,
+       and the documents describe release 1.5.
+     - the record of run r21 in the specification, section Saturation
+       status
 
 Not covered
 -----------
@@ -622,6 +719,11 @@ same two-flop synchronizer, so the core side sees the freed entry first, and it
 needs two more cycles before it pushes. It therefore never finds more than
 three entries when it pushes, whatever the clock ratio or a stop of
 ``core_clk``. This argument is not a proof, and no tool has checked it.
+
+The gating of the raw saturation registers is not proved equal to release
+1.4's registers, which loaded at every edge. The equivalence checker did not
+decide, and the change rests on an argument and on the bench (Limber-SKE
+specification, section Saturation status).
 
 One mutant of the sign-off's draw survives. It removes the reset from a
 lane's broadcast valid. The broadcast can load only in the first cycle of a

@@ -13,17 +13,20 @@ The figures of run r18, the release run of 1.3, which rebuilt the layout of
 run r17 unchanged, therefore still give the cells, pins and clock tree, and
 the sign-off of 1.4's routed layout is recorded in runs r19 and r20. A figure
 that names run r13, the release run of 1.1, is one that the later layouts
-keep, such as a pin position.
+keep, such as a pin position. Release 1.5, now in work, takes the saturation
+status into the design and lays the block out again with the same outline and
+pins (see Releases). Until its release run, the figures below stay those of
+release 1.4.
 
 Views
 -----
 
 ``make views`` writes the hand-off views from the final stage into
 ``build/skew_engine/views/``, and builds the layout first if it is missing.
-The final stage is ``14_status``, the saturation status fix on release 1.3's
-last stage ``13_vt`` (see `Release 1.4`_). ``make final`` alone gives the
-final GDS as ``build/skew_engine/14_status.gds``. The views are rebuilt from
-the layout and are not committed.
+The final stage is ``13_vt``, and ``make final`` alone gives the final GDS as
+``build/skew_engine/13_vt.gds``. Release 1.4's final stage was ``14_status``,
+its fix on release 1.3's ``13_vt`` (see `Release 1.4`_). The views are
+rebuilt from the layout and are not committed.
 
 .. list-table::
    :header-rows: 1
@@ -585,17 +588,53 @@ clock tree are those of 1.3, so a top built around 1.3's views keeps its
 floorplan. The netlist, GDS, timing models and parasitics change with the
 new wires, and 1.4's views replace 1.3's.
 
+Release 1.5, in work, is a base-layer revision. Its function is that of
+release 1.4, with the saturation status now part of the RTL, and the layout
+revision reads 2. The block is laid out again with new spare cells, so every
+view changes, while the outline and pins stay those of release 1.1.
+
+Each earlier release is rebuilt from its own commit by ``make
+release-rebuild RELEASE=N``. The target clones the commit, runs ``make
+final`` at eight threads in a clean environment and checks the final stage's
+DEF against the sha256 in ``flow/releases.tsv``. The sign-off of an earlier
+release is not repeated against the later lock.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Release
+     - Commit
+     - Final stage
+   * - 1.0
+     - 37475ca
+     - ``13_vt``
+   * - 1.1
+     - 5a90ede
+     - ``13_vt``
+   * - 1.2
+     - 4c163b3
+     - ``14_reset_eco``
+   * - 1.3
+     - dff5080
+     - ``13_vt``
+   * - 1.4
+     - 84fa5f5
+     - ``14_status``
+   * - 1.5
+     - in work
+     - ``13_vt``
+
 Metal-only fixes with the spare cells
 -------------------------------------
 
-The block carries 53 clusters of spare cells, each with one scan flop on its
-clock's tree, nine gates and a high and a low tie (Limber-SKE specification,
-section Spare cells). A late fix that fits into them can be made in metal
-alone: every cell of the released layout, fill included, stays where it is,
-and only wires and vias change. The block's GDS base layers, its ports, pins
-and outline and its clock tree are then those of the release, and a top built
-around the block keeps its floorplan. Release 1.4 was made in this way (see
-`Release 1.4`_).
+The block carries clusters of spare cells in every fence, each with one scan
+flop on its clock's tree, nine gates and a high and a low tie (Limber-SKE
+specification, section Spare cells). Release 1.5 uses none of them. A late
+fix that fits into them can be made in metal alone: every cell of the
+released layout, fill included, stays where it is, and only wires and vias
+change. The block's GDS base layers, its ports, pins and outline and its
+clock tree are then those of the release, and a top built around the block
+keeps its floorplan. Release 1.4 was made in this way (see `Release 1.4`_).
 
 Pick the cluster nearest the logic to be changed, in the same fence, and
 for a flop the cluster whose flop is on the right clock. A flop that
@@ -603,43 +642,28 @@ registers a tight path also needs a clock that arrives late enough, so the
 nearest flop is not always the one to take. ``make spare-check`` prints the
 clusters by fence, and every spare is named ``spare_FENCE_CLUSTER_KIND`` (for
 example ``spare_lane0_3_buf``), with its tie nets ``spare_FENCE_CLUSTER_hi``
-and ``_lo``.
+and ``_lo``. The XOR2 spares are best left alone (Limber-SKE specification,
+section Spare cells). A change of the layout revision alone needs no spare
+(see `Layout revision`_).
 
-Release 1.4 uses 80 of the 636 spare cells, all listed in
-``eco/used_spares.txt``. Few are left near the configuration unit. Of the
-ring and east fences' gates only one inverter, two AO22, one buffer and the
-XOR2s are unused, besides their six flops, so a further fix in the unit must
-take gates from the nearest lane 3 clusters, as release 1.4 did for its flag
-reads. The XOR2 spares are best left alone, because the flow cannot time
-their A input at FF (Limber-SKE specification, section Saturation status
-ECO).
+Metal-fix stage
+^^^^^^^^^^^^^^^
 
-ECO script
-^^^^^^^^^^
+A fix is a gate list, in which each line joins one pin of a cell to a net,
+applied to a copy of the released final stage::
 
-A fix is a gate list applied by a stage of OpenROAD commands to the released
-final database, which is ``14_status.odb`` from release 1.4 on. Release 1.4's
-stage (``flow/status_eco.tcl``, run by ``make status-eco``) reads its gate
-list and takes the steps below, which are those of the flow's ECO stage
-without its placement steps.
+  make metal-fix METAL_FIX_GATES=LIST
 
-#. Load the stage with its constraints and routing layers, and start an
-   incremental global route (``global_route -start_incremental``).
-#. Clear ``dont_touch`` on each spare that the fix uses and on its tie nets
-   (``$inst setDoNotTouch 0``, ``$net setDoNotTouch 0``). The spares are kept
-   from repair by ``dont_touch``, and the database refuses to reconnect such
-   a cell's pins (ODB-0370).
-#. Reconnect the pins: ``$iterm disconnect`` from the tie, then ``$iterm
-   connect`` to the fix's net, and ``odb::dbNet_create`` for each new net.
-   Unused inputs stay on their ties.
-#. Remove the wires of every touched net, the fix's nets and the tie nets
-   that lost a pin, with ``odb::dbWire_destroy [$net getWire]``.
-#. Finish the global route (``global_route -end_incremental``) and route
-   with ``detailed_route`` on M2 to M7, as the ECO stage does.
-#. Check that no cell was added, removed, resized or moved. Then write the
-   database, DEF and netlist, extract with OpenRCX and time both corners. No
-   ``detailed_placement``, ``filler_placement`` or repair may run, since any
-   of them would move or add cells.
+The stage works in ``build/metal_fix/14_metal/`` unless ``METAL_FIX_STAGE``
+names another, starts from ``13_vt`` unless ``METAL_FIX_BASE`` names
+another, and leaves the base stage as it is. By default it holds every net
+that the list does not touch, so that the router routes the touched nets
+alone, and it stops if any other net's wiring changed. It also stops on a
+bad list, on a touched net without one driver and on any cell added,
+removed, resized or moved. No placement, fill or repair step runs. The
+steps and stops are given in the Limber-SKE specification, section Metal-only
+fixes, and ``make metal-fix-test`` shows that eight bad inputs each stop the
+stage.
 
 A spare flop needs no clock wiring, because its clock pin already hangs on a
 leaf of its clock's tree. Its scan connection is made as the specification
@@ -649,83 +673,89 @@ is clocked no later than the spare.
 Frozen comparison
 ^^^^^^^^^^^^^^^^^
 
-Sign-off's ``frozen`` check compares the fixed layout with the released one.
-Release 1.4's configurations start from ``13_vt.def`` of the same build,
-which ``make status-eco`` first checks against release 1.3's final DEF by
-its sha256 (``eco/release_1_3.sha256``). They keep these items:
+Sign-off's ``frozen`` check compares the fixed layout with the one that it
+started from. The revision trial's configuration
+``signoff/skew_engine_1000_metal.toml`` starts from the copy of the base
+stage in the fix's folder, and make names the folder and the base stage
+(``-D metal_stage=...``, ``-D metal_base=...``). It keeps these items:
 
 .. code-block:: toml
 
    [frozen]
-   start = "build/skew_engine/13_vt.def"
+   start = "build/metal_fix/$metal_stage/$metal_base.def"
    keep = ["base_layers", "placement", "ports", "pins", "pin_order", "outline", "clock_tree"]
 
 Goals of at most 0 on ``cells_added``, ``cells_removed``, ``cells_resized``
-and ``cells_moved`` hold every cell in place as well.
+and ``cells_moved`` hold every cell in place as well. The configuration is
+the 1000 MHz grade's, and the trial runs only its ``frozen``, ``goals``,
+``placement``, ``bench`` and ``routing`` checks. A released fix is signed off
+whole at both grades, with these items added to each grade's configuration,
+as release 1.4's configurations did.
 
 ``base_layers`` holds every cell and fill cell in its place, which is what
 makes the change metal-only, and ``clock_tree`` holds the tree's cells, places
 and sinks. No ``except`` entry is needed, because nothing under these keeps
-changes when spares are only rewired, and an ``except`` name that matches no
+changes when pins are only rewired, and an ``except`` name that matches no
 change fails the check. ``except = ["spare*"]`` is only of use together with
 ``netlist``, where it excuses the spares' own pins. The cells whose inputs a
 fix moves onto a spare's output still show as changed, so ``netlist`` cannot
-be kept for a functional fix.
-
-A trial of the steps above on the final layout (run r17) put
-``spare_lane0_3_buf`` into net ``_18795_`` in front of one AO21 input, 1.7 um
-away. The database refused the first ``disconnect`` (ODB-0370) until
-``dont_touch`` was cleared. The router left no violation. With the keeps
-above less ``pin_order``, ``frozen`` passed all six items with 0 cells added,
-removed, resized or moved and 3 nets routed again. With ``except =
-["spare*"]`` added it failed on the unmatched name, and with ``netlist`` kept
-it reported the AO21's new input as a change.
+be kept for a functional fix. A trial on release 1.3's layout (run r17)
+showed both: with ``except = ["spare*"]`` added ``frozen`` failed on the
+unmatched name, and with ``netlist`` kept it reported the moved input as a
+change.
 
 Release 1.4
 ^^^^^^^^^^^
 
-The change of release 1.4 is the gate list ``eco/status_gates.tsv``, in which
-each line joins one pin to one net (Limber-SKE specification, section
-Saturation status ECO). Stage ``14_status`` applies it to release 1.3's
-``13_vt`` with the steps above. It connects 80 spare cells, moves 22 input
-pins of existing cells onto their outputs and routes only the touched nets
-again. The stage stops on a line that names a missing cell or pin, on a pin
-of an existing cell that is not an input and on a net left with two drivers.
-It also stops if a cell was added or removed or has changed its master, place
-or orientation.
+Release 1.4's change was the gate list ``eco/status_gates.tsv`` of its own
+commit (Limber-SKE specification, section Saturation status ECO). Stage
+``14_status`` applied it to release 1.3's ``13_vt``, after checking that DEF
+against release 1.3's sha256. It connected 81 spare cells, moved 22 input
+pins of existing cells onto the spares' outputs and removed the wires of the
+touched nets, which the router then routed again together with about 150
+untouched neighbours. ``INFO`` bit 16 was raised through a spare OAI21 with
+one input on a tie of its cluster.
 
-The fix was checked in three steps.
-
-#. The gate list was simulated with random inputs against the next-state
-   rules of the patched RTL.
-#. Sign-off's ``frozen``, ``equiv`` and ``rtl`` checks were run alone on the
-   netlist as connected before routing (``make eco-connected``). ``frozen``
-   passed 7 of 7 items, ``equiv`` 6 of 6 with 4,899 of 4,899 registers paired
-   and proved, and ``rtl`` 7 of 7.
-#. The whole sign-off of the routed layout at both grades followed, with the
-   project's own checks, in runs r19 and r20.
+The fix was checked on the netlist as connected before routing, by
+simulating the gate list with random inputs against the next-state rules of
+the patched RTL and by sign-off's ``frozen``, ``equiv`` and ``rtl`` checks
+(7 of 7, 6 of 6 with 4,899 of 4,899 registers paired and proved, and 7 of
+7). The whole sign-off of the routed layout at both grades followed, with the
+project's own checks, in runs r19 and r20. Release 1.5 takes the fix's RTL, model and benches into the design,
+and the fix's configurations, patches and lists have left the repository
+(see Releases).
 
 Layout revision
 ^^^^^^^^^^^^^^^
 
-Every later metal fix raises the layout revision in ``INFO`` bits 19:16, so
-that software can tell the layout from ``INFO``. Release 1.4 reads 1. Bits 16
-and 17 each pass an OAI21 of the ring fence with one input on a tie of its
-own cluster (``spare_ring_1_oai21`` on the low tie for bit 16,
-``spare_ring_0_oai21`` on the high tie for bit 17). A low tie raises the bit
-on an ``INFO`` read and a high tie leaves it 0, so moving these inputs
-between the ties gives revisions 2 and 3 without another cell. Beyond 3,
-gates from the spares must also drive bits 18 and 19, which the existing
-logic holds at 0.
+Every later metal fix sets a new layout revision in ``INFO`` bits 19:16, so
+that software can tell the layout from ``INFO``. Release 1.5 reads 2. The
+revision is held on two tie cells, and each bit is one load pin on one of
+their nets (Limber-SKE specification, section Layout revision), so a new
+value is set by moving pins, with no spare.
+
+#. ``make revision-gates REVISION_VALUE=N`` writes the pins to move as a gate
+   list, ``build/metal_fix/14_metal/revision_N.txt``. Its lines are added to
+   the fix's own list.
+#. ``make metal-fix`` applies the whole list.
+#. ``LAYOUT_REVISION`` in ``flow/config.mk`` is raised to N in the same
+   change, so that ``make revision-check`` holds the new layout to it. The
+   fix's RTL sets the wrapper's ``VALUE`` to N, and its model sets
+   ``LAYOUT_REVISION`` to N, since the bench takes every ``INFO`` value from
+   the model.
+
+``make revision-trial`` takes these steps on a copy of the final stage with
+N = 13 and is not released (Limber-SKE specification, section Revision
+trial).
 
 After the fix
 ^^^^^^^^^^^^^
 
 * The equivalence and RTL checks compare against the changed RTL, and the
-  bench runs on it. For release 1.4 these are patched copies of the RTL, the
-  model and the benches, which ``make eco-rtl`` writes under ``build/eco``
-  and the fix's sign-off configurations read.
-* Every used spare is added to ``eco/used_spares.txt`` with its use, in the
+  bench runs on it. Release 1.4 kept its changed RTL, model and benches as
+  patched copies, so that the flow still built the base layout from the
+  released RTL.
+* Every used spare is added to ``flow/used_spares.txt`` with its use, in the
   same change as the fix (Limber-SKE specification, section Used spares).
   Used spares keep their names, and the rules are not waived. The spare check
   fails a used spare that is not listed, because its inputs are no longer on
@@ -735,8 +765,6 @@ After the fix
   one inversion. The scan trace and the floorplan check fail a listed flop
   on no chain or on a chain of the other clock, and a spare flop on a chain
   that is not listed. The shift bench takes the new length from the trace.
-  Release 1.4's lengths are given under Scan.
-* Every used flop is listed in ``eco/spare_registers.txt`` with the RTL
-  register that it holds, so that the equivalence check pairs the two by
-  name.
-* The layout revision is raised (see Layout revision above).
+* Every used flop is given with the RTL register that it holds, so that the
+  equivalence check pairs the two by name, as release 1.4's list did.
+* The layout revision is raised (see `Layout revision`_).

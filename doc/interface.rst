@@ -490,9 +490,26 @@ lane at or above ``LANES``, or a write to a read-only register is answered with
      - read, write one to clear
      - Bit ``l`` is lane ``l``'s saturation flag for ``l`` below ``LANES``, other bits read 0; a write clears each flag whose data bit is 1
 
-The layout revision is 0 in releases 1.0 to 1.3 and 1 from release 1.4, which
-adds ``STATUS`` to the routed layout of release 1.3. In earlier releases
-``0x2002`` is unmapped.
+The layout revision in ``INFO`` bits 19:16 tells layouts of the block apart.
+It is held on two tie cells inside the block, so a later metal-only fix can
+set any value from 0 to 15 by changing wires alone, and every such fix raises
+it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Release
+     - Layout revision
+     - Layout
+   * - 1.0 to 1.3
+     - 0
+     - layouts before ``STATUS`` (``0x2002`` is unmapped)
+   * - 1.4
+     - 1
+     - metal-only fix on release 1.3's layout that adds ``STATUS``
+   * - 1.5
+     - 2
+     - new layout with ``STATUS`` in its design
 
 A lane's saturation flag is set by every update whose sum is saturated in step
 2 of the per-entry arithmetic, that is where ``sat48`` changes the value, in

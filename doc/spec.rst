@@ -187,7 +187,7 @@ fill (E0), and ``n`` is the edge at which an entry issues.
        ``n-1``
      - bank read, forward select, partial product add
    * - ``n+2``
-     - ``acc_q``
+     - ``acc_q``, raw saturation tests
      - inventory forward from ``acc_q``, 48-bit add, saturation
    * - ``n+3``
      - bank write of ``acc_q`` inside the macro, rounded inventory (24 bits),
@@ -270,17 +270,14 @@ lanes drained, so no forward ever crosses one.
 Saturation status
 ^^^^^^^^^^^^^^^^^
 
-From release 1.4 each lane has a sticky saturation flag, read and cleared as
-``STATUS`` over the ring. The saturation test ends the accumulate loop, the
-block's closest class at 1000 MHz, and the change is made in metal with RVT
-spare flops on ungated leaves. No gate may therefore stand in front of the
-first register. The lane registers the raw test at ``n+2``, beside ``acc_q``,
-in two flops that take every edge (``sat_high_q`` for a sum that saturates up,
-``sat_low_q`` for one that saturates down, the two selects that synthesis
-builds). The flag ``sat_flag_q`` follows at ``n+3`` from those flops, the
-stage's valid (``s3_valid``), the clear and the core reset. The raw flops have
-no reset, and ``s3_valid`` masks what they hold after a reset or in a cycle
-without an accumulate.
+Each lane has a sticky saturation flag, read and cleared as ``STATUS`` over
+the ring (from release 1.4). The lane registers the raw saturation test at
+``n+2`` in two registers that load with ``acc_q`` on the stage 3 gated clock
+(``u_gate_s3``, enabled by ``s2_valid``): ``sat_high_q`` for a sum that
+saturates up and ``sat_low_q`` for one that saturates down. The flag
+``sat_flag_q`` is on the ungated clock and follows at ``n+3``, from the raw
+registers, ``s3_valid``, the lane's clear and the core reset, which it takes
+in its D logic. Like ``acc_q``, the raw registers have no reset.
 
 .. list-table::
    :header-rows: 1
@@ -289,14 +286,44 @@ without an accumulate.
    * - Register
      - Next state
    * - ``sat_high_q``, ``sat_low_q``
-     - bits 48:47 of the sum are ``01`` or ``10``, at every edge
+     - bits 48:47 of the sum are ``01`` or ``10``, loaded when ``s2_valid``
+       is high
    * - ``sat_flag_q``
-     - 0 in core reset, else set if ``s3_valid`` and either raw flop is set,
-       else kept unless the lane's clear is high
+     - 0 in core reset, else set if ``s3_valid`` and either raw register is
+       set, else kept unless the lane's clear is high
 
-A saturation and a clear at the same edge leave the flag set. The core reset
-that the lanes use includes a missed core reset caught up after a clock stop,
-so that one clears the flags too. A ring reset does not reach them.
+Outside reset, ``s3_valid`` at an edge equals ``s2_valid`` at the edge
+before, and in reset ``s3_valid`` is 0. The flag therefore reads a raw
+register only at the edge after the gate has loaded it. The flag and every
+output are then the same as with raw registers that load at every edge, and
+the raw registers of the four lanes stop switching on idle cycles.
+
+The gating is not proved. The equivalence checker, run against the same RTL
+with the raw registers ungated, did not decide (no relation found between the
+eight raw registers in 1,800 s, in two modes). The change rests on the
+argument above and on the checks of run r21 on the gated RTL:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Check
+     - Result (r21)
+   * - Bench
+     - 16 of 16 runs pass
+   * - Mutants, both benches
+     - 30 of 30 caught, and 20 of 20 in control logic
+   * - Coverage
+     - lines 100%, branches 99.3% (the one branch not reached is the
+       unreachable wait in ``config_unit.sv``)
+   * - Planted faults
+     - 13 of 13 caught
+
+Each lane keeps the three registers that release 1.4 built, two raw tests
+and the flag (see Saturation status ECO). A saturation and a clear at the
+same edge leave the flag set. The core reset that the lanes use includes a
+missed core reset caught up after a clock stop, so that one clears the flags
+too. A ring reset does not reach them.
 
 Limit
 ^^^^^
@@ -1018,8 +1045,7 @@ chains are stitched.
      - ``ring_clk``
      - 391 flops (ring node, command FIFO data, ring-side pointers)
 
-Release 1.4 adds 12 spare flops to chains 1 to 5 (see Saturation status
-ECO).
+Spare flops stay off the chains until a fix uses them (see Spare cells).
 
 Protocol models
 ---------------
@@ -1838,7 +1864,7 @@ spare-check``:
   keeps every other input on a tie of its own cluster and its output open,
   and its ties drive pins of their own cluster alone.
 
-Count by fence in run r17:
+The first layout of the folded RTL has 55 clusters:
 
 .. list-table::
    :header-rows: 1
@@ -1855,43 +1881,45 @@ Count by fence in run r17:
      - 4 ``core_clk``
      - 12.96
    * - lane0
-     - 4,443
+     - 4,338
      - 11
      - 11 ``core_clk``
-     - 6.09
+     - 7.79
    * - lane1
-     - 4,513
-     - 11
-     - 11 ``core_clk``
-     - 6.19
+     - 4,677
+     - 12
+     - 12 ``core_clk``
+     - 10.80
    * - lane2
-     - 4,423
+     - 4,564
      - 11
      - 11 ``core_clk``
-     - 6.89
+     - 6.12
    * - lane3
-     - 4,167
-     - 10
-     - 10 ``core_clk``
-     - 6.05
+     - 4,373
+     - 11
+     - 11 ``core_clk``
+     - 10.78
    * - east
-     - 990
+     - 986
      - 2
      - 2 ``core_clk``
-     - 28.08
+     - 25.85
    * - ring
-     - 1,674
+     - 1,791
      - 4
      - 2 ``core_clk``, 2 ``ring_clk``
-     - 10.94
+     - 13.25
    * - Total
-     - 21,723
-     - 53
-     - 51 ``core_clk``, 2 ``ring_clk``
+     - 22,242
+     - 55
+     - 53 ``core_clk``, 2 ``ring_clk``
      -
 
-This is 636 cells, 78 um2, or 2.4% of the 26,099 standard cells of the final
-layout. No cell lies more than 2.1 um from its cluster's centre.
+This is 660 cells, 81 um2, or 2.5% of the 26,655 standard cells of that
+layout. No cell lies more than 1.9 um from its cluster's centre. The final
+layout places its clusters by the same rules, and its counts are those of its
+release run.
 
 Status
 ^^^^^^
@@ -1911,12 +1939,11 @@ Clock
 ^^^^^
 
 A spare flop's clock pin is joined to its clock port's net before the tree is
-built, so the tree builder hangs it on a leaf like any register (in the final
-layout, a net of the lead buffers, such as ``clock_lead_65215021`` of
-``spare_lane0_0_flop``). With the clock pin on a tie, ``check_setup`` reports
-an unclocked register, which the flow check and sign-off's ``constrained``
-check fail. The flops load the tree with 53 clock pins of 4,940, and take part
-in the mean register arrival from which the port budgets count.
+built, so the tree builder hangs it on a leaf like any register. With the
+clock pin on a tie, ``check_setup`` reports an unclocked register, which the
+flow check and sign-off's ``constrained`` check fail. The flops add one clock
+pin a cluster to the tree, and take part in the mean register arrival from
+which the port budgets count.
 
 Use in a metal-only fix
 ^^^^^^^^^^^^^^^^^^^^^^^
@@ -1929,25 +1956,28 @@ Use in a metal-only fix
   the spare's QN, and the spare's SI takes the chain flop's QN. The spare's
   SE is cut from the tie and joined to the chain flop's ``scan_en`` net. The
   chain grows by one flop and one inversion, so the shift bench and the test
-  patterns take the new length.
+  patterns take the new length. The link is chosen so that its next flop is
+  clocked no later than the spare, ahead of any hold buffer on the link
+  (design review E3).
 * An unused gate input stays on its tie, which already holds it at the
   value that lets the used inputs through.
+* The XOR2 is best left unused. The FF library that the flow reads lacks its
+  arcs from A to Y, so the flow cannot time a path through that input at FF.
 
 Used spares
 ^^^^^^^^^^^
 
-Every spare that a metal-only fix uses is listed in ``eco/used_spares.txt``,
+Every spare that a metal-only fix uses is listed in ``flow/used_spares.txt``,
 one a line, with its instance name first and a short note of its use after
-it. A ``#`` starts a comment, and blank lines are skipped. Release 1.3 used
-no spare. Release 1.4 lists the 80 spares of the saturation status ECO (see
-Saturation status ECO below).
+it. A ``#`` starts a comment, and blank lines are skipped. The layout of
+release 1.5 uses no spare, and the list has no entry.
 
 The make variable ``USED_SPARES`` names the list, and make passes it to the
 spare check, the scan trace and the floorplan check when they run on the
 final stage. A stage before it uses no spare and is checked against an empty
 list. The floorplan check therefore judges the placed design in CI with an
 empty list and is run again on the final stage (``make check
-FLOORPLAN_STAGE=14_status``, which ``make signoff`` also runs). Each check fails
+FLOORPLAN_STAGE=13_vt``, which ``make signoff`` also runs). Each check fails
 on a list that cannot be read, on a line without a use after the name, on a
 name listed twice and on a name that is no spare cell of the layout.
 
@@ -1970,354 +2000,265 @@ name listed twice and on a name that is no spare cell of the layout.
      - A listed flop sits in exactly one chain, of its own clock. A spare
        flop that is not listed is in no chain.
 
-Each check is also run on release 1.3's final layout with one NAND2 and one
-flop of cluster ``lane0_3`` rewired as a fix would, without routing. It must
-pass with a list of the two and fail with a list that leaves out the flop,
-and it must fail when unused spares are listed.
+Each check is also run on the final layout with one NAND2 and one flop of
+cluster ``lane0_3`` rewired as a fix would, without routing. It must pass
+with a list of the two and fail with a list that leaves out the flop, and it
+must fail when unused spares are listed.
+
+Layout revision
+---------------
+
+``INFO`` bits 19:16 hold the layout revision, which every metal-only fix
+raises so that software can tell the layouts apart (Limber-SKE interface,
+section Address map). It reads 2 from release 1.5. The configuration unit
+takes it from the wrapper ``layout_revision`` (``u_config_unit.u_revision``),
+whose parameter ``VALUE`` is set in ``config_unit.sv``. The wrapper holds one
+``TIEHIx1_ASAP7_75t_R`` (``u_tie_high``, pin H) and one
+``TIELOx1_ASAP7_75t_R`` (``u_tie_low``, pin L), and each revision bit is the
+tie-high net where its bit of ``VALUE`` is 1 and the tie-low net where it is
+0.
+
+Synthesis keeps both cells and does not take their outputs for constants
+(``dont_touch`` on the TIE cells), so each bit keeps a load pin of its own,
+an A3 pin of an AO32 in the data logic of ``value_q[19:16]``. Revision 2
+(``0010``) has bit 17's pin on the tie-high net and the pins of bits 16, 18
+and 19 on the tie-low net. Any value from 0 to 15 can then be set in metal
+by moving load pins between the two nets, with no spare cell (see Metal-only
+fixes).
+
+The floorplan finds both cells by query and fixes them side by side in the
+middle of the ring fence, with their nets ``dont_touch``. After global
+placement, detailed placement moves them to the mean position of their four
+load pins, legalizes them inside the ring fence and fixes them there, so that
+a metal fix routes short tie nets. In the first layout of the folded RTL they
+stand at (190.2, 89.9) um, beside their loads. Fixed in the middle of the
+fence they had stood 17 to 19 um from the loads (design review B10).
+
+``make revision-check`` (``checks/revision_check.tcl``) holds the final
+layout to ``LAYOUT_REVISION`` in ``flow/config.mk``, and CI and ``make
+signoff`` run it. The layout fails unless every rule below holds.
+
+* Both ties are there with their masters, fixed and inside the ring fence.
+* Nothing but the revision bits' load pins hangs on the two tie nets, and
+  neither net reaches a port.
+* Each of bits 19:16 has exactly one load pin on a tie net, on the net that
+  ``LAYOUT_REVISION`` gives, and that pin reaches its own ``value_q`` bit,
+  and no other, through combinational cells.
+
+The check must also fail ten broken copies: a pin moved to the other tie net,
+a pin left open, a pin on a new tie cell, a tie removed, a tie of another
+threshold voltage, a foreign pin on a tie net, one pin shared by two bits, a
+tie moved out of the fence, the good layout against the wrong value, and a
+layout that is not there.
+
+Metal-only fixes
+----------------
+
+A metal-only fix is a gate list applied to a copy of a routed stage. Each
+line joins one pin of a cell to a net, as cell, pin and net separated by
+blanks, and a ``#`` starts a comment. A net that does not exist yet is made.
+A spare's pins may go to any net, while any other cell may only have an
+input moved. Every cell keeps its master, place and orientation, and only
+wires and vias change.
+
+The stage runs outside the default build::
+
+  make metal-fix METAL_FIX_GATES=LIST
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 54 20
+
+   * - Variable
+     - Use
+     - Default
+   * - ``METAL_FIX_GATES``
+     - the gate list, which must be given
+     -
+   * - ``METAL_FIX_BASE``
+     - the routed stage that the fix starts from
+     - ``13_vt``
+   * - ``METAL_FIX_STAGE``
+     - name of the new stage and of its folder
+     - ``14_metal``
+   * - ``METAL_FIX_HOLD``
+     - 1 holds every net that the list does not touch
+     - 1
+
+The base stage's database and DEF are copied into
+``build/metal_fix/STAGE/``, so the base stage is only read, and the new
+stage's database, DEF, netlist and parasitics are written there. The stage
+(``flow/metal_fix.tcl``, ``flow/metal_fix.mk``) takes three steps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 86
+
+   * - Step
+     - Work
+   * - connect
+     - Records every cell's master, place, orientation and ``dont_touch``.
+       Applies the list, clearing ``dont_touch`` on each cell and net that it
+       touches, because the database refuses to move a pin of a kept cell.
+       Removes the wires of every touched net and writes the connected DEF.
+       Without holding, the router then routes the touched nets on the whole
+       database, as release 1.4's stage did.
+   * - route
+     - With holding only. A scratch session reads the connected DEF and turns
+       every routed net that the list does not touch into special wiring of
+       the same shapes, so that the router treats it as fixed metal and
+       routes the touched nets alone. The scratch database is thrown away,
+       because the held nets cannot be made ordinary again.
+   * - finish
+     - Splices the touched nets' wiring from the scratch route into the
+       connected DEF, reads the result, restores ``dont_touch``, compares
+       every net's wiring with the base stage's DEF, runs the router's rule
+       check, extracts and times both corners.
+
+The stage stops on any of these:
+
+* an empty list, a line that is not cell, pin and net, a missing cell or pin,
+  a pin other than an input on a cell that is not a spare, or a supply net
+* a touched net with two drivers, or with loads and no driver, which is how
+  a misspelt net name shows
+* a cell added, removed, resized or moved
+* with holding, a net outside the list whose wiring differs from the base
+  stage's
+* a routing violation left after the route
+
+In either mode the nets routed again beyond the list are written to
+``reports/STAGE_rerouted.txt`` in the stage's folder.
+
+Holding answers release 1.4's open point, where the router ripped up and
+routed again about 150 nets that its list did not touch, 329 in all (design
+review E5). On a test list of 209 spare inputs on the first layout of the
+folded RTL, which is not committed, both modes touched 315 nets:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Route
+     - Untouched nets routed again
+   * - Incremental, without holding
+     - 16
+   * - Held
+     - 0
+
+``make metal-fix-test`` runs on the revision trial's folder and feeds the
+stage eight bad inputs, each of which must stop it: a missing cell, an
+undriven net, a net with two drivers, a tie's output moved, an empty list, a
+revision above 15, a cell whose master changed, and a moved wire of a held
+net.
+
+``make revision-gates REVISION_VALUE=N`` (``flow/revision_gates.tcl``)
+writes the gate list that sets the layout revision to N on the base stage, as
+``build/metal_fix/STAGE/revision_N.txt``. It traces back from the D pin of
+each ``value_q`` bit 16 to 19 through combinational cells to its one pin on a
+tie net, and moves each pin that stands on the wrong net. A bit without
+exactly one such pin stops it.
+
+Revision trial
+^^^^^^^^^^^^^^
+
+``make revision-trial`` raises the revision from 2 to 13 (``1101``) on a
+copy of the final stage, as stage ``14_revision``, and judges the result.
+Thirteen moves every bit, and one of them from high to low, so that a bit
+whose constant synthesis had absorbed would show (design review B2). The
+trial is not released.
+
+#. The revision gates for 13 are written and applied by the metal-fix stage
+   with holding.
+#. Sign-off runs ``signoff/skew_engine_1000_metal.toml`` with ``--only
+   frozen,goals,placement,bench,routing``. Its ``[frozen]`` starts from the
+   copy of the base stage (Limber-SKE integration notes, section Frozen
+   comparison).
+#. The bench's ring run reads ``INFO`` on a netlist written from the trial.
+   It must pass with a copy of the model at 13 and fail on the ``INFO`` reads
+   with the model as committed.
+
+Run r23 made the trial on the first layout of the folded RTL. It will be
+repeated on the final layout, and the figures may change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 64
+
+   * - Item
+     - Trial (r23)
+   * - Gate list
+     - 4 pins moved: bit 16 (``_26559_/A3``) low to high, bit 17
+       (``_26566_/A3``) high to low, bits 18 and 19 low to high
+   * - ``frozen``
+     - 7 of 7 items pass
+   * - ``goals``
+     - 9 of 9, with 0 cells added, removed, resized and moved
+   * - ``routing``
+     - 6 of 6
+   * - Nets routed again
+     - 2, the two tie nets, and none beyond the list
+   * - Ring run, model at 13
+     - ``INFO`` reads ``0x000d0104``, passes
+   * - Ring run, model at 2
+     - fails with "INFO reads 000d0104, expected 00020104"
 
 Saturation status ECO
 ---------------------
 
-Release 1.4 adds the saturation status (see Saturation status and
-Configuration unit) to release 1.3's routed layout in metal alone. The change
-is the gate list ``eco/status_gates.tsv``, in which each line joins one pin
-of a cell to a net. Stage ``14_status`` (``make status-eco``) applies it to
-release 1.3's final stage ``13_vt``. It connects spare cells and moves 22
-input pins of existing cells onto the spares' outputs, then removes the wires
-of the touched nets and routes those nets again. No placement, legalization,
-fill or repair step runs, so every cell of release 1.3 keeps its master,
-place and orientation. ``14_status`` is the final stage, and its database,
-DEF, netlist and GDS and the hand-off views are written from it.
-
-Registers
-^^^^^^^^^
+Release 1.4 added the saturation status to release 1.3's routed layout in
+metal alone. Its gate list was applied by stage ``14_status`` to release
+1.3's final stage ``13_vt``. It connected 81 spare cells, 12 of them flops,
+and moved 22 input pins of existing cells onto the spares' outputs, with no
+cell added, removed, resized or moved. The RTL, model and benches of release 1.4
+were patches on copies of release 1.3's, so that the flow still built
+release 1.3's layout as the fix's base.
 
 The plan had two registers a lane, the registered saturation test and the
-flag. Release 1.3's netlist has no single net that carries the test.
-Synthesis built the saturate-up and saturate-down selects separately, each as
-a small buffer tree that drives the 48 result muxes of the accumulate loop,
-and bit 47 of the sum before the select is not a net either. Each of the two
-raw tests therefore has a flop of its own, and the patched RTL has three
-registers a lane.
+flag. Release 1.3's netlist had no single net that carried the test.
+Synthesis had built the saturate-up and saturate-down selects separately,
+each as a small buffer tree that drives the 48 result muxes of the
+accumulate loop, and bit 47 of the sum before the select was not a net
+either. Each raw test therefore took a spare flop of its own, and release 1.4
+had three registers a lane (design review B6).
 
-.. list-table::
-   :header-rows: 1
-   :widths: 22 78
+The test ends the accumulate loop, the block's closest class at 1000 MHz,
+and no cell could be resized in metal. Each raw flop therefore took its D
+pin straight from a leaf of its select's buffer tree, with no gate in front
+(design review E1). A spare flop hangs on an ungated leaf, so the raw flops
+loaded at every edge. The flag's flop followed one edge later, behind spare
+gates that held the core reset.
 
-   * - Register
-     - Built as
-   * - ``sat_high_q``
-     - spare flop with D on a leaf of the saturate-up select, no gate in front
-   * - ``sat_low_q``
-     - spare flop with D on a leaf of the saturate-down select, no gate in
-       front
-   * - ``sat_flag_q``
-     - spare flop behind the flag logic below, which holds the core reset
-
-``eco/spare_registers.txt`` gives the RTL register that each of the 12 flops
-holds, so that the equivalence check pairs them by name.
-
-Taps
+Fold
 ^^^^
 
-.. list-table::
-   :header-rows: 1
-   :widths: 12 24 28 36
-
-   * - Lane
-     - Raw test
-     - Tapped net
-     - Spare flop
-   * - 0
-     - up
-     - ``net16372``
-     - ``spare_lane0_9_flop``
-   * - 0
-     - down
-     - ``_09745_``
-     - ``spare_lane0_4_flop``
-   * - 1
-     - up
-     - ``net16367``
-     - ``spare_lane1_7_flop``
-   * - 1
-     - down
-     - ``net16366``
-     - ``spare_lane1_8_flop``
-   * - 2
-     - up
-     - ``net16557``
-     - ``spare_lane2_8_flop``
-   * - 2
-     - down
-     - ``net16358``
-     - ``spare_lane2_5_flop``
-   * - 3
-     - up
-     - ``_11560_``
-     - ``spare_lane3_8_flop``
-   * - 3
-     - down
-     - ``net16370``
-     - ``spare_lane3_5_flop``
-
-Each leaf was chosen together with its flop, by the slack through the leaf
-and by the distance to a spare flop whose clock arrives late enough. The
-nearest spare flop is therefore not always the one taken. Lane 0 is the
-tightest. With the flow's timer at SS and 1.0 ns, its up tap (a BUFx3 leaf)
-has +9.5 ps and its down tap (an INVx2 leaf) has -1.5 ps, and the worst path
-of the accumulate loop class went from +27.1 ps before the ECO to +23.5 ps
-after it. The first choice for the up tap, ``net16371`` behind a BUFx2, gave
--5.3 ps. The down tap misses on the flow's timer, and sign-off's slack of the
-ECO layout is recorded in runs r19 and r20.
-
-Flag logic
-^^^^^^^^^^
-
-A NAND2 of the two raw flops' QN gives the lane's saturation. The flag's next
-state is 0 in reset, and otherwise 1 when the lane saturated with
-``s3_valid`` high, or when the flag is set and the lane's clear is not.
-Lanes 0 and 1 build this as an AOI22 and an OAI21 on the core reset nets
-``net16213`` and ``net16227``, which are high in reset. Lanes 2 and 3 build it
-as two AO22 on ``net13700``, the inverted reset. The flag's QN is inverted by
-an INVx2 and buffered by a BUFx4 on its way to the configuration unit in the
-ring fence. The clear comes from the unit as one active-low net a lane.
+Release 1.5 folds the fix into the design and lays the block out again.
+``rtl/``, ``model/``, ``tb/skew_engine_tb.sv``, ``tests/reset_stop_tb.sv``
+and ``design.json`` are release 1.4's patched copies, with one change beyond
+the patches: the revision comes from the wrapper ``layout_revision`` and
+reads 2 (see Layout revision), and the model's ``LAYOUT_REVISION`` is 2.
+The locked bench is byte for byte release 1.4's patched bench. It takes
+every ``INFO`` value from the model (``INFO_VALUE``) and holds no revision of
+its own (design review B1). The fold keeps the three registers a lane, so
+that its RTL stays the one that release 1.4 proved and signed off.
 
 .. list-table::
    :header-rows: 1
-   :widths: 10 22 40 28
+   :widths: 40 60
 
-   * - Lane
-     - NAND2
-     - Next state
-     - Flag flop, INVx2, BUFx4
-   * - 0
-     - ``lane0_9``
-     - AOI22 and OAI21 of ``lane0_1``
-     - ``lane0_1``
-   * - 1
-     - ``lane1_7``
-     - AOI22 and OAI21 of ``lane1_9``
-     - ``lane1_9``
-   * - 2
-     - ``lane2_8``
-     - AO22 of ``lane2_9``, AO22 of ``lane2_10``
-     - ``lane2_9``
-   * - 3
-     - ``lane3_8``
-     - AO22 of ``lane3_9``, AO22 of ``lane3_8``
-     - ``lane3_9``
+   * - Against release 1.4's patched RTL
+     - Equivalence checker
+   * - Folded RTL with the wrapper's ``VALUE`` at 1, synthesized
+     - EQUIVALENT, registers free, ``scan_en`` held at 0, the 8 macros
+       compared at their pins
+   * - Folded RTL at revision 2
+     - exactly two differing points, ``value_q[16]`` and ``value_q[17]``
+       (``INFO`` bits 16 and 17)
 
-The table gives clusters. The NAND2 stands in the cluster of the saturate-up
-flop. A cluster has one AO22, so lanes 2 and 3 take their second one from a
-neighbouring cluster.
-
-Configuration unit
-^^^^^^^^^^^^^^^^^^
-
-The unit's part is built in the ring fence's clusters ``ring_0`` to
-``ring_3``, in the east fence's ``east_0`` and ``east_1`` south of them, and in
-lane 3's cluster 7. Every new term comes from the command register and the
-state register, and each joins the existing logic at one input.
-
-- Decode. ``addr[13:2] == 0x800`` is formed from the existing terms for
-  ``addr[13:8]`` and ``addr[7:4]`` and from address bits 3 and 2.
-  ``addr[1:0]`` then selects ``STATUS`` or ``INFO``, and ``state_q == DECODE``
-  is decoded from the state register. With the write bit these give a
-  ``STATUS`` read, an ``INFO`` read and a ``STATUS`` write.
-- Response code. The address-error term into the D logic of ``status_q`` no
-  longer includes ``STATUS``, so a ``STATUS`` command is answered ``OK``.
-- Bits 8 and 2. Both read 1 on an ``INFO`` read (from ``RING_NODE`` and
-  ``LANES``). They are cleared on an address error and on a ``STATUS`` read,
-  and bit 2 also takes lane 2's flag.
-- Write echo. The echo term for ``addr[7:0] == 0`` also takes
-  ``addr[7:0] == 2``, so a ``STATUS`` write echoes its data word.
-- Clear. Each lane gets one active-low net (``status_clear_0_n`` to
-  ``status_clear_3_n``), driven by a BUFx4. Decode, the write bit, the
-  lane's data bit and the term that the core is neither in reset nor
-  clearing are combined first, and the address compare enters last, at the
-  gate in front of each buffer.
-- Bits 3:0. On a ``STATUS`` read each lane's flag enters the early input of
-  its bit's last gate. The four gates that read the flags are in lane 3's
-  cluster 7.
-- Revision. ``INFO`` bits 16 and 17 each pass an OAI21 (``spare_ring_1_oai21``
-  and ``spare_ring_0_oai21``) with one input on a tie of its cluster. The low
-  tie raises the bit on an ``INFO`` read and the high tie leaves it 0, so
-  bit 16 reads 1 and bit 17 reads 0. Bits 19:18 read 0 from the existing
-  logic, and raising them would take two more spares. How later fixes raise
-  the revision is given in the Limber-SKE integration notes, section
-  Metal-only fixes with the spare cells.
-
-Spares used
-^^^^^^^^^^^
-
-The ECO uses 80 of the 636 spare cells, listed in ``eco/used_spares.txt``.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 10 8 8 8 8 8 8 8 8 8 8
-
-   * - Fence
-     - Flop
-     - NAND2
-     - NOR2
-     - AOI21
-     - OAI21
-     - AO22
-     - AOI22
-     - INV
-     - BUF
-     - All
-   * - lane0
-     - 3
-     - 1
-     - 0
-     - 0
-     - 1
-     - 0
-     - 1
-     - 1
-     - 1
-     - 8
-   * - lane1
-     - 3
-     - 1
-     - 0
-     - 0
-     - 1
-     - 0
-     - 1
-     - 1
-     - 1
-     - 8
-   * - lane2
-     - 3
-     - 1
-     - 0
-     - 0
-     - 0
-     - 2
-     - 0
-     - 1
-     - 1
-     - 8
-   * - lane3
-     - 3
-     - 2
-     - 0
-     - 1
-     - 1
-     - 2
-     - 1
-     - 1
-     - 1
-     - 12
-   * - ring
-     - 0
-     - 4
-     - 4
-     - 4
-     - 4
-     - 4
-     - 4
-     - 3
-     - 4
-     - 31
-   * - east
-     - 0
-     - 2
-     - 2
-     - 2
-     - 2
-     - 0
-     - 2
-     - 2
-     - 1
-     - 13
-   * - Total
-     - 12
-     - 11
-     - 6
-     - 7
-     - 9
-     - 8
-     - 9
-     - 9
-     - 9
-     - 80
-
-Lane 3's count holds the four gates of cluster 7 that read the flags. No XOR2
-is used, because the FF library that the flow reads lacks the XOR2's arcs
-from A to Y, and the flow could not time a path through that input at FF.
-
-The clusters were chosen as follows.
-
-- Each raw flop's cluster is the one chosen with its tap (see Taps).
-- The flag logic stands in the flag flop's cluster, apart from the NAND2 and
-  the second AO22 of lanes 2 and 3 (see Flag logic).
-- The configuration unit's logic takes the clusters nearest the unit, those
-  of the ring fence and then those of the east fence below it.
-- The four flag reads stand in lane 3's cluster 7, because the ring and east
-  fences had run out of two-input gates close to the unit.
-
-Scan links
-^^^^^^^^^^
-
-Each used flop joins one ``core_clk`` chain by one link, as Use in a
-metal-only fix describes. Its SI takes the QN net of the link's previous
-flop, the link's first sink moves to its QN, and its SE takes the scan-enable
-leaf of the link's next flop. Each link was chosen so that its next flop is
-clocked no later than the spare, and no link needed a hold buffer. On the
-flow's timer the hold slack at the new SI pins, the lesser of SS and FF,
-lies between +9.0 and +42.1 ps.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 26 60 14
-
-   * - Spare flop
-     - Link
-     - Chain
-   * - ``spare_lane0_9_flop``
-     - lane 0 ``row_valid[0]`` to ``row_valid[3]``
-     - 1
-   * - ``spare_lane0_4_flop``
-     - fill FIFO ``g_entry[10].entry_data[27]`` to ``entry_data[2]``
-     - 1
-   * - ``spare_lane0_1_flop``
-     - lane 0 ``s6_valid`` to ``s5_valid``
-     - 2
-   * - ``spare_lane1_7_flop``
-     - lane 1 ``row_valid[1]`` to ``row_valid[3]``
-     - 2
-   * - ``spare_lane1_8_flop``
-     - lane 1 ``bc_valid`` to ``row_read``
-     - 3
-   * - ``spare_lane1_9_flop``
-     - lane 1 ``s4_valid`` to ``s5_valid``
-     - 2
-   * - ``spare_lane2_8_flop``
-     - lane 2 ``row_valid[0]`` to ``row_valid[3]``
-     - 4
-   * - ``spare_lane2_5_flop``
-     - lane 2 ``row_valid[1]`` to ``row_valid[0]``
-     - 4
-   * - ``spare_lane2_9_flop``
-     - lane 2 ``s1_valid`` to ``cfg_bank_fetch``
-     - 4
-   * - ``spare_lane3_8_flop``
-     - lane 3 ``cfg_bank_fetch`` to ``row_read``
-     - 4
-   * - ``spare_lane3_5_flop``
-     - lane 3 ``s6_target[5]`` to ``s5_valid``
-     - 5
-   * - ``spare_lane3_9_flop``
-     - lane 3 ``bc_valid`` to lane 2 ``row_read``
-     - 4
-
-The block then has 4,899 scan flops. The chain lengths are given in the
-Limber-SKE integration notes, section Scan, and the scan-flush check passes
-with them.
+After that proof the raw registers joined the stage 3 gated group, which is
+not proved (see Saturation status). The status logic is now synthesized with
+the rest, and the spare cells are placed again with none used. Release 1.4's
+configurations, patches, gate list and list of used spares left the
+repository with the fold, because they apply only to release 1.3's RTL.
 
 Timing and Vt plan
 ------------------
