@@ -194,6 +194,16 @@ dict for {lane gates} $lane_gates {
     }
   }
   lassign [$half getLocation] x y
+
+  # That buffer may stand across the die from the lane (lane 1's stood 40 um
+  # west of its gates), and the trunk net then doubles back. The feed is
+  # therefore moved onto the box between the root buffer and the trunk.
+  set root_driver [clock_net_driver [lindex $roots 0]]
+  if {$root_driver ne ""} {
+    lassign [[$root_driver getInst] getLocation] root_x root_y
+    set x [expr {min(max($x, min($root_x, $center_x)), max($root_x, $center_x))}]
+    set y [expr {min(max($y, min($root_y, $center_y)), max($root_y, $center_y))}]
+  }
   set feed [insert_buffer -buffer_cell [[$half getMaster] getName] -load_pins [list [sta::db_to_sta_pin $input]] \
     -location [list [microns $x] [microns $y]] -buffer_name lane_clock_feed -net_name lane_clock_feed]
   set feed_input [[$block findInst [get_full_name $feed]] findITerm A]
@@ -241,15 +251,19 @@ while {[llength $pending]} {
 # The trunk drives the whole lane, a longer net than a third-level buffer of
 # the tree builder's, so it takes the size that keeps the lane's gates nearest
 # to their clocks as built. The copy next to each gate then trims that gate.
+# A trim can delay a gate by any amount but bring it forward only a few ps,
+# so sizes that leave a gate later than it was built are avoided first.
 proc clock_error {gates} {
   global gate_targets
+  set late 0
   set error 0
   foreach gate $gates {
     lassign [dict get $gate_targets [$gate getName]] target_slow target_fast
     lassign [gate_arrival $gate] slow fast
+    set late [expr {$late + max(0.0, $slow - $target_slow) + max(0.0, $fast - $target_fast)}]
     set error [expr {$error + abs($slow - $target_slow) + abs($fast - $target_fast)}]
   }
-  return $error
+  return [list $late $error]
 }
 
 dict for {lane buffers} $lane_trunks {
@@ -260,16 +274,17 @@ dict for {lane buffers} $lane_trunks {
       $feed_inst swapMaster [$db findMaster $feed_cell]
       $trunk_inst swapMaster [$db findMaster $trunk_cell]
       estimate_parasitics -placement
-      set error [clock_error [dict get $lane_gates $lane]]
-      if {$best eq "" || $error < $best_error} {
+      lassign [clock_error [dict get $lane_gates $lane]] late error
+      if {$best eq "" || $late < $best_late - 0.5 || ($late < $best_late + 0.5 && $error < $best_error)} {
         set best [list $feed_cell $trunk_cell]
+        set best_late $late
         set best_error $error
       }
     }
   }
   $feed_inst swapMaster [$db findMaster [lindex $best 0]]
   $trunk_inst swapMaster [$db findMaster [lindex $best 1]]
-  puts "Lane $lane: feed [lindex $best 0], trunk [lindex $best 1]"
+  puts [format "Lane %s: feed %s, trunk %s, gates %.1f ps late and %.1f ps off in all" $lane {*}$best $best_late $best_error]
 }
 
 puts "Lane trunks: [dict size $lane_trunks], [llength $copy_buffers] copied buffers, $removed buffers removed"
@@ -307,8 +322,9 @@ puts "Core clock: [llength $core_clock_nets] nets, [llength $leaf_nets] of them 
 # 45 ps at the fast corner, instead of several hold buffers on each of their
 # 1,120 inputs. The tree builder ignores clock latency set on pins, so the lead
 # is built here by hand: every leaf net gets the same short chain of buffers
-# in front of its registers, which delays all registers of the core clock
-# alike and leaves the skew between them as built.
+# in front of its registers (a single buffer in the settings), which delays
+# all registers of the core clock alike and leaves the skew between them as
+# built. The macros then hang higher up the tree.
 # The last buffer of a chain drives what the leaf's own buffer drove, so it
 # takes that buffer's size, and the registers keep the slew that the tree
 # builder sized for. Where a clock gate drives its registers directly, the
@@ -344,15 +360,17 @@ puts "Lead buffers: [llength $lead_buffers] on [llength $leaf_nets] leaf nets"
 # The tree builder balanced each gate for the subtree that it built below it,
 # but the trunks and lead chains change both, and a lane's gated groups came
 # out up to 40 ps apart. Each gate's trim buffer is therefore sized so that
-# the mean arrival of the gate's registers meets the mean arrival of all
-# registers of the core clock, at SS and FF. Where the slowest trim still
-# leaves the registers early, a delay buffer goes in front of it. A second
-# pass then trims each gate again, now to the median of its own lane's gated
-# groups, so that the groups of one lane end closer to each other than to the
-# core's mean: a lane's paths run between its own groups.
-proc gate_registers {gate} {
+# the mean arrival of all of the gate's registers meets the mean arrival of
+# all registers of the core clock, at SS and FF. Where the slowest trim still
+# leaves the registers more than 2.5 ps early, delay buffers go in front of
+# it, one at a time. A second pass then trims each gate again to its lane's
+# own target, because a lane's paths run between its own groups.
+# The error at SS counts twice, since setup is timed there and hold at FF is
+# repaired after the tree. At equal weight groups were left 5 ps off at SS
+# for 3 ps at FF.
+proc net_registers {net} {
   set pins {}
-  set nets [list [[$gate findITerm GCLK] getNet]]
+  set nets [list $net]
   while {[llength $nets]} {
     set net [lindex $nets end]
     set nets [lrange $nets 0 end-1]
@@ -375,6 +393,20 @@ proc gate_registers {gate} {
   return $pins
 }
 
+proc gate_registers {gate} {
+  return [net_registers [[$gate findITerm GCLK] getNet]]
+}
+
+# Mean arrival of every register of the core clock, macros left out
+proc register_mean {scene} {
+  set pins [net_registers [[[ord::get_db_block] findBTerm core_clk] getNet]]
+  set sum 0.0
+  foreach pin $pins {
+    set sum [expr {$sum + [clock_arrival $pin $scene]}]
+  }
+  return [expr {$sum / [llength $pins]}]
+}
+
 proc register_error {pins targets} {
   lassign $targets target_slow target_fast
   set sum_slow 0.0
@@ -385,13 +417,13 @@ proc register_error {pins targets} {
   }
   set slow [expr {$sum_slow / [llength $pins] - $target_slow}]
   set fast [expr {$sum_fast / [llength $pins] - $target_fast}]
-  return [list [expr {abs($slow) + abs($fast)}] $slow $fast]
+  return [list [expr {2.0 * abs($slow) + abs($fast)}] $slow $fast]
 }
 
-proc best_trim {inst pins targets} {
+proc best_size {inst cells pins targets} {
   set db [ord::get_db]
   set best ""
-  foreach cell $::env(CTS_TRIM_BUFFERS) {
+  foreach cell $cells {
     $inst swapMaster [$db findMaster $cell]
     estimate_parasitics -placement
     set result [register_error $pins $targets]
@@ -404,90 +436,176 @@ proc best_trim {inst pins targets} {
   return $best
 }
 
+proc best_trim {inst pins targets} {
+  return [best_size $inst $::env(CTS_TRIM_BUFFERS) $pins $targets]
+}
+
+# Takes a buffer out and gives its loads back to its input net
+proc remove_buffer {inst} {
+  set output [[$inst findITerm Y] getNet]
+  set input [[$inst findITerm A] getNet]
+  foreach iterm [$output getITerms] {
+    if {[$iterm isInputSignal]} {
+      $iterm disconnect
+      $iterm connect $input
+    }
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output
+}
+
 set ::clock_tree_built 1
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# A dozen registers spread over the group stand for all of it
-proc sampled_registers {gate} {
-  set pins [gate_registers $gate]
-  set step [expr {max(1, [llength $pins] / 12)}]
-  set sample {}
-  for {set index 0} {$index < [llength $pins]} {incr index $step} {
-    lappend sample [lindex $pins $index]
-  }
-  return $sample
+# Delay buffers take the macro buffers' sizes, the weakest first. A BUFx2
+# alone delays a group by 20 to 30 ps at SS, more than the trims span, so each
+# delay buffer is sized with the trim.
+set delay_cells $::env(CTS_MACRO_BUFFERS)
+
+proc dict_value {dictionary key} {
+  return [expr {[dict exists $dictionary $key] ? [dict get $dictionary $key] : {}}]
 }
 
-# One gate's trim, with a delay buffer in front of it where the slowest trim
-# leaves its registers more than 5 ps early. Gives the error at SS and FF.
-proc balance_gate {gate targets} {
-  global gate_last gate_delays copy_buffers block
-  set copy [dict get $gate_last [$gate getName]]
-  set copy_inst [$block findInst [get_full_name $copy]]
-  set pins [sampled_registers $gate]
+proc trim_gate {gate copy_inst pins targets} {
+  global gate_delays delay_cells block
   set best [best_trim $copy_inst $pins $targets]
-  lassign [lindex $best 1] error slow fast
-  if {$slow < -5.0 && ![dict exists $gate_delays [$gate getName]]} {
+  set delays [dict_value $gate_delays [$gate getName]]
+  if {[llength $delays]} {
+    foreach delay $delays {
+      best_size [$block findInst [get_full_name $delay]] $delay_cells $pins $targets
+    }
+    set best [best_trim $copy_inst $pins $targets]
+  }
+  return $best
+}
+
+# One gate's trim, with delay buffers in front of it while the slowest trim
+# leaves its registers more than 2.5 ps early. Gives the error at SS and FF.
+# At 5 ps a lane could still end 10 ps apart, with its latest group 5 ps late.
+proc balance_gate {gate targets} {
+  global gate_last gate_delays delay_cells copy_buffers block
+  set name [$gate getName]
+  set copy [dict get $gate_last $name]
+  set copy_inst [$block findInst [get_full_name $copy]]
+  set pins [gate_registers $gate]
+  set best [trim_gate $gate $copy_inst $pins $targets]
+  while {[lindex $best 1 1] < -2.5 && [llength [dict_value $gate_delays $name]] < 3} {
     set input [lindex [get_pins -of_objects $copy -filter "direction == input"] 0]
     lassign [$copy_inst getLocation] x y
-    set delay [insert_buffer -buffer_cell [lindex $::env(CTS_LEAD_BUFFERS) 0] -load_pins [list $input] \
+    set delay [insert_buffer -buffer_cell [lindex $delay_cells 0] -load_pins [list $input] \
       -location [list [microns $x] [microns $y]] -buffer_name lane_clock_delay -net_name lane_clock_delay]
-    set delayed [best_trim $copy_inst $pins $targets]
-    if {[lindex $delayed 1 0] < $error} {
-      set best $delayed
-      lappend copy_buffers $delay
-      dict set gate_delays [$gate getName] $delay
-    } else {
-      set delay_inst [$block findInst [get_full_name $delay]]
-      set delay_output [[$delay_inst findITerm Y] getNet]
-      set delay_input [[$delay_inst findITerm A] getNet]
-      foreach iterm [$delay_output getITerms] {
-        if {[$iterm isInputSignal]} {
-          $iterm disconnect
-          $iterm connect $delay_input
-        }
-      }
-      odb::dbInst_destroy $delay_inst
-      odb::dbNet_destroy $delay_output
-      set best [best_trim $copy_inst $pins $targets]
+    dict lappend gate_delays $name $delay
+    set delayed [trim_gate $gate $copy_inst $pins $targets]
+    if {[lindex $delayed 1 0] >= [lindex $best 1 0]} {
+      dict set gate_delays $name [lrange [dict get $gate_delays $name] 0 end-1]
+      remove_buffer [$block findInst [get_full_name $delay]]
+      set best [trim_gate $gate $copy_inst $pins $targets]
+      break
     }
+    set best $delayed
+    lappend copy_buffers $delay
   }
   return [lrange [lindex $best 1] 1 2]
 }
 
-proc median {values} {
-  set sorted [lsort -real $values]
-  return [lindex $sorted [expr {[llength $sorted] / 2}]]
-}
-
-# The first pass aims every group at the mean of all core registers. A lane
-# whose trunk comes late cannot bring its late groups that far forward, so
-# the second pass aims the lane's groups at their own median instead, which
-# delays the early ones to meet the rest.
-set register_target [list [mean_clock_arrival core_clk slow] [mean_clock_arrival core_clk fast]]
+# The first pass aims every group at the mean of all core registers. A group
+# that no trim brings forward to the mean then sets its lane's target, 3 ps
+# before it, and the second pass delays the lane's other groups to meet that
+# target. Without a late group the target stays at the core's mean. The
+# target at FF moves in proportion.
+set register_target [list [register_mean slow] [register_mean fast]]
 set gate_delays {}
 set lane_targets {}
 dict for {lane gates} $lane_gates {
   set gates [lmap gate $gates {expr {[llength [gate_registers $gate]] ? $gate : [continue]}}]
   dict set lane_gates $lane $gates
-  set errors {}
   foreach gate $gates {
-    dict set before [$gate getName] [lrange [register_error [sampled_registers $gate] $register_target] 1 2]
-    lappend errors [balance_gate $gate $register_target]
+    dict set before [$gate getName] [lrange [register_error [gate_registers $gate] $register_target] 1 2]
+    balance_gate $gate $register_target
   }
-  set lane_target [list [expr {[lindex $register_target 0] + max(0.0, [median [lmap error $errors {lindex $error 0}]])}] \
-    [expr {[lindex $register_target 1] + max(0.0, [median [lmap error $errors {lindex $error 1}]])}]]
+
+  # Each trim loads the trunk and moves the gates trimmed before it, so the
+  # groups are read again once the whole lane is trimmed.
+  lassign $register_target mean_slow mean_fast
+  set latest [tcl::mathfunc::max {*}[lmap gate $gates {lindex [register_error [gate_registers $gate] $register_target] 1}]]
+  set shift [expr {max(0.0, $latest - 3.0)}]
+  set lane_target [list [expr {$mean_slow + $shift}] [expr {$mean_fast + $shift * $mean_fast / $mean_slow}]]
   dict set lane_targets $lane $lane_target
   foreach gate $gates {
-    lassign [balance_gate $gate $lane_target] slow fast
+    balance_gate $gate $lane_target
+  }
+  foreach gate $gates {
+    if {abs([lindex [register_error [gate_registers $gate] $lane_target] 1]) > 2.0} {
+      balance_gate $gate $lane_target
+    }
+  }
+
+  set group_errors {}
+  foreach gate $gates {
+    lassign [lrange [register_error [gate_registers $gate] $lane_target] 1 2] slow fast
+    lappend group_errors $slow
     lassign [dict get $before [$gate getName]] was_slow was_fast
     puts [format "%s: registers %+.1f ps at SS, %+.1f ps at FF from the lane's target, were %+.1f and %+.1f from the mean" \
       [$gate getName] $slow $fast $was_slow $was_fast]
   }
-  puts [format "Lane %s: target %.1f ps at SS, %.1f ps at FF" $lane {*}$lane_target]
+  puts [format "Lane %s: target %.1f ps at SS, %.1f ps at FF, groups %.1f ps apart at SS" $lane {*}$lane_target \
+    [expr {[tcl::mathfunc::max {*}$group_errors] - [tcl::mathfunc::min {*}$group_errors]}]]
 }
-puts [format "Lane balance: mean %.1f ps at SS, %.1f ps at FF, %d delay buffers" {*}$register_target [dict size $gate_delays]]
+set delay_count [llength [concat {*}[dict values $gate_delays]]]
+puts [format "Lane balance: mean %.1f ps at SS, %.1f ps at FF, %d delay buffers" {*}$register_target $delay_count]
+
+# LEAF BALANCE
+# Registers outside the lanes' gated groups have no trim, and after the trunks
+# many of them come early. Lane 2's valid flops and spare flops were 44 ps
+# before the core's mean at SS, which set the register skew. Each of their
+# leaf nets whose registers come more than 5 ps early therefore gets delay
+# buffers in front of its lead chain, sized like a gate's. A leaf of one
+# lane's registers (valid flops, spare flops in its fence) aims at its lane's
+# target, since its paths run to that lane's groups, and any other at the
+# core's mean as the lane balance left it. The macros stay on the undelayed
+# side of these buffers.
+set lane_registers {}
+dict for {lane gates} $lane_gates {
+  foreach gate $gates {
+    foreach pin [gate_registers $gate] {
+      dict set lane_registers [get_full_name $pin] 1
+    }
+  }
+}
+set leaf_delays {}
+set leaf_target [list [register_mean slow] [register_mean fast]]
+foreach net $leaf_nets {
+  set pins [net_registers $net]
+  if {![llength $pins] || [dict exists $lane_registers [get_full_name [lindex $pins 0]]]} {
+    continue
+  }
+  set lanes [lsort -unique [lmap pin $pins {
+    expr {[regexp {^(?:g_lane\[|spare_lane)([0-9]+)} [get_full_name $pin] -> lane] ? $lane : ""}
+  }]]
+  set target $leaf_target
+  if {[llength $lanes] == 1 && [dict exists $lane_targets $lanes]} {
+    set target [dict get $lane_targets $lanes]
+  }
+  set best [register_error $pins $target]
+  while {[lindex $best 1] < -5.0} {
+    set inputs [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    set loads [lmap iterm $inputs {sta::db_to_sta_pin $iterm}]
+    lassign [[[lindex $inputs 0] getInst] getLocation] x y
+    set delay [insert_buffer -buffer_cell [lindex $delay_cells 0] -load_pins $loads \
+      -location [list [microns $x] [microns $y]] -buffer_name leaf_clock_delay -net_name leaf_clock_delay]
+    set delay_inst [$block findInst [get_full_name $delay]]
+    set delayed [best_size $delay_inst $delay_cells $pins $target]
+    if {[lindex $delayed 1 0] >= [lindex $best 0]} {
+      remove_buffer $delay_inst
+      estimate_parasitics -placement
+      break
+    }
+    set best [lindex $delayed 1]
+    lappend leaf_delays $delay
+  }
+}
+puts [format "Leaf balance: %d delay buffers" [llength $leaf_delays]]
 
 # A macro clock pin may only join a leaf net that no clock gate feeds.
 proc is_gated {net} {
@@ -518,11 +636,20 @@ foreach net $leaf_nets {
 }
 
 # A macro clock pin loads its net with 25 fF, forty register clock pins, so
-# each macro gets a buffer of its own, at its clock pins. The buffer hangs on
-# the nearest free leaf net's driver side, and moves up the tree one net at a
-# time until the macro's clock leads the mean register arrival at the fast
-# corner by the planned amount.
-
+# each macro gets a buffer of its own, at its clock pins, behind a second
+# buffer that stands at the driver of the net it hangs on. The wire across to
+# the macro then loads only the macro's own buffers. Hung on the tree's net
+# directly, it moved the mean register arrival by up to 2 ps, and with it the
+# leads of the macros placed before.
+# The pair may hang on any net from the nearest free leaf net's driver side up
+# to the root buffer's output. A second-level net of the macro's own lane
+# gives way to the lane's feed, which stands at the same level. Every such net
+# is tried with the macro buffer's sizes and the three smallest of them for
+# the first buffer, which drives only the wire, and the choice that brings
+# the macro's lead on the mean register arrival at the fast corner nearest
+# the plan is kept. One net up or down moves the lead by 10 to 40 ps and one
+# size of the macro buffer by up to 20 ps. A search that stopped at the first
+# net past the plan and then sized the buffer left leads from 34 to 53 ps.
 proc parent_net {net} {
   set driver [clock_net_driver $net]
   if {$driver eq ""} {
@@ -536,11 +663,54 @@ proc parent_net {net} {
   return ""
 }
 
+proc macro_lead {pins mean} {
+  set sum 0.0
+  foreach iterm $pins {
+    set sum [expr {$sum + $mean - [clock_arrival [sta::db_to_sta_pin $iterm] fast]}]
+  }
+  return [expr {$sum / [llength $pins]}]
+}
+
+# The first buffer moves to each net's driver in turn, and both buffers take
+# each size. Leaves the choice nearest the plan in place and gives its net,
+# sizes and lead.
+proc best_macro_buffer {first buffer pins nets} {
+  set db [ord::get_db]
+  set plan $::env(CTS_MACRO_LEAD)
+  set input [$first findITerm A]
+  set mean [register_mean fast]
+  set best ""
+  foreach net $nets {
+    $input disconnect
+    $input connect $net
+    $first setLocation {*}[[[clock_net_driver $net] getInst] getLocation]
+    foreach first_cell [lrange $::env(CTS_MACRO_BUFFERS) 0 2] {
+      $first swapMaster [$db findMaster $first_cell]
+      foreach cell $::env(CTS_MACRO_BUFFERS) {
+        $buffer swapMaster [$db findMaster $cell]
+        estimate_parasitics -placement
+        set lead [macro_lead $pins $mean]
+        if {$best eq "" || abs($lead - $plan) < abs([lindex $best 3] - $plan)} {
+          set best [list $net $first_cell $cell $lead]
+        }
+      }
+    }
+  }
+  lassign $best net first_cell cell
+  $input disconnect
+  $input connect $net
+  $first setLocation {*}[[[clock_net_driver $net] getInst] getLocation]
+  $first swapMaster [$db findMaster $first_cell]
+  $buffer swapMaster [$db findMaster $cell]
+  estimate_parasitics -placement
+  return $best
+}
+
 set ::clock_tree_built 1
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-set mean_fast [mean_clock_arrival core_clk fast]
 set macro_buffers {}
+set macro_nets {}
 foreach inst [lsort -unique [lmap iterm $macro_clock_pins {$iterm getInst}]] {
   set pins [lmap iterm $macro_clock_pins {expr {[$iterm getInst] eq $inst ? $iterm : [continue]}}]
   lassign [[lindex $pins 0] getAvgXY] found pin_x pin_y
@@ -558,66 +728,42 @@ foreach inst [lsort -unique [lmap iterm $macro_clock_pins {$iterm getInst}]] {
   }
   set buffer [insert_buffer -buffer_cell $::env(CTS_MACRO_BUFFER) -load_pins [lmap iterm $pins {sta::db_to_sta_pin $iterm}] \
     -location [list [microns $pin_x] [microns $pin_y]] -buffer_name macro_clock -net_name macro_clock]
-  lappend macro_buffers $buffer
-  set input [[$block findInst [get_full_name $buffer]] findITerm A]
-  set net $best
-  set last ""
-  while {1} {
-    estimate_parasitics -placement
-    set lead [expr {$mean_fast - [clock_arrival [sta::db_to_sta_pin [lindex $pins 0]] fast]}]
-    set parent [parent_net $net]
-    if {$lead >= $::env(CTS_MACRO_LEAD) || $parent eq "" || [llength [$parent getBTerms]]} {
-      break
-    }
-    set last [list $net $lead]
-    $input disconnect
-    $input connect $parent
-    set net $parent
-  }
-
-  # The step below may come nearer the plan than the one that passed it.
-  if {$last ne "" && abs([lindex $last 1] - $::env(CTS_MACRO_LEAD)) < abs($lead - $::env(CTS_MACRO_LEAD))} {
-    lassign $last net lead
-    $input disconnect
-    $input connect $net
-    estimate_parasitics -placement
-  }
-  # A lane's macro that would load a second-level net of its lane's gates
-  # takes its lane's feed, which stands at the same level.
-  if {[dict exists $half_feeds [$net getName]] &&
-      [regexp {^g_lane\\\[([0-9]+)\\\]\.} [$inst getName] -> lane] &&
-      [dict exists $half_feeds [$net getName] $lane]} {
-    set net [dict get $half_feeds [$net getName] $lane]
-    $input disconnect
-    $input connect $net
-    estimate_parasitics -placement
-    set lead [expr {$mean_fast - [clock_arrival [sta::db_to_sta_pin [lindex $pins 0]] fast]}]
-  }
-
-  # The buffer's size then trims the lead, since one net up or down the tree
-  # moves it by 10 to 20 ps.
   set buffer_inst [$block findInst [get_full_name $buffer]]
-  set best ""
-  foreach cell $::env(CTS_MACRO_BUFFERS) {
-    $buffer_inst swapMaster [$db findMaster $cell]
-    estimate_parasitics -placement
-    set trial [expr {$mean_fast - [clock_arrival [sta::db_to_sta_pin [lindex $pins 0]] fast]}]
-    if {$best eq "" || abs($trial - $::env(CTS_MACRO_LEAD)) < abs([lindex $best 1] - $::env(CTS_MACRO_LEAD))} {
-      set best [list $cell $trial]
+  lassign [[[clock_net_driver $best] getInst] getLocation] x y
+  set first [insert_buffer -buffer_cell [lindex $::env(CTS_MACRO_BUFFERS) 0] \
+    -load_pins [list [sta::db_to_sta_pin [$buffer_inst findITerm A]]] \
+    -location [list [microns $x] [microns $y]] -buffer_name macro_clock_feed -net_name macro_clock_feed]
+  set first_inst [$block findInst [get_full_name $first]]
+  lappend macro_buffers $first $buffer
+
+  set lane ""
+  regexp {^g_lane\\\[([0-9]+)\\\]\.} [$inst getName] -> lane
+  set nets {}
+  for {set net $best} {$net ne "" && ![llength [$net getBTerms]]} {set net [parent_net $net]} {
+    if {[dict exists $half_feeds [$net getName] $lane]} {
+      lappend nets [dict get $half_feeds [$net getName] $lane]
+    } else {
+      lappend nets $net
     }
   }
-  lassign $best cell lead
-  $buffer_inst swapMaster [$db findMaster $cell]
-  estimate_parasitics -placement
-  puts [format "%s: %d clock pins behind a %s on %s, lead %.1f ps at the fast corner" [$inst getName] \
-    [llength $pins] $cell [$net getName] $lead]
+  dict set macro_nets $inst [list $first_inst $buffer_inst $pins [lsort -unique $nets]]
+  best_macro_buffer {*}[dict get $macro_nets $inst]
+}
+
+# The other macros' buffers still move a lead a little, so each pair is sized
+# once more on its net with all of them in place.
+dict for {inst search} $macro_nets {
+  lassign $search first buffer pins
+  lassign [best_macro_buffer $first $buffer $pins [list [[$first findITerm A] getNet]]] net first_cell cell lead
+  puts [format "%s: %d clock pins behind a %s and a %s on %s, lead %.1f ps at the fast corner" [$inst getName] \
+    [llength $pins] $first_cell $cell [$net getName] $lead]
 }
 
 # The clock network stays as built from here on.
 foreach net $core_clock_nets {
   set_dont_touch [get_nets [$net getName]]
 }
-foreach buffer [concat $lead_buffers $macro_buffers {*}[dict values $lane_trunks] $copy_buffers] {
+foreach buffer [concat $lead_buffers $leaf_delays $macro_buffers {*}[dict values $lane_trunks] $copy_buffers] {
   set_dont_touch $buffer
 }
 
@@ -758,6 +904,34 @@ check_placement -verbose
 
 # REPORTS
 estimate_parasitics -placement
+
+# Clock balance on the legalized tree, from every register: the register
+# skew, each lane's gated groups at SS and FF and how far apart they end at
+# SS, and each macro's lead at FF.
+set register_pins [net_registers [[$block findBTerm core_clk] getNet]]
+foreach scene {slow fast} {
+  set arrivals [lmap pin $register_pins {clock_arrival $pin $scene}]
+  dict set register_means $scene [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+  dict set register_skews $scene [expr {[tcl::mathfunc::max {*}$arrivals] - [tcl::mathfunc::min {*}$arrivals]}]
+}
+set means [list [dict get $register_means slow] [dict get $register_means fast]]
+puts [format "Clock balance: %d registers, mean %.1f ps at SS and %.1f ps at FF, skew %.1f ps at SS and %.1f ps at FF" \
+  [llength $register_pins] {*}$means [dict get $register_skews slow] [dict get $register_skews fast]]
+dict for {lane gates} $lane_gates {
+  set group_errors {}
+  foreach gate $gates {
+    set pins [gate_registers $gate]
+    lassign [register_error $pins $means] error slow fast
+    lappend group_errors $slow
+    puts [format "  %-40s %4d registers %+6.1f ps at SS %+6.1f ps at FF from the mean" [$gate getName] [llength $pins] $slow $fast]
+  }
+  puts [format "Lane %s: gated groups %.1f ps apart at SS" $lane \
+    [expr {[tcl::mathfunc::max {*}$group_errors] - [tcl::mathfunc::min {*}$group_errors]}]]
+}
+dict for {inst search} $macro_nets {
+  puts [format "%s: lead %.1f ps at FF" [$inst getName] [macro_lead [lindex $search 2] [dict get $register_means fast]]]
+}
+
 source [file join [file dirname [info script]] stage_report.tcl]
 stage_report 8_cts
 

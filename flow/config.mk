@@ -112,13 +112,22 @@ export CTS_MAX_SKEW = 30
 export CTS_MAX_SLEW = 50
 # A lane's trunk drives all of its clock gates, a longer net than the tree's own buffers drive.
 export CTS_TRUNK_BUFFERS = BUFx12f_ASAP7_75t_R BUFx16f_ASAP7_75t_R BUFx24_ASAP7_75t_R
-export CTS_TRIM_BUFFERS = BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx10_ASAP7_75t_R BUFx12_ASAP7_75t_R \
-  BUFx12f_ASAP7_75t_R BUFx16f_ASAP7_75t_R
-export CTS_LEAD_BUFFERS = BUFx2_ASAP7_75t_R BUFx4_ASAP7_75t_R
+# BUFx4f and BUFx5 split the widest step of the trims, 8 ps at SS between BUFx8 and BUFx4.
+export CTS_TRIM_BUFFERS = BUFx4_ASAP7_75t_R BUFx4f_ASAP7_75t_R BUFx5_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R \
+  BUFx10_ASAP7_75t_R BUFx12_ASAP7_75t_R BUFx12f_ASAP7_75t_R BUFx16f_ASAP7_75t_R
+# One lead buffer for each leaf, of the leaf's own size. A BUFx2 in front of it put 25 to 30 ps of
+# clock at SS that no two leaves share into every register path, and sign-off's derates charged
+# about 5 ps of setup for it on each path between leaves. The macros find their lead higher up.
+export CTS_LEAD_BUFFERS = BUFx4_ASAP7_75t_R
 export CTS_MACRO_BUFFER = BUFx4_ASAP7_75t_R
-export CTS_MACRO_BUFFERS = BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R \
-  BUFx10_ASAP7_75t_R BUFx12_ASAP7_75t_R
-export CTS_MACRO_LEAD = 45
+# Also the sizes of the delay buffers in front of gates and leaves. A macro buffer drives 25 to
+# 50 fF of clock pins, so its size moves the lead by up to 20 ps a step between BUFx4 and BUFx6f,
+# and BUFx4f and BUFx5 fill that step.
+export CTS_MACRO_BUFFERS = BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx4f_ASAP7_75t_R BUFx5_ASAP7_75t_R \
+  BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx10_ASAP7_75t_R BUFx12_ASAP7_75t_R
+# The specification's lead is 45 ps at FF on the routed layout. Legalization and routing took
+# 1 to 2 ps of it on average, so the tree aims 1 ps higher.
+export CTS_MACRO_LEAD = 46
 export CTS_SETUP_MARGIN = 10
 export CTS_HOLD_MARGIN = 5
 export PORT_BUFFER = BUFx2_ASAP7_75t_R
