@@ -77,7 +77,7 @@ $(RESULTS_DIR)/1_synth.v: $(RESULTS_DIR)/1_synth.stamp
 # LAYOUT
 # Each stage reads the checkpoint before it and writes its own, as .odb and .def.
 $(RESULTS_DIR)/2_floorplan.stamp: $(RESULTS_DIR)/1_synth.v FORCE
-	$(call stamp,$< flow/common.tcl flow/units.tcl flow/floorplan.tcl $(FLOW_SDC_FILES),$(LAYOUT_SETTINGS) CORE_UTILIZATION CORE_ASPECT_RATIO CORE_MARGIN)
+	$(call stamp,$< flow/common.tcl flow/units.tcl flow/floorplan.tcl $(FLOW_SDC_FILES),$(LAYOUT_SETTINGS) CORE_UTILIZATION CORE_ASPECT_RATIO CORE_MARGIN CORE_ROWS)
 
 $(RESULTS_DIR)/3_pdn.stamp: $(RESULTS_DIR)/2_floorplan.odb FORCE
 	$(call stamp,$< flow/common.tcl flow/pdn.tcl $(FLOW_SDC_FILES),$(LAYOUT_SETTINGS))
@@ -375,4 +375,5 @@ FORCE:
 # OWN CHECKS
 include flow/checks.mk
 
+# METAL-ONLY FIXES
 include flow/metal_fix.mk

@@ -75,6 +75,9 @@ export SYNTH_EFFORT = high
 export CORE_UTILIZATION = 54
 export CORE_ASPECT_RATIO = 0.5
 export CORE_MARGIN = 2.16
+# The outline frozen at RTL freeze: 353 rows, die 199.26 x 99.63 um. The RTL of release 1.5 would
+# take 354 rows at 54%, and keeps the frozen outline instead.
+export CORE_ROWS = 353
 export PLACE_SITE = asap7sc7p5t
 
 # ROUTING LAYERS

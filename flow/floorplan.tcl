@@ -103,7 +103,12 @@ if {$margin % $row_height || $margin % $site_width} {
 # The die is twice as wide as it is tall, so the core is 2H + 2 margins wide.
 set margin_um [microns $margin]
 set core_height [expr {(-$margin_um + sqrt($margin_um * $margin_um + 2.0 * $core_area)) / 2.0}]
-set rows [expr {int(ceil([dbu $core_height] / double($row_height)))}]
+set rows_at_utilization [expr {int(ceil([dbu $core_height] / double($row_height)))}]
+
+# The outline was frozen at RTL freeze, so later RTL keeps its row count, and the starting
+# utilization only tells how full the frozen core starts.
+set rows $::env(CORE_ROWS)
+puts [format "Rows: %d frozen, %d at %s%% utilization" $rows $rows_at_utilization $::env(CORE_UTILIZATION)]
 
 # A bank flipped about its horizontal axis has its pins 2 M4 pitches apart.
 # It is lowered by less than one pitch from the north core edge, so that
