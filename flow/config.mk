@@ -158,8 +158,9 @@ export ECO_PORT_HOLD_MARGIN = 12
 # The specification's mix, in percent of standard cells
 export VT_SLVT_MAX_PERCENT = 28
 export VT_RVT_MIN_PERCENT = 35
-# Slack in ps that a swap must leave wherever it was higher. Sign-off's slack on a single path can
-# differ from the flow's by several ps, so setup keeps 30 ps and hold, which the slower cells
-# mostly help, keeps 5 ps.
-export VT_RECOVERY_SETUP_MARGIN = 30
+# Slack in ps that a swap must leave wherever it was higher. Hold, which the slower cells mostly
+# help, keeps 5 ps. Setup keeps 40 ps: the flow's two-corner session counts the port budgets from
+# a reference arrival about 9 ps earlier than sign-off's, and with recovery stopping at 30 ps the
+# fill inputs into the FIFO's clock gates came out at +23.3 ps in sign-off (run r22).
+export VT_RECOVERY_SETUP_MARGIN = 40
 export VT_RECOVERY_HOLD_MARGIN = 5

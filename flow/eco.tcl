@@ -42,7 +42,9 @@ foreach net [$block getNets] {
 # Setup first, then hold, on the extracted wires. Every cell that exists
 # already stays where it is, so that only new and resized cells move.
 global_route -start_incremental
-repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
+if {[worst_slack -max -scene slow] < $::env(ECO_SETUP_MARGIN)} {
+  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
+}
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
 
 # PORT HOLD

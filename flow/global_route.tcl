@@ -33,7 +33,13 @@ estimate_parasitics -global_routing
 stage_report 9_grt_before_repair
 global_route -start_incremental
 repair_design
-repair_timing -setup -setup_margin $::env(GRT_SETUP_MARGIN)
+
+# The setup repair runs only where a path misses its margin. With every path met, it still
+# resized several hundred cells for area and power, and once kept a pass that took the worst
+# slack from 30.5 to 14.8 ps (run r22).
+if {[worst_slack -max -scene slow] < $::env(GRT_SETUP_MARGIN)} {
+  repair_timing -setup -setup_margin $::env(GRT_SETUP_MARGIN)
+}
 repair_timing -hold -hold_margin $::env(GRT_HOLD_MARGIN)
 join_fences
 detailed_placement
