@@ -673,21 +673,35 @@ project and that the named bench run must fail.
        In the clock-tree trial lane 3's ``u_gate_s2`` group was 12.2 ps late
        and lane 2's groups spread over 10.7 ps.
      - serious
-     - (clock-tree rework, run r22)
-     - (clock-tree rework, run r22)
+     - The lateness came from the feed and the copied levels, which no trim
+       touches. Each lane's feed now stands on the way from the root to its
+       trunk, and the trunk takes the size that leaves no gate later than
+       built. Balance measures every register of a group; a group that no
+       trim brings to the core's mean sets its lane's target, and early
+       groups get up to three delay buffers sized with the trim.
+     - the clock tree stage's report of every group, run r22 (lanes 4.2 to
+       5.7 ps apart at the stage, at most 9.8 ps after routing)
    * - B8
      - The median pass can only move a lane later, which spends register
        skew.
      - serious
-     - (clock-tree rework, run r22)
-     - (clock-tree rework, run r22)
+     - The median pass is gone. A lane's target is the core's mean, or 3 ps
+       before its latest group where a group cannot come forward, so no lane
+       moves later as a whole. Registers outside the gated groups, which had
+       come up to 44 ps early, get delay buffers on their leaves.
+     - sign-off's register skew, run r22 (36.5 ps against 51.2 ps in release
+       1.2 and 59.7 ps in release 1.3)
    * - B9
      - Banks moved onto a lane feed net leave the window of 40 to 50 ps, and
        the leads are measured against a mean taken before the macro buffers
        load the feeds.
      - moderate
-     - (clock-tree rework, run r22)
-     - (clock-tree rework, run r22)
+     - Each macro gets a buffer at its pins and one at the driver of the net
+       that it hangs on, and every net above its leaf and every size of both
+       is tried for the lead nearest 46 ps at FF, after the lane balance has
+       loaded the feeds. BUFx4f and BUFx5 fill the widest step of the sizes.
+     - the clock tree stage's report, run r22 (leads 44.3 to 45.8 ps at the
+       stage); after routing row store 0 reads 50.7 ps, which stays open
    * - B10
      - The revision ties were fixed in the middle of the ring fence, 17 to
        19 um from their load pins, so a metal change would route the tie

@@ -999,27 +999,37 @@ path of a lane, which was most of the setup loss of release 1.0 and of run
 r09 (run record r11).
 
 Each lane therefore gets a trunk of its own after the tree is built. A feed
-buffer on the root net drives a trunk buffer at the centre of the lane's
-gates, and the trunk drives every gate of the lane, through copies of the
-buffers that stood between the third level and the gate. A gate that hung
-straight on the third level gets one such buffer of its own, so that every
-gate has one to trim it. The sizes of feed and trunk are chosen to keep the
-lane's gates nearest to their clocks as built. Registers of two stages of one
-lane then share the tree down to the trunk, which raises the credit of the
-worst paths from 9 to 17 ps to 26 to 28 ps.
+buffer on the root net, placed on the way from the root buffer to the lane,
+drives a trunk buffer at the centre of the lane's gates, and the trunk drives
+every gate of the lane, through copies of the buffers that stood between the
+third level and the gate. A gate that hung straight on the third level gets
+one such buffer of its own, so that every gate has one to trim it. The trunk
+takes the smallest size that leaves no gate of its lane later than the tree
+builder had it. Registers of two stages of one lane then share the tree down
+to the trunk, which raises the credit of the worst paths from 9 to 17 ps to
+26 to 28 ps.
 
-After the trunks, every leaf gets its lead chain for the macros' hold (see
-Hold plan and soft blockages). The buffer next to each gate is then sized so
-that the mean arrival of the gate's registers meets the mean arrival of all
-core registers, summing the errors at SS and FF, with a delay buffer in front
-where the slowest size still leaves the group more than 5 ps early. A second
-pass sizes each of these buffers again, now to the median of its own lane's
-group arrivals, because a lane's paths run between its own groups and the
-first pass leaves each lane a few ps off the core's mean. The tree builder
-had balanced each gate for its own subtree before the lead chains, and in
-release 1.2 a lane's gated groups were up to 40 ps apart (see Closure at
-1000 MHz). Then the macro clock pins are hung on the register tree, and the
-scan chains are ordered along the tree.
+After the trunks, every leaf net gets its lead buffer for the macros' hold
+(see Hold plan and soft blockages), and the gated groups of each lane are
+balanced. A lane's paths run between its own groups, so the aim is that a
+lane's groups end within 10 ps of each other at SS, measured as the mean
+arrival of every register of each group. The trim buffer next to each gate is
+sized so that its group's mean arrival meets the lane's target, with the SS
+error counted twice and the FF error once. The target is the core's mean
+arrival, unless a group of the lane stays later than that with its fastest
+trim, and then it is 3 ps before that group. A lane is therefore never moved
+later as a whole, which would spend register skew. A group that the slowest
+trim still leaves more than 2.5 ps early gets up to three delay buffers in
+front of its gate, sized together with the trim, and any group still more than
+2 ps off is trimmed once more. Registers outside the gated groups (valid
+flops, spare flops, the FIFO and configuration groups) had come out up to 44
+ps early and set the register skew, so their leaf nets get delay buffers aimed
+at their lane's target or at the core's mean. The macro clock pins are then
+hung on the register tree, and the scan chains are ordered along the tree.
+
+The stage's log ends with each group's mean arrival at SS and FF, each lane's
+spread, each macro's lead at FF and the register skew, all taken over every
+register. Run r22 gives the figures of the final layout against release 1.3.
 
 Scan
 ^^^^
@@ -1284,6 +1294,12 @@ change needs a reason from a report, a review or a failing test.
 
 The specification allows one row either way, a die of 19,740 to 19,961 um2,
 and the floorplan check holds the core to 54% within one row.
+
+The outline stays frozen when the RTL changes. The floorplan takes its row
+count from ``CORE_ROWS`` (353) and logs the count that 54% would give beside
+it. The folded RTL of release 1.5 has 3,518 um2 of cells with scan flops,
+which at 54% would give 354 rows and a die of 199.80 x 99.90 um (run r21), so
+the core of 353 rows starts at 54.2%.
 
 The margin of 2.16 um is the least step on which rows, sites and M4 tracks
 meet, so a row store flush with the south edge has its pins on tracks.
@@ -1725,15 +1741,21 @@ would then take two to four a pin, 2,200 to 4,500 in the block.
 
 We meet the macros' hold with an earlier clock on the macro pins instead.
 After the tree is built, each leaf net gets one buffer in front of its flop
-loads, and the macro clock pins stay on the undelayed side. The lead must
-measure about 45 ps at FF. At SS it is about twice that, which it takes from
-the flop-to-macro paths (short address and data wires with large slack) and
-gives to the macro-to-flop paths. The tree builder ignores clock latency set
-on pins, which is why the lead is built after the tree and not asked of it.
-Each macro's clock buffer moves up the tree one net at a time until its lead
-reaches 45 ps, and its size is then chosen among seven buffers to bring the
-lead nearest 45 ps. The window is 40 to 50 ps, since the row stores' write
-data from the configuration unit pay the lead at SS.
+loads, of the leaf driver's own size, and the macro clock pins stay on the
+undelayed side. A second buffer in the chain, as release 1.3 had, put 25 to 30
+ps of clock that no two leaves share into every register path, which the
+derates charged about 5 ps of setup. The lead must measure about 45 ps at FF.
+At SS it is about twice that, which it takes from the flop-to-macro paths
+(short address and data wires with large slack) and gives to the
+macro-to-flop paths. The tree builder ignores clock latency set on pins, which
+is why the lead is built after the tree and not asked of it. Each macro gets a
+buffer at its clock pins and a second one at the driver of the tree net that
+it hangs on, so that the long wire to the macro does not load the tree. Every
+tree net above the macro's leaf and every size of the two buffers is tried,
+and the pair nearest a lead of 46 ps at FF is kept; routing took 1 to 2 ps of
+the lead in trials, so the routed layout lands near 45 ps. The window is 40 to
+50 ps, since the row stores' write data from the configuration unit pay the
+lead at SS.
 
 .. list-table::
    :header-rows: 1
@@ -1864,7 +1886,7 @@ spare-check``:
   keeps every other input on a tie of its own cluster and its output open,
   and its ties drive pins of their own cluster alone.
 
-The first layout of the folded RTL has 55 clusters:
+The final layout of release 1.5 (run r22) has 55 clusters:
 
 .. list-table::
    :header-rows: 1
@@ -1876,50 +1898,48 @@ The first layout of the folded RTL has 55 clusters:
      - Flops by clock
      - Closest clusters (um)
    * - west
-     - 1,513
+     - 1,524
      - 4
      - 4 ``core_clk``
      - 12.96
    * - lane0
-     - 4,338
+     - 4,348
      - 11
      - 11 ``core_clk``
-     - 7.79
+     - 9.11
    * - lane1
-     - 4,677
+     - 4,699
      - 12
      - 12 ``core_clk``
      - 10.80
    * - lane2
-     - 4,564
+     - 4,556
      - 11
      - 11 ``core_clk``
-     - 6.12
+     - 6.53
    * - lane3
-     - 4,373
+     - 4,386
      - 11
      - 11 ``core_clk``
-     - 10.78
+     - 10.73
    * - east
-     - 986
+     - 988
      - 2
      - 2 ``core_clk``
-     - 25.85
+     - 25.92
    * - ring
-     - 1,791
+     - 1,794
      - 4
      - 2 ``core_clk``, 2 ``ring_clk``
-     - 13.25
+     - 12.94
    * - Total
-     - 22,242
+     - 22,295
      - 55
      - 53 ``core_clk``, 2 ``ring_clk``
      -
 
-This is 660 cells, 81 um2, or 2.5% of the 26,655 standard cells of that
-layout. No cell lies more than 1.9 um from its cluster's centre. The final
-layout places its clusters by the same rules, and its counts are those of its
-release run.
+This is 660 cells in the final layout. No cell lies more than 1.91 um from
+its cluster's centre.
 
 Status
 ^^^^^^
@@ -2030,8 +2050,8 @@ The floorplan finds both cells by query and fixes them side by side in the
 middle of the ring fence, with their nets ``dont_touch``. After global
 placement, detailed placement moves them to the mean position of their four
 load pins, legalizes them inside the ring fence and fixes them there, so that
-a metal fix routes short tie nets. In the first layout of the folded RTL they
-stand at (190.2, 89.9) um, beside their loads. Fixed in the middle of the
+a metal fix routes short tie nets. In the final layout of release 1.5 they
+stand at (188.7, 90.7) and (189.3, 90.7) um, beside their loads. Fixed in the middle of the
 fence they had stood 17 to 19 um from the loads (design review B10).
 
 ``make revision-check`` (``checks/revision_check.tcl``) holds the final
@@ -2177,8 +2197,9 @@ trial is not released.
    It must pass with a copy of the model at 13 and fail on the ``INFO`` reads
    with the model as committed.
 
-Run r23 made the trial on the first layout of the folded RTL. It will be
-repeated on the final layout, and the figures may change.
+Run r23 made the trial on the final layout of release 1.5, with the results
+below. The revision check, run on the trial's layout with ``LAYOUT_REVISION``
+at 13, passes it as well.
 
 .. list-table::
    :header-rows: 1
@@ -2762,6 +2783,24 @@ The clock did less than planned.
   than this layout. After Vt recovery the worst slack sits at recovery's
   margin, so this comparison weighs the trees less than the SLVT share
   needed to close would. That share was not measured for that build.
+
+Release 1.5 rebuilt the clock tree stage against these misses (run r22).
+Every group and lead is now taken over all of its registers, the lane
+balance aims at the core's mean and never moves a lane later, registers
+outside the gated groups are balanced too, and each macro's lead is searched
+over every net and buffer size. At the tree stage the lane groups end 4.2 to
+5.7 ps apart at SS and every macro leads by 44.3 to 45.8 ps at FF; after
+routing the groups are 6.7 to 9.8 ps apart and the leads 40.7 to 50.7 ps.
+Sign-off's register skew is 36.5 ps, and setup at SS at 1000 MHz is +32.1
+ps. With the frozen 353 rows, two flow settings also decided the setup:
+
+- The global route stage's setup repair runs only when a path misses its
+  margin. With every path met it had still resized 685 cells for area and
+  power and left +14.8 ps.
+- Vt recovery keeps 40 ps of setup. The worst paths of the new layout are the
+  fill inputs into the fill FIFO's clock gates, which the flow's two-corner
+  session reads about 9 ps better than sign-off, because it counts the port
+  budgets from an earlier reference arrival.
 
 Targets
 -------
