@@ -32,7 +32,7 @@ UNITS = [
     ("east", "East: requote out, market data stage 2", 0x4FB6B0),
     ("ring", "Ring, configuration, reset syncs", 0xEDC948),
     ("spare", "Spare cells", 0x00E5FF),
-    ("spare_used", "Spare cells used by the saturation status ECO", 0x64DD17),
+    ("spare_used", "Spare cells used by a metal-only fix", 0x64DD17),
     ("clock", "Clock tree", 0x3A3A3A),
     ("other", "No unit", 0xFF00FF),
 ]
