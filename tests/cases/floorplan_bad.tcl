@@ -73,6 +73,9 @@ foreach {unit lane} {lane1 0 ring 2} {
       continue
     }
     set box [$inst getBBox]
+    if {[$inst getPlacementStatus] eq "FIRM"} {
+      $inst setPlacementStatus PLACED
+    }
     $inst setLocation [expr {$middle - [$box getDX] / 2}] [$box yMin]
   }
 }
