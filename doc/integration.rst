@@ -7,16 +7,10 @@ ASAP7. The chip carries one instance, clocked at 1000 MHz on ``core_clk`` and
 is also signed off at 937.5 MHz, the grade of releases 1.0 to 1.2, for a chip
 that keeps that clock. The die is 199.26 x 99.63 um, with its supply pins on
 M9 and its signal pins on M4 to M6. Every measured figure below names the run
-that made it, and the run records give the details. Release 1.4, a
-metal-only fix, keeps every cell of release 1.3 where it was (see Releases).
-The figures of run r18, the release run of 1.3, which rebuilt the layout of
-run r17 unchanged, therefore still give the cells, pins and clock tree, and
-the sign-off of 1.4's routed layout is recorded in runs r19 and r20. A figure
-that names run r13, the release run of 1.1, is one that the later layouts
-keep, such as a pin position. Release 1.5, now in work, takes the saturation
-status into the design and lays the block out again with the same outline and
-pins (see Releases). Until its release run, the figures below stay those of
-release 1.4.
+that made it, and the run records give the details. Release 1.5 lays the
+block out again with the outline and pins of release 1.1 (see Releases), and
+its release run is r24. A figure that names run r13, the release run of 1.1,
+is one that the later layouts keep, such as a pin position.
 
 Views
 -----
@@ -90,12 +84,12 @@ part of it inside the block (5.5 fF of wire on ``ring_clk`` in run r13), which
 moves an arrival by up to 3 ps. Together that is 4 ps, rounded up to 5 ps. The
 reset inputs are timed only by a maximum delay that ignores clock latency, and
 the models carry the capture clock's latency in their setup arcs, so in run
-r18 a top timed with the models at 1000 MHz reads the reset inputs about
-147 ps (SS) and 80 ps (FF) more optimistic than the block is. The check prints
+r24 a top timed with the models at 1000 MHz reads the reset inputs about
+130 ps (SS) and 71 ps (FF) more optimistic than the block is. The check prints
 them and does not judge them, and the top must time the reset inputs against
-the block's own figure: in run r18 the block's slack on this bound at
-1000 MHz was 43.0 ps for ``core_rst_n`` and 219.0 ps for ``ring_rst_n`` at SS
-(256.5 and 357.5 ps at FF).
+the block's own figure: in run r24 the block's slack on this bound at
+1000 MHz was 83.2 ps for ``core_rst_n`` and 215.3 ps for ``ring_rst_n`` at SS
+(282.2 and 356.5 ps at FF).
 
 Outline and pins
 ----------------
@@ -239,22 +233,24 @@ shift mode give the same figures.
      - Port registers off the mean, SS
    * - ``core_clk``
      - south, M5, x = 94.668
-     - 357.0 ps
-     - 249.2 ps
-     - 189.8 ps
-     - 28.4 ps (1,241 registers)
+     - 301.7 ps
+     - 211.6 ps
+     - 161.7 ps
+     - 14.0 ps (1,241 registers)
    * - ``ring_clk``
      - north, M5, x = 188.700
-     - 170.1 ps
-     - 118.3 ps
-     - 89.6 ps
-     - 3.3 ps (217 registers)
+     - 154.4 ps
+     - 106.8 ps
+     - 80.9 ps
+     - 2.5 ps (218 registers)
 
-The figures are from run r18 and are the same at both grades, since the clock
+The figures are from run r24 and are the same at both grades, since the clock
 tree does not change with the period. The last column is the largest distance
 of a register on a port path from the mean, which the budgets below must
-absorb. At TT and FF it is smaller (18.8 and 16.4 ps on ``core_clk``). The 53
-spare flops hang on leaves of the two trees and count in the mean.
+absorb. At TT and FF it is 13.3 and 13.7 ps on ``core_clk``. The 55 spare
+flops hang on leaves of the two trees and count in the mean. Release 1.5's
+tree put ``core_clk`` about 55 ps earlier at SS than release 1.3's (357.0
+ps), so a top built around earlier views must balance its tree again.
 
 Port budgets
 ------------
@@ -332,10 +328,7 @@ then has 2.5 ns outside the block, against ``ring_clk`` for the ring ports,
 for all others. Every input is driven by ``BUFx4_ASAP7_75t_R`` and every
 output has 4 fF.
 
-Sign-off of run r18 met both modes at every corner at both grades. Release
-1.4 adds paths from the lanes' accumulate loops into spare flops (Limber-SKE
-specification, section Saturation status ECO), and its slacks are recorded in
-runs r19 and r20.
+Sign-off of run r24 met both modes at every corner at both grades.
 
 .. list-table::
    :header-rows: 1
@@ -345,18 +338,18 @@ runs r19 and r20.
      - 1000 MHz
      - 937.5 MHz
    * - Setup, functional, SS / TT / FF
-     - +30.8 / +178.7 / +246.9 ps
-     - +97.5 / +245.4 / +313.6 ps
+     - +32.1 / +192.4 / +259.4 ps
+     - +98.8 / +259.0 / +326.1 ps
    * - Setup, shift, SS
-     - +681.0 ps
-     - +747.7 ps
+     - +673.7 ps
+     - +740.4 ps
    * - Hold, both modes, SS / TT / FF
-     - +31.0 / +14.4 / +4.2 ps
-     - +31.0 / +14.4 / +4.2 ps
+     - +24.2 / +11.0 / +5.2 ps
+     - +24.2 / +11.0 / +5.2 ps
 
-The worst setup path at 1000 MHz is lane 2's quantity-by-ratio multiply, from
-``row_qty`` into ``s1_product_high``. The worst hold path is a scan link in
-the fill FIFO, from an entry register to the write pointer's scan input.
+The worst setup path at both grades runs from ``fill_valid`` into the fill
+FIFO's count, and the fill inputs into the FIFO's entry clock gates follow
+within 4 ps. The worst hold path is lane 1's ``s5_target`` to ``s6_target``.
 
 Power and IR drop
 -----------------
@@ -372,18 +365,18 @@ out glitch power.
    :header-rows: 1
    :widths: 50 25 25
 
-   * - Figure (run r18, estimates)
+   * - Figure (run r24, estimates)
      - 1000 MHz
      - 937.5 MHz
    * - Block power at the workload
-     - 45.6 mW (65 mA at 0.7 V)
-     - 43.0 mW (61 mA)
+     - 45.7 mW (65 mA at 0.7 V)
+     - 43.1 mW (62 mA)
    * - of which the eight SRAM macros
      - 39.2 mW
      - 36.8 mW
    * - of which standard cells
-     - 6.4 mW (clock 2.5, registers 1.7, logic 2.2)
-     - 6.2 mW (clock 2.3, registers 1.7, logic 2.2)
+     - 6.5 mW (clock 2.5, registers 1.7, logic 2.3)
+     - 6.2 mW (clock 2.4, registers 1.7, logic 2.2)
    * - Static drop on VDD, worst at lane 0's bank
      - 6.3 mV (0.90%), 30% of the 3%
      - 5.9 mV (0.84%)
@@ -393,7 +386,7 @@ out glitch power.
 
 The specification allows a static drop of 3% a rail, 21 mV of the 0.7 V
 supply. Drops along the chip's grid and along the block's grid add, so this
-limit is shared between the two levels. At 1000 MHz in run r18 the block
+limit is shared between the two levels. At 1000 MHz in run r24 the block
 takes 6.3 mV of it on VDD and 6.1 mV on VSS, measured from its own M9 pins.
 That leaves 14.7 mV (2.10%) on VDD and 14.9 mV (2.13%) on VSS for the chip's
 grid up to those pins.
@@ -477,8 +470,8 @@ chain 7 below the east strip, beside ``core_rst_n``.
    * - 0
      - 13.692, 14.652
      - ``core_clk``
-     - 641
-     - ``scan_in`` inverted
+     - 642
+     - ``scan_in`` as sent
    * - 1
      - 43.452, 44.412
      - ``core_clk``
@@ -487,8 +480,8 @@ chain 7 below the east strip, beside ``core_rst_n``.
    * - 2
      - 77.628, 78.588
      - ``core_clk``
-     - 643
-     - ``scan_in`` inverted
+     - 642
+     - ``scan_in`` as sent
    * - 3
      - 96.108, 97.068
      - ``core_clk``
@@ -497,17 +490,17 @@ chain 7 below the east strip, beside ``core_rst_n``.
    * - 4
      - 127.020, 127.980
      - ``core_clk``
-     - 645
-     - ``scan_in`` inverted
+     - 642
+     - ``scan_in`` as sent
    * - 5
      - 159.996, 160.956
      - ``core_clk``
-     - 641
-     - ``scan_in`` inverted
+     - 642
+     - ``scan_in`` as sent
    * - 6
      - 182.700, 183.660
      - ``core_clk``
-     - 640
+     - 642
      - ``scan_in`` as sent
    * - 7
      - 188.316, 189.276
@@ -515,14 +508,11 @@ chain 7 below the east strip, beside ``core_rst_n``.
      - 405
      - ``scan_in`` inverted
 
-Pin positions are those of run r13, and the lengths are those of release
-1.4, 4,899 flops in all. Release 1.3's chains held 641, 640, 640, 641, 640,
-640, 640 and 405 flops (4,887), and release 1.4 added its 12 spare flops to
-chains 1 to 5, which changed the polarity of chains 2 to 5. The other 41
-spare flops are on no chain (see `Metal-only fixes with the spare cells`_). A
-bit set on ``scan_in[i]`` before shift edge ``k`` appears on ``scan_out[i]``
-after edge ``k + L - 1``, where ``L`` is the chain's length, so the longest
-chain unloads in 645 shift cycles (6.45 us at 100 MHz). ASAP7's scan flop has
+Pin positions are those of run r13, and the lengths are those of run r24,
+4,899 flops in all. The 55 spare flops are on no chain until a fix uses them
+(see `Metal-only fixes with the spare cells`_). A bit set on ``scan_in[i]``
+before shift edge ``k`` appears on ``scan_out[i]`` after edge ``k + L - 1``,
+where ``L`` is the chain's length, so the longest chain unloads in 642 shift cycles (6.42 us at 100 MHz). ASAP7's scan flop has
 only an inverted output, and each flop takes its scan input from the inverted
 output of the one before it. A chain therefore inverts once per flop, and the
 buffers and inverter pairs that the flow puts on a chain keep its polarity. A
@@ -551,22 +541,22 @@ SLVT at most 28% and RVT at least 35% of cells.
    * - Figure
      - Value
      - Run
-   * - SLVT, LVT, RVT share of 26,099 standard cells, before recovery
-     - 12.9%, 13.8%, 73.3%
-     - r18
+   * - SLVT, LVT, RVT share of 25,938 standard cells, before recovery
+     - 11.2%, 18.0%, 70.8%
+     - r24
    * - SLVT, LVT, RVT share after recovery
-     - 2.2%, 12.0%, 85.9%
-     - r18
+     - 2.8%, 13.0%, 84.2%
+     - r24
    * - Standard-cell leakage at TT, 25 C, before and after recovery
-     - 31.5 uW and 9.7 uW
-     - r18
+     - 27.2 uW and 10.7 uW
+     - r24
 
-The layout closes at 1000 MHz with recovery's margin of 30 ps of setup at SS
-kept, so the 937.5 MHz grade has the same cells and 96.7 ps more margin. The
-636 spare cells are RVT and count in the shares. Release 1.4 changes no cell,
-so these shares are also its own. Taps, end caps, fillers, decaps and macros
-are not counted. The whole block's leakage at TT, macros included, was
-1.04 mW in run r18 and is part of the power above.
+The layout closes at 1000 MHz with recovery's margin of 40 ps of setup at SS
+kept in the flow's timer, so the 937.5 MHz grade has the same cells and
+66.7 ps more margin. The 660 spare cells are RVT and count in the shares.
+Taps, end caps, fillers, decaps and macros are not counted. The whole block's
+leakage at TT, macros included, was 1.05 mW in run r24 and is part of the
+power above.
 
 Releases
 --------
@@ -588,10 +578,12 @@ clock tree are those of 1.3, so a top built around 1.3's views keeps its
 floorplan. The netlist, GDS, timing models and parasitics change with the
 new wires, and 1.4's views replace 1.3's.
 
-Release 1.5, in work, is a base-layer revision. Its function is that of
-release 1.4, with the saturation status now part of the RTL, and the layout
-revision reads 2. The block is laid out again with new spare cells, so every
-view changes, while the outline and pins stay those of release 1.1.
+Release 1.5 is a base-layer revision. Its function is that of release 1.4,
+with the saturation status now part of the RTL, and the layout revision reads
+2. The block is laid out again with new spare cells and a clock tree that
+meets its plan, so every view changes, and the clock arrives about 55 ps
+earlier at the registers (see Clocks), while the outline and pins stay those
+of release 1.1.
 
 Each earlier release is rebuilt from its own commit by ``make
 release-rebuild RELEASE=N``. The target clones the commit, runs ``make
