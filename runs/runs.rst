@@ -198,3 +198,39 @@ utilization of the core with the macros.
      - not reported by the incremental route
      - 0
      - 4,141 um2, 58.2%
+   * - r21
+     - a8e46e9
+     - 13_vt of the folded RTL with release 1.3's clock tree stage (354 rows); a whole sign-off of 1000 MHz on a rebuild with the revision ties moved, failing ``electrical`` and ``record``
+     - +31.4
+     - 0
+     - +7.2
+     - 0
+     - 0
+     - 4,172 um2, 58.0%
+   * - r22
+     - fc65e1e
+     - 13_vt with the clock tree to its plan at the frozen 353 rows, then whole sign-off of both grades with ``--record``, SIGNOFF PASS
+     - +32.1 (937.5 MHz: +98.8)
+     - 0
+     - +5.2
+     - 0
+     - 0
+     - 4,102 um2, 58.0%
+   * - r23
+     - fc65e1e
+     - 14_revision, the layout revision raised to 13 in metal on a copy of r22's 13_vt; ``frozen``, goals, placement, bench and routing only
+     - +40.0 (flow's timer)
+     - 0
+     - +6.8 (flow's timer)
+     - not reported by the held route
+     - 0
+     - 4,102 um2, 58.0%
+   * - r24
+     - 03c732e
+     - 13_vt from a fresh clone (``make signoff``, both grades), then ``signoff run --release`` of both, release 1.5
+     - +32.1 (937.5 MHz: +98.8)
+     - 0
+     - +5.2
+     - 0
+     - 0
+     - 4,102 um2, 58.0%
