@@ -6,14 +6,14 @@ SHELL = /bin/bash
 .DELETE_ON_ERROR:
 .SUFFIXES:
 
-export RESULTS_DIR = $(CURDIR)/build/$(DESIGN_NAME)
+export RESULTS_DIR = $(CURDIR)/build/$(LAYOUT_NAME)
 export REPORTS_DIR = $(RESULTS_DIR)/reports
 export LOG_DIR = $(RESULTS_DIR)/logs
 export RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
-# One layout is signed off at both grades, each with its own configuration. The bench and the
+# Each layout is signed off at both grades, each with its own configuration. The bench and the
 # early checks take the grade that the flow closes.
-SIGNOFF_CONFIGS = signoff/$(DESIGN_NAME)_1000.toml signoff/$(DESIGN_NAME).toml
+SIGNOFF_CONFIGS = signoff/$(LAYOUT_NAME)_1000.toml signoff/$(LAYOUT_NAME).toml
 SIGNOFF_CONFIG = $(firstword $(SIGNOFF_CONFIGS))
 export FINAL_STAGE = 13_vt
 
@@ -68,11 +68,24 @@ SPARE_SETTINGS = SPARE_CLUSTER_CELLS SPARE_FLOP SPARE_GATES
 GRT_SETTINGS = SLOW_LIB_FILES FAST_LIB_FILES GRT_LAYER_ADJUSTMENTS GRT_SETUP_MARGIN GRT_HOLD_MARGIN
 
 # SYNTHESIS
+# Both layouts start from one netlist, synthesized in the released layout's folder. The compact
+# layout takes a copy of it and of the stages that guide the equivalence check.
+SYNTH_RESULTS_DIR = $(CURDIR)/build/$(DESIGN_NAME)
+
+ifeq ($(RESULTS_DIR),$(SYNTH_RESULTS_DIR))
 $(RESULTS_DIR)/1_synth.stamp: FORCE
 	$(call stamp,$(RTL_FILES) $(SYNTH_SCRIPT) $(SYNTH_SDC),$(LIBRARY_SETTINGS) SYNTH_EFFORT RTL_FILES)
 
 $(RESULTS_DIR)/1_synth.v: $(RESULTS_DIR)/1_synth.stamp
 	$(call logged,1_synth,$(SYNTH_COMMAND))
+else
+$(RESULTS_DIR)/1_synth.v: FORCE
+	@$(MAKE) --no-print-directory LAYOUT=released synth
+	@mkdir -p $(@D)
+	@if ! cmp -s $(SYNTH_RESULTS_DIR)/1_synth.v $@; then \
+	  rm -rf $(RESULTS_DIR)/1_synth_stages; cp -r $(SYNTH_RESULTS_DIR)/1_synth_stages $(RESULTS_DIR)/; \
+	  cp $(SYNTH_RESULTS_DIR)/1_synth.v $@; echo "1_synth: copied from $(SYNTH_RESULTS_DIR)"; fi
+endif
 
 # LAYOUT
 # Each stage reads the checkpoint before it and writes its own, as .odb and .def.

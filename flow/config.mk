@@ -1,5 +1,19 @@
 # DESIGN
 export DESIGN_NAME = skew_engine
+
+# LAYOUTS
+# One set of scripts lays the same netlist out twice: the released layout at the requirements'
+# outline, which stays the taped-out database, and the compact derivative at our own smaller
+# outline. They differ only in the settings that name the layout, each has its own build folder
+# and sign-off configurations, and LAYOUT on make's command line picks one.
+export LAYOUT ?= released
+ifeq ($(LAYOUT),released)
+export LAYOUT_NAME = skew_engine
+else ifeq ($(LAYOUT),compact)
+export LAYOUT_NAME = skew_engine_compact
+else
+$(error LAYOUT is released or compact, not $(LAYOUT))
+endif
 export PLATFORM = asap7
 export FLOW_HOME ?= /opt/orfs/flow
 export PLATFORM_DIR = $(FLOW_HOME)/platforms/$(PLATFORM)
@@ -71,13 +85,21 @@ export SYNTH_EFFORT = high
 
 # FLOORPLAN
 # Outline twice as wide as it is tall, at the starting utilization. The core margin is the least
-# step on which rows, sites and M4 tracks meet.
-export CORE_UTILIZATION = 54
+# step on which rows, sites and M4 tracks meet. The released layout keeps the outline frozen at
+# RTL freeze: 353 rows, die 199.26 x 99.63 um (the RTL of release 1.5 would take 354 rows at
+# 54%). The compact layout starts at 64%: 325 rows, die 184.14 x 92.07 um. The floorplan check
+# holds each layout to its own row count and fails it at the other's.
 export CORE_ASPECT_RATIO = 0.5
 export CORE_MARGIN = 2.16
-# The outline frozen at RTL freeze: 353 rows, die 199.26 x 99.63 um. The RTL of release 1.5 would
-# take 354 rows at 54%, and keeps the frozen outline instead.
+ifeq ($(LAYOUT),compact)
+export CORE_UTILIZATION = 64
+export CORE_ROWS = 325
+export OTHER_CORE_ROWS = 353
+else
+export CORE_UTILIZATION = 54
 export CORE_ROWS = 353
+export OTHER_CORE_ROWS = 325
+endif
 export PLACE_SITE = asap7sc7p5t
 
 # ROUTING LAYERS

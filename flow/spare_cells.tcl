@@ -274,6 +274,11 @@ proc cluster_spots {region count} {
         break
       }
     }
+    # In a narrow column a tile's spots can all lie within SPARE_SPACING of the clusters before
+    # it, and the cluster then takes the roomiest spot of the whole fence that is clear of them.
+    if {$spot eq ""} {
+      set spot [roomiest_spot $boxes $x_min $y_min $x_max $y_max $spots $spacing]
+    }
     if {$spot eq ""} {
       error "no spot for spare cluster $cluster of [$region getName] clear of the others"
     }
