@@ -173,6 +173,16 @@ $(RESULTS_DIR)/%.png: $(RESULTS_DIR)/%.odb flow/layout_picture.py
 	  --used-spares $(call stage_spares,$*))
 	@sed -n '/^unit /,/^all /p' $(LOG_DIR)/$*_picture.log
 
+# CONGESTION MAP
+# Demand of the first global route, before repair, against the free tracks of each gcell.
+.PHONY: congestion-map
+congestion-map: $(REPORTS_DIR)/9_grt_congestion.png
+
+$(REPORTS_DIR)/9_grt_congestion.png: $(RESULTS_DIR)/9_grt.odb flow/congestion_map.py
+	$(call logged,9_grt_congestion_map,python3 flow/congestion_map.py $(REPORTS_DIR)/9_grt_first.guide $(RESULTS_DIR)/9_grt.def $@ \
+	  --lef $(ADDITIONAL_LEFS) --title "$(LAYOUT_NAME) first global route")
+	@sed -n '/^gcells/,/^either/p' $(LOG_DIR)/9_grt_congestion_map.log
+
 # HAND-OFF VIEWS
 # Written from the final stage. The wires are extracted once by OpenRCX, as sign-off extracts them,
 # and each timing model comes from a session with that corner's Liberty alone.
@@ -245,7 +255,7 @@ equivalence: $(EQUIV_DIR)/passed
 # Constraints and taps on the placed design.
 EARLY_STAGE ?= 7_dpl
 early: $(RESULTS_DIR)/$(EARLY_STAGE).odb
-	signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) --early $(RESULTS_DIR)/$(EARLY_STAGE).def --out build/signoff_early
+	signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) --early $(RESULTS_DIR)/$(EARLY_STAGE).def --out build/signoff_early_$(LAYOUT_NAME)
 
 # The bench on the RTL, with its mutants and coverage, as CI runs it.
 bench:
@@ -263,13 +273,28 @@ signoff-run:
 	done; \
 	exit $$failed
 
-# A clean rebuild to the final GDS and the views, then the whole sign-off and the own checks.
-# Steps after the layout are not run once it fails, and count as failed.
+# A clean rebuild of both layouts to the final GDS and the views, then for each the whole sign-off
+# of both grades and the own checks, and the released layout's final DEF against release 1.5's.
+# Steps after a layout are not run once it fails, and count as failed.
+LAYOUTS = released compact
 AFTER_LAYOUT = views signoff-run view-readback reset-x scan-flush vt-report size-check check check-final spare-check \
   revision-check reset-stop-rtl reset-stop-netlist
+RELEASED_CHECKSUM = 1.5
 
+.PHONY: signoff-layout released-checksum
 signoff:
-	rm -rf $(RESULTS_DIR)
+	rm -rf $(foreach layout,$(LAYOUTS),$(CURDIR)/build/$(call layout_name,$(layout)))
+	@failed=0; \
+	for layout in $(LAYOUTS); do $(MAKE) --no-print-directory LAYOUT=$$layout signoff-layout || failed=1; done; \
+	$(MAKE) --no-print-directory LAYOUT=released released-checksum > build/released_checksum.log 2>&1 || failed=1; \
+	echo; echo "SIGN-OFF OF BOTH LAYOUTS"; \
+	for summary in $(foreach layout,$(LAYOUTS),build/$(call layout_name,$(layout))/logs/signoff_summary.txt); do \
+	  cat $$summary 2> /dev/null || { echo "no summary in $$summary"; failed=1; }; \
+	done; \
+	tail -n 1 build/released_checksum.log; \
+	test $$failed -eq 0
+
+signoff-layout:
 	@results=(); failed=0; \
 	step() { if $(MAKE) --no-print-directory "$$@"; then results+=("passed  $$*"); \
 	  else results+=("FAILED  $$*"); failed=$$((failed + 1)); return 1; fi; }; \
@@ -284,14 +309,19 @@ signoff:
 	else \
 	  for name in $(AFTER_LAYOUT); do results+=("FAILED  $$name, not run"); failed=$$((failed + 1)); done; \
 	fi; \
-	echo; echo "SIGN-OFF SUMMARY"; printf '%s\n' "$${results[@]}"; \
-	for config in $(SIGNOFF_CONFIGS); do \
-	  name=$$(basename $$config .toml); \
-	  grep -h -E '^SIGNOFF ' $(LOG_DIR)/signoff_$$name.log 2> /dev/null | sed "s/^/$$name: /"; \
-	done; \
-	grep -h -E '^(SLVT|RVT) [0-9.]+% of cells' $(REPORTS_DIR)/$(FINAL_STAGE)_vt.txt 2> /dev/null; \
-	echo "$$(( $${#results[@]} - failed )) passed, $$failed failed"; \
+	{ echo "$(LAYOUT_NAME): SIGN-OFF SUMMARY"; printf '%s\n' "$${results[@]}"; \
+	  for config in $(SIGNOFF_CONFIGS); do \
+	    name=$$(basename $$config .toml); \
+	    grep -h -E '^SIGNOFF ' $(LOG_DIR)/signoff_$$name.log 2> /dev/null | sed "s/^/$$name: /"; \
+	  done; \
+	  grep -h -E '^(SLVT|RVT) [0-9.]+% of cells' $(REPORTS_DIR)/$(FINAL_STAGE)_vt.txt 2> /dev/null; \
+	  echo "$(LAYOUT_NAME): $$(( $${#results[@]} - failed )) passed, $$failed failed"; } | tee $(LOG_DIR)/signoff_summary.txt; \
 	test $$failed -eq 0
+
+# The released layout stays the taped-out database, so its final DEF must equal release 1.5's
+# checksum in flow/releases.tsv, and a copy with one changed line must fail.
+released-checksum: $(RESULTS_DIR)/$(FINAL_STAGE).odb
+	@bash checks/release_checksum_test.sh $(RELEASED_CHECKSUM) $(RESULTS_DIR)/$(FINAL_STAGE).def
 
 # SETUP CLASSES
 # Setup endpoints of functional mode at SS under CLASS_SLACK_MAX ps (the failing ones by
@@ -371,17 +401,21 @@ release-rebuild:
 # Steps after the layout are not run once it fails, and count as failed.
 ci:
 	@passed=0; failed=0; \
-	step() { if $(MAKE) --no-print-directory $$1; then passed=$$((passed + 1)); \
-	  else failed=$$((failed + 1)); echo "ci: $$1 failed"; return 1; fi; }; \
+	step() { if $(MAKE) --no-print-directory "$$@"; then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); echo "ci: $$* failed"; return 1; fi; }; \
 	step bench || true; step reset-stop-rtl || true; \
-	if step place; then step flow-check || true; step equivalence || true; step early || true; step check || true; \
-	else failed=$$((failed + 4)); fi; \
-	if step final; then step revision-check || true; step reset-stop-netlist || true; \
-	else failed=$$((failed + 2)); fi; \
+	for layout in $(LAYOUTS); do \
+	  if step place LAYOUT=$$layout; then \
+	    for name in flow-check equivalence early check; do step $$name LAYOUT=$$layout || true; done; \
+	  else failed=$$((failed + 4)); fi; \
+	  if step final LAYOUT=$$layout; then \
+	    for name in revision-check reset-stop-netlist; do step $$name LAYOUT=$$layout || true; done; \
+	  else failed=$$((failed + 2)); fi; \
+	done; \
 	echo "$$passed passed, $$failed failed"; test $$failed -eq 0
 
 clean:
-	rm -rf $(RESULTS_DIR) build/signoff_early
+	rm -rf $(RESULTS_DIR) build/signoff_early_$(LAYOUT_NAME)
 
 FORCE:
 

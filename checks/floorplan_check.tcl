@@ -59,8 +59,10 @@ foreach {side value} [list west [expr {[$core xMin] - [$die xMin]}] east [expr {
   }
 }
 
-# The frozen netlist's cells, every flop at its scan flop's size, and the
-# macros fill the core at the starting utilization, to within one row.
+# The core has the layout's own row count (CORE_ROWS), and its starting
+# utilization (CORE_UTILIZATION) gives that count to within one row for the
+# synthesized netlist's cells, every flop at its scan flop's size, and the
+# macros.
 set synth_netlist [file join $::env(RESULTS_DIR) 1_synth.v]
 if {[info exists ::env(CHECK_SYNTH)]} {
   set synth_netlist $::env(CHECK_SYNTH)
@@ -83,21 +85,32 @@ while {[gets $netlist line] >= 0} {
   incr frozen_cells
 }
 close $netlist
+
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set rows [expr {[$core dy] / $row_height}]
+set layout_rows [expr {[info exists ::env(CORE_ROWS)] ? $::env(CORE_ROWS) : ""}]
+if {![string is digit -strict $layout_rows]} {
+  fail outline "CORE_ROWS '$layout_rows' gives no row count"
+} elseif {[$core dy] % $row_height || $rows != $layout_rows} {
+  fail outline "core of $rows rows, CORE_ROWS is $layout_rows"
+} else {
+  pass outline "core of $rows rows, as CORE_ROWS"
+}
+
 if {$frozen_cells == 0} {
   fail outline "no cell of the library found in $synth_netlist"
-} else {
-  set row_height [[lindex [$block getRows] 0] getSite]
-  set row_height [$row_height getHeight]
-  set rows [expr {[$core dy] / $row_height}]
+} elseif {[string is digit -strict $layout_rows]} {
   set target [expr {$::env(CORE_UTILIZATION) / 100.0}]
   set area [expr {$frozen_area / $target}]
   set height [expr {(-$margin + sqrt(double($margin) * $margin + 2.0 * $area)) / 2.0}]
   set wanted [expr {int(ceil($height / $row_height))}]
   set start [expr {100.0 * $frozen_area / ([$core dx] * double([$core dy]))}]
-  if {abs($rows - $wanted) > 1} {
-    fail outline [format "core of %d rows starts at %.1f%%, %s%% gives %d rows" $rows $start $::env(CORE_UTILIZATION) $wanted]
+  set message [format "CORE_UTILIZATION %s%% gives %d rows for %d synthesized cells, CORE_ROWS is %d" \
+    $::env(CORE_UTILIZATION) $wanted $frozen_cells $layout_rows]
+  if {abs($layout_rows - $wanted) > 1} {
+    fail outline "$message, more than one row apart"
   } else {
-    pass outline [format "core of %d rows starts at %.1f%% (%d cells, %s%% gives %d rows)" $rows $start $frozen_cells $::env(CORE_UTILIZATION) $wanted]
+    pass outline [format "%s, the core starts at %.1f%%" $message $start]
   }
 }
 
@@ -337,6 +350,120 @@ foreach macro $macros {
 }
 pass keep-outs "[llength $soft_blockages] soft blockages"
 
+# TAPS
+# Every row piece, as the rows are cut around the macros and their halos, has
+# a tap flush with each of its ends. The floorplan inserts taps at its tapcell
+# distance in a checkerboard, two distances apart along a row, so no site
+# lies farther than one distance (25 um) from a tap in its own row. The bound
+# is read from the floorplan script, which has no setting for it.
+set floorplan_file [open [file join [file dirname [info script]] .. flow floorplan.tcl]]
+set tap_distance ""
+regexp {tapcell -distance ([0-9.]+)} [read $floorplan_file] -> tap_distance
+close $floorplan_file
+
+set taps {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $::env(TAP_CELL_NAME)} {
+    set box [$inst getBBox]
+    dict lappend taps [$box yMin] [list [$box xMin] [$box xMax]]
+  }
+}
+
+# Channel pieces lie between a lane's row store and its bank, where the two overlap in height
+set channels {}
+foreach row_store $row_stores {
+  if {![regexp {g_lane\\?\[([0-9]+)\\?\]} [$row_store getName] -> lane]} {
+    continue
+  }
+  foreach bank $banks {
+    if {[regexp [format {g_lane\\?\[%d\\?\]} $lane] [$bank getName]]} {
+      dict set channels lane$lane [list [[$row_store getBBox] xMax] [[$bank getBBox] xMin]]
+    }
+  }
+}
+
+proc channel_of {box} {
+  global channels
+  dict for {lane span} $channels {
+    lassign $span left right
+    if {[$box xMin] >= $left && [$box xMax] <= $right} {
+      return $lane
+    }
+  }
+  return ""
+}
+
+if {$tap_distance eq ""} {
+  fail taps "no tapcell distance found in the floorplan script"
+} elseif {[llength [$block getRows]] == 0} {
+  fail taps "the layout has no rows"
+} else {
+  set bound [expr {round($tap_distance * $dbu)}]
+  set pieces 0
+  set shortest ""
+  set farthest 0.0
+  set tap_faults {}
+  set channel_pieces {}
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    incr pieces
+    if {$shortest eq "" || [$box dx] < [lindex $shortest 0]} {
+      set shortest [list [$box dx] [$row getName]]
+    }
+    set lane [channel_of $box]
+    set place "x [um [$box xMin]] to [um [$box xMax]] um[expr {$lane eq {} ? {} : ", $lane channel"}]"
+    set row_taps {}
+    foreach tap [expr {[dict exists $taps [$box yMin]] ? [dict get $taps [$box yMin]] : {}}] {
+      if {[lindex $tap 0] >= [$box xMin] && [lindex $tap 1] <= [$box xMax]} {
+        lappend row_taps $tap
+      }
+    }
+    set row_taps [lsort -integer -index 0 $row_taps]
+
+    if {[llength $row_taps] == 0} {
+      set reach [$box dx]
+      lappend tap_faults "[$row getName] ($place) has no tap"
+    } else {
+      if {[lindex $row_taps 0 0] != [$box xMin]} {
+        lappend tap_faults "[$row getName] ($place) has no tap flush at its west end"
+      }
+      if {[lindex $row_taps end 1] != [$box xMax]} {
+        lappend tap_faults "[$row getName] ($place) has no tap flush at its east end"
+      }
+      set reach [expr {max([lindex $row_taps 0 0] - [$box xMin], [$box xMax] - [lindex $row_taps end 1])}]
+      for {set index 1} {$index < [llength $row_taps]} {incr index} {
+        set gap [expr {[lindex $row_taps $index 0] - [lindex $row_taps $index-1 1]}]
+        set reach [expr {max($reach, $gap / 2.0)}]
+      }
+    }
+    if {$reach > $bound} {
+      lappend tap_faults "[$row getName] ($place) has sites [um $reach] um from a tap, beyond $tap_distance um"
+    }
+    set farthest [expr {max($farthest, $reach)}]
+    if {$lane ne ""} {
+      dict lappend channel_pieces $lane [list [$box dx] $reach]
+    }
+  }
+
+  foreach fault [lrange $tap_faults 0 9] {
+    fail taps $fault
+  }
+  if {[llength $tap_faults] > 10} {
+    fail taps "[expr {[llength $tap_faults] - 10}] more faults of row pieces"
+  }
+  foreach lane [lsort [dict keys $channel_pieces]] {
+    set lengths [lmap piece [dict get $channel_pieces $lane] {lindex $piece 0}]
+    set reaches [lmap piece [dict get $channel_pieces $lane] {lindex $piece 1}]
+    note taps [format "%s channel: %d row pieces of %s to %s um, sites at most %s um from a tap" $lane \
+      [llength $lengths] [um [tcl::mathfunc::min {*}$lengths]] [um [tcl::mathfunc::max {*}$lengths]] \
+      [um [tcl::mathfunc::max {*}$reaches]]]
+  }
+  if {[llength $tap_faults] == 0} {
+    pass taps [format "%d row pieces, the shortest %s um (%s), each with taps at both ends and sites at most %s um from a tap (bound %s um)" \
+      $pieces [um [lindex $shortest 0]] [lindex $shortest 1] [um $farthest] $tap_distance]
+  }
+}
+
 # UNITS
 # Every cell's unit comes from the flow's own rule, and each lane's column
 # from its macros, from the west edge of its row store to the east edge of its
@@ -422,24 +549,41 @@ lassign [share ring $east_edge [$core yMin] [$core xMax] [$core yMax]] percent c
 judge_share ring ring $percent $count $ring_share \
   [format "%.1f%% of the %d ring cells in the east strip (x from %s um)" $percent $count [um $east_edge]]
 
-set ring_pins {}
-foreach bterm [$block getBTerms] {
-  if {[string match ring_* [$bterm getName]]} {
+# Every ring pin stands over the ring fence, the region of that name, and
+# not only over the east strip, so that the ring's wires stay out of the lanes.
+set ring_fence [$block findRegion ring]
+set ring_boxes [expr {$ring_fence eq "NULL" ? {} : [$ring_fence getBoundaries]}]
+if {[llength $ring_boxes] == 0} {
+  fail ring "the layout has no ring fence"
+} else {
+  set fence_left [tcl::mathfunc::min {*}[lmap box $ring_boxes {$box xMin}]]
+  set fence_right [tcl::mathfunc::max {*}[lmap box $ring_boxes {$box xMax}]]
+  set fence_span "x [um $fence_left] to [um $fence_right] um"
+  set ring_pins 0
+  set ring_faults 0
+  foreach bterm [$block getBTerms] {
+    if {![string match ring_* [$bterm getName]]} {
+      continue
+    }
     foreach bpin [$bterm getBPins] {
-      lappend ring_pins {*}[$bpin getBoxes]
+      foreach box [$bpin getBoxes] {
+        incr ring_pins
+        set layer [[$box getTechLayer] getName]
+        if {[$box xMin] < $fence_left || [$box xMax] > $fence_right} {
+          incr ring_faults
+          fail ring "[$bterm getName] at x [um [$box xMin]] to [um [$box xMax]] um lies off the ring fence ($fence_span)"
+        }
+        if {$layer ni {M5 M7}} {
+          incr ring_faults
+          fail ring "[$bterm getName] is on $layer, not M5 or M7"
+        }
+      }
     }
   }
-}
-if {[llength $ring_pins] == 0} {
-  fail ring "no ring pin is placed"
-} else {
-  set pins_left [tcl::mathfunc::min {*}[lmap box $ring_pins {$box xMin}]]
-  set pins_right [tcl::mathfunc::max {*}[lmap box $ring_pins {$box xMax}]]
-  set message "ring pins span x [um $pins_left] to [um $pins_right] um"
-  if {$pins_left < $east_edge || $pins_right > [$core xMax]} {
-    fail ring "$message, beyond the east strip (x [um $east_edge] to [um [$core xMax]] um)"
-  } else {
-    pass ring "$message, over the east strip"
+  if {$ring_pins == 0} {
+    fail ring "no ring pin is placed"
+  } elseif {$ring_faults == 0} {
+    pass ring "$ring_pins ring pins over the ring fence ($fence_span) on M5 or M7"
   }
 }
 

@@ -3,11 +3,11 @@
 # by default) with that stage's list of used spares (USED_SPARES), and fail
 # once the unused spares of tests/cases/used_spares_bad.txt join the list. On
 # the placed design it must also fail, rule by rule, on the copy broken by
-# tests/cases/floorplan_bad.tcl, and on its outline at the earlier 356 rows
-# (tests/cases/floorplan_bad_outline.tcl). The broken copies judge the
-# floorplan, which is fixed at placement. Where REWIRED_DEF names the rewired
-# final layout, it is checked in their place: it must pass with its list and
-# fail with the list that leaves out its flop.
+# tests/cases/floorplan_bad.tcl, and on its outline rebuilt at the other
+# layout's row count (OTHER_CORE_ROWS) by tests/cases/floorplan_bad_outline.tcl.
+# The broken copies judge the floorplan, which is fixed at placement. Where
+# REWIRED_DEF names the rewired final layout, it is checked in their place: it
+# must pass with its list and fail with the list that leaves out its flop.
 set -u
 good=${CHECK_DEF:-$RESULTS_DIR/7_dpl.def}
 list=${USED_SPARES:-}
@@ -15,6 +15,11 @@ rewired=${REWIRED_DEF:-}
 stage=$(basename "$good" .def)
 logs=$RESULTS_DIR/logs
 mkdir -p "$logs"
+
+if [ -z "${CORE_ROWS:-}" ] || [ -z "${OTHER_CORE_ROWS:-}" ]; then
+  echo "floorplan check: CORE_ROWS ('${CORE_ROWS:-}') and OTHER_CORE_ROWS ('${OTHER_CORE_ROWS:-}') must both be set"
+  exit 1
+fi
 
 bad_list=$RESULTS_DIR/used_spares_bad_$stage.txt
 if [ -z "$list" ] || ! cat "$list" tests/cases/used_spares_bad.txt > "$bad_list"; then
@@ -128,12 +133,15 @@ must_fail "the bad case" $first_status floorplan_check_bad.log \
   'FAIL keep-outs: no soft blockage in front of the pins of .*lane\[2\].*u_row_store' \
   'FAIL lanes: lane1 has 0.0% of its .* cells in its column' \
   'FAIL ring: 0\.[0-9]% of the .* ring cells in the east strip' \
-  'FAIL ring: ring pins span x .* beyond the east strip' \
+  'FAIL ring: ring_in_valid at x .* um lies off the ring fence' \
+  'FAIL ring: ring_out_valid is on M3, not M5 or M7' \
+  'FAIL taps: ROW_[0-9_]* (x .* um, lane2 channel) has no tap flush at its east end' \
+  'FAIL taps: ROW_[0-9_]* (x [0-9.]* to [0-9.]* um) has sites [0-9.]* um from a tap, beyond [0-9.]* um' \
   "FAIL chains: chain 0 of core_clk holds .* of 'ring_clk'" \
   'FAIL chains: chain [2-6] ends on the synchronizer stage' \
   'FAIL chains: .* is in no chain' || exit 1
 
 # OUTLINE CASE
-must_fail "the 356-row outline" $second_status floorplan_check_outline.log \
-  'FAIL outline: core of 356 rows starts at .*, 54% gives [0-9][0-9]* rows' || exit 1
-echo "floorplan check: passes $stage and fails the unused spares listed, the bad case on every rule and the 356-row outline"
+must_fail "the $OTHER_CORE_ROWS-row outline" $second_status floorplan_check_outline.log \
+  "FAIL outline: core of $OTHER_CORE_ROWS rows, CORE_ROWS is $CORE_ROWS\$" || exit 1
+echo "floorplan check: passes $stage and fails the unused spares listed, the bad case on every rule and the $OTHER_CORE_ROWS-row outline"

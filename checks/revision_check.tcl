@@ -30,6 +30,39 @@ if {$failures} {
 }
 set value [scan $value %d]
 
+# REVISION RANGES
+# A range is the base revision and the span of the layout's metal-only fixes above it ("2 9-15").
+# Both layouts share the base, and their spans must not meet.
+proc read_range {name} {
+  set text [expr {[info exists ::env($name)] ? $::env($name) : ""}]
+  if {![regexp {^\s*([0-9]+)\s+([0-9]+)-([0-9]+)\s*$} $text -> base low high]
+      || [scan $low %d] <= [scan $base %d] || [scan $high %d] < [scan $low %d] || [scan $high %d] > 15} {
+    fail range "$name '$text' is not a base revision and a span of fixes above it up to 15 (such as '2 9-15')"
+    return {}
+  }
+  return [list [scan $base %d] [scan $low %d] [scan $high %d]]
+}
+
+set range [read_range REVISION_RANGE]
+set other_range [read_range OTHER_REVISION_RANGE]
+if {[llength $range]} {
+  lassign $range base low high
+  if {$value != $base && ($value < $low || $value > $high)} {
+    fail range "LAYOUT_REVISION $value lies outside REVISION_RANGE '$::env(REVISION_RANGE)'"
+  }
+}
+if {[llength $range] && [llength $other_range]} {
+  lassign $other_range other_base other_low other_high
+  if {$other_base != $base} {
+    fail range "REVISION_RANGE has the base revision $base, OTHER_REVISION_RANGE $other_base"
+  }
+  if {$low <= $other_high && $other_low <= $high} {
+    fail range "REVISION_RANGE '$::env(REVISION_RANGE)' and OTHER_REVISION_RANGE '$::env(OTHER_REVISION_RANGE)'\
+      share revisions [expr {max($low, $other_low)}] to [expr {min($high, $other_high)}]"
+  }
+  puts "revision_check: range $::env(REVISION_RANGE), the other layout's $::env(OTHER_REVISION_RANGE)"
+}
+
 read_lef $::env(TECH_LEF)
 read_lef $::env(SC_LEF)
 foreach lef $::env(ADDITIONAL_LEFS) {

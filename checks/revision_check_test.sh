@@ -76,6 +76,22 @@ broken shared 'FAIL shared: .* on the tie-[a-z]* net reaches value_q\[18\], valu
 broken fence 'FAIL tie: u_config_unit.u_revision.u_tie_high is PLACED, not fixed' \
   'FAIL fence: u_config_unit.u_revision.u_tie_high stands outside the ring fence'
 
+# OTHER LAYOUT'S RANGE
+# The good layout read at the first revision of the other layout's span, and both layouts given
+# this layout's range
+other_value=$(sed -E -n 's/^ *[0-9]+ +([0-9]+)-[0-9]+ *$/\1/p' <<< "${OTHER_REVISION_RANGE:-}")
+if [ -z "$other_value" ]; then
+  echo "revision check: OTHER_REVISION_RANGE ('${OTHER_REVISION_RANGE:-}') gives no revision"
+  failed=1
+else
+  check "$good" "$other_value" revision_check_other.log
+  must_fail "the good layout at revision $other_value of the other layout" $? revision_check_other.log \
+    "FAIL range: LAYOUT_REVISION $other_value lies outside REVISION_RANGE '${REVISION_RANGE:-}'"
+fi
+OTHER_REVISION_RANGE=${REVISION_RANGE:-} check "$good" "$value" revision_check_overlap.log
+must_fail "both layouts in the range '${REVISION_RANGE:-}'" $? revision_check_overlap.log \
+  "FAIL range: REVISION_RANGE '.*' and OTHER_REVISION_RANGE '.*' share revisions [0-9]* to [0-9]*"
+
 # WRONG VALUE AND NO LAYOUT
 wrong=$(( value ^ 1 ))
 check "$good" "$wrong" revision_check_value.log

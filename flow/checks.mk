@@ -141,11 +141,13 @@ spare-check: $(RESULTS_DIR)/$(FINAL_STAGE).odb $(SPARE_REWIRED).def
 	  bash checks/spare_check_test.sh $(RESULTS_DIR)/$(FINAL_STAGE).def
 
 # LAYOUT REVISION
-# The revision's tie nets in the final layout against LAYOUT_REVISION, and copies broken by
+# The revision's tie nets in the final layout against LAYOUT_REVISION, which must lie in the
+# layout's REVISION_RANGE, apart from the other layout's, and copies broken by
 # tests/cases/revision_bad.tcl that must fail. REVISION_STAGE may name another stage's layout.
 REVISION_STAGE = $(FINAL_STAGE)
 
 .PHONY: revision-check
 revision-check: $(RESULTS_DIR)/$(REVISION_STAGE).odb
-	@REVISION_LAYOUT="$(call LAYOUT_COMMAND,)" LAYOUT_REVISION=$(LAYOUT_REVISION) REVISION_DIR=$(CHECKS_DIR)/revision_$(REVISION_STAGE) \
+	@REVISION_LAYOUT="$(call LAYOUT_COMMAND,)" LAYOUT_REVISION=$(LAYOUT_REVISION) REVISION_RANGE="$(REVISION_RANGE)" \
+	  OTHER_REVISION_RANGE="$(OTHER_REVISION_RANGE)" REVISION_DIR=$(CHECKS_DIR)/revision_$(REVISION_STAGE) \
 	  bash checks/revision_check_test.sh $(RESULTS_DIR)/$(REVISION_STAGE).def

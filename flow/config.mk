@@ -7,13 +7,11 @@ export DESIGN_NAME = skew_engine
 # outline. They differ only in the settings that name the layout, each has its own build folder
 # and sign-off configurations, and LAYOUT on make's command line picks one.
 export LAYOUT ?= released
-ifeq ($(LAYOUT),released)
-export LAYOUT_NAME = skew_engine
-else ifeq ($(LAYOUT),compact)
-export LAYOUT_NAME = skew_engine_compact
-else
+ifeq ($(filter released compact,$(LAYOUT)),)
 $(error LAYOUT is released or compact, not $(LAYOUT))
 endif
+layout_name = $(DESIGN_NAME)$(if $(filter compact,$(1)),_compact)
+export LAYOUT_NAME = $(call layout_name,$(LAYOUT))
 export PLATFORM = asap7
 export FLOW_HOME ?= /opt/orfs/flow
 export PLATFORM_DIR = $(FLOW_HOME)/platforms/$(PLATFORM)
@@ -30,6 +28,15 @@ export SHIFT_CLOCK_PERIOD = 10000
 # LAYOUT REVISION
 # INFO bits 19:16, held on the revision's tie cells. The revision check holds the final netlist to it.
 export LAYOUT_REVISION = 2
+# A range gives the base revision that both layouts read, then the span from which the layout's
+# metal-only fixes draw. The two layouts' spans never meet, and 0 and 1 belong to earlier releases.
+ifeq ($(LAYOUT),compact)
+export REVISION_RANGE = 2 3-8
+export OTHER_REVISION_RANGE = 2 9-15
+else
+export REVISION_RANGE = 2 9-15
+export OTHER_REVISION_RANGE = 2 3-8
+endif
 
 # LIBRARIES
 # The first threshold gives the flops, clock gates and clock buffers.

@@ -34,12 +34,16 @@ for {set index 0} {$index < $count} {incr index} {
 
 # PINS
 # A fill input on the east edge, a market-data input on M4, a record bit on
-# M8, and the core clock over a row store.
+# M8, the core clock over a row store, and the ring output valid on M3 over
+# the ring fence.
 set row_store [[find_macro 2 row_store] getBBox]
 place_pin -pin_name fill_valid -layer M4 -location [list [expr {([$die xMax] - 100) / 1000.0}] 50.004] -pin_size {0.2 0.024}
 place_pin -pin_name {md_in_data[0]} -layer M4 -location {0.1 40.020} -pin_size {0.2 0.024}
 place_pin -pin_name {rq_data[0]} -layer M8 -location [list [expr {([$die xMax] - 100) / 1000.0}] 30.036] -pin_size {0.2 0.04}
 place_pin -pin_name core_clk -layer M5 -location [list [expr {([$row_store xMin] + [$row_store xMax]) / 2000.0}] 0.1] -pin_size {0.024 0.2}
+set ring_fence [lindex [[$block findRegion ring] getBoundaries] 0]
+place_pin -pin_name ring_out_valid -layer M3 -location [list [expr {([$ring_fence xMin] + [$ring_fence xMax]) / 2000.0}] \
+  [expr {([$die yMax] - 100) / 1000.0}]] -pin_size {0.024 0.2}
 
 # ROUTING LAYERS
 # A fill input gets a 10 um wire on M8.
@@ -50,6 +54,61 @@ $encoder newPath [[$db getTech] findLayer M8] ROUTED
 $encoder addPoint 20000 20000
 $encoder addPoint 30000 20000
 $encoder end
+
+# TAPS
+# A channel row piece between row store 2 and bank 2 loses its east tap. No
+# row piece is longer than twice the tap distance, so an inner tap alone can
+# be removed without leaving a site out of reach. The long piece whose last
+# inner tap and east tap leave the widest stretch therefore loses both.
+set taps {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $::env(TAP_CELL_NAME)} {
+    dict lappend taps [[$inst getBBox] yMin] $inst
+  }
+}
+
+proc row_taps {row} {
+  global taps
+  set box [$row getBBox]
+  set found {}
+  foreach tap [expr {[dict exists $taps [$box yMin]] ? [dict get $taps [$box yMin]] : {}}] {
+    set tap_box [$tap getBBox]
+    if {[$tap_box xMin] >= [$box xMin] && [$tap_box xMax] <= [$box xMax]} {
+      lappend found [list [$tap_box xMin] $tap]
+    }
+  }
+  return [lmap tap [lsort -integer -index 0 $found] {lindex $tap 1}]
+}
+
+set channel_left [[[find_macro 2 row_store] getBBox] xMax]
+set channel_right [[[find_macro 2 bank] getBBox] xMin]
+set channel_row ""
+set long_row ""
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {$channel_row eq "" && [$box xMin] >= $channel_left && [$box xMax] <= $channel_right} {
+    set channel_row $row
+  }
+  set row_taps [row_taps $row]
+  if {[llength $row_taps] < 3} {
+    continue
+  }
+  set stretch [expr {[$box xMax] - [[[lindex $row_taps end-2] getBBox] xMax]}]
+  if {$long_row eq "" || $stretch > [lindex $long_row 0]} {
+    set long_row [list $stretch $row]
+  }
+}
+if {$channel_row eq "" || $long_row eq ""} {
+  error "no row piece between row store 2 and bank 2, or none with an inner tap"
+}
+odb::dbInst_destroy [lindex [row_taps $channel_row] end]
+puts "Removed the east tap of [$channel_row getName]"
+lassign $long_row stretch row
+foreach tap [lrange [row_taps $row] end-1 end] {
+  odb::dbInst_destroy $tap
+}
+puts [format "Removed the last inner tap and the east tap of %s, leaving %.3f um untapped" [$row getName] \
+  [expr {$stretch / double([$block getDbUnitsPerMicron])}]]
 
 # UNITS
 # Lane 1's cells move into lane 0's column and the ring's cells into lane 2's,

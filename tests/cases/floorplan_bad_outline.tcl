@@ -1,5 +1,6 @@
-# Gives a good placed DEF ($GOOD_DEF) the outline frozen before it was derived
-# again at 54%: 356 rows, die 200.88 x 100.44 um, and writes it to $BAD_DEF.
+# Gives a good placed DEF ($GOOD_DEF) the other layout's row count
+# ($OTHER_CORE_ROWS) in an outline twice as wide as it is tall, and writes it
+# to $BAD_DEF.
 
 read_lef $::env(TECH_LEF)
 read_lef $::env(SC_LEF)
@@ -14,7 +15,10 @@ set site [[lindex [$block getRows] 0] getSite]
 set margin [expr {round($::env(CORE_MARGIN) * $dbu)}]
 
 # ROWS
-set rows 356
+set rows [expr {[info exists ::env(OTHER_CORE_ROWS)] ? $::env(OTHER_CORE_ROWS) : ""}]
+if {![string is digit -strict $rows]} {
+  error "OTHER_CORE_ROWS '$rows' gives no row count"
+}
 set die_height [expr {$rows * [$site getHeight] + 2 * $margin}]
 set die_width [expr {2 * $die_height}]
 set sites [expr {($die_width - 2 * $margin) / [$site getWidth]}]
