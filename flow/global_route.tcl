@@ -21,6 +21,9 @@ foreach {layers adjustment} $::env(GRT_LAYER_ADJUSTMENTS) {
 set congestion_report [file join $::env(REPORTS_DIR) 9_grt_congestion.rpt]
 global_route -congestion_report_file $congestion_report -verbose
 
+# The first route's guides are kept for the congestion map, before repair changes them.
+write_guides [file join $::env(REPORTS_DIR) 9_grt_first.guide]
+
 # ANTENNAS
 # The platform's technology LEF has no antenna rules and its libraries no
 # diode, so the check is kept to show that nothing needs repair.
