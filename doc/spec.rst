@@ -1292,8 +1292,11 @@ change needs a reason from a report, a review or a failing test.
      - 22,497 standard cells, 3,868 tap and end-cap cells and 8 macros,
        55.3% utilization
 
-The specification allows one row either way, a die of 19,740 to 19,961 um2,
-and the floorplan check holds the core to 54% within one row.
+The specification allows one row either way, a die of 19,740 to 19,961 um2.
+The floorplan check holds each layout's core to exactly its own row count
+(``CORE_ROWS``), and that count to the layout's starting utilization within
+one row. It must fail the placed layout rebuilt at the other layout's row
+count.
 
 The outline stays frozen when the RTL changes. The floorplan takes its row
 count from ``CORE_ROWS`` (353) and logs the count that 54% would give beside
@@ -1330,7 +1333,12 @@ beside a macro without taps, and each strip also takes the port and hold
 buffers of more than 300 pins, so a strip is never narrower than 15 um. The
 row pieces beside the macro halos come to 13.93 um in the west strip and 13.96
 um where a lane's two macros overlap. Each still has a tap cell at both ends,
-and sign-off's tap rule passes (design review R26). Both
+and sign-off's tap rule passes (design review R26). The floorplan check holds
+every row piece to a tap flush with each of its ends, and every site to
+within 25 um of a tap in its own row. Tap insertion at a distance of 25 um
+puts the taps of a row 50 um apart, staggered by 25 um from row to row. No
+row piece is longer than 50 um (the longest is 46.76 um), so the end taps
+alone meet the bound. Both
 strips come to that width (15.012 um, 278 sites), although their own cells
 would need only about 5 um at 54%. The column width is
 (194.94 - 2 x 15.012) / 4 = 41.229 um, rounded down to 763 sites (41.202 um),
@@ -1447,7 +1455,8 @@ east fence, which holds their registers.
 
 The floorplan check holds each lane to at least 95% of its cells, by the rule
 above and without the clock tree, inside its column, and the ring unit to 80%
-inside the east strip, with the ring pins over that strip. The cells of a lane
+inside the east strip, with every ring pin over the ring fence on M5 or M7.
+The cells of a lane
 outside its column are repair buffers on nets that cross columns, which the
 rule counts by what they drive. The ring's bound is lower because its status
 and read-back nets, about 130 of them, come from every lane, and the repair
@@ -2064,12 +2073,34 @@ signoff`` run it. The layout fails unless every rule below holds.
 * Each of bits 19:16 has exactly one load pin on a tie net, on the net that
   ``LAYOUT_REVISION`` gives, and that pin reaches its own ``value_q`` bit,
   and no other, through combinational cells.
+* ``LAYOUT_REVISION`` lies in the layout's own range (``REVISION_RANGE``),
+  and that range meets the other layout's (``OTHER_REVISION_RANGE``) only at
+  the base revision.
 
-The check must also fail ten broken copies: a pin moved to the other tie net,
-a pin left open, a pin on a new tie cell, a tie removed, a tie of another
-threshold voltage, a foreign pin on a tie net, one pin shared by two bits, a
-tie moved out of the fence, the good layout against the wrong value, and a
-layout that is not there.
+Both layouts read revision 2, their base. Later metal-only fixes draw from
+separate ranges, so that software can tell the two layouts apart, and 0 and
+1 belong to earlier releases. A range is set as the base and the span of
+fixes above it (``2 9-15``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layout
+     - Base revision
+     - Metal-only fixes
+   * - Released
+     - 2
+     - 9 to 15 (the revision trial sets 13)
+   * - Compact
+     - 2
+     - 3 to 8
+
+The check must also fail twelve broken copies: a pin moved to the other tie
+net, a pin left open, a pin on a new tie cell, a tie removed, a tie of
+another threshold voltage, a foreign pin on a tie net, one pin shared by two
+bits, a tie moved out of the fence, the good layout against the wrong value,
+the good layout at a revision of the other layout's range, both layouts given
+the same range, and a layout that is not there.
 
 Metal-only fixes
 ----------------
@@ -2280,6 +2311,252 @@ not proved (see Saturation status). The status logic is now synthesized with
 the rest, and the spare cells are placed again with none used. Release 1.4's
 configurations, patches, gate list and list of used spares left the
 repository with the fold, because they apply only to release 1.3's RTL.
+
+Compact layout
+--------------
+
+The compact layout is a derivative of release 1.5 for a smaller slot of the
+same shape and neighbours: the gateway to the west, the quote engine to the
+east and the ring to the north. It lays the released netlist out at 64%
+starting utilization instead of 54%, with the same data flow, fences, pin
+edges and orders. Its outline is our own figure, beside the requirements. The
+requirements' outline binds the released layout, which keeps it and stays the
+taped-out database, and every other target of the requirements binds both
+layouts. The sign-off configurations are ``skew_engine_compact`` (937.5 MHz)
+and ``skew_engine_compact_1000`` (1000 MHz), with the limits of release 1.5's
+grades except the outline goal.
+
+Settings
+^^^^^^^^
+
+One set of scripts builds both layouts, and ``LAYOUT`` on make's command line
+picks one (``released`` by default, or ``compact``). Each layout has its own
+build folder (``build/skew_engine``, ``build/skew_engine_compact``), and the
+compact one copies the released one's synthesized netlist, so the two start
+from the same 21,149 cells. Every coordinate below follows from the outline,
+the macros' sizes and the units' areas by the rules of the Floorplan section.
+No script or coordinate table is copied for a layout. The layouts differ in
+these settings only:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Setting
+     - Released
+     - Compact
+     - Used by
+   * - ``LAYOUT_NAME``
+     - ``skew_engine``
+     - ``skew_engine_compact``
+     - build folder, sign-off configurations
+   * - ``CORE_UTILIZATION``
+     - 54
+     - 64
+     - floorplan, floorplan check
+   * - ``CORE_ROWS``
+     - 353
+     - 325
+     - floorplan, floorplan check
+   * - ``OTHER_CORE_ROWS``
+     - 325
+     - 353
+     - floorplan check's outline case
+
+A flow change made for the compact layout must either leave the released
+layout's final DEF equal to release 1.5's checksum, which ``make signoff``
+checks, or be a setting that the compact layout takes and the released layout
+keeps as taped out. The spare placement's fallback (see Channel between row
+store and bank) only acts where the released layout's clusters found no spot,
+so it leaves that layout unchanged.
+
+Outline
+^^^^^^^
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Item
+     - Released
+     - Compact
+   * - Cells with scan flops, and macros
+     - 3,518 + 6,554 um2
+     - 3,518 + 6,554 um2
+   * - Core area at the starting utilization
+     - 18,652 um2 at 54%
+     - 15,738 um2 at 64%
+   * - Core height for W = 2H with 2.16 um margins
+     - frozen at 353 rows
+     - 87.63 um, rounded up to 325 rows
+   * - Core
+     - 194.94 x 95.31 um, 54.2%
+     - 179.82 x 87.75 um, 63.8%
+   * - Die
+     - 199.26 x 99.63 um (19,852 um2)
+     - 184.14 x 92.07 um (16,954 um2)
+
+The compact die is 14.6% smaller. The locked limits allow one row either way
+(16,850 to 17,060 um2), and the floorplan check holds the compact layout to
+325 rows at 64% and fails it at 353, as it holds the released layout to 353
+at 54% and fails it at 325.
+
+Strips, columns and fences
+^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The strips keep their least width of 15 um, which both still take, because
+their own cells would need about 5 um. The columns take the rest:
+(179.82 - 2 x 15.012) / 4 = 37.449 um, rounded down to 693 sites (37.422 um),
+and the east strip takes the remainder of 15.120 um. Each row store (16.72 x
+84.00 um) stands flush on the south core edge at its column's west side with
+its pins facing east, and each bank (8.36 x 28.00 um) at the north edge at its
+column's east side with its pins facing west, lowered onto the M4 tracks as in
+the released layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 30 26 28
+
+   * - Fence
+     - x (um)
+     - y (um)
+     - Rows, and use at the floorplan
+   * - West
+     - 2.160 to 17.172
+     - 2.160 to 89.910
+     - 1,226 um2, 348 um2 of cells (28%)
+   * - Lane ``l``
+     - 17.172 + 37.422 ``l`` to 54.594 + 37.422 ``l``
+     - 2.160 to 89.910
+     - 1,436 to 1,499 um2, 655 to 659 um2 of cells (44 to 46%)
+   * - Ring
+     - 166.860 to 180.360
+     - 37.800 to 89.910
+     - 673 um2, 351 um2 of cells (52%)
+   * - East
+     - 166.860 to 180.360
+     - 2.160 to 37.800
+     - 481 um2, 86 um2 of cells (18%)
+   * - Market-data stage 2
+     - 180.360 to 181.980
+     - 2.160 to 89.910
+     - 142 um2, 106 um2 of cells (75%)
+
+Cell areas count every flop at its scan flop's size, and a lane's rows
+include its two soft blockages (286 um2). A lane's rows are 45% used at the
+floorplan, against 31% in the released layout (2,062 to 2,134 um2 of rows).
+
+Channel between row store and bank
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+A row store reaches y = 86.16 um and a bank starts at y = 61.88 um, so the two
+overlap for 24.3 um, where the accumulator meets the bank's pins. Between
+their halos the channel's row pieces are 10.18 um long (released layout 13.96
+um), of which the soft blockages in front of the pins take 2.16 um at the row
+store and 3.73 um at the bank, which leaves 4.3 um of free row. Every row
+piece, in the channel and elsewhere, gets a tap cell at each end from the
+end caps of tap insertion. The compact floorplan has 1,720 row pieces, 694 of
+them under 14 um, and none lacks a tap at either end (run r25). The floorplan
+check holds that for every piece.
+
+Spare clusters are placed in tiles spread over each fence. In a compact
+column some tiles' spots all lie within ``SPARE_SPACING`` of the clusters
+placed before them, and such a cluster then takes the roomiest clear spot of
+its whole fence.
+
+Market-data stage 2 and the ring pins
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The stage 2 slice is sized for its synthesized cells (85 um2) at 60%, which
+gives 1.620 um (30 sites) over the compact core height (released layout
+1.512 um). Once the scan swap replaces its flops, its 106 um2 fill 75% of its
+rows (released layout 73%). The ring fence takes the east strip less that
+slice, 13.500 um, and the 68 ring pins at one M5 track in four (0.192 um)
+need 13.056 um, so all stand over the fence on M5. Where a fence is narrower
+than that, the floorplan puts every second ring pin on M7 over the same span,
+and stops if even that does not fit. The floorplan check confirms that every
+ring pin stands over the ring fence, on M5 or M7.
+
+Pins
+^^^^
+
+The pins keep their edges, layers and orders. Spans and pitches are those of
+the compact floorplan (run r25), with the released layout's pitch beside them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 40 10 20 20
+
+   * - Edge
+     - Ports and layer
+     - Pins
+     - Span (um)
+     - Pitch (um), compact and released
+   * - West
+     - ``md_in_*`` on M6 over the core height
+     - 289
+     - 2.13 to 89.94
+     - 0.256 and 0.320
+   * - West
+     - ``fill_*`` on M4 at the middle
+     - 34
+     - 37.88 to 54.20
+     - 0.48 and 0.48
+   * - East
+     - ``md_out_*`` on M6, each bit at its ``md_in`` bit's height
+     - 289
+     - 2.13 to 89.94
+     - 0.256 and 0.320
+   * - East
+     - ``rq_*`` on M4 beside the east fence, lane 0 south
+     - 132
+     - 2.41 to 37.55
+     - 0.240 and 0.288
+   * - North
+     - ring ports on M5 over the ring fence
+     - 68
+     - 167.10 to 180.16
+     - 0.192 and 0.192
+   * - South
+     - ``core_clk``, ``scan_en``, ``core_rst_n``, ``scan_*`` on M5
+     - 19
+     -
+     -
+
+The west edge carries 323 pins and the east 421 over 92 um. The east edge's M4
+pins take one track in five, and the market data one M6 track in four.
+
+Routing across the macros
+^^^^^^^^^^^^^^^^^^^^^^^^^
+
+M6 has about 1,438 tracks over the compact die's height. The 17 pairs of M6
+straps take 12 tracks each, which leaves about 1,234. The wires across each
+inner column boundary are those of the released layout (see Routing across the
+macros), so the shares rise:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Cut
+     - Lanes 0 and 1
+     - Lanes 1 and 2
+     - Lanes 2 and 3
+   * - Wires
+     - 451
+     - 520
+     - 589
+   * - Share of the free M6 tracks, compact
+     - 37%
+     - 42%
+     - 48%
+   * - Share, released layout
+     - 34%
+     - 39%
+     - 44%
+
+The market data and the broadcast still run straight across on M6. Detailed
+routing starts only with no overflow after global routing.
 
 Timing and Vt plan
 ------------------
