@@ -65,7 +65,7 @@ LAYOUT_SETTINGS = $(LIBRARY_SETTINGS) SDC_FILE RCX_RULES MAKE_TRACKS PLACE_SITE 
 CTS_SETTINGS = SLOW_LIB_FILES FAST_LIB_FILES CTS_WIRE_LAYER CTS_ROOT_BUFFER CTS_BUFFERS CTS_TRUNK_BUFFERS CTS_TRIM_BUFFERS CTS_MAX_SKEW CTS_MAX_SLEW \
   CTS_LEAD_BUFFERS CTS_MACRO_BUFFER CTS_MACRO_BUFFERS CTS_MACRO_LEAD CTS_SETUP_MARGIN CTS_HOLD_MARGIN PORT_BUFFER
 SPARE_SETTINGS = SPARE_CLUSTER_CELLS SPARE_FLOP SPARE_GATES
-GRT_SETTINGS = SLOW_LIB_FILES FAST_LIB_FILES GRT_LAYER_ADJUSTMENTS GRT_SETUP_MARGIN GRT_HOLD_MARGIN
+GRT_SETTINGS = SLOW_LIB_FILES FAST_LIB_FILES GRT_LAYER_ADJUSTMENTS GRT_SETUP_MARGIN GRT_HOLD_MARGIN GRT_SETUP_REPAIR_OPTIONS
 
 # SYNTHESIS
 # Both layouts start from one netlist, synthesized in the released layout's folder. The compact
@@ -80,7 +80,7 @@ $(RESULTS_DIR)/1_synth.v: $(RESULTS_DIR)/1_synth.stamp
 	$(call logged,1_synth,$(SYNTH_COMMAND))
 else
 $(RESULTS_DIR)/1_synth.v: FORCE
-	@$(MAKE) --no-print-directory LAYOUT=released synth
+	@$(MAKE) --no-print-directory LAYOUT=released RESULTS_DIR=$(SYNTH_RESULTS_DIR) synth
 	@mkdir -p $(@D)
 	@if ! cmp -s $(SYNTH_RESULTS_DIR)/1_synth.v $@; then \
 	  rm -rf $(RESULTS_DIR)/1_synth_stages; cp -r $(SYNTH_RESULTS_DIR)/1_synth_stages $(RESULTS_DIR)/; \
@@ -120,10 +120,11 @@ $(RESULTS_DIR)/11_final.stamp: $(RESULTS_DIR)/10_drt.odb FORCE
 	$(call stamp,$< flow/common.tcl flow/corners.tcl flow/stage_report.tcl flow/final.tcl $(FLOW_SDC_FILES),$(LAYOUT_SETTINGS) SLOW_LIB_FILES FAST_LIB_FILES)
 
 $(RESULTS_DIR)/12_eco.stamp: $(RESULTS_DIR)/11_final.odb FORCE
-	$(call stamp,$< flow/common.tcl flow/corners.tcl flow/stage_report.tcl flow/eco.tcl $(FLOW_SDC_FILES),$(LAYOUT_SETTINGS) SLOW_LIB_FILES FAST_LIB_FILES ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_PORT_HOLD_MARGIN HOLD_BUF_CELL)
+	$(call stamp,$< flow/common.tcl flow/corners.tcl flow/stage_report.tcl flow/eco.tcl $(FLOW_SDC_FILES),$(LAYOUT_SETTINGS) SLOW_LIB_FILES FAST_LIB_FILES ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_PORT_HOLD_MARGIN HOLD_BUF_CELL EXTRACTED_REFERENCE)
 
 $(RESULTS_DIR)/13_vt.stamp: $(RESULTS_DIR)/12_eco.odb FORCE
-	$(call stamp,$< flow/common.tcl flow/corners.tcl flow/stage_report.tcl flow/vt_recovery.tcl $(FLOW_SDC_FILES),$(LAYOUT_SETTINGS) SLOW_LIB_FILES FAST_LIB_FILES VT_SLVT_MAX_PERCENT VT_RVT_MIN_PERCENT VT_RECOVERY_SETUP_MARGIN VT_RECOVERY_HOLD_MARGIN)
+	$(call stamp,$< flow/common.tcl flow/corners.tcl flow/stage_report.tcl flow/vt_recovery.tcl $(FLOW_SDC_FILES),$(LAYOUT_SETTINGS) SLOW_LIB_FILES FAST_LIB_FILES VT_SLVT_MAX_PERCENT VT_RVT_MIN_PERCENT VT_RECOVERY_SETUP_MARGIN VT_RECOVERY_HOLD_MARGIN \
+  EXTRACTED_REFERENCE)
 
 $(RESULTS_DIR)/2_floorplan.odb: $(RESULTS_DIR)/2_floorplan.stamp
 	$(call logged,2_floorplan,$(call LAYOUT_COMMAND,flow/floorplan.tcl))

@@ -167,6 +167,15 @@ export PORT_BUFFER = BUFx2_ASAP7_75t_R
 # GLOBAL ROUTE
 export GRT_LAYER_ADJUSTMENTS = M2-M3 0.25 M4-M7 0.1
 export GRT_SETUP_MARGIN = 5
+# On the compact layout the fill FIFO misses by 80 ps before repair. A repair of the whole design
+# then met it but sized every cell for area after, which took the worst slack from +36.8 to
+# +15.5 ps (run r25), so there the repair changes the failing paths' cells alone. The released
+# layout meets its margin at this stage and runs no repair.
+ifeq ($(LAYOUT),compact)
+export GRT_SETUP_REPAIR_OPTIONS = -few_cells
+else
+export GRT_SETUP_REPAIR_OPTIONS =
+endif
 export GRT_HOLD_MARGIN = -0.5
 
 # FINAL
@@ -175,6 +184,17 @@ export GDS_FILES = $(foreach vt,$(VT_LIST),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(
 export GDS_ALLOW_EMPTY = fakeram.*|fakeregfile.*
 export KLAYOUT_TECH_FILE = $(PLATFORM_DIR)/KLayout/asap7.lyt
 
+
+# EXTRACTED TIMING
+# The compact layout's ECO and Vt recovery stages read the constraints on the loaded stage's
+# extraction with the slow corner alone, as sign-off does, so that the port budgets count from
+# the register that sign-off takes as the reference. The released layout keeps the reading that it
+# was taped out with, so that its database stays as released.
+ifeq ($(LAYOUT),compact)
+export EXTRACTED_REFERENCE = 1
+else
+export EXTRACTED_REFERENCE = 0
+endif
 
 # ECO
 # Margins in ps for the last repair on the extracted wires of the routed design. A hold

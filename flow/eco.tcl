@@ -2,7 +2,11 @@ source [file join [file dirname [info script]] corners.tcl]
 source [file join [file dirname [info script]] stage_report.tcl]
 
 set ::clock_tree_built 1
-load_stage_corners 11_final
+if {$::env(EXTRACTED_REFERENCE)} {
+  load_extracted_corners 11_final
+} else {
+  load_stage_corners 11_final
+}
 set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE_CELLS)
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \

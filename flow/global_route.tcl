@@ -41,7 +41,7 @@ repair_design
 # resized several hundred cells for area and power, and once kept a pass that took the worst
 # slack from 30.5 to 14.8 ps (run r22).
 if {[worst_slack -max -scene slow] < $::env(GRT_SETUP_MARGIN)} {
-  repair_timing -setup -setup_margin $::env(GRT_SETUP_MARGIN)
+  repair_timing -setup -setup_margin $::env(GRT_SETUP_MARGIN) {*}$::env(GRT_SETUP_REPAIR_OPTIONS)
 }
 repair_timing -hold -hold_margin $::env(GRT_HOLD_MARGIN)
 join_fences

@@ -8,6 +8,11 @@ foreach lib $::env(SLOW_LIB_FILES) {
 }
 read_physical_libraries
 read_def $::env(CLASS_DEF)
+
+# The constraints pick the ports' reference register on the wires that they
+# find, so the extraction comes first. It is read again after them, since
+# set_load does not reach a net that an arrival has already reduced.
+read_spef $::env(CLASS_SPEF)
 set ::clock_tree_built 1
 read_sdc constraints/flow.sdc
 set_propagated_clock [all_clocks]

@@ -2,7 +2,11 @@ source [file join [file dirname [info script]] corners.tcl]
 source [file join [file dirname [info script]] stage_report.tcl]
 
 set ::clock_tree_built 1
-load_stage_corners 12_eco
+if {$::env(EXTRACTED_REFERENCE)} {
+  load_extracted_corners 12_eco
+} else {
+  load_stage_corners 12_eco
+}
 set_propagated_clock [all_clocks]
 
 # Only masters change and the routed wires stay as they are, so the ECO
