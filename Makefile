@@ -64,7 +64,7 @@ LAYOUT_SETTINGS = $(LIBRARY_SETTINGS) SDC_FILE RCX_RULES MAKE_TRACKS PLACE_SITE 
   MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLK_ROUTING_LAYER TOP_SUPPLY_LAYER SCAN_CHAINS SCAN_CORE_CHAINS
 CTS_SETTINGS = SLOW_LIB_FILES FAST_LIB_FILES CTS_WIRE_LAYER CTS_ROOT_BUFFER CTS_BUFFERS CTS_TRUNK_BUFFERS CTS_TRIM_BUFFERS CTS_MAX_SKEW CTS_MAX_SLEW \
   CTS_LEAD_BUFFERS CTS_MACRO_BUFFER CTS_MACRO_BUFFERS CTS_MACRO_LEAD CTS_SETUP_MARGIN CTS_HOLD_MARGIN PORT_BUFFER
-SPARE_SETTINGS = SPARE_CLUSTER_CELLS SPARE_FLOP SPARE_GATES
+SPARE_SETTINGS = SPARE_CLUSTER_CELLS SPARE_FLOP SPARE_GATES SPARE_BIN_ROWS
 GRT_SETTINGS = SLOW_LIB_FILES FAST_LIB_FILES GRT_LAYER_ADJUSTMENTS GRT_SETUP_MARGIN GRT_HOLD_MARGIN GRT_SETUP_REPAIR_OPTIONS
 
 # SYNTHESIS
@@ -90,7 +90,7 @@ endif
 # LAYOUT
 # Each stage reads the checkpoint before it and writes its own, as .odb and .def.
 $(RESULTS_DIR)/2_floorplan.stamp: $(RESULTS_DIR)/1_synth.v FORCE
-	$(call stamp,$< flow/common.tcl flow/units.tcl flow/floorplan.tcl $(FLOW_SDC_FILES),$(LAYOUT_SETTINGS) CORE_UTILIZATION CORE_ASPECT_RATIO CORE_MARGIN CORE_ROWS)
+	$(call stamp,$< flow/common.tcl flow/units.tcl flow/floorplan.tcl $(FLOW_SDC_FILES),$(LAYOUT_SETTINGS) CORE_UTILIZATION CORE_ASPECT_RATIO CORE_MARGIN CORE_ROWS MD_PINS_BELOW_BANKS)
 
 $(RESULTS_DIR)/3_pdn.stamp: $(RESULTS_DIR)/2_floorplan.odb FORCE
 	$(call stamp,$< flow/common.tcl flow/pdn.tcl $(FLOW_SDC_FILES),$(LAYOUT_SETTINGS))
@@ -322,6 +322,7 @@ signoff-layout:
 # The released layout stays the taped-out database, so its final DEF must equal release 1.5's
 # checksum in flow/releases.tsv, and a copy with one changed line must fail.
 released-checksum: $(RESULTS_DIR)/$(FINAL_STAGE).odb
+	@test "$(NUM_CORES)" = 8 || { echo "release checksum: the releases are built at 8 threads, not $(NUM_CORES)"; exit 1; }
 	@bash checks/release_checksum_test.sh $(RELEASED_CHECKSUM) $(RESULTS_DIR)/$(FINAL_STAGE).def
 
 # SETUP CLASSES

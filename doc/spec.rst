@@ -2362,13 +2362,35 @@ these settings only:
      - 325
      - 353
      - floorplan check's outline case
+   * - ``MD_PINS_BELOW_BANKS``
+     - 0 (market data over the core height)
+     - 1 (market data below the banks)
+     - floorplan
+   * - ``SPARE_BIN_ROWS``
+     - 8
+     - 4
+     - spare placement
+   * - ``GRT_SETUP_REPAIR_OPTIONS``
+     - none
+     - ``-few_cells``
+     - global route stage
+   * - ``EXTRACTED_REFERENCE``
+     - 0
+     - 1
+     - ECO and Vt recovery stages
+   * - ``REVISION_RANGE``
+     - 2 and 9 to 15
+     - 2 and 3 to 8
+     - revision check
 
 A flow change made for the compact layout must either leave the released
 layout's final DEF equal to release 1.5's checksum, which ``make signoff``
 checks, or be a setting that the compact layout takes and the released layout
 keeps as taped out. The spare placement's fallback (see Channel between row
 store and bank) only acts where the released layout's clusters found no spot,
-so it leaves that layout unchanged.
+and the ring pins' M7 fallback only where a ring fence is narrower than its
+pins need, so neither changes the released layout. Each setting in the table
+is explained where it is used below and in Closure of the compact layout.
 
 Outline
 ^^^^^^^
@@ -2452,17 +2474,22 @@ Channel between row store and bank
 A row store reaches y = 86.16 um and a bank starts at y = 61.88 um, so the two
 overlap for 24.3 um, where the accumulator meets the bank's pins. Between
 their halos the channel's row pieces are 10.18 um long (released layout 13.96
-um), of which the soft blockages in front of the pins take 2.16 um at the row
-store and 3.73 um at the bank, which leaves 4.3 um of free row. Every row
+um). The soft blockages in front of the pins reach 2.16 um from the row store
+and 3.73 um from the bank, halos included, which leaves 6.45 um of free row
+between them (released layout 10.2 um). Every row
 piece, in the channel and elsewhere, gets a tap cell at each end from the
 end caps of tap insertion. The compact floorplan has 1,720 row pieces, 694 of
 them under 14 um, and none lacks a tap at either end (run r25). The floorplan
 check holds that for every piece.
 
-Spare clusters are placed in tiles spread over each fence. In a compact
-column some tiles' spots all lie within ``SPARE_SPACING`` of the clusters
-placed before them, and such a cluster then takes the roomiest clear spot of
-its whole fence.
+Spare clusters are placed in tiles spread over each fence, each at a spot of
+three by three bins clear of macros and soft blockages. Bins of 8 rows (2.16
+um) make a spot 6.48 um wide, which the 6.45 um of free channel cannot hold,
+so no compact cluster could stand in the upper third of a lane, beside the
+accumulators and saturation flags. The compact layout's bins are therefore 4
+rows (``SPARE_BIN_ROWS``). In a compact column some tiles' spots all lie
+within ``SPARE_SPACING`` of the clusters placed before them, and such a
+cluster then takes the roomiest clear spot of its whole fence.
 
 Market-data stage 2 and the ring pins
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^

@@ -107,6 +107,15 @@ export CORE_UTILIZATION = 54
 export CORE_ROWS = 353
 export OTHER_CORE_ROWS = 325
 endif
+
+# PINS
+# The market data runs over the core height, or on the compact layout below the banks, whose
+# band of M6 the configuration buses need (run r25).
+ifeq ($(LAYOUT),compact)
+export MD_PINS_BELOW_BANKS = 1
+else
+export MD_PINS_BELOW_BANKS = 0
+endif
 export PLACE_SITE = asap7sc7p5t
 
 # ROUTING LAYERS
@@ -132,6 +141,15 @@ export SPARE_GATES = NAND2x1_ASAP7_75t_R NOR2x1_ASAP7_75t_R AOI21x1_ASAP7_75t_R 
   XOR2x1_ASAP7_75t_R AO22x1_ASAP7_75t_R AOI22x1_ASAP7_75t_R INVx2_ASAP7_75t_R BUFx4_ASAP7_75t_R
 export SPARE_SPACING = 5
 export SPARE_RADIUS = 5
+# A cluster's spot is a block of three by three bins of SPARE_BIN_ROWS rows, clear of macros and
+# soft blockages. The compact layout's channel between row store and bank leaves 6.45 um of free
+# row, under the 6.48 um of three bins of 8 rows, so its bins are 4 rows and its clusters can
+# also stand beside the accumulators and saturation flags in the upper third of a lane.
+ifeq ($(LAYOUT),compact)
+export SPARE_BIN_ROWS = 4
+else
+export SPARE_BIN_ROWS = 8
+endif
 
 # CLOCK TREE
 # Clock wires are estimated on M5, where the tree runs. Skew is bounded, since

@@ -433,8 +433,15 @@ proc bus {name width} {
 # both edges, spread over the whole core height.
 set md_in [concat md_in_valid [bus md_in_data 288]]
 set md_out [concat md_out_valid [bus md_out_data 288]]
-place_edge_pins $md_in west M6 $core_bottom $core_top
-place_edge_pins $md_out east M6 $core_bottom $core_top
+# Over a bank M6 is the only horizontal layer, and the lanes' configuration
+# buses cross the banks on their way to the ring fence. Where the banks' band
+# runs short of M6 (the compact layout), the market data keeps below it.
+set md_top $core_top
+if {$::env(MD_PINS_BELOW_BANKS)} {
+  set md_top [expr {$core_top - $bank_drop - $bank_height - $halo_y}]
+}
+place_edge_pins $md_in west M6 $core_bottom $md_top
+place_edge_pins $md_out east M6 $core_bottom $md_top
 
 # Fills enter on M4 at the middle of the west edge, next to the FIFO.
 set fill_ports [concat fill_valid [bus fill_key 8] [bus fill_qty 24] fill_ready]
@@ -454,14 +461,31 @@ for {set lane 0} {$lane < $lanes} {incr lane} {
 place_edge_pins $requote_ports east M4 [expr {$core_bottom + $row_height}] [expr {$ring_bottom - $row_height}]
 
 # The ring enters and leaves on M5 at the north edge above the ring fence,
-# inputs west of the ring clock and reset, one pin every fourth track.
+# inputs west of the ring clock and reset, one pin every fourth track. A
+# fence too narrow for that takes every second pin on M7 over the same span,
+# also one track in four.
 set ring_ports [concat ring_in_valid [bus ring_in_data 32] ring_clk ring_rst_n ring_out_valid [bus ring_out_data 32]]
 set ring_span [expr {[llength $ring_ports] * [dbu 0.192]}]
-if {$ring_right - $ring_left < $ring_span} {
-  error "the ring pins need [microns $ring_span] um above the ring fence"
+if {$ring_right - $ring_left >= $ring_span} {
+  set ring_from [expr {($ring_left + $ring_right - $ring_span) / 2}]
+  place_edge_pins $ring_ports north M5 $ring_from [expr {$ring_from + $ring_span}]
+} else {
+  set ring_m5 {}
+  set ring_m7 {}
+  foreach {even odd} $ring_ports {
+    lappend ring_m5 $even
+    if {$odd ne ""} {
+      lappend ring_m7 $odd
+    }
+  }
+  set ring_span [expr {max([llength $ring_m5] * [dbu 0.192], [llength $ring_m7] * [dbu 0.256])}]
+  if {$ring_right - $ring_left < $ring_span} {
+    error "the ring pins need [microns $ring_span] um above the ring fence on M5 and M7"
+  }
+  set ring_from [expr {($ring_left + $ring_right - $ring_span) / 2}]
+  place_edge_pins $ring_m5 north M5 $ring_from [expr {$ring_from + $ring_span}]
+  place_edge_pins $ring_m7 north M7 $ring_from [expr {$ring_from + $ring_span}]
 }
-set ring_from [expr {($ring_left + $ring_right - $ring_span) / 2}]
-place_edge_pins $ring_ports north M5 $ring_from [expr {$ring_from + $ring_span}]
 
 # South pins stay off the row stores, where the edge has no logic under it.
 proc south_gap_point {x} {

@@ -107,7 +107,7 @@ dict for {name fence} $fences {
 # so they count as full.
 set core [$block getCoreArea]
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
-set bin [expr {8 * $row_height}]
+set bin [expr {$::env(SPARE_BIN_ROWS) * $row_height}]
 set columns [expr {([$core dx] + $bin - 1) / $bin}]
 set bin_rows [expr {([$core dy] + $bin - 1) / $bin}]
 set free [lrepeat [expr {$columns * $bin_rows}] 0.0]
