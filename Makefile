@@ -426,3 +426,14 @@ include flow/checks.mk
 
 # METAL-ONLY FIXES
 include flow/metal_fix.mk
+
+# CLOCK REPORT
+# Lane group spread, macro leads and register skew of a saved stage, the final one by default.
+CLOCK_REPORT_STAGE = $(FINAL_STAGE)
+
+.PHONY: clock-report
+clock-report: $(RESULTS_DIR)/$(CLOCK_REPORT_STAGE).odb
+	@mkdir -p $(REPORTS_DIR)
+	@CLOCK_REPORT_STAGE=$(CLOCK_REPORT_STAGE) $(call LAYOUT_COMMAND,flow/clock_report.tcl) 2>&1 \
+	  | grep -E '^(parasitics|flow mean|core_clk mean|  lane|lane|macro|skew|timer)' > $(REPORTS_DIR)/$(CLOCK_REPORT_STAGE)_clock_groups.txt
+	@cat $(REPORTS_DIR)/$(CLOCK_REPORT_STAGE)_clock_groups.txt
