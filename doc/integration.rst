@@ -12,6 +12,12 @@ block out again with the outline and pins of release 1.1 (see Releases), and
 its release run is r24. A figure that names run r13, the release run of 1.1,
 is one that the later layouts keep, such as a pin position.
 
+Release 1.6 adds a compact layout of the same design, for a chip whose slot
+is smaller but has the same neighbours. Its die is 184.14 x 92.07 um, and it
+keeps the module name, the ports and each pin's edge, layer and order. The
+sections below give where it differs, with the figures of run r26. The
+released layout stays release 1.5's database.
+
 Views
 -----
 
@@ -62,6 +68,11 @@ rebuilt from the layout and are not committed.
      - ``make views``
      - the same constraints at 937.5 MHz, for a chip that runs that grade.
        The port budgets in ps are the same at both grades.
+
+The compact layout's views have the same file names, module name and ports.
+``make views LAYOUT=compact`` writes them from its own final stage into
+``build/skew_engine_compact/views/``, and its final GDS is
+``build/skew_engine_compact/13_vt.gds``.
 
 The models hold ``scan_en`` at 0, so they carry no scan arcs, and shift is
 timed by the block's own sign-off with the budgets under Port budgets. The
@@ -176,6 +187,79 @@ synchronizers. The requote pins lie on the east edge beside the strip's
 south half, which holds their output registers. ``core_rst_n`` and chain 7's
 scan pins lie on the south edge below the strip.
 
+Compact layout
+^^^^^^^^^^^^^^
+
+The compact layout has a die of 184.14 x 92.07 um (16,954 um2) and a core of
+179.82 x 87.75 um, 325 rows, with the same 2.16 um margin. Its pins keep the
+edges, layers and orders above. The market data stands below the banks, so
+the top's market-data bus meets the west and east edges between y = 2.128 and
+61.328 um, not over the whole height. The table gives the pins of run r26.
+Pins of a group are spread over its span, each on the nearest free track, so
+their pitch steps between the two figures given.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 9 8 45 8 18 12
+
+   * - Edge
+     - Layer
+     - Ports
+     - Pins
+     - Span (um)
+     - Pitch (um)
+   * - West
+     - M6
+     - ``md_in_valid``, ``md_in_data``
+     - 289
+     - y = 2.128 to 61.328
+     - 0.192, 0.256
+   * - West
+     - M4
+     - ``fill_*``
+     - 34
+     - y = 37.884 to 54.204
+     - 0.480, 0.528
+   * - East
+     - M6
+     - ``md_out_valid``, ``md_out_data``
+     - 289
+     - y = 2.128 to 61.328
+     - 0.192, 0.256
+   * - East
+     - M4
+     - ``rq_valid``, ``rq_data``
+     - 132
+     - y = 2.412 to 37.548
+     - 0.240, 0.288
+   * - North
+     - M5
+     - ring ports
+     - 68
+     - x = 167.100 to 180.156
+     - 0.192, 0.240
+   * - South
+     - M5
+     - ``core_clk``, ``scan_en``
+     - 2
+     - x = 87.084 to 88.044
+     -
+   * - South
+     - M5
+     - ``scan_in[7:0]``, ``scan_out[7:0]``, in pairs
+     - 16
+     - x = 13.692 to 174.108
+     -
+   * - South
+     - M5
+     - ``core_rst_n``
+     - 1
+     - x = 175.548
+     -
+
+Bit ``i`` of ``md_in_data`` and of ``md_out_data`` still lie on the same M6
+track. The ring pins lie above the ring fence (x = 166.860 to 180.360 um).
+
 Supply pins
 ^^^^^^^^^^^
 
@@ -209,6 +293,32 @@ Power grid.
 Each VSS strap lies 2.6 um west of its VDD strap, 1.0 um apart. Sign-off held
 all 18 straps of each net at the ideal supply, so the chip's grid must feed
 each of them.
+
+The compact layout has 17 straps a rail, on the same width, pitch and offsets,
+and the chip's grid must feed each of them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 8 10 12 36 24
+
+   * - Net, compact
+     - Layer
+     - Straps
+     - Width (um)
+     - Strap centres, x (um)
+     - Span, y (um)
+   * - ``VDD``
+     - M9
+     - 17
+     - 1.6
+     - 6.76 to 179.56, pitch 10.8
+     - 2.151 to 89.919
+   * - ``VSS``
+     - M9
+     - 17
+     - 1.6
+     - 4.16 to 176.96, pitch 10.8
+     - 2.151 to 89.919
 
 Clocks
 ------
@@ -251,6 +361,11 @@ absorb. At TT and FF it is 13.3 and 13.7 ps on ``core_clk``. The 55 spare
 flops hang on leaves of the two trees and count in the mean. Release 1.5's
 tree put ``core_clk`` about 55 ps earlier at SS than release 1.3's (357.0
 ps), so a top built around earlier views must balance its tree again.
+
+On the compact layout the mean arrival of ``core_clk`` at SS is 316.4 ps in
+sign-off at 1000 MHz (run r26), 14.7 ps later than on the released layout,
+and the port registers lie within 12.1 ps of it. A top must balance its tree
+for the layout that it carries.
 
 Port budgets
 ------------
@@ -390,6 +505,11 @@ limit is shared between the two levels. At 1000 MHz in run r24 the block
 takes 6.3 mV of it on VDD and 6.1 mV on VSS, measured from its own M9 pins.
 That leaves 14.7 mV (2.10%) on VDD and 14.9 mV (2.13%) on VSS for the chip's
 grid up to those pins.
+
+The compact layout keeps within the block's share. At 1000 MHz in run r26 it
+draws 45.55 mW and drops 5.85 mV (0.835%) on VDD, worst at bank 3, and
+5.43 mV (0.776%) on VSS, so the chip's grid keeps the same 14.7 and 14.9 mV
+with either layout.
 
 Resets
 ------
@@ -585,6 +705,14 @@ meets its plan, so every view changes, and the clock arrives about 55 ps
 earlier at the registers (see Clocks), while the outline and pins stay those
 of release 1.1.
 
+Release 1.6 adds the compact layout of release 1.5's design for a smaller
+slot. Only the released layout meets the requirements' outline (die 19,740 to
+19,961 um2 at 54% starting utilization), and its final DEF still equals
+release 1.5's checksum. The compact outline, 16,954 um2 at 64%, is our own
+figure. The compact layout is signed off at both grades with configurations
+of its own (``skew_engine_compact``, ``skew_engine_compact_1000``), whose
+limits are release 1.5's but for the outline.
+
 Each earlier release is rebuilt from its own commit by ``make
 release-rebuild RELEASE=N``. The target clones the commit, runs ``make
 final`` at eight threads in a clean environment and checks the final stage's
@@ -613,7 +741,7 @@ release is not repeated against the later lock.
      - 84fa5f5
      - ``14_status``
    * - 1.5
-     - in work
+     - 03c732e
      - ``13_vt``
 
 Metal-only fixes with the spare cells
@@ -721,8 +849,11 @@ Layout revision
 ^^^^^^^^^^^^^^^
 
 Every later metal fix sets a new layout revision in ``INFO`` bits 19:16, so
-that software can tell the layout from ``INFO``. Release 1.5 reads 2. The
-revision is held on two tie cells, and each bit is one load pin on one of
+that software can tell a fixed layout from its base. Release 1.5 and both
+layouts of release 1.6 read 2, and the chip knows which layout it carries.
+The fixes of each layout take revisions from its own range, 9 to 15 for the
+released layout and 3 to 8 for the compact one, and ``make revision-check``
+fails a revision outside the layout's range. The revision is held on two tie cells, and each bit is one load pin on one of
 their nets (Limber-SKE specification, section Layout revision), so a new
 value is set by moving pins, with no spare.
 

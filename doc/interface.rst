@@ -490,10 +490,15 @@ lane at or above ``LANES``, or a write to a read-only register is answered with
      - read, write one to clear
      - Bit ``l`` is lane ``l``'s saturation flag for ``l`` below ``LANES``, other bits read 0; a write clears each flag whose data bit is 1
 
-The layout revision in ``INFO`` bits 19:16 tells layouts of the block apart.
-It is held on two tie cells inside the block, so a later metal-only fix can
-set any value from 0 to 15 by changing wires alone, and every such fix raises
-it.
+The layout revision in ``INFO`` bits 19:16 is read together with the chip's
+identity. From release 1.6 the block has two layouts of the same design, the
+released layout and a compact one, and both read revision 2. The chip that
+carries a layout knows which one it is. The revision is held on two tie cells
+inside the block, so a later metal-only fix can set any value from 0 to 15 by
+changing wires alone, and every such fix raises it. Fixes draw their
+revisions from disjoint ranges, 9 to 15 on the released layout and 3 to 8 on
+the compact one, and the revision check holds each layout to its own
+range.
 
 .. list-table::
    :header-rows: 1
@@ -510,6 +515,10 @@ it.
    * - 1.5
      - 2
      - new layout with ``STATUS`` in its design
+   * - 1.6
+     - 2
+     - compact layout of the same design as 1.5, beside 1.5's layout, which
+       stays the released one
 
 A lane's saturation flag is set by every update whose sum is saturated in step
 2 of the per-entry arithmetic, that is where ``sat48`` changes the value, in

@@ -2038,8 +2038,9 @@ Layout revision
 ---------------
 
 ``INFO`` bits 19:16 hold the layout revision, which every metal-only fix
-raises so that software can tell the layouts apart (Limber-SKE interface,
-section Address map). It reads 2 from release 1.5. The configuration unit
+raises so that software can tell a fixed layout from its base (Limber-SKE
+interface, section Address map). It reads 2 from release 1.5, on both
+layouts. The configuration unit
 takes it from the wrapper ``layout_revision`` (``u_config_unit.u_revision``),
 whose parameter ``VALUE`` is set in ``config_unit.sv``. The wrapper holds one
 ``TIEHIx1_ASAP7_75t_R`` (``u_tie_high``, pin H) and one
@@ -2077,9 +2078,11 @@ signoff`` run it. The layout fails unless every rule below holds.
   and that range meets the other layout's (``OTHER_REVISION_RANGE``) only at
   the base revision.
 
-Both layouts read revision 2, their base. Later metal-only fixes draw from
-separate ranges, so that software can tell the two layouts apart, and 0 and
-1 belong to earlier releases. A range is set as the base and the span of
+Both layouts read revision 2, their base, so the revision alone does not
+tell them apart. Software reads it together with the chip's identity, since
+the chip that carries a layout knows which one it is. Later metal-only fixes
+draw from separate ranges, so that a fixed layout's revision also names its
+layout, and 0 and 1 belong to earlier releases. A range is set as the base and the span of
 fixes above it (``2 9-15``).
 
 .. list-table::
@@ -2508,7 +2511,10 @@ Pins
 ^^^^
 
 The pins keep their edges, layers and orders. Spans and pitches are those of
-the compact floorplan (run r25), with the released layout's pitch beside them.
+the compact floorplan (run r26), with the released layout's pitch beside them.
+The pins are spread evenly over their span, each on the nearest free track,
+so the pitch of a group steps between two track counts and the table gives the
+smallest.
 
 .. list-table::
    :header-rows: 1
@@ -2520,10 +2526,10 @@ the compact floorplan (run r25), with the released layout's pitch beside them.
      - Span (um)
      - Pitch (um), compact and released
    * - West
-     - ``md_in_*`` on M6 over the core height
+     - ``md_in_*`` on M6 below the banks
      - 289
-     - 2.13 to 89.94
-     - 0.256 and 0.320
+     - 2.13 to 61.33
+     - 0.192 and 0.320
    * - West
      - ``fill_*`` on M4 at the middle
      - 34
@@ -2532,8 +2538,8 @@ the compact floorplan (run r25), with the released layout's pitch beside them.
    * - East
      - ``md_out_*`` on M6, each bit at its ``md_in`` bit's height
      - 289
-     - 2.13 to 89.94
-     - 0.256 and 0.320
+     - 2.13 to 61.33
+     - 0.192 and 0.320
    * - East
      - ``rq_*`` on M4 beside the east fence, lane 0 south
      - 132
@@ -2551,7 +2557,9 @@ the compact floorplan (run r25), with the released layout's pitch beside them.
      -
 
 The west edge carries 323 pins and the east 421 over 92 um. The east edge's M4
-pins take one track in five, and the market data one M6 track in four.
+pins take one track in five. The market data takes one M6 track in three or
+four from the core's south edge to the banks' halo, and leaves the band of the
+banks to the configuration buses (see Routing across the macros below).
 
 Routing across the macros
 ^^^^^^^^^^^^^^^^^^^^^^^^^
@@ -2584,6 +2592,489 @@ macros), so the shares rise:
 
 The market data and the broadcast still run straight across on M6. Detailed
 routing starts only with no overflow after global routing.
+
+Over a bank M6 is the only horizontal layer. In the band of the banks, from
+y = 61.88 um to the core's north edge, it also carries the lanes'
+configuration read buses (``cfg_read_q``) and their repeaters east to the
+configuration unit at the north end of the ring fence. With the market data
+spread over the whole core height, as in the released layout, the first
+global route of run r25 ended with 2 tracks of overflow on 2 gcell edges
+(released layout 0). Both lay in the top row of gcells, in the margin above
+the banks and over their tops, and carried horizontal wires of those buses.
+A run of 100 router rounds without an early end left the same 2, and a
+routability-driven placement gave exactly the same placement. The route had
+8.4% of the die above 100% of what detailed routing can fill (released layout
+5.6%), the worst at lane 2's bank pins, (120.8, 84.4) to (123.1, 86.6) um at
+122%.
+
+The compact layout therefore puts the market-data pins below the banks
+(``MD_PINS_BELOW_BANKS``). The bus keeps its order and runs straight across
+below the banks, and the band of the banks is left to the configuration
+buses. In run r25 a trial with that change alone had an overflow of 1, at the north end
+of the ring fence's west edge over bank 3's corner. With every setting of the
+compact layout the first global route of run r26 has no overflow. The
+incremental route after the stage's repair reports one gcell edge one track
+over its adjusted capacity with free tracks beside it, a kind of line that the
+released layout's rounds also show. On the congestion map of that first route
+151 gcells are at or over 100% of their unblocked tracks (released layout
+121), and the worst is 162% horizontal at bank 3's west edge (158.5, 86.6 um),
+against the released layout's 129% at bank 1.
+
+.. image:: ../runs/r26_congestion.png
+   :width: 600
+   :alt: Congestion map of the compact layout's first global route in run r26, each gcell coloured by its share of the unblocked tracks, with the gcells at or over 100% marked
+
+Clock tree of the compact layout
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The tree stage is the released layout's, with the same aims (see Clock tree
+and Closure at 1000 MHz): each lane's gated groups within 10 ps of each other
+at SS, every bank and row-store lead 40 to 50 ps at FF, and sign-off's
+register skew no worse than release 1.2's 51.2 ps. Groups, leads and skew are
+taken over all registers.
+
+In run r25 the tree met both aims, with the lane groups 3.7, 4.7, 5.2 and 3.7
+ps apart at SS and the leads 44.5 to 49.7 ps at FF, but its register skew was
+44.0 ps at SS and 28.3 ps at FF over 4,546 registers. Row store 2 had the
+highest lead, 49.7 ps. The clock report written before the stage's repair read
+51.1 ps for it, because its buffer pair hung on the root net, the highest net
+that it can take. The trial of run r25 with the market data below the banks
+gave a skew of 30.6 ps at SS, and the closed layout of run r26 has 24.0 ps.
+
+.. list-table:: Lane groups and macro leads of run r26, with the released layout's groups in parentheses
+   :header-rows: 1
+   :widths: 40 15 15 15 15
+
+   * - Figure (ps)
+     - Lane 0
+     - Lane 1
+     - Lane 2
+     - Lane 3
+   * - Groups apart at SS, tree stage
+     - 3.8 (4.2)
+     - 3.2 (5.0)
+     - 4.1 (5.7)
+     - 4.4 (5.5)
+   * - Groups apart at SS, after routing
+     - 5.2 (9.8)
+     - 4.2 (7.6)
+     - 3.7 (6.7)
+     - 8.8 (7.5)
+   * - Bank lead at FF, tree stage
+     - 44.9
+     - 45.7
+     - 45.6
+     - 45.5
+   * - Row-store lead at FF, tree stage
+     - 44.7
+     - 45.1
+     - 44.9
+     - 44.8
+   * - Bank lead at FF after routing, ``wclk`` / ``rclk``
+     - 46.2 / 45.5
+     - 44.7 / 45.3
+     - 46.7 / 46.0
+     - 44.0 / 43.4
+   * - Row-store lead at FF after routing
+     - 48.4
+     - 45.2
+     - 44.0
+     - 40.6
+
+The figures after routing come from ``make clock-report`` on the final stage
+with its extraction, and the released layout's are those of run r24. Every
+lead stays inside 40 to 50 ps after routing, where the released layout has
+row store 0 at 50.7 ps and bank 1 at 41.3 and 40.7 ps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Register skew of ``core_clk``
+     - Compact (r26)
+     - Released (r24)
+   * - Tree stage, SS and FF
+     - 24.0 and 19.3 ps
+     - 33.2 and 23.9 ps
+   * - After routing, SS (clock report)
+     - 28.6 ps
+     - 36.0 ps
+   * - Sign-off at 1000 MHz
+     - 31.3 ps
+     - 36.5 ps
+
+Power grid and IR drop
+^^^^^^^^^^^^^^^^^^^^^^
+
+The grid keeps the layers, widths and pitches of Power grid and shrinks with
+the die. The compact die takes 17 M9 straps of each rail, each a supply pin,
+against 18 in the released layout, and 17 pairs of M6 straps. Sign-off's power
+and IR drop at 1000 MHz (run r26) give:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure at 1000 MHz (estimates)
+     - Compact (r26)
+     - Released (r24)
+   * - Power at the workload
+     - 45.55 mW
+     - 45.73 mW
+   * - Static drop on VDD
+     - 5.85 mV (0.835%), worst at bank 3 (162.68, 75.96 um)
+     - 6.29 mV (0.90%), worst at lane 0's bank
+   * - Static drop on VSS
+     - 5.43 mV (0.776%)
+     - 6.1 mV (0.87%), worst at lane 1's bank
+   * - M9 supply pins a rail
+     - 17
+     - 18
+
+The 3% a rail is shared between the block and the chip's grid. The block's
+share is 6.3 mV on VDD and 6.1 mV on VSS at 1000 MHz (Limber-SKE integration
+notes, section Power and IR drop). The compact layout stays within that
+share, so the chip's part of the budget is the same for both layouts. As on
+the released layout, the drop is static and rests on the macros'
+typical-only views.
+
+Closure of the compact layout
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The compact layout closes at 1000 MHz with release 1.5's netlist and scripts.
+Beside the market data below the banks, three settings decide it: spare
+spots of 4-row bins, a global-route repair of the failing paths' cells only,
+and constraints read on the stage's extraction in the ECO and Vt recovery
+stages. The flow's timer at SS reads, in run r26:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Stage
+     - Setup at SS (ps)
+     - Hold at FF (ps)
+   * - Clock tree (``8_cts``)
+     - +34.5
+     - +7.5
+   * - Global route (``9_grt``)
+     - +21.9
+     -
+   * - Final (``11_final``)
+     - +35.1
+     -
+   * - ECO (``12_eco``)
+     - +35.1
+     -
+   * - Vt recovery (``13_vt``)
+     - +36.6
+     - +7.8
+
+Detailed routing ends with no violation.
+
+Spare placement
+"""""""""""""""
+
+In run r25 spare placement first stopped on lane 0::
+
+  no spot for spare cluster 10 of lane0 clear of the others
+
+Every spot of that cluster's tile lay within ``SPARE_SPACING`` of a cluster
+placed before it. Such a cluster now takes the roomiest clear spot of its
+whole fence (see Channel between row store and bank). The released layout's
+clusters all find a spot in their tile, so its DEF does not change. With
+bins of 8 rows no spare flop of lane 0 stood above y = 57 um. With bins of 4
+rows (``SPARE_BIN_ROWS``) they stand from y = 5.7 to 87.8 um, and clusters
+also stand beside the accumulators.
+
+The closed layout has 660 spare cells in 55 clusters, one for every 400 cells
+of a fence, and uses none.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 10 10 10 10 10 10 10
+
+   * - Clusters
+     - West
+     - Lane 0
+     - Lane 1
+     - Lane 2
+     - Lane 3
+     - East
+     - Ring
+   * - Compact (r26)
+     - 3
+     - 11
+     - 12
+     - 11
+     - 11
+     - 3
+     - 4
+   * - Released (r24)
+     - 4
+     - 11
+     - 12
+     - 11
+     - 11
+     - 2
+     - 4
+
+Global-route repair
+"""""""""""""""""""
+
+In run r25 the worst path before the global route's repair missed by
+105.0 ps. It runs inside the fill FIFO, from ``u_fill_fifo.count[0]`` to
+``count[4]``, launched at 357.8 ps and captured at 301.9 ps at SS, 56 ps
+apart. The repair of the whole design met it (+36.8 ps after its first step),
+but then sized the whole design for area and ended at +18.0 ps, with 2,526
+cells resized, 2,093 of them in Vt. With ``-few_cells`` the repair changes
+only the cells of the failing paths, and it ended at +26.4 ps with 17 cells
+resized. The compact layout takes that option (``GRT_SETUP_REPAIR_OPTIONS``).
+The released layout meets its margin at this stage, runs no repair and keeps
+no option. In run r26 the stage reads +21.9 ps, above its margin of 5 ps, so
+no repair ran.
+
+Flow timer on the fill ports
+""""""""""""""""""""""""""""
+
+Release 1.5's flow timer read the fill inputs about 9 ps better than
+sign-off, which is why Vt recovery keeps 40 ps of setup (see Closure at
+1000 MHz). The port budgets count from a reference register that
+``at_mean_arrival`` picks once, when the constraints are read: the register
+whose arrival midway between early and late lies nearest the mean at every
+corner loaded at that moment. The input delay then counts from that
+register's late arrival. The flow read the constraints right after loading the
+database, before the extraction and with both corners defined. Without wires
+it picked ``u_fill_fifo.g_entry[1].entry_data[10]``, whose late arrival on the
+extracted layout is 319.21 ps at SS. Sign-off reads its SPEF first with one
+corner, and picks ``g_lane[1].u_lane.bc_qty[9]`` at 328.16 ps. The mean has
+287 registers within 0.5 ps of it, but their late arrivals spread from about
+325 to 334 ps, so the pick moves every port budget by several ps.
+
+``load_extracted_corners`` therefore reads the libraries, the database, the
+RC settings and the stage's SPEF, defines the slow corner, reads the
+constraints and only then defines the fast corner. The ECO and Vt recovery
+stages of the compact layout load their design this way
+(``EXTRACTED_REFERENCE``), and ``make path-classes`` reads the SPEF before the
+constraints on both layouts. The released layout keeps the reading that it
+was taped out with, so that its final DEF stays release 1.5's.
+
+.. list-table:: Ten worst port paths from ``fill_valid`` at SS, 1000 MHz, on release 1.5's final layout (ps)
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Endpoint
+     - Flow's final stage
+     - Fixed session
+     - Sign-off
+   * - ``u_fill_fifo.count[4]``
+     - 40.12
+     - 31.57
+     - 32.14
+   * - ``fill_ready`` register
+     - 44.86
+     - 36.32
+     - 35.43
+   * - ``g_entry[15]`` gate enable
+     - 44.41
+     - 35.86
+     - 35.73
+   * - ``g_entry[7]`` gate enable
+     - 47.33
+     - 38.78
+     - 38.75
+   * - ``g_entry[3]`` gate enable
+     - 63.01
+     - 54.46
+     - 54.77
+   * - ``g_entry[11]`` gate enable
+     - 64.28
+     - 55.74
+     - 56.13
+   * - ``g_entry[9]`` gate enable
+     - 65.95
+     - 57.41
+     - 58.05
+   * - ``g_entry[6]`` gate enable
+     - 67.75
+     - 59.20
+     - 60.67
+   * - ``g_entry[5]`` gate enable
+     - 69.47
+     - 60.93
+     - 61.12
+   * - ``g_entry[2]`` gate enable
+     - 72.26
+     - 63.71
+     - 63.56
+
+The fixed session reads every path within 1.5 ps of sign-off, against 7 to
+9.4 ps before. What remains comes from the flow's own extraction: with
+sign-off's SPEF the session reads ``g_entry[6]`` at 60.44 ps against 60.67 ps.
+Vt recovery keeps its margin of 40 ps on both layouts.
+
+Hold buffers
+""""""""""""
+
+The narrower channel was expected to crowd the banks' hold buffers. No hold
+buffer stands in front of a macro pin in either layout: none of the eight
+soft blockages holds one at the tree stage or on the final layout. After the
+tree the keep-outs hold 66 to 176 clock and repair cells each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Hold buffers at the tree stage
+     - Compact, r25
+     - Compact, r26
+     - Released
+   * - Scan
+     - 62
+     - 42
+     - 79
+   * - Macro inputs
+     - 0
+     - 0
+     - 0
+   * - Functional
+     - 5
+     - 20
+     - 31
+   * - Ports
+     - 704
+     - 582
+     - 864
+   * - Total
+     - 771
+     - 644
+     - 974
+
+On the final layout the west strip, which holds the fill and market-data
+input registers, has most of them: 824 in the compact layout (released 914),
+against 37 in the ring fence (40), 9 to 27 in a lane (14 to 17) and 5 in the
+east strip (33).
+
+Lane use
+""""""""
+
+Use is the fences' cell area over their row area, with the soft blockages
+counted as rows. At the floorplan, with every flop at its scan flop's size, a
+lane's rows were 44 to 46% used, against 31% in the released layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 25 25 25
+
+   * - Fence
+     - Compact after placement (r26)
+     - Compact after routing (r26)
+     - Released after routing (r24)
+   * - West
+     - 29.6%
+     - 40.8%
+     - 38.7%
+   * - Lane 0
+     - 48.1%
+     - 51.4%
+     - 35.1%
+   * - Lane 1
+     - 49.7%
+     - 52.9%
+     - 37.0%
+   * - Lane 2
+     - 47.5%
+     - 51.9%
+     - 36.2%
+   * - Lane 3
+     - 45.5%
+     - 48.8%
+     - 34.2%
+   * - Ring
+     - 53.7%
+     - 61.3%
+     - 60.2%
+   * - East
+     - 19.7%
+     - 21.2%
+     - 17.5%
+
+Market-data stage 2 stays at 74% (released layout 73.1%).
+
+Vt recovery
+"""""""""""
+
+Vt recovery made 4,001 swaps and took back 3,713 of them. Before it the mix
+was SLVT 8.2%, LVT 16.2% and RVT 75.7% of 26,029 cells, with 20.41 uW of
+leakage at TT, 25 C. After it the mix is SLVT 2.5%, LVT 12.1% and RVT 85.4%,
+with 9.74 uW.
+
+Result against release 1.5
+""""""""""""""""""""""""""
+
+The compact column gives sign-off's slack, clock, electrical, power and IR
+checks of run r26 at 1000 MHz, and the flow's figures of the same build.
+Release 1.5's are those of run r24.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Release 1.5 (r24)
+     - Compact (r26)
+   * - Setup, functional, SS / TT / FF, 1000 MHz
+     - +32.1 / +192.4 / +259.4 ps
+     - +42.6 / +185.1 / +252.7 ps
+   * - Setup, shift, SS, 1000 MHz
+     - +673.7 ps
+     - +682.5 ps
+   * - Hold, SS / TT / FF, 1000 MHz
+     - +24.2 / +11.0 / +5.2 ps
+     - +27.5 / +16.8 / +7.5 ps
+   * - Power at 1000 MHz
+     - 45.73 mW
+     - 45.55 mW (-0.4%)
+   * - IR drop at 1000 MHz, VDD and VSS
+     - 6.29 mV (0.90%), 6.1 mV (0.87%)
+     - 5.85 mV (0.835%), 5.43 mV (0.776%)
+   * - Vt mix after recovery (SLVT, LVT, RVT)
+     - 2.8%, 13.0%, 84.2%
+     - 2.5%, 12.1%, 85.4%
+   * - Standard-cell leakage at TT, before and after recovery
+     - 27.2, 10.7 uW
+     - 20.41, 9.74 uW
+   * - Register skew (sign-off)
+     - 36.5 ps
+     - 31.3 ps
+   * - Port-register skew at SS (limit 50 ps)
+     - 14.0 ps
+     - 12.1 ps
+   * - Lane groups apart at SS, tree stage
+     - 4.2 to 5.7 ps
+     - 3.2 to 4.4 ps
+   * - Lane groups apart at SS, after routing
+     - 6.7 to 9.8 ps
+     - 3.7 to 8.8 ps
+   * - Bank and row-store leads at FF, tree stage
+     - 44.3 to 45.8 ps
+     - 44.7 to 45.7 ps
+   * - Bank and row-store leads at FF, after routing
+     - 40.7 to 50.7 ps
+     - 40.6 to 48.4 ps
+   * - Synthesized cells, placed standard cells
+     - 21,149, 25,938
+     - 21,149, 26,029
+   * - Spares, used
+     - 660 in 55 clusters, 0
+     - 660 in 55 clusters, 0
+
+The spare check, the revision check, the floorplan check on the placed and
+the final layout, the flow check, equivalence with the RTL (EQUIVALENT) and
+the early sign-off all passed on the compact layout in run r26. The released
+layout's final DEF still equals release 1.5's checksum after every flow change
+of this release (``make released-checksum`` at eight threads, last at commit
+2339c5a).
 
 Timing and Vt plan
 ------------------
@@ -3104,7 +3595,8 @@ ps. With the frozen 353 rows, two flow settings also decided the setup:
 - Vt recovery keeps 40 ps of setup. The worst paths of the new layout are the
   fill inputs into the fill FIFO's clock gates, which the flow's two-corner
   session reads about 9 ps better than sign-off, because it counts the port
-  budgets from an earlier reference arrival.
+  budgets from an earlier reference arrival. The compact layout's flow reads
+  them within 1.5 ps of sign-off (see Closure of the compact layout).
 
 Targets
 -------
