@@ -27,7 +27,12 @@ export SHIFT_CLOCK_PERIOD = 10000
 
 # LAYOUT REVISION
 # INFO bits 19:16, held on the revision's tie cells. The revision check holds the final netlist to it.
+# Each layout has its own, so that a metal-only fix to one leaves the other's as it is.
+ifeq ($(LAYOUT),compact)
 export LAYOUT_REVISION = 2
+else
+export LAYOUT_REVISION = 2
+endif
 # A range gives the base revision that both layouts read, then the span from which the layout's
 # metal-only fixes draw. The two layouts' spans never meet, and 0 and 1 belong to earlier releases.
 ifeq ($(LAYOUT),compact)
