@@ -392,12 +392,13 @@ RELEASE_DIR = $(CURDIR)/build/releases/$(RELEASE)
 release-rebuild:
 	@line=$$(awk -v release=$(RELEASE) '$$1 == release' flow/releases.tsv); \
 	test -n "$$line" || { echo "release $(RELEASE) is not in flow/releases.tsv"; exit 1; }; \
-	set -- $$line; commit=$$2; stage=$$3; checksum=$$4; \
+	set -- $$line; commit=$$2; stage=$$3; checksum=$$4; layout=$${5:-released}; \
+	folder=$(DESIGN_NAME)$$([ $$layout = compact ] && echo _compact); \
 	rm -rf $(RELEASE_DIR); git clone -q $(CURDIR) $(RELEASE_DIR) && git -C $(RELEASE_DIR) checkout -q $$commit || exit 1; \
-	echo "release $(RELEASE): make final in $(RELEASE_DIR) at commit $$commit"; \
+	echo "release $(RELEASE): make final LAYOUT=$$layout in $(RELEASE_DIR) at commit $$commit"; \
 	env -i PATH="$$PATH" HOME="$$HOME" TMPDIR=/tmp $(MAKE) -C $(RELEASE_DIR) final NUM_CORES=$(NUM_CORES) \
-	  > $(RELEASE_DIR).log 2>&1 || { tail -n 20 $(RELEASE_DIR).log; exit 1; }; \
-	cd $(RELEASE_DIR)/build/$(DESIGN_NAME) && echo "$$checksum  $$stage.def" | sha256sum -c
+	  $$([ $$layout = compact ] && echo LAYOUT=compact) > $(RELEASE_DIR).log 2>&1 || { tail -n 20 $(RELEASE_DIR).log; exit 1; }; \
+	cd $(RELEASE_DIR)/build/$$folder && echo "$$checksum  $$stage.def" | sha256sum -c
 
 # CONTINUOUS INTEGRATION
 # Steps after the layout are not run once it fails, and count as failed.
