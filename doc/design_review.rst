@@ -24,9 +24,15 @@ of the plan for the base-layer revision of release 1.5, which folds the
 saturation status into the design and lays the block out again, by a
 reviewer who had the requirements and the whole plan. Rows B7 to B11 came
 from a reading review of the fold, the revision cells and the approach to the
-clock tree before the first full layout, by one reviewer. A serious finding
-gives wrong records or responses or a hang, a moderate one misses a target or a budget,
-and a minor one is a floorplan detail. Where a serious case can be put back
+clock tree before the first full layout, by one reviewer. Rows C1 to C9 came
+from a review of the plan for the compact derivative of release 1.6, by two
+reviewers who had the requirements, that plan and release 1.5 as landed.
+Rows C10 to C18 came from a reading review, by one reviewer, of the compact
+floorplan's derivation, pin plan, track budget and settings, made after the
+first trial through global routing (run r25) and before the first detailed
+routing. A serious finding gives wrong records or responses or a hang, or
+stops a layout from being built, routed or fixed in metal, a moderate one misses a target or
+a budget, and a minor one is a floorplan detail. Where a serious case can be put back
 into the RTL, the last column also names the planted fault (a patch in
 ``tests/cases/``) that sign-off's faults check applies to a copy of the
 project and that the named bench run must fail.
@@ -721,6 +727,186 @@ project and that the named bench run must fail.
        and the documents describe release 1.5.
      - the record of run r21 in the specification, section Saturation
        status
+   * - C1
+     - The plan lays the compact derivative out at 64% starting
+       utilization, which is not the requirements' 54%, and the floorplan
+       check held every layout to 54% and 353 rows, so it would fail the
+       compact layout's 325 rows.
+     - serious
+     - The compact layout is a derivative whose outline is our own figure,
+       beside the requirements. The released layout keeps the requirements'
+       outline and stays the taped-out database, and every other target
+       binds both layouts. The floorplan check takes the utilization and row
+       count as settings of each layout.
+     - the floorplan check on both layouts, with its bad case of the other
+       layout's row count
+   * - C2
+     - The plan called the compact die 15% smaller, but 325 rows give
+       16,954 um2, 80 um2 above 85% of the released 19,852 um2.
+     - moderate
+     - The die follows from 64% rounded up to whole rows, and no slot size
+       was given to derive it from, so the specification states 14.6% less
+       area.
+     - the locked limits' die-area goal (16,850 to 17,060 um2) among
+       sign-off's goals
+   * - C3
+     - IR drop was to be judged against 3% of the supply alone, while the
+       integration notes already give the chip 14.7 of the 21 mV on VDD. A
+       compact block at 8 mV would pass 3% and break the chip's share.
+     - moderate
+     - The compact block keeps release 1.5's share (6.3 mV on VDD and 6.1 mV
+       on VSS at 1000 MHz), or the integration notes state a new split.
+     - sign-off's IR drop of both compact configurations, and the
+       integration notes
+   * - C4
+     - The plan listed the Vt mix as an aim that might stay open, though the
+       requirements set it.
+     - moderate
+     - The Vt mix is a target of the compact layout, which is not signed off
+       without it.
+     - the Vt report in ``make signoff`` on the compact final database
+       (run r26: SLVT 2.5%, RVT 85.4%)
+   * - C5
+     - A flow change made for the derivative can move the released layout,
+       which is then no longer the taped-out database. ``make
+       release-rebuild`` builds release 1.5 from its own commit, so nothing
+       on the main line would see the move.
+     - moderate
+     - ``make signoff`` checks the released layout's final DEF against
+       release 1.5's checksum. A flow change that would move it becomes a
+       setting that only the compact layout takes, with its reason in the
+       specification.
+     - the release checksum check, seen to fail on a copy with one moved
+       component
+   * - C6
+     - The columns of 37.422 um let the row store (y 2.16 to 86.16 um) and
+       the bank (from y 61.88 um) overlap for 24.3 um, which leaves row
+       pieces of 10.18 um between the halos, under the 14 um of R26, and the
+       hold buffers' soft blockages take most of that row.
+     - moderate
+     - A tap at both ends of every row piece, tap coverage in the floorplan
+       check, and the hold buffers' fit read at the first run through the
+       clock tree and repair.
+     - the floorplan check's tap rule, and run r26's count of hold buffers
+       (none in front of a macro pin)
+   * - C7
+     - Both layouts read revision 2, while the interface said that the
+       revision tells layouts apart, and independent metal fixes of the two
+       would reuse values.
+     - minor
+     - The compact layout keeps revision 2 because its RTL is release 1.5's.
+       The interface says that the revision is read with the chip's
+       identity, and later metal fixes draw from disjoint ranges, 9 to 15
+       for the released layout and 3 to 8 for the compact one.
+     - the interface, and the revision check's ranges (it fails the other
+       layout's range and overlapping ranges)
+   * - C8
+     - The macro lead window of 40 to 50 ps named no stage. Release 1.5 met
+       it at the clock tree stage and read 50.7 ps at row store 0 after
+       routing.
+     - minor
+     - The window is judged at the clock tree stage. Leads after routing are
+       recorded, and one outside the window stands only where hold and the
+       write data's setup at that macro pass at both grades.
+     - the clock tree stage's report and sign-off (run r26: leads 40.6 to
+       48.4 ps after routing, every one inside the window)
+   * - C9
+     - At the released width of 1.512 um over the 87.75 um core, market-data
+       stage 2 would hold 106 um2 of cells in 132.7 um2 of row (80%), and a
+       wider slice leaves the ring fence little more than its 68 ring pins
+       need.
+     - minor
+     - The specification derives the stage 2 width. The ring pins take M5
+       and M7 where the ring fence is narrower than they need, and the
+       floorplan check confirms every ring pin over the ring fence.
+     - the floorplan check's ring rule, and the specification's stage 2
+       width (1.62 um, 75% used with scan flops)
+   * - C10
+     - With bins of 8 rows a spare spot (3 by 3 bins, 6.48 um) fits neither
+       the channel's 6.45 um of free row nor the rows above the row store, so
+       no compact spare cluster stood in the upper third of a lane, where the
+       accumulators and saturation flags are. In lane 0 the spares stood at
+       y 5.1 to 57.0 um, the accumulator at 50.2 to 78.8 um and the flags at
+       57.2 to 86.4 um, with the nearest spare about 30 um from a flag.
+     - serious
+     - Bins of 4 rows on the compact layout (``SPARE_BIN_ROWS``).
+     - run r26's spare placement (lane 0's spare flops from y 5.7 to
+       87.8 um), and the spare check
+   * - C11
+     - The first global route ended with 2 tracks of overflow on 2 gcell
+       edges, in the top row of gcells above the banks, and detailed routing
+       starts only without overflow.
+     - serious
+     - The market-data pins stand below the banks
+       (``MD_PINS_BELOW_BANKS``), which leaves the banks' band of M6 to the
+       configuration buses. More rounds of the router and routability-driven
+       placement were tried and changed nothing.
+     - run r26's first global route, without overflow, and its congestion
+       map
+   * - C12
+     - A trial floorplan script read a setting that no configuration
+       defined, which would stop the floorplan of both layouts.
+     - serious
+     - ``MD_PINS_BELOW_BANKS`` is defined for both layouts in the settings
+       and is part of the floorplan stage's stamp.
+     - ``make signoff`` building both layouts from a clean checkout (run
+       r27)
+   * - C13
+     - Nothing showed that the released layout's final DEF still matched
+       release 1.5 after the flow changes of this release.
+     - moderate
+     - The released layout was rebuilt at eight threads after every flow
+       change of the release, the last at commit 2339c5a, and ``make
+       signoff`` checks it against the checksum.
+     - the release checksum check, seen to fail on a copy with one moved
+       component and on release 1.3's checksum, and runs r26 and r27
+   * - C14
+     - Nothing held the compact block to its IR share (6.3 mV on VDD and
+       6.1 mV on VSS at 1000 MHz), with one M9 pair fewer and no VDD strap
+       on M9 over lane 1's bank. The grid also gave three warnings of a
+       missing VSS via from M4 to M5 at y 61.30 um (x 55.03, 92.46 and
+       129.88 um), at the banks' lower edge.
+     - moderate
+     - Sign-off's IR drop is read for each rail against the share: 5.85 mV
+       on VDD at bank 3 and 5.43 mV on VSS. The specification and the
+       integration notes state it.
+     - sign-off's ``ir`` of ``skew_engine_compact_1000`` (runs r26 and
+       r27)
+   * - C15
+     - In the trial the clock and hold figures drifted toward the edges of
+       their windows: row store 2 led by 51.1 ps in the stage's clock
+       report, the register skew was 44.0 ps, and hold at FF was 3.2 ps
+       after global routing.
+     - moderate
+     - The closed layout's tree (run r26): leads of 44.7 to 45.7 ps at the
+       stage and 40.6 to 48.4 ps after routing, a skew of 24.0 ps at the
+       stage, and +7.5 ps of hold at FF in sign-off. The global route's
+       repair changes only the cells of failing paths.
+     - the clock tree stage's report, ``make clock-report`` after routing,
+       and sign-off (run r26)
+   * - C16
+     - The specification promised an M7 fallback for the ring pins that the
+       floorplan did not have.
+     - minor
+     - Where a ring fence is narrower than 13.056 um, the floorplan puts
+       every second ring pin on M7. Neither layout needs it, since the
+       compact ring fence is 13.50 um wide.
+     - the floorplan check's ring rule (M5 or M7, over the ring fence) on
+       both layouts. No layout exercises the fallback itself.
+   * - C17
+     - The specification gave 4.3 um of free row in the channel, which is
+       6.45 um, because the soft blockages already include the halos.
+     - minor
+     - Corrected.
+     - none (specification)
+   * - C18
+     - The settings table left out some settings, run r25 had no record,
+       and the checksum check passed at any thread count, though only eight
+       threads give the released DEF.
+     - minor
+     - The table lists every setting in which the layouts differ, run r25
+       has its record, and the check refuses any other thread count.
+     - the specification, and ``make released-checksum``
 
 Not covered
 -----------

@@ -234,3 +234,21 @@ utilization of the core with the macros.
      - 0
      - 0
      - 4,102 um2, 58.0%
+   * - r25
+     - 8b5be13
+     - 9_grt of the compact layout at its outline settings alone, and four trial variants; stopped by overflow, not routed in detail or signed off
+     - +18.0 (flow's timer after repair, -105.0 before)
+     - 0 (flow's timer)
+     - +3.2 at FF (flow's timer)
+     - 2
+     - not routed
+     - 10,760 um2 of cells and macros, 68% (the flow's figure at global route)
+   * - r26
+     - 2339c5a
+     - 13_vt of the compact layout with its own checks, then whole sign-off of ``skew_engine_compact_1000`` with ``--record``, SIGNOFF PASS; 937.5 MHz not signed off
+     - +42.6
+     - 0
+     - +7.5
+     - 0
+     - 0
+     - 4,097 um2, 68.2%
