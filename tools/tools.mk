@@ -8,6 +8,10 @@ SYNTH_COMMAND = $(SYNTH_TOOL) $(SYNTH_SCRIPT)
 LAYOUT_TOOL = laypnr
 LAYOUT_COMMAND = $(LAYOUT_TOOL) -no_init -no_splash -threads $(NUM_CORES) -exit $(1)
 
+# The repair's option that changes only the cells of failing paths, which the compact layout's
+# global-route repair takes (flow/config.mk)
+REPAIR_FAILING_CELLS_ONLY = -few_cells
+
 # EQUIVALENCE
 EQUIV_TOOL = eqcheck
 EQUIV_SCRIPTS = tools/equivalence.sh
