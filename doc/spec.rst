@@ -2375,7 +2375,7 @@ these settings only:
      - spare placement
    * - ``GRT_SETUP_REPAIR_OPTIONS``
      - none
-     - ``-few_cells``
+     - the repair of failing paths' cells only
      - global route stage
    * - ``EXTRACTED_REFERENCE``
      - 0
@@ -2827,7 +2827,7 @@ In run r25 the worst path before the global route's repair missed by
 ``count[4]``, launched at 357.8 ps and captured at 301.9 ps at SS, 56 ps
 apart. The repair of the whole design met it (+36.8 ps after its first step),
 but then sized the whole design for area and ended at +18.0 ps, with 2,526
-cells resized, 2,093 of them in Vt. With ``-few_cells`` the repair changes
+cells resized, 2,093 of them in Vt. Restricted to the failing paths' cells, the repair changes
 only the cells of the failing paths, and it ended at +26.4 ps with 17 cells
 resized. The compact layout takes that option (``GRT_SETUP_REPAIR_OPTIONS``).
 The released layout meets its margin at this stage, runs no repair and keeps

@@ -195,7 +195,7 @@ export GRT_SETUP_MARGIN = 5
 # +15.5 ps (run r25), so there the repair changes the failing paths' cells alone. The released
 # layout meets its margin at this stage and runs no repair.
 ifeq ($(LAYOUT),compact)
-export GRT_SETUP_REPAIR_OPTIONS = -few_cells
+export GRT_SETUP_REPAIR_OPTIONS = $(REPAIR_FAILING_CELLS_ONLY)
 else
 export GRT_SETUP_REPAIR_OPTIONS =
 endif

@@ -114,7 +114,7 @@ design for area, which gave back half the slack::
       final |       0 |    2526 |        0 |      0 |    11 |    +0.0% |   18.023 |        0.0 |      0 | g_lane\[3\].u_lane.acc_q\[39\]$_DFF_P_/D
 
 It resized 2,526 cells, 2,093 of them to another Vt, and ended at +18.0 ps.
-Restricted to the cells of failing paths (``-few_cells``) it resized 17 cells
+Restricted to the cells of failing paths it resized 17 cells
 and ended at +26.4 ps.
 
 Trials
@@ -136,7 +136,7 @@ Trials
      - 2
      - 44.0 ps
      - not read
-   * - Repair of failing paths only (``-few_cells``)
+   * - Repair of failing paths only
      - 2
      - 44.0 ps
      - -105.0 / +26.4 ps (17 cells resized)
@@ -144,7 +144,7 @@ Trials
      - 2
      - 44.0 ps
      - -105.0 / +26.4 ps
-   * - Market-data pins below the banks, ``-few_cells``
+   * - Market-data pins below the banks, repair of failing paths only
      - 1
      - 30.6 ps
      - +32.5 ps, no repair needed

@@ -13,7 +13,7 @@ specification's settings table (section Compact layout):
 - ``SPARE_BIN_ROWS`` 4. A spare spot is then 3.24 um wide and fits the free
   row of the channel and above the row store, so clusters stand beside the
   accumulators and flags.
-- ``GRT_SETUP_REPAIR_OPTIONS`` ``-few_cells``. The global route's repair
+- ``GRT_SETUP_REPAIR_OPTIONS``, the repair of failing paths only. The global route's repair
   changes only the cells of failing paths, instead of sizing the whole design
   for area and giving back slack.
 - ``EXTRACTED_REFERENCE`` 1. The ECO and Vt recovery stages time the fill
