@@ -169,7 +169,7 @@ $(RESULTS_DIR)/13_vt.odb: $(RESULTS_DIR)/13_vt.stamp
 $(RESULTS_DIR)/%.gds: $(RESULTS_DIR)/%.odb flow/stream_gds.py
 	$(call logged,$*_gds,python3 flow/stream_gds.py $(RESULTS_DIR)/$*.def $@)
 
-$(RESULTS_DIR)/%.png: $(RESULTS_DIR)/%.odb flow/layout_picture.py
+$(RESULTS_DIR)/%.png: $(RESULTS_DIR)/%.odb flow/layout_picture.py flow/drawing.py
 	$(call logged,$*_picture,python3 flow/layout_picture.py $(RESULTS_DIR)/$*.def $@ --lef $(SC_LEF) $(ADDITIONAL_LEFS) \
 	  --used-spares $(call stage_spares,$*))
 	@sed -n '/^unit /,/^all /p' $(LOG_DIR)/$*_picture.log
@@ -179,7 +179,7 @@ $(RESULTS_DIR)/%.png: $(RESULTS_DIR)/%.odb flow/layout_picture.py
 .PHONY: congestion-map
 congestion-map: $(REPORTS_DIR)/9_grt_congestion.png
 
-$(REPORTS_DIR)/9_grt_congestion.png: $(RESULTS_DIR)/9_grt.odb flow/congestion_map.py
+$(REPORTS_DIR)/9_grt_congestion.png: $(RESULTS_DIR)/9_grt.odb flow/congestion_map.py flow/drawing.py
 	$(call logged,9_grt_congestion_map,python3 flow/congestion_map.py $(REPORTS_DIR)/9_grt_first.guide $(RESULTS_DIR)/9_grt.def $@ \
 	  --lef $(ADDITIONAL_LEFS) --title "$(LAYOUT_NAME) first global route")
 	@sed -n '/^gcells/,/^either/p' $(LOG_DIR)/9_grt_congestion_map.log

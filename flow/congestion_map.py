@@ -6,7 +6,8 @@ import re
 import sys
 
 import klayout.db as db
-import klayout.lay as lay
+
+from drawing import Drawing
 
 parser = argparse.ArgumentParser()
 parser.add_argument("guide_file")
@@ -280,33 +281,11 @@ for direction, grid in [*share.items(), ("either", worse)]:
 
 
 # DRAWING
-layout = db.Layout()
-layout.dbu = 1.0 / units_per_micron
-top = layout.create_cell("congestion")
-layers = {}
-styles = {}
-
-
-def shapes(key, fill=None, frame=None, width=0):
-    if key not in layers:
-        layers[key] = layout.layer(len(layers) + 1, 0)
-        styles[key] = (fill, fill if frame is None else frame, width)
-    return top.shapes(layers[key])
-
-
-text_generator = db.TextGenerator.default_generator()
-
-
-def text(string, x, y, size, anchor="left", rotate=False):
-    region = text_generator.text(string.upper(), layout.dbu, size)
-    box = region.bbox()
-    shift_x = {"left": -box.left, "center": -box.center().x, "right": -box.right}[anchor]
-    region.move(shift_x, -box.center().y)
-    if rotate:
-        region.transform(db.Trans.R90)
-    region.move(round(x / layout.dbu), round(y / layout.dbu))
-    shapes("text").insert(region)
-    return region.bbox().width() * layout.dbu
+drawing = Drawing("congestion", 1.0 / units_per_micron)
+layout = drawing.layout
+top = drawing.top
+shapes = drawing.shapes
+text = drawing.text
 
 
 die_um = tuple(micron(value) for value in die)
@@ -365,26 +344,5 @@ text(f"Gcells {columns} x {rows}, die {die_um[2] - die_um[0]:.2f} x {die_height:
 
 
 # RENDER
-view = lay.LayoutView()
-view.show_layout(layout, False)
-view.max_hier()
-view.clear_layers()
-for key, (fill, frame, width) in styles.items():
-    properties = lay.LayerPropertiesNode()
-    properties.source = f"{layout.get_info(layers[key]).layer}/0@1"
-    if fill is None:
-        properties.dither_pattern = 1
-    else:
-        properties.fill_color = fill
-        properties.dither_pattern = 0
-    properties.frame_color = frame
-    properties.width = width
-    view.insert_layer(view.end_layers(), properties)
-view.set_config("background-color", "#ffffff")
-view.set_config("grid-visible", "false")
-
-area = top.dbbox().enlarged(0.02 * (die_um[2] - die_um[0]))
-height = round(args.width * area.height() / area.width())
-os.makedirs(os.path.dirname(os.path.abspath(args.png_file)), exist_ok=True)
-view.save_image_with_options(args.png_file, args.width, height, 0, 2, 0, area, False)
+height = drawing.save(args.png_file, args.width, 0.02 * (die_um[2] - die_um[0]))
 print(f"wrote {args.png_file}, {args.width} x {height} pixels")

@@ -5,7 +5,8 @@ import re
 import sys
 
 import klayout.db as db
-import klayout.lay as lay
+
+from drawing import Drawing
 
 parser = argparse.ArgumentParser()
 parser.add_argument("def_file")
@@ -381,33 +382,11 @@ if other_share > args.max_other:
 
 
 # DRAWING
-layout = db.Layout()
-layout.dbu = 0.001
-top = layout.create_cell("picture")
-layers = {}
-styles = {}
-
-
-def shapes(key, fill=None, frame=None, width=0):
-    if key not in layers:
-        layers[key] = layout.layer(len(layers) + 1, 0)
-        styles[key] = (fill, fill if frame is None else frame, width)
-    return top.shapes(layers[key])
-
-
-text_generator = db.TextGenerator.default_generator()
-
-
-def text(string, x, y, size, anchor="left", rotate=False):
-    region = text_generator.text(string.upper(), layout.dbu, size)
-    box = region.bbox()
-    shift_x = {"left": -box.left, "center": -box.center().x, "right": -box.right}[anchor]
-    region.move(shift_x, -box.center().y)
-    if rotate:
-        region.transform(db.Trans.R90)
-    region.move(round(x / layout.dbu), round(y / layout.dbu))
-    shapes("text").insert(region)
-    return region.bbox().width() * layout.dbu
+drawing = Drawing("picture", 0.001)
+layout = drawing.layout
+top = drawing.top
+shapes = drawing.shapes
+text = drawing.text
 
 
 die_height = die[3] - die[1]
@@ -491,22 +470,5 @@ text(f"Die {die[2] - die[0]:.2f} x {die[3] - die[1]:.2f} um", die[2], die[3] + p
 
 
 # RENDER
-view = lay.LayoutView()
-view.show_layout(layout, False)
-view.max_hier()
-view.clear_layers()
-for key, (fill, frame, width) in styles.items():
-    properties = lay.LayerPropertiesNode()
-    properties.source = f"{layout.get_info(layers[key]).layer}/0@1"
-    properties.fill_color = fill
-    properties.frame_color = frame
-    properties.width = width
-    properties.dither_pattern = 0
-    view.insert_layer(view.end_layers(), properties)
-view.set_config("background-color", "#ffffff")
-view.set_config("grid-visible", "false")
-
-area = top.dbbox().enlarged(0.02 * (die[2] - die[0]))
-height = round(args.width * area.height() / area.width())
-view.save_image_with_options(args.png_file, args.width, height, 0, 2, 0, area, False)
+height = drawing.save(args.png_file, args.width, 0.02 * (die[2] - die[0]))
 print(f"wrote {args.png_file}, {args.width} x {height} pixels")
