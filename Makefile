@@ -108,7 +108,7 @@ $(RESULTS_DIR)/7_dpl.stamp: $(RESULTS_DIR)/6_scan_stitch.odb FORCE
 	$(call stamp,$< flow/common.tcl flow/detail_place.tcl flow/spare_cells.tcl $(FLOW_SDC_FILES),$(LAYOUT_SETTINGS) $(SPARE_SETTINGS))
 
 $(RESULTS_DIR)/8_cts.stamp: $(RESULTS_DIR)/7_dpl.odb FORCE
-	$(call stamp,$< flow/common.tcl flow/corners.tcl flow/stage_report.tcl flow/clock_tree.tcl flow/scan_reorder.tcl $(FLOW_SDC_FILES),$(LAYOUT_SETTINGS) $(CTS_SETTINGS))
+	$(call stamp,$< flow/common.tcl flow/corners.tcl flow/stage_report.tcl flow/clock_procs.tcl flow/clock_tree.tcl flow/scan_reorder.tcl $(FLOW_SDC_FILES),$(LAYOUT_SETTINGS) $(CTS_SETTINGS))
 
 $(RESULTS_DIR)/9_grt.stamp: $(RESULTS_DIR)/8_cts.odb FORCE
 	$(call stamp,$< flow/common.tcl flow/corners.tcl flow/stage_report.tcl flow/global_route.tcl $(FLOW_SDC_FILES),$(LAYOUT_SETTINGS) $(GRT_SETTINGS))

@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] corners.tcl]
+source [file join [file dirname [info script]] clock_procs.tcl]
 
 # STAGE
 # Any saved stage, with its extraction where it has one and placement estimates before routing
@@ -27,43 +28,10 @@ if {[file exists $spef]} {
 
 set block [ord::get_db_block]
 
-proc is_register {inst} {
-  return [string match SDFH* [[$inst getMaster] getName]]
-}
-
 # GROUPS AND LEADS
 # A group's figure is the mean clock arrival of its registers, a lane's spread the largest less the
 # smallest of its groups' means at SS, and a macro's lead the mean arrival of every core_clk
 # register less the arrival at its clock pin at FF, as the clock tree stage reports them.
-proc clock_arrival {pin scene} {
-  with_output_to_variable text {report_arrival -scene $scene -digits 3 $pin}
-  regexp {\(core_clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late
-  return [expr {($early + $late) / 2.0}]
-}
-
-proc gate_registers {gate} {
-  set pins {}
-  set nets [list [[$gate findITerm GCLK] getNet]]
-  while {[llength $nets]} {
-    set net [lindex $nets end]
-    set nets [lrange $nets 0 end-1]
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} continue
-      set inst [$iterm getInst]
-      if {[is_register $inst]} {
-        lappend pins [sta::db_to_sta_pin $iterm]
-      } elseif {![[$inst getMaster] isBlock]} {
-        foreach output [$inst getITerms] {
-          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-            lappend nets [$output getNet]
-          }
-        }
-      }
-    }
-  }
-  return $pins
-}
-
 set lane_gates {}
 foreach inst [$block getInsts] {
   if {[string match ICG* [[$inst getMaster] getName]] &&

@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] corners.tcl]
+source [file join [file dirname [info script]] clock_procs.tcl]
 
 load_stage_corners 7_dpl
 set_dont_use $::env(DONT_USE_CELLS)
@@ -11,10 +12,6 @@ set_wire_rc -clock -layer $::env(CTS_WIRE_LAYER)
 
 set block [ord::get_db_block]
 set fences [lift_fences]
-
-proc is_register {inst} {
-  return [string match SDFH* [[$inst getMaster] getName]]
-}
 
 # MACRO CLOCK PINS
 # The tree builder puts the macros on a tree of their own, clocked well
@@ -86,12 +83,6 @@ proc clock_chain {iterm} {
 proc gate_arrival {gate} {
   set pin [sta::db_to_sta_pin [$gate findITerm GCLK]]
   return [list [clock_arrival $pin slow] [clock_arrival $pin fast]]
-}
-
-proc clock_arrival {pin scene} {
-  with_output_to_variable text {report_arrival -scene $scene -digits 3 $pin}
-  regexp {\(core_clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late
-  return [expr {($early + $late) / 2.0}]
 }
 
 set lane_gates {}
@@ -368,34 +359,6 @@ puts "Lead buffers: [llength $lead_buffers] on [llength $leaf_nets] leaf nets"
 # The error at SS counts twice, since setup is timed there and hold at FF is
 # repaired after the tree. At equal weight groups were left 5 ps off at SS
 # for 3 ps at FF.
-proc net_registers {net} {
-  set pins {}
-  set nets [list $net]
-  while {[llength $nets]} {
-    set net [lindex $nets end]
-    set nets [lrange $nets 0 end-1]
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} {
-        continue
-      }
-      set inst [$iterm getInst]
-      if {[is_register $inst]} {
-        lappend pins [sta::db_to_sta_pin $iterm]
-      } elseif {![[$inst getMaster] isBlock]} {
-        foreach output [$inst getITerms] {
-          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-            lappend nets [$output getNet]
-          }
-        }
-      }
-    }
-  }
-  return $pins
-}
-
-proc gate_registers {gate} {
-  return [net_registers [[$gate findITerm GCLK] getNet]]
-}
 
 # Mean arrival of every register of the core clock, macros left out
 proc register_mean {scene} {
