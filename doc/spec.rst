@@ -3012,9 +3012,9 @@ with 9.74 uW.
 Result against release 1.5
 """"""""""""""""""""""""""
 
-The compact column gives sign-off's slack, clock, electrical, power and IR
-checks of run r26 at 1000 MHz, and the flow's figures of the same build.
-Release 1.5's are those of run r24.
+The compact column gives sign-off of run r26 at both grades, whole runs that
+passed and were recorded, and the flow's figures of the same build. Release
+1.5's are those of run r24.
 
 .. list-table::
    :header-rows: 1
@@ -3032,9 +3032,15 @@ Release 1.5's are those of run r24.
    * - Hold, SS / TT / FF, 1000 MHz
      - +24.2 / +11.0 / +5.2 ps
      - +27.5 / +16.8 / +7.5 ps
+   * - Setup, functional, SS / TT / FF, 937.5 MHz
+     - +98.8 / +259.0 / +326.1 ps
+     - +109.3 / +251.8 / +319.4 ps
    * - Power at 1000 MHz
      - 45.73 mW
      - 45.55 mW (-0.4%)
+   * - Power at 937.5 MHz
+     - 43.07 mW
+     - 42.90 mW (-0.4%)
    * - IR drop at 1000 MHz, VDD and VSS
      - 6.29 mV (0.90%), 6.1 mV (0.87%)
      - 5.85 mV (0.835%), 5.43 mV (0.776%)
@@ -3068,6 +3074,15 @@ Release 1.5's are those of run r24.
    * - Spares, used
      - 660 in 55 clusters, 0
      - 660 in 55 clusters, 0
+   * - Die, utilization at the floorplan and after routing
+     - 199.26 x 99.63 um, 54.2% and 58.0%
+     - 184.14 x 92.07 um, 63.8% and 68.2%
+   * - Wire length, DRC markers (router and judged; stock, not judged)
+     - 331,395 um, 0 and 28,792
+     - 317,625 um, 0 and 27,627
+   * - Scan chains
+     - 7 of 642 flops and 1 of 405
+     - 7 of 642 flops and 1 of 405
 
 The spare check, the revision check, the floorplan check on the placed and
 the final layout, the flow check, equivalence with the RTL (EQUIVALENT) and

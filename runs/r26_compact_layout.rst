@@ -331,6 +331,81 @@ come from the whole run only.
 
 The IR drop stays inside the block's share of 6.3 mV on VDD and 6.1 mV on VSS.
 
+The worst setup path of each class at SS at 1000 MHz, from sign-off's endpoint
+slacks:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 18 18 40
+
+   * - Class
+     - Release 1.5 (r24)
+     - Compact (r26)
+     - Compact path
+   * - Accumulate loop
+     - +44.7 ps
+     - +46.1 ps
+     - lane 0 ``s2_match_1`` to ``acc_q[19]``
+   * - Multiplies
+     - +45.0 ps
+     - +44.6 ps
+     - lane 1 ``s4_inventory[13]`` to ``s5_product_high[25]``
+   * - Fill ports
+     - +32.1 ps
+     - +45.4 ps
+     - ``fill_valid`` to ``g_entry[15]``'s gate enable
+   * - Market data
+     - +68.5 ps
+     - +155.7 ps
+     - ``md_out_data[271]`` register to its port
+   * - Records
+     - +260.9 ps
+     - +271.5 ps
+     - ``rq_valid[0]`` register to its port
+   * - Macros
+     - +46.2 ps
+     - +63.0 ps
+     - ``cmd_q[33]`` to row store 3's write data
+   * - Other
+     - +43.6 ps
+     - +42.6 ps
+     - the fill FIFO's ``count[3]`` to ``fill_ready``
+
+Both layouts have eight scan chains, seven of 642 flops on the core clock and
+one of 405 on the ring clock.
+
+Sign-off at 937.5 MHz
+---------------------
+
+``skew_engine_compact`` was then signed off whole on the same build with
+``--record``::
+
+  PASS  faults       13 of 13 items passed, 489 s
+  SIGNOFF PASS skew_engine_compact: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure (937.5 MHz)
+     - Release 1.5 (r24)
+     - Compact (r26)
+   * - Setup, functional, SS / TT / FF
+     - +98.8 / +259.0 / +326.1 ps
+     - +109.3 / +251.8 / +319.4 ps
+   * - Setup, shift, SS
+     - +740.4 ps
+     - +749.2 ps
+   * - Hold, FF
+     - +5.2 ps
+     - +7.5 ps
+   * - Power
+     - 43.07 mW
+     - 42.90 mW
+   * - IR drop, VDD
+     - 0.84%
+     - 0.78% (5.49 mV)
+
 Checks and the released layout
 ------------------------------
 
@@ -346,7 +421,9 @@ this release, the last at commit 2339c5a, and its final DEF equals release
 with one moved component fails it, and a thread count other than eight is
 refused.
 
-Not checked in this run: sign-off of the 937.5 MHz configuration
-(``skew_engine_compact``), and ``make signoff`` from a clean checkout of both
-layouts, which the release run r27 covers. The ring pins' M7 fallback is not
+Not checked in this run: ``make signoff`` from a clean checkout of both
+layouts, which the release run r27 covers. Later commits moved the global-route
+repair's option into the tools' make include and shared the clock report's
+procedures with the tree stage; both layouts were rebuilt after them, and
+both final DEFs stayed the same byte for byte. The ring pins' M7 fallback is not
 exercised by either layout.

@@ -245,7 +245,7 @@ utilization of the core with the macros.
      - 10,760 um2 of cells and macros, 68% (the flow's figure at global route)
    * - r26
      - 2339c5a
-     - 13_vt of the compact layout with its own checks, then whole sign-off of ``skew_engine_compact_1000`` with ``--record``, SIGNOFF PASS; 937.5 MHz not signed off
+     - 13_vt of the compact layout with its own checks, then whole sign-off of ``skew_engine_compact_1000`` and ``skew_engine_compact`` with ``--record``, SIGNOFF PASS
      - +42.6
      - 0
      - +7.5
