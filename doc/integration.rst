@@ -362,10 +362,11 @@ flops hang on leaves of the two trees and count in the mean. Release 1.5's
 tree put ``core_clk`` about 55 ps earlier at SS than release 1.3's (357.0
 ps), so a top built around earlier views must balance its tree again.
 
-On the compact layout the mean arrival of ``core_clk`` at SS is 316.4 ps in
-sign-off at 1000 MHz (run r26), 14.7 ps later than on the released layout,
-and the port registers lie within 12.1 ps of it. A top must balance its tree
-for the layout that it carries.
+On the compact layout the mean arrival of ``core_clk`` is 316.4 ps at SS,
+221.6 ps at TT and 168.8 ps at FF in sign-off (run r26), 14.7 ps later at SS
+than on the released layout, and the port registers lie within 12.1, 8.9 and
+9.2 ps of it. ``ring_clk`` arrives at 173.9, 120.5 and 91.0 ps. A top must
+balance its tree for the layout that it carries.
 
 Port budgets
 ------------
@@ -509,7 +510,8 @@ grid up to those pins.
 The compact layout keeps within the block's share. At 1000 MHz in run r26 it
 draws 45.55 mW and drops 5.85 mV (0.835%) on VDD, worst at bank 3, and
 5.43 mV (0.776%) on VSS, so the chip's grid keeps the same 14.7 and 14.9 mV
-with either layout.
+with either layout. At 937.5 MHz it draws 42.90 mW and drops 5.49 and 5.11
+mV.
 
 Resets
 ------
