@@ -127,9 +127,9 @@ release 1.5's (r24), since its database is the same.
 Continuous integration
 ----------------------
 
-``.ci/run`` on a clean clone with an empty ``HOME`` (commit 576a4ce, whose
-flow is that of the release) passed 18 of 18 steps in 17 min 37 s, with other
-runs beside it on the machine. It now takes both layouts through placement,
+``.ci/run`` on a clean clone with an empty ``HOME`` passed 18 of 18 steps,
+on commit 576a4ce in 17 min 37 s with other runs beside it, and on commit
+9314b17, whose flow is that of the release, in 16 min 23 s alone. It now takes both layouts through placement,
 their own checks, equivalence, the early sign-off and the final stage.
 
 Not checked
