@@ -319,8 +319,9 @@ signoff-layout:
 	  echo "$(LAYOUT_NAME): $$(( $${#results[@]} - failed )) passed, $$failed failed"; } | tee $(LOG_DIR)/signoff_summary.txt; \
 	test $$failed -eq 0
 
-# The released layout stays the taped-out database, so its final DEF must equal release 1.5's
-# checksum in flow/releases.tsv, and a copy with one changed line must fail.
+# The released layout is release 1.5's signed-off database, kept byte for byte so that a metal-only
+# fix applies to it. Its final DEF must equal release 1.5's checksum in flow/releases.tsv, and a
+# copy with one changed line must fail.
 released-checksum: $(RESULTS_DIR)/$(FINAL_STAGE).odb
 	@test "$(NUM_CORES)" = 8 || { echo "release checksum: the releases are built at 8 threads, not $(NUM_CORES)"; exit 1; }
 	@bash checks/release_checksum_test.sh $(RELEASED_CHECKSUM) $(RESULTS_DIR)/$(FINAL_STAGE).def

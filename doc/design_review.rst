@@ -735,7 +735,8 @@ project and that the named bench run must fail.
      - serious
      - The compact layout is a derivative whose outline is our own figure,
        beside the requirements. The released layout keeps the requirements'
-       outline and stays the taped-out database, and every other target
+       outline and stays release 1.5's signed-off database, kept byte for
+       byte so that a metal-only fix applies to it, and every other target
        binds both layouts. The floorplan check takes the utilization and row
        count as settings of each layout.
      - the floorplan check on both layouts, with its bad case of the other
@@ -768,7 +769,7 @@ project and that the named bench run must fail.
        (run r26: SLVT 2.5%, RVT 85.4%)
    * - C5
      - A flow change made for the derivative can move the released layout,
-       which is then no longer the taped-out database. ``make
+       which is then no longer release 1.5's signed-off database. ``make
        release-rebuild`` builds release 1.5 from its own commit, so nothing
        on the main line would see the move.
      - moderate

@@ -3,9 +3,9 @@ export DESIGN_NAME = skew_engine
 
 # LAYOUTS
 # One set of scripts lays the same netlist out twice: the released layout at the requirements'
-# outline, which stays the taped-out database, and the compact derivative at our own smaller
-# outline. They differ only in the settings that name the layout, each has its own build folder
-# and sign-off configurations, and LAYOUT on make's command line picks one.
+# outline, which stays release 1.5's signed-off database byte for byte, and the compact derivative
+# at our own smaller outline. They differ only in the settings that name the layout, each has its
+# own build folder and sign-off configurations, and LAYOUT on make's command line picks one.
 export LAYOUT ?= released
 ifeq ($(filter released compact,$(LAYOUT)),)
 $(error LAYOUT is released or compact, not $(LAYOUT))
@@ -211,8 +211,8 @@ export KLAYOUT_TECH_FILE = $(PLATFORM_DIR)/KLayout/asap7.lyt
 # EXTRACTED TIMING
 # The compact layout's ECO and Vt recovery stages read the constraints on the loaded stage's
 # extraction with the slow corner alone, as sign-off does, so that the port budgets count from
-# the register that sign-off takes as the reference. The released layout keeps the reading that it
-# was taped out with, so that its database stays as released.
+# the register that sign-off takes as the reference. The released layout keeps the reading of
+# release 1.5, so that its database stays byte for byte as signed off.
 ifeq ($(LAYOUT),compact)
 export EXTRACTED_REFERENCE = 1
 else
