@@ -188,7 +188,7 @@ set pin_rules {
   md_in_*      west  {M6}
   md_out_*     east  {M6}
   rq_*         east  {M4 M6}
-  ring_*       north {M5 M7}
+  ring_*       north {M5}
   core_clk     south {M5 M7}
   core_rst_n   south {M5 M7}
   scan_*       south {M5 M7}
@@ -573,9 +573,9 @@ if {[llength $ring_boxes] == 0} {
           incr ring_faults
           fail ring "[$bterm getName] at x [um [$box xMin]] to [um [$box xMax]] um lies off the ring fence ($fence_span)"
         }
-        if {$layer ni {M5 M7}} {
+        if {$layer ne "M5"} {
           incr ring_faults
-          fail ring "[$bterm getName] is on $layer, not M5 or M7"
+          fail ring "[$bterm getName] is on $layer, not M5"
         }
       }
     }
@@ -583,7 +583,7 @@ if {[llength $ring_boxes] == 0} {
   if {$ring_pins == 0} {
     fail ring "no ring pin is placed"
   } elseif {$ring_faults == 0} {
-    pass ring "$ring_pins ring pins over the ring fence ($fence_span) on M5 or M7"
+    pass ring "$ring_pins ring pins over the ring fence ($fence_span) on M5"
   }
 }
 

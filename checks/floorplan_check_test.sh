@@ -134,7 +134,7 @@ must_fail "the bad case" $first_status floorplan_check_bad.log \
   'FAIL lanes: lane1 has 0.0% of its .* cells in its column' \
   'FAIL ring: 0\.[0-9]% of the .* ring cells in the east strip' \
   'FAIL ring: ring_in_valid at x .* um lies off the ring fence' \
-  'FAIL ring: ring_out_valid is on M3, not M5 or M7' \
+  'FAIL ring: ring_out_valid is on M3, not M5' \
   'FAIL taps: ROW_[0-9_]* (x .* um, lane2 channel) has no tap flush at its east end' \
   'FAIL taps: ROW_[0-9_]* (x [0-9.]* to [0-9.]* um) has sites [0-9.]* um from a tap, beyond [0-9.]* um' \
   "FAIL chains: chain 0 of core_clk holds .* of 'ring_clk'" \

@@ -908,6 +908,16 @@ project and that the named bench run must fail.
      - The table lists every setting in which the layouts differ, run r25
        has its record, and the check refuses any other thread count.
      - the specification, and ``make released-checksum``
+   * - C19
+     - The M7 fallback of C16 was exercised by neither layout nor any test,
+       so it was a flow branch that nothing checked.
+     - minor
+     - Removed. The ring pins are on M5 only, one every fourth track over
+       the ring fence, and a fence narrower than the 13.056 um that they
+       need stops the floorplan with an error. Both layouts' final DEFs are
+       unchanged.
+     - the floorplan check's ring rule (M5 only, over the ring fence) on
+       both layouts, and both final DEFs against their checksums
 
 Not covered
 -----------

@@ -461,31 +461,14 @@ for {set lane 0} {$lane < $lanes} {incr lane} {
 place_edge_pins $requote_ports east M4 [expr {$core_bottom + $row_height}] [expr {$ring_bottom - $row_height}]
 
 # The ring enters and leaves on M5 at the north edge above the ring fence,
-# inputs west of the ring clock and reset, one pin every fourth track. A
-# fence too narrow for that takes every second pin on M7 over the same span,
-# also one track in four.
+# inputs west of the ring clock and reset, one pin every fourth track.
 set ring_ports [concat ring_in_valid [bus ring_in_data 32] ring_clk ring_rst_n ring_out_valid [bus ring_out_data 32]]
 set ring_span [expr {[llength $ring_ports] * [dbu 0.192]}]
-if {$ring_right - $ring_left >= $ring_span} {
-  set ring_from [expr {($ring_left + $ring_right - $ring_span) / 2}]
-  place_edge_pins $ring_ports north M5 $ring_from [expr {$ring_from + $ring_span}]
-} else {
-  set ring_m5 {}
-  set ring_m7 {}
-  foreach {even odd} $ring_ports {
-    lappend ring_m5 $even
-    if {$odd ne ""} {
-      lappend ring_m7 $odd
-    }
-  }
-  set ring_span [expr {max([llength $ring_m5] * [dbu 0.192], [llength $ring_m7] * [dbu 0.256])}]
-  if {$ring_right - $ring_left < $ring_span} {
-    error "the ring pins need [microns $ring_span] um above the ring fence on M5 and M7"
-  }
-  set ring_from [expr {($ring_left + $ring_right - $ring_span) / 2}]
-  place_edge_pins $ring_m5 north M5 $ring_from [expr {$ring_from + $ring_span}]
-  place_edge_pins $ring_m7 north M7 $ring_from [expr {$ring_from + $ring_span}]
+if {$ring_right - $ring_left < $ring_span} {
+  error "the ring pins need [microns $ring_span] um on M5 above the ring fence, which is [microns [expr {$ring_right - $ring_left}]] um wide"
 }
+set ring_from [expr {($ring_left + $ring_right - $ring_span) / 2}]
+place_edge_pins $ring_ports north M5 $ring_from [expr {$ring_from + $ring_span}]
 
 # South pins stay off the row stores, where the edge has no logic under it.
 proc south_gap_point {x} {
