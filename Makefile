@@ -17,7 +17,7 @@ SIGNOFF_CONFIGS = signoff/$(LAYOUT_NAME)_1000.toml signoff/$(LAYOUT_NAME).toml
 SIGNOFF_CONFIG = $(firstword $(SIGNOFF_CONFIGS))
 export FINAL_STAGE = 13_vt
 
-.PHONY: all synth floorplan pdn place gpl cts grt route eco vt final picture views equivalence flow-check early check bench signoff signoff-run model ci clean
+.PHONY: all synth floorplan pdn place gpl cts grt route eco vt final picture views equivalence flow-check early check bench signoff signoff-run model doc-check ci clean
 all: place
 
 synth: $(RESULTS_DIR)/1_synth.v
@@ -383,6 +383,12 @@ check: $(RESULTS_DIR)/$(FLOORPLAN_STAGE).odb $(FLOORPLAN_REWIRED)
 model:
 	$(MAKE) -C models
 
+# DOCUMENTS
+# Every section cited by title must exist in the document cited.
+doc-check:
+	@mkdir -p build
+	bash checks/doc_sections_test.sh build/doc_sections_bad
+
 # EARLIER RELEASES
 # A release is rebuilt with make final in a clone of its own commit, in a clean environment, and
 # its final DEF must match the checksum in flow/releases.tsv.
@@ -407,7 +413,7 @@ ci:
 	@passed=0; failed=0; \
 	step() { if $(MAKE) --no-print-directory "$$@"; then passed=$$((passed + 1)); \
 	  else failed=$$((failed + 1)); echo "ci: $$* failed"; return 1; fi; }; \
-	step bench || true; step reset-stop-rtl || true; \
+	step doc-check || true; step bench || true; step reset-stop-rtl || true; \
 	for layout in $(LAYOUTS); do \
 	  if step place LAYOUT=$$layout; then \
 	    for name in flow-check equivalence early check; do step $$name LAYOUT=$$layout || true; done; \

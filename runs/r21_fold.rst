@@ -59,8 +59,8 @@ the registers was found``. Jobs on the lane alone were tried as well, and
 each ended on a difference at power-up in registers that no reset sets
 (``rec_q``) or that the lane's own synthesis had made constant, not in the
 saturation logic; they decide nothing either way. The gating therefore rests
-on the argument in the specification (section Saturation status) and on the
-checks below, not on a proof.
+on an argument (specification, section Saturation status) and on the checks
+below, not on a proof.
 
 ``signoff run signoff/skew_engine_1000.toml --only
 lock,design,bench,mutants,coverage,faults`` on the gated RTL::

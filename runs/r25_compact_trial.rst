@@ -16,7 +16,7 @@ has.
 Floorplan
 ---------
 
-The floorplan came out as the specification derives it (section Compact
+The floorplan came out as the specification derives it (specification, section Compact
 layout): 325 rows, core 179.82 x 87.75 um, die 184.14 x 92.07 um, for 3,518
 um2 of cells with scan flops and 6,554 um2 of macros. The strips are 15.012
 and 15.120 um wide and the columns 37.422 um. Lane ``l``'s row store stands

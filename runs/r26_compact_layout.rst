@@ -5,7 +5,7 @@ The compact layout was built from commit 2339c5a through Vt recovery
 (``13_vt``), with its own checks, and signed off at 1000 MHz. The commits after
 2339c5a change only reports. The layout takes the settings that run r25 and
 the review of its floorplan led to (design review C10 to C18), in the
-specification's settings table (section Compact layout):
+specification's settings table (specification, section Compact layout):
 
 - ``MD_PINS_BELOW_BANKS`` 1. The market-data pins stand on M6 from 2.13 to
   61.33 um, below the banks less their halo, so the banks' band of M6 is left
