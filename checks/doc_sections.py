@@ -58,7 +58,7 @@ def main(root):
     citations = 0
     faults = 0
     for path in files:
-        if not path.is_file() or path.name == "doc_sections.py":
+        if not path.is_file() or path.name in ("doc_sections.py", "doc_sections_test.sh"):
             continue
         text = flatten(path)
         for hit in CITATION.finditer(text):

@@ -5,8 +5,8 @@ Limber-SKE takes fills from the order gateway and returns requote records to the
 quote engine. Each fill updates the inventory of every contract named in the
 fill's hedge row, and each update produces one record. The block also carries
 the feed decoder's market-data bus through two register stages, and it is
-configured over a 32-bit register ring. This note gives what is seen at the
-ports and in the ring-visible registers, which is what the testbench checks.
+configured over a 32-bit register ring. The testbench checks the block against
+what this note states at the ports and in the ring-visible registers.
 
 The block is built with ``LANES`` lanes (planned 4, legal 3 or 4). Lane ``l``
 owns the contracts with keys ``64*l`` to ``64*l + 63``.
@@ -14,24 +14,19 @@ owns the contracts with keys ``64*l`` to ``64*l + 63``.
 Clocks and resets
 -----------------
 
-.. list-table::
-   :header-rows: 1
-
-   * - Port
-     - Direction
-     - Description
-   * - ``core_clk``
-     - in
-     - Core clock, 1000 MHz (1.0 ns) in the faster grade and 937.5 MHz (1.06667 ns) in the other. The fill, market-data and requote ports and scan chains 0 to 6 are timed to its rising edge.
-   * - ``core_rst_n``
-     - in
-     - Core reset, asynchronous, active low.
-   * - ``ring_clk``
-     - in
-     - Ring clock, 125 MHz (8 ns), asynchronous to ``core_clk``. The ring ports and scan chain 7 are timed to its rising edge.
-   * - ``ring_rst_n``
-     - in
-     - Ring reset, asynchronous, active low.
+================  =========  ==================================================
+Port              Direction  Description
+================  =========  ==================================================
+``core_clk``      in         Core clock, 1000 MHz (1.0 ns) in the faster grade
+                             and 937.5 MHz (1.06667 ns) in the other. The fill,
+                             market-data and requote ports and scan chains 0 to
+                             6 are timed to its rising edge.
+``core_rst_n``    in         Core reset, asynchronous, active low.
+``ring_clk``      in         Ring clock, 125 MHz (8 ns), asynchronous to
+                             ``core_clk``. The ring ports and scan chain 7 are
+                             timed to its rising edge.
+``ring_rst_n``    in         Ring reset, asynchronous, active low.
+================  =========  ==================================================
 
 ``ring_clk`` must run whenever a reset is given. Either reset may fall and
 rise while ``core_clk`` runs or while it is stopped (see `Core clock
@@ -40,103 +35,35 @@ stopped`_). The reset rules are given under `Resets`_.
 Ports
 -----
 
-.. list-table::
-   :header-rows: 1
+==================  ==============  =========  =====  ==========================================
+Port                Width           Direction  Clock  Description
+==================  ==============  =========  =====  ==========================================
+``fill_valid``      1               in         core   A fill is offered
+``fill_key``        8               in         core   Contract key of the fill
+``fill_qty``        24              in         core   Signed fill quantity (two's complement)
+``fill_ready``      1               out        core   The block takes a fill at this edge
+``md_in_valid``     1               in         core   Market-data word valid
+``md_in_data``      288             in         core   Market-data word
+``md_out_valid``    1               out        core   Market-data word valid, two cycles after
+                                                      ``md_in_valid``
+``md_out_data``     288             out        core   Market-data word
+``rq_valid``        ``LANES``       out        core   Bit ``l`` marks a record from lane ``l``
+``rq_data``         ``32*LANES``    out        core   Lane ``l``'s record in bits ``32*l+31`` to
+                                                      ``32*l``
+``ring_in_valid``   1               in         ring   Ring word valid
+``ring_in_data``    32              in         ring   Ring word
+``ring_out_valid``  1               out        ring   Ring word valid
+``ring_out_data``   32              out        ring   Ring word
+``scan_en``         1               in         both   Scan shift enable, held low in functional
+                                                      operation
+``scan_in``         8               in         both   Scan chain inputs, chains 0 to 6 on
+                                                      ``core_clk`` and chain 7 on ``ring_clk``
+``scan_out``        8               out        both   Scan chain outputs
+==================  ==============  =========  =====  ==========================================
 
-   * - Port
-     - Width
-     - Direction
-     - Clock
-     - Description
-   * - ``fill_valid``
-     - 1
-     - in
-     - core
-     - A fill is offered
-   * - ``fill_key``
-     - 8
-     - in
-     - core
-     - Contract key of the fill
-   * - ``fill_qty``
-     - 24
-     - in
-     - core
-     - Signed fill quantity (two's complement)
-   * - ``fill_ready``
-     - 1
-     - out
-     - core
-     - The block takes a fill at this edge; driven by a register
-   * - ``md_in_valid``
-     - 1
-     - in
-     - core
-     - Market-data word valid
-   * - ``md_in_data``
-     - 288
-     - in
-     - core
-     - Market-data word
-   * - ``md_out_valid``
-     - 1
-     - out
-     - core
-     - Market-data word valid, two cycles after ``md_in_valid``
-   * - ``md_out_data``
-     - 288
-     - out
-     - core
-     - Market-data word
-   * - ``rq_valid``
-     - ``LANES``
-     - out
-     - core
-     - Bit ``l`` marks a record from lane ``l``
-   * - ``rq_data``
-     - ``32*LANES``
-     - out
-     - core
-     - Lane ``l``'s record in bits ``32*l+31`` to ``32*l``
-   * - ``ring_in_valid``
-     - 1
-     - in
-     - ring
-     - Ring word valid
-   * - ``ring_in_data``
-     - 32
-     - in
-     - ring
-     - Ring word
-   * - ``ring_out_valid``
-     - 1
-     - out
-     - ring
-     - Ring word valid
-   * - ``ring_out_data``
-     - 32
-     - out
-     - ring
-     - Ring word
-   * - ``scan_en``
-     - 1
-     - in
-     - both
-     - Scan shift enable; must be low in functional operation
-   * - ``scan_in``
-     - 8
-     - in
-     - both
-     - Scan chain inputs; chains 0 to 6 are on ``core_clk``, chain 7 on ``ring_clk``
-   * - ``scan_out``
-     - 8
-     - out
-     - both
-     - Scan chain outputs
-
-Every output is driven directly by a register, except ``scan_out``, which is
-driven by the last register of its chain. All inputs are sampled at the rising
-edge of their clock.
+Every output is driven directly by a register, including ``fill_ready``, and
+``scan_out`` by the last register of its chain. All inputs are sampled at the
+rising edge of their clock.
 
 Fills
 -----
@@ -150,8 +77,8 @@ offered while ``fill_ready`` is high is always taken, and the gateway may hold
 
 Dispatch takes the oldest waiting fill at an edge when all of these hold:
 
-- the fill was accepted at an earlier edge;
-- no fill was dispatched at any of the three edges before;
+- the fill was accepted at an earlier edge,
+- no fill was dispatched at any of the three edges before,
 - the configuration unit is not holding dispatch for a memory access.
 
 A fill accepted at E0 into an empty FIFO is therefore dispatched at E1. Under a
@@ -163,31 +90,22 @@ Hedge rows
 ^^^^^^^^^^
 
 Each lane holds one hedge row for every key from 0 to 255. Row ``K`` of lane
-``l`` has four slots. Each slot holds one entry:
+``l`` has four slots, and each slot holds one entry:
 
-.. list-table::
-   :header-rows: 1
-
-   * - Bits
-     - Field
-     - Format
-   * - 31
-     - ``valid``
-     - 1 when the slot holds an entry
-   * - 30:25
-     - ``target``
-     - Index of the target contract inside lane ``l`` (key ``64*l + target``)
-   * - 24:18
-     - reserved
-     - Stored and read back, otherwise ignored
-   * - 17:0
-     - ``ratio``
-     - Signed hedge ratio, Q2.16
+=====  ============  ==========================================================
+Bits   Field         Format
+=====  ============  ==========================================================
+31     ``valid``     1 when the slot holds an entry
+30:25  ``target``    Index of the target contract inside lane ``l`` (key
+                     ``64*l + target``)
+24:18  reserved      Stored and read back, otherwise ignored
+17:0   ``ratio``     Signed hedge ratio, Q2.16
+=====  ============  ==========================================================
 
 A dispatched fill with key ``K`` runs the valid entries of row ``K`` in every
 lane. Several entries may name the same target, and each of them adds. At
 ``LANES = 3``, a fill whose key is 192 or above is accepted, dispatched and
-discarded: it produces no record and changes no inventory.
+discarded. It produces no record and changes no inventory.
 
 Per-entry arithmetic
 ^^^^^^^^^^^^^^^^^^^^
@@ -197,11 +115,11 @@ gain ``gain`` (Q1.15) in its lane's inventory bank. For one entry with quantity
 ``q`` (24 bits) and ratio ``r`` (18 bits), all values being two's complement:
 
 #. ``p = q * r``, exact, 42 bits (Q26.16).
-#. ``inv = sat48(inv + p)``: the sum is saturated to the range of a signed
+#. ``inv = sat48(inv + p)``. The sum is saturated to the range of a signed
    48-bit value, and the result is written back as the contract's inventory.
-#. ``n = sat24(rne(inv, 16))``: ``inv`` is rounded to an integer, ties to even,
+#. ``n = sat24(rne(inv, 16))``. ``inv`` is rounded to an integer, ties to even,
    and saturated to a signed 24-bit value.
-#. ``s = rne(n * gain, 15)``: the exact 40-bit product is rounded to an integer
+#. ``s = rne(n * gain, 15)``. The exact 40-bit product is rounded to an integer
    number of ticks, ties to even.
 #. ``skew = clamp(s, -limit, +limit)``, where ``limit`` (0 to 127) is the value
    of the ``LIMIT`` register that travelled with the fill (see `Ordering`_).
@@ -209,7 +127,7 @@ gain ``gain`` (Q1.15) in its lane's inventory bank. For one entry with quantity
 
 ``rne(x, f)`` divides ``x`` by ``2**f`` and rounds the quotient to the nearest
 integer, and a quotient exactly halfway between two integers goes to the even
-one (for example ``rne(0x18000, 16) = 2`` and ``rne(0x28000, 16) = 2``, and
+one (for example ``rne(0x18000, 16) = 2``, ``rne(0x28000, 16) = 2`` and
 ``rne(-0x8000, 16) = 0``). ``satN`` saturates to ``-2**(N-1)`` and
 ``2**(N-1) - 1``.
 
@@ -218,17 +136,13 @@ Records
 
 Every valid entry produces one record on its lane's output:
 
-.. list-table::
-   :header-rows: 1
-
-   * - Bits
-     - Field
-   * - 31:24
-     - Key of the target contract, ``64*l + target``
-   * - 23:16
-     - ``skew``, signed 8 bits
-   * - 15:0
-     - ``pos``, signed 16 bits
+=====  ===============================================
+Bits   Field
+=====  ===============================================
+31:24  Key of the target contract, ``64*l + target``
+23:16  ``skew``, signed 8 bits
+15:0   ``pos``, signed 16 bits
+=====  ===============================================
 
 A lane runs its row's valid entries in slot order on consecutive cycles, with
 no gap between them, and the cycles left over produce nothing. The record of the
@@ -242,15 +156,8 @@ uncontended fill. A record is valid for exactly one cycle. While ``rq_valid[l]``
 is low, lane ``l``'s bits of ``rq_data`` hold their last value.
 
 A fill whose row has no valid entry in a lane produces no record from that lane.
-Records of different fills leave each lane in dispatch order.
-
-Consecutive updates of one contract
-^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
-
-Every update sees all updates before it. Two entries that name the same
-contract, in one row or in rows of fills dispatched one after the other, give
-the same records as if each entry were applied alone in dispatch order and slot
-order, whatever the number of cycles between them.
+Records of different fills leave each lane in dispatch order. Updates of one
+contract follow the first row of the table under `Ordering`_.
 
 Market data
 -----------
@@ -273,60 +180,36 @@ every node on the chain has its own address.
 Frames
 ^^^^^^
 
-A frame is two words: a header followed by a data word. A run of valid words is
+A frame is two words, a header followed by a data word. A run of valid words is
 always a whole number of frames, so after an idle slot the next valid word is a
 header.
 
-.. list-table:: Header word
-   :header-rows: 1
+.. table:: Header word
 
-   * - Bits
-     - Field
-     - Command
-     - Response
-   * - 31
-     - ``resp``
-     - 0
-     - 1
-   * - 30
-     - ``write``
-     - 1 for a write
-     - copied from the command
-   * - 29:24
-     - ``node``
-     - address of the target node
-     - copied from the command
-   * - 23:16
-     - ``tag``
-     - chosen by the ring master
-     - copied from the command
-   * - 15:14
-     - ``status``
-     - ignored
-     - see below
-   * - 13:0
-     - ``addr``
-     - register or memory word address
-     - copied from the command
+   =====  ==========  ===============================  ========================
+   Bits   Field       Command                          Response
+   =====  ==========  ===============================  ========================
+   31     ``resp``    0                                1
+   30     ``write``   1 for a write                    copied from the command
+   29:24  ``node``    address of the target node       copied from the command
+   23:16  ``tag``     chosen by the ring master        copied from the command
+   15:14  ``status``  ignored                          see below
+   13:0   ``addr``    register or memory word address  copied from the command
+   =====  ==========  ===============================  ========================
 
-.. list-table:: Response status
-   :header-rows: 1
+.. table:: Response status
 
-   * - Code
-     - Name
-     - Meaning
-   * - 0
-     - ``OK``
-     - The command was carried out
-   * - 1
-     - ``BUSY``
-     - Four commands were outstanding; the command was dropped
-   * - 2
-     - ``RESET``
-     - The core was in reset or its crossing was still clearing after a reset, or the core was reset before the command was answered
-   * - 3
-     - ``ADDRESS``
-     - The address is unmapped, or the register is read-only; nothing was changed
+   ====  ============  ============================================================
+   Code  Name          Meaning
+   ====  ============  ============================================================
+   0     ``OK``        The command was carried out
+   1     ``BUSY``      Four commands were outstanding, and the command was dropped
+   2     ``RESET``     The core was in reset or its crossing was still clearing
+                       after a reset, or the core was reset before the command
+                       was answered
+   3     ``ADDRESS``   The address is unmapped or the register is read-only, and
+                       nothing was changed
+   ====  ============  ============================================================
 
 The data word of a command is the write data (ignored for a read). The data
 word of a response is the read data for a read, the command's data word as
@@ -370,13 +253,13 @@ that command's own two slots, ahead of any response still waiting, so the
 master must match responses to commands by ``tag`` and ``addr``, never by order
 alone.
 
-At the specified clock frequencies the core answers a command within a few
-ring slots of its header, and the bench, which sends command frames back to
-back for this node (``+test=ring``, ``+test=random``), never drew ``BUSY``
-with both clocks running. That is an observation, not a bound. ``BUSY`` is a
-legal answer whenever four commands are outstanding, and the master must
-accept it at any time. It is seen while the core answers slowly, or not at all
-while ``core_clk`` is stopped (see `Core clock stopped`_).
+``BUSY`` is a legal answer whenever four commands are outstanding, and the
+master must accept it at any time. With both clocks running at the specified
+frequencies the core answers within a few ring slots of the header, and the
+bench's back-to-back commands (``+test=ring``, ``+test=random``) have not drawn
+it, but that is not a bound. It is seen while the core answers slowly, or not
+at all while ``core_clk`` is stopped (see `Core clock stopped`_).
+
 Responses to accepted commands leave in the order in which the commands
 arrived, and the core carries out accepted commands one at a time in that
 order.
@@ -456,6 +339,7 @@ lane at or above ``LANES``, or a write to a read-only register is answered with
 
 .. list-table::
    :header-rows: 1
+   :widths: 28 12 16 44
 
    * - Address
      - Name
@@ -464,7 +348,7 @@ lane at or above ``LANES``, or a write to a read-only register is answered with
    * - ``0x0000 + 1024*l + 4*K + s``
      - Hedge entry
      - read, write
-     - Slot ``s`` of row ``K`` in lane ``l`` (format above)
+     - Slot ``s`` of row ``K`` in lane ``l`` (format under `Hedge rows`_)
    * - ``0x1000 + 256*l + 4*c + 0``
      - ``INV_LO``
      - read, write
@@ -472,53 +356,35 @@ lane at or above ``LANES``, or a write to a read-only register is answered with
    * - ``0x1000 + 256*l + 4*c + 1``
      - ``INV_HI``
      - read, write
-     - Bits 47:32 of the inventory in bits 15:0; a read returns them sign-extended, a write ignores bits 31:16
+     - Bits 47:32 of the inventory in bits 15:0. A read returns them
+       sign-extended, and a write ignores bits 31:16.
    * - ``0x1000 + 256*l + 4*c + 2``
      - ``GAIN``
      - read, write
-     - The gain in bits 15:0; a read returns it sign-extended, a write ignores bits 31:16
+     - The gain in bits 15:0. A read returns it sign-extended, and a write
+       ignores bits 31:16.
    * - ``0x2000``
      - ``LIMIT``
      - read, write
-     - Clamp limit in bits 6:0, reset value 0; a write ignores bits 31:7, a read returns them as 0
+     - Clamp limit in bits 6:0, reset value 0. A write ignores bits 31:7, and a
+       read returns them as 0.
    * - ``0x2001``
      - ``INFO``
      - read only
-     - ``LANES`` in bits 3:0, ``RING_NODE`` in bits 13:8, the layout revision in bits 19:16, other bits 0
+     - ``LANES`` in bits 3:0, ``RING_NODE`` in bits 13:8, the layout revision in
+       bits 19:16, other bits 0
    * - ``0x2002``
      - ``STATUS``
      - read, write one to clear
-     - Bit ``l`` is lane ``l``'s saturation flag for ``l`` below ``LANES``, other bits read 0; a write clears each flag whose data bit is 1
+     - Bit ``l`` is lane ``l``'s saturation flag for ``l`` below ``LANES``, and
+       other bits read 0. A write clears each flag whose data bit is 1.
 
-The layout revision in ``INFO`` bits 19:16 is read together with the chip's
-identity. From release 1.6 the block has two layouts of the same design, the
-released layout and a compact one, and both read revision 2. The chip that
-carries a layout knows which one it is. The revision is held on two tie cells
-inside the block, so a later metal-only fix can set any value from 0 to 15 by
-changing wires alone, and every such fix raises it. Fixes draw their
-revisions from disjoint ranges, 9 to 15 on the released layout and 3 to 8 on
-the compact one, and the revision check holds each layout to its own
-range.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Release
-     - Layout revision
-     - Layout
-   * - 1.0 to 1.3
-     - 0
-     - layouts before ``STATUS`` (``0x2002`` is unmapped)
-   * - 1.4
-     - 1
-     - metal-only fix on release 1.3's layout that adds ``STATUS``
-   * - 1.5
-     - 2
-     - new layout with ``STATUS`` in its design
-   * - 1.6
-     - 2
-     - compact layout of the same design as 1.5, beside 1.5's layout, which
-       stays the released one
+Hedge rows, inventories and gains are held in SRAM. They have no reset value
+and keep their contents through both resets, so they must be written before the
+first fill that uses them. A hedge entry write replaces one slot and leaves the
+other three slots of the row as they were. ``INV_LO`` and ``INV_HI`` are written
+by separate commands, and a fill that runs between them sees the half-written
+value.
 
 A lane's saturation flag is set by every update whose sum is saturated in step
 2 of the per-entry arithmetic, that is where ``sat48`` changes the value, in
@@ -528,12 +394,23 @@ contract closely. The flag stays set until a ``STATUS`` write with its bit at
 its data word, as any write does. See `Ordering`_ for a read or a clear while
 fills stream.
 
-Hedge rows, inventories and gains are held in SRAM. They have no reset value
-and keep their contents through both resets, so they must be written before the
-first fill that uses them. A hedge entry write replaces one slot and leaves the
-other three slots of the row as they were. ``INV_LO`` and ``INV_HI`` are written
-by separate commands, and a fill that runs between them sees the half-written
-value.
+The layout revision in ``INFO`` bits 19:16 is read together with the chip's
+identity. The block has two layouts of one design, the released layout and a
+compact one, and the chip that carries a layout knows which one it is. The
+revision is held on two tie cells inside the block, so a later metal-only fix
+can set any value from 0 to 15 by changing wires alone, and every such fix
+raises it. Fixes draw their revisions from disjoint ranges, 9 to 15 on the
+released layout and 3 to 8 on the compact one.
+
+==========  ========  ===========================================================
+Release     Revision  Layout
+==========  ========  ===========================================================
+1.0 to 1.3  0         layouts before ``STATUS`` (``0x2002`` is unmapped)
+1.4         1         metal-only fix on release 1.3's layout that adds ``STATUS``
+1.5         2         new layout with ``STATUS`` in its design
+1.6, 1.7    2         release 1.5's layout, which stays the released one, and the
+                      compact layout of the same design
+==========  ========  ===========================================================
 
 Ordering
 --------
@@ -543,27 +420,54 @@ resource.
 
 .. list-table::
    :header-rows: 1
+   :widths: 30 70
 
    * - Case
      - Outcome
-   * - Updates of one contract in consecutive cycles, within a row or across fills
-     - Each update sees the ones before it, in dispatch order and slot order.
-   * - A memory access (hedge entry, ``INV_LO``, ``INV_HI``, ``GAIN``) while fills are in flight
-     - The configuration unit holds dispatch and waits until every dispatched fill has written its inventory. The access then takes place between two consecutive dispatches, so each fill sees the memory wholly before or wholly after it. Which two dispatches is not specified. Records of fills dispatched before the access may still leave after its response.
+   * - Updates of one contract, in one row or in rows of fills dispatched one
+       after the other
+     - Every update sees all updates before it. The records are those of each
+       entry applied alone in dispatch order and slot order, whatever the
+       number of cycles between them, consecutive cycles included.
+   * - A memory access (hedge entry, ``INV_LO``, ``INV_HI``, ``GAIN``) while
+       fills are in flight
+     - The configuration unit holds dispatch and waits until every dispatched
+       fill has written its inventory. The access then takes place between two
+       consecutive dispatches, so each fill sees the memory wholly before or
+       wholly after it. Which two dispatches is not specified. Records of fills
+       dispatched before the access may still leave after its response.
    * - A ``LIMIT`` write while fills stream
-     - Dispatch is not held. The new value travels with every fill dispatched after the configuration unit takes the write, and every record of one fill uses the same limit. A fill accepted after the response has left the block uses the new value, and a fill dispatched before the command entered the block uses the old one.
+     - Dispatch is not held. The new value travels with every fill dispatched
+       after the configuration unit takes the write, and every record of one
+       fill uses the same limit. A fill accepted after the response has left
+       the block uses the new value, and a fill dispatched before the command
+       entered the block uses the old one.
    * - A ``LIMIT`` read
      - Returns the last value written, whether or not a fill has used it yet.
    * - A ``STATUS`` read or clear while fills stream
-     - Dispatch is not held. A saturating update sets its lane's flag one cycle after it writes the inventory, which is five cycles before the quote engine captures that update's record. The configuration unit reads or clears the flags at one core edge, at least nine edges after the command entered the block (the ring edge that samples its header) and before its response leaves. A read therefore shows every saturation whose record was captured up to 14 cycles after the command entered the block, and none whose record is captured after the response has left the block. A clear clears the first kind and keeps the second. In between the outcome is not specified, but a read and a clear taken at the same edge meet the same saturations, so a saturation that such a read would not show survives the clear.
+     - Dispatch is not held. A saturating update sets its lane's flag one cycle
+       after it writes the inventory, which is five cycles before the quote
+       engine captures that update's record. The configuration unit reads or
+       clears the flags at one core edge, at least nine edges after the command
+       entered the block (the ring edge that samples its header) and before its
+       response leaves. A read therefore shows every saturation whose record
+       was captured up to 14 cycles after the command entered the block, and
+       none whose record is captured after the response has left the block. A
+       clear clears the first kind and keeps the second. In between the outcome
+       is not specified, but a read and a clear taken at the same edge meet the
+       same saturations, so a saturation that such a read would not show
+       survives the clear.
    * - A command while four commands are outstanding
      - Answered at once with ``BUSY``, not carried out.
    * - A command while the core is in reset
      - Answered at once with ``RESET``, not carried out.
    * - Commands outstanding when the core is reset
-     - Each is answered with ``RESET``, in arrival order, including a command accepted in the last ring cycle before the node saw the reset. A command answered so may or may not have been carried out.
+     - Each is answered with ``RESET``, in arrival order, including a command
+       accepted in the last ring cycle before the node saw the reset. A command
+       answered so may or may not have been carried out.
    * - Commands outstanding when the ring is reset
-     - Dropped without a response. A command dropped so may or may not have been carried out.
+     - Dropped without a response. A command dropped so may or may not have
+       been carried out.
    * - Two commands to one address
      - Carried out in arrival order.
 
@@ -576,11 +480,13 @@ at least 4 ``ring_clk`` cycles (32 ns), with ``ring_clk`` running, whether
 ``core_clk`` runs or not. That length covers both synchronizers in both
 domains and the clearing of the crossing FIFOs. Where ``core_clk`` may stop,
 each reset must also stay high for at least 32 ns between two pulses. At
-power-up both resets are given with both clocks running.
+power-up both resets are given with both clocks running. The two resets may
+fall and rise in any order, and the crossing between the domains clears from
+the first to fall until after the last to rise.
 
 With both clocks running we say that a domain is in reset from the second
 rising edge of its clock after the reset input falls until the second rising
-edge after it rises; a synchronizer may add one more edge at either end. A
+edge after it rises, and a synchronizer may add one more edge at either end. A
 reset given while ``core_clk`` is stopped acts on the core domain as given
 under `Core clock stopped`_.
 
@@ -622,6 +528,7 @@ Scan
 
 Scan uses muxed flip-flops in eight chains. With ``scan_en`` high, each register
 shifts from ``scan_in[i]`` towards ``scan_out[i]`` on the rising edge of its
-clock. Chains 0 to 6 hold the core domain's registers and chain 7 the ring
-domain's. The scan chain order is given by the layout and is listed in the
-netlist's hand-off files. In functional operation ``scan_en`` must be held low.
+clock, and both resets are held high. Chains 0 to 6 hold the core domain's
+registers and chain 7 the ring domain's. The order of the flops in a chain is
+given by the layout and is read from the netlist view. In functional operation
+``scan_en`` must be held low.

@@ -34,6 +34,10 @@ those of r04, since nothing in the RTL or the flow changed between them.
 Mutants were caught at 29 of 30 (all) and 19 of 20 (control), coverage was
 100% of lines and 99.3% of branches.
 
+Placed by region, the west strip held 319 um2 of cells (22% of its rows),
+each lane column 614 to 841 um2 on about 2,100 um2 of rows, and the east
+strip 394 um2 (27%).
+
 What was not checked: antennas (ASAP7 has no antenna rules), the DRC deck's
 other 184 windows, and the 29,545 markers in rule classes that stock blocks
 also break. LVS traced metal to the cells' pins, with no device extraction,

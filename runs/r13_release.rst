@@ -80,5 +80,5 @@ Its whole sign-off was not run again.
 Not checked by this release, as in 1.0: DRC beyond the deck's 40 of 200
 windows and its stock rule classes, antennas (ASAP7 has no rules), LVS with
 devices, the SRAM macros beyond their typical-only abstract views, and the
-views at a chip level. The README lists what sign-off left out or estimated,
-with what covers each item.
+views at a chip level. The sign-off notes list what sign-off left out or estimated,
+with what covers each item (sign-off notes, section What was not checked).

@@ -194,6 +194,31 @@ With ``except = ["spare*"]`` added it failed (``1 frozen.except names that
 match no change: spare*``), and with ``netlist`` kept it failed on the
 AO21's and the spare's changed inputs. That fix was not extracted or timed.
 
+Against the plan
+----------------
+
+Every class of run r16's plan has positive slack at 1.0 ns, and no register
+stage was spent.
+
+- The lane classes were closed by synthesis at 1.0 ns and by repair with
+  SLVT (12.9% of cells before recovery, against 8.6% for release 1.1's
+  layout). Recovery took SLVT to 2.2% and kept its 30 ps margin, which
+  leaves about 26% of cells of SLVT headroom under the cap.
+- The clock's cost on the row stores' write data fell from 112.8 to 60.7 ps
+  with the shorter macro leads.
+- The reset-to-enable path closed with its root gate synthesized with the
+  rest and needed no copy of the reset. The scan enable's tree closed under
+  the flow's bound.
+
+The clock did less than planned. At the tree stage (sampled registers) the
+gated groups of lanes 0, 1 and 3 end within 6.6, 7.1 and 8.7 ps of each other
+at SS. Lane 2's ``u_gate_s1`` and ``u_gate_s4`` groups stay 16.0 and 12.2 ps
+late at SS while within 4 ps at FF, since the trims minimize the sum of both
+corners. The bank leads on the final layout are 35.9 to 42.7 ps at FF, and
+the macros' hold still passes at sign-off. Register skew rose because the
+second balance pass trims each lane to its own median, and lane 0's groups
+sit about 25 ps after the core's mean.
+
 Open
 ----
 

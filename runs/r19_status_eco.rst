@@ -16,7 +16,12 @@ saturate-up select (an AND4 and its buffers) and a saturate-down select (an
 OR2, its inverter and buffers) in each lane, each driving the 48 result
 muxes, and the sum's bit 47 before the select is not a net. Each raw test
 therefore has a spare flop of its own, three registers a lane in the patched
-RTL. Every net that the list taps was identified by simulating the 1.3
+RTL. The test ends the accumulate loop, the block's closest class at
+1000 MHz, and no cell can be resized in metal, so each raw flop takes its D
+pin straight from a leaf of its select's tree with no gate in front (design
+review E1). A spare flop hangs on an ungated leaf, so the raw flops load at
+every edge. The flag's flop follows one edge later, behind spare gates that
+hold the core reset. Every net that the list taps was identified by simulating the 1.3
 netlist from random register values against the RTL's expression (the
 selects against the sum computed from ``acc_q``, ``rd_q``, ``s2_match_1``
 and ``s2_product``; the decode terms against the command register).
@@ -106,6 +111,9 @@ Checks on the layout
 Shift hold at the twelve new links' SI pins, in the flow's timer over SS and
 FF, is +9.0 to +42.1 ps, and no link had a hold buffer to keep behind the
 spare.
+
+``INFO`` bit 16 is raised through a spare OAI21 with one input on a tie of its
+cluster.
 
 Sign-off
 --------

@@ -142,5 +142,14 @@ window: the extracted wire to its clock pins is slower than the placement
 estimate that the search used. The row store's hold and its write data's
 setup pass in sign-off at both grades; the lead stays open.
 
+The revision ties stand at (188.7, 90.7) and (189.3, 90.7) um, beside their
+four load pins.
+
 The tree stage inserted 1,005 hold buffers (31 before the balance, 974
 after), against 1,088 in release 1.3, and took 128 s at eight threads, against 59 s.
+
+The layout has 55 spare clusters. The closest cluster centres of each fence
+are 12.96 um apart in the west fence, 9.11, 10.80, 6.53 and 10.73 um in lanes
+0 to 3, 25.92 um in the east fence and 12.94 um in the ring fence, against
+the least spacing of 5 um. No spare cell lies more than 1.91 um from its
+cluster's centre, against the radius of 5 um.

@@ -62,5 +62,6 @@ Not checked
 
 The trial was not signed off whole and is not released. Its netlist ran only
 the bench's ring run. Holding the other nets was also tried on a list of 209
-spare inputs (not committed) on the first layout of the folded RTL: the plain
-incremental route moved 16 untouched nets and the held route none.
+spare inputs (not committed) on the first layout of the folded RTL, which
+touched 315 nets in both modes: the plain incremental route moved 16
+untouched nets and the held route none.

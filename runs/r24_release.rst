@@ -151,6 +151,44 @@ come from the flow's timer on the routed layout with the functional
 constraints (``make path-classes`` and a report to those registers), not
 from sign-off, which reports only the worst path of each check.
 
+Power and IR drop
+-----------------
+
+Power comes from the workload run (``+test=workload``, 13.6 us at 1000 MHz and
+13.9 us at 937.5 MHz) in functional mode at TT, with every pin annotated. The
+macros' power is their typical-only Liberty's plus the row-store power that
+the limits add, so every figure here is an estimate.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - 1000 MHz
+     - 937.5 MHz
+   * - Block power at the workload
+     - 45.7 mW (65 mA at 0.7 V)
+     - 43.1 mW (62 mA)
+   * - Eight SRAM macros
+     - 39.2 mW
+     - 36.8 mW
+   * - Standard cells
+     - 6.5 mW (clock 2.5, registers 1.7, logic 2.3)
+     - 6.2 mW (clock 2.4, registers 1.7, logic 2.2)
+   * - Static drop on VDD
+     - 6.3 mV (0.90%), worst at lane 0's bank
+     - 5.9 mV (0.84%)
+   * - Static drop on VSS
+     - 6.1 mV (0.87%), worst at lane 1's bank
+     - 5.7 mV (0.82%)
+
+The whole block's leakage at TT, macros included, is 1.05 mW. Of the 25,938
+standard cells, Vt recovery takes the SLVT, LVT and RVT shares from 11.2%,
+18.0% and 70.8% to 2.8%, 13.0% and 84.2%. The worst hold
+path is lane 1's ``s5_target`` to ``s6_target``, and at both grades the fill
+inputs into the fill FIFO's entry clock gates come within 4 ps of the worst
+setup path.
+
 Earlier releases
 ----------------
 
@@ -169,5 +207,5 @@ macros beyond their typical-only abstract views, and the views at a chip
 level. The reset-stop bench counts for coverage and mutants only outside a
 release, and the ring model with clock stops is checked only at a cut size.
 The gating of the raw saturation tests is not proved by the equivalence
-checker (run r21). The README lists what sign-off left out or estimated,
-with what covers each item.
+checker (run r21). The sign-off notes list what sign-off left out or estimated,
+with what covers each item (sign-off notes, section What was not checked).

@@ -16,9 +16,9 @@ has.
 Floorplan
 ---------
 
-The floorplan came out as the specification derives it (specification, section Compact
-layout): 325 rows, core 179.82 x 87.75 um, die 184.14 x 92.07 um, for 3,518
-um2 of cells with scan flops and 6,554 um2 of macros. The strips are 15.012
+The floorplan came out as the specification derives it (specification,
+section Compact outline): 325 rows, core 179.82 x 87.75 um, die 184.14 x
+92.07 um, for 3,518 um2 of cells with scan flops and 6,554 um2 of macros. The strips are 15.012
 and 15.120 um wide and the columns 37.422 um. Lane ``l``'s row store stands
 at (17.172 + 37.422 ``l``, 2.160) mirrored in y, and its bank at (46.234 +
 37.422 ``l``, 61.880) mirrored in x. The keep-outs reach 2.16 um from the row

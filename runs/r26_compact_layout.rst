@@ -3,9 +3,9 @@ r26: the compact layout as closed
 
 The compact layout was built from commit 2339c5a through Vt recovery
 (``13_vt``), with its own checks, and signed off at 1000 MHz. The commits after
-2339c5a change only reports. The layout takes the settings that run r25 and
-the review of its floorplan led to (design review C10 to C18), in the
-specification's settings table (specification, section Compact layout):
+2339c5a change only reports. The layout takes the settings below, which run
+r25 and the review of its floorplan (design review C10 to C18) led to
+(specification, section Layout settings).
 
 - ``MD_PINS_BELOW_BANKS`` 1. The market-data pins stand on M6 from 2.13 to
   61.33 um, below the banks less their halo, so the banks' band of M6 is left
@@ -299,10 +299,10 @@ come from the whole run only.
      - 45.73 mW
      - 45.55 mW
    * - IR drop, VDD
-     - 0.90% (6.29 mV)
+     - 0.90% (6.29 mV, at lane 0's bank)
      - 0.835% (5.85 mV, at bank 3, (162.68, 75.96) um)
    * - IR drop, VSS
-     -
+     - 0.87% (6.1 mV, at lane 1's bank)
      - 0.776% (5.43 mV)
    * - M9 supply pin shapes a rail
      - 18
@@ -311,7 +311,7 @@ come from the whole run only.
      - 36.5 ps
      - 31.3 ps
    * - Port skew at SS
-     -
+     - 14.0 ps
      - 12.1 ps (limit 50 ps)
    * - Vt mix (SLVT, RVT)
      - 2.8%, 84.2%

@@ -135,7 +135,7 @@ their own checks, equivalence, the early sign-off and the final stage.
 Not checked
 -----------
 
-The notes of the four reports are those of r24 and r26 (README, section What
-was not checked). The ring pins' M7 fallback is exercised by neither layout.
+The notes of the four reports are those of r24 and r26 (sign-off notes, section
+What was not checked). The ring pins' M7 fallback is exercised by neither layout.
 The flow's timer on the released layout still reads the fill ports about 8 ps
 better than sign-off, since the mend would move that layout's database.
