@@ -235,9 +235,9 @@ register only at the edge after the gate has loaded it. The flag and every
 output are then the same as with raw registers that load at every edge, and
 the raw registers stop switching on idle cycles.
 
-The gating is not proved. The equivalence checker did not decide it against
-raw registers that load at every edge. It rests on the argument above and on
-the bench, mutants, coverage and planted faults of run r21 (run record r21,
+The gating is not proved, because the equivalence checker did not decide it
+against raw registers that load at every edge. It rests on the argument above
+and on the bench, mutants, coverage and planted faults of run r21 (run record r21,
 section The gated raw tests).
 
 Limit
@@ -283,14 +283,11 @@ Queue pointers          7       head, tail and count
 ======================  ======  ================================================
 
 The core is unavailable to the node while the node's synchronized view of the
-core reset is high or the ring side of the crossing is still clearing.
-Alignment after a ring reset, lone headers, free slots and forwarding are as
-the interface gives them (interface, section Node behaviour), and so are the
-refusals (interface, section Outstanding commands and order). Inside the node
-they work as follows.
+core reset is high or the ring side of the crossing is still clearing. What
+the node does at its ports is given in the interface (interface, section Node
+behaviour). Inside the node it works as follows.
 
 - A header counts as a frame only when the port shows a valid word behind it.
-  A lone header is dropped and its slot is sent idle, whatever its kind.
 - A command for this node is accepted or refused in its header slot, with
   ``RESET`` while the core is unavailable and otherwise with ``BUSY`` if four
   accepted commands are outstanding. An accepted command's header fields enter
@@ -299,10 +296,9 @@ they work as follows.
 - Each slot carries, in order of priority, the data word of a response already
   started, the answer to a refused command, a response for the oldest queued
   command once its answer is known, and otherwise the forwarded word.
-- A response starts only when the input register holds a free slot and the
-  word at the port is idle or is the data word of the command consumed now.
-  A response therefore does not start in the slot before a header, and a
-  refused command always finds both of its slots free.
+- A response starts only in a free slot whose next word at the port is idle
+  or the data word of the command consumed now, so a refused command always
+  finds both of its slots free.
 
 The oldest queued command is answered ``RESET`` with data 0, without using the
 response FIFO, if it is marked or the core is unavailable. Every entry is
@@ -388,22 +384,18 @@ reset at different times, so they clear by handshake.
   a ring node that has forgotten that command.
 
 Both sides leave clearing with zero pointers and see each other's zeros. A
-core reset shorter than its minimum could be missed by the ring domain, and
-the core side would then stay in clearing (specification, section Resets).
-For resets of the minimum length or longer the wait for the ring side's flag
-does not hold the core side back.
+core reset shorter than its minimum could be missed by the ring domain and
+leave the core side clearing (section Resets).
 
 Missed resets
 ^^^^^^^^^^^^^
 
 ``ring_clk`` never stops, but ``core_clk`` may, and a domain sees a reset only
 on its own clock edges. A reset that falls and rises while ``core_clk`` is
-stopped therefore reaches the ring domain alone. Without more logic the core
-domain would never be reset, and the core side of the crossing would wait for
-ever for a clearing flag that rose and fell during the stop. The block catches
-up with such a reset when the clock runs again (release 1.2, run r14). Every
-register of the catch-up logic is a plain flop of its domain and can be a scan
-flop.
+stopped therefore reaches the ring domain alone, and the core side of the
+crossing would wait for ever for a clearing flag that rose and fell during the
+stop. The block catches up with such a reset when the clock runs again (run
+r14). Every register of the catch-up logic is a plain scan flop of its domain.
 
 While the ring domain sees a reset, it also watches the core domain's
 acknowledgement (the core domain in reset for a core reset, the core side of
@@ -480,13 +472,12 @@ A stop of ``core_clk`` changes that as follows.
   reset of one or two cycles, which the ring domain may miss. The request then
   resets the core domain a second time, within the same bound.
 
-Two rules follow. Where ``core_clk`` may stop, a reset must stay high for at
-least 32 ns between two pulses, because the acknowledgement of one reset is
-seen in the ring domain for up to 27.2 ns after that reset ends and would
-cover a reset that began in that time with the clock stopped. At power-up both
-resets must be given with both clocks running, because the catch-up registers
-have no reset of their own and take known values only from the
-acknowledgements, which are high while the core domain is in reset.
+These timings are the reasons for two rules of the interface (interface,
+section Resets). Where ``core_clk`` may stop, a reset stays high for 32 ns
+between two pulses, because the acknowledgement of one reset is seen in the
+ring domain for up to 27.2 ns after it ends and would cover the next. At
+power-up both clocks run, because the catch-up registers have no reset and
+take known values only from the acknowledgements.
 
 Configuration unit
 ^^^^^^^^^^^^^^^^^^
@@ -529,9 +520,8 @@ Hedge entry write            row read at A1, write enabled at A2, merged row
 ===========================  ==================================================
 
 With a fill dispatched at C1, the next one is dispatched at C13 after a bank
-write and at C15 after the other memory commands. A memory command costs two
-or three dispatch slots. Rows and gains are loaded between sessions, so
-this cost is acceptable.
+write and at C15 after the other memory commands, so a memory command costs
+two or three dispatch slots.
 
 The row store has no write mask, so a hedge entry write reads the whole row
 and writes it back with one slot replaced. The steps run with dispatch held,
@@ -550,22 +540,18 @@ record at ``n+8``. The window that the interface gives (interface, section
 Ordering) follows from the way a command reaches the unit.
 
 - The command FIFO takes a command at the ring edge after its header, 8 ns
-  later, which is at least seven core edges at 937.5 MHz and eight at
-  1000 MHz.
+  later, at least seven core edges at 937.5 MHz and eight at 1000 MHz.
 - The write pointer crosses two flops of ``core_clk``, and an idle unit pops
-  the command at the next edge. A first flop that resolves early takes the
-  pointer at the core edge just before the ring edge, so C0 comes at least two
-  core edges after the last core edge before the data word's ring edge, and at
-  least nine after the last core edge before the header's ring edge. Every
-  flag set by then is met, which covers each record captured up to 14 edges
-  after it. In simulation C0 comes 10 or 11 edges after the header's ring
-  edge.
-- The response is pushed at C2 and crosses two ring flops before the node can
-  send it, at least one ring period (seven core edges) later. A record
-  captured after the response has left belongs to a flag set after C1.
+  the command at the next edge. With a first flop that resolves early, C0
+  still comes at least nine core edges after the last core edge before the
+  header's ring edge, which covers each record captured up to 14 edges after
+  it. In simulation C0 comes 10 or 11 edges after that ring edge.
+- The response is pushed at C2 and crosses two ring flops, at least one ring
+  period (seven core edges), before the node can send it. A record captured
+  after the response has left belongs to a flag set after C1.
 
-A unit that is busy with earlier commands pops later, and only the first bound
-is therefore a cycle count.
+A unit that is busy with earlier commands pops later, so only the first bound
+is a cycle count.
 
 Lane interface
 ^^^^^^^^^^^^^^
@@ -610,11 +596,9 @@ a macro's output over the long wires to the unit.
 Keys without a lane
 ^^^^^^^^^^^^^^^^^^^
 
-At ``LANES = 3`` the keys 192 to 255 have no lane. A fill with such a key
-takes its four-cycle dispatch slot, but no broadcast register is loaded. It
-gives no record and changes no inventory. Rows 192 to 255 of lanes 0 to 2 can
-be written and read over the ring but are never used. ``rq_valid`` and
-``rq_data`` shrink to 3 and 96 bits.
+At ``LANES = 3`` a fill with a key from 192 to 255 takes its dispatch slot
+but loads no broadcast register (interface, section Hedge rows). Rows 192 to
+255 of lanes 0 to 2 can be written and read over the ring but are never used.
 
 Protocol models
 ---------------
@@ -811,8 +795,7 @@ Floorplan
 The floorplan follows the data flow from west to east, with a west strip, one
 column a lane between its row store and its bank, and an east strip. One set
 of scripts builds both layouts by the rules below, and the compact layout's
-figures are given where they differ. Figures that rest on the abstract macro
-views are estimates.
+figures are given where they differ.
 
 Outline
 ^^^^^^^
@@ -841,8 +824,8 @@ Core, starting utilization                194.94 x 95.31 um, 53.9%         179.8
 Die                                       199.26 x 99.63 um (19,852 um2)   184.14 x 92.07 um (16,954 um2)
 ========================================  ===============================  ===============================
 
-The specification allows one row either way, a die of 19,740 to 19,961 um2
-(16,850 to 17,060 um2 in the compact layout's own limits). The outline stays
+The specification allows one row either way, a die of 19,740 to 19,961 um2.
+The outline stays
 frozen when the RTL changes, and from RTL freeze on an RTL change needs a
 reason from a report, a review or a failing test. The floorplan takes its row
 count from ``CORE_ROWS`` and logs beside it the count that the starting
@@ -859,16 +842,16 @@ and plus 8 points, which leaves the clock tree and hold repair their room.
 Size
 ^^^^
 
-The planned size was first an estimate of about 50,000 placed cells, made
-before synthesis. Four lanes, the most that the specification allows, give
-20,533 synthesized and about 26,000 placed standard cells with every unit at
-full size, so the planned size is about 26,000 placed standard cells (design
-review R10). We add no logic and cut none to meet a size. The size counts the
-standard cells of the final layout, spares included, and leaves out taps, end
-caps, fillers, decaps and macros. One lane is about a fifth of the cells, so
-``make size-check`` holds the final layout to 26,000 within 10% (23,400 to
-28,600), which shows a lost or a duplicated lane. At ``LANES = 3`` the plan
-would be about 21,000 cells with the same band (design review R27).
+Four lanes, the most that the specification allows, give 20,533 synthesized
+and about 26,000 placed standard cells with every unit at full size, so the
+planned size is about 26,000 placed standard cells, not the estimate of 50,000
+made before synthesis (design review R10). We add no logic and cut none to
+meet a size. The size counts the standard cells of the final layout, spares
+included, and leaves out taps, end caps, fillers, decaps and macros. One lane
+is about a fifth of the cells, so ``make size-check`` holds the final layout
+to 26,000 within 10% (23,400 to 28,600), which shows a lost or a duplicated
+lane. At ``LANES = 3`` the plan would be about 21,000 cells with the same band
+(design review R27).
 
 Strips and columns
 ^^^^^^^^^^^^^^^^^^
@@ -930,8 +913,9 @@ East            requote output registers     181.980 to 195.588,                
 A fence without a y range runs the full core height, and ``md_stage2`` is a
 region rather than a fence. In the compact layout the lane fences start at x =
 17.172 + 37.422 ``l``, the ring and east fences lie at x = 166.860 to 180.360
-um and meet at y = 37.800 um, and the ``md_stage2`` region is 1.620 um wide. A
-compact lane's rows are 44 to 46% used at the floorplan.
+um and meet at y = 37.800 um, and the ``md_stage2`` region is 1.620 um wide
+(30 sites, 75% used with scan flops). A compact lane's rows are 44 to 46%
+used at the floorplan.
 
 - A lane's column is fixed by its macros, and its free rows come to three
   times its cells, which leaves the clock tree and repair their room.
@@ -946,10 +930,9 @@ compact lane's rows are 44 to 46% used at the floorplan.
   are taken out before each legalization and join the fence beside it.
 
 All fences are exclusive, because the placer closes every region to the cells
-of other regions whatever its type, and together they cover the core. The
-placer must therefore not buffer, since its buffers belong to no fence and
-find no row. Global placement leaves the netlist alone, and repair buffers
-afterwards. Before every legalization each cell added after placement joins
+of other regions whatever its type, and together they cover the core. Global
+placement therefore does not buffer, since its buffers would find no row, and
+repair buffers afterwards. Before every legalization each cell added after placement joins
 the fence that it stands in, or the nearest one when it stands in none (a
 buffer at a pin). The tree builder finds no room inside fences, so they are
 lifted while the tree is built and set again before it is legalized (run
@@ -1037,8 +1020,9 @@ Routing across the macros
 
 Over the macros M6 is the only horizontal layer. It has 1,556 tracks over the
 released die's height, and the 18 pairs of M6 power straps take 12 tracks
-each, which leaves 1,340. The configuration buses run east from each lane to
-the configuration unit in the ring fence (section Lane interface).
+each, which leaves 1,340 (about 1,438 and 1,234 with 17 pairs in the compact
+layout). The configuration buses run east from each lane to the
+configuration unit in the ring fence (section Lane interface).
 
 ====================================================  =========  =========  =========
 Wires crossing the boundary between lanes             0 and 1    1 and 2    2 and 3
@@ -1127,29 +1111,12 @@ core reset in the ring  ``ring_clk``  the ring side of the crossing and the ring
                                       node's view of the core reset
 ======================  ============  ============================================
 
-The table below gives what each reset alone does to the work in flight. The
-window in which the ring node answers ``RESET`` is given in ring edges in
-section Ring node, and the outcome at the ports in the interface (interface,
-section Resets).
-
-===================================  ================================  ==============================
-In flight                            Core reset alone                  Ring reset alone
-===================================  ================================  ==============================
-Fills in the FIFO and the lanes      lost, and a lost fill may have    unaffected
-                                     written some of its targets
-Records and market data              valid flops cleared, inputs       unaffected
-                                     ignored during the reset
-Command in the configuration unit    lost with the unit                abandoned, no response
-Commands in the command FIFO         cleared, answered ``RESET``       cleared, no response
-                                     from the queue
-Responses in the response FIFO       cleared, answered ``RESET``       cleared, never sent
-                                     from the queue instead
-Outstanding queue                    kept, every entry answered        emptied
-                                     ``RESET`` in order
-Commands arriving                    answered ``RESET`` in their       dropped, then none taken until
-                                     own slots                         an idle slot
-``LIMIT``, rows, inventories, gains  ``LIMIT`` to 0, memories kept     all kept
-===================================  ================================  ==============================
+What each reset does at the ports is given in the interface (interface,
+section Resets), and the window in which the ring node answers ``RESET`` is
+given in ring edges under Ring node. Inside the block a reset of either domain
+also clears both crossing FIFOs (section Clearing handshake). After a core
+reset the commands and responses lost with them are answered ``RESET`` from
+the node's queue, and after a ring reset they get no response.
 
 Each reset must be held low for at least four ring cycles (32 ns), whatever
 ``core_clk`` does. A reset given while ``core_clk`` is stopped is covered in
@@ -1217,16 +1184,14 @@ taken over all the registers that it names. The aims are:
 The steps after the tree builder are these.
 
 #. Lane trunks. The tree builder spreads a lane's eleven clock gates over
-   several branches, so registers of neighbouring stages share only the root
-   and one second-level buffer, and the 5% derates on about 235 ps of
-   unshared tree cost about 44 ps on each inter-stage path (run r11). Each
-   lane therefore gets a trunk. A feed buffer on the root net, on the line
-   from the root buffer to the lane, drives a trunk buffer at the centre of
-   the lane's gates. The trunk drives every gate through a copy of the
-   buffers that stood between the third level and the gate, or through a new
-   one, so every gate has a buffer to trim it. The trunk takes the smallest
-   size (``CTS_TRUNK_BUFFERS``) that leaves no gate later than the tree
-   builder had it.
+   several branches, and the 5% derates on the unshared tree cost about 44 ps
+   on each inter-stage path (run r11), so each lane gets a trunk. A feed
+   buffer on the root net, on the line from the root buffer to the lane,
+   drives a trunk buffer at the centre of the lane's gates. The trunk drives
+   every gate through a copy of the buffers that stood between the third
+   level and the gate, or through a new one, so every gate has a buffer to
+   trim it. The trunk takes the smallest size (``CTS_TRUNK_BUFFERS``) that
+   leaves no gate later than the tree builder had it.
 #. Lead buffers. Every leaf net gets one buffer in front of its flop loads,
    of the leaf driver's size, and the macros hang on the undelayed side. A
    second buffer in this chain cost about 5 ps of setup and was removed (run
@@ -1247,9 +1212,8 @@ The steps after the tree builder are these.
    not load the tree. Every net from the nearest ungated leaf up to the root
    and every size of the two buffers (``CTS_MACRO_BUFFERS``) is tried, and
    the pair nearest a lead of 46 ps at FF (``CTS_MACRO_LEAD``) is kept.
-   Routing took 1 to 2 ps of the lead in the trials of run r22. The tree
-   builder ignores clock latency set on pins, which is why the flow builds
-   the lead itself.
+   The tree builder ignores clock latency set on pins, which is why the flow
+   builds the lead itself.
 
 The scan chains are then ordered along the tree (section Scan), and repair
 keeps 10 ps of setup and 5 ps of hold, shift paths included. The stage's log
@@ -1331,32 +1295,27 @@ IR drop
 ^^^^^^^
 
 The specification's limit is a static drop of 3% a rail, 21 mV of the 0.7 V
-supply, with the grid fed at its M9 pins. The block's drop adds to that of
-the chip's grid up to those pins, so the 3% is shared out between the two
-levels, and the block's share is what sign-off measures on its own grid
-(integration notes, section Power and IR drop).
+supply. The block's drop, from its M9 pins, adds to that of the chip's grid up
+to those pins, so the 3% is shared between the two levels. The block's share
+is the same for both layouts (integration notes, section Power and IR drop).
 
-The plan estimated the drop on VDD at a bank, the worst spot, at 11.2 mV. It
-took the kit's resistances and no help from the neighbouring straps, for a
-stack with an M7 and an M9 pair centred over each bank. The via layers from
-the bank's 19 M4 rails up to M9 give 7.8 mV of it, the largest 2.3 mV from M6
-to M7 on 26 cuts, and the straps 3.5 mV. That leaves about 10 mV of the 21 mV
-for the resistance of the kit's vias, which sign-off takes from the database,
-and for the bank's power, which rests on a typical-only view. In standard-cell
-regions the current density is a tenth of a bank's, and the same steps give a
-few millivolts (estimate). The built grid has its M7 to M9 straps on a regular
-10.8 um pitch instead of pairs over the banks, so sign-off's power and IR
-check decides the drop at the banks. The measured drops are in the sign-off
-notes (sign-off notes, section Results).
+The worst spot is VDD at a bank. The plan estimated 11.2 mV there, with the
+kit's resistances and an M7 and an M9 pair centred over each bank. The vias
+from the bank's 19 M4 rails up to M9 give 7.8 mV of it, the largest 2.3 mV
+from M6 to M7 on 26 cuts, and the straps 3.5 mV. That leaves about 10 mV for
+the kit's via resistance and the bank's typical-only power. Standard-cell
+regions, at a tenth of a bank's current density, drop a few millivolts
+(estimate). The built grid has its M7 to M9 straps on a regular 10.8 um pitch
+instead, so sign-off's power and IR check decides the drop at the banks
+(sign-off notes, section Results).
 
 Spare cells
 -----------
 
 The block carries clusters of spare cells so that a late fix can be made in
-metal alone. They are placed at detailed placement (stage ``7_dpl``), before
-the clock tree and routing, and stay there. Each cluster holds one scan flop,
-nine gates and two ties, all RVT and of size x1 or larger, in 5.45 um of row
-(1.47 um2).
+metal alone. They are placed at detailed placement, before the clock tree.
+Each cluster holds one scan flop, nine gates and two ties, all RVT and of size
+x1 or larger, in 5.45 um of row (1.47 um2).
 
 ========================  =====  ========================  ==================================
 Cell                      Count  Inputs                    Use
@@ -1445,9 +1404,6 @@ register clock pin, and an insertion in front of a ``dont_touch`` flop stops
 the stage. Vt recovery skips locked and ``dont_touch`` cells, so every spare
 stays RVT, and the spares count as cells in the Vt mix. Sign-off's structure
 check passes with them in the layout.
-
-Clock
-^^^^^
 
 A spare flop's clock pin is joined to its clock port's net before the tree is
 built, so the tree builder hangs it on a leaf like any register. A clock pin
@@ -1549,12 +1505,9 @@ signoff`` run it. The layout fails unless every rule below holds.
   and that range meets the other layout's (``OTHER_REVISION_RANGE``) only at
   the base revision.
 
-Since both layouts read their base revision 2, the revision alone does not
-tell them apart, and software reads it together with the chip's identity.
-Metal-only fixes draw from separate ranges, so that a fixed layout's revision
-also names its layout. The released layout's fixes take revisions 9 to 15
-and the compact layout's 3 to 8, while 0 and 1 belong to earlier releases. A
-range is written as the base and the span of fixes above it (``2 9-15``).
+A range (``REVISION_RANGE``) is written as the base and the span of fixes
+above it (``2 9-15``). The ranges of the two layouts are those of the
+interface (interface, section Address map).
 
 The check must also fail twelve broken copies: a pin moved to the other tie
 net, a pin left open, a pin on a new tie cell, a tie removed, a tie of
@@ -1587,30 +1540,20 @@ The base stage's database and DEF are copied into
 stage's database, DEF, netlist and parasitics are written there. The stage
 (``flow/metal_fix.tcl``, ``flow/metal_fix.mk``) takes three steps.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 14 86
-
-   * - Step
-     - Work
-   * - connect
-     - Records every cell's master, place, orientation and ``dont_touch``.
-       Applies the list, clearing ``dont_touch`` on each cell and net that it
-       touches, because the database refuses to move a pin of a kept cell.
-       Removes the wires of every touched net and writes the connected DEF.
-       Without holding, the router then routes the touched nets on the whole
-       database.
-   * - route
-     - With holding only. A scratch session reads the connected DEF and turns
-       every routed net that the list does not touch into special wiring of
-       the same shapes, so that the router treats it as fixed metal and
-       routes the touched nets alone. The scratch database is thrown away,
-       because the held nets cannot be made ordinary again.
-   * - finish
-     - Splices the touched nets' wiring from the scratch route into the
-       connected DEF, reads the result, restores ``dont_touch``, compares
-       every net's wiring with the base stage's DEF, runs the router's rule
-       check, extracts and times both corners.
+#. Connect. The stage records every cell's master, place, orientation and
+   ``dont_touch``, applies the list with ``dont_touch`` cleared on each cell
+   and net that it touches (the database refuses to move a pin of a kept
+   cell), removes the touched nets' wires and writes the connected DEF.
+   Without holding, the router then routes the touched nets on the whole
+   database.
+#. Route, with holding only. A scratch session turns every routed net that
+   the list does not touch into special wiring of the same shapes, so that
+   the router routes the touched nets alone. The scratch database is thrown
+   away, because the held nets cannot be made ordinary again.
+#. Finish. The touched nets' wiring is spliced into the connected DEF,
+   ``dont_touch`` is restored, every net's wiring is compared with the base
+   stage's DEF, and the router's rule check, extraction and timing at both
+   corners follow.
 
 The stage stops on any of these:
 
@@ -1625,9 +1568,8 @@ The stage stops on any of these:
 
 In either mode the nets routed again beyond the list are written to
 ``reports/STAGE_rerouted.txt`` in the stage's folder. Holding is the default
-because the incremental route of release 1.4's fix ripped up and routed again
-about 150 nets that its list did not touch (design review E5). With holding,
-no net beyond the list is routed again (run r23).
+because an incremental route also routes nets that the list does not touch
+(design review E5), and with it no other net is routed again (run r23).
 
 ``make metal-fix-test`` runs on the revision trial's folder and feeds the
 stage eight bad inputs, each of which must stop it: a missing cell, an
@@ -1668,395 +1610,138 @@ Saturation status ECO
 ---------------------
 
 Release 1.4 added the saturation status to release 1.3's routed layout in
-metal alone (run r19). Stage ``14_status`` applied its gate list to release
-1.3's final stage ``13_vt``. It connected 81 spare cells, 12 of them flops,
-and moved 22 input pins of existing cells onto the spares' outputs, with no
-cell added, removed, resized or moved. The RTL, model and benches of release
-1.4 were patches on copies of release 1.3's, so that the flow still built
-release 1.3's layout as the fix's base.
-
-The plan had two registers a lane, the registered saturation test and the
-flag. Release 1.3's netlist had no single net that carried the test.
-Synthesis had built the saturate-up and saturate-down selects separately,
-each as a small buffer tree that drives the 48 result muxes of the
-accumulate loop, and bit 47 of the sum before the select was not a net
-either. Each raw test therefore took a spare flop of its own, so release 1.4
-has three registers a lane (design review B6). The raw flops took their D
-pins straight from leaves of the select trees, with no gate in front,
-because the test ends the accumulate loop and no cell could be resized in
-metal. The flag's flop followed one edge later (design review E1).
+metal alone, with 81 spare cells and no cell added, removed, resized or moved
+(run r19). The plan had two registers a lane, the registered saturation test
+and the flag. Release 1.3's netlist had no single net that carried the test,
+so each raw test took a spare flop of its own, and the status has three
+registers a lane (design review B6). The raw flops take their D pins straight
+from the saturate-up and saturate-down selects of the accumulate loop, and the
+flag follows one edge later (design review E1).
 
 Fold
 ^^^^
 
-Release 1.5 folds the fix into the design and lays the block out again.
-``rtl/``, ``model/``, ``tb/skew_engine_tb.sv``, ``tests/reset_stop_tb.sv``
-and ``design.json`` are release 1.4's patched copies, with one change beyond
-the patches: the revision comes from the wrapper ``layout_revision`` and
-reads 2 (see Layout revision), and the model's ``LAYOUT_REVISION`` is 2.
-The locked bench is byte for byte release 1.4's patched bench. It takes
-every ``INFO`` value from the model (``INFO_VALUE``) and holds no revision of
-its own (design review B1). The fold keeps the three registers a lane, so
-that its RTL stays the one that release 1.4 proved and signed off. With the
-wrapper's ``VALUE`` at 1, the synthesized folded RTL is equivalent to release
-1.4's patched RTL (registers free, ``scan_en`` held at 0, the 8 macros
-compared at their pins). At revision 2 exactly two points differ,
-``value_q[16]`` and ``value_q[17]`` (``INFO`` bits 16 and 17).
-
-After that proof the raw registers joined the stage 3 gated group, which is
-not proved (see Saturation status). The status logic is synthesized with the
-rest, and the spare cells are placed again with none used. Release 1.4's
-configurations, patches, gate list and list of used spares left the
-repository with the fold, because they apply only to release 1.3's RTL
-(run r21).
-
+Release 1.5 folds the fix into the design and lays the block out again (run
+r21). The fold keeps the three registers a lane, so that its RTL stays the one
+that release 1.4 proved and signed off. The locked bench is release 1.4's
+patched bench byte for byte and takes every ``INFO`` value from the model
+(design review B1). With the wrapper's ``VALUE`` at 1, the
+synthesized folded RTL is equivalent to release 1.4's patched RTL (registers
+free, ``scan_en`` held at 0, the 8 macros compared at their pins). At revision
+2 exactly two points differ, ``value_q[16]`` and ``value_q[17]``. After that
+proof the raw registers joined the stage 3 gated group, which is not proved
+(see Saturation status).
 Compact layout
 --------------
 
 The compact layout is a derivative for a smaller slot of the same shape and
-neighbours: the gateway to the west, the quote engine to the east and the
-ring to the north. It lays the released netlist out at 64% starting
-utilization instead of 54%, with the same data flow, fences, pin edges and
-orders. Its outline is our own figure, beside the requirements. The
-requirements' outline binds the released layout, which keeps it and stays
-release 1.5's signed-off database, kept byte for byte and checked by its
-checksum, so that a metal-only fix applies to it. Every other target of the
-requirements binds both layouts. The sign-off configurations are
-``skew_engine_compact`` (937.5 MHz) and ``skew_engine_compact_1000``
-(1000 MHz), with the limits of the released layout's grades except the
-outline goal. Only what differs from the released layout is given below.
+neighbours. It lays the released netlist out at 64% starting utilization
+instead of 54%, with the same data flow, fences, pin edges and orders, and
+its figures stand beside the released layout's in the sections above. Its
+outline is our own figure, beside the requirements, and every other target
+binds both layouts. The released layout keeps the requirements' outline and
+stays release 1.5's signed-off database, kept byte for byte and checked by
+its checksum, so that a metal-only fix applies to it.
 
 Layout settings
 ^^^^^^^^^^^^^^^
 
-One set of scripts builds both layouts, and ``LAYOUT`` on make's command line
-picks one (``released`` by default, or ``compact``). Each layout has its own
-build folder (``build/skew_engine``, ``build/skew_engine_compact``), and the
-compact one copies the released one's synthesized netlist, so the two start
-from the same 21,149 cells. Every coordinate follows from the outline, the
-macros' sizes and the units' areas by the rules given under Floorplan, and
-no script or coordinate table is copied for a layout. The layouts differ in
-these settings only:
+``LAYOUT`` on make's command line picks a layout (``released`` by default, or
+``compact``). Each layout has its own build folder (``build/skew_engine``,
+``build/skew_engine_compact``), and the compact one copies the released one's
+synthesized netlist of 21,149 cells. Every coordinate follows from the rules
+under Floorplan, and no script or coordinate table is copied for a layout.
+The layouts differ in these settings only:
 
-.. list-table::
-   :header-rows: 1
-   :widths: 34 22 22 22
+============================  =====================  ==========================  ==============================
+Setting                       Released               Compact                     Used by
+============================  =====================  ==========================  ==============================
+``LAYOUT_NAME``               ``skew_engine``        ``skew_engine_compact``     build folder, sign-off
+                                                                                 configurations
+``CORE_UTILIZATION``          54                     64                          floorplan, floorplan check
+``CORE_ROWS``                 353                    325                         floorplan, floorplan check
+``OTHER_CORE_ROWS``           325                    353                         floorplan check's outline case
+``MD_PINS_BELOW_BANKS``       0 (market data over    1 (market data below the    floorplan
+                              the core height)       banks)
+``SPARE_BIN_ROWS``            8                      4                           spare placement
+``GRT_SETUP_REPAIR_OPTIONS``  none                   the repair of failing       global route stage
+                                                     paths' cells only
+``EXTRACTED_REFERENCE``       0                      1                           ECO and Vt recovery stages
+``REVISION_RANGE``            2 and 9 to 15          2 and 3 to 8                revision check
+============================  =====================  ==========================  ==============================
 
-   * - Setting
-     - Released
-     - Compact
-     - Used by
-   * - ``LAYOUT_NAME``
-     - ``skew_engine``
-     - ``skew_engine_compact``
-     - build folder, sign-off configurations
-   * - ``CORE_UTILIZATION``
-     - 54
-     - 64
-     - floorplan, floorplan check
-   * - ``CORE_ROWS``
-     - 353
-     - 325
-     - floorplan, floorplan check
-   * - ``OTHER_CORE_ROWS``
-     - 325
-     - 353
-     - floorplan check's outline case
-   * - ``MD_PINS_BELOW_BANKS``
-     - 0 (market data over the core height)
-     - 1 (market data below the banks)
-     - floorplan
-   * - ``SPARE_BIN_ROWS``
-     - 8
-     - 4
-     - spare placement
-   * - ``GRT_SETUP_REPAIR_OPTIONS``
-     - none
-     - the repair of failing paths' cells only
-     - global route stage
-   * - ``EXTRACTED_REFERENCE``
-     - 0
-     - 1
-     - ECO and Vt recovery stages
-   * - ``REVISION_RANGE``
-     - 2 and 9 to 15
-     - 2 and 3 to 8
-     - revision check
+The reasons for ``MD_PINS_BELOW_BANKS`` and ``SPARE_BIN_ROWS`` are given under
+Pins and Count and spread. The other two settings close the compact layout at
+1000 MHz.
+
+- ``GRT_SETUP_REPAIR_OPTIONS`` limits the global route stage's setup repair
+  to the cells of failing paths, because a repair of the whole design sized
+  it for area and gave back half the slack (run r25). The released layout
+  meets its margin at that stage and runs no repair.
+- ``EXTRACTED_REFERENCE`` makes the ECO and Vt recovery stages read the
+  stage's SPEF and define the slow corner before they read the constraints,
+  and only then define the fast corner, as sign-off does. The port budgets
+  count from the register that ``at_mean_arrival`` picks when the
+  constraints are read. Read before the extraction, the flow picked a
+  register about 9 ps earlier than sign-off's and read the fill inputs that
+  much better (run r26). ``make path-classes`` reads the SPEF first on both
+  layouts.
 
 A flow change made for the compact layout must either leave the released
 layout's final DEF equal to release 1.5's checksum, which ``make signoff``
 checks, or be a setting that the compact layout takes and the released layout
-keeps at its release 1.5 value. The spare placement's fallback (see Channel
-between row store and bank) acts only where a cluster finds no spot in its
-tile, which never happens in the released layout.
+keeps at its release 1.5 value. The spare placement's fallback (see Count and
+spread) acts only where a cluster finds no spot in its tile, which never
+happens in the released layout.
 
 Compact outline
 ^^^^^^^^^^^^^^^
 
-.. list-table::
-   :header-rows: 1
-   :widths: 40 30 30
-
-   * - Item
-     - Released
-     - Compact
-   * - Cells with scan flops, and macros
-     - 3,518 + 6,554 um2
-     - 3,518 + 6,554 um2
-   * - Core area at the starting utilization
-     - 18,652 um2 at 54%
-     - 15,738 um2 at 64%
-   * - Core height for W = 2H with 2.16 um margins
-     - frozen at 353 rows
-     - 87.63 um, rounded up to 325 rows
-   * - Core
-     - 194.94 x 95.31 um, 54.2%
-     - 179.82 x 87.75 um, 63.8%
-   * - Die
-     - 199.26 x 99.63 um (19,852 um2)
-     - 184.14 x 92.07 um (16,954 um2)
-
-The compact die is 14.6% smaller. Its limits allow one row either way
-(16,850 to 17,060 um2). The floorplan check holds the compact layout to 325
-rows at 64% and fails it at 353, as it holds the released layout to 353 rows
-at 54% and fails it at 325.
-
-Compact strips, columns and fences
-^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
-
-The strips keep their least width of 15 um, because their own cells would
-need only about 5 um. The columns take the rest, (179.82 - 2 x 15.012) / 4 =
-37.449 um, rounded down to 693 sites (37.422 um), and the east strip takes
-the remainder of 15.120 um. Each row store (16.72 x 84.00 um) stands flush on
-the south core edge at its column's west side with its pins facing east. Each
-bank (8.36 x 28.00 um) stands at the north edge at its column's east side
-with its pins facing west, lowered onto the M4 tracks as in the released
-layout.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 16 30 26 28
-
-   * - Fence
-     - x (um)
-     - y (um)
-     - Rows, and use at the floorplan
-   * - West
-     - 2.160 to 17.172
-     - 2.160 to 89.910
-     - 1,226 um2, 348 um2 of cells (28%)
-   * - Lane ``l``
-     - 17.172 + 37.422 ``l`` to 54.594 + 37.422 ``l``
-     - 2.160 to 89.910
-     - 1,436 to 1,499 um2, 655 to 659 um2 of cells (44 to 46%)
-   * - Ring
-     - 166.860 to 180.360
-     - 37.800 to 89.910
-     - 673 um2, 351 um2 of cells (52%)
-   * - East
-     - 166.860 to 180.360
-     - 2.160 to 37.800
-     - 481 um2, 86 um2 of cells (18%)
-   * - Market-data stage 2
-     - 180.360 to 181.980
-     - 2.160 to 89.910
-     - 142 um2, 106 um2 of cells (75%)
-
-Cell areas count every flop at its scan flop's size, and a lane's rows
-include its two soft blockages (286 um2). A lane's rows are 45% used at the
-floorplan, against 31% in the released layout (2,062 to 2,134 um2 of rows).
-
-Channel between row store and bank
-^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
-
-A row store reaches y = 86.16 um and a bank starts at y = 61.88 um, so the two
-overlap for 24.3 um, where the accumulator meets the bank's pins. Between
-their halos the channel's row pieces are 10.18 um long (released layout 13.96
-um). The soft blockages in front of the pins reach 2.16 um from the row store
-and 3.73 um from the bank, halos included, which leaves 6.45 um of free row
-between them (released layout 10.2 um). Every row piece, in the channel and
-elsewhere, gets a tap cell at each end from the end caps of tap insertion, and
-the floorplan check holds that for every piece.
-
-Spare clusters are placed in tiles spread over each fence, each at a spot of
-three by three bins clear of macros and soft blockages. Bins of 8 rows (2.16
-um) make a spot 6.48 um wide, which the 6.45 um of free channel cannot hold,
-so no compact cluster could stand in the upper third of a lane, beside the
-accumulators and saturation flags (run r25). The compact layout's bins are
-therefore 4 rows (``SPARE_BIN_ROWS``). In a compact column some tiles' spots
-all lie within ``SPARE_SPACING`` of the clusters placed before them, and such
-a cluster then takes the roomiest clear spot of its whole fence.
-
-Market-data stage 2 and the ring pins
-^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
-
-The stage 2 slice is sized for its synthesized cells (85 um2) at 60%, which
-gives 1.620 um (30 sites) over the compact core height (released layout
-1.512 um). Once the scan swap replaces its flops, its 106 um2 fill 75% of its
-rows (released layout 73%).
-
-The ring fence takes the east strip less that slice, 13.500 um. The ring pins
-stand on M5 only, one every fourth track (0.192 um), centred over the ring
-fence, so the 68 pins need 13.056 um. A ring fence too narrow for that stops
-the floorplan with an error. The floorplan check confirms that every ring pin
-stands on M5 over the ring fence.
-
-Compact pins
-^^^^^^^^^^^^
-
-The pins keep their edges, layers and orders (integration notes, section
-Compact layout). Each group is spread evenly
-over its span, each pin on the nearest free track. The west edge carries 323
-pins and the east 421 over 92 um.
-
-* The market data takes the M6 tracks from the core's south edge to the
-  banks' halo, one track in three or four (0.192 um at the least, against
-  0.320 um over the released layout's core height), and leaves the band of
-  the banks to the configuration buses.
-* The requote pins on M4 beside the east fence take one track in five
-  (0.240 um at the least, released layout 0.288 um).
-* The fill pins keep their pitch of 0.48 um at the middle of the west edge,
-  and the ring pins their one track in four.
-
-Compact routing across the macros
-^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
-
-M6 has about 1,438 tracks over the compact die's height. The 17 pairs of M6
-straps take 12 tracks each, which leaves about 1,234. The wires across each
-inner column boundary are those of the released layout (see Routing across
-the macros), 451, 520 and 589 from west to east, so they take 37, 42 and 48%
-of the free M6 tracks (released layout 34, 39 and 44%).
-
-The market data and the broadcast still run straight across on M6. Over a
-bank M6 is the only horizontal layer. In the band of the banks, from y = 61.88
-um to the core's north edge, it also carries the lanes' configuration read
-buses (``cfg_read_q``) and their repeaters east to the configuration unit at
-the north end of the ring fence. With the market data spread over the whole
-core height, as in the released layout, the first global route overflowed in
-that band (run r25). The compact layout therefore puts the market-data pins
-below the banks (``MD_PINS_BELOW_BANKS``), where the bus keeps its order and
-runs straight across, and its first global route has no overflow (run r26).
-Detailed routing starts only with no overflow after global routing.
-
-Clock tree of the compact layout
-^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
-
-The clock tree stage is the released layout's, with the same aims for the
-lane groups, the macro leads and the register skew (see Clock tree, and Hold
-plan and soft blockages). Groups, leads and skew are taken over all
-registers. A macro's buffer pair can hang no higher than the root net, which
-bounds the lead that the search can reach. The compact layout meets every aim
-at the tree stage and after routing (run record r26, section Clock tree and
-hold).
-
-Compact power grid and IR drop
-^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
-
-The grid keeps the layers, widths and pitches of the released layout (see
-Power grid) and shrinks with the die. The compact die takes 17 M9 straps of
-each rail, each a supply pin, against 18 in the released layout, and 17 pairs
-of M6 straps. The 3% a rail is shared between the block and the chip's grid,
-and the block's share is the same for both layouts (integration notes, section
-Power and IR drop), so the chip's part of the budget does not depend on the
-layout. As on the released layout, the drop is static and rests on the
-macros' typical-only views, so its figures are estimates (sign-off notes,
-section Results).
-
-Closure of the compact layout
-^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
-
-The compact layout closes at 1000 MHz with release 1.5's netlist and scripts.
-Beside the market data below the banks and the spare bins of 4 rows, two
-settings decide it.
-
-* The global route stage's setup repair changes only the cells of failing
-  paths (``GRT_SETUP_REPAIR_OPTIONS``). A repair of the whole design met the
-  fill FIFO's count path but then sized the whole design for area and gave
-  back half the slack (run r25). The released layout meets its margin at this
-  stage and runs no repair.
-* The ECO and Vt recovery stages read the constraints on the stage's
-  extraction (``EXTRACTED_REFERENCE``). The port budgets count from a
-  reference register that ``at_mean_arrival`` picks once, when the
-  constraints are read, and the input delay counts from that register's late
-  arrival. These stages therefore read the libraries, the database, the RC
-  settings and the stage's SPEF, define the slow corner, read the constraints
-  and only then define the fast corner, as sign-off does. Read before the
-  extraction with both corners defined, the flow picked a register about 9 ps
-  earlier than sign-off's and read the fill inputs that much better (run r26).
-  ``make path-classes`` reads the SPEF before the constraints on both
-  layouts. The released layout keeps its release 1.5 reading, so that its
-  final DEF stays release 1.5's.
-
-Vt recovery keeps its setup margin of 40 ps on both layouts (see Vt plan).
-The compact layout's measured figures stand beside the released layout's
-(sign-off notes, section Results).
-
+The compact outline follows the derivation under Outline, at 64% and from the
+netlist of release 1.5. Its die is 14.6% smaller than the released one, and
+its own limits allow one row either way (16,850 to 17,060 um2).
 Targets
 -------
 
 Each target binds both layouts, except the outline, which each layout has of
-its own. Timing is judged at 1000 MHz by ``skew_engine_1000`` and
-``skew_engine_compact_1000``, and at 937.5 MHz by ``skew_engine`` and
-``skew_engine_compact``. Release 1.6 is measured against these targets in
-run r27 (sign-off notes, section Results).
+its own, and timing is judged at both grades. Release 1.6 is measured against
+these targets in run r27 (sign-off notes, section Results).
 
-.. list-table::
-   :header-rows: 1
-   :widths: 24 42 34
-
-   * - Target
-     - Value
-     - Judged by
-   * - Core clock
-     - 1000 MHz, and 937.5 MHz as the second grade, at SS, 0.63 V, 100 C,
-       5% OCV, hold also at FF
-     - sign-off of each grade, both modes
-   * - Ring clock, scan shift
-     - 125 MHz, 100 MHz
-     - sign-off
-   * - Uncertainty
-     - 32 ps setup, 8 ps hold
-     - sign-off
-   * - Port budgets
-     - as in Port budgets below
-     - sign-off
-   * - Throughput and latency
-     - at most 4.0 cycles a fill, first record within 13 cycles and last
-       within 16
-     - ``fill_interval_cycles``, ``first_requote_cycles``,
-       ``last_requote_cycles``, ``+test=workload``
-   * - Records
-     - bit-exact against the reference model
-     - every bench run
-   * - Ring node and lane rules
-     - every model property
-     - ``make model``
-   * - Reset length
-     - 4 ring cycles, alone and together
-     - ``+test=core_reset``, ``+test=ring_reset``, ``+test=both_reset``
-   * - Size
-     - about 26,000 placed standard cells within 10% (see Size), 8 macros
-     - ``make size-check``
-   * - Outline
-     - W = 2H at the starting utilization within one row, released 54% and
-       a die of 19,740 to 19,961 um2, compact 64% and 16,850 to 17,060 um2
-     - floorplan check, sign-off (``die_area_um2``) of each layout
-   * - Pins and layers
-     - edges as in Pins, signals M1 to M7, power M8 and M9
-     - floorplan check, sign-off
-   * - Hold buffers
-     - within the budget of Hold plan and soft blockages
-     - clock tree stage's log
-   * - IR drop
-     - 3% a rail (21 mV)
-     - sign-off power and IR
-   * - Scan
-     - 8 chains, 7 core and 1 ring
-     - ``make scan-flush``, floorplan check
-   * - Vt mix and leakage
-     - SLVT at most 28%, RVT at least 35% of standard cells, leakage at TT,
-       25 C, before and after recovery
-     - Vt report on the final netlist
+======================  ===========================================  ================================
+Target                  Value                                        Judged by
+======================  ===========================================  ================================
+Core clock              1000 MHz, and 937.5 MHz as the second        sign-off of each grade, both
+                        grade, at SS, 0.63 V, 100 C, 5% OCV, hold    modes
+                        also at FF
+Ring clock, scan shift  125 MHz, 100 MHz                             sign-off
+Uncertainty             32 ps setup, 8 ps hold                       sign-off
+Port budgets            as under Port budgets                        sign-off
+Throughput, latency     at most 4.0 cycles a fill, first record      ``fill_interval_cycles``,
+                        within 13 cycles and last within 16          ``first_requote_cycles``,
+                                                                     ``last_requote_cycles``,
+                                                                     ``+test=workload``
+Records                 bit-exact against the reference model        every bench run
+Ring node, lane rules   every model property                         ``make model``
+Reset length            4 ring cycles, alone and together            ``+test=core_reset``,
+                                                                     ``+test=ring_reset``,
+                                                                     ``+test=both_reset``
+Size                    about 26,000 placed standard cells within    ``make size-check``
+                        10% (see Size), 8 macros
+Outline                 W = 2H at the starting utilization within    floorplan check, sign-off
+                        one row, released 54% and a die of 19,740    (``die_area_um2``) of each
+                        to 19,961 um2, compact 64% and 16,850 to     layout
+                        17,060 um2
+Pins and layers         edges as under Pins, signals M1 to M7,       floorplan check, sign-off
+                        power M8 and M9
+Hold buffers            within the budget under Hold plan and soft   clock tree stage's log
+                        blockages
+IR drop                 3% a rail (21 mV)                            sign-off power and IR
+Scan                    8 chains, 7 core and 1 ring                  ``make scan-flush``, floorplan
+                                                                     check
+Vt mix and leakage      SLVT at most 28%, RVT at least 35% of        Vt report on the final netlist
+                        standard cells, leakage at TT, 25 C,
+                        before and after recovery
+======================  ===========================================  ================================
 
 Timing and Vt plan
 ------------------
@@ -2067,26 +1752,15 @@ Flop to flop
 The core period at SS is shared out as below at both grades. Every register
 is an RVT scan flop.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 60 20 20
-
-   * - Core clock at SS, 0.63 V, 100 C (ps)
-     - 937.5 MHz
-     - 1000 MHz
-   * - Period
-     - 1,066.7
-     - 1,000.0
-   * - Less setup uncertainty
-     - 1,034.7
-     - 968.0
-   * - Divided by 1.05 for the 5% derate on the data path
-     - 985
-     - 922
-   * - Less clock-to-output (80 to 106 with load) and setup (37 to 42) of
-       the scan flop
-     - 837 to 868
-     - 774 to 805
+==================================================================  =============  =============
+Core clock at SS, 0.63 V, 100 C (ps)                                937.5 MHz      1000 MHz
+==================================================================  =============  =============
+Period                                                              1,066.7        1,000.0
+Less setup uncertainty                                              1,034.7        968.0
+Divided by 1.05 for the 5% derate on the data path                  985            922
+Less clock-to-output (80 to 106 with load) and setup (37 to 42)     837 to 868     774 to 805
+of the scan flop
+==================================================================  =============  =============
 
 The clock costs a path its launch arrival less its capture arrival less the
 reconvergence credit. Between two registers under one clock gate this is 14
@@ -2097,53 +1771,34 @@ groups, which the lane balance bounds (see Clock tree).
 The accumulate, saturate and forward path of each lane is one cycle by
 requirement, so the accumulate loop is the likeliest user of SLVT. The latency
 bound allows each multiply only two stages, so their depth cannot be pipelined
-away and their Vt recovery must still hold setup at SS. The row store's read
-is followed only by the compaction before ``row_q``, and the macro clock lead
-gives it about 90 ps more at SS.
+away and their Vt recovery must still hold setup at SS.
 
 Port budgets
 ^^^^^^^^^^^^
 
 The budgets are the specification's input and output delays, the same in ps
-at both grades. What is left inside the block at SS, before the derate, is one
-period less the external delay and the setup uncertainty.
+at both grades (integration notes, section Port budgets). What is left inside
+the block at SS, before the derate, is one period less the external delay and
+the setup uncertainty.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 22 18 16 44
-
-   * - Ports
-     - External delay
-     - Left inside, 937.5 / 1000 MHz
-     - What must fit
-   * - ``fill_*`` in
-     - 425 ps
-     - 610 / 543 ps
-     - input wire, FIFO write select, setup
-   * - ``fill_ready`` out
-     - 425 ps
-     - 610 / 543 ps
-     - clock latency, clock-to-output, wire to the pin
-   * - ``md_in_*``
-     - 530 ps
-     - 505 / 438 ps
-     - wire from the pin to stage 1 in the west strip, setup
-   * - ``md_out_*``, ``rq_*``
-     - 480 ps
-     - 555 / 488 ps
-     - clock latency, clock-to-output, wire from the east strip to the pin
-   * - ``ring_*``
-     - 4 ns
-     - 3.97 ns
-     - look-ahead decode into the output register, or clock-to-output
-   * - every port in ``shift``
-     - 2.5 ns
-     - 7.47 ns
-     - scan path to or from the chain's end flop
-   * - clocks, resets, ``scan_*`` in ``func``
-     - 0.5 ns
-     -
-     - resets into their synchronizers, bounded as asynchronous inputs
+=====================================  ========  ===============  =============================================
+Ports                                  Outside   Left inside,     What must fit
+                                                 937.5 / 1000
+                                                 MHz
+=====================================  ========  ===============  =============================================
+``fill_*`` in                          425 ps    610 / 543 ps     input wire, FIFO write select, setup
+``fill_ready`` out                     425 ps    610 / 543 ps     clock latency, clock-to-output, wire to the
+                                                                  pin
+``md_in_*``                            530 ps    505 / 438 ps     wire from the pin to stage 1 in the west
+                                                                  strip, setup
+``md_out_*``, ``rq_*``                 480 ps    555 / 488 ps     clock latency, clock-to-output, wire from
+                                                                  the east strip to the pin
+``ring_*``                             4 ns      3.97 ns          look-ahead decode into the output register,
+                                                                  or clock-to-output
+every port in ``shift``                2.5 ns    7.47 ns          scan path to or from the chain's end flop
+clocks, resets, ``scan_*`` in          0.5 ns                     resets into their synchronizers, bounded as
+``func``                                                          asynchronous inputs
+=====================================  ========  ===============  =============================================
 
 The market-data input and the two east-bound outputs are the tight ones, so
 their flops sit in the edge strips, within 14 um of their pins.
@@ -2163,11 +1818,9 @@ A swap is taken back when a slack that it can reach falls below its margin
 where it was above, or falls at all where it was below. The margins are 40 ps
 of setup at SS at 1.0 ns and 5 ps of hold at FF, and the design's worst and
 total slacks and its slew violations are held too, so recovery never worsens
-the worst path. The setup margin is 40 ps and not 30 because the flow's
-two-corner session read the fill inputs about 9 ps better than sign-off, and
-at 30 ps those paths came out at +23.3 ps in sign-off (run r22). The compact
-layout's stages now read them as sign-off does, and the margin stays 40 ps on
-both layouts.
+the worst path. The setup margin is 40 ps rather than 30 ps because the
+released layout's stages read the fill inputs about 9 ps better than sign-off
+(run r22), and it is the same on both layouts.
 
 The mix is judged after recovery, SLVT at most 28% of standard cells and RVT
 at least 35%. The cap is for the whole block, and the lanes, which are two
@@ -2180,13 +1833,11 @@ Closure at 1000 MHz
 
 The 1000 MHz grade keeps every cycle count, port budget in ps, corner,
 uncertainty, ring and shift clock, outline, fence and the Vt mix, and only the
-core period shrinks, by 66.7 ps. One layout is closed at 1.0 ns
+core period shrinks, by 66.7 ps. Each layout is closed at 1.0 ns
 (``CORE_CLOCK_PERIOD``) and signed off at both grades, each with its own
-limits and its own period in the constraints. Release 1.2's layout missed at
-1.0 ns by 33.2 to 44.5 ps in every class below but the row-store read, the
-ports and the crossings (run r16). The layout of run r17 closed with release
-1.2's RTL unchanged, and the clock tree stage of run r22 gives the layouts
-that stand.
+limits and its own period in the constraints. Release 1.2's RTL closes at
+1.0 ns unchanged (run r17), and the layouts that stand take the clock tree of
+run r22.
 
 ``make path-classes`` sorts the setup endpoints at SS of a routed stage, on
 its extraction, into the classes of the plan (``CLASS_SLACK_MAX`` ps, 0 by
@@ -2217,8 +1868,7 @@ clock, Vt, sizing and placement, and RTL last.
        r22).
    * - Reset and clock-gate enables
      - The core reset reaches market-data stage 1's clock-gate enable through
-       the root gate, which the folded RTL synthesizes with the rest, so
-       repair sizes that tree (run r17).
+       the root gate, so repair sizes that tree (run r17).
    * - Scan enable, bounded to one period
      - The flow bounds ``scan_en`` to one core period so that repair buffers
        its tree. Sign-off holds ``scan_en`` by case analysis in both modes,
@@ -2233,26 +1883,17 @@ the crossings' bounds shrink with the period.
 
 The stages keep these settings for the grade:
 
-* Synthesis reads the constraints at 1.0 ns, so it maps for it, and repair
-  may use SLVT after the tree, at global route and on the extracted wires.
-* Global placement is timing-driven at 1.0 ns and keeps the fences, and
-  repair's buffers join the fence that they stand in.
-* The clock tree stage trims and balances every gated group of a lane and
-  brings each macro's lead into its window (see Clock tree, and Hold plan and
-  soft blockages). The tree builder's register skew stays bounded at 30 ps,
-  and sign-off checks that the port registers stay within 5% of the period or
-  30 ps of the mean arrival.
+* Synthesis reads the constraints at 1.0 ns, and repair may use SLVT after
+  the tree, at global route and on the extracted wires.
+* Global placement is timing-driven at 1.0 ns and keeps the fences.
+* The clock tree stage meets the aims under Clock tree, with the tree
+  builder's register skew bounded at 30 ps.
 * The setup repair of the global route and ECO stages runs only when a path
-  misses its margin (5 ps at global route). With every path met at +30.5 ps
-  it had still resized 685 cells for area and power and left +14.8 ps (run
-  r22).
+  misses its margin (5 ps at global route), because a repair with every path
+  met still resizes cells for area and gives back slack (run r22).
 * Vt recovery keeps 40 ps of setup (see Vt plan).
 
-No register stage was spent. The first and last records leave at edges 12
-and 15 against bounds of 13 and 16, so one register stage could still be
-spent in a multiply within the bounds. That would be an RTL change, to be
-followed by the bench, mutants and coverage. Row store 0's lead on the
-released layout ends 0.7 ps over its window after routing, while its hold
-and its write data's setup pass sign-off at both grades (run r22). The worst
-path of each class on each layout is measured by sign-off (sign-off notes,
-section Results).
+No register stage was spent, so the spare cycle of the latency (section Lane
+pipeline) is still free for a multiply, as an RTL change followed by the
+bench, mutants and coverage. Row store 0's lead on the released layout after
+routing is an open item (sign-off notes, section Row store 0 clock lead).
