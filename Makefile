@@ -275,24 +275,26 @@ signoff-run:
 	exit $$failed
 
 # A clean rebuild of both layouts to the final GDS and the views, then for each the whole sign-off
-# of both grades and the own checks, and the released layout's final DEF against release 1.5's.
+# of both grades and the own checks, and each layout's final DEF against its release's checksum.
 # Steps after a layout are not run once it fails, and count as failed.
 LAYOUTS = released compact
 AFTER_LAYOUT = views signoff-run view-readback reset-x scan-flush vt-report size-check check check-final spare-check \
   revision-check reset-stop-rtl reset-stop-netlist
-RELEASED_CHECKSUM = 1.5
+RELEASED_CHECKSUM = $(if $(filter compact,$(LAYOUT)),1.6,1.5)
 
 .PHONY: signoff-layout released-checksum
 signoff:
 	rm -rf $(foreach layout,$(LAYOUTS),$(CURDIR)/build/$(call layout_name,$(layout)))
 	@failed=0; \
 	for layout in $(LAYOUTS); do $(MAKE) --no-print-directory LAYOUT=$$layout signoff-layout || failed=1; done; \
-	$(MAKE) --no-print-directory LAYOUT=released released-checksum > build/released_checksum.log 2>&1 || failed=1; \
+	for layout in $(LAYOUTS); do \
+	  $(MAKE) --no-print-directory LAYOUT=$$layout released-checksum > build/released_checksum_$$layout.log 2>&1 || failed=1; \
+	done; \
 	echo; echo "SIGN-OFF OF BOTH LAYOUTS"; \
 	for summary in $(foreach layout,$(LAYOUTS),build/$(call layout_name,$(layout))/logs/signoff_summary.txt); do \
 	  cat $$summary 2> /dev/null || { echo "no summary in $$summary"; failed=1; }; \
 	done; \
-	tail -n 1 build/released_checksum.log; \
+	for layout in $(LAYOUTS); do tail -n 1 build/released_checksum_$$layout.log; done; \
 	test $$failed -eq 0
 
 signoff-layout:
@@ -320,8 +322,8 @@ signoff-layout:
 	test $$failed -eq 0
 
 # The released layout is release 1.5's signed-off database, kept byte for byte so that a metal-only
-# fix applies to it. Its final DEF must equal release 1.5's checksum in flow/releases.tsv, and a
-# copy with one changed line must fail.
+# fix applies to it, and the compact layout is release 1.6's. Each final DEF must equal its
+# release's checksum in flow/releases.tsv, and a copy with one changed line must fail.
 released-checksum: $(RESULTS_DIR)/$(FINAL_STAGE).odb
 	@test "$(NUM_CORES)" = 8 || { echo "release checksum: the releases are built at 8 threads, not $(NUM_CORES)"; exit 1; }
 	@bash checks/release_checksum_test.sh $(RELEASED_CHECKSUM) $(RESULTS_DIR)/$(FINAL_STAGE).def

@@ -408,7 +408,13 @@ bad input and run it every time, and the check passes only if that run fails.
      - a broken copy, the stage before the spares, bad lists
    * - ``revision-check``
      - the revision's tie nets against the layout's revision and range
-     - ten copies broken by ``tests/cases/revision_bad.tcl``
+     - eight copies broken by ``tests/cases/revision_bad.tcl``, the good
+       layout at a wrong value and at a revision of the other layout's
+       range, both layouts given one range, and a layout that is not there
+   * - ``doc-check``
+     - every section cited by title against the headings of the document
+       cited
+     - a copy with a renamed heading and a citation of a missing section
    * - ``reset-stop-rtl``, ``reset-stop-netlist``
      - the five runs of the reset-stop bench (resets released while
        ``core_clk`` is stopped) on the RTL and on a netlist written from the
@@ -416,13 +422,15 @@ bad input and run it every time, and the check passes only if that run fails.
      - release 1.1's clearing logic (``fault_release_1_1``), which sign-off's
        faults check plants and this run must catch
    * - ``released-checksum``
-     - the released layout's final DEF against release 1.5's checksum, at
-       eight threads only
+     - each layout's final DEF against its release's checksum (release 1.5
+       for the released layout, 1.6 for the compact one), at eight threads
+       only
      - a copy with one component moved
 
 ``make ci`` runs ``flow-check``, ``equivalence`` and ``early`` on each
 layout's placed design beside the floorplan check, the revision check and the
-reset-stop bench. ``make signoff`` does not run these three.
+reset-stop bench, and ``doc-check`` once. ``make signoff`` does not run these
+four.
 
 What was not checked
 --------------------
@@ -519,13 +527,14 @@ Open items
 The block is signed off, and none of these items is on a pending list. Each
 is left as it is for the cause given.
 
-Ring model liveness
-^^^^^^^^^^^^^^^^^^^
+Ring model cut
+^^^^^^^^^^^^^^
 
-The ring model's liveness proof for release 1.2's clock stops did not finish,
-and ``make model`` reports that run as stopped at its five-minute limit. The
-ring model with clock stops is checked for safety only, at a cut size
-(specification, section Protocol models).
+The ring model with clock stops is proved, liveness included, only at cuts
+that end within five minutes: one pulse after the first with one stop, and two
+pulses with no stop. Two pulses together with a stop passed its safety checks
+and covers once outside ``make model`` (run r28), and its liveness is not
+proved (specification, section What the cuts leave out).
 
 Second core reset after a late restart
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^

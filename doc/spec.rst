@@ -604,45 +604,50 @@ Protocol models
 ---------------
 
 Two models written in Murphi check the rules of the ring node and the lane
-exhaustively. ``make model`` builds and runs both, with eight threads and a
-limit of five minutes each. The ring model is run twice from one source, with
-the clearing logic of release 1.2, which must pass, and with that of release
-1.1, which must fail. It is not part of CI.
+exhaustively. ``make model`` builds and runs them with eight threads and a
+limit of five minutes a run. It is not part of CI, and it needs the ``rumur``
+package. A run that reaches the limit fails. The ring model is run three
+times from one source: twice with the clearing logic of release 1.2, which
+must pass, at two cuts, and once with that of release 1.1, which must fail.
 
 .. list-table::
    :header-rows: 1
-   :widths: 10 60 30
+   :widths: 16 18 36 30
 
-   * - Model
-     - Covers
-     - Result
-   * - Ring, 1.2
-     - one ring node slot by slot with the rules of Ring node, both sides of
-       the crossing FIFOs with their own pointers, entries and clearing, the
-       clearing handshake with the missed-reset requests of release 1.2,
-       ``core_clk`` stopping and starting, both reset inputs under the rules
-       of the release, a ring master with four tags, and other nodes'
-       traffic as any whole frames, cut frames included
-     - no safety error in 39.7 million states, every cover reached; the
-       liveness proof did not finish, so not a pass (see below)
-   * - Ring, 1.1
-     - the same with the 1.1 clearing logic
-     - fails as it must, 4,330,056 states in 83 s
-   * - Lane
-     - the entry stages, the forwarding and the bank's read and write edges
-       cycle by cycle, with the dispatch spacing, every compacted row of up
-       to four entries on two targets, and the configuration unit's hold,
-       drain and access
-     - passes, 779,904 states in about 14 s (27 s on one thread)
+   * - Run
+     - Cut
+     - Proves
+     - Result (run r28)
+   * - ``ring``
+     - one reset pulse after the first, one stop of ``core_clk``
+     - every safety check and cover below, and both liveness properties
+     - passes, 2,652,934 states in 229 s, every cover reached
+   * - ``ring_two_pulses``
+     - two pulses after the first, no stop
+     - every safety check and both liveness properties; the covers are
+       dropped, since those of a stop cannot be reached
+     - passes, 1,178,484 states in 104 s
+   * - ``ring_1_1``
+     - as ``ring``, with the 1.1 clearing logic
+     - must fail
+     - fails as it must in 1 s, "core domain not reset after a core
+       reset"
+   * - ``lane``
+     - as described below
+     - every check of the lane model
+     - passes, 779,904 states in 4 s
 
-The ring model checks that every consumed command is answered exactly once,
-accepted ones in arrival order, that ``BUSY`` comes only with four commands
-outstanding and a refused command is never answered ``OK``, that no response
-carries data from a response FIFO not yet clear, and that no frame is split.
-It also checks that the master always has a free tag and that every command
-can still be answered once resets stop. For resets released while
-``core_clk`` is stopped it adds these checks.
+The ring model holds one ring node slot by slot with the rules of Ring node,
+both sides of the crossing FIFOs with their own pointers, entries and
+clearing, the clearing handshake with the missed-reset requests, ``core_clk``
+stopping and starting, both reset inputs under the rules of the interface
+(interface, section Resets), a ring master with four tags, and other nodes'
+traffic as any whole frames, cut frames included. Its safety checks are these.
 
+- Every consumed command is answered exactly once, accepted ones in arrival
+  order. ``BUSY`` comes only with the queue full, and a refused command is
+  never answered ``OK``. No frame is split, and the master always has a free
+  tag.
 - ``OK`` never carries the response of another command, an entry already
   read, or a response to a command from before a reset.
 - The core never reads a command entry already read or never written, and
@@ -651,11 +656,13 @@ can still be answered once resets stop. For resets released while
 - After a core reset the core domain is reset, and after either reset the
   core side of the crossing clears, within 10 ring cycles of ``core_clk``
   running.
-- The node serves commands again once resets stop.
 
-Covers show each reset released during a stop with a command queued in the
-node, in the command FIFO and in the response FIFO, and a reset that falls and
-rises inside one stop.
+The two liveness properties are that every command is answered once resets
+stop, and that the node serves commands again once resets stop. Covers show
+each reset released during a stop with a command queued in the node, in the
+command FIFO and in the response FIFO, a reset that falls and rises inside
+one stop, and a command from before a reset carried out as ``core_clk``
+starts.
 
 The model counts time in ring cycles. A reset input changes early in a cycle,
 and the core sees it in that cycle, or late, and the core sees it in the next
@@ -668,41 +675,55 @@ the synchronizers' values from before the stop. Resets are held low for at
 least four ring cycles, and high between pulses for at least four
 (``RESET_GAP``). The covered flags have no reset and start with any value.
 
-The 1.1 logic fails as expected. A command waits in the command FIFO, the core
-reset falls late in a ring cycle and ``core_clk`` stops before the core sees
-it. The ring side clears and answers the command ``RESET``, and the reset is
-released during the stop. After the restart the core, never reset, carries
-out the command and then reads an entry that was never written.
+The 1.1 logic fails as it must. The core reset is pulsed wholly inside a stop
+of ``core_clk``, and the ring side sees it. After the restart the core domain
+is never reset, and the model reports it 10 ring cycles later.
 
-The model follows the revised 1.2 logic: a view is covered only by a rise of
-the acknowledgement, a request is raised only after the acknowledgement has
-been low for two edges, the clearing flag is loaded from the next value of the
-requests, ``wait_unseen_q`` rises only out of reset with the flag low and not
-yet seen, and the core side also holds while it sees the flag. An earlier
-draft of this logic failed in two ways, both through an acknowledgement left
-high from before a clock stop. At the sizes above, with any number of resets
-and stops, the revised logic found no error in 13,130,000 states before the
-five-minute limit on two threads, and the search had not finished. The model
-is therefore cut further: after the first reset at most two more pulses of
-either input (``PULSES``) and one stop of ``core_clk`` (``STOPS``). The cut
-leaves out traces with a second stop or a third pulse, which the reset-stop
-bench covers in simulation. At this cut the 1.1 logic fails in 9 s (1.3
-million states, "core domain not reset after a core reset"). The 1.2 logic
-explored every state, 39.7 million, in about 460 s on six threads with no
-safety error and every cover reached. Its liveness proof had 63.6 million
-constraints left when it was stopped after 817 s, so the two liveness
-properties are not proved for 1.2, and ``make model``, which stops each run at
-five minutes on eight threads, reports the 1.2 run as stopped at the limit.
-An earlier run without the rule on the time between two pulses (``RESET_GAP``
-of 0) found no error in 13,110,000 states before the limit.
+What the cuts leave out
+^^^^^^^^^^^^^^^^^^^^^^^
 
-The lane model checks that every
-update sees all earlier updates of its contract, never uses a corrupt read and
-carries the bank's gain, that ``row_q`` is never reloaded with entries left,
-and that the hold waits at most 9 busy edges.
+The node's queue and both FIFOs are cut to two entries and the tags to four,
+because four entries ran past five minutes, so ``BUSY`` is checked at a full
+queue of two. After the power-up reset the runs allow at most two more
+pulses of either input and at most one stop of ``core_clk``, in the
+combinations of the table. These traces are left out:
 
-The models found these cases in the plan as first written. Each fix is in this
-note.
+- a second stop of ``core_clk``, and a third pulse after the first;
+- two pulses together with a stop. Its safety checks and covers passed once
+  outside ``make model``, in 39,725,520 states and 348 s on eight threads
+  (run r28), and its liveness is not proved.
+
+The reset-stop bench drives resets released during a stop in simulation, but
+not exhaustively (sign-off notes, section Own checks).
+
+Only one node is modelled, and the address is folded into the tag. There are
+no data values and no ``ADDRESS`` status. The configuration unit carries out a
+command in one step, and fills, records and ``LIMIT`` are reduced to whether
+the core domain has been reset. A stop or start of ``core_clk`` inside a ring
+cycle is only modelled through the early and late changes above, and
+metastability in the pointer synchronizers is not modelled.
+
+Lane model
+^^^^^^^^^^
+
+The lane model holds the entry stages, the forwarding and the bank's read and
+write edges cycle by cycle, with the dispatch spacing, every compacted row of
+up to four entries on two targets, and the configuration unit's hold, drain
+and access. It checks that every update sees all earlier updates of its
+contract, never uses a corrupt read and carries the bank's gain, that
+``row_q`` is never reloaded with entries left, and that the hold waits at most
+9 busy edges. The inventory counts modulo 4 with one added for each entry, the
+gain has one bit, and rows are arbitrary for each fill. Row store contents
+and the hedge entry read-modify-write are not modelled, only that the lane is
+empty at the access. Nothing after the bank write is modelled (rounding, gain
+multiply, records), nor ``LIMIT`` staging, the fill FIFO, resets or the
+``INV_LO`` and ``INV_HI`` split. The lane's liveness check ran past five
+minutes and is replaced by the bound on the hold's wait.
+
+What the models decided
+^^^^^^^^^^^^^^^^^^^^^^^
+
+The models found these cases in the plan as first written.
 
 .. list-table::
    :header-rows: 1
@@ -731,6 +752,14 @@ note.
      - a refusal with no slot, when a response started ahead of a header for
        this node (design review R19)
      - a header at the port never counts as free
+   * - Ring
+     - an acknowledgement left high from before a clock stop covered a new
+       reset (release 1.2, run r14)
+     - a view is covered only by a rise of the acknowledgement, a request is
+       raised only after the acknowledgement has been low for two edges, the
+       clearing flag is loaded from the next value of the requests,
+       ``wait_unseen_q`` rises only out of reset with the flag low and not
+       yet seen, and the core side also holds while it sees the flag
    * - Lane
      - with the accumulate taking inventory and gain from the ``n-1``
        forward, a lane that skipped the ``n-3`` forward whenever ``n-1`` had
@@ -769,25 +798,6 @@ a counterexample.
   ``RESET`` answers waiting on the response FIFO.
 - Lane: the gain not forwarded from ``n-3`` (design review R1), each forward
   removed in turn, and the ``n-3`` forward skipped when ``n-1`` matches.
-
-What the models leave out is left to the testbench.
-
-- Ring: only one node is modelled, and the address is folded into the tag.
-  There are no data values and no ``ADDRESS`` status. The queue and both
-  FIFOs are cut to two entries and the tags to four, because four entries ran
-  past five minutes, so ``BUSY`` is checked at a full queue of two. The
-  configuration unit carries out a command in one step, and fills, records
-  and ``LIMIT`` are reduced to whether the core domain has been reset. A stop
-  or start of ``core_clk`` inside a ring cycle is only modelled through the
-  early and late changes above, and metastability in the pointer
-  synchronizers is not modelled.
-- Lane: the inventory counts modulo 4 with one added for each entry, the gain
-  has one bit, and rows are arbitrary for each fill. Row store contents and
-  the hedge entry read-modify-write are not modelled, only that the lane is
-  empty at the access. Nothing after the bank write is modelled (rounding,
-  gain multiply, records), nor ``LIMIT`` staging, the fill FIFO, resets or the
-  ``INV_LO`` and ``INV_HI`` split. The lane's liveness check ran past five
-  minutes and was replaced by the bound on the hold's wait.
 
 Floorplan
 ---------

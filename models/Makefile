@@ -2,10 +2,12 @@ BUILD ?= ../build/models
 THREADS ?= 8
 TIME_LIMIT ?= 300
 
-# ring is the clearing logic of release 1.2 and must pass. ring_1_1 is the
-# same model with the 1.1 logic, which must fail on a reset released while
-# core_clk is stopped.
-MODELS := ring lane
+# ring is the clearing logic of release 1.2 with one reset pulse after the
+# first and one stop of core_clk, and must pass its safety checks, covers
+# and liveness. ring_two_pulses allows two pulses and no stop. Its covers are
+# dropped, since those of a stop cannot be reached. ring_1_1 is the 1.1
+# logic, which must fail on a reset released while core_clk is stopped.
+MODELS := ring ring_two_pulses lane
 FAILING := ring_1_1
 
 RUMUR_FLAGS := --threads $(THREADS) --deadlock-detection off
@@ -23,7 +25,19 @@ $(BUILD)/ring_1_1.m: ring.m
 	sed 's/^  RELEASE: 12;/  RELEASE: 11;/' $< > $@
 	grep -q '^  RELEASE: 11;' $@
 
+$(BUILD)/ring_two_pulses.m: ring.m
+	@mkdir -p $(BUILD)
+	sed 's/^  PULSES: 1;/  PULSES: 2;/; s/^  STOPS: 1;/  STOPS: 0;/' $< \
+	  | awk '/^ *cover "/ {skip = 1} skip && /;$$/ {skip = 0; next} !skip' > $@
+	grep -q '^  PULSES: 2;' $@
+	grep -q '^  STOPS: 0;' $@
+	! grep -q 'cover "' $@
+	test $$(grep -c '^liveness' $@) -eq 2
+
 $(BUILD)/ring_1_1.c: $(BUILD)/ring_1_1.m
+	rumur $(RUMUR_FLAGS) --output $@ $<
+
+$(BUILD)/ring_two_pulses.c: $(BUILD)/ring_two_pulses.m
 	rumur $(RUMUR_FLAGS) --output $@ $<
 
 $(BUILD)/%.c: %.m

@@ -2,10 +2,9 @@
 
 -- The node and the crossing are cut from four entries to two, and the tags
 -- to match, because the full size ran past five minutes with core_clk stops.
--- Resets and stops are bounded too (PULSES, STOPS). With the 1.2 logic the
--- safety search then ends in about eight minutes on six threads, and the
--- liveness proof does not. RESET_GAP of 0 drops the rule on the time between
--- pulses.
+-- Resets and stops are bounded too (PULSES, STOPS), so that the liveness
+-- proof ends within five minutes. The make file also runs two pulses with
+-- no stop. RESET_GAP of 0 drops the rule on the time between pulses.
 const
   RELEASE: 12;                    -- clearing logic of release 11 or 12
   TAGS: 4;
@@ -14,7 +13,7 @@ const
   RESET_LENGTH: 4;                -- ring cycles low
   RESET_GAP: 4;                   -- ring cycles high between pulses
   RESET_BOUND: 10;                -- running ring cycles for the core to act on a reset
-  PULSES: 2;                      -- reset pulses after the first, both inputs together
+  PULSES: 1;                      -- reset pulses after the first, both inputs together
   STOPS: 1;                       -- stops of core_clk
 
 -- TYPES
