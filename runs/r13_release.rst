@@ -77,8 +77,8 @@ A rebuild of release 1.0 from its own commit 37475ca (``make final`` at
 eight threads) gave a final DEF equal to r08's, so release 1.0 still builds.
 Its whole sign-off was not run again.
 
-Not checked by this release, as in 1.0: DRC beyond the deck's 40 of 200
-windows and its stock rule classes, antennas (ASAP7 has no rules), LVS with
-devices, the SRAM macros beyond their typical-only abstract views, and the
-views at a chip level. The sign-off notes list what sign-off left out or estimated,
-with what covers each item (sign-off notes, section What was not checked).
+Not checked by this release, as in 1.0: DRC beyond the deck's 40 of 200 windows
+and its stock rule classes, antennas (ASAP7 has no rules), LVS with devices,
+the SRAM macros beyond their typical-only abstract views, and the views at a
+chip level. The sign-off notes list what sign-off left out or estimated, with
+what covers each item (sign-off notes, section What was not checked).

@@ -67,8 +67,9 @@ sign-offs were not run again.
 
 Not checked by this release: DRC beyond the deck's 40 of 200 windows and its
 stock rule classes, antennas (ASAP7 has no rules), LVS with devices, the SRAM
-macros beyond their typical-only abstract views, and the views at a chip
-level. The reset-stop bench counts for coverage and mutants only outside a
-release, and the ring model with clock stops is checked only at a cut size
-(Limber-SKE specification, section Protocol models). The sign-off notes list what
-sign-off left out or estimated, with what covers each item (sign-off notes, section What was not checked).
+macros beyond their typical-only abstract views, and the views at a chip level.
+The reset-stop bench counts for coverage and mutants only outside a release,
+and the ring model with clock stops is checked only at a cut size (Limber-SKE
+specification, section Protocol models). The sign-off notes list what sign-off
+left out or estimated, with what covers each item (sign-off notes, section What
+was not checked).
