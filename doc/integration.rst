@@ -99,8 +99,13 @@ The views are rebuilt from the layout and are not committed.
      - the same constraints at 937.5 MHz
 
 Each target with ``LAYOUT=compact`` does the same for the compact layout, with
-the same file names, module name and ports, in ``build/skew_engine_compact/``.
-Its picture is ``runs/skew_engine_compact_layout.png``.
+the same file names, module name and ports, in
+``build/skew_engine_compact/views/``. Its picture is
+``runs/skew_engine_compact_layout.png``.
+
+Only the final DEFs are held to a checksum (``flow/releases.tsv``). The other
+views are written again at each build, and the SPEF files carry the date of
+their extraction, so they differ between builds in that line.
 
 The models hold ``scan_en`` at 0, so they carry no scan arcs, and shift is
 timed by the block's own sign-off with the budgets under `Port budgets`_. The
