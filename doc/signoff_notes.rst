@@ -69,14 +69,15 @@ layout in turn:
   and counts only a SIGNOFF PASS
 - runs the checks listed under Own checks.
 
-Steps after a failed layout are not run and count as failed. Last, the
-released layout's final DEF is compared with release 1.5's checksum in
-``flow/releases.tsv``. Each layout writes a summary to
+Steps after a failed layout are not run and count as failed. Last, each
+layout's final DEF is compared with its release's checksum in
+``flow/releases.tsv`` (release 1.5 for the released layout, 1.6 for the
+compact one). Each layout writes a summary to
 ``logs/signoff_summary.txt`` in its build folder, and the target prints both.
 
 The flow runs eight threads by default (``NUM_CORES``). The checksum
-comparison refuses any other count, because only eight threads give release
-1.5's DEF. Sign-off's lock check compares the locked limits with the
+comparison refuses any other count, because only eight threads give the
+releases' DEFs. Sign-off's lock check compares the locked limits with the
 specification's lock, which must stand beside the checkout.
 
 In run r27 ``make signoff`` took 93 min 17 s from a fresh clone. Each layout
