@@ -18,7 +18,7 @@ Release 1.7 changes documents and hand-off only, and both final DEFs are those
 of release 1.6. Figures below name the run that measured them. Pin positions of
 the released layout are those of run r13, which every later layout keeps, and
 its clock figures are those of run r24. The compact layout's figures are those
-of run r26. Run r27 rebuilt both databases unchanged.
+of run r26. Runs r27 and r28 rebuilt both databases unchanged.
 
 Layouts and speed grades
 ------------------------
@@ -29,14 +29,14 @@ configuration with its own locked limits, and its period is set there once
 both layouts at 1000 MHz, and ``LAYOUT=compact`` on make's command line picks
 the compact one (build folder ``build/skew_engine_compact``).
 
-===========================  ==========================================  =================
-Layout and grade             Configuration                               Release run
-===========================  ==========================================  =================
-released, 1000 MHz           ``signoff/skew_engine_1000.toml``           r27, SIGNOFF PASS
-released, 937.5 MHz          ``signoff/skew_engine.toml``                r27, SIGNOFF PASS
-compact, 1000 MHz            ``signoff/skew_engine_compact_1000.toml``   r27, SIGNOFF PASS
-compact, 937.5 MHz           ``signoff/skew_engine_compact.toml``        r27, SIGNOFF PASS
-===========================  ==========================================  =================
+===========================  ==========================================  ======================
+Layout and grade             Configuration                               Release runs
+===========================  ==========================================  ======================
+released, 1000 MHz           ``signoff/skew_engine_1000.toml``           r27, r28, SIGNOFF PASS
+released, 937.5 MHz          ``signoff/skew_engine.toml``                r27, r28, SIGNOFF PASS
+compact, 1000 MHz            ``signoff/skew_engine_compact_1000.toml``   r27, r28, SIGNOFF PASS
+compact, 937.5 MHz           ``signoff/skew_engine_compact.toml``        r27, r28, SIGNOFF PASS
+===========================  ==========================================  ======================
 
 The slack, power and IR drop of each configuration are given in the sign-off
 notes (sign-off notes, section Results). We choose between them as follows:
@@ -425,8 +425,8 @@ Releases
 --------
 
 A release is named by the commit from which its release run was made. From
-release 1.1 to 1.6, the commits after a release's commit change only documents
-and run records, and for 1.2 also the ring model.
+release 1.1 to 1.7, the commits after a release's commit change only documents,
+run records and the checksum list, and for 1.2 also the ring model.
 
 .. list-table::
    :header-rows: 1
@@ -499,7 +499,7 @@ and run records, and for 1.2 also the ring model.
        own, whose limits are 1.5's but for the outline. The released layout's
        final DEF is release 1.5's byte for byte.
    * - 1.7
-     - this release's commit (see the README)
+     - c22c334
      - r28
      - as in 1.6
      - documents and hand-off; both layouts' databases as in 1.6

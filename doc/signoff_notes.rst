@@ -9,11 +9,12 @@ utilization. Each layout is signed off at 1000 MHz and at 937.5 MHz, which
 gives four sign-off configurations.
 
 Sign-off is the installed ``signoff`` command, and ``make signoff`` runs it
-together with the project's checks from a clean checkout. Run r27, the release run
-of release 1.6 (commit b714e04), gave SIGNOFF PASS for all four
-configurations with nothing pending. Release 1.7 changes documents only. Both
-final DEFs equal their rows in ``flow/releases.tsv``, so the figures of r27
-hold for it.
+together with the project's checks from a clean checkout. Run r27, the release
+run of release 1.6 (commit b714e04), gave SIGNOFF PASS for all four
+configurations with nothing pending, and so did run r28, the release run of
+release 1.7 (commit c22c334). Release 1.7 changes documents only. Both final
+DEFs equal their rows in ``flow/releases.tsv``, and r28's record checks
+matched r27's figures, so they hold for it.
 
 Sign-off configurations
 -----------------------
@@ -80,13 +81,14 @@ comparison refuses any other count, because only eight threads give the
 releases' DEFs. Sign-off's lock check compares the locked limits with the
 specification's lock, which must stand beside the checkout.
 
-In run r27 ``make signoff`` took 93 min 17 s from a fresh clone. Each layout
+In run r28 ``make signoff`` took 93 min 15 s from a fresh clone (r27, 93 min
+17 s). Each layout
 passed its 14 steps, and each configuration ended with::
 
   SIGNOFF PASS skew_engine_1000: 30 passed; not applicable: frozen, antenna, rebuilt, levels
 
 The four ``signoff run ... --release`` runs on that build passed the same way
-and took 17 to 19 minutes each. The checks ``frozen``, ``rebuilt`` and
+and took 17 to 20 minutes each (runs r27 and r28). The checks ``frozen``, ``rebuilt`` and
 ``levels`` have nothing to judge in a flat block without an ECO or committed
 views, and ASAP7 has no antenna rules.
 

@@ -261,3 +261,12 @@ utilization of the core with the macros.
      - 0
      - 0
      - 4,102 um2, 58.0%; 4,097 um2, 68.2%
+   * - r28
+     - c22c334
+     - both layouts from a clean checkout (``make signoff``) and ``--release`` runs of the four configurations, SIGNOFF PASS, both final DEFs equal to their checksums; released layout (first figures) and compact layout
+     - +32.1; +42.6
+     - 0
+     - +5.2; +7.5
+     - 0
+     - 0
+     - 4,102 um2, 58.0%; 4,097 um2, 68.2%
