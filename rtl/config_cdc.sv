@@ -129,7 +129,22 @@ module config_cdc (
   // registered copy holds them one cycle longer, as margin for a second reset
   // that closely follows the first.
   assign clearing_ring = rst_any_ring | clear_ring_q;
-  assign ring_clear = clear_ring_q;
+
+  // The node takes the core as unavailable while the flag is up and until it
+  // has seen the core side open through two flops of its own. The core side's
+  // level falls no later than the acknowledgement that ends a request, and is
+  // frozen low while core_clk is stopped with the core side in reset or
+  // clearing, whatever reset and stop led there.
+  logic core_open_q;
+  logic core_open_ring;
+
+  sync_2ff #(.WIDTH(1)) u_core_open_sync (
+    .clk (ring_clk),
+    .d   (core_open_q),
+    .q   (core_open_ring)
+  );
+
+  assign ring_clear = clear_ring_q | ~core_open_ring;
 
   // CORE SIDE CLEAR
   logic rst_any_core;
@@ -181,6 +196,7 @@ module config_cdc (
   always_ff @(posedge core_clk) begin
     core_ack_q <= core_rst;
     clear_ack_q <= rst_any_core;
+    core_open_q <= ~core_clear;
     wait_unseen_q <= clear_wait_q & ~rst_any_core & ~ring_clear_seen_q & ~ring_clear_core;
   end
 

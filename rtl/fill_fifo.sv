@@ -26,16 +26,33 @@ module fill_fifo (
   assign count_next = count + 5'(push) - 5'(pop);
 
   // POINTERS AND COUNT
+  // fill_ready falls at the first edge with rst high, and the pointers and the
+  // count clear one edge later, so a fill taken at that first edge is stored
+  // and is then lost with the other waiting fills. No fill is taken at an edge
+  // that clears the pointers: fill_ready is already low there, and after the
+  // reset it rises at the edge that clears them last.
+  logic clear_q;
+
+  always_ff @(posedge core_clk) begin
+    clear_q <= rst;
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (clear_q) begin
+      write_ptr <= '0;
+      read_ptr  <= '0;
+      count     <= '0;
+    end else begin
+      write_ptr <= write_ptr + 4'(push);
+      read_ptr  <= read_ptr + 4'(pop);
+      count     <= count_next;
+    end
+  end
+
   always_ff @(posedge core_clk) begin
     if (rst) begin
-      write_ptr  <= '0;
-      read_ptr   <= '0;
-      count      <= '0;
       fill_ready <= 1'b0;
     end else begin
-      write_ptr  <= write_ptr + 4'(push);
-      read_ptr   <= read_ptr + 4'(pop);
-      count      <= count_next;
       fill_ready <= count_next < 5'd16;
     end
   end
