@@ -130,11 +130,13 @@ module config_cdc (
   // that closely follows the first.
   assign clearing_ring = rst_any_ring | clear_ring_q;
 
-  // The node takes the core as unavailable while the flag is up and until it
-  // has seen the core side open through two flops of its own. The core side's
-  // level falls no later than the acknowledgement that ends a request, and is
-  // frozen low while core_clk is stopped with the core side in reset or
-  // clearing, whatever reset and stop led there.
+  // The node also takes the core as unavailable until it has seen, through two
+  // flops of its own, that the core side is out of reset and needs no further
+  // flag to finish clearing. A stopped core_clk freezes that level, so a core
+  // side held in reset by the stop is never taken for open, whatever reset and
+  // stop led there. The level falls no later than either acknowledgement
+  // rises, and the flag outlasts a dropped request by one edge, which covers
+  // the skew between the two synchronizers.
   logic core_open_q;
   logic core_open_ring;
 
@@ -193,11 +195,15 @@ module config_cdc (
   // clocks running the flag is high only inside the wait above.
   assign core_clear = rst_any_core | clear_wait_q | ring_clear_core;
 
+  logic wait_unseen_next;
+
+  assign wait_unseen_next = clear_wait_q & ~rst_any_core & ~ring_clear_seen_q & ~ring_clear_core;
+
   always_ff @(posedge core_clk) begin
     core_ack_q <= core_rst;
     clear_ack_q <= rst_any_core;
-    core_open_q <= ~core_clear;
-    wait_unseen_q <= clear_wait_q & ~rst_any_core & ~ring_clear_seen_q & ~ring_clear_core;
+    wait_unseen_q <= wait_unseen_next;
+    core_open_q <= ~rst_any_core & ~wait_unseen_next;
   end
 
   // COMMAND FIFO WRITE (ring)
