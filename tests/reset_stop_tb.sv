@@ -7,9 +7,10 @@ module reset_stop_tb;
   // - Around each reset edge the synchronizers may take an edge more or less, so a command whose
   //   slots fall within three ring edges of a reset edge may get either outcome.
   // - RESET is allowed from a reset's fall until 120 ns after the later of its release and the
-  //   restart of core_clk, since the crossing may still be clearing. It is required only while the
-  //   ring side surely sees the reset, or, for a reset pulsed wholly inside a stop, until the
-  //   restart.
+  //   restart of core_clk, since the crossing may still be clearing. It is required while the ring
+  //   side surely sees a core reset, from 24 ns after its fall, and after any reset released while
+  //   core_clk is stopped, from 24 ns after the release until the restart, whether or not the
+  //   clock ran during the reset.
   // - A command that the core may have started before a reset, and that is answered RESET or
   //   dropped, may or may not have been carried out. One accepted during a stop in which a reset
   //   was pulsed wholly must not have been.
@@ -227,23 +228,31 @@ module reset_stop_tb;
     return state;
   endfunction
 
+  // After a release in a stop the crossing stays closed until the restart, whether or not the core
+  // domain saw the reset before the stop.
+  function automatic bit stopped_refusal(int i, real head);
+    if (stop_at(pulses[i].rise) < 0) return 1'b0;
+    return head >= pulses[i].rise + 24.0 && head + RING_PERIOD < pulse_restart(i);
+  endfunction
+
   // A command whose header is sampled at head must be refused with RESET.
   function automatic bit refuse_sure(real head);
     real tail = head + RING_PERIOD;
     foreach (pulses[i]) begin
-      if (!pulses[i].ring) begin
-        real ends = pulse_missed(i) ? pulse_restart(i) : pulses[i].rise;
-        if (head >= pulses[i].fall + 24.0 && tail < ends) return 1'b1;
-      end else if (pulse_missed(i)) begin
-        if (head >= pulses[i].rise + 24.0 && tail < pulse_restart(i)) return 1'b1;
-      end
+      if (!pulses[i].ring && head >= pulses[i].fall + 24.0 && tail < pulse_restart(i)) return 1'b1;
+      if (stopped_refusal(i, head)) return 1'b1;
     end
     return 1'b0;
   endfunction
 
   function automatic bit extended_refusal(real head);
-    foreach (pulses[i])
-      if (pulse_missed(i) && head >= pulses[i].rise + 24.0 && head + RING_PERIOD < pulse_restart(i)) return 1'b1;
+    foreach (pulses[i]) if (pulse_missed(i) && stopped_refusal(i, head)) return 1'b1;
+    return 1'b0;
+  endfunction
+
+  // Refusals after a stop that began inside the reset, which the core domain may have seen.
+  function automatic bit held_refusal(real head);
+    foreach (pulses[i]) if (!pulse_missed(i) && stopped_refusal(i, head)) return 1'b1;
     return 1'b0;
   endfunction
 
@@ -321,6 +330,7 @@ module reset_stop_tb;
   int reset_refusals = 0;
   int reset_refusals_sure = 0;
   int reset_refusals_extended = 0;
+  int reset_refusals_held = 0;
   int reset_queued = 0;
   int dropped = 0;
   int reads_checked = 0;
@@ -606,6 +616,7 @@ module reset_stop_tb;
           reset_refusals++;
           if (refuse_sure(head)) reset_refusals_sure++;
           if (extended_refusal(head)) reset_refusals_extended++;
+          if (held_refusal(head)) reset_refusals_held++;
           if (!refuse_maybe(head)) fail($sformatf("%s answered RESET in its own slots with no reset near", describe(id)));
         end
         STATUS_BUSY: begin
@@ -1331,6 +1342,9 @@ module reset_stop_tb;
     if (reset_refusals_sure < (test_name == "running" ? 1 : 8)) fail($sformatf("only %0d sure RESET refusals", reset_refusals_sure));
     if (test_name != "running" && only_shape != HELD && reset_refusals_extended < 4)
       fail($sformatf("only %0d RESET refusals after a release in a stop", reset_refusals_extended));
+    if (test_name != "running" && (only_shape < 0 || only_shape == RUN_FALL) && reset_refusals_held < 8)
+      fail($sformatf("only %0d RESET refusals after a release in a stop that began inside the reset",
+                     reset_refusals_held));
     case (test_name)
       "core_stop": begin
         if (busy_answers < 3) fail($sformatf("only %0d BUSY answers", busy_answers));
@@ -1381,9 +1395,10 @@ module reset_stop_tb;
     label = "end";
     settle();
     expect_activity();
-    $display("test %s: %0d responses, %0d RESET in own slots (%0d required, %0d after a release in a stop), %0d RESET from the queue, %0d BUSY, %0d dropped, %0d forwarded (%0d stopped), %0d reads, %0d records, %0d fills lost",
-             test_name, responses, reset_refusals, reset_refusals_sure, reset_refusals_extended, reset_queued,
-             busy_answers, dropped, forwarded, forwarded_stopped, reads_checked, records_checked, fills_lost);
+    $display("test %s: %0d responses, %0d RESET in own slots (%0d required, %0d after a release in a stop, %0d of them with the stop inside the reset), %0d RESET from the queue, %0d BUSY, %0d dropped, %0d forwarded (%0d stopped), %0d reads, %0d records, %0d fills lost",
+             test_name, responses, reset_refusals, reset_refusals_sure, reset_refusals_extended + reset_refusals_held,
+             reset_refusals_held, reset_queued, busy_answers, dropped, forwarded, forwarded_stopped, reads_checked,
+             records_checked, fills_lost);
     $display("saturation flag: %0d reads cleared by a missed core reset, %0d kept through a ring reset", status_cleared,
              status_kept);
     if (errors == 0) $display("BENCH PASS");
