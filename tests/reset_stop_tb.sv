@@ -11,12 +11,15 @@ module reset_stop_tb;
   //   side surely sees a core reset, from 24 ns after its fall, and after any reset released while
   //   core_clk is stopped, from 24 ns after the release until the restart, whether or not the
   //   clock ran during the reset.
+  // - If core_clk stops again within 10 ns of that restart, RESET is also required from 24 ns into
+  //   the second stop until it ends, and allowed until 120 ns after the restart that ends it.
   // - A command that the core may have started before a reset, and that is answered RESET or
   //   dropped, may or may not have been carried out. One accepted during a stop in which a reset
   //   was pulsed wholly must not have been.
-  // - Between a core reset released during a stop and 120 ns after the restart, fill_ready is
-  //   free. Records of the old fills may go on until fill_ready first falls in that time, which
-  //   marks the core domain's reset; a missed reset must show one.
+  // - Between a core reset released during a stop and 120 ns after the restart, or after the
+  //   restart that ends a second stop begun within that time, fill_ready is free. Records of the
+  //   old fills may go on until fill_ready first falls in that time, which marks the core domain's
+  //   reset; a missed reset must show one.
   // - Records are checked for value and order, not for their cycle; the running behaviour is the
   //   main bench's.
   // - Market data is not offered; md_out_valid must stay low.
@@ -26,6 +29,10 @@ module reset_stop_tb;
   localparam real RING_PERIOD = 8.0;
   localparam real BOUND = 120.0;
   localparam real RESET_LENGTH = 32.0;
+
+  // The block cannot catch up within 10 ns of a restart, because the core domain must first hear of
+  // the reset and the ring side must then see the core side open through two flops of its own.
+  localparam real RESTOP_GAP = 10.0;
 
   // SLOT KINDS
   localparam int IDLE = 0;
@@ -211,10 +218,20 @@ module reset_stop_tb;
     return pulses[i].rise < FAR && pulses[i].core_rise == pulses[i].core_fall;
   endfunction
 
+  // The last of the stops after a pulse's release, each begun within gap of the restart before it.
+  function automatic int last_stop(int i, real gap);
+    int stop = stop_at(pulses[i].rise);
+    if (pulses[i].rise >= FAR || stop < 0) return -1;
+    while (stop + 1 < stop_begin.size() && stop_begin[stop + 1] < stop_end[stop] + gap) stop++;
+    return stop;
+  endfunction
+
+  // A stop that begins before the block has caught up puts off the catch-up until it ends.
   function automatic real clear_end(int i);
-    real restart = pulse_restart(i);
-    if (restart >= FAR) return FAR;
-    return restart + BOUND;
+    int stop = last_stop(i, BOUND);
+    if (pulses[i].rise >= FAR) return FAR;
+    if (stop < 0) return pulses[i].rise + BOUND;
+    return stop_end[stop] + BOUND;
   endfunction
 
   // The ring side's view of one kind of reset at a ring edge.
@@ -235,12 +252,20 @@ module reset_stop_tb;
     return head >= pulses[i].rise + 24.0 && head + RING_PERIOD < pulse_restart(i);
   endfunction
 
+  function automatic bit restop_refusal(int i, real head);
+    int last = last_stop(i, RESTOP_GAP);
+    if (last < 0) return 1'b0;
+    for (int stop = stop_at(pulses[i].rise) + 1; stop <= last; stop++)
+      if (head >= stop_begin[stop] + 24.0 && head + RING_PERIOD < stop_end[stop]) return 1'b1;
+    return 1'b0;
+  endfunction
+
   // A command whose header is sampled at head must be refused with RESET.
   function automatic bit refuse_sure(real head);
     real tail = head + RING_PERIOD;
     foreach (pulses[i]) begin
       if (!pulses[i].ring && head >= pulses[i].fall + 24.0 && tail < pulse_restart(i)) return 1'b1;
-      if (stopped_refusal(i, head)) return 1'b1;
+      if (stopped_refusal(i, head) || restop_refusal(i, head)) return 1'b1;
     end
     return 1'b0;
   endfunction
@@ -253,6 +278,11 @@ module reset_stop_tb;
   // Refusals after a stop that began inside the reset, which the core domain may have seen.
   function automatic bit held_refusal(real head);
     foreach (pulses[i]) if (!pulse_missed(i) && stopped_refusal(i, head)) return 1'b1;
+    return 1'b0;
+  endfunction
+
+  function automatic bit restopped(real head);
+    foreach (pulses[i]) if (restop_refusal(i, head)) return 1'b1;
     return 1'b0;
   endfunction
 
@@ -331,6 +361,7 @@ module reset_stop_tb;
   int reset_refusals_sure = 0;
   int reset_refusals_extended = 0;
   int reset_refusals_held = 0;
+  int reset_refusals_restop = 0;
   int reset_queued = 0;
   int dropped = 0;
   int reads_checked = 0;
@@ -617,6 +648,7 @@ module reset_stop_tb;
           if (refuse_sure(head)) reset_refusals_sure++;
           if (extended_refusal(head)) reset_refusals_extended++;
           if (held_refusal(head)) reset_refusals_held++;
+          if (restopped(head)) reset_refusals_restop++;
           if (!refuse_maybe(head)) fail($sformatf("%s answered RESET in its own slots with no reset near", describe(id)));
         end
         STATUS_BUSY: begin
@@ -794,9 +826,13 @@ module reset_stop_tb;
   // Marks what the last stop held, at the restart.
   function automatic void note_stop();
     int stop = stop_begin.size() - 1;
-    pulse_in_last_stop = 1'b0;
-    missed_in_last_stop = 1'b0;
-    late_reset_seen = 1'b0;
+
+    // a stop before the core domain caught up carries on the resets of the one before
+    if (stop == 0 || !pulse_in_last_stop || stop_begin[stop] >= stop_end[stop - 1] + BOUND) begin
+      pulse_in_last_stop = 1'b0;
+      missed_in_last_stop = 1'b0;
+      late_reset_seen = 1'b0;
+    end
     foreach (pulses[i]) begin
       if (pulses[i].ring || pulses[i].rise < stop_begin[stop] || pulses[i].rise >= stop_end[stop]) continue;
       pulse_in_last_stop = 1'b1;
@@ -1285,6 +1321,79 @@ module reset_stop_tb;
     end
   endtask
 
+  // SECOND STOP
+  // A reset wholly inside a stop, a restart and a second stop a few ns later, before the block can
+  // have caught up. The commands well into the second stop must be refused. With the queue variant
+  // three commands wait for the core when the reset falls, and with an early restart the clock
+  // runs again 10 to 24 ns after the release.
+  task automatic restop_round(bit core, bit ring, real gap, bit queue, bit early);
+    real offset = core && ring ? real'(below(17)) - 8.0 : 0.0;
+    prepare_round();
+    offer_burst(OLD_KEY, 6 + below(5));
+    while (offers.size() > 0) @(negedge core_clk);
+    core_wait(below(10));
+    stop_clock();
+
+    if (queue) begin
+      void'(send(1'b0, LIMIT_ADDR, 32'(random64())));
+      void'(send(1'b0, INFO_ADDR, 32'(random64())));
+      push_idle(1);
+      void'(send(1'b0, SPARE_ADDR, 32'(random64())));
+      drain();
+    end
+    ring_wait(1 + below(3));
+
+    // the reset, released in the first stop
+    both_fall(core, ring, offset);
+    push_idle(1);
+    void'(send(1'b0, INFO_ADDR, 32'(random64())));
+    both_rise_after(core, ring, offset, real'(below(17)));
+    if (early) #(10.0 + real'(below(15)));
+    else begin
+      push_idle(2);
+      void'(send(1'b0, INFO_ADDR, 32'(random64())));
+      push_foreign(1);
+      drain();
+      ring_wait(below(3));
+    end
+    restart_clock();
+
+    // the second stop
+    #(gap);
+    stop_clock();
+    ring_wait(4 + below(9));
+    push_idle(1);
+    void'(send(1'b1, LIMIT_ADDR, 32'(random64())));
+    push_idle(2);
+    void'(send(1'b0, LIMIT_ADDR, 32'(random64())));
+    push_foreign(1);
+    void'(send(1'b1, SPARE_ADDR, 32'(random64())));
+    push_idle(1);
+    void'(send(1'b0, INFO_ADDR, 32'(random64())));
+    drain();
+    ring_wait(1 + below(6));
+    restart_clock();
+
+    probe_train(10);
+    drain();
+    wait_until(last_release() + BOUND + RING_PERIOD);
+    check_after(1'b1);
+  endtask
+
+  // The run between the stops takes every whole ns from 1 to 9, with a random tenth added.
+  task automatic run_restop();
+    string kinds [3] = '{"core", "ring", "both"};
+    for (int round = 0; round < 2 * repeats; round++)
+      for (int kind = 0; kind < 3; kind++) begin
+        real gap = 1.0 + real'((2 * round + 3 * kind) % 9) + real'(below(10)) / 10.0;
+        bit queue = round % 2;
+        bit early = (round / 2) % 2;
+        label = $sformatf("restop %s reset, %0.1f ns run%s%s, round %0d", kinds[kind], gap, queue ? ", queue" : "",
+                          early ? ", early restart" : "", round);
+        restop_round(kind != 1, kind != 0, gap, queue, early);
+      end
+  endtask
+
   // SWEEP
   // A write and a read enter back to back, and the stop or the reset lands at a point along
   // their way to the core and back. Every reset is of the minimum length.
@@ -1342,9 +1451,12 @@ module reset_stop_tb;
     if (reset_refusals_sure < (test_name == "running" ? 1 : 8)) fail($sformatf("only %0d sure RESET refusals", reset_refusals_sure));
     if (test_name != "running" && only_shape != HELD && reset_refusals_extended < 4)
       fail($sformatf("only %0d RESET refusals after a release in a stop", reset_refusals_extended));
-    if (test_name != "running" && (only_shape < 0 || only_shape == RUN_FALL) && reset_refusals_held < 8)
+    if (test_name != "running" && test_name != "restop" && (only_shape < 0 || only_shape == RUN_FALL) &&
+        reset_refusals_held < 8)
       fail($sformatf("only %0d RESET refusals after a release in a stop that began inside the reset",
                      reset_refusals_held));
+    if (test_name == "restop" && reset_refusals_restop < 8)
+      fail($sformatf("only %0d RESET refusals in a second stop", reset_refusals_restop));
     case (test_name)
       "core_stop": begin
         if (busy_answers < 3) fail($sformatf("only %0d BUSY answers", busy_answers));
@@ -1390,14 +1502,15 @@ module reset_stop_tb;
       "both_stop": run_rounds(1'b1, 1'b1, "both");
       "sweep": run_sweep();
       "running": run_running();
+      "restop": run_restop();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     label = "end";
     settle();
     expect_activity();
-    $display("test %s: %0d responses, %0d RESET in own slots (%0d required, %0d after a release in a stop, %0d of them with the stop inside the reset), %0d RESET from the queue, %0d BUSY, %0d dropped, %0d forwarded (%0d stopped), %0d reads, %0d records, %0d fills lost",
+    $display("test %s: %0d responses, %0d RESET in own slots (%0d required, %0d after a release in a stop, %0d of them with the stop inside the reset, %0d in a second stop), %0d RESET from the queue, %0d BUSY, %0d dropped, %0d forwarded (%0d stopped), %0d reads, %0d records, %0d fills lost",
              test_name, responses, reset_refusals, reset_refusals_sure, reset_refusals_extended + reset_refusals_held,
-             reset_refusals_held, reset_queued, busy_answers, dropped, forwarded, forwarded_stopped, reads_checked,
+             reset_refusals_held, reset_refusals_restop, reset_queued, busy_answers, dropped, forwarded, forwarded_stopped, reads_checked,
              records_checked, fills_lost);
     $display("saturation flag: %0d reads cleared by a missed core reset, %0d kept through a ring reset", status_cleared,
              status_kept);
