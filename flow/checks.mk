@@ -102,10 +102,11 @@ view-readback: $(VIEWS) $(RESULTS_DIR)/$(FINAL_STAGE).odb
 # RESET-STOP BENCH
 # Resets released while core_clk is stopped, one run for each test, on the RTL as it stands and
 # on a netlist written from the final layout. The RTL run builds nothing, so that a fault planted
-# in rtl/ stays in place.
+# in rtl/ stays in place. Only the RTL run compiles the bench's probe inside the fill FIFO, whose
+# names the netlist does not keep.
 RESET_STOP_DIR = $(CHECKS_DIR)/reset_stop
 RESET_STOP_NETLIST = $(RESET_STOP_DIR)/$(FINAL_STAGE).v
-RESET_STOP_TESTS = core_stop ring_stop both_stop sweep running restop
+RESET_STOP_TESTS = core_stop ring_stop both_stop sweep running restop fill_edge
 RESET_STOP_BENCH = model/skew_model.sv tests/reset_stop_tb.sv
 
 .PHONY: reset-stop-rtl reset-stop-netlist
@@ -113,7 +114,7 @@ reset-stop-rtl:
 	@failed=0; \
 	for test in $(RESET_STOP_TESTS); do \
 	  mkdir -p $(RESET_STOP_DIR)/rtl/$$test; \
-	  $(call simulate,$(RESET_STOP_DIR)/rtl/$$test,reset_stop_tb,1,$(RTL_FILES) $(SIM_MACRO_MODELS) $(RESET_STOP_BENCH) +test=$$test,BENCH PASS); \
+	  $(call simulate,$(RESET_STOP_DIR)/rtl/$$test,reset_stop_tb,1,+define+RTL_PROBES $(RTL_FILES) $(SIM_MACRO_MODELS) $(RESET_STOP_BENCH) +test=$$test,BENCH PASS); \
 	done; \
 	exit $$failed
 

@@ -20,6 +20,10 @@ module reset_stop_tb;
   //   restart that ends a second stop begun within that time, fill_ready is free. Records of the
   //   old fills may go on until fill_ready first falls in that time, which marks the core domain's
   //   reset; a missed reset must show one.
+  // - fill_ready may be low with the core out of reset only while 16 fills may wait. The bench
+  //   counts the fills taken and not yet seen as records, so those in flight count as waiting.
+  // - A fill taken at the edge at which the fill FIFO first sees the core reset must be stored at
+  //   that edge, and is then lost with the other waiting fills. Only the RTL run checks this.
   // - Records are checked for value and order, not for their cycle; the running behaviour is the
   //   main bench's.
   // - Market data is not offered; md_out_valid must stay low.
@@ -132,6 +136,10 @@ module reset_stop_tb;
 
   // A stopped clock stays low and restarts with a rising edge when released.
   initial begin : core_clock
+    string name;
+
+    // The fill-edge test runs at the faster grade, with the core edges on whole ns.
+    if ($value$plusargs("test=%s", name) && name == "fill_edge") core_period = 1.0;
     void'($value$plusargs("period_ns=%f", core_period));
     forever begin
       wait (!core_stopped);
@@ -817,6 +825,8 @@ module reset_stop_tb;
   int core_high = 0;
   int last_low = 0;
   int core_state = NORMAL;
+  int fills_held = 0;  // taken and without a record yet, so at least the fills that wait
+  bit core_released = 1'b0;
   int previous_state = NORMAL;
   bit took = 1'b0;
   bit pulse_in_last_stop = 1'b0;
@@ -870,6 +880,9 @@ module reset_stop_tb;
     end
     previous_state = core_state;
     core_state = state;
+    core_released = core_rst_n === 1'b1;
+    if (state == RESET) fills_held = 0;
+    else if (took) fills_held++;
   end
 
   always @(negedge core_clk) begin
@@ -903,15 +916,19 @@ module reset_stop_tb;
     string where = since_restart < 100 ? $sformatf(" (edge %0d after the restart)", since_restart) : "";
     if (ready !== 1'b0 && ready !== 1'b1) fail($sformatf("fill_ready is %b%s", ready, where));
     else if (core_state == RESET && ready) fail($sformatf("fill_ready high while the core is in reset%s", where));
-    else if (core_state == NORMAL && !ready) fail($sformatf("fill_ready low with the core out of reset%s", where));
+    else if (core_state == NORMAL && !ready && fills_held < 16)
+      fail($sformatf("fill_ready low with the core out of reset and %0d fills at most waiting%s", fills_held, where));
     if (md_out_valid !== 1'b0) fail($sformatf("md_out_valid is %b with no market data offered", md_out_valid));
     if (core_state == RESET && previous_state != RESET) lose_fills();
     if (core_state == OLD && ready === 1'b0) begin
       lose_fills();
+      fills_held = 0;
       late_reset_seen = 1'b1;
     end
+
+    // fill_ready is high only with the core out of reset, so a fill taken after the release is kept
     if (took) begin
-      if (core_state == NORMAL) register_fill(offers[0]);
+      if (core_state == NORMAL || (core_state == EITHER && core_released)) register_fill(offers[0]);
       else fills_lost++;
       void'(offers.pop_front());
     end
@@ -927,6 +944,7 @@ module reset_stop_tb;
     for (int lane = 0; lane < LANES; lane++) begin
       logic [31:0] word = rq_data[32*lane +: 32];
       if (!valid[lane]) continue;
+      if (lane == 0 && fills_held > 0) fills_held--;
       if (lane != 0) fail($sformatf("record %h on lane %0d, whose rows are empty%s", word, lane, where));
       else if (expected_records.size() == 0)
         fail($sformatf("record %h with no fill in flight%s%s", word, where,
@@ -945,6 +963,33 @@ module reset_stop_tb;
     fill_key = offers.size() > 0 ? 8'(offers[0].key) : 8'(random64());
     fill_qty = offers.size() > 0 ? offers[0].qty : 24'(random64());
   endfunction
+
+  // FILL FIFO PROBE
+  // A fill taken at the ports must be stored at that edge, also at the edge at which the FIFO first
+  // sees the core reset, which the ports do not show. The netlist has no FIFO by these names, so its
+  // run compiles without RTL_PROBES and leaves the probe out.
+`ifdef RTL_PROBES
+  int fills_at_clear = 0;
+  int fills_at_clear_full = 0;
+  bit probe_took = 1'b0;
+  logic [4:0] stored_count;
+  logic [3:0] stored_write;
+
+  always @(posedge core_clk) begin
+    probe_took = fill_valid === 1'b1 && fill_ready === 1'b1;
+    stored_count = dut.u_fill_fifo.count + 5'd1 - 5'(dut.u_fill_fifo.pop);
+    stored_write = dut.u_fill_fifo.write_ptr + 4'd1;
+    if (probe_took && dut.u_fill_fifo.rst === 1'b1) begin
+      fills_at_clear++;
+      if (dut.u_fill_fifo.count == 5'd15) fills_at_clear_full++;
+    end
+  end
+
+  always @(negedge core_clk)
+    if (probe_took && (dut.u_fill_fifo.count !== stored_count || dut.u_fill_fifo.write_ptr !== stored_write))
+      fail($sformatf("fill taken at the ports but not stored: FIFO count %0d and write pointer %0d, expected %0d and %0d",
+                     dut.u_fill_fifo.count, dut.u_fill_fifo.write_ptr, stored_count, stored_write));
+`endif
 
   // BENCH TASKS
   // Resets and the clock change between edges of both clocks, so that every edge sees one level.
@@ -1394,6 +1439,46 @@ module reset_stop_tb;
       end
   endtask
 
+  // FILL AT THE CLEARING EDGE
+  // Both clocks run, and a fill is offered in every cycle into a FIFO that is filling or full. The
+  // core reset falls a set fraction of a cycle after a core edge, so that fill_ready is often high
+  // at the edge at which the FIFO first sees the reset. A command is refused in the reset, and new
+  // fills are offered through the release.
+  task automatic fill_edge_round(real fraction, bit full);
+    real fall;
+    prepare_round();
+    offer_burst(OLD_KEY, 64);
+    core_wait((full ? 28 : 4) + below(8));
+    @(posedge core_clk);
+    #(fraction * core_period);
+    resets_fall(1'b1, 1'b0);
+    fall = pulses[pulses.size() - 1].fall;
+
+    // the old row's inventory is unknown once its fills are lost, so the new row is offered
+    core_wait(4);
+    offers.delete();
+    offer_burst(NEW_KEY, 24);
+    wait_until(fall + 24.0);
+    void'(send(1'b0, INFO_ADDR, 32'(random64())));
+    wait_until(fall + RESET_LENGTH + 32.0 + real'(below(8)));
+    resets_rise(1'b1, 1'b0);
+    wait_records();
+    drain();
+    wait_until(last_release() + BOUND + RING_PERIOD);
+    check_after(1'b1);
+  endtask
+
+  task automatic run_fill_edge();
+    stops_enabled = 1'b0;
+    for (int round = 0; round < 12 * repeats; round++) begin
+      real fraction = 0.1 + 0.1 * real'(round % 9);
+      bit full = round % 2;
+      label = $sformatf("fill edge, fall %0.1f cycle after an edge, FIFO %s, round %0d", fraction,
+                        full ? "full" : "filling", round);
+      fill_edge_round(fraction, full);
+    end
+  endtask
+
   // SWEEP
   // A write and a read enter back to back, and the stop or the reset lands at a point along
   // their way to the core and back. Every reset is of the minimum length.
@@ -1446,13 +1531,13 @@ module reset_stop_tb;
 
   // RUN
   function automatic void expect_activity();
+    bit stopping = test_name != "running" && test_name != "fill_edge";
     if (test_name != "sweep" && records_checked < 40) fail($sformatf("only %0d records checked", records_checked));
     if (reads_checked < 20) fail($sformatf("only %0d reads checked", reads_checked));
     if (reset_refusals_sure < (test_name == "running" ? 1 : 8)) fail($sformatf("only %0d sure RESET refusals", reset_refusals_sure));
-    if (test_name != "running" && only_shape != HELD && reset_refusals_extended < 4)
+    if (stopping && only_shape != HELD && reset_refusals_extended < 4)
       fail($sformatf("only %0d RESET refusals after a release in a stop", reset_refusals_extended));
-    if (test_name != "running" && test_name != "restop" && (only_shape < 0 || only_shape == RUN_FALL) &&
-        reset_refusals_held < 8)
+    if (stopping && test_name != "restop" && (only_shape < 0 || only_shape == RUN_FALL) && reset_refusals_held < 8)
       fail($sformatf("only %0d RESET refusals after a release in a stop that began inside the reset",
                      reset_refusals_held));
     if (test_name == "restop" && reset_refusals_restop < 8)
@@ -1469,6 +1554,15 @@ module reset_stop_tb;
         if (forwarded_stopped < 8) fail($sformatf("only %0d words forwarded with the clock stopped", forwarded_stopped));
       end
       "both_stop": if (dropped < 8) fail($sformatf("only %0d commands dropped", dropped));
+      "fill_edge": begin
+        if (fills_lost < 8) fail($sformatf("only %0d fills lost", fills_lost));
+`ifdef RTL_PROBES
+        if (fills_at_clear < 8) fail($sformatf("only %0d fills taken at the edge at which the FIFO sees the reset",
+                                               fills_at_clear));
+        if (fills_at_clear_full < 2)
+          fail($sformatf("only %0d fills taken into the last free entry at that edge", fills_at_clear_full));
+`endif
+      end
       default: ;
     endcase
     case (test_name)
@@ -1503,6 +1597,7 @@ module reset_stop_tb;
       "sweep": run_sweep();
       "running": run_running();
       "restop": run_restop();
+      "fill_edge": run_fill_edge();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     label = "end";
@@ -1514,6 +1609,12 @@ module reset_stop_tb;
              records_checked, fills_lost);
     $display("saturation flag: %0d reads cleared by a missed core reset, %0d kept through a ring reset", status_cleared,
              status_kept);
+`ifdef RTL_PROBES
+    $display("fill FIFO probe: %0d fills taken at the edge at which the FIFO sees the reset, %0d into its last free entry",
+             fills_at_clear, fills_at_clear_full);
+`else
+    $display("fill FIFO probe not compiled (RTL_PROBES undefined), so fills taken at the FIFO's clearing edge are not checked");
+`endif
     if (errors == 0) $display("BENCH PASS");
     else $display("BENCH FAIL (%0d errors)", errors);
     $finish;
