@@ -1395,9 +1395,10 @@ module reset_stop_tb;
     both_rise_after(core, ring, offset, real'(below(17)));
     if (early) #(10.0 + real'(below(15)));
     else begin
-      push_idle(2);
+      push_idle(3);
       void'(send(1'b0, INFO_ADDR, 32'(random64())));
       push_foreign(1);
+      void'(send(1'b0, LIMIT_ADDR, 32'(random64())));
       drain();
       ring_wait(below(3));
     end
