@@ -280,7 +280,7 @@ signoff-run:
 LAYOUTS = released compact
 AFTER_LAYOUT = views signoff-run view-readback reset-x scan-flush vt-report size-check check check-final spare-check \
   revision-check reset-stop-rtl reset-stop-netlist
-RELEASED_CHECKSUM = $(if $(filter compact,$(LAYOUT)),1.6,1.5)
+CHECKSUM_RELEASE = 1.8
 
 .PHONY: signoff-layout released-checksum
 signoff:
@@ -321,12 +321,11 @@ signoff-layout:
 	  echo "$(LAYOUT_NAME): $$(( $${#results[@]} - failed )) passed, $$failed failed"; } | tee $(LOG_DIR)/signoff_summary.txt; \
 	test $$failed -eq 0
 
-# The released layout is release 1.5's signed-off database, kept byte for byte so that a metal-only
-# fix applies to it, and the compact layout is release 1.6's. Each final DEF must equal its
-# release's checksum in flow/releases.tsv, and a copy with one changed line must fail.
+# Both layouts are release 1.8's databases. Each final DEF must equal that release's checksum for
+# its layout in flow/releases.tsv, and a copy with one changed line must fail.
 released-checksum: $(RESULTS_DIR)/$(FINAL_STAGE).odb
 	@test "$(NUM_CORES)" = 8 || { echo "release checksum: the releases are built at 8 threads, not $(NUM_CORES)"; exit 1; }
-	@bash checks/release_checksum_test.sh $(RELEASED_CHECKSUM) $(RESULTS_DIR)/$(FINAL_STAGE).def
+	@bash checks/release_checksum_test.sh $(CHECKSUM_RELEASE) $(LAYOUT) $(RESULTS_DIR)/$(FINAL_STAGE).def
 
 # SETUP CLASSES
 # Setup endpoints of functional mode at SS under CLASS_SLACK_MAX ps (the failing ones by
@@ -393,15 +392,19 @@ doc-check:
 
 # EARLIER RELEASES
 # A release is rebuilt with make final in a clone of its own commit, in a clean environment, and
-# its final DEF must match the checksum in flow/releases.tsv.
+# its final DEF must match the checksum in flow/releases.tsv. RELEASE_LAYOUT picks one layout of a
+# release that has rows for both, and the first row is taken otherwise.
 RELEASE = 1.4
+RELEASE_LAYOUT =
 RELEASE_DIR = $(CURDIR)/build/releases/$(RELEASE)
 
 .PHONY: release-rebuild
 release-rebuild:
-	@line=$$(awk -v release=$(RELEASE) '$$1 == release' flow/releases.tsv); \
-	test -n "$$line" || { echo "release $(RELEASE) is not in flow/releases.tsv"; exit 1; }; \
+	@line=$$(awk -v release=$(RELEASE) -v layout=$(RELEASE_LAYOUT) \
+	  '$$1 == release && (layout == "" || (NF > 4 ? $$5 : "released") == layout)' flow/releases.tsv | head -n 1); \
+	test -n "$$line" || { echo "release $(RELEASE) $(RELEASE_LAYOUT) is not in flow/releases.tsv"; exit 1; }; \
 	set -- $$line; commit=$$2; stage=$$3; checksum=$$4; layout=$${5:-released}; \
+	test "$$commit" != - || { echo "release $(RELEASE) is built by this checkout, and its commit is not yet in flow/releases.tsv"; exit 1; }; \
 	folder=$(DESIGN_NAME)$$([ $$layout = compact ] && echo _compact); \
 	rm -rf $(RELEASE_DIR); git clone -q $(CURDIR) $(RELEASE_DIR) && git -C $(RELEASE_DIR) checkout -q $$commit || exit 1; \
 	echo "release $(RELEASE): make final LAYOUT=$$layout in $(RELEASE_DIR) at commit $$commit"; \

@@ -1,11 +1,12 @@
 #!/bin/bash
-# Usage: release_checksum_test.sh RELEASE DEF
+# Usage: release_checksum_test.sh RELEASE LAYOUT DEF
 set -u
 release=$1
-def=$2
-line=$(awk -v release="$release" '$1 == release' flow/releases.tsv)
-if [ -z "$line" ]; then
-  echo "release checksum: release $release is not in flow/releases.tsv"
+layout=$2
+def=$3
+line=$(awk -v release="$release" -v layout="$layout" '$1 == release && (NF > 4 ? $5 : "released") == layout' flow/releases.tsv)
+if [ -z "$line" ] || [ "$(echo "$line" | wc -l)" -ne 1 ]; then
+  echo "release checksum: release $release has no single $layout row in flow/releases.tsv"
   exit 1
 fi
 set -- $line
@@ -34,4 +35,4 @@ if [ "$moved" -ne 1 ] || [ "$bad_sum" = "$checksum" ]; then
   echo "release checksum: FAIL the copy with a moved component is not told apart"
   exit 1
 fi
-echo "release checksum: $def equals release $release ($stage, sha256 ${checksum:0:8}...${checksum: -8}); a copy with one component moved does not"
+echo "release checksum: $def equals release $release's $layout layout ($stage, sha256 ${checksum:0:8}...${checksum: -8}); a copy with one component moved does not"
