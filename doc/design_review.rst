@@ -925,11 +925,14 @@ Not covered
 One branch of the configuration unit (the wait while the response FIFO is
 full) is not reached, and we believe it cannot be. A new command needs fewer
 than four outstanding, so the ring side has popped a response at least one
-ring cycle before the command's write. Both pointer updates cross through the
-same two-flop synchronizer, so the core side sees the freed entry first, and it
-needs two more cycles before it pushes. It therefore never finds more than
-three entries when it pushes, whatever the clock ratio or a stop of
-``core_clk``. This argument is not a proof, and no tool has checked it.
+ring cycle before it writes the command. The response read pointer and the
+command write pointer cross through two synchronizers (``u_rsp_rptr_sync``
+and ``u_cmd_wptr_sync``), each of two flops on ``core_clk``, which may see
+their inputs at most one core edge apart. One ring cycle is more than that
+spread, so the core side sees the freed entry first, and it needs two more
+cycles before it pushes. It therefore never finds more than three entries
+when it pushes, whatever the clock ratio or a stop of ``core_clk``. This
+argument is not a proof, and no tool has checked it.
 
 The gating of the raw saturation registers is not proved equal to release
 1.4's registers, which loaded at every edge. The equivalence checker did not

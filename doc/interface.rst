@@ -71,9 +71,10 @@ Fills
 A fill is accepted at a rising edge of ``core_clk`` at which ``fill_valid`` and
 ``fill_ready`` are both high. We call that edge E0 of the fill. Accepted fills
 wait in a 16-entry FIFO. ``fill_ready`` is high in a cycle exactly when fewer
-than 16 accepted fills wait for dispatch and the core is not in reset, so a fill
-offered while ``fill_ready`` is high is always taken, and the gateway may hold
-``fill_valid`` high in every cycle.
+than 16 accepted fills wait for dispatch and the core is not in reset (with
+the edges given under `Resets`_), so a fill offered while ``fill_ready`` is
+high is always taken, and the gateway may hold ``fill_valid`` high in every
+cycle. An offer that has not been taken may be withdrawn or changed.
 
 Dispatch takes the oldest waiting fill at an edge when all of these hold:
 
@@ -255,10 +256,12 @@ alone.
 
 ``BUSY`` is a legal answer whenever four commands are outstanding, and the
 master must accept it at any time. With both clocks running at the specified
-frequencies the core answers within a few ring slots of the header, and the
-bench's back-to-back commands (``+test=ring``, ``+test=random``) have not drawn
-it, but that is not a bound. It is seen while the core answers slowly, or not
-at all while ``core_clk`` is stopped (see `Core clock stopped`_).
+frequencies, and no reset or clock stop near, the response of an accepted
+command is ready to send within six ring cycles of the later of its header and
+the moment the response before it was ready. It then leaves in the next two
+free slots. ``BUSY`` is therefore seen only where the master sends commands
+faster than that, or while ``core_clk`` is stopped (see `Core clock
+stopped`_).
 
 Responses to accepted commands leave in the order in which the commands
 arrived, and the core carries out accepted commands one at a time in that
@@ -298,11 +301,11 @@ sees it within three ring edges without the core clock.
   the words that arrive are dropped, and outstanding commands, including those
   waiting in the core, are dropped without a response. After the release the
   node waits for an idle slot and then forwards frames at once.
-- After either reset ends, and until the core side of the crossing has caught
-  up with it, the node answers its own commands ``RESET`` in their own slots,
-  as while the crossing clears after any reset. With ``core_clk`` still
-  stopped this lasts until the clock runs again. Other frames are forwarded as
-  usual.
+- After either reset ends, whether it fell before the stop or during it, and
+  until the core side of the crossing has caught up with it, the node answers
+  its own commands ``RESET`` in their own slots, as while the crossing clears
+  after any reset. With ``core_clk`` still stopped this lasts until the clock
+  runs again. Other frames are forwarded as usual.
 
 Once ``core_clk`` runs again the block catches up with every reset that the
 core domain missed.
@@ -327,8 +330,10 @@ core domain missed.
 Several resets during one stop have the effect of one of each kind. If
 ``core_clk`` restarts less than 8 ns before a core reset rises, the core
 domain may be reset a second time, within the same 120 ns. If ``core_clk``
-stops again before the block has caught up, the node answers its own commands
-``RESET`` until the clock runs again.
+stops again before the node serves commands again after the restart, the node
+answers its own commands ``RESET`` until the clock runs again, unless the core
+side caught up in the last core cycles before the stop. The node then serves
+again within three ring cycles of the stop.
 
 Address map
 -----------
@@ -410,7 +415,12 @@ Release     Revision  Layout
 1.5         2         new layout with ``STATUS`` in its design
 1.6, 1.7    2         release 1.5's layout, which stays the released one, and the
                       compact layout of the same design
+1.8         2         both layouts laid out again with the reset mends of this
+                      release in the design
 ==========  ========  ===========================================================
+
+Release 1.8 keeps revision 2, so ``INFO`` does not tell it from releases 1.5
+to 1.7.
 
 Ordering
 --------
@@ -493,14 +503,18 @@ under `Core clock stopped`_.
 Core reset (``core_rst_n``)
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
-- ``fill_ready`` is low while the core is in reset. Fills waiting in the FIFO
-  and fills in flight are lost. A lost fill may have updated the inventory of
-  some of its targets and not others, so software reads the inventories back
-  after a core reset in a session.
-- No record is presented while the core is in reset, and none of a lost fill
-  after it.
-- ``md_out_valid`` is low while the core is in reset, and words offered on
-  ``md_in`` then are dropped.
+- ``fill_ready``, ``rq_valid`` and ``md_out_valid`` are low from the third
+  rising edge of ``core_clk`` after ``core_rst_n`` falls, and ``fill_ready``
+  is high again from the third edge after it rises. A record, or
+  ``fill_ready`` high, may still be seen in the cycle after the second edge.
+- Fills waiting in the FIFO and fills in flight are lost, and so is a fill
+  taken at the edge at which ``fill_ready`` falls. A lost fill may have
+  updated the inventory of some of its targets and not others, so software
+  reads the inventories back after a core reset in a session. No record of a
+  lost fill is presented after the reset.
+- Words sampled on ``md_in`` from the second edge after the fall to the
+  second edge after the rise are dropped.
+- Each of these edges is one later if a synchronizer is metastable.
 - ``LIMIT`` returns to 0, and every saturation flag is cleared.
 - The ring node stays up. It answers each outstanding command with ``RESET`` and
   answers commands with ``RESET`` while the core is in reset.

@@ -32,7 +32,8 @@ contracts a lane.
 Unit                   Clock  Contents
 =====================  =====  ====================================================
 ``fill_fifo``          core   16 entries of 32 bits in flops, fall-through head,
-                              registered ``fill_ready``
+                              registered ``fill_ready``, pointers cleared one
+                              edge after ``fill_ready`` falls in reset
 ``dispatch``           core   pop decision, broadcast of key, quantity and staged
                               limit to every lane
 ``lane``               core   ``LANES`` copies, each with a broadcast register, row
@@ -283,7 +284,9 @@ Queue pointers          7       head, tail and count
 ======================  ======  ================================================
 
 The core is unavailable to the node while the node's synchronized view of the
-core reset is high or the ring side of the crossing is still clearing. What
+core reset is high, while the ring side of the crossing is still clearing, and
+while the node sees the core side's open level low (section Clearing
+handshake). What
 the node does at its ports is given in the interface (interface, section Node
 behaviour). Inside the node it works as follows.
 
@@ -373,6 +376,15 @@ reset at different times, so they clear by handshake.
   clearing flag is a register, sent to the core through a two-flop
   synchronizer, and it also tells the ring node that the core is still
   unavailable.
+- The core side sends a level to the ring side through two ring flops
+  (``core_open_q``, ``u_core_open_sync``). It is high while the core side is
+  out of reset and needs no further flag to finish clearing, that is, while it
+  does not wait for a flag that it has not seen. The node takes the core as
+  unavailable until it sees the level high. With both clocks running the
+  level rises about three core cycles after the reset input rises and is seen
+  by ``e3'``, so it changes none of the windows above. A stopped ``core_clk``
+  freezes the level, so a core side that the stop holds in reset, or that
+  would still have to raise the flag, is never taken for open.
 - The core side clears while it sees either reset, and after that until it
   has seen the ring side's clearing flag high and then low. The ring side's
   flag falls no earlier than 16 ns after the reset input rises, while the core
@@ -440,9 +452,12 @@ uses becomes the synchronizer's output or the core-reset request. The ring
 side's clearing flag also stays up while a request is open or about to be
 raised, and while ``wait_unseen_q`` is seen. The node therefore answers the
 commands for it with ``RESET`` until the core domain has caught up. The core
-side of the crossing also holds its flags, its pointers and the configuration
-unit while it sees the flag, so that after a restart it stops at the second
-core edge, before the request arrives.
+side's open level falls no later than either acknowledgement rises, since all
+three are registered from its reset, and the flag stays up one ring edge after
+a request is dropped, which covers the skew between their synchronizers. The
+core side of the crossing also holds its flags, its pointers and the
+configuration unit while it sees the flag, so that after a restart it stops at
+the second core edge, before the request arrives.
 
 With both clocks running none of this acts. A reset input falls at T and
 rises at T1, at least 32 ns later. The core domain is in reset from T + 2.1 ns
@@ -461,16 +476,24 @@ A stop of ``core_clk`` changes that as follows.
   edge, and the request starts the core domain's reset by S + 44.3 ns (48 ns
   at most, for a reset that rises just at the restart). The acknowledgement
   drops the request by about S + 78 ns, the flag falls one ring edge later,
-  and the core side leaves its wait by about S + 90 ns, inside the 120 ns
-  that the interface gives (interface, section Core clock stopped).
+  and the core side leaves its wait by about S + 90 ns. The node sees the
+  core side's open level high by the ring edge after the flag falls, or one
+  edge later if a synchronizer is metastable, inside the 120 ns that the
+  interface gives (interface, section Core clock stopped).
 - A reset during which the clock stops is covered if the core domain was in
   reset when it stopped, since the acknowledgement then stays high. The core
   domain stays in reset until after the restart, which serves as the reset.
+  Its open level stays low through the stop, so the node answers ``RESET``
+  until the restart, however early in the stop the reset rises.
 - A reset that falls during a stop and rises after the restart is seen by the
   core domain and acts as with both clocks running.
 - A restart less than 8 ns before the input rises gives the core domain a
   reset of one or two cycles, which the ring domain may miss. The request then
   resets the core domain a second time, within the same bound.
+- A second stop soon after a restart freezes the open level as it stands. If
+  it is low, the node answers ``RESET`` until the clock runs again. If it rose
+  just before the stop, the node serves again within three ring edges, and the
+  commands that it takes wait for the restart as in any stop.
 
 These timings are the reasons for two rules of the interface (interface,
 section Resets). Where ``core_clk`` may stop, a reset stays high for 32 ns
@@ -552,6 +575,26 @@ Ordering) follows from the way a command reaches the unit.
 
 A unit that is busy with earlier commands pops later, so only the first bound
 is a cycle count.
+
+The bound on a response that the interface gives (interface, section
+Outstanding commands and order) follows from the same steps, with both clocks
+running and no reset near.
+
+- The command FIFO takes the command at the ring edge after its header, and
+  the unit pops it at most four core edges later (two synchronizer flops, one
+  more if the first is metastable, and the pop).
+- A memory command's response is pushed at A4, at most 15 core edges after C0,
+  and any other at C2.
+- The push is therefore at most 8 + 4.3 + 16.0 = 28.3 ns after the header's
+  ring edge at 937.5 MHz (27 ns at 1000 MHz). The ring side sees the response
+  at the fifth ring edge after the header, or the sixth if its first flop is
+  metastable.
+- A command that waits behind another is popped at the edge after the earlier
+  response is pushed, and its own response is pushed at most 16 core edges
+  (17.1 ns) later. The earlier response was ready at least one ring cycle
+  after its push, so the later one is ready within five ring cycles of it.
+
+Six ring cycles therefore bound both cases.
 
 Lane interface
 ^^^^^^^^^^^^^^
