@@ -16,7 +16,8 @@ reason = "scan flops are swapped in after the floorplan and stitched after globa
 [[extra_bench]]
 top = "reset_stop_tb"
 files = ["model/skew_model.sv", "tests/reset_stop_tb.sv"]
-plusargs = ["+test=core_stop", "+test=ring_stop", "+test=both_stop", "+test=sweep", "+test=running"]
+plusargs = ["+test=core_stop", "+test=ring_stop", "+test=both_stop", "+test=sweep", "+test=running", "+test=restop",
+  "+test=fill_edge"]
 
 # CROSSINGS
 [[crossing]]
@@ -32,9 +33,10 @@ reason = "the ring side's clearing flag, a level held while the ring domain sees
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_config_cdc.core_ack_q", "u_config_cdc.clear_ack_q", "u_config_cdc.wait_unseen_q"]
-to = ["u_config_cdc.u_core_ack_sync.meta_q", "u_config_cdc.u_clear_ack_sync.meta_q", "u_config_cdc.u_wait_sync.meta_q"]
-reason = "the core domain's reset, clearing and waiting acknowledgements, levels that the ring domain samples, each into a two-flop synchronizer of the ring clock"
+from = ["u_config_cdc.core_ack_q", "u_config_cdc.clear_ack_q", "u_config_cdc.wait_unseen_q", "u_config_cdc.core_open_q"]
+to = ["u_config_cdc.u_core_ack_sync.meta_q", "u_config_cdc.u_clear_ack_sync.meta_q", "u_config_cdc.u_wait_sync.meta_q",
+  "u_config_cdc.u_core_open_sync.meta_q"]
+reason = "the core domain's reset, clearing and waiting acknowledgements and the core side's open level, levels that the ring domain samples, each into a two-flop synchronizer of the ring clock"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -69,9 +71,25 @@ modes = ["func"]
 reason = "asynchronous ring reset, into a two-flop reset synchronizer in each of the two clock domains; one that the core domain misses while core_clk is stopped reaches it as a request from the ring domain"
 
 # PLANTED FAULTS
-# The clearing logic of release 1.1, which misses a reset released while core_clk is stopped.
 # Sign-off runs the reset-stop bench only for coverage and mutants, so the project's own run of it
-# on the RTL must catch this.
+# on the RTL must catch the next three.
+# The node without the core side's open level, which takes commands while a stopped core_clk holds
+# the core side in reset.
+[[fault]]
+name = "fault_open_level"
+patch = "tests/cases/fault_open_level.patch"
+command = "make reset-stop-rtl"
+says = "reset_stop_tb core_stop seed 1: failed"
+
+# The fill FIFO's pointers cleared at the edge that can still take a fill. The difference is inside
+# the FIFO, so only the RTL run of the reset-stop bench, with its probe, sees it.
+[[fault]]
+name = "fault_fill_clear_edge"
+patch = "tests/cases/fault_fill_clear_edge.patch"
+command = "make reset-stop-rtl"
+says = "reset_stop_tb fill_edge seed 1: failed"
+
+# The clearing logic of release 1.1, which misses a reset released while core_clk is stopped.
 [[fault]]
 name = "fault_release_1_1"
 patch = "tests/cases/fault_release_1_1.patch"
