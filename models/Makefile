@@ -2,7 +2,7 @@ BUILD ?= ../build/models
 THREADS ?= 8
 TIME_LIMIT ?= 300
 
-# ring is the clearing logic of release 1.2 with one reset pulse after the
+# ring is the clearing logic of release 1.8 with one reset pulse after the
 # first and one stop of core_clk, and must pass its safety checks, covers
 # and liveness. ring_two_pulses allows two pulses and no stop. Its covers are
 # dropped, since those of a stop cannot be reached. ring_1_1 is the 1.1
@@ -22,7 +22,7 @@ all: $(MODELS) $(FAILING)
 
 $(BUILD)/ring_1_1.m: ring.m
 	@mkdir -p $(BUILD)
-	sed 's/^  RELEASE: 12;/  RELEASE: 11;/' $< > $@
+	sed 's/^  RELEASE: 18;/  RELEASE: 11;/' $< > $@
 	grep -q '^  RELEASE: 11;' $@
 
 $(BUILD)/ring_two_pulses.m: ring.m

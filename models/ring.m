@@ -6,7 +6,7 @@
 -- proof ends within five minutes. The make file also runs two pulses with
 -- no stop. RESET_GAP of 0 drops the rule on the time between pulses.
 const
-  RELEASE: 12;                    -- clearing logic of release 11 or 12
+  RELEASE: 18;                    -- clearing logic of release 11, 12 or 18
   TAGS: 4;
   QUEUE_DEPTH: 2;
   FIFO_DEPTH: 2;
@@ -126,6 +126,8 @@ var
   clear_ack_prev: boolean;
   unseen_first: boolean;
   unseen_ring: boolean;
+  open_first: boolean;
+  open_ring: boolean;             -- core_open_ring
 
   -- core domain
   clock: Clock;
@@ -139,6 +141,7 @@ var
   core_ack: boolean;
   clear_ack: boolean;
   wait_unseen: boolean;
+  core_open: boolean;             -- core_open_q
   cmd_read: Pointer;
   rsp_write: Pointer;
   cmd_write_core: Pointer;        -- ring pointers through the core's synchronizers
@@ -238,12 +241,12 @@ end;
 
 function core_domain_reset(): boolean;
 begin
-  return core_view | (RELEASE = 12 & core_missed_view);
+  return core_view | (RELEASE >= 12 & core_missed_view);
 end;
 
 function core_side_reset(): boolean;
 begin
-  return core_domain_reset() | ring_view | (RELEASE = 12 & ring_missed_view);
+  return core_domain_reset() | ring_view | (RELEASE >= 12 & ring_missed_view);
 end;
 
 -- The core side's reset and wait, which clear it for a reset.
@@ -252,10 +255,10 @@ begin
   return core_side_reset() | clear_wait;
 end;
 
--- In 1.2 the ring side's flag also holds the core side.
+-- From 1.2 on the ring side's flag also holds the core side.
 function core_side_clear(): boolean;
 begin
-  return core_side_cleared() | (RELEASE = 12 & clear_view);
+  return core_side_cleared() | (RELEASE >= 12 & clear_view);
 end;
 
 -- The core's registers settle within a ring cycle once their inputs are
@@ -284,10 +287,13 @@ begin
   if !core_due & !clear_due then
     due_age := 0;
   end;
-  if RELEASE = 12 then
+  if RELEASE >= 12 then
     core_ack := core_domain_reset();
     clear_ack := core_side_reset();
     wait_unseen := clear_wait & !core_side_reset() & !clear_seen & !clear_view;
+  end;
+  if RELEASE = 18 then
+    core_open := !core_side_reset() & !wait_unseen;
   end;
 end;
 
@@ -335,6 +341,12 @@ end;
 
 -- RING EDGE
 
+-- In 1.8 the node also waits for the core side's open level.
+function core_unavailable(): boolean;
+begin
+  return core_reset | clear_ring | (RELEASE = 18 & !open_ring);
+end;
+
 procedure node_edge(w: Word; clearing: boolean);
 var
   word: Word;
@@ -378,13 +390,15 @@ begin
   rsp_empty := clearing | rsp_read = rsp_write_ring;
 
   -- refusal
-  unavailable := core_reset | clear_ring;
+  unavailable := core_unavailable();
   refuse := take & (unavailable | cmd_full | queue_count = QUEUE_DEPTH);
   if unavailable then
     refuse_status := RESET;
   else
     refuse_status := BUSY;
   end;
+  cover "command refused RESET by the open level alone while core_clk is stopped"
+    refuse & unavailable & !core_reset & !clear_ring & clock = STOPPED;
 
   -- queue head
   head_reset := queue_count > 0 & (queue[0].reset | unavailable);
@@ -519,7 +533,8 @@ begin
 end;
 
 procedure ring_edge(w: Word; core_change: Change; ring_change: Change; meta: boolean;
-                    core_ack_was: boolean; clear_ack_was: boolean; unseen_was: boolean);
+                    core_ack_was: boolean; clear_ack_was: boolean; unseen_was: boolean;
+                    open_was: boolean);
 var
   rst_any: boolean;
   clearing: boolean;
@@ -551,7 +566,7 @@ begin
   rsp_write_first := rsp_write;
 
   -- clearing flag and missed resets
-  if RELEASE = 12 then
+  if RELEASE >= 12 then
     -- a view is covered only by a rise of the acknowledgement
     next_core_missed := !core_ack_ring
                       & (core_missed | (core_active & !core_reset & !core_covered & !core_ack_prev));
@@ -589,6 +604,12 @@ begin
     end;
     if !meta | wait_unseen = unseen_was then
       unseen_first := wait_unseen;
+    end;
+    if RELEASE = 18 then
+      open_ring := open_first;
+      if !meta | core_open = open_was then
+        open_first := core_open;
+      end;
     end;
   else
     next_clear := rst_any;
@@ -666,12 +687,14 @@ var
   core_ack_was: boolean;
   clear_ack_was: boolean;
   unseen_was: boolean;
+  open_was: boolean;
   stopped_with_commands: boolean;
 begin
   run := clock != STOPPED;
   core_ack_was := core_ack;
   clear_ack_was := clear_ack;
   unseen_was := wait_unseen;
+  open_was := core_open;
 
   -- core domain, on the ring's registers of the last edge
   if run then
@@ -726,7 +749,7 @@ begin
     settle_core();
   end;
 
-  ring_edge(w, core_change, ring_change, meta, core_ack_was, clear_ack_was, unseen_was);
+  ring_edge(w, core_change, ring_change, meta, core_ack_was, clear_ack_was, unseen_was, open_was);
 
   -- reset lengths
   core_length := next_length(core_length);
@@ -896,20 +919,22 @@ begin
     spend(rsp_entry[i]);
   end;
 
-  core_active := RELEASE = 12;
-  core_covered := RELEASE = 12 & covered;
+  core_active := RELEASE >= 12;
+  core_covered := RELEASE >= 12 & covered;
   core_missed := false;
-  ring_active := RELEASE = 12;
-  ring_covered := RELEASE = 12 & covered;
+  ring_active := RELEASE >= 12;
+  ring_covered := RELEASE >= 12 & covered;
   ring_missed := false;
-  core_ack_first := RELEASE = 12;
-  core_ack_ring := RELEASE = 12;
-  core_ack_prev := RELEASE = 12;
-  clear_ack_first := RELEASE = 12;
-  clear_ack_ring := RELEASE = 12;
-  clear_ack_prev := RELEASE = 12;
+  core_ack_first := RELEASE >= 12;
+  core_ack_ring := RELEASE >= 12;
+  core_ack_prev := RELEASE >= 12;
+  clear_ack_first := RELEASE >= 12;
+  clear_ack_ring := RELEASE >= 12;
+  clear_ack_prev := RELEASE >= 12;
   unseen_first := false;
   unseen_ring := false;
+  open_first := false;
+  open_ring := false;
 
   clock := RUNNING;
   core_view := true;
@@ -919,9 +944,10 @@ begin
   clear_view := true;
   clear_seen := false;
   clear_wait := true;
-  core_ack := RELEASE = 12;
-  clear_ack := RELEASE = 12;
+  core_ack := RELEASE >= 12;
+  clear_ack := RELEASE >= 12;
   wait_unseen := false;
+  core_open := false;
   cmd_read := 0;
   rsp_write := 0;
   cmd_write_core := 0;
@@ -975,5 +1001,5 @@ liveness "every command is answered once resets stop"
   calm & forall u: Tag do tag_state[u] = FREE end;
 
 liveness "the node serves commands again once resets stop"
-  calm & !core_input & !ring_input & aligned & !ring_reset & !core_reset & !clear_ring
+  calm & !core_input & !ring_input & aligned & !ring_reset & !core_unavailable()
   & clock = RUNNING & !core_side_clear();
