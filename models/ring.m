@@ -62,6 +62,7 @@ type
   Entry: record
     tag: Tag;
     reset: boolean;
+    fell: boolean;                -- a reset input fell after the command was taken, or just before
   end;
 
   FifoEntry: record
@@ -347,6 +348,15 @@ begin
   return core_reset | clear_ring | (RELEASE = 18 & !open_ring);
 end;
 
+-- A queued command may be answered RESET only for a reset that came after it
+-- was taken. The window also counts a fall up to three ring edges before the
+-- take, which the node sees only after it when the first synchronizer flop
+-- misses a late change.
+function reset_fell_lately(): boolean;
+begin
+  return (core_input & core_length <= 2) | (ring_input & ring_length <= 2);
+end;
+
 procedure node_edge(w: Word; clearing: boolean);
 var
   word: Word;
@@ -441,6 +451,7 @@ begin
     send_word.kind := DATA;
     send_word.frame := RSP_OURS;
     if head_reset then
+      assert queue[0].fell "accepted command answered RESET from the queue with no reset since it was taken";
       word.status := RESET;
       send_word.tag := queue[0].tag;
       send_word.age := FRESH;
@@ -485,6 +496,7 @@ begin
       cmd_write := (cmd_write + 1) % (2 * FIFO_DEPTH);
       queue[queue_count].tag := t;
       queue[queue_count].reset := false;
+      queue[queue_count].fell := false;
       queue_count := queue_count + 1;
       order[order_count] := t;
       order_count := order_count + 1;
@@ -493,11 +505,10 @@ begin
   end;
 
   -- marks for RESET answers
-  if unavailable then
-    for i: QueueIndex do
-      if i < queue_count then
-        queue[i].reset := true;
-      end;
+  for i: QueueIndex do
+    if i < queue_count then
+      queue[i].reset := queue[i].reset | unavailable;
+      queue[i].fell := queue[i].fell | reset_fell_lately();
     end;
   end;
 
