@@ -4,9 +4,12 @@ TIME_LIMIT ?= 300
 
 # ring is the clearing logic of release 1.8 with one reset pulse after the
 # first and one stop of core_clk, and must pass its safety checks, covers
-# and liveness. ring_two_pulses allows two pulses and no stop. Its covers are
-# dropped, since those of a stop cannot be reached.
-MODELS := ring ring_two_pulses lane
+# and liveness. The cover of a second stop is dropped there. ring_two_pulses
+# allows two pulses and no stop, and drops every cover, since those of a
+# stop cannot be reached. ring_two_stops allows one pulse and two stops and
+# keeps the covers, but not the liveness properties, which ran past the
+# limit at that cut.
+MODELS := ring ring_two_pulses ring_two_stops lane
 
 # ring_1_7 is the 1.2 logic that release 1.7 carries, and must fail on a
 # command that it takes after a reset released while core_clk is stopped and
@@ -17,7 +20,7 @@ FAILING := ring_1_7 ring_1_1
 ring_1_7: MESSAGE := accepted command answered RESET from the queue with no reset since it was taken
 ring_1_1: MESSAGE := Assertion failed
 
-RING_RUNS := ring_two_pulses ring_1_7 ring_1_1
+RING_RUNS := ring ring_two_pulses ring_two_stops ring_1_7 ring_1_1
 
 RUMUR_FLAGS := --threads $(THREADS) --deadlock-detection off
 CFLAGS := -O2 -mcx16 -pthread
@@ -30,6 +33,21 @@ MAKEFLAGS += --keep-going
 all: $(MODELS) $(FAILING)
 
 # DERIVED MODELS
+$(BUILD)/ring.m: ring.m
+	@mkdir -p $(BUILD)
+	awk '/^ *cover "[^"]*second stop/ {skip = 1} skip && /;$$/ {skip = 0; next} !skip' $< > $@
+	grep -q '^  STOPS: 1;' $@
+	! grep -q 'second stop' $@
+	test $$(grep -c 'cover "' $@) -eq $$(( $$(grep -c 'cover "' $<) - 1 ))
+
+$(BUILD)/ring_two_stops.m: ring.m
+	@mkdir -p $(BUILD)
+	sed 's/^  STOPS: 1;/  STOPS: 2;/' $< \
+	  | awk '/^liveness "/ {skip = 1} skip && /;$$/ {skip = 0; next} !skip' > $@
+	grep -q '^  STOPS: 2;' $@
+	grep -q 'cover "[^"]*second stop' $@
+	! grep -q '^liveness' $@
+
 $(BUILD)/ring_1_7.m: ring.m
 	@mkdir -p $(BUILD)
 	sed 's/^  RELEASE: 18;/  RELEASE: 12;/' $< > $@

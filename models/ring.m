@@ -4,7 +4,8 @@
 -- to match, because the full size ran past five minutes with core_clk stops.
 -- Resets and stops are bounded too (PULSES, STOPS), so that the liveness
 -- proof ends within five minutes. The make file also runs two pulses with
--- no stop. RESET_GAP of 0 drops the rule on the time between pulses.
+-- no stop, and two stops with one pulse. RESET_GAP of 0 drops the rule on
+-- the time between pulses.
 const
   RELEASE: 18;                    -- clearing logic of release 11, 12 or 18
   TAGS: 4;
@@ -409,6 +410,9 @@ begin
   end;
   cover "command refused RESET by the open level alone while core_clk is stopped"
     refuse & unavailable & !core_reset & !clear_ring & clock = STOPPED;
+  cover "command refused RESET by the open level alone in a second stop, core in its catch-up reset"
+    refuse & unavailable & !core_reset & !clear_ring & clock = STOPPED
+    & (core_missed_view | ring_missed_view);
 
   -- queue head
   head_reset := queue_count > 0 & (queue[0].reset | unavailable);
