@@ -649,9 +649,10 @@ Protocol models
 Two models written in Murphi check the rules of the ring node and the lane
 exhaustively. ``make model`` builds and runs them with eight threads and a
 limit of five minutes a run. It is not part of CI, and it needs the ``rumur``
-package. A run that reaches the limit fails. The ring model is run three
-times from one source: twice with the clearing logic of release 1.2, which
-must pass, at two cuts, and once with that of release 1.1, which must fail.
+package. A run that reaches the limit fails. The ring model is run five times
+from one source: three times with the clearing logic of release 1.8, which
+must pass, at three cuts, and once each with that of releases 1.2 (carried by
+1.7) and 1.1, which must fail.
 
 .. list-table::
    :header-rows: 1
@@ -660,21 +661,31 @@ must pass, at two cuts, and once with that of release 1.1, which must fail.
    * - Run
      - Cut
      - Proves
-     - Result (run r28)
+     - Result (run r29)
    * - ``ring``
      - one reset pulse after the first, one stop of ``core_clk``
-     - every safety check and cover below, and both liveness properties
-     - passes, 2,652,934 states in 229 s, every cover reached
+     - every safety check below, every cover but that of a second stop, and
+       both liveness properties
+     - passes, 2,503,254 states in 209 s, every cover reached
    * - ``ring_two_pulses``
      - two pulses after the first, no stop
      - every safety check and both liveness properties; the covers are
        dropped, since those of a stop cannot be reached
-     - passes, 1,178,484 states in 104 s
+     - passes, 1,175,506 states in 100 s
+   * - ``ring_two_stops``
+     - one pulse after the first, two stops
+     - every safety check and cover; the liveness properties are dropped,
+       since with them the cut took 491 s
+     - passes, 5,681,672 states in 51 s, every cover reached
+   * - ``ring_1_7``
+     - as ``ring``, with the 1.2 clearing logic
+     - must fail
+     - fails as it must in 1 s, "accepted command answered RESET from the
+       queue with no reset since it was taken"
    * - ``ring_1_1``
      - as ``ring``, with the 1.1 clearing logic
      - must fail
-     - fails as it must in 1 s, "core domain not reset after a core
-       reset"
+     - fails as it must in 2 s, on a failed assertion
    * - ``lane``
      - as described below
      - every check of the lane model
@@ -682,10 +693,11 @@ must pass, at two cuts, and once with that of release 1.1, which must fail.
 
 The ring model holds one ring node slot by slot with the rules of Ring node,
 both sides of the crossing FIFOs with their own pointers, entries and
-clearing, the clearing handshake with the missed-reset requests, ``core_clk``
-stopping and starting, both reset inputs under the rules of the interface
-(interface, section Resets), a ring master with four tags, and other nodes'
-traffic as any whole frames, cut frames included. Its safety checks are these.
+clearing, the clearing handshake with the missed-reset requests and the core
+side's open level, ``core_clk`` stopping and starting, both reset inputs under
+the rules of the interface (interface, section Resets), a ring master with
+four tags, and other nodes' traffic as any whole frames, cut frames included.
+Its safety checks are these.
 
 - Every consumed command is answered exactly once, accepted ones in arrival
   order. ``BUSY`` comes only with the queue full, and a refused command is
@@ -699,13 +711,17 @@ traffic as any whole frames, cut frames included. Its safety checks are these.
 - After a core reset the core domain is reset, and after either reset the
   core side of the crossing clears, within 10 ring cycles of ``core_clk``
   running.
+- An accepted command is answered ``RESET`` from the queue only if a reset
+  input fell after it was taken, or at most three ring edges before, which a
+  late change that the first synchronizer flop misses still allows.
 
 The two liveness properties are that every command is answered once resets
 stop, and that the node serves commands again once resets stop. Covers show
 each reset released during a stop with a command queued in the node, in the
 command FIFO and in the response FIFO, a reset that falls and rises inside
-one stop, and a command from before a reset carried out as ``core_clk``
-starts.
+one stop, a command from before a reset carried out as ``core_clk`` starts,
+a command refused by the core side's open level alone in a stop, and the same
+in a second stop with the core domain frozen in its catch-up reset.
 
 The model counts time in ring cycles. A reset input changes early in a cycle,
 and the core sees it in that cycle, or late, and the core sees it in the next
@@ -718,9 +734,14 @@ the synchronizers' values from before the stop. Resets are held low for at
 least four ring cycles, and high between pulses for at least four
 (``RESET_GAP``). The covered flags have no reset and start with any value.
 
-The 1.1 logic fails as it must. The core reset is pulsed wholly inside a stop
-of ``core_clk``, and the ring side sees it. After the restart the core domain
-is never reset, and the model reports it 10 ring cycles later.
+The 1.2 logic fails as it must. The resets are released while ``core_clk`` is
+stopped with the core side in reset, and the flag falls. A command is taken
+before the core side, after the restart, raises the flag again, and is then
+answered ``RESET`` from the queue. With that case ruled out, the 1.2 logic
+also fails at two stops on a reset missed in the first stop and a second stop
+just after the acknowledgement is seen (run r29). The 1.1 logic fails several
+checks, for example a core domain never reset after a core reset pulsed
+wholly inside a stop, and which one the threads report first varies.
 
 What the cuts leave out
 ^^^^^^^^^^^^^^^^^^^^^^^
@@ -731,10 +752,11 @@ queue of two. After the power-up reset the runs allow at most two more
 pulses of either input and at most one stop of ``core_clk``, in the
 combinations of the table. These traces are left out:
 
-- a second stop of ``core_clk``, and a third pulse after the first;
+- a third stop of ``core_clk``, and a third pulse after the first;
+- the liveness properties with two stops;
 - two pulses together with a stop. Its safety checks and covers passed once
-  outside ``make model``, in 39,725,520 states and 348 s on eight threads
-  (run r28), and its liveness is not proved.
+  outside ``make model`` with the 1.2 logic, in 39,725,520 states and 348 s
+  on eight threads (run r28), and its liveness is not proved.
 
 The reset-stop bench drives resets released during a stop in simulation, but
 not exhaustively (sign-off notes, section Own checks).
@@ -744,7 +766,13 @@ no data values and no ``ADDRESS`` status. The configuration unit carries out a
 command in one step, and fills, records and ``LIMIT`` are reduced to whether
 the core domain has been reset. A stop or start of ``core_clk`` inside a ring
 cycle is only modelled through the early and late changes above, and
-metastability in the pointer synchronizers is not modelled.
+metastability in the pointer synchronizers is not modelled. The status
+synchronizers into the ring domain miss a change together, so skew between
+the open level's synchronizer and the acknowledgements' is not explored in
+``make model``. With the open level missing on its own, the two-stop cut
+passed its safety checks and covers (7,288,996 states, 120 s) and the
+two-pulse cut passed with liveness (1,755,248 states, 283 s), once each
+outside ``make model`` (run r29).
 
 Lane model
 ^^^^^^^^^^
