@@ -7,18 +7,17 @@ ASAP7. The chip carries one instance, clocked at 1000 MHz or 937.5 MHz on
 Its supply pins are on M9 and its signal pins on M4 to M6.
 
 The block comes in two layouts of one design. The released layout has the
-requirements' outline (die 199.26 x 99.63 um). It is release 1.5's signed-off
+requirements' outline (die 199.26 x 99.63 um). It is release 1.8's signed-off
 database, kept byte for byte and checked by its checksum, so that a metal-only
 fix applies to it. The compact layout, added in release 1.6, puts the same
 netlist in a die of 184.14 x 92.07 um for a smaller slot with the same
 neighbours. It keeps the module name, the ports and each pin's edge, layer and
 order.
 
-Release 1.7 changes documents and hand-off only, and both final DEFs are those
-of release 1.6. Figures below name the run that measured them. Pin positions of
-the released layout are those of run r13, which every later layout keeps, and
-its clock figures are those of run r24. The compact layout's figures are those
-of run r26. Runs r27 and r28 rebuilt both databases unchanged.
+Release 1.8 mends two reset defects at the ports and lays both layouts out
+again, so every view changes. Figures below are those of run r29 unless
+another run is named. Pin positions of the released layout are those of run
+r13, which every later layout keeps.
 
 Layouts and speed grades
 ------------------------
@@ -32,10 +31,10 @@ the compact one (build folder ``build/skew_engine_compact``).
 ===========================  ==========================================  ======================
 Layout and grade             Configuration                               Release runs
 ===========================  ==========================================  ======================
-released, 1000 MHz           ``signoff/skew_engine_1000.toml``           r27, r28, SIGNOFF PASS
-released, 937.5 MHz          ``signoff/skew_engine.toml``                r27, r28, SIGNOFF PASS
-compact, 1000 MHz            ``signoff/skew_engine_compact_1000.toml``   r27, r28, SIGNOFF PASS
-compact, 937.5 MHz           ``signoff/skew_engine_compact.toml``        r27, r28, SIGNOFF PASS
+released, 1000 MHz           ``signoff/skew_engine_1000.toml``           r29, SIGNOFF PASS
+released, 937.5 MHz          ``signoff/skew_engine.toml``                r29, SIGNOFF PASS
+compact, 1000 MHz            ``signoff/skew_engine_compact_1000.toml``   r29, SIGNOFF PASS
+compact, 937.5 MHz           ``signoff/skew_engine_compact.toml``        r29, SIGNOFF PASS
 ===========================  ==========================================  ======================
 
 The slack, power and IR drop of each configuration are given in the sign-off
@@ -47,7 +46,7 @@ notes (sign-off notes, section Results). We choose between them as follows:
   are the same at both.
 - The released layout is the one for the requirements' slot (twice as wide as
   tall, 54% starting utilization). Only it meets the requirements' outline, and
-  a top built around the views of releases 1.1 to 1.5 keeps its floorplan with
+  a top built around the views of releases 1.1 to 1.8 keeps its floorplan with
   it.
 - The compact layout is for a slot of the same shape and neighbours that is
   14.6% smaller. Its outline (64% starting utilization) is our own figure,
@@ -130,16 +129,16 @@ moves an arrival by up to 3 ps. Together that is 4 ps, rounded up to 5 ps.
 The reset inputs are timed only by a maximum delay that ignores clock latency,
 and the models carry the capture clock's latency in their setup arcs. A top
 timed with the models at 1000 MHz therefore reads the reset inputs about
-130 ps (SS) and 71 ps (FF) more optimistic than the block is. The check
+135 ps (SS) and 73 ps (FF) more optimistic than the block is. The check
 prints them without judging them, and the top must time the reset inputs
 against the block's own slack on this bound, which was at 1000 MHz on the
-released layout in run r24:
+released layout in run r29:
 
 ==============  =========  =========
 Input           SS         FF
 ==============  =========  =========
-``core_rst_n``  83.2 ps    282.2 ps
-``ring_rst_n``  215.3 ps   356.5 ps
+``core_rst_n``  54.1 ps    268.5 ps
+``ring_rst_n``  211.6 ps   355.2 ps
 ==============  =========  =========
 
 Outline and pins
@@ -255,18 +254,19 @@ does not change with the period.
 =========  ============  =====================  ========  ========  ========  ===========================
 Layout     Clock         Pin                    SS        TT        FF        Port registers off the mean
 =========  ============  =====================  ========  ========  ========  ===========================
-released   ``core_clk``  south, M5, x = 94.668  301.7 ps  211.6 ps  161.7 ps  14.0, 13.3, 13.7 ps (1,241)
-released   ``ring_clk``  north, M5, x = 188.7   154.4 ps  106.8 ps  80.9 ps   2.5 ps at SS (218)
-compact    ``core_clk``  south, M5, x = 87.084  316.4 ps  221.6 ps  168.8 ps  12.1, 8.9, 9.2 ps
-compact    ``ring_clk``  north, M5              173.9 ps  120.5 ps  91.0 ps
+released   ``core_clk``  south, M5, x = 94.668  325.1 ps  226.7 ps  172.2 ps  14.2, 10.6, 11.6 ps (1,240)
+released   ``ring_clk``  north, M5, x = 188.7   159.6 ps  110.9 ps  83.8 ps   1.9, 2.1, 2.0 ps (217)
+compact    ``core_clk``  south, M5, x = 87.084  325.8 ps  227.8 ps  172.9 ps  15.4, 9.1, 8.6 ps (1,241)
+compact    ``ring_clk``  north, M5              166.8 ps  115.4 ps  86.9 ps   3.5, 2.5, 2.6 ps (217)
 =========  ============  =====================  ========  ========  ========  ===========================
 
-The released layout's figures are from run r24 and the compact layout's from
-run r26. The last column is the largest distance of a register on a port path
-from the mean, at SS, TT and FF, with the number of such registers, and the
-budgets below must absorb it. The 55 spare flops hang on leaves of the two
-trees and count in the mean. A top must balance its tree for the layout that
-it carries.
+The figures are those of run r29. On the released layout ``core_clk`` arrives
+about 24 ps later at SS than in release 1.7, so a top built around earlier
+views balances its tree again. The last column is the largest distance of a
+register on a port path from the mean, at SS, TT and FF, with the number of
+such registers, and the budgets below must absorb it. The 55 spare flops hang
+on leaves of the two trees and count in the mean. A top must balance its tree
+for the layout that it carries.
 
 Port budgets
 ------------
@@ -318,10 +318,10 @@ Power and IR drop
 The specification allows a static drop of 3% a rail, 21 mV of the 0.7 V
 supply. Drops along the chip's grid and along the block's grid add, so this
 limit is shared between the two levels. The block takes 6.3 mV of it on VDD
-and 6.1 mV on VSS, measured from its own M9 pins at 1000 MHz on the released
-layout (run r24). That leaves 14.7 mV (2.10%) on VDD and 14.9 mV (2.13%) on
-VSS for the chip's grid up to those pins. The compact layout drops less
-(run r26), so the chip's share is the same with either layout.
+and 6.4 mV on VSS, measured from its own M9 pins at 1000 MHz on the released
+layout (run r29). That leaves 14.7 mV (2.10%) on VDD and 14.6 mV (2.09%) on
+VSS for the chip's grid up to those pins. The compact layout drops less, so
+the chip's share is the same with either layout.
 
 The block's power at each grade, with the share in the macros, and its drops
 are given in the sign-off notes (sign-off notes, section Results). They are
@@ -378,22 +378,22 @@ chain 7 below the east strip, beside ``core_rst_n``.
 =====  ====================================  ============  =====  ====================
 Chain  ``scan_in``, ``scan_out`` at x (um)   Clock         Flops  ``scan_out``
 =====  ====================================  ============  =====  ====================
-0      13.692, 14.652                        ``core_clk``  642    ``scan_in`` as sent
+0      13.692, 14.652                        ``core_clk``  643    ``scan_in`` inverted
 1      43.452, 44.412                        ``core_clk``  642    ``scan_in`` as sent
 2      77.628, 78.588                        ``core_clk``  642    ``scan_in`` as sent
-3      96.108, 97.068                        ``core_clk``  642    ``scan_in`` as sent
+3      96.108, 97.068                        ``core_clk``  643    ``scan_in`` inverted
 4      127.020, 127.980                      ``core_clk``  642    ``scan_in`` as sent
 5      159.996, 160.956                      ``core_clk``  642    ``scan_in`` as sent
 6      182.700, 183.660                      ``core_clk``  642    ``scan_in`` as sent
-7      188.316, 189.276                      ``ring_clk``  405    ``scan_in`` inverted
+7      188.316, 189.276                      ``ring_clk``  407    ``scan_in`` inverted
 =====  ====================================  ============  =====  ====================
 
 Pin positions are those of the released layout (run r13), and the lengths are
-those of run r24, 4,899 flops in all. The 55 spare flops are on no chain until
-a fix uses them (see `Metal-only fixes with the spare cells`_). A bit set on
-``scan_in[i]`` before shift edge ``k`` appears on ``scan_out[i]`` after edge
-``k + L - 1``, where ``L`` is the chain's length, so the longest chain unloads
-in 642 shift cycles (6.42 us at 100 MHz).
+those of run r29 on both layouts, 4,903 flops in all. The 55 spare flops are
+on no chain until a fix uses them (see `Metal-only fixes with the spare
+cells`_). A bit set on ``scan_in[i]`` before shift edge ``k`` appears on
+``scan_out[i]`` after edge ``k + L - 1``, where ``L`` is the chain's length,
+so the longest chain unloads in 643 shift cycles (6.43 us at 100 MHz).
 
 ASAP7's scan flop has only an inverted output, and each flop takes its scan
 input from the inverted output of the one before it. A chain therefore inverts
@@ -425,7 +425,7 @@ Releases
 --------
 
 A release is named by the commit from which its release run was made. From
-release 1.1 to 1.7, the commits after a release's commit change only documents,
+release 1.1 to 1.8, the commits after a release's commit change only documents,
 run records and the checksum list, and for 1.2 also the ring model.
 
 .. list-table::
@@ -503,15 +503,27 @@ run records and the checksum list, and for 1.2 also the ring model.
      - r28
      - as in 1.6
      - documents and hand-off; both layouts' databases as in 1.6
+   * - 1.8
+     - see r29
+     - r29
+     - ``13_vt`` of each layout
+     - the reset mends at the ports (the ring node's view of the core side,
+       the fill FIFO's clear one edge after ``fill_ready`` falls), and both
+       layouts laid out again from synthesis with four more registers. Every
+       view of both layouts changes, the pins stay where they were, two core
+       chains and the ring chain are longer, and ``core_clk`` arrives about
+       24 ps later at SS on the released layout.
 
 Each release builds from its own commit with ``make final`` at eight threads.
 ``make release-rebuild RELEASE=N`` clones the commit, runs ``make final`` in a
 clean environment and checks the final stage's DEF against the sha256 in
-``flow/releases.tsv``. Release 1.6's row there is the compact layout (``make
-final LAYOUT=compact``), and its released layout is release 1.5's, which
-``make signoff`` checks by the same checksum. The sign-off of an earlier
-release is not repeated against the later lock. Release 1.4's patches, gate
-list and ECO configurations stay in its own commit.
+``flow/releases.tsv``. The rows of releases 1.6 and 1.7 are the compact layout
+(``make final LAYOUT=compact``), whose released layout is release 1.5's.
+Release 1.8 has a row for each layout, and ``RELEASE_LAYOUT=compact`` picks
+its compact one. ``make signoff`` checks both layouts against release 1.8's
+rows. The sign-off of an earlier release is not repeated against the later
+lock. Release 1.4's patches, gate list and ECO configurations stay in its own
+commit.
 
 Metal-only fixes with the spare cells
 -------------------------------------

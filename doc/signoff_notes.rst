@@ -2,19 +2,17 @@ Limber-SKE sign-off notes
 =========================
 
 Limber-SKE is signed off as two layouts of one netlist, each at two speed
-grades. The released layout is release 1.5's signed-off database, kept byte
+grades. The released layout is release 1.8's signed-off database, kept byte
 for byte and checked by its checksum, so that a metal-only fix applies to it.
-The compact layout is the derivative of release 1.6 at 64% starting
-utilization. Each layout is signed off at 1000 MHz and at 937.5 MHz, which
+The compact layout, the derivative first released in 1.6, is the same netlist
+at 64% starting utilization. Each layout is signed off at 1000 MHz and at 937.5 MHz, which
 gives four sign-off configurations.
 
 Sign-off is the installed ``signoff`` command, and ``make signoff`` runs it
-together with the project's checks from a clean checkout. Run r27, the release
-run of release 1.6 (commit b714e04), gave SIGNOFF PASS for all four
-configurations with nothing pending, and so did run r28, the release run of
-release 1.7 (commit c22c334). Release 1.7 changes documents only. Both final
-DEFs equal their rows in ``flow/releases.tsv``, and r28's record checks
-matched r27's figures, so they hold for it.
+together with the project's checks from a clean checkout. Run r29, the release
+run of release 1.8, gave SIGNOFF PASS for all four configurations with nothing
+pending. Release 1.8 mends two reset defects at the ports and lays both
+layouts out again, so every figure below is new in r29.
 
 Sign-off configurations
 -----------------------
@@ -71,9 +69,8 @@ layout in turn:
 - runs the checks listed under Own checks.
 
 Steps after a failed layout are not run and count as failed. Last, each
-layout's final DEF is compared with its release's checksum in
-``flow/releases.tsv`` (release 1.5 for the released layout, 1.6 for the
-compact one). Each layout writes a summary to
+layout's final DEF is compared with release 1.8's checksum for that layout in
+``flow/releases.tsv``. Each layout writes a summary to
 ``logs/signoff_summary.txt`` in its build folder, and the target prints both.
 
 The flow runs eight threads by default (``NUM_CORES``). The checksum
@@ -81,25 +78,22 @@ comparison refuses any other count, because only eight threads give the
 releases' DEFs. Sign-off's lock check compares the locked limits with the
 specification's lock, which must stand beside the checkout.
 
-In run r28 ``make signoff`` took 93 min 15 s from a fresh clone (r27, 93 min
-17 s). Each layout
+In run r28 ``make signoff`` took 93 min 15 s from a fresh clone. Each layout
 passed its 14 steps, and each configuration ended with::
 
   SIGNOFF PASS skew_engine_1000: 30 passed; not applicable: frozen, antenna, rebuilt, levels
 
 The four ``signoff run ... --release`` runs on that build passed the same way
-and took 17 to 20 minutes each (runs r27 and r28). The checks ``frozen``, ``rebuilt`` and
+and took 17 to 20 minutes each (run r28). The checks ``frozen``, ``rebuilt`` and
 ``levels`` have nothing to judge in a flat block without an ECO or committed
 views, and ASAP7 has no antenna rules.
 
 Results
 -------
 
-The figures are those of run r27 unless another run is named. The released
-layout's database is release 1.5's, so its figures are also those of run r24,
-and the compact layout's DEF is the one that run r26 signed off. Figures that
-touch an SRAM macro rest on the macros' typical-only views and are estimates,
-as are power and IR drop.
+The figures are those of run r29, from the sign-off runs that recorded them
+on the layouts of the release build. Figures that touch an SRAM macro rest on
+the macros' typical-only views and are estimates, as are power and IR drop.
 
 Timing
 ^^^^^^
@@ -116,26 +110,26 @@ is 0 in all four configurations.
      - Released layout
      - Compact layout
    * - Setup, functional, SS / TT / FF, 1000 MHz
-     - +32.1 / +192.4 / +259.4 ps
-     - +42.6 / +185.1 / +252.7 ps
+     - +43.4 / +193.3 / +264.5 ps
+     - +35.6 / +194.3 / +263.3 ps
    * - Setup, functional, SS / TT / FF, 937.5 MHz
-     - +98.8 / +259.0 / +326.1 ps
-     - +109.3 / +251.8 / +319.4 ps
+     - +110.1 / +260.0 / +331.1 ps
+     - +102.3 / +261.0 / +330.0 ps
    * - Setup, shift at 100 MHz, SS, 1000 / 937.5 MHz grade
-     - +673.7 / +740.4 ps
-     - +682.5 / +749.2 ps
+     - +686.7 / +753.3 ps
+     - +687.1 / +753.8 ps
    * - Hold, both modes, SS / TT / FF
-     - +24.2 / +11.0 / +5.2 ps
-     - +27.5 / +16.8 / +7.5 ps
+     - +32.0 / +17.4 / +7.9 ps
+     - +26.5 / +16.4 / +6.9 ps
    * - Register skew of ``core_clk``
-     - 36.5 ps
-     - 31.3 ps
+     - 29.4 ps
+     - 32.7 ps
    * - Port-register skew at SS (limit 50 ps)
-     - 14.0 ps (r24)
-     - 12.1 ps (r26)
+     - 14.2 ps
+     - 15.4 ps
    * - Timed endpoints, exceptions (endpoints under them)
-     - 22,908, 17 (396)
-     - 22,908, 17 (396)
+     - 22,924, 17 (400)
+     - 22,924, 17 (400)
 
 The ring clock meets its 125 MHz in functional mode, and every clock meets
 100 MHz in shift mode, in all four configurations.
@@ -144,7 +138,8 @@ Setup by class
 ^^^^^^^^^^^^^^
 
 The worst setup path of each class of the closure plan at SS at 1000 MHz,
-from sign-off's endpoint slacks (runs r24 and r26).
+from sign-off's endpoint slacks (run r29), each endpoint's worst path sorted
+by its start and end as ``make path-classes`` sorts them.
 
 .. list-table::
    :header-rows: 1
@@ -155,37 +150,38 @@ from sign-off's endpoint slacks (runs r24 and r26).
      - Compact
      - Worst path on the compact layout
    * - Fill ports
-     - +32.1 ps
-     - +45.4 ps
-     - ``fill_valid`` to ``g_entry[15]``'s gate enable
+     - +43.4 ps
+     - +48.4 ps
+     - ``fill_valid`` to ``g_entry[11]``'s gate enable
    * - Other
-     - +43.6 ps
-     - +42.6 ps
-     - the fill FIFO's ``count[3]`` to ``fill_ready``
+     - +44.0 ps
+     - +35.6 ps
+     - the fill FIFO's ``count[1]`` to ``fill_ready``
    * - Accumulate loop
-     - +44.7 ps
-     - +46.1 ps
-     - lane 0 ``s2_match_1`` to ``acc_q[19]``
+     - +46.8 ps
+     - +45.4 ps
+     - lane 1 ``s2_match_1`` to ``acc_q[19]``
    * - Multiplies
-     - +45.0 ps
-     - +44.6 ps
-     - lane 1 ``s4_inventory[13]`` to ``s5_product_high[25]``
+     - +43.7 ps
+     - +44.9 ps
+     - lane 1 ``s4_inventory[19]`` to ``s5_product_high[27]``
    * - Macros
-     - +46.2 ps
-     - +63.0 ps
-     - ``cmd_q[33]`` to row store 3's write data
+     - +52.8 ps
+     - +56.6 ps
+     - ``own_q`` to row store 2's address
    * - Market data
-     - +68.5 ps
-     - +155.7 ps
-     - ``md_out_data[271]`` register to its port
+     - +91.0 ps
+     - +72.5 ps
+     - ``md_in_valid`` to stage 1's gate enable
    * - Records
-     - +260.9 ps
-     - +271.5 ps
-     - ``rq_valid[0]`` register to its port
+     - +277.9 ps
+     - +307.7 ps
+     - lane 2's record register to ``rq_data[79]``
 
-The released layout is limited by the fill inputs into the fill FIFO, and the
-compact one by the fill FIFO's count into its ready flag, with the multiplies,
-the fill inputs and the accumulate loop within 4 ps of it.
+The released layout is limited by the fill inputs into the fill FIFO, with
+the multiplies and the fill FIFO's count into its ready flag within 1 ps of
+them. The compact one is limited by that count into the ready flag, 9 ps
+below its next class.
 
 Power and IR drop
 ^^^^^^^^^^^^^^^^^
@@ -205,27 +201,27 @@ released layout, 17 on the compact one). The limit is 3% a rail (21 mV of the
      - Released layout
      - Compact layout
    * - Power at 1000 / 937.5 MHz
-     - 45.73 / 43.07 mW
-     - 45.55 / 42.90 mW
+     - 45.72 / 43.07 mW
+     - 45.77 / 43.11 mW
    * - of which the eight macros, at 1000 MHz
-     - 39.2 mW (r24)
-     - 39.2 mW (r26)
+     - 39.19 mW
+     - 39.20 mW
    * - Drop on VDD at 1000 MHz
-     - 6.29 mV (0.90%), at lane 0's bank
-     - 5.85 mV (0.835%), at bank 3 (r26)
+     - 6.27 mV (0.90%), at lane 0's bank
+     - 5.84 mV (0.83%), at lane 3's bank
    * - Drop on VSS at 1000 MHz
-     - 6.1 mV (0.87%), at lane 1's bank (r24)
-     - 5.43 mV (0.776%) (r26)
+     - 6.36 mV (0.91%), at a clock buffer in lane 2's column
+     - 5.96 mV (0.85%), at a clock buffer in lane 0's column
    * - Drop on VDD and VSS at 937.5 MHz
-     - 5.9 mV (0.84%) and 5.7 mV (0.82%) (r24)
-     - 5.49 mV (0.78%) and 5.11 mV (0.73%) (r26)
+     - 5.90 mV (0.84%) and 5.96 mV (0.85%)
+     - 5.48 mV (0.78%) and 5.60 mV (0.80%)
 
 Clock tree
 ^^^^^^^^^^
 
 The aims of the clock tree are those of the specification. The figures come
-from the tree stage's report and from ``make clock-report`` on the routed
-layout with its extraction (runs r24 and r26).
+from the tree stage's log and from ``make clock-report`` on the routed layout
+with its extraction (run r29).
 
 .. list-table::
    :header-rows: 1
@@ -237,27 +233,27 @@ layout with its extraction (runs r24 and r26).
      - Compact layout
    * - Lane groups apart at SS, tree stage
      - 10 ps
-     - 4.2 to 5.7 ps
-     - 3.2 to 4.4 ps
+     - 2.2 to 5.0 ps
+     - 3.3 to 4.7 ps
    * - Lane groups apart at SS, after routing
      - 10 ps
-     - 6.7 to 9.8 ps
-     - 3.7 to 8.8 ps
+     - 4.3 to 9.1 ps
+     - 3.8 to 9.3 ps
    * - Bank and row-store leads at FF, tree stage
      - 40 to 50 ps
-     - 44.3 to 45.8 ps
-     - 44.7 to 45.7 ps
+     - 43.2 to 45.3 ps
+     - 44.0 to 46.1 ps
    * - Bank and row-store leads at FF, after routing
      - 40 to 50 ps
-     - 40.7 to 50.7 ps
-     - 40.6 to 48.4 ps
+     - 41.2 to 47.5 ps
+     - 39.9 to 46.4 ps
    * - Register skew (sign-off)
      - release 1.2's 51.2 ps or less
-     - 36.5 ps
-     - 31.3 ps
+     - 29.4 ps
+     - 32.7 ps
 
-Row store 0 of the released layout leads by 50.7 ps after routing (see Row
-store 0 clock lead).
+Row store 3 of the compact layout leads by 39.9 ps after routing (see Row
+store 3 clock lead).
 
 Layout and cells
 ^^^^^^^^^^^^^^^^
@@ -273,21 +269,21 @@ Layout and cells
      - 199.26 x 99.63 um (19,852 um2), 353 rows
      - 184.14 x 92.07 um (16,954 um2), 325 rows
    * - Utilization with the macros, floorplan and routed
-     - 54.2% and 58.0%
-     - 63.8% and 68.2%
+     - 54.2% and 58.2%
+     - 63.8% and 68.3%
    * - Synthesized cells
-     - 21,149
-     - 21,149
+     - 21,039
+     - 21,039
    * - Placed standard cells, cell area
-     - 25,938, 4,102 um2
-     - 26,029, 4,097 um2
+     - 26,078, 4,140 um2
+     - 26,129, 4,117 um2
    * - Macros
      - 8
      - 8
    * - Lane cells in their column, ring and configuration cells in the east
        strip (at least 95% and 80%)
-     - 96.4 to 99.7%, 84.9%
-     - 97.3 to 99.5%, 88.5%
+     - 98.0 to 99.6%, 86.3%
+     - 98.5 to 99.6%, 88.6%
    * - Spare cells, used
      - 660 in 55 clusters, 0
      - 660 in 55 clusters, 0
@@ -295,17 +291,17 @@ Layout and cells
      - 2, 9 to 15
      - 2, 3 to 8
    * - Scan chains
-     - 7 of 642 flops and 1 of 405
-     - 7 of 642 flops and 1 of 405
+     - 2 of 643 flops, 5 of 642 and 1 of 407
+     - 2 of 643 flops, 5 of 642 and 1 of 407
    * - Wire length, vias
-     - 331,395 um, 283,982
-     - 317,625 um, 286,650
+     - 333,295 um, 287,702
+     - 319,613 um, 287,396
    * - DRC markers of the router and judged rules
      - 0
      - 0
    * - DRC markers of stock rules, not judged
-     - 28,792
-     - 27,627
+     - 28,763
+     - 27,551
 
 Signals are routed on M1 to M7, and M8 and M9 carry only power. The routing
 check and LVS pass on both layouts.
@@ -323,26 +319,22 @@ cells after recovery.
    :widths: 44 28 28
 
    * - Figure
-     - Released layout (r24)
-     - Compact layout (r26)
+     - Released layout
+     - Compact layout
    * - SLVT, LVT, RVT before recovery
-     - 11.2%, 18.0%, 70.8%
-     - 8.2%, 16.2%, 75.7%
+     - 11.8%, 16.7%, 71.5%
+     - 11.2%, 15.2%, 73.6%
    * - SLVT, LVT, RVT after recovery
-     - 2.8%, 13.0%, 84.2%
-     - 2.5%, 12.1%, 85.4%
+     - 4.1%, 12.2%, 83.7%
+     - 4.1%, 12.1%, 83.8%
    * - Leakage before and after recovery
-     - 27.2 and 10.7 uW
-     - 20.41 and 9.74 uW
-
-Run r27's Vt report on both final netlists gave the same shares after
-recovery.
+     - 27.46 and 12.74 uW
+     - 25.84 and 12.46 uW
 
 Bench and mutants
 ^^^^^^^^^^^^^^^^^
 
-The bench figures are the same on both layouts, since they share the RTL,
-and sign-off's ``record`` check held them to runs r24 and r26.
+The bench figures are the same on both layouts, since they share the RTL.
 
 .. list-table::
    :header-rows: 1
@@ -361,7 +353,7 @@ and sign-off's ``record`` check held them to runs r24 and r26.
 Every mutant drawn was caught by both benches together (30 of 30, and 20 of
 20 in control logic). The locked bench alone, which is what binds at a
 release, catches 18 of the 20 control mutants (see What was not checked).
-Sign-off's faults check passes all 13 planted faults in ``tests/cases/``.
+Sign-off's faults check passes all 15 planted faults in ``tests/cases/``.
 
 Own checks
 ----------
@@ -386,11 +378,11 @@ bad input and run it every time, and the check passes only if that run fails.
        synthesized netlist, from three clock phases, in which no control
        output is unknown after both resets
      - kept as ``tests/cases/reset_x_fifo_count.patch`` (the fill FIFO's
-       count without its reset), which failed the check when it was written
-       and is not run by make
+       count without its reset), which fails the check and is not run by
+       make
    * - ``scan-flush``
      - each of the eight chains traced in a netlist written from the final
-       layout, then random bits shifted through all of them (4,899 flops on
+       layout, then random bits shifted through all of them (4,903 flops on
        each layout, no wrong bit)
      - the used-spare list with unused spares added, and the rewired layout
        with bad lists
@@ -419,15 +411,17 @@ bad input and run it every time, and the check passes only if that run fails.
        cited
      - a copy with a renamed heading and a citation of a missing section
    * - ``reset-stop-rtl``, ``reset-stop-netlist``
-     - the five runs of the reset-stop bench (resets released while
-       ``core_clk`` is stopped) on the RTL and on a netlist written from the
+     - the seven runs of the reset-stop bench (resets released while
+       ``core_clk`` is stopped, a second stop soon after a restart, and fills
+       around a core reset) on the RTL and on a netlist written from the
        final layout
-     - release 1.1's clearing logic (``fault_release_1_1``), which sign-off's
-       faults check plants and this run must catch
+     - release 1.1's clearing logic (``fault_release_1_1``), the node without
+       the core side's open level (``fault_open_level``) and the fill FIFO
+       clearing at the edge that takes a fill (``fault_fill_clear_edge``),
+       which sign-off's faults check plants and the RTL run must catch
    * - ``released-checksum``
-     - each layout's final DEF against its release's checksum (release 1.5
-       for the released layout, 1.6 for the compact one), at eight threads
-       only
+     - each layout's final DEF against release 1.8's checksum for it, at
+       eight threads only
      - a copy with one component moved
 
 ``make ci`` runs ``flow-check``, ``equivalence`` and ``early`` on each
@@ -438,7 +432,7 @@ four.
 What was not checked
 --------------------
 
-Sign-off's reports of r27 note what each check left out or estimated. The
+Sign-off's reports of r29 note what each check left out or estimated. The
 notes are the same for all four configurations but for the counts of each
 layout. The table gives each note with what covers it, where anything does.
 
@@ -453,7 +447,7 @@ layout. The table gives each note with what covers it, where anything does.
      - The scan-flush check shifts random bits through all eight chains of the
        final netlist (see Own checks). It simulates shift alone, without
        delays. Capture is not simulated, and there are no test patterns.
-   * - The comparison with the RTL is not a full proof for 400 of its 16,284
+   * - The comparison with the RTL is not a full proof for 400 of its 16,296
        compare points, the ``s1_product_high`` registers of the four lanes.
        Their next states rest on 64 random runs of 20,000 cycles, which found
        no difference.
@@ -493,14 +487,29 @@ layout. The table gives each note with what covers it, where anything does.
        the clearing handshake (``u_core_ack_sync`` stuck at 1 where
        ``core_covered_q`` takes the acknowledgement's rise, and
        ``core_ack_prev_q`` inverted), as in releases 1.3 and 1.4.
-     - The reset-stop bench catches both, outside a release. Two more of the
-       draw were replaced as proved equivalent.
+     - The reset-stop bench's ``restop`` run catches both, outside a release.
+       Two more of the draw were replaced as proved equivalent.
    * - The reset-stop bench is an extra bench, which sign-off runs only for
        coverage and mutants, never on a netlist, and does not count at a
        release.
-     - The project's ``reset-stop-rtl`` and ``reset-stop-netlist`` run its five
-       runs in CI and in ``make signoff``, and the RTL run catches release
-       1.1's clearing logic.
+     - The project's ``reset-stop-rtl`` and ``reset-stop-netlist`` run its seven
+       runs in CI and in ``make signoff``, and the RTL run catches the three
+       planted faults of the clearing logic and the fill FIFO.
+   * - The reset-stop bench sees whether a fill taken at the fill FIFO's
+       first reset edge is stored only through a probe inside the FIFO, which
+       the netlist run leaves out. At the ports a fill lost there looks the
+       same as one lost with the waiting fills.
+     - The RTL run's ``fill_edge`` test, with the probe, and the planted fault
+       that it must catch. The equivalence checks tie the final netlist to
+       that RTL.
+   * - ``RESET`` in a second stop is required by the bench only for a stop
+       that begins within 10 ns of the restart, and only allowed for a later
+       one. The interface's case of a core side that caught up just before the
+       second stop, where the node serves again within three ring cycles, is
+       not driven.
+     - The ring model's ``ring_two_stops`` run, which holds a reset missed in
+       a stop and a second stop at any ring cycle after the restart
+       (specification, section Protocol models).
    * - The clock nets with a non-default rule (twice the spacing) were held to
        the LEF's spacing, not the rule's.
      - Nothing.
@@ -511,7 +520,7 @@ layout. The table gives each note with what covers it, where anything does.
        them. The chip must time the reset inputs against the block's figure
        in the timing models (integration notes, section Views).
    * - The DRC deck ran on 40 of the released die's 200 windows and 38 of the
-       compact die's 190. The 28,792 and 27,627 markers in 14 rules that
+       compact die's 190. The 28,763 and 27,551 markers in 14 rules that
        stock blocks also break are not judged.
      - Nothing.
    * - ASAP7 has no antenna rules.
@@ -535,9 +544,11 @@ Ring model cut
 
 The ring model with clock stops is proved, liveness included, only at cuts
 that end within five minutes: one pulse after the first with one stop, and two
-pulses with no stop. Two pulses together with a stop passed its safety checks
-and covers once outside ``make model`` (run r28), and its liveness is not
-proved (specification, section What the cuts leave out).
+pulses with no stop. One pulse with two stops passes its safety checks and
+covers without liveness. Two pulses together with a stop passed its safety
+checks and covers once outside ``make model`` with release 1.7's logic (run
+r28), and is not run with release 1.8's (specification, section What the cuts
+leave out).
 
 Second core reset after a late restart
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
@@ -561,8 +572,7 @@ Compact outline
 
 The compact layout does not meet the requirements' outline, by design. It is
 a derivative at a 64% outline of ours, and the other targets bind it. The
-released layout keeps the requirements' outline and stays release 1.5's
-database.
+released layout keeps the requirements' outline.
 
 Unreached configuration branch
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
@@ -571,16 +581,14 @@ One branch of the configuration unit, the wait while the response FIFO is
 full (``config_unit.sv`` line 179), is not reached, and is believed
 unreachable (design review, section Not covered).
 
-Row store 0 clock lead
+Row store 3 clock lead
 ^^^^^^^^^^^^^^^^^^^^^^
 
-On the released layout, after routing, row store 0's clock leads by 50.7 ps
-at FF, 0.7 ps over the window of 40 to 50 ps, which all eight macros met at the
-clock tree stage (44.3 to 45.8 ps). The extracted wire to its clock pins is
-slower than the placement estimate that the lead search used. Its hold and its
-write data's setup pass at both grades (run r22), and the layout is kept
-because it is release 1.5's database. Every lead of the compact layout stays
-inside the window after routing (run r26).
+On the compact layout, after routing, row store 3's clock leads by 39.9 ps at
+FF, 0.1 ps under the window of 40 to 50 ps, which all eight macros met at the
+clock tree stage (44.0 to 46.1 ps). Its hold and its write data's setup pass
+at both grades in sign-off (run r29). Every lead of the released layout stays
+inside the window after routing (41.2 to 47.5 ps).
 
 Saturation gating proof
 ^^^^^^^^^^^^^^^^^^^^^^^
@@ -594,15 +602,14 @@ planted faults (specification, section Saturation status).
 Flow timer on the fill ports
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
-On the released layout the flow's timer reads the fill inputs into the
-fill FIFO about 8 ps better than sign-off. The constraints pick the ports'
-reference register when they are read, and the released flow reads them
-before the extraction with both corners loaded, which picks a register whose
-late arrival is 9 ps earlier than sign-off's. The compact layout's ECO and Vt
-recovery stages read them as sign-off does, and its ten worst port paths then
-read within 1.5 ps of sign-off (run r26). The released layout keeps its old
-reading, because the mend would move its database. Both layouts keep 40 ps of
-setup in Vt recovery to cover the difference.
+The flow's timer and sign-off read the fill inputs into the fill FIFO
+differently. In run r29 ``make path-classes``, which reads the extraction
+first as sign-off does, reads them 7.7 ps worse than sign-off on the released
+layout (35.7 against 43.4 ps at 1000 MHz) and 7.2 ps worse on the compact one
+(41.2 against 48.4 ps). On release 1.5's layout the released flow read them
+about 8 ps better, from the reference register that it picked before the
+extraction. The cause of the present difference was not looked
+into. Both layouts keep 40 ps of setup in Vt recovery to cover it.
 
 Metal-fix stage
 ^^^^^^^^^^^^^^^

@@ -910,8 +910,8 @@ The outline stays
 frozen when the RTL changes, and from RTL freeze on an RTL change needs a
 reason from a report, a review or a failing test. The floorplan takes its row
 count from ``CORE_ROWS`` and logs beside it the count that the starting
-utilization would give. The RTL of release 1.5 would take 354 rows at 54%,
-so the frozen core of 353 rows starts at 54.2% (run r21).
+utilization would give. The RTL of release 1.8 would take 354 rows at 54%,
+so the frozen core of 353 rows starts at 54.2% (run r29).
 
 The floorplan check holds each layout's core to exactly ``CORE_ROWS`` rows,
 and that count to the layout's starting utilization within one row for the
@@ -1458,8 +1458,9 @@ the final layout to these rules:
   keeps every other input on a tie of its own cluster and its output open,
   and its ties drive pins of their own cluster alone.
 
-Both layouts have 55 clusters, 660 cells (run r27). The released layout's
-count by fence is below, with the compact layout's clusters beside it.
+Both layouts have 55 clusters, 660 cells (runs r27 and r29). The released
+layout's count by fence is below, with its cells at placement in run r27 and
+the compact layout's clusters beside it.
 
 =======  ==================  ========  ================================  ================
 Fence    Cells at placement  Clusters  Flops by clock                    Compact clusters
@@ -1721,7 +1722,7 @@ instead of 54%, with the same data flow, fences, pin edges and orders, and
 its figures stand beside the released layout's in the sections above. Its
 outline is our own figure, beside the requirements, and every other target
 binds both layouts. The released layout keeps the requirements' outline and
-stays release 1.5's signed-off database, kept byte for byte and checked by
+stays release 1.8's signed-off database, kept byte for byte and checked by
 its checksum, so that a metal-only fix applies to it.
 
 Layout settings
@@ -1730,7 +1731,7 @@ Layout settings
 ``LAYOUT`` on make's command line picks a layout (``released`` by default, or
 ``compact``). Each layout has its own build folder (``build/skew_engine``,
 ``build/skew_engine_compact``), and the compact one copies the released one's
-synthesized netlist of 21,149 cells. Every coordinate follows from the rules
+synthesized netlist of 21,039 cells. Every coordinate follows from the rules
 under Floorplan, and no script or coordinate table is copied for a layout.
 The layouts differ in these settings only:
 
@@ -1769,9 +1770,9 @@ Pins and Count and spread. The other two settings close the compact layout at
   layouts.
 
 A flow change made for the compact layout must either leave the released
-layout's final DEF equal to release 1.5's checksum, which ``make signoff``
+layout's final DEF equal to release 1.8's checksum, which ``make signoff``
 checks, or be a setting that the compact layout takes and the released layout
-keeps at its release 1.5 value. The spare placement's fallback (see Count and
+keeps at its release 1.8 value. The spare placement's fallback (see Count and
 spread) acts only where a cluster finds no spot in its tile, which never
 happens in the released layout.
 
@@ -1785,8 +1786,8 @@ Targets
 -------
 
 Each target binds both layouts, except the outline, which each layout has of
-its own, and timing is judged at both grades. Release 1.6 is measured against
-these targets in run r27 (sign-off notes, section Results).
+its own, and timing is judged at both grades. Release 1.8 is measured against
+these targets in run r29 (sign-off notes, section Results).
 
 ======================  ===========================================  ================================
 Target                  Value                                        Judged by
@@ -1976,5 +1977,5 @@ The stages keep these settings for the grade:
 
 No register stage was spent, so the spare cycle of the latency (section Lane
 pipeline) is still free for a multiply, as an RTL change followed by the
-bench, mutants and coverage. Row store 0's lead on the released layout after
-routing is an open item (sign-off notes, section Row store 0 clock lead).
+bench, mutants and coverage. Row store 3's lead on the compact layout after
+routing is an open item (sign-off notes, section Row store 3 clock lead).
