@@ -17,7 +17,10 @@ order.
 Release 1.8 mends two reset defects at the ports and lays both layouts out
 again, so every view changes. Figures below are those of run r29 unless
 another run is named. Pin positions of the released layout are those of run
-r13, which every later layout keeps.
+r13, but for the 120 requote pins, which moved along the east edge by at most
+0.29 um in release 1.8 because the ring fence above them starts one row
+higher. Their edge, layer and order are as before. The compact layout's pins
+are those of release 1.6.
 
 Layouts and speed grades
 ------------------------
@@ -46,8 +49,9 @@ notes (sign-off notes, section Results). We choose between them as follows:
   are the same at both.
 - The released layout is the one for the requirements' slot (twice as wide as
   tall, 54% starting utilization). Only it meets the requirements' outline, and
-  a top built around the views of releases 1.1 to 1.8 keeps its floorplan with
-  it.
+  a top built around the views of releases 1.1 to 1.7 keeps its floorplan with
+  it, and meets the requote pins of release 1.8 up to 0.29 um from where they
+  were.
 - The compact layout is for a slot of the same shape and neighbours that is
   14.6% smaller. Its outline (64% starting utilization) is our own figure,
   beside the requirements, and every other target of the requirements binds it
@@ -510,9 +514,10 @@ run records and the checksum list, and for 1.2 also the ring model.
      - the reset mends at the ports (the ring node's view of the core side,
        the fill FIFO's clear one edge after ``fill_ready`` falls), and both
        layouts laid out again from synthesis with four more registers. Every
-       view of both layouts changes, the pins stay where they were, two core
-       chains and the ring chain are longer, and ``core_clk`` arrives about
-       24 ps later at SS on the released layout.
+       view of both layouts changes, the released layout's requote pins move
+       along the east edge by at most 0.29 um, two core chains and the ring
+       chain are longer, and ``core_clk`` arrives about 24 ps later at SS on
+       the released layout.
 
 Each release builds from its own commit with ``make final`` at eight threads.
 ``make release-rebuild RELEASE=N`` clones the commit, runs ``make final`` in a
