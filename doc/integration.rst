@@ -508,7 +508,7 @@ run records and the checksum list, and for 1.2 also the ring model.
      - as in 1.6
      - documents and hand-off; both layouts' databases as in 1.6
    * - 1.8
-     - see r29
+     - 56323eb
      - r29
      - ``13_vt`` of each layout
      - the reset mends at the ports (the ring node's view of the core side,

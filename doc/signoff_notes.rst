@@ -78,7 +78,7 @@ comparison refuses any other count, because only eight threads give the
 releases' DEFs. Sign-off's lock check compares the locked limits with the
 specification's lock, which must stand beside the checkout.
 
-In run r28 ``make signoff`` took 93 min 15 s from a fresh clone. Each layout
+In run r29 ``make signoff`` took 84 min 19 s from a fresh clone. Each layout
 passed its 14 steps, and each configuration ended with::
 
   SIGNOFF PASS skew_engine_1000: 30 passed; not applicable: frozen, antenna, rebuilt, levels

@@ -270,3 +270,12 @@ utilization of the core with the macros.
      - 0
      - 0
      - 4,102 um2, 58.0%; 4,097 um2, 68.2%
+   * - r29
+     - 56323eb
+     - reset mends at the ports, both layouts laid out again from synthesis, both from a clean checkout (``make signoff``) and ``--release`` runs of the four configurations, SIGNOFF PASS, both final DEFs equal to release 1.8's checksums; released layout (first figures) and compact layout
+     - +43.4; +35.6
+     - 0
+     - +7.9; +6.9
+     - 0
+     - 0
+     - 4,140 um2, 58.2%; 4,117 um2, 68.3%
