@@ -84,7 +84,7 @@ passed its 14 steps, and each configuration ended with::
   SIGNOFF PASS skew_engine_1000: 30 passed; not applicable: frozen, antenna, rebuilt, levels
 
 The four ``signoff run ... --release`` runs on that build passed the same way
-and took 17 to 20 minutes each (run r28). The checks ``frozen``, ``rebuilt`` and
+and took 16 to 18 minutes each (run r29). The checks ``frozen``, ``rebuilt`` and
 ``levels`` have nothing to judge in a flat block without an ECO or committed
 views, and ASAP7 has no antenna rules.
 
