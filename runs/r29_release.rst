@@ -57,9 +57,9 @@ first edge. A fill taken at that edge is stored and then lost with the other
 waiting fills, as the interface allows. After the reset ``fill_ready`` rises
 at the edge that clears the pointers for the last time, so the port edges are
 unchanged: low from the third core edge after the fall, high again from the
-third after the rise (interface, section Core reset). The fill port is the
-block's only port with a ready. The crossing FIFOs hold their flags safe on
-the unregistered reset, so they do not share the pattern.
+third after the rise (interface, section Core reset (``core_rst_n``)). The
+fill port is the block's only port with a ready. The crossing FIFOs hold their
+flags safe on the unregistered reset, so they do not share the pattern.
 
 Tests
 -----
@@ -388,10 +388,10 @@ and closes four points where a reader had to guess:
 - Core clock stopped: the rule after a release covers a reset that fell
   before the stop, and a second stop is stated by what the ports show.
 
-The design review's section Not covered now names the two pointer
-synchronizers. The specification describes the open level and the fill FIFO's
-delayed clear, and its tables of the node's reset timing are unchanged, since
-the level changes no window with both clocks running.
+The design review now names the two pointer synchronizers (design review,
+section Not covered). The specification describes the open level and the fill
+FIFO's delayed clear, and its tables of the node's reset timing are
+unchanged, since the level changes no window with both clocks running.
 
 What failed or was not checked
 ------------------------------
