@@ -106,7 +106,7 @@ view-readback: $(VIEWS) $(RESULTS_DIR)/$(FINAL_STAGE).odb
 # names the netlist does not keep.
 RESET_STOP_DIR = $(CHECKS_DIR)/reset_stop
 RESET_STOP_NETLIST = $(RESET_STOP_DIR)/$(FINAL_STAGE).v
-RESET_STOP_TESTS = core_stop ring_stop both_stop sweep running restop fill_edge
+RESET_STOP_TESTS = core_stop ring_stop both_stop sweep running restop fill_edge late_rise
 RESET_STOP_BENCH = model/skew_model.sv tests/reset_stop_tb.sv
 
 .PHONY: reset-stop-rtl reset-stop-netlist

@@ -26,6 +26,13 @@ module reset_stop_tb;
   //   that edge, and is then lost with the other waiting fills. Only the RTL run checks this.
   // - Records are checked for value and order, not for their cycle; the running behaviour is the
   //   main bench's.
+  // - A core reset that the core domain sees for fewer than three edges still lowers fill_ready and
+  //   ends the records from the third edge after its fall, and fill_ready is high again from the
+  //   third edge after its rise.
+  // - If core_clk restarts less than 8 ns before a core reset rises, the core domain may be reset
+  //   a second time. That reset follows the first, so fill_ready is high at the third edge after
+  //   the rise, and is free after it until 120 ns after the restart. No record of a fill that
+  //   waited at the stop may be presented from the third edge after the restart.
   // - Market data is not offered; md_out_valid must stay low.
 
   localparam int HISTORY = 4096;
@@ -313,6 +320,17 @@ module reset_stop_tb;
     if (stop < 0) return 1'b0;
     foreach (pulses[i])
       if (pulse_missed(i) && pulses[i].fall > head && stop_at(pulses[i].fall) == stop) return 1'b1;
+    return 1'b0;
+  endfunction
+
+  // A core reset released less than 8 ns after the last restart, up to 120 ns after that restart.
+  function automatic bit late_rise_window();
+    real restart;
+    if (stop_end.size() == 0) return 1'b0;
+    restart = stop_end[stop_end.size() - 1];
+    if ($realtime >= restart + BOUND) return 1'b0;
+    foreach (pulses[i])
+      if (!pulses[i].ring && pulses[i].rise >= restart && pulses[i].rise < restart + 8.0) return 1'b1;
     return 1'b0;
   endfunction
 
@@ -832,6 +850,8 @@ module reset_stop_tb;
   bit pulse_in_last_stop = 1'b0;
   bit missed_in_last_stop = 1'b0;
   bit late_reset_seen = 1'b0;
+  bit late_quiet = 1'b0;         // no fill offered since the stop of a late-rise round
+  bit late_second_reset = 1'b0;  // fill_ready seen low after the third edge of the rise
 
   // Marks what the last stop held, at the restart.
   function automatic void note_stop();
@@ -865,10 +885,14 @@ module reset_stop_tb;
     end else begin
       core_low = 0;
       core_high++;
-      if (core_high == 1) state = last_low >= 3 ? RESET : EITHER;
-      else if (core_high == 2) state = EITHER;
+      // the third edge after the fall is in reset, also when the core saw the reset low fewer times
+      if (core_high == 1) state = last_low >= 2 ? RESET : EITHER;
+      else if (core_high == 2) state = last_low == 1 ? RESET : EITHER;
       else state = NORMAL;
     end
+
+    // a core reset released less than 8 ns after the restart, which the core domain may repeat
+    if (state == NORMAL && core_high > 3 && late_rise_window()) state = OLD;
 
     // a core reset released during the stop, which the core domain may act on late
     if (stop_end.size() > 0 && pulse_in_last_stop && state != RESET) begin
@@ -919,6 +943,10 @@ module reset_stop_tb;
     else if (core_state == NORMAL && !ready && fills_held < 16)
       fail($sformatf("fill_ready low with the core out of reset and %0d fills at most waiting%s", fills_held, where));
     if (md_out_valid !== 1'b0) fail($sformatf("md_out_valid is %b with no market data offered", md_out_valid));
+    if (late_quiet && core_state == OLD && ready === 1'b0) late_second_reset = 1'b1;
+    if (late_quiet && since_restart >= 3 && valid !== '0)
+      fail($sformatf("record on lanes %b (%h) at edge %0d after the restart, with no fill offered since the stop",
+                     valid, rq_data, since_restart));
     if (core_state == RESET && previous_state != RESET) lose_fills();
     if (core_state == OLD && ready === 1'b0) begin
       lose_fills();
@@ -983,6 +1011,20 @@ module reset_stop_tb;
       fills_at_clear++;
       if (dut.u_fill_fifo.count == 5'd15) fills_at_clear_full++;
     end
+  end
+
+  // Fills that still wait at the edge after a reset of one cycle, which is the edge that clears
+  // the FIFO, and with all sixteen entries taken.
+  int waiting_at_short_clear = 0;
+  int full_at_short_clear = 0;
+  logic probe_rst_before = 1'b0;
+
+  always @(posedge core_clk) begin
+    if (probe_rst_before === 1'b1 && dut.u_fill_fifo.rst === 1'b0 && dut.u_fill_fifo.count != 5'd0) begin
+      waiting_at_short_clear++;
+      if (dut.u_fill_fifo.count == 5'd16) full_at_short_clear++;
+    end
+    probe_rst_before = dut.u_fill_fifo.rst;
   end
 
   always @(negedge core_clk)
@@ -1480,6 +1522,85 @@ module reset_stop_tb;
     end
   endtask
 
+  // LATE RISE
+  // Fills wait in the FIFO when core_clk stops, the core reset falls in the stop, and it rises a
+  // set fraction of a cycle after the first edge of the restart, so that the core domain sees it
+  // for one cycle. No fill is offered after the stop. With the held variant, a hedge read holds
+  // dispatch with the FIFO full when the clock stops, so that all sixteen entries wait. The
+  // restart takes a set phase of the ring clock, so that some rounds are followed by a second
+  // core reset and some are not.
+  int late_rounds_second = 0;
+  int late_rounds_single = 0;
+  int late_rounds_held = 0;
+
+  task automatic late_rise_round(real fraction, bit held, real period, real phase);
+    int low_run = 0;
+    int waited = 0;
+    prepare_round();
+    if (held) begin
+      // fill the FIFO, then hold dispatch behind a hedge read
+      offer_burst(OLD_KEY, 60);
+      core_wait(24);
+      void'(send(1'b0, SPARE_ADDR, 32'(random64())));
+      while (low_run < 5) begin
+        if (offers.size() == 0 || waited++ > 400) begin
+          fail("bench: dispatch not seen held with the FIFO full");
+          break;
+        end
+        @(negedge core_clk);
+        low_run = fill_ready === 1'b0 ? low_run + 1 : 0;
+      end
+      // fill_ready is low, so the withdrawn offer cannot be taken at the next edge
+      offers.delete();
+      core_wait(1);
+      if (low_run >= 5) late_rounds_held++;
+    end else begin
+      offer_burst(OLD_KEY, 24 + below(8));
+      while (offers.size() > 0) @(negedge core_clk);
+      core_wait(below(3));
+    end
+    stop_clock();
+    core_period = period;
+
+    // the reset falls in the stop; a command is refused in it, and the ring is then idle
+    ring_wait(1 + below(3));
+    resets_fall(1'b1, 1'b0);
+    wait_until(pulses[pulses.size() - 1].fall + 24.0);
+    void'(send(1'b0, INFO_ADDR, 32'(random64())));
+    drain();
+    wait_until(pulses[pulses.size() - 1].fall + RESET_LENGTH + real'(below(8)));
+    @(posedge ring_clk);
+    #(phase);
+    restart_clock();
+    late_quiet = 1'b1;
+    late_second_reset = 1'b0;
+    #(fraction * core_period);
+    resets_rise(1'b1, 1'b0);
+
+    // nothing new is offered until the block is idle again
+    wait_until(last_release() + BOUND + RING_PERIOD);
+    core_wait(32);
+    late_quiet = 1'b0;
+    if (late_second_reset) late_rounds_second++;
+    else late_rounds_single++;
+    drain();
+    check_after(1'b1);
+  endtask
+
+  // Every tenth of a cycle from 0.1 to 0.9, both variants and both grades, in all combinations.
+  task automatic run_late_rise();
+    stops_enabled = 1'b1;
+    for (int round = 0; round < 12 * repeats; round++) begin
+      real fraction = 0.1 + 0.1 * real'(round % 9);
+      bit held = round % 2;
+      real period = (round / 2) % 2 ? 1.0 : 1.06667;
+      real phase = 0.3 + 6.0 * real'((7 * round) % 36) / 35.0;
+      label = $sformatf("late rise %0.1f cycle after the restart, %s, %0.0f MHz, ring phase %0.2f ns, round %0d",
+                        fraction, held ? "held" : "dispatching", 1000.0 / period, phase, round);
+      late_rise_round(fraction, held, period, phase);
+    end
+  endtask
+
   // SWEEP
   // A write and a read enter back to back, and the stop or the reset lands at a point along
   // their way to the core and back. Every reset is of the minimum length.
@@ -1532,7 +1653,7 @@ module reset_stop_tb;
 
   // RUN
   function automatic void expect_activity();
-    bit stopping = test_name != "running" && test_name != "fill_edge";
+    bit stopping = test_name != "running" && test_name != "fill_edge" && test_name != "late_rise";
     if (test_name != "sweep" && records_checked < 40) fail($sformatf("only %0d records checked", records_checked));
     if (reads_checked < 20) fail($sformatf("only %0d reads checked", reads_checked));
     if (reset_refusals_sure < (test_name == "running" ? 1 : 8)) fail($sformatf("only %0d sure RESET refusals", reset_refusals_sure));
@@ -1562,6 +1683,17 @@ module reset_stop_tb;
                                                fills_at_clear));
         if (fills_at_clear_full < 2)
           fail($sformatf("only %0d fills taken into the last free entry at that edge", fills_at_clear_full));
+`endif
+      end
+      "late_rise": begin
+        if (late_rounds_second < 2) fail($sformatf("only %0d late-rise rounds with a second core reset", late_rounds_second));
+        if (late_rounds_single < 2) fail($sformatf("only %0d late-rise rounds without a second core reset", late_rounds_single));
+        if (late_rounds_held < 6 * repeats) fail($sformatf("only %0d late-rise rounds held with the FIFO full", late_rounds_held));
+`ifdef RTL_PROBES
+        if (waiting_at_short_clear < 8)
+          fail($sformatf("only %0d one-cycle resets with fills waiting in the FIFO", waiting_at_short_clear));
+        if (full_at_short_clear < 4)
+          fail($sformatf("only %0d one-cycle resets with the FIFO full", full_at_short_clear));
 `endif
       end
       default: ;
@@ -1599,6 +1731,7 @@ module reset_stop_tb;
       "running": run_running();
       "restop": run_restop();
       "fill_edge": run_fill_edge();
+      "late_rise": run_late_rise();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     label = "end";
@@ -1608,11 +1741,14 @@ module reset_stop_tb;
              test_name, responses, reset_refusals, reset_refusals_sure, reset_refusals_extended + reset_refusals_held,
              reset_refusals_held, reset_refusals_restop, reset_queued, busy_answers, dropped, forwarded, forwarded_stopped, reads_checked,
              records_checked, fills_lost);
+    if (test_name == "late_rise")
+      $display("late rise: %0d rounds with a second core reset, %0d without, %0d held with the FIFO full", late_rounds_second,
+               late_rounds_single, late_rounds_held);
     $display("saturation flag: %0d reads cleared by a missed core reset, %0d kept through a ring reset", status_cleared,
              status_kept);
 `ifdef RTL_PROBES
-    $display("fill FIFO probe: %0d fills taken at the edge at which the FIFO sees the reset, %0d into its last free entry",
-             fills_at_clear, fills_at_clear_full);
+    $display("fill FIFO probe: %0d fills taken at the edge at which the FIFO sees the reset, %0d into its last free entry; %0d one-cycle resets with fills waiting, %0d with the FIFO full",
+             fills_at_clear, fills_at_clear_full, waiting_at_short_clear, full_at_short_clear);
 `else
     $display("fill FIFO probe not compiled (RTL_PROBES undefined), so fills taken at the FIFO's clearing edge are not checked");
 `endif
