@@ -22,16 +22,18 @@ module fill_fifo (
   logic [4:0]  count_next;
   logic        push;
 
-  assign push       = fill_valid && fill_ready;
-  assign count_next = count + 5'(push) - 5'(pop);
-
   // POINTERS AND COUNT
   // fill_ready falls at the first edge with rst high, and the pointers and the
-  // count clear one edge later, so a fill taken at that first edge is stored
-  // and is then lost with the other waiting fills. No fill is taken at an edge
-  // that clears the pointers: fill_ready is already low there, and after the
-  // reset it rises at the edge that clears them last.
+  // count clear one edge later, from clear_q, so a fill taken at that first
+  // edge is stored and is then lost with the other waiting fills. No fill is
+  // taken at an edge that clears the pointers, since fill_ready is already low
+  // there. Logic that reads the FIFO at such an edge sees it as cleared, also
+  // when rst has already fallen after a reset of one cycle: the head is not
+  // valid, so nothing is popped, and fill_ready follows the cleared count.
   logic clear_q;
+
+  assign push       = fill_valid && fill_ready;
+  assign count_next = clear_q ? 5'd0 : count + 5'(push) - 5'(pop);
 
   always_ff @(posedge core_clk) begin
     clear_q <= rst;
@@ -41,12 +43,11 @@ module fill_fifo (
     if (clear_q) begin
       write_ptr <= '0;
       read_ptr  <= '0;
-      count     <= '0;
     end else begin
       write_ptr <= write_ptr + 4'(push);
       read_ptr  <= read_ptr + 4'(pop);
-      count     <= count_next;
     end
+    count <= count_next;
   end
 
   always_ff @(posedge core_clk) begin
@@ -77,7 +78,7 @@ module fill_fifo (
   end
 
   // HEAD
-  assign head_valid = count != '0;
+  assign head_valid = count != '0 && !clear_q;
   assign {head_key, head_qty} = entry[read_ptr];
 
 endmodule

@@ -17,7 +17,7 @@ reason = "scan flops are swapped in after the floorplan and stitched after globa
 top = "reset_stop_tb"
 files = ["model/skew_model.sv", "tests/reset_stop_tb.sv"]
 plusargs = ["+test=core_stop", "+test=ring_stop", "+test=both_stop", "+test=sweep", "+test=running", "+test=restop",
-  "+test=fill_edge"]
+  "+test=fill_edge", "+test=late_rise"]
 
 # CROSSINGS
 [[crossing]]
@@ -72,7 +72,7 @@ reason = "asynchronous ring reset, into a two-flop reset synchronizer in each of
 
 # PLANTED FAULTS
 # Sign-off runs the reset-stop bench only for coverage and mutants, so the project's own run of it
-# on the RTL must catch the next three.
+# on the RTL must catch the next five.
 # The node without the core side's open level, which takes commands while a stopped core_clk holds
 # the core side in reset.
 [[fault]]
@@ -88,6 +88,22 @@ name = "fault_fill_clear_edge"
 patch = "tests/cases/fault_fill_clear_edge.patch"
 command = "make reset-stop-rtl"
 says = "reset_stop_tb fill_edge seed 1: failed"
+
+# The fill FIFO's head valid at the edge that clears it, so that dispatch pops a fill that waited
+# through a core reset of one cycle.
+[[fault]]
+name = "fault_late_head"
+patch = "tests/cases/fault_late_head.patch"
+command = "make reset-stop-rtl"
+says = "reset_stop_tb late_rise seed 1: failed"
+
+# fill_ready from the fill FIFO's count before the edge that clears it, late after a core reset of
+# one cycle with the FIFO full.
+[[fault]]
+name = "fault_ready_stale_count"
+patch = "tests/cases/fault_ready_stale_count.patch"
+command = "make reset-stop-rtl"
+says = "reset_stop_tb late_rise seed 1: failed"
 
 # The clearing logic of release 1.1, which misses a reset released while core_clk is stopped.
 [[fault]]
