@@ -1543,10 +1543,11 @@ module reset_stop_tb;
       core_wait(24);
       void'(send(1'b0, SPARE_ADDR, 32'(random64())));
       while (low_run < 5) begin
-        if (offers.size() == 0 || waited++ > 400) begin
+        if (offers.size() == 0 || waited > 400) begin
           fail("bench: dispatch not seen held with the FIFO full");
           break;
         end
+        waited++;
         @(negedge core_clk);
         low_run = fill_ready === 1'b0 ? low_run + 1 : 0;
       end
