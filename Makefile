@@ -280,7 +280,7 @@ signoff-run:
 LAYOUTS = released compact
 AFTER_LAYOUT = views signoff-run view-readback reset-x scan-flush vt-report size-check check check-final spare-check \
   revision-check reset-stop-rtl reset-stop-netlist
-CHECKSUM_RELEASE = 1.8
+CHECKSUM_RELEASE = 1.9
 
 .PHONY: signoff-layout released-checksum
 signoff:
@@ -321,7 +321,7 @@ signoff-layout:
 	  echo "$(LAYOUT_NAME): $$(( $${#results[@]} - failed )) passed, $$failed failed"; } | tee $(LOG_DIR)/signoff_summary.txt; \
 	test $$failed -eq 0
 
-# Both layouts are release 1.8's databases. Each final DEF must equal that release's checksum for
+# Both layouts are release 1.9's databases. Each final DEF must equal that release's checksum for
 # its layout in flow/releases.tsv, and a copy with one changed line must fail.
 released-checksum: $(RESULTS_DIR)/$(FINAL_STAGE).odb
 	@test "$(NUM_CORES)" = 8 || { echo "release checksum: the releases are built at 8 threads, not $(NUM_CORES)"; exit 1; }

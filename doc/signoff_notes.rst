@@ -411,14 +411,18 @@ bad input and run it every time, and the check passes only if that run fails.
        cited
      - a copy with a renamed heading and a citation of a missing section
    * - ``reset-stop-rtl``, ``reset-stop-netlist``
-     - the seven runs of the reset-stop bench (resets released while
-       ``core_clk`` is stopped, a second stop soon after a restart, and fills
-       around a core reset) on the RTL and on a netlist written from the
-       final layout
+     - the eight runs of the reset-stop bench (resets released while
+       ``core_clk`` is stopped, a second stop soon after a restart, fills
+       around a core reset, and a core reset released just after a restart
+       with fills waiting) on the RTL and on a netlist written from the final
+       layout
      - release 1.1's clearing logic (``fault_release_1_1``), the node without
-       the core side's open level (``fault_open_level``) and the fill FIFO
-       clearing at the edge that takes a fill (``fault_fill_clear_edge``),
-       which sign-off's faults check plants and the RTL run must catch
+       the core side's open level (``fault_open_level``), the fill FIFO
+       clearing at the edge that takes a fill (``fault_fill_clear_edge``), its
+       head valid at the edge that clears it (``fault_late_head``) and
+       ``fill_ready`` from the count before that edge
+       (``fault_ready_stale_count``), which sign-off's faults check plants and
+       the RTL run must catch
    * - ``released-checksum``
      - each layout's final DEF against release 1.8's checksum for it, at
        eight threads only
@@ -492,8 +496,8 @@ layout. The table gives each note with what covers it, where anything does.
    * - The reset-stop bench is an extra bench, which sign-off runs only for
        coverage and mutants, never on a netlist, and does not count at a
        release.
-     - The project's ``reset-stop-rtl`` and ``reset-stop-netlist`` run its seven
-       runs in CI and in ``make signoff``, and the RTL run catches the three
+     - The project's ``reset-stop-rtl`` and ``reset-stop-netlist`` run its eight
+       runs in CI and in ``make signoff``, and the RTL run catches the five
        planted faults of the clearing logic and the fill FIFO.
    * - The reset-stop bench sees whether a fill taken at the fill FIFO's
        first reset edge is stored only through a probe inside the FIFO, which
@@ -557,8 +561,14 @@ A restart of ``core_clk`` less than 8 ns before a reset's release can reset
 the core domain a second time after the release, within the same 120 ns
 (review case R44). Holding the acknowledgement longer would let a clock stop
 freeze it high outside a reset and hide a later reset, so the logic was left
-as it is and the interface states the second reset. The reset-stop bench's
-``+test=sweep`` covers it.
+as it is and the interface states the second reset. The core domain's first
+reset may then last one cycle, and it clears the fill FIFO as a longer one
+does (specification, section Resets). The reset-stop bench's
+``+test=late_rise`` drives the case with fills waiting in the FIFO, the reset
+rising 0.1 to 0.9 of a cycle after the first edge of the restart at both
+grades, and rounds with and without the second reset, and allows no record
+from the third edge after the restart. ``+test=sweep`` also covers the
+second reset.
 
 Reset-stop bench at a release
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^

@@ -32,8 +32,9 @@ contracts a lane.
 Unit                   Clock  Contents
 =====================  =====  ====================================================
 ``fill_fifo``          core   16 entries of 32 bits in flops, fall-through head,
-                              registered ``fill_ready``, pointers cleared one
-                              edge after ``fill_ready`` falls in reset
+                              registered ``fill_ready``, pointers and count
+                              cleared one edge after ``fill_ready`` falls in
+                              reset, head not valid at that edge
 ``dispatch``           core   pop decision, broadcast of key, quantity and staged
                               limit to every lane
 ``lane``               core   ``LANES`` copies, each with a broadcast register, row
@@ -1220,7 +1221,18 @@ clearing handshake:
 
 Four ring cycles cover both conditions. The core domain is then in reset for
 about 30 core cycles, which clears every pipeline of the core, since each
-register with a reset value takes it at the first edge.
+register with a reset value takes it at the first edge. The fill FIFO's
+pointers and count are the one exception: they take it one edge later, from a
+register of the reset, so that a fill taken at the first edge, where
+``fill_ready`` falls, is stored before it is lost with the others. At that
+later edge the FIFO's head is not valid, so dispatch pops nothing, and
+``fill_ready`` is registered from the cleared count. A reset that the core
+domain sees for one cycle only, which a restart of ``core_clk`` just before
+the input rises gives (section Missed resets), therefore clears the FIFO as a
+longer one does: dispatch has left the reset at that edge, but it reads the
+FIFO as empty, and ``fill_ready`` is high again from the third edge after the
+input rises. No other state of the core domain is cleared after the first
+edge of its reset.
 
 Clock gating
 ^^^^^^^^^^^^

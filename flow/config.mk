@@ -3,8 +3,8 @@ export DESIGN_NAME = skew_engine
 
 # LAYOUTS
 # One set of scripts lays the same netlist out twice: the released layout at the requirements'
-# outline, which stays release 1.5's signed-off database byte for byte, and the compact derivative
-# at our own smaller outline. They differ only in the settings that name the layout, each has its
+# outline, which is the signed-off release's database, kept byte for byte and checked by its
+# checksum, and the compact derivative at our own smaller outline. They differ only in the settings that name the layout, each has its
 # own build folder and sign-off configurations, and LAYOUT on make's command line picks one.
 export LAYOUT ?= released
 ifeq ($(filter released compact,$(LAYOUT)),)
