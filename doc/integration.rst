@@ -7,20 +7,23 @@ ASAP7. The chip carries one instance, clocked at 1000 MHz or 937.5 MHz on
 Its supply pins are on M9 and its signal pins on M4 to M6.
 
 The block comes in two layouts of one design. The released layout has the
-requirements' outline (die 199.26 x 99.63 um). It is release 1.8's signed-off
+requirements' outline (die 199.26 x 99.63 um). It is release 1.9's signed-off
 database, kept byte for byte and checked by its checksum, so that a metal-only
 fix applies to it. The compact layout, added in release 1.6, puts the same
 netlist in a die of 184.14 x 92.07 um for a smaller slot with the same
 neighbours. It keeps the module name, the ports and each pin's edge, layer and
 order.
 
-Release 1.8 mends two reset defects at the ports and lays both layouts out
-again, so every view changes. Figures below are those of run r29 unless
-another run is named. Pin positions of the released layout are those of run
-r13, but for the 120 requote pins, which moved along the east edge by at most
-0.29 um in release 1.8 because the ring fence above them starts one row
-higher. Their edge, layer and order are as before. The compact layout's pins
-are those of release 1.6.
+Release 1.9 mends the fill FIFO's clear after a core reset of one cycle and
+lays both layouts out again, so every view changes. Figures below are those of
+run r30 unless another run is named. Pin positions of the released layout are
+those of run r13, as in releases 1.5 to 1.7: the 120 requote pins, which
+release 1.8 had moved up the east edge by at most 0.29 um, are back where
+those releases had them, since the ring fence above them starts one row lower
+again. On the compact layout the same 120 pins moved down the east edge by at
+most 0.29 um from where releases 1.6 to 1.8 had them, since its ring fence
+also starts one row lower. Every other pin of the compact layout is where
+release 1.6 had it, and every pin keeps its edge, layer and order.
 
 Layouts and speed grades
 ------------------------
@@ -34,10 +37,10 @@ the compact one (build folder ``build/skew_engine_compact``).
 ===========================  ==========================================  ======================
 Layout and grade             Configuration                               Release runs
 ===========================  ==========================================  ======================
-released, 1000 MHz           ``signoff/skew_engine_1000.toml``           r29, SIGNOFF PASS
-released, 937.5 MHz          ``signoff/skew_engine.toml``                r29, SIGNOFF PASS
-compact, 1000 MHz            ``signoff/skew_engine_compact_1000.toml``   r29, SIGNOFF PASS
-compact, 937.5 MHz           ``signoff/skew_engine_compact.toml``        r29, SIGNOFF PASS
+released, 1000 MHz           ``signoff/skew_engine_1000.toml``           r30, SIGNOFF PASS
+released, 937.5 MHz          ``signoff/skew_engine.toml``                r30, SIGNOFF PASS
+compact, 1000 MHz            ``signoff/skew_engine_compact_1000.toml``   r30, SIGNOFF PASS
+compact, 937.5 MHz           ``signoff/skew_engine_compact.toml``        r30, SIGNOFF PASS
 ===========================  ==========================================  ======================
 
 The slack, power and IR drop of each configuration are given in the sign-off
@@ -50,13 +53,13 @@ notes (sign-off notes, section Results). We choose between them as follows:
 - The released layout is the one for the requirements' slot (twice as wide as
   tall, 54% starting utilization). Only it meets the requirements' outline, and
   a top built around the views of releases 1.1 to 1.7 keeps its floorplan with
-  it, and meets the requote pins of release 1.8 up to 0.29 um from where they
-  were.
+  it and meets every pin where it was. A top built around release 1.8's views
+  meets the requote pins up to 0.29 um from where they were.
 - The compact layout is for a slot of the same shape and neighbours that is
   14.6% smaller. Its outline (64% starting utilization) is our own figure,
   beside the requirements, and every other target of the requirements binds it
-  (specification, section Compact layout). Its clock arrives later than the
-  released layout's, and its market-data pins cover only the lower part of the
+  (specification, section Compact layout). Its clocks arrive at other times
+  than the released layout's, and its market-data pins cover only the lower part of the
   west and east edges, so a top moved from one layout to the other balances its
   tree and routes the bus again.
 
@@ -136,13 +139,13 @@ timed with the models at 1000 MHz therefore reads the reset inputs about
 135 ps (SS) and 73 ps (FF) more optimistic than the block is. The check
 prints them without judging them, and the top must time the reset inputs
 against the block's own slack on this bound, which was at 1000 MHz on the
-released layout in run r29:
+released layout in run r30:
 
 ==============  =========  =========
 Input           SS         FF
 ==============  =========  =========
-``core_rst_n``  54.1 ps    268.5 ps
-``ring_rst_n``  211.6 ps   355.2 ps
+``core_rst_n``  69.2 ps    274.4 ps
+``ring_rst_n``  232.3 ps   365.5 ps
 ==============  =========  =========
 
 Outline and pins
@@ -258,15 +261,16 @@ does not change with the period.
 =========  ============  =====================  ========  ========  ========  ===========================
 Layout     Clock         Pin                    SS        TT        FF        Port registers off the mean
 =========  ============  =====================  ========  ========  ========  ===========================
-released   ``core_clk``  south, M5, x = 94.668  325.1 ps  226.7 ps  172.2 ps  14.2, 10.6, 11.6 ps (1,240)
-released   ``ring_clk``  north, M5, x = 188.7   159.6 ps  110.9 ps  83.8 ps   1.9, 2.1, 2.0 ps (217)
-compact    ``core_clk``  south, M5, x = 87.084  325.8 ps  227.8 ps  172.9 ps  15.4, 9.1, 8.6 ps (1,241)
-compact    ``ring_clk``  north, M5              166.8 ps  115.4 ps  86.9 ps   3.5, 2.5, 2.6 ps (217)
+released   ``core_clk``  south, M5, x = 94.668  312.3 ps  219.3 ps  167.6 ps  19.8, 13.8, 11.7 ps (1,241)
+released   ``ring_clk``  north, M5, x = 188.7   149.1 ps  103.2 ps  78.1 ps   2.3, 2.3, 2.1 ps (218)
+compact    ``core_clk``  south, M5, x = 87.084  279.7 ps  195.7 ps  149.3 ps  13.7, 9.2, 8.8 ps (1,241)
+compact    ``ring_clk``  north, M5              161.9 ps  112.3 ps  84.8 ps   4.1, 2.9, 2.7 ps (218)
 =========  ============  =====================  ========  ========  ========  ===========================
 
-The figures are those of run r29. On the released layout ``core_clk`` arrives
-about 24 ps later at SS than in release 1.7, so a top built around earlier
-views balances its tree again. The last column is the largest distance of a
+The figures are those of run r30. At SS ``core_clk`` arrives about 13 ps
+earlier than in release 1.8 on the released layout and about 46 ps earlier on
+the compact one, so a top built around earlier views balances its tree
+again. The last column is the largest distance of a
 register on a port path from the mean, at SS, TT and FF, with the number of
 such registers, and the budgets below must absorb it. The 55 spare flops hang
 on leaves of the two trees and count in the mean. A top must balance its tree
@@ -322,8 +326,8 @@ Power and IR drop
 The specification allows a static drop of 3% a rail, 21 mV of the 0.7 V
 supply. Drops along the chip's grid and along the block's grid add, so this
 limit is shared between the two levels. The block takes 6.3 mV of it on VDD
-and 6.4 mV on VSS, measured from its own M9 pins at 1000 MHz on the released
-layout (run r29). That leaves 14.7 mV (2.10%) on VDD and 14.6 mV (2.09%) on
+and 7.1 mV on VSS, measured from its own M9 pins at 1000 MHz on the released
+layout (run r30). That leaves 14.7 mV (2.10%) on VDD and 13.9 mV (1.99%) on
 VSS for the chip's grid up to those pins. The compact layout drops less, so
 the chip's share is the same with either layout.
 
@@ -393,7 +397,7 @@ Chain  ``scan_in``, ``scan_out`` at x (um)   Clock         Flops  ``scan_out``
 =====  ====================================  ============  =====  ====================
 
 Pin positions are those of the released layout (run r13), and the lengths are
-those of run r29 on both layouts, 4,903 flops in all. The 55 spare flops are
+those of run r30 on both layouts, 4,903 flops in all. The 55 spare flops are
 on no chain until a fix uses them (see `Metal-only fixes with the spare
 cells`_). A bit set on ``scan_in[i]`` before shift edge ``k`` appears on
 ``scan_out[i]`` after edge ``k + L - 1``, where ``L`` is the chain's length,
@@ -429,7 +433,7 @@ Releases
 --------
 
 A release is named by the commit from which its release run was made. From
-release 1.1 to 1.8, the commits after a release's commit change only documents,
+release 1.1 to 1.9, the commits after a release's commit change only documents,
 run records and the checksum list, and for 1.2 also the ring model.
 
 .. list-table::
@@ -518,15 +522,27 @@ run records and the checksum list, and for 1.2 also the ring model.
        along the east edge by at most 0.29 um, two core chains and the ring
        chain are longer, and ``core_clk`` arrives about 24 ps later at SS on
        the released layout.
+   * - 1.9
+     - 6c85d7a
+     - r30
+     - ``13_vt`` of each layout
+     - the fill FIFO's head held not valid, and ``fill_ready`` registered from
+       the cleared count, at the edge that clears the FIFO, so that a core
+       reset of one cycle loses the waiting fills; both layouts laid out again
+       from synthesis with the same registers. Every view of both layouts
+       changes, the requote pins of both layouts move down the east edge by at
+       most 0.29 um (on the released layout back to release 1.7's places),
+       and ``core_clk`` arrives about 13 ps (released) and 46 ps (compact)
+       earlier at SS.
 
 Each release builds from its own commit with ``make final`` at eight threads.
 ``make release-rebuild RELEASE=N`` clones the commit, runs ``make final`` in a
 clean environment and checks the final stage's DEF against the sha256 in
 ``flow/releases.tsv``. The rows of releases 1.6 and 1.7 are the compact layout
 (``make final LAYOUT=compact``), whose released layout is release 1.5's.
-Release 1.8 has a row for each layout, and ``RELEASE_LAYOUT=compact`` picks
-its compact one. ``make signoff`` checks both layouts against release 1.8's
-rows. The sign-off of an earlier release is not repeated against the later
+Releases 1.8 and 1.9 have a row for each layout, and ``RELEASE_LAYOUT=compact``
+picks the compact one. ``make signoff`` checks both layouts against release
+1.9's rows. The sign-off of an earlier release is not repeated against the later
 lock. Release 1.4's patches, gate list and ECO configurations stay in its own
 commit.
 

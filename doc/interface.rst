@@ -417,10 +417,12 @@ Release     Revision  Layout
                       compact layout of the same design
 1.8         2         both layouts laid out again with the reset mends of this
                       release in the design
+1.9         2         both layouts laid out again with the fill FIFO's mend of
+                      this release in the design
 ==========  ========  ===========================================================
 
-Release 1.8 keeps revision 2, so ``INFO`` does not tell it from releases 1.5
-to 1.7.
+Releases 1.8 and 1.9 keep revision 2, so ``INFO`` does not tell them from
+releases 1.5 to 1.7 or from each other.
 
 Ordering
 --------

@@ -2,17 +2,17 @@ Limber-SKE sign-off notes
 =========================
 
 Limber-SKE is signed off as two layouts of one netlist, each at two speed
-grades. The released layout is release 1.8's signed-off database, kept byte
+grades. The released layout is release 1.9's signed-off database, kept byte
 for byte and checked by its checksum, so that a metal-only fix applies to it.
 The compact layout, the derivative first released in 1.6, is the same netlist
 at 64% starting utilization. Each layout is signed off at 1000 MHz and at 937.5 MHz, which
 gives four sign-off configurations.
 
 Sign-off is the installed ``signoff`` command, and ``make signoff`` runs it
-together with the project's checks from a clean checkout. Run r29, the release
-run of release 1.8, gave SIGNOFF PASS for all four configurations with nothing
-pending. Release 1.8 mends two reset defects at the ports and lays both
-layouts out again, so every figure below is new in r29.
+together with the project's checks from a clean checkout. Run r30, the release
+run of release 1.9, gave SIGNOFF PASS for all four configurations with nothing
+pending. Release 1.9 mends the fill FIFO's clear after a core reset of one
+cycle and lays both layouts out again, so every figure below is new in r30.
 
 Sign-off configurations
 -----------------------
@@ -69,7 +69,7 @@ layout in turn:
 - runs the checks listed under Own checks.
 
 Steps after a failed layout are not run and count as failed. Last, each
-layout's final DEF is compared with release 1.8's checksum for that layout in
+layout's final DEF is compared with release 1.9's checksum for that layout in
 ``flow/releases.tsv``. Each layout writes a summary to
 ``logs/signoff_summary.txt`` in its build folder, and the target prints both.
 
@@ -91,7 +91,7 @@ views, and ASAP7 has no antenna rules.
 Results
 -------
 
-The figures are those of run r29, from the sign-off runs that recorded them
+The figures are those of run r30, from the sign-off runs that recorded them
 on the layouts of the release build. Figures that touch an SRAM macro rest on
 the macros' typical-only views and are estimates, as are power and IR drop.
 
@@ -110,23 +110,23 @@ is 0 in all four configurations.
      - Released layout
      - Compact layout
    * - Setup, functional, SS / TT / FF, 1000 MHz
-     - +43.4 / +193.3 / +264.5 ps
-     - +35.6 / +194.3 / +263.3 ps
+     - +33.7 / +168.0 / +243.3 ps
+     - +44.6 / +189.5 / +261.2 ps
    * - Setup, functional, SS / TT / FF, 937.5 MHz
-     - +110.1 / +260.0 / +331.1 ps
-     - +102.3 / +261.0 / +330.0 ps
+     - +100.4 / +234.7 / +310.0 ps
+     - +111.2 / +256.2 / +327.9 ps
    * - Setup, shift at 100 MHz, SS, 1000 / 937.5 MHz grade
-     - +686.7 / +753.3 ps
+     - +688.1 / +754.8 ps
      - +687.1 / +753.8 ps
    * - Hold, both modes, SS / TT / FF
-     - +32.0 / +17.4 / +7.9 ps
-     - +26.5 / +16.4 / +6.9 ps
+     - +25.5 / +13.3 / +4.0 ps
+     - +30.9 / +16.9 / +5.7 ps
    * - Register skew of ``core_clk``
-     - 29.4 ps
-     - 32.7 ps
+     - 36.3 ps
+     - 25.6 ps
    * - Port-register skew at SS (limit 50 ps)
-     - 14.2 ps
-     - 15.4 ps
+     - 19.8 ps
+     - 13.7 ps
    * - Timed endpoints, exceptions (endpoints under them)
      - 22,924, 17 (400)
      - 22,924, 17 (400)
@@ -138,7 +138,7 @@ Setup by class
 ^^^^^^^^^^^^^^
 
 The worst setup path of each class of the closure plan at SS at 1000 MHz,
-from sign-off's endpoint slacks (run r29), each endpoint's worst path sorted
+from sign-off's endpoint slacks (run r30), each endpoint's worst path sorted
 by its start and end as ``make path-classes`` sorts them.
 
 .. list-table::
@@ -150,38 +150,40 @@ by its start and end as ``make path-classes`` sorts them.
      - Compact
      - Worst path on the compact layout
    * - Fill ports
-     - +43.4 ps
-     - +48.4 ps
-     - ``fill_valid`` to ``g_entry[11]``'s gate enable
+     - +57.6 ps
+     - +53.3 ps
+     - ``fill_valid`` to the fill FIFO's ``fill_ready`` register
    * - Other
-     - +44.0 ps
-     - +35.6 ps
-     - the fill FIFO's ``count[1]`` to ``fill_ready``
+     - +33.7 ps
+     - +55.3 ps
+     - lane 2 ``s2_match_1`` to ``sat_low_q``
    * - Accumulate loop
-     - +46.8 ps
-     - +45.4 ps
-     - lane 1 ``s2_match_1`` to ``acc_q[19]``
+     - +45.9 ps
+     - +44.8 ps
+     - lane 3 ``s2_match_1`` to ``acc_q[39]``
    * - Multiplies
-     - +43.7 ps
-     - +44.9 ps
-     - lane 1 ``s4_inventory[19]`` to ``s5_product_high[27]``
+     - +33.9 ps
+     - +44.6 ps
+     - lane 3 ``s4_inventory[2]`` to ``s5_product_low[24]``
    * - Macros
-     - +52.8 ps
-     - +56.6 ps
-     - ``own_q`` to row store 2's address
+     - +48.1 ps
+     - +56.0 ps
+     - the configuration unit's ``cmd_q[33]`` to bank 2's write mask
    * - Market data
-     - +91.0 ps
-     - +72.5 ps
+     - +35.6 ps
+     - +52.3 ps
      - ``md_in_valid`` to stage 1's gate enable
    * - Records
-     - +277.9 ps
-     - +307.7 ps
-     - lane 2's record register to ``rq_data[79]``
+     - +262.9 ps
+     - +295.2 ps
+     - lane 2's record register to ``rq_data[80]``
 
-The released layout is limited by the fill inputs into the fill FIFO, with
-the multiplies and the fill FIFO's count into its ready flag within 1 ps of
-them. The compact one is limited by that count into the ready flag, 9 ps
-below its next class.
+The released layout is limited by the fill FIFO's ``count[4]`` into
+``fill_ready`` (+33.7 ps, in Other), with lane 0's ratio multiply 0.2 ps and
+the market-data gate enable 1.9 ps above it. The same count into lane 2's
+broadcast valid, through the head and dispatch, follows at +40.8 ps. The
+compact one is limited by the multiplies and the accumulate loop, within
+0.2 ps of each other.
 
 Power and IR drop
 ^^^^^^^^^^^^^^^^^
@@ -201,27 +203,27 @@ released layout, 17 on the compact one). The limit is 3% a rail (21 mV of the
      - Released layout
      - Compact layout
    * - Power at 1000 / 937.5 MHz
-     - 45.72 / 43.07 mW
-     - 45.77 / 43.11 mW
+     - 45.40 / 42.77 mW
+     - 45.33 / 42.69 mW
    * - of which the eight macros, at 1000 MHz
      - 39.19 mW
      - 39.20 mW
    * - Drop on VDD at 1000 MHz
-     - 6.27 mV (0.90%), at lane 0's bank
-     - 5.84 mV (0.83%), at lane 3's bank
+     - 6.28 mV (0.90%), at lane 0's bank
+     - 6.22 mV (0.89%), at a macro clock buffer in lane 1's column
    * - Drop on VSS at 1000 MHz
-     - 6.36 mV (0.91%), at a clock buffer in lane 2's column
-     - 5.96 mV (0.85%), at a clock buffer in lane 0's column
+     - 7.12 mV (1.02%), at the root buffer of ``core_clk`` in lane 1's column
+     - 5.85 mV (0.84%), at a macro clock buffer in lane 0's column
    * - Drop on VDD and VSS at 937.5 MHz
-     - 5.90 mV (0.84%) and 5.96 mV (0.85%)
-     - 5.48 mV (0.78%) and 5.60 mV (0.80%)
+     - 5.90 mV (0.84%) and 6.72 mV (0.96%)
+     - 5.88 mV (0.84%) and 5.50 mV (0.79%)
 
 Clock tree
 ^^^^^^^^^^
 
 The aims of the clock tree are those of the specification. The figures come
 from the tree stage's log and from ``make clock-report`` on the routed layout
-with its extraction (run r29).
+with its extraction (run r30).
 
 .. list-table::
    :header-rows: 1
@@ -233,27 +235,27 @@ with its extraction (run r29).
      - Compact layout
    * - Lane groups apart at SS, tree stage
      - 10 ps
-     - 2.2 to 5.0 ps
-     - 3.3 to 4.7 ps
+     - 2.7 to 4.5 ps
+     - 3.0 to 7.4 ps
    * - Lane groups apart at SS, after routing
      - 10 ps
-     - 4.3 to 9.1 ps
-     - 3.8 to 9.3 ps
+     - 5.1 to 9.7 ps
+     - 5.6 to 9.7 ps
    * - Bank and row-store leads at FF, tree stage
      - 40 to 50 ps
-     - 43.2 to 45.3 ps
-     - 44.0 to 46.1 ps
+     - 43.7 to 46.2 ps
+     - 44.2 to 45.7 ps
    * - Bank and row-store leads at FF, after routing
      - 40 to 50 ps
-     - 41.2 to 47.5 ps
-     - 39.9 to 46.4 ps
+     - 42.8 to 52.1 ps
+     - 43.0 to 47.4 ps
    * - Register skew (sign-off)
      - release 1.2's 51.2 ps or less
-     - 29.4 ps
-     - 32.7 ps
+     - 36.3 ps
+     - 25.6 ps
 
-Row store 3 of the compact layout leads by 39.9 ps after routing (see Row
-store 3 clock lead).
+Bank 3 of the released layout leads by 52.1 ps after routing (see Bank 3
+clock lead).
 
 Layout and cells
 ^^^^^^^^^^^^^^^^
@@ -269,21 +271,21 @@ Layout and cells
      - 199.26 x 99.63 um (19,852 um2), 353 rows
      - 184.14 x 92.07 um (16,954 um2), 325 rows
    * - Utilization with the macros, floorplan and routed
-     - 54.2% and 58.2%
-     - 63.8% and 68.3%
+     - 54.2% and 58.1%
+     - 63.8% and 67.7%
    * - Synthesized cells
-     - 21,039
-     - 21,039
+     - 20,979
+     - 20,979
    * - Placed standard cells, cell area
-     - 26,078, 4,140 um2
-     - 26,129, 4,117 um2
+     - 25,947, 4,134 um2
+     - 25,353, 4,032 um2
    * - Macros
      - 8
      - 8
    * - Lane cells in their column, ring and configuration cells in the east
        strip (at least 95% and 80%)
-     - 98.0 to 99.6%, 86.3%
-     - 98.5 to 99.6%, 88.6%
+     - 97.3 to 99.5%, 85.7%
+     - 96.7 to 99.5%, 89.5%
    * - Spare cells, used
      - 660 in 55 clusters, 0
      - 660 in 55 clusters, 0
@@ -294,14 +296,14 @@ Layout and cells
      - 2 of 643 flops, 5 of 642 and 1 of 407
      - 2 of 643 flops, 5 of 642 and 1 of 407
    * - Wire length, vias
-     - 333,295 um, 287,702
-     - 319,613 um, 287,396
+     - 330,789 um, 281,822
+     - 315,924 um, 283,536
    * - DRC markers of the router and judged rules
      - 0
      - 0
    * - DRC markers of stock rules, not judged
-     - 28,763
-     - 27,551
+     - 28,772
+     - 27,585
 
 Signals are routed on M1 to M7, and M8 and M9 carry only power. The routing
 check and LVS pass on both layouts.
@@ -322,14 +324,14 @@ cells after recovery.
      - Released layout
      - Compact layout
    * - SLVT, LVT, RVT before recovery
-     - 11.8%, 16.7%, 71.5%
-     - 11.2%, 15.2%, 73.6%
+     - 10.2%, 17.2%, 72.6%
+     - 11.7%, 15.8%, 72.6%
    * - SLVT, LVT, RVT after recovery
-     - 4.1%, 12.2%, 83.7%
-     - 4.1%, 12.1%, 83.8%
+     - 2.8%, 12.7%, 84.4%
+     - 3.3%, 12.9%, 83.7%
    * - Leakage before and after recovery
-     - 27.46 and 12.74 uW
-     - 25.84 and 12.46 uW
+     - 24.79 and 10.86 uW
+     - 26.23 and 11.46 uW
 
 Bench and mutants
 ^^^^^^^^^^^^^^^^^
@@ -353,7 +355,7 @@ The bench figures are the same on both layouts, since they share the RTL.
 Every mutant drawn was caught by both benches together (30 of 30, and 20 of
 20 in control logic). The locked bench alone, which is what binds at a
 release, catches 18 of the 20 control mutants (see What was not checked).
-Sign-off's faults check passes all 15 planted faults in ``tests/cases/``.
+Sign-off's faults check passes all 17 planted faults in ``tests/cases/``.
 
 Own checks
 ----------
@@ -424,7 +426,7 @@ bad input and run it every time, and the check passes only if that run fails.
        (``fault_ready_stale_count``), which sign-off's faults check plants and
        the RTL run must catch
    * - ``released-checksum``
-     - each layout's final DEF against release 1.8's checksum for it, at
+     - each layout's final DEF against release 1.9's checksum for it, at
        eight threads only
      - a copy with one component moved
 
@@ -436,7 +438,7 @@ four.
 What was not checked
 --------------------
 
-Sign-off's reports of r29 note what each check left out or estimated. The
+Sign-off's reports of r30 note what each check left out or estimated. The
 notes are the same for all four configurations but for the counts of each
 layout. The table gives each note with what covers it, where anything does.
 
@@ -491,8 +493,9 @@ layout. The table gives each note with what covers it, where anything does.
        the clearing handshake (``u_core_ack_sync`` stuck at 1 where
        ``core_covered_q`` takes the acknowledgement's rise, and
        ``core_ack_prev_q`` inverted), as in releases 1.3 and 1.4.
-     - The reset-stop bench's ``restop`` run catches both, outside a release.
-       Two more of the draw were replaced as proved equivalent.
+     - The reset-stop bench catches both outside a release, in run r30's
+       draw its ``both_stop`` run. Two more of the draw were replaced as
+       proved equivalent.
    * - The reset-stop bench is an extra bench, which sign-off runs only for
        coverage and mutants, never on a netlist, and does not count at a
        release.
@@ -588,17 +591,17 @@ Unreached configuration branch
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
 One branch of the configuration unit, the wait while the response FIFO is
-full (``config_unit.sv`` line 179), is not reached, and is believed
+full (``config_unit.sv`` line 184), is not reached, and is believed
 unreachable (design review, section Not covered).
 
-Row store 3 clock lead
-^^^^^^^^^^^^^^^^^^^^^^
+Bank 3 clock lead
+^^^^^^^^^^^^^^^^^
 
-On the compact layout, after routing, row store 3's clock leads by 39.9 ps at
-FF, 0.1 ps under the window of 40 to 50 ps, which all eight macros met at the
-clock tree stage (44.0 to 46.1 ps). Its hold and its write data's setup pass
-at both grades in sign-off (run r29). Every lead of the released layout stays
-inside the window after routing (41.2 to 47.5 ps).
+On the released layout, after routing, bank 3's clock leads by 52.1 and
+51.5 ps at FF at its two clock pins, 2.1 ps over the window of 40 to 50 ps,
+which all eight macros met at the clock tree stage (43.7 to 46.2 ps). Its
+setup and hold pass at both grades in sign-off (run r30). Every lead of the compact layout stays inside the window after routing
+(43.0 to 47.4 ps).
 
 Saturation gating proof
 ^^^^^^^^^^^^^^^^^^^^^^^
@@ -613,10 +616,11 @@ Flow timer on the fill ports
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
 The flow's timer and sign-off read the fill inputs into the fill FIFO
-differently. In run r29 ``make path-classes``, which reads the extraction
-first as sign-off does, reads them 7.7 ps worse than sign-off on the released
-layout (35.7 against 43.4 ps at 1000 MHz) and 7.2 ps worse on the compact one
-(41.2 against 48.4 ps). On release 1.5's layout the released flow read them
+differently. In run r30 ``make path-classes``, which reads the extraction
+first as sign-off does, reads ``fill_valid`` into ``g_entry[15]``'s gate
+enable 1.3 ps worse than sign-off on the released layout (56.3 against
+57.6 ps at 1000 MHz) and 6.5 ps worse on the compact one (49.1 against
+55.6 ps). On release 1.5's layout the released flow read them
 about 8 ps better, from the reference register that it picked before the
 extraction. The cause of the present difference was not looked
 into. Both layouts keep 40 ps of setup in Vt recovery to cover it.

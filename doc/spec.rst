@@ -651,9 +651,9 @@ Two models written in Murphi check the rules of the ring node and the lane
 exhaustively. ``make model`` builds and runs them with eight threads and a
 limit of five minutes a run. It is not part of CI, and it needs the ``rumur``
 package. A run that reaches the limit fails. The ring model is run five times
-from one source: three times with the clearing logic of release 1.8, which
-must pass, at three cuts, and once each with that of releases 1.2 (carried by
-1.7) and 1.1, which must fail.
+from one source: three times with the clearing logic of releases 1.8 and 1.9,
+which must pass, at three cuts, and once each with that of releases 1.2
+(carried by 1.7) and 1.1, which must fail.
 
 .. list-table::
    :header-rows: 1
@@ -911,8 +911,8 @@ The outline stays
 frozen when the RTL changes, and from RTL freeze on an RTL change needs a
 reason from a report, a review or a failing test. The floorplan takes its row
 count from ``CORE_ROWS`` and logs beside it the count that the starting
-utilization would give. The RTL of release 1.8 would take 354 rows at 54%,
-so the frozen core of 353 rows starts at 54.2% (run r29).
+utilization would give. The RTL of release 1.9 would take 354 rows at 54%,
+so the frozen core of 353 rows starts at 54.2% (run r30).
 
 The floorplan check holds each layout's core to exactly ``CORE_ROWS`` rows,
 and that count to the layout's starting utilization within one row for the
@@ -1734,7 +1734,7 @@ instead of 54%, with the same data flow, fences, pin edges and orders, and
 its figures stand beside the released layout's in the sections above. Its
 outline is our own figure, beside the requirements, and every other target
 binds both layouts. The released layout keeps the requirements' outline and
-stays release 1.8's signed-off database, kept byte for byte and checked by
+stays release 1.9's signed-off database, kept byte for byte and checked by
 its checksum, so that a metal-only fix applies to it.
 
 Layout settings
@@ -1782,9 +1782,9 @@ Pins and Count and spread. The other two settings close the compact layout at
   layouts.
 
 A flow change made for the compact layout must either leave the released
-layout's final DEF equal to release 1.8's checksum, which ``make signoff``
+layout's final DEF equal to release 1.9's checksum, which ``make signoff``
 checks, or be a setting that the compact layout takes and the released layout
-keeps at its release 1.8 value. The spare placement's fallback (see Count and
+keeps at its release 1.9 value. The spare placement's fallback (see Count and
 spread) acts only where a cluster finds no spot in its tile, which never
 happens in the released layout.
 
@@ -1798,8 +1798,8 @@ Targets
 -------
 
 Each target binds both layouts, except the outline, which each layout has of
-its own, and timing is judged at both grades. Release 1.8 is measured against
-these targets in run r29 (sign-off notes, section Results).
+its own, and timing is judged at both grades. Release 1.9 is measured against
+these targets in run r30 (sign-off notes, section Results).
 
 ======================  ===========================================  ================================
 Target                  Value                                        Judged by
@@ -1989,5 +1989,5 @@ The stages keep these settings for the grade:
 
 No register stage was spent, so the spare cycle of the latency (section Lane
 pipeline) is still free for a multiply, as an RTL change followed by the
-bench, mutants and coverage. Row store 3's lead on the compact layout after
-routing is an open item (sign-off notes, section Row store 3 clock lead).
+bench, mutants and coverage. Bank 3's lead on the released layout after
+routing is an open item (sign-off notes, section Bank 3 clock lead).

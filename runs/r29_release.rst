@@ -412,4 +412,4 @@ What failed or was not checked
   layouts, for a cause not looked into (sign-off notes, section Flow timer
   on the fill ports).
 - Row store 3 of the compact layout leads by 39.9 ps, 0.1 ps under its
-  window (sign-off notes, section Row store 3 clock lead).
+  window (see section Layout).

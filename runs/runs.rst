@@ -279,3 +279,12 @@ utilization of the core with the macros.
      - 0
      - 0
      - 4,140 um2, 58.2%; 4,117 um2, 68.3%
+   * - r30
+     - 6c85d7a
+     - the fill FIFO's clear after a core reset of one cycle mended, both layouts laid out again from synthesis, both from a clean checkout (``make signoff``) and ``--release`` runs of the four configurations, SIGNOFF PASS, both final DEFs equal to release 1.9's checksums; released layout (first figures) and compact layout
+     - +33.7; +44.6
+     - 0
+     - +4.0; +5.7
+     - 0
+     - 0
+     - 4,134 um2, 58.1%; 4,032 um2, 67.7%
