@@ -78,13 +78,14 @@ comparison refuses any other count, because only eight threads give the
 releases' DEFs. Sign-off's lock check compares the locked limits with the
 specification's lock, which must stand beside the checkout.
 
-In run r29 ``make signoff`` took 84 min 19 s from a fresh clone. Each layout
+In run r30 ``make signoff`` took 99 min 4 s from a fresh clone, with other
+runs beside it for part of the time. Each layout
 passed its 14 steps, and each configuration ended with::
 
   SIGNOFF PASS skew_engine_1000: 30 passed; not applicable: frozen, antenna, rebuilt, levels
 
 The four ``signoff run ... --release`` runs on that build passed the same way
-and took 16 to 18 minutes each (run r29). The checks ``frozen``, ``rebuilt`` and
+and took 11 to 13 minutes each on fourteen threads (run r30). The checks ``frozen``, ``rebuilt`` and
 ``levels`` have nothing to judge in a flat block without an ECO or committed
 views, and ASAP7 has no antenna rules.
 
@@ -554,8 +555,8 @@ that end within five minutes: one pulse after the first with one stop, and two
 pulses with no stop. One pulse with two stops passes its safety checks and
 covers without liveness. Two pulses together with a stop passed its safety
 checks and covers once outside ``make model`` with release 1.7's logic (run
-r28), and is not run with release 1.8's (specification, section What the cuts
-leave out).
+r28), and is not run with the logic of releases 1.8 and 1.9 (specification,
+section What the cuts leave out).
 
 Second core reset after a late restart
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^

@@ -1470,7 +1470,7 @@ the final layout to these rules:
   keeps every other input on a tie of its own cluster and its output open,
   and its ties drive pins of their own cluster alone.
 
-Both layouts have 55 clusters, 660 cells (runs r27 and r29). The released
+Both layouts have 55 clusters, 660 cells (runs r27, r29 and r30). The released
 layout's count by fence is below, with its cells at placement in run r27 and
 the compact layout's clusters beside it.
 
